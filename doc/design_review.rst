@@ -1,0 +1,205 @@
+.. ===========================================================================
+.. design_review.rst : failing cases found in the plan and their fixes
+.. ===========================================================================
+
+================================
+Nouakchott-SKEQ design review
+================================
+
+1 Findings
+==========
+
+Before design work the plan was worked through concrete cases against the
+requirements, and every fault that could be shown with a failing case is
+listed below. Rows DR12 to DR14 come from the same kind of review of later
+changes to the detector, the hold and the lane enables. Each row gives the
+failing case, its severity, the fix that the design now takes, and the test
+or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
+interface specification* (interface) and the *Nouakchott-SKEQ block
+specification* (block).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``presetn`` asserted alone while rate B runs resets the select flop to
+       rate A. All nine roots switch without hold-off, corrupt rows leave
+       with ``out_valid`` high, and the input register samples rate B data
+       on ``clk_ra``.
+     - serious
+     - The select flop and the switch controller are reset only by
+       ``rst_n``, synchronized into ``pclk``. ``presetn`` alone leaves the
+       rate, a switch in progress and all rate-domain state untouched, and
+       the status reads the rate live from ``rate_ack`` (interface 5.2).
+     - Bench run ``presetn``: ``presetn`` alone at rate B, in traffic and in
+       a switch, output checked against the model throughout.
+   * - DR2
+     - ``presetn`` rises just after a ``pclk`` edge and a write follows at
+       once. ``pready`` is high and the write completes, but the register
+       file is still in synchronous reset and drops it.
+     - serious
+     - ``pready`` is low while the APB interface's synchronized ``presetn``
+       is asserted, so the first access either takes effect or waits
+       (interface 6.1).
+     - Bench run ``apb``: accesses ending in each of the first three
+       ``pclk`` cycles after ``presetn`` rises, each read back.
+   * - DR3
+     - The switch request flips the select and starts the hold-off through
+       unordered synchronizers. One lane takes one more old-clock edge than
+       the top, which captures a row mixed from two input rows with
+       ``out_valid`` high.
+     - serious
+     - The switch is sequenced. The hold is set, the top drops ``out_valid``,
+       abandons any estimator block and acknowledges, the select flips, and
+       all nine ``rate_ack`` show the new side (interface 5.3).
+     - Bench run ``switch``, no valid row wrong. The switch simulation on
+       routed netlists, where the select reaches the roots at different
+       times, measures completion within 64 ``clk_rb`` cycles.
+   * - DR4
+     - With only the selected rate clock created in a mode, the other side of
+       each rate multiplexer is unclocked. Registers are unclocked, endpoints
+       unconstrained, and the crossings inside the multiplexer are never
+       bounded.
+     - serious
+     - All four clocks are created in every mode and case analysis on the
+       multiplexer pins picks the clock. The crossings are bounded by
+       ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+       each with its reason (block 4.2).
+     - ``signoff run --early`` on both levels in CI, with the constrained and
+       exceptions checks clean in all three modes.
+   * - DR5
+     - In ``shift`` every clock-gate test enable is held high, and OpenSTA
+       passes no edge through such an ASAP7 gate. The flow repairs no shift
+       hold, and a chain from a ``pclk`` register to a rate-domain register
+       fails hold by hundreds of ps. A root gate with its enable tied high
+       hides the top in the rate modes the same way.
+     - serious
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, and the own
+       timing holds the test multiplexer select pins. Chains cross roots only
+       through a lockup latch. Every root gate enable is a register bit
+       (block 4.2, 8).
+     - Flat timing script, which fails on zero timed endpoints in a mode.
+       Sign-off hold in ``shift`` at FF. Scan shift simulation of every
+       chain.
+   * - DR6
+     - The insertion budget assumed a 100 ps root chain. The chain is 156 ps
+       in LVT at SS, the farthest lane clock pin is about 347 um of wire
+       away, and with 5% derate the total reaches 584 to 676 ps against
+       600 ps.
+     - serious
+     - SLVT root cells (130 ps), an M6 trunk with BUFx12f-class repeaters
+       about 135 um apart (175 ps), a lane tree capped at 230 ps, and a
+       budget that includes derate (562 ps). The chain is measured in the
+       lane's first clock tree before the top floorplan is frozen
+       (block 4.4).
+     - Insertion and skew script on the lane's first clock tree, then on the
+       flat hierarchy in all three modes at SS and FF.
+   * - DR7
+     - In ``shift`` the ``pclk`` registers at the west end see ``scan_clk``
+       at about 180 ps and the lane registers at 446 to 478 ps, which breaks
+       the 100 ps limit across levels.
+     - serious
+     - The ``pclk`` test multiplexer takes ``scan_clk`` from the balanced
+       tree below the top's root, so every register sees an equal path
+       (block 4.3).
+     - Insertion and skew script in ``shift``, ``pclk`` registers included.
+   * - DR8
+     - The single-port SRAMs cannot read row 255 and write row 0 in one
+       cycle, so starting capture as the last row is read gives 4,337
+       cycles or a conflict. The first rows of the next block carry the old
+       delays at places a bit-exact model must know.
+     - minor
+     - Capture of the next block starts in cycle 4,352, after the update.
+       Rows 0 to 9 of a block carry the previous delays (interface 4.4).
+     - Bench run ``workload`` prints ``update_interval_cycles`` of 4,352
+       and compares every update of the block with the model.
+   * - DR9
+     - The window (100, 127, 127, 100) with mu = +51/1024 gives 511, which
+       rounds to 128 and wraps to -128 in 8 bits. One clipped peak biases
+       the neighbours' accumulators by about seven steps' worth.
+     - minor
+     - Capture rounds and then saturates to -128 to +127 (interface 4.1).
+     - Bench run ``clipped``, accumulators against the model.
+   * - DR10
+     - ``adc_valid`` of 1, 1, 0, 1 loads the idle bus into the history row,
+       and the next output row is built from it while marked valid. A
+       capture block across the gap is no longer 256 consecutive rows.
+     - minor
+     - The history row loads only on a valid row, an output row is valid
+       only when it and its history row were consecutive valid rows, and a
+       gap restarts capture (interface 3.5, 4.1).
+     - Bench run ``gaps``, output and estimator against the model.
+   * - DR11
+     - Phases 2 and 6 feed a whole lane row, not three columns, so their
+       64 bits span the spine, about 230 um with the drop to the far band.
+     - minor
+     - Their input registers sit at the spine centre with repeaters sized
+       for 230 um. Timing closes at about 285 ps (block 6.4).
+     - Placed timing of the top's feed paths, in the run records.
+   * - DR12
+     - A long, accurate differentiator in the skew detector gives no
+       response on a signal limited to half the Nyquist frequency. The terms
+       from the left and right neighbours are t E[x'^2] each and cancel, so
+       the accumulators do not see a lane's delay error and the delays
+       wander.
+     - serious
+     - The slope is the short central difference z[i+1] - z[i-1]
+       (interface 4.2), which responds to every skew pattern except a
+       common delay. The polyphase Hilbert term that the requirements name
+       is evaluated in the model convergence record, which gives its
+       outcome.
+     - Model convergence runs at 0.5 and 0.9 of the Nyquist frequency. Bench
+       run ``workload`` on the model's estimator case.
+   * - DR13
+     - After a rate switch, rows were accepted as soon as all roots ran the
+       new clock, before the ADC demultiplexer and the equalizer were known
+       to have changed rate, so rows crossed between rate clocks with
+       ``out_valid`` high.
+     - serious
+     - The hold stays set after every switch and after ``rst_n`` until
+       software, having switched the ADC demultiplexer and the equalizer,
+       clears ``RATE.HOLD`` (interface 5.4).
+     - Bench run ``switch``, whose ADC model changes rate when software tells
+       it to, not on the internal select.
+   * - DR14
+     - Clearing a ``LANE_EN`` bit under traffic stops that lane's clock, and
+       its stale samples went out in rows marked valid.
+     - serious
+     - ``out_valid`` is forced low while any ``LANE_EN`` bit is 0 and for
+       12 cycles after (interface 3.5), and the estimator abandons its block
+       (interface 4.4).
+     - Bench run ``lane_enable``.
+
+2 Budgets that closed
+=====================
+
+The budgets below were recomputed in the same review and closed. They are
+first estimates, and the runs named in the block specification replace
+them.
+
+==================================  =============================================
+Budget                              Result
+==================================  =============================================
+lane area                           4,355 um2 at 62%, 81 x 54 um
+top outline                         360 x 180 um
+spine demand                        about 8,500 of 23,400 um2, height set by SRAMs
+lane pins                           362 on an 81 um edge, vertical layer
+top bus crossings on M7             128 to 160 bits per lane column
+west pins                           129 on M4 and M6 within the spine
+ADC input port path                 about 80 of 520 ps
+output port path                    about 130 of 570 ps
+SRAM read path                      about 350 ps, typical-only SRAM model
+latency                             12 of 15 cycles
+rate switch                         about 55 of 85.3 ns once sequenced
+==================================  =============================================
+
+The static IR drop could not be checked against the plan, which gave no
+bump pitch or strap sizes. The block specification now gives both
+(sections 7.2 and 7.3), and the first sign-off run of each level measures
+the drop.

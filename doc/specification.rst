@@ -1,0 +1,761 @@
+.. ===========================================================================
+.. specification.rst : block specification of skeq
+.. ===========================================================================
+
+=====================================
+Nouakchott-SKEQ block specification
+=====================================
+
+1 Design
+========
+
+Nouakchott-SKEQ corrects the sampling skew of one eight-way time-interleaved
+ADC in a 400G coherent receiver. Each cycle it takes a row of 64 eight-bit
+samples from the ADC demultiplexer, delays the samples of each sub-ADC by that
+sub-ADC's own fractional delay with cubic Farrow interpolators, and sends a
+row of 64 ten-bit samples to the dispersion equalizer. A background estimator
+captures the corrected stream, measures the residual skew of each sub-ADC
+against sub-ADC 0 and steps its delay. The block runs at 1.0 GHz (rate A,
+64 GS/s) or 750 MHz (rate B, 48 GS/s) in ASAP7. The chip holds four copies,
+one per ADC.
+
+What is seen at the ports and registers, and all bit-exact arithmetic, is
+given in the *Nouakchott-SKEQ interface specification*. This document gives
+the implementation: partitions, budgets, clocking, floorplan, power grid,
+scan and verification. Timing constraints are given in the *Nouakchott-SKEQ
+timing constraints*.
+
+1.1 Partitions
+--------------
+
+The design has two levels. The top, ``skeq``, holds the ADC input register,
+the history row, the lane feed registers, the output register, the
+estimator with its eight SRAMs, the APB register file, the rate-switch
+controller and its own clock root. Eight copies of one hardened lane,
+``skeq_lane`` (``u_lane[0]`` to ``u_lane[7]``), each correct one sub-ADC.
+The copies take no parameter override, so everything that differs between
+lanes (delay, enable, scan connection) arrives on ports.
+
+The sizes below are first estimates. Trial synthesis replaces them.
+
+=====================  ======  ==============  ==================================
+Partition              Copies  Cells, each     Note
+=====================  ======  ==============  ==================================
+``skeq_lane``          8       24,000          first estimate, after scan
+``skeq`` own logic     1       16,000          first estimate, after scan
+``fakeram_256x64``     8       macro           256 words of 64 bits, one port
+Total                          208,000 cells   and eight SRAMs
+=====================  ======  ==============  ==================================
+
+The interpolator is cubic, as section 3.3 of the interface specification
+defines it. Farrow order moves lane size the most. A second-order lane is
+allowed if trial synthesis shows that cubic cannot reach about 24,000 cells,
+at unchanged throughput and ports, but it needs a new revision of that
+section and of the reference model first.
+
+1.2 Data flow
+-------------
+
+Sample k of a row comes from sub-ADC (phase) k mod 8, so phase p owns the
+samples k = 8m + p, m = 0 to 7, and m is the output slot. Interpolating
+sample n needs x[n-1] to x[n+2], so lane p receives phases p - 1 to p + 2
+(mod 8). The top keeps the last valid row (the history row), and the output
+row lags the input by eight samples so that every window lies within the
+history row and the current row. The framing and the window of each lane
+slot are given in sections 3.1 and 3.2 of the interface specification.
+
+The buses along the data path are listed below.
+
+=========================  =====  =======================  ========================
+Bus                        Width  From                     To
+=========================  =====  =======================  ========================
+``adc_data``               512    ADC demultiplexer        ADC input register
+history row                512    ADC input register       lane feed registers
+``in_data``, each lane     256    lane feed register       lane input register
+``delay``, each lane       10     delay register           lane input register
+``out_data``, each lane    80     lane output register     top output register
+``out_data``               640    top output register      dispersion equalizer
+capture word, each SRAM    64     top output register      SRAM p
+=========================  =====  =======================  ========================
+
+The eight lane feeds are 2,048 wires in all. Each lane runs eight identical
+interpolators, one per output slot, each a coefficient stage and three
+Horner steps of two pipeline stages. A Horner step is split because a
+13 x 10 multiply and an add do not fit 1 ns at SS. The first stage reduces
+the partial products and the added coefficient to carry-save form, and the
+second does the carry-propagate add.
+
+2 Latency and throughput
+========================
+
+The block takes one row and gives one row in every cycle of the selected
+rate clock, 64 samples per cycle, with no backpressure. The registers of the
+data path are listed below, counted in cycles from the ADC input register.
+Section 3.4 of the interface specification gives their exact contents.
+
+====  =======================================================  =====
+Edge  Register                                                 Level
+====  =======================================================  =====
+0     ADC input register                                       top
+1     lane feed register and delay register, at the lane edge  top
+2     lane input register                                      lane
+3     coefficients k0 to k3                                    lane
+4-9   three Horner steps, two stages each                      lane
+10    round, scale and saturate, lane output register          lane
+11    output register driving ``out_data``                     top
+====  =======================================================  =====
+
+A sample of the history row waits one more cycle, so the worst latency is
+12 cycles against the limit of 15, in both modes. The bench's workload run
+measures it (``FIGURE latency_cycles``), together with the throughput
+(``FIGURE samples_per_cycle``) and the update interval
+(``FIGURE update_interval_cycles``).
+
+The paths that set the floorplan are listed below with the time available
+at rate A (period less port delay and setup uncertainty) and a first
+estimate of what they use. Placed timing replaces the estimates.
+
+=============================================================  =========  ===============
+Path                                                           Available  First estimate
+=============================================================  =========  ===============
+ADC pin to input register (north band)                         520 ps     80 ps
+Output register (south band) to pin                            570 ps     130 ps
+Phase 2 or 6 input register to farthest feed register, 230 um  970 ps     285 ps
+SRAM read to the estimator's row buffer                        970 ps     350 ps
+=============================================================  =========  ===============
+
+At rate B the port paths have 693 ps and 760 ps. The SRAM figure rests on
+the SRAM's typical-only timing model with its 10% derate and is an estimate
+until sign-off timing reads it.
+
+3 Estimator
+===========
+
+The estimator works on blocks of 256 consecutive valid output rows. The
+sections of the interface specification named below give the bit-exact
+rules, and the reference model implements them.
+
+==========================  =================  ===========================
+Phase of a block            Cycles             Interface specification
+==========================  =================  ===========================
+capture into eight SRAMs    0 to 255           4.1
+detector and accumulation   256 to 4,351       4.2
+delay update                4,352              4.3, 4.4
+==========================  =================  ===========================
+
+Capture rounds each corrected sample to 8 bits, saturates it, and writes
+phase p's eight samples of a row as one word of SRAM p, so that one address
+read from all eight SRAMs returns a whole row. A row with ``out_valid`` low
+restarts capture at address 0.
+
+After capture the estimator reads one row every 16 cycles into a row
+buffer and forms four detector products per cycle, 16,368 products in
+4,096 cycles. The product is the sample times the short central difference
+of its neighbours, z[i] (z[i+1] - z[i-1]), added into accumulator i mod 8.
+The short difference responds to every skew pattern except a common delay,
+even on a signal limited to half the Nyquist frequency, where a long
+accurate differentiator gives no response (design review DR12). A product
+is at most 128 x 255 in magnitude and an accumulator takes at most 2,046 of
+them, so 32 bits never overflow. The polyphase Hilbert filter that the
+requirements name is evaluated in the reference model, and the model
+convergence record gives its outcome.
+
+At cycle 4,352 each lane p = 1 to 7 steps its delay by ``STEP`` against the
+sign of acc[p] - acc[0], saturating at -512 and +511, while ``CTRL.ADAPT``
+is set. Lane 0 is the reference. The single-port SRAMs then start the next
+block's capture, so one update per lane follows every 4,352 cycles. The
+first 10 rows of a block were corrected with the previous delays, as
+section 4.4 of the interface specification states. A block is abandoned
+while the hold is set, while any ``LANE_EN`` bit is 0 and when ``RUN`` is
+cleared with no shot pending.
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. All enter on the west edge, and SDC clock
+names equal the port names.
+
+============  ==========  ============================================
+Clock         Frequency   Drives
+============  ==========  ============================================
+``clk_ra``    1.000 GHz   rate A data path, through all nine roots
+``clk_rb``    750 MHz     rate B data path, through all nine roots
+``pclk``      100 MHz     APB register file and switch controller
+``scan_clk``  100 MHz     every scanned register in shift
+============  ==========  ============================================
+
+All four are asynchronous to each other. ``clk_ra`` and ``clk_rb`` come
+from separate PLL outputs and are never both selected.
+
+4.2 Modes
+---------
+
+The sign-off modes are listed below. All four clocks are created in every
+mode, so that the synchronizers on both sides of each rate multiplexer stay
+clocked, and case analysis picks the clock that passes.
+
+=====================  ===========================================  ================
+Mode                   Case analysis                                Data path clocks
+=====================  ===========================================  ================
+``rate_a`` (main)      ``test_mode`` 0, ``scan_en`` 0, every        ``clk_ra``,
+                       rate multiplexer on the ``clk_ra`` side      ``pclk``
+``rate_b``             ``test_mode`` 0, ``scan_en`` 0, every        ``clk_rb``,
+                       rate multiplexer on the ``clk_rb`` side      ``pclk``
+``shift``              ``test_mode`` 1, ``scan_en`` 1               ``scan_clk``
+=====================  ===========================================  ================
+
+The crossings inside a root (select to synchronizer, one side's enable to
+the other side, ``rate_ack`` to ``pclk``) are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The
+flow's own SDC leaves ``test_mode`` and ``scan_en`` free so that shift paths
+get hold repair, and the project's own timing scripts hold the test
+multiplexer select pins instead of the clock-gate test enables, because
+OpenSTA passes no edge through an ASAP7 clock gate whose enable is held
+high. For the same reason every root gate enable is a register bit.
+
+4.3 Clock roots
+---------------
+
+Each lane and the top's own rate logic have one clock root, nine in all.
+A root is a chain of three wrapped cells in ``skeq_clock_root``:
+
+1. a glitch-free multiplexer between ``clk_ra`` and ``clk_rb``, with a
+   two-stage falling-edge synchronizer of the select on each side, cross
+   coupled so that the new side starts only after the old side has stopped
+   low;
+2. a test multiplexer that selects ``scan_clk`` while ``test_mode`` is 1;
+3. a root clock gate, whose test enable is ``test_mode``.
+
+The roots are listed below.
+
+==============  =========================  ======================================
+Root            Place                      Gate enable
+==============  =========================  ======================================
+lane p          middle of the lane's       ``lane_en`` (``LANE_EN`` bit p)
+                south edge
+top             spine centre               register on the ungated root clock,
+                                           0 while ``rst_n`` is asserted
+==============  =========================  ======================================
+
+The root cells are SLVT to hold the chain to 130 ps at SS. The APB logic
+runs on ``pclk`` through a tenth test multiplexer at the west end of the
+spine, whose ``scan_clk`` leg is taken from the balanced tree below the
+top's root (design review DR7). The SRAM clock pins hang on the top's root.
+
+4.4 Insertion and skew budgets
+------------------------------
+
+``clk_ra``, ``clk_rb`` and ``scan_clk`` run from the west pins to the spine
+centre on M6 and then by a balanced H-tree to the eight lane clock pins and
+the top's root. The tree has BUFx12f-class repeaters about 135 um apart.
+Every lane clock pin lies at the same tree length of about 350 um from the
+west pins (180 um of trunk, 91 um and 45.5 um of H-tree in the spine, and
+33 um to the lane edge).
+
+The insertion budget below holds for all three modes at SS, and includes
+the 5% late derate. The limit is 600 ps from the top's clock port to any
+register clock pin, multiplexers included.
+
+============================================================  =========
+Part                                                          Budget
+============================================================  =========
+clock input buffer and top distribution to a lane clock pin   175 ps
+root chain (rate multiplexer, test multiplexer, root gate)    130 ps
+lane tree, root gate to register clock pins                   230 ps
+sum                                                           535 ps
+sum with 5% derate                                            562 ps
+============================================================  =========
+
+The 38 ps left is the margin. The root chain and the lane tree are measured
+in the lane's first clock tree before the top floorplan is frozen
+(design review DR6). The top's root input is delayed so that the mean
+arrival at the top's own registers equals that in the lanes, and the tree
+below it is held to the same 230 ps.
+
+The skew limits are 80 ps within a lane and 100 ps between any two
+registers of different partitions, the ``pclk`` registers included in
+``shift``. The skew budget below shares the 100 ps.
+
+================================================================  =======
+Part                                                              Budget
+================================================================  =======
+arrival spread at the nine root inputs                            10 ps
+root chain delay spread between partitions                        10 ps
+arrival spread within one partition's tree                        80 ps
+across partitions                                                 100 ps
+================================================================  =======
+
+Insertion is the latest arrival and skew the spread of arrivals, both read
+at register clock pins with the late derate on every clock cell and net, in
+each mode at SS and FF. The top's own tree (spine registers, SRAM clock pins
+and, in ``shift``, the ``pclk`` registers) has the same 80 ps spread. The
+input and output registers hang on one level of that tree, so that their
+arrivals stay near their mean as sign-off's port-skew check requires. The
+clock slew at register clock pins is at most 60 ps at the typical corner.
+
+4.5 Rate switch timing
+----------------------
+
+A switch runs in the four steps of section 5.3 of the interface
+specification. It is complete when the last of the nine roots runs the new
+clock, which must be within 64 ``clk_rb`` cycles (85.3 ns) of the ``pclk``
+edge that completes the write, with no high or low pulse under 450 ps at any
+root. The worst-case timeline below is a first estimate. The netlist switch
+simulation measures it.
+
+===========================================================  ========
+Step                                                         Worst
+===========================================================  ========
+hold set in ``pclk``, synchronized into the rate domain      4 ns
+top forces ``out_valid`` low and acknowledges                3 ns
+acknowledge synchronized into ``pclk``                       30 ns
+select flop flips on the next ``pclk`` edge                  10 ns
+old side stops and new side starts at every root             8 ns
+total                                                        55 ns
+===========================================================  ========
+
+5 Resets and the hold
+=====================
+
+The resets are listed below. Section 5.2 of the interface specification
+gives what each clears.
+
+=============  ==========  ========================================================
+Reset          Min length  Domain
+=============  ==========  ========================================================
+``rst_n``      60 ns       rate-domain control of top and lanes, switch controller
+``presetn``    30 ns       APB interface
+=============  ==========  ========================================================
+
+Both are asynchronous and active low. Each is synchronized for deassertion
+by ``skeq_reset_sync`` in every clock domain that it resets (``rst_n`` at
+each root and in ``pclk`` for the switch controller, ``presetn`` in
+``pclk``). The synchronizer's two kit flops with asynchronous set and reset
+stay out of scan, and it is bypassed while ``test_mode`` is 1.
+Data-path registers have no reset. Control registers reset synchronously
+from the synchronized reset, so that every functional register can be a
+scan flop. The switch controller and the select flop are reset only by
+``rst_n``, synchronized into ``pclk``, so ``presetn`` alone never changes
+the rate (design review DR1). ``pready`` is low while the APB interface's
+synchronized ``presetn`` is asserted (DR2).
+
+The top's root gate is closed while ``rst_n`` is asserted. Because control
+registers reset synchronously, the gate must open at least two root-clock
+cycles before the top's synchronized reset deasserts, so that every control
+register of the top takes its reset value after every reset, power-up
+included. The four-state simulation checks this.
+
+The hold is set by ``rst_n`` and by every rate switch, and is cleared only
+by software writing ``RATE.HOLD`` with 0, after it has set the ADC
+demultiplexer and the equalizer to the rate in use (interface specification
+5.4). While the hold is set, while any ``LANE_EN`` bit is 0 and while the
+rate domain is in reset, ``out_valid`` is low, and it stays low for 12
+cycles after each of them ends (interface specification 3.5).
+
+6 Floorplan
+===========
+
+6.1 Lane outline
+----------------
+
+The lane outline follows from its cell area at 62% utilization and an
+aspect ratio of 1.5. The figures below are first estimates from 24,000
+cells at about 0.11 um2 each after scan and repair. The lane's trial
+synthesis and first placement replace them.
+
+================================  ==========================================
+Item                              First estimate
+================================  ==========================================
+lane cell area                    2,700 um2
+core needed at 62%                4,355 um2
+lane outline                      81.0 x 54.0 um (1,500 sites x 200 rows)
+utilization on that outline       61.7%
+================================  ==========================================
+
+The lane has no core ring. Its row count is even, so that a copy mirrored
+about the x axis keeps the order of its supply rails. The eight Farrow
+units stand side by side, unit m above the pins of output slot m, with the
+pipeline running north and returning south to the output pins. The lane's
+root sits at the middle of its south edge.
+
+6.2 Top outline
+---------------
+
+The top is twice as wide as it is tall. Two rows of four lanes sit either
+side of a spine that runs west to east through the middle. Its outline
+follows from the lane outline, 10 um channels between the lanes of a row
+and a 3 um margin at the die edge.
+
+==========================  =========================================  ==========
+Dimension                   Sum                                        First est.
+==========================  =========================================  ==========
+die width                   3 + 4 x 81 + 3 x 10 + 3                    360 um
+die height                  half the die width                         180 um
+spine height                180 - 2 x 54 - 2 x 3                       66 um
+==========================  =========================================  ==========
+
+The spine is thus about one lane height. Its height is set by the SRAM
+(42 um) and two register bands, not by area. Eight SRAMs cover 5,618 um2 and the top's 16,000 cells
+(about 1,760 um2) need about 2,840 um2 at 62%, together 36% of the
+23,364 um2 spine. The channels hold no top cells, and top cells keep 1 um
+from every lane outline.
+
+6.3 Lane placement
+------------------
+
+Lanes sit in ring order, 0 to 3 from west to east in the upper row and 7 to
+4 from west to east in the lower row, so that lanes c and 7 - c share
+column c and every lane's neighbours sit beside or across from it. The
+lower row is mirrored about the x axis, so every lane's south edge faces the
+spine. The origins below are the lower left corners of the placed outlines
+and move with the lane outline.
+
+=====  =====  ======  =====================  ===========
+Lane   Row    Column  Origin x, y (um)       Orientation
+=====  =====  ======  =====================  ===========
+0      upper  0       3, 123                 R0
+1      upper  1       94, 123                R0
+2      upper  2       185, 123               R0
+3      upper  3       276, 123               R0
+7      lower  0       3, 3                   MX
+6      lower  1       94, 3                  MX
+5      lower  2       185, 3                 MX
+4      lower  3       276, 3                 MX
+=====  =====  ======  =====================  ===========
+
+Column c spans x = 3 + 91c to 84 + 91c, and its centre line is
+x = 43.5 + 91c.
+
+6.4 Spine
+---------
+
+The spine (y = 57 to 123 um) has three bands. The north band holds the ADC
+input register, the history row, and the feed and delay registers of the
+upper lanes beside each lane's port edge. The middle band holds the SRAMs
+and the estimator. The south band holds the feed and delay registers of the
+lower lanes and the output register.
+
+Phases 2 and 6 feed a whole row (lanes 0 to 3 and lanes 4 to 7). Their
+input registers sit at the spine centre, and their 64-bit fan-out spans the
+full width with repeaters in the north and south bands. Every other phase
+feeds lanes within three adjacent columns.
+
+The SRAMs sit in four pairs, SRAM c and SRAM 7 - c in column c, so that
+capture writes stay local. Their pins are all on one edge of the macro. The
+placement rule of each pair is listed below.
+
+==============  ===========  ==========================================  ==========
+SRAM            Orientation  x (um)                                      y (um)
+==============  ===========  ==========================================  ==========
+c (west)        MY           43.5 + 91c - 22.72 to 43.5 + 91c - 6        69 to 111
+7 - c (east)    R0           43.5 + 91c + 6 to 43.5 + 91c + 22.72        69 to 111
+==============  ===========  ==========================================  ==========
+
+Both pin edges face a 12 um channel on the column's centre line, which
+holds the pair's write and read logic and room for about five hold buffers
+on every SRAM input. The estimator and the top's root sit between the pairs
+of columns 1 and 2, at the spine centre. The APB register file, the switch
+controller, the reset synchronizers of the top and the test logic sit at the
+west end of the spine.
+
+6.5 Pins
+--------
+
+The top has one interface on each of three edges. The pin order on every
+edge is given below.
+
+North edge (``adc_data``, ``adc_valid``). The pins are on M7. Column c
+carries the pins of phases c and 7 - c, the phases of its two lanes. From
+west to east they run by input slot m = 0 to 7, and within slot m the byte
+of phase c comes before the byte of phase 7 - c, bit 0 first. Sample k is
+``adc_data[8k+7:8k]``, so slot m of phase p is k = 8m + p. The 128 pins of a
+column are at a pitch of 0.512 um (8 M7 tracks), centred on the column and
+skipping the tracks of the M7 power straps. ``adc_valid`` is at the die
+centre, x = 180 um.
+
+South edge (``out_data``, ``out_valid``). The pins are on M7 with the same
+order, 10 bits per sample, ``out_data[10k+9:10k]`` for k = 8m + p. The 160
+pins of a column are at a pitch of 0.384 um (6 M7 tracks). ``out_valid`` is
+at x = 180 um.
+
+West edge. The pins lie within the spine height, since top signals cross
+the lane rows only on M7 and a west pin needs a horizontal layer. They
+alternate between M4 and M6 at a pitch of 0.384 um, except the four clocks,
+which are all on M6. The three rate and scan clocks sit at the spine centre
+line with 2 um to their neighbours. The order from north to south is listed
+below.
+
+=====  ==========================================================  =====
+Group  Pins                                                        Count
+=====  ==========================================================  =====
+1      ``scan_in``, ``scan_out`` bits 4 to 11 (upper lanes),       16
+       paired by bit
+2      ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,   48
+       ``presetn``
+3      ``pclk``                                                    1
+4      ``scan_clk``, ``clk_ra`` (at y = 90 um), ``clk_rb``         3
+5      ``prdata``, ``pready``, ``pslverr``                         34
+6      ``rst_n``, ``test_mode``, ``scan_en``                       3
+7      ``scan_in``, ``scan_out`` bits 0 to 3 (top's own chains)    8
+8      ``scan_in``, ``scan_out`` bits 12 to 19 (lower lanes)       16
+=====  ==========================================================  =====
+
+Lane south edge. All 362 lane pins are on M5 in one sequence at a pitch of
+0.192 um (4 M5 tracks), centred on the edge. From west to east they run by
+output slot. Slot m holds ``in_data[32m+31:32m]`` and then
+``out_data[10m+9:10m]``, bit 0 first. Slots 0 to 3 come first, then the
+control group, then slots 4 to 7. The control group holds, from west to
+east, ``in_valid``, ``delay``, ``lane_en``, the clocks ``clk_ra``,
+``clk_rb`` and ``scan_clk`` at the edge centre with one empty position
+either side, then ``rst_n``, ``rate_sel``, ``rate_ack``, ``test_mode``,
+``scan_en``, ``scan_in``, ``scan_out`` and ``out_valid``. Mirroring about
+the x axis keeps this order from west to east in the lower row.
+
+6.6 Routing layers
+------------------
+
+Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power. Top signals cross the lanes only on M7, vertically, which gives
+128 ADC bits over each upper lane and 160 output bits over each lower lane
+(at most an eighth of its M7 tracks).
+
+7 Power grid
+============
+
+7.1 Lane grid
+-------------
+
+Each lane has M1 rails along every row, M5 straps of 0.12 um at a pitch of
+2.16 um and M6 straps of 0.288 um at a pitch of 4.32 um. The M6 straps run
+the full width of the lane and are its supply pins (``VDD``, ``VSS``), so
+that the top's M7 straps can join them anywhere.
+
+7.2 Top grid
+------------
+
+The spine has the same M1 rails and M5 and M6 straps as a lane. Each SRAM's
+M4 supply pins are joined by M5 straps over the macro. Over the whole die
+the top adds the layers below.
+
+=====  ==========  ===========  =============  ==========================================
+Layer  Direction   Strap width  Pitch per net  Position
+=====  ==========  ===========  =============  ==========================================
+M7     vertical    0.544 um     20.48 um       VDD and VSS 10.24 um apart, over lanes too
+M8     horizontal  1.6 um       8 um           VDD centred at y = 2 (mod 8) um,
+                                               VSS at y = 6 (mod 8) um
+M9     vertical    1.6 um       8 um           VDD centred at x = 2 (mod 8) um,
+                                               VSS at x = 6 (mod 8) um
+=====  ==========  ===========  =============  ==========================================
+
+The M7 straps leave most M7 tracks to the buses that cross the lanes. The
+strap widths are first choices. If the drop exceeds its share, M8 and M9
+are widened, up to 3.2 um, before anything else changes.
+
+7.3 Bump sites
+--------------
+
+The block is fed by flip-chip bumps on M9, and sign-off uses them as the
+power sources of the top. The bump sites are the specification's. They
+form a checkerboard at a pitch of 40 um over the 360 x 180 um die, the finer
+end of the usual micro-bump range, because the die is small and dense.
+Each site has a 16 um pad. Site (i, j) for i = 0 to 8 and j = 0 to 3 lies at
+
+    x = 20 + 40i um, y = 30 + 40j um
+
+and is ``VDD`` where i + j is even and ``VSS`` where it is odd. The sites are
+listed below by row.
+
+======  ==========================  ==========================
+y (um)  ``VDD`` at x (um)           ``VSS`` at x (um)
+======  ==========================  ==========================
+30      20, 100, 180, 260, 340      60, 140, 220, 300
+70      60, 140, 220, 300           20, 100, 180, 260, 340
+110     20, 100, 180, 260, 340      60, 140, 220, 300
+150     60, 140, 220, 300           20, 100, 180, 260, 340
+======  ==========================  ==========================
+
+That is 18 sites for each rail. A pad centred at x = 4 (mod 8) um covers
+exactly two M9 straps of each net. The power sources of a site at
+(x\ :sub:`b`, y\ :sub:`b`) are the points on the two M9 straps of its own net
+under the pad, at y\ :sub:`b` - 6, y\ :sub:`b` and y\ :sub:`b` + 6 um, six
+points a site. For ``VDD`` the straps are at x\ :sub:`b` - 2 and
+x\ :sub:`b` + 6 um, and for ``VSS`` at x\ :sub:`b` - 6 and x\ :sub:`b` + 2 um.
+The sites move with the die only if the outline changes, and then by the
+same rule.
+
+7.4 Static IR drop
+------------------
+
+The static drop limit is 3% of the supply per rail in all. Since the drops
+of the two levels add, the limit is divided as listed below, at the supply of
+sign-off's power corner (0.70 V at the typical corner).
+
+=====  =====  =====  ===========================  ==============================
+Level  Share  Drop   Fed at                       Measured by
+=====  =====  =====  ===========================  ==============================
+lane   1%     7 mV   its M6 supply pins           lane sign-off, ``ir`` check
+top    2%     14 mV  the bump sites of 7.3        top sign-off, ``ir`` check
+total  3%     21 mV                               sum of the two figures
+=====  =====  =====  ===========================  ==============================
+
+Each SRAM counts 4 mW. For sizing the grid a planning figure of 150 mW for
+the whole block is used, 32 mW of it from the eight SRAMs, which is about
+2.3 W/mm2. This is an estimate, not a run's result. It gives 214 mA per rail
+and about 12 mA per bump site. The power and drop figures come from the
+first sign-off runs.
+
+8 Scan
+======
+
+Scan is full scan with muxed-D flops (SDFH). ASAP7's SDFHx1 has only an
+inverted output, so every chain inverts at each flop, and the scan shift
+simulation predicts each chain's polarity from its length. There are 20
+chains, listed below.
+
+===============  ====================  ====================  ===========================
+Chain            Top scan port bit     Root                  Registers
+===============  ====================  ====================  ===========================
+0 to 3           0 to 3                top, ``pclk`` branch  top's own, APB included
+4 + 2p, 5 + 2p   4 + 2p, 5 + 2p        lane p                lane p, through its scan
+                                                             ports 0 and 1
+===============  ====================  ====================  ===========================
+
+The chains follow these rules:
+
+- Chains are stitched by placement, in nearest-neighbour order after global
+  placement, from their ``scan_in`` pin to their ``scan_out`` pin. The chains
+  of one level differ in length by at most one flop.
+- A chain stays within one root, or crosses to another through a lockup
+  latch (DLLx1, transparent while its clock is low). Lane chains never leave
+  their lane. In the top a chain that passes from the rate root's registers
+  to the ``pclk`` branch does so through a lockup latch.
+- No chain ends on a synchronizer's first stage.
+- Registers clocked ahead of a test multiplexer (the select synchronizers
+  of the rate multiplexers) and the reset synchronizers' flops are not
+  scanned.
+- Clock gates inferred in synthesis take their test enable from
+  ``scan_en``. Root gates take it from ``test_mode``.
+
+In ``shift`` every register sees ``scan_clk`` at 100 MHz through its root,
+and the reset synchronizers are bypassed. Chain lengths come from trial
+synthesis.
+
+9 Verification plan
+===================
+
+9.1 Model and test cases
+------------------------
+
+The bit-exact reference model comes before the RTL and implements sections
+3 to 6 of the interface specification. It writes the test cases that both
+benches read, and its convergence runs on band-limited noise at 0.5 and 0.9
+of the Nyquist frequency show that the delays settle from a known skew set.
+They are recorded in the model convergence record.
+
+9.2 Bench runs
+--------------
+
+The self-checking top-level testbench is written from the interface
+specification by an author other than the RTL's, and checks every valid
+output row, register read and estimator update against the model. Its runs
+are listed below by their ``+test`` names.
+
+=================  ==========================================================
+Run                Content
+=================  ==========================================================
+``workload``       sustained rate A traffic on the model's estimator case,
+                   every delay update against the model, prints the
+                   throughput, update interval and latency figures and gives
+                   the activity for power
+``rate_b``         sustained traffic at rate B after a switch
+``switch``         A to B and back under traffic with random clock phases,
+                   the ADC model changing rate only when software tells it
+``clipped``        clipped input, accumulators against the model
+``gaps``           random ``adc_valid`` gaps
+``lane_enable``    ``LANE_EN`` bits cleared and set under traffic, during
+                   capture and estimation, and ``SHOT``
+``presetn``        ``presetn`` alone at rate B, in traffic, in each cycle of an
+                   access and in a switch
+``rst_n``          ``rst_n`` alone in traffic, in each cycle of an access, in
+                   a switch and at rate B
+``resets``         both resets at minimum length, together, from random start
+                   states at either rate and in a switch
+``apb``            every access outcome of interface specification 6.1, and
+                   accesses ending in each of the first three ``pclk`` cycles
+                   after ``presetn``
+=================  ==========================================================
+
+The lane has a short bench of its own that runs both rates and sweeps the
+delay over its range against the model.
+
+9.3 Own scripts
+---------------
+
+The project's own scripts cover what sign-off does not measure. Each fails
+when it cannot run.
+
+==========================  ==================================================
+Script                      Checks
+==========================  ==================================================
+scan shift                  a pattern through each of the 20 chains on the
+                            final netlists, with the chain's polarity
+four-state                  Icarus run in which no control output is unknown
+                            after reset
+flat timing                 the whole hierarchy in every mode and corner, with
+                            a nonzero count of timed endpoints per mode
+insertion and skew          section 4.4 in every mode at SS and FF, the
+                            ``pclk`` registers included in ``shift``
+floorplan and scan (CI)     lane utilization, channel widths, keep-outs, pin
+                            sides, macro orientation, chains, routing layers
+SLVT share                  at most 25% of the cells of each level
+switch simulation           routed netlists with delays, completion within
+                            64 ``clk_rb`` cycles, no root pulse under 450 ps
+==========================  ==================================================
+
+9.4 Sign-off
+------------
+
+``signoff`` is configured for ``skeq_lane`` and for ``skeq``, and runs the
+lane first. CI runs ``signoff run --only lock,design,bench`` with mutants,
+``signoff run --early`` on each level, and the flow through global
+placement of the lane. The full rebuild runs every level to GDS, then the
+sign-off command and the scripts above. The design is signed off when one
+such run gives SIGNOFF PASS at every level and those scripts pass.
+
+10 Known risks
+==============
+
+The risks below are open until the runs named measure them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Risk
+     - Measure taken
+     - Measured by
+   * - 192 Horner multiplies per cycle at 1 GHz with at most 25% SLVT,
+       at 62% utilization
+     - two-stage Horner step, hierarchical synthesis keeping the Farrow
+       unit, repair swapping to SLVT only by slack
+     - lane trial synthesis and placement, SLVT share script
+   * - 256-bit buses into every lane
+     - ring order, slot-ordered pins, feed registers beside each lane's
+       port edge
+     - top placement and routing
+   * - nine roots holding skew behind their multiplexers in all three modes
+     - identical root cells, balanced H-tree, top root matched to the lanes
+     - insertion and skew script, flat timing
+   * - static drop on thin M8 and M9 at the planning power density
+     - 40 um bump pitch, six source points a site, wider straps as reserve
+     - top sign-off ``ir`` check
+   * - SRAM read and hold paths on a typical-only timing model
+     - 10% derate, pins facing a channel with room for hold buffers
+     - sign-off timing, figures marked as estimates
+   * - top's control registers and ``out_valid`` while the top's root gate
+       is closed in reset
+     - gate opens two cycles before the synchronized reset deasserts
+     - four-state script, bench run ``resets``
