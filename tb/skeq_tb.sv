@@ -1,0 +1,1751 @@
+// ============================================================================
+// skeq_tb.sv : self-checking testbench of the skeq top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module skeq_tb;
+  import skeq_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map and bench limits
+  // ==========================================================================
+  localparam logic [11:0] ADDR_CTRL       = 12'h000;
+  localparam logic [11:0] ADDR_STEP       = 12'h004;
+  localparam logic [11:0] ADDR_LANE_EN    = 12'h008;
+  localparam logic [11:0] ADDR_EST_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_RATE       = 12'h010;
+  localparam logic [11:0] ADDR_STATUS     = 12'h014;
+  localparam logic [11:0] ADDR_DELAY      = 12'h020;
+  localparam logic [11:0] ADDR_ACC        = 12'h040;
+
+  localparam logic [31:0] CTRL_RUN   = 32'h1;
+  localparam logic [31:0] CTRL_SHOT  = 32'h2;
+  localparam logic [31:0] CTRL_ADAPT = 32'h4;
+
+  localparam logic [31:0] STATUS_RATE_A     = 32'h01;
+  localparam logic [31:0] STATUS_RATE_B     = 32'h02;
+  localparam logic [31:0] STATUS_SWITCHING  = 32'h04;
+  localparam logic [31:0] STATUS_RATE_RESET = 32'h08;
+  localparam logic [31:0] STATUS_HOLD       = 32'h10;
+
+  localparam int  MAX_LINES       = 32768;
+  localparam int  MAX_UPDATES     = 8;
+  localparam int  RING            = 64;
+  localparam int  APB_TIMEOUT     = 400;
+  localparam real DRIVE_NS        = 0.1;
+  localparam real APB_DRIVE_NS    = 1.0;
+  localparam real SWITCH_LIMIT_NS = 85.3;
+  localparam real RST_MIN_NS      = 60.0;
+  localparam real PRESETN_MIN_NS  = 30.0;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [511:0] adc_data;
+  logic         adc_valid;
+  logic [639:0] out_data;
+  logic         out_valid;
+  logic         clk_ra;
+  logic         clk_rb;
+  logic         scan_clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [11:0]  paddr;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  skeq dut (
+    .adc_data  (adc_data),
+    .adc_valid (adc_valid),
+    .out_data  (out_data),
+    .out_valid (out_valid),
+    .clk_ra    (clk_ra),
+    .clk_rb    (clk_rb),
+    .scan_clk  (scan_clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options and bench state
+  // ==========================================================================
+  // Variables that several processes share are marked public, because Verilator's
+  // life analysis otherwise carries a constant across a wait inside a branch.
+  string           test_name = "workload";
+  string           case_name = "";
+  int              seed = 1;
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  real             ra_period_ns = 1.0;
+  real             rb_period_ns = 1.33334;
+  real             pclk_period_ns = 10.0;
+  real             ra_phase_ns = 0.0;
+  real             rb_phase_ns = 0.0;
+  real             pclk_phase_ns = 0.0;
+  real             watchdog_ns = 200000.0;
+  bit              config_done /* verilator public_flat_rw */ = 1'b0;
+  bit              rb_paused /* verilator public_flat_rw */ = 1'b0;
+  int              errors /* verilator public_flat_rw */ = 0;
+  int              error_prints /* verilator public_flat_rw */ = 0;
+
+  function automatic int unsigned random_word();
+    longint unsigned value;
+
+    value = next_random(random_state);
+    return value[47:16];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (error_prints < 40) begin
+      error_prints = error_prints + 1;
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    clk_ra = 1'b0;
+    wait (config_done);
+    #(ra_phase_ns);
+    forever begin
+      clk_ra = 1'b1;
+      #(ra_period_ns / 2.0);
+      clk_ra = 1'b0;
+      #(ra_period_ns / 2.0);
+    end
+  end
+
+  // clk_rb can be stopped low to hold a rate switch at its last step
+  initial begin
+    clk_rb = 1'b0;
+    wait (config_done);
+    #(rb_phase_ns);
+    forever begin
+      if (rb_paused) begin
+        wait (!rb_paused);
+      end
+      clk_rb = 1'b1;
+      #(rb_period_ns / 2.0);
+      clk_rb = 1'b0;
+      #(rb_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    wait (config_done);
+    #(pclk_phase_ns);
+    forever begin
+      pclk = 1'b1;
+      #(pclk_period_ns / 2.0);
+      pclk = 1'b0;
+      #(pclk_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    wait (config_done);
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog: run %s still going at %0.1f ns", test_name, $realtime);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  logic [515:0] case_input   [MAX_LINES];
+  logic [639:0] case_output  [MAX_LINES];
+  logic [11:0]  case_delays  [8];
+  logic [31:0]  case_control [4];
+  logic [31:0]  case_acc     [8 * MAX_UPDATES];
+  logic [11:0]  case_after   [8 * MAX_UPDATES];
+  int           case_lines /* verilator public_flat_rw */ = 0;
+  int           case_rows /* verilator public_flat_rw */ = 0;
+  int           case_updates /* verilator public_flat_rw */ = 0;
+  int           case_row_line [MAX_LINES];
+  longint       case_line_edge [MAX_LINES];
+
+  task automatic load_case(input string name);
+    string folder;
+    int    expected_rows;
+
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < MAX_LINES; i++) begin
+      case_input[i] = '1;
+      case_output[i] = '1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      case_control[i] = '1;
+    end
+    $readmemh({folder, "input.hex"}, case_input);
+    $readmemh({folder, "output.hex"}, case_output);
+    $readmemh({folder, "delays.hex"}, case_delays);
+    $readmemh({folder, "control.hex"}, case_control);
+
+    case_lines = 0;
+    while (case_lines < MAX_LINES && case_input[case_lines][515:513] == 3'b000) begin
+      case_lines = case_lines + 1;
+    end
+    case_rows = 0;
+    while (case_rows < MAX_LINES && case_output[case_rows] != '1) begin
+      case_rows = case_rows + 1;
+    end
+    case_updates = int'(case_control[3]);
+    if (case_lines == 0 || case_rows == 0 || case_control[3] === '1) begin
+      fail({"case ", name, " is missing or empty"});
+      $display("BENCH FAIL case %s cannot be read", name);
+      $finish;
+    end
+    if (case_updates > MAX_UPDATES) begin
+      fail($sformatf("case %s covers %0d updates, the bench holds %0d", name, case_updates, MAX_UPDATES));
+      case_updates = MAX_UPDATES;
+    end
+    if (case_updates > 0) begin
+      $readmemh({folder, "acc.hex"}, case_acc);
+      $readmemh({folder, "delays_after.hex"}, case_after);
+    end
+
+    // Valid output rows are those whose input row and the row before it are valid
+    expected_rows = 0;
+    for (int j = 1; j < case_lines; j++) begin
+      if (case_input[j][512] && case_input[j - 1][512]) begin
+        case_row_line[expected_rows] = j;
+        expected_rows = expected_rows + 1;
+      end
+    end
+    if (expected_rows != case_rows) begin
+      fail($sformatf("case %s: output.hex has %0d rows, the input's valid rows give %0d",
+                     name, case_rows, expected_rows));
+    end
+    $display("case %s: %0d input rows, %0d output rows, %0d updates, CTRL %h STEP %h LANE_EN %h",
+             name, case_lines, case_rows, case_updates, case_control[0], case_control[1], case_control[2]);
+  endtask
+
+  // ==========================================================================
+  // ADC model and rate-side bookkeeping
+  // ==========================================================================
+  typedef enum int {TRAFFIC_IDLE, TRAFFIC_RANDOM, TRAFFIC_CASE} traffic_t;
+
+  traffic_t     traffic /* verilator public_flat_rw */ = TRAFFIC_IDLE;
+  int           valid_permille /* verilator public_flat_rw */ = 1000;
+  int           case_pointer /* verilator public_flat_rw */ = 0;
+  bit           case_done /* verilator public_flat_rw */ = 1'b0;
+  bit           adc_rate /* verilator public_flat_rw */ = 1'b0;
+  longint       edge_count /* verilator public_flat_rw */ = 0;
+  logic [511:0] ring_data  [RING] = '{default: '0};
+  bit           ring_valid [RING] = '{default: 1'b0};
+  real          ring_time  [RING] = '{default: 0.0};
+  event         rate_tick;
+
+  function automatic int ring_index(input longint edge_number);
+    return int'(edge_number & longint'(RING - 1));
+  endfunction
+
+  function automatic logic [511:0] random_row();
+    logic [511:0] row;
+
+    for (int i = 0; i < 16; i++) begin
+      row[32 * i +: 32] = random_word();
+    end
+    return row;
+  endfunction
+
+  // Drives the row that the next edge registers
+  task automatic drive_next_row();
+    logic [511:0] row;
+    bit           valid;
+    int           slot;
+
+    row = random_row();
+    valid = 1'b0;
+    if (traffic == TRAFFIC_RANDOM) begin
+      valid = random_range(0, 999) < valid_permille;
+    end else if (traffic == TRAFFIC_CASE) begin
+      if (case_pointer < case_lines) begin
+        row = case_input[case_pointer][511:0];
+        valid = case_input[case_pointer][512];
+        case_line_edge[case_pointer] = edge_count + 1;
+        case_pointer = case_pointer + 1;
+      end else begin
+        traffic = TRAFFIC_IDLE;
+        case_done = 1'b1;
+      end
+    end
+    adc_data = row;
+    adc_valid = valid;
+    slot = ring_index(edge_count + 1);
+    ring_data[slot] = row;
+    ring_valid[slot] = valid;
+  endtask
+
+  task automatic rate_edge();
+    edge_count = edge_count + 1;
+    ring_time[ring_index(edge_count)] = $realtime;
+    #(DRIVE_NS);
+    drive_next_row();
+  endtask
+
+  always @(posedge clk_ra) begin
+    if (config_done && !adc_rate) begin
+      rate_edge();
+    end
+  end
+
+  always @(posedge clk_rb) begin
+    if (config_done && adc_rate) begin
+      rate_edge();
+    end
+  end
+
+  always @(negedge clk_ra) begin
+    if (config_done && !adc_rate) begin
+      rate_sample();
+    end
+  end
+
+  always @(negedge clk_rb) begin
+    if (config_done && adc_rate) begin
+      rate_sample();
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(rate_tick);
+  endtask
+
+  // ==========================================================================
+  // Quiet windows: out_valid must be low within 12 cycles of these
+  // ==========================================================================
+  localparam int QUIET_SLOTS = 16;
+  localparam real NEVER = 1.0e30;
+
+  real quiet_from [QUIET_SLOTS] = '{default: NEVER};
+  real quiet_to   [QUIET_SLOTS] = '{default: NEVER};
+  int  quiet_next /* verilator public_flat_rw */ = 0;
+  int  hold_window /* verilator public_flat_rw */ = -1;
+  int  lane_window /* verilator public_flat_rw */ = -1;
+  real settle_until /* verilator public_flat_rw */ = NEVER;
+
+  function automatic int open_quiet(input real from_ns);
+    int slot;
+
+    slot = quiet_next;
+    quiet_next = (quiet_next + 1) % QUIET_SLOTS;
+    quiet_from[slot] = from_ns;
+    quiet_to[slot] = NEVER;
+    return slot;
+  endfunction
+
+  function automatic bit quiet_overlaps(input real from_ns, input real to_ns);
+    for (int i = 0; i < QUIET_SLOTS; i++) begin
+      if (quiet_from[i] <= to_ns && quiet_to[i] >= from_ns) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Margin for the hold or a reset to cross into the rate domain
+  function automatic real sync_margin_ns();
+    return 6.0 * rb_period_ns;
+  endfunction
+
+  task automatic hold_starts(input real from_ns);
+    settle_until = NEVER;
+    if (hold_window < 0) begin
+      hold_window = open_quiet(from_ns);
+    end
+  endtask
+
+  task automatic hold_ends(input real to_ns);
+    if (hold_window >= 0) begin
+      quiet_to[hold_window] = to_ns;
+      hold_window = -1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Reference data path and estimator
+  // ==========================================================================
+  logic [79:0] ref_delays /* verilator public_flat_rw */ = '0;
+  logic [79:0] pending_delays /* verilator public_flat_rw */ = '0;
+  longint      pending_edge /* verilator public_flat_rw */ = 0;
+  bit          pending_valid /* verilator public_flat_rw */ = 1'b0;
+
+  function automatic logic [639:0] expected_row(input logic [511:0] history, input logic [511:0] current,
+                                                input logic [79:0] delays);
+    logic [1023:0] window;
+    logic [639:0]  row;
+
+    window = {current, history};
+    for (int k = 0; k < 64; k++) begin
+      row[10 * k +: 10] = farrow_sample(window[8 * (55 + k) +: 8], window[8 * (56 + k) +: 8],
+                                        window[8 * (57 + k) +: 8], window[8 * (58 + k) +: 8],
+                                        delays[10 * (k % 8) +: 10]);
+    end
+    return row;
+  endfunction
+
+  typedef enum int {EST_IDLE, EST_CAPTURE, EST_ESTIMATE} est_phase_t;
+
+  est_phase_t  est_phase /* verilator public_flat_rw */ = EST_IDLE;
+  int          est_count /* verilator public_flat_rw */ = 0;
+  longint      est_capture_end /* verilator public_flat_rw */ = 0;
+  int          est_samples [16384];
+  int          est_acc [8] = '{default: 0};
+  int          est_acc_register [8] = '{default: 0};
+  logic [79:0] est_delay_register /* verilator public_flat_rw */ = '0;
+  int          est_updates /* verilator public_flat_rw */ = 0;
+  longint      est_update_edge [$];
+  bit          est_ambiguous /* verilator public_flat_rw */ = 1'b0;
+  bit          est_run /* verilator public_flat_rw */ = 1'b0;
+  bit          est_shot /* verilator public_flat_rw */ = 1'b0;
+  bit          est_adapt /* verilator public_flat_rw */ = 1'b0;
+  int          est_step /* verilator public_flat_rw */ = 1;
+
+  task automatic est_reset();
+    est_phase = EST_IDLE;
+    est_count = 0;
+    est_updates = 0;
+    est_ambiguous = 1'b0;
+    est_update_edge.delete();
+    est_run = 1'b0;
+    est_shot = 1'b0;
+    est_adapt = 1'b0;
+    est_step = 1;
+    for (int p = 0; p < 8; p++) begin
+      est_acc_register[p] = 0;
+    end
+    est_delay_register = '0;
+    ref_delays = '0;
+    pending_valid = 1'b0;
+  endtask
+
+  // A hold, a disabled lane or a cleared RUN abandons the block in progress. Near the
+  // end of the estimation the bench cannot tell which side of the update the DUT sees.
+  task automatic est_abandon();
+    if (est_phase == EST_ESTIMATE && edge_count > est_capture_end + 4096 - 200) begin
+      est_ambiguous = 1'b1;
+    end
+    if (est_phase != EST_IDLE) begin
+      est_phase = (est_run || est_shot) ? EST_CAPTURE : EST_IDLE;
+      est_count = 0;
+    end
+  endtask
+
+  task automatic est_block_sums();
+    for (int p = 0; p < 8; p++) begin
+      est_acc[p] = 0;
+    end
+    for (int i = 8; i <= 16375; i++) begin
+      est_acc[i % 8] = est_acc[i % 8] + est_samples[i] * (est_samples[i + 1] - est_samples[i - 1]);
+    end
+  endtask
+
+  task automatic est_update(input longint edge_number);
+    logic [79:0] next_delays;
+
+    for (int p = 0; p < 8; p++) begin
+      est_acc_register[p] = est_acc[p];
+    end
+    est_updates = est_updates + 1;
+    est_update_edge.push_back(edge_number);
+    if (est_adapt) begin
+      next_delays = est_delay_register;
+      for (int p = 1; p < 8; p++) begin
+        next_delays[10 * p +: 10] = stepped_delay(est_delay_register[10 * p +: 10], est_acc[p] - est_acc[0],
+                                                  est_step);
+      end
+      est_delay_register = next_delays;
+      // The delay registers change in the next cycle and reach rows 10 cycles later
+      pending_delays = next_delays;
+      pending_edge = edge_number + 11;
+      pending_valid = 1'b1;
+    end
+    est_shot = 1'b0;
+    est_phase = est_run ? EST_CAPTURE : EST_IDLE;
+    est_count = 0;
+  endtask
+
+  task automatic est_cycle(input longint edge_number, input bit valid, input logic [639:0] row);
+    if (est_phase == EST_IDLE && (est_run || est_shot)) begin
+      est_phase = EST_CAPTURE;
+      est_count = 0;
+    end
+    if (est_phase == EST_CAPTURE) begin
+      if (valid) begin
+        for (int k = 0; k < 64; k++) begin
+          est_samples[64 * est_count + k] = capture_sample(row[10 * k +: 10]);
+        end
+        est_count = est_count + 1;
+        if (est_count == 256) begin
+          est_capture_end = edge_number;
+          est_block_sums();
+          est_phase = EST_ESTIMATE;
+        end
+      end else begin
+        est_count = 0;
+      end
+    end else if (est_phase == EST_ESTIMATE) begin
+      if (edge_number == est_capture_end + 4096) begin
+        est_update(edge_number);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Output monitor
+  // ==========================================================================
+  bit          checking /* verilator public_flat_rw */ = 1'b0;
+  bit          case_active /* verilator public_flat_rw */ = 1'b0;
+  int          valid_rows /* verilator public_flat_rw */ = 0;
+  int          checked_rows /* verilator public_flat_rw */ = 0;
+  int          case_rows_seen /* verilator public_flat_rw */ = 0;
+  int          worst_latency /* verilator public_flat_rw */ = 0;
+  longint      first_valid_edge /* verilator public_flat_rw */ = 0;
+  longint      last_valid_edge /* verilator public_flat_rw */ = 0;
+  logic [79:0] seen_delays /* verilator public_flat_rw */ = '0;
+  longint      delay_change_edge [$];
+
+  task automatic rate_sample();
+    longint       t;
+    int           current_slot;
+    int           history_slot;
+    bit           inputs_valid;
+    bit           quiet;
+    logic [639:0] expected;
+    int           line;
+    int           latency;
+
+    t = edge_count;
+    if (checking && t > 12) begin
+      if (pending_valid && t >= pending_edge) begin
+        ref_delays = pending_delays;
+        pending_valid = 1'b0;
+      end
+      current_slot = ring_index(t - 11);
+      history_slot = ring_index(t - 12);
+      inputs_valid = ring_valid[current_slot] && ring_valid[history_slot];
+      quiet = quiet_overlaps(ring_time[current_slot], ring_time[ring_index(t)]);
+
+      if (out_valid === 1'b1) begin
+        valid_rows = valid_rows + 1;
+        if (quiet) begin
+          fail("out_valid high within 12 cycles of the hold, a disabled lane or a rate-domain reset");
+        end
+        if (!inputs_valid) begin
+          fail("out_valid high without valid input rows registered 12 and 11 cycles before");
+        end else begin
+          expected = expected_row(ring_data[history_slot], ring_data[current_slot], ref_delays);
+          checked_rows = checked_rows + 1;
+          if (out_data !== expected) begin
+            fail($sformatf("output row at edge %0d differs from the reference: got %h expected %h",
+                           t, out_data, expected));
+          end
+        end
+
+        if (case_active) begin
+          if (case_rows_seen >= case_rows) begin
+            fail("more valid output rows than output.hex holds");
+          end else begin
+            if (out_data !== case_output[case_rows_seen]) begin
+              fail($sformatf("output row %0d differs from output.hex: got %h expected %h",
+                             case_rows_seen, out_data, case_output[case_rows_seen]));
+            end
+            line = case_row_line[case_rows_seen];
+            latency = int'(t - case_line_edge[line - 1]);
+            if (latency > worst_latency) begin
+              worst_latency = latency;
+            end
+            if (case_rows_seen == 0) begin
+              first_valid_edge = t;
+            end
+            last_valid_edge = t;
+
+            // Port view of a delay update: the first row that the old delays no longer explain
+            if (out_data !== expected_row(ring_data[history_slot], ring_data[current_slot], seen_delays)) begin
+              if (out_data === expected_row(ring_data[history_slot], ring_data[current_slot], ref_delays)) begin
+                delay_change_edge.push_back(t);
+                seen_delays = ref_delays;
+              end
+            end
+          end
+          case_rows_seen = case_rows_seen + 1;
+        end
+      end else begin
+        if (out_valid !== 1'b0) begin
+          fail("out_valid is neither 0 nor 1");
+        end
+        if (inputs_valid && !quiet && ring_time[history_slot] > settle_until) begin
+          fail($sformatf("no valid output row at edge %0d after two consecutive valid input rows", t));
+        end
+      end
+      est_cycle(t, out_valid === 1'b1, out_data);
+    end
+    ->rate_tick;
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  bit  apb_abort_on_presetn /* verilator public_flat_rw */ = 1'b0;
+  real presetn_rise_ns /* verilator public_flat_rw */ = 0.0;
+  real apb_start_ns /* verilator public_flat_rw */ = 0.0;
+  real apb_end_ns /* verilator public_flat_rw */ = 0.0;
+  int  apb_accesses /* verilator public_flat_rw */ = 0;
+
+  // Result of an access that runs beside the main sequence
+  bit          background_done /* verilator public_flat_rw */ = 1'b0;
+  bit          background_ready /* verilator public_flat_rw */ = 1'b0;
+  bit          background_error /* verilator public_flat_rw */ = 1'b0;
+  bit          background_lost /* verilator public_flat_rw */ = 1'b0;
+  logic [31:0] background_data /* verilator public_flat_rw */ = '0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output bit lost,
+                            output int waits);
+    bit          ready_seen;
+    bit          error_seen;
+    logic [31:0] data_seen;
+
+    read_data = '0;
+    error = 1'b0;
+    lost = 1'b0;
+    waits = 0;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    if (apb_abort_on_presetn && !presetn) begin
+      lost = 1'b1;
+      return;
+    end
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write_data;
+    apb_start_ns = $realtime;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort_on_presetn && !presetn) begin
+        psel = 1'b0;
+        penable = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+      ready_seen = pready;
+      error_seen = pslverr;
+      data_seen = prdata;
+      @(posedge pclk);
+      if (ready_seen) begin
+        break;
+      end
+      waits = waits + 1;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never completed", address));
+        psel = 1'b0;
+        penable = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    apb_end_ns = $realtime;
+    apb_accesses = apb_accesses + 1;
+    read_data = data_seen;
+    error = error_seen;
+    #(APB_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // pready stays low from the moment presetn falls
+  bit apb_judging /* verilator public_flat_rw */ = 1'b0;
+
+  always @(posedge pclk) begin
+    apb_judging <= config_done;
+  end
+
+  always @(negedge pclk) begin
+    if (apb_judging && !presetn && pready !== 1'b0) begin
+      fail("pready high while presetn is asserted");
+    end
+  end
+
+  always @(negedge presetn) begin
+    #(0.2);
+    if (apb_judging && !presetn && pready !== 1'b0) begin
+      fail("pready high just after presetn fell");
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    bit          lost;
+    int          waits;
+
+    apb_access(1'b1, address, data, read_data, error, lost, waits);
+    if (error || lost) begin
+      fail($sformatf("write of %h to %h: PSLVERR %0d, lost %0d", data, address, error, lost));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit lost;
+    int waits;
+
+    apb_access(1'b0, address, '0, data, error, lost, waits);
+    if (error || lost) begin
+      fail($sformatf("read of %h: PSLVERR %0d, lost %0d", address, error, lost));
+    end
+    if ((address == ADDR_RATE || address == ADDR_STATUS) && waits != 0 && !lost &&
+        apb_start_ns > presetn_rise_ns + 5.0 * pclk_period_ns) begin
+      fail($sformatf("read of %h took %0d wait cycles, expected none", address, waits));
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                           input string name);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input string name);
+    logic [31:0] read_data;
+    bit          error;
+    bit          lost;
+    int          waits;
+
+    apb_access(write, address, data, read_data, error, lost, waits);
+    if (lost || !error) begin
+      fail($sformatf("%s: expected PSLVERR, got PSLVERR %0d lost %0d", name, error, lost));
+    end
+    if (!write && read_data !== '0) begin
+      fail($sformatf("%s: read data %h with PSLVERR, expected 0", name, read_data));
+    end
+  endtask
+
+  // Register writes that the reference follows
+  task automatic write_ctrl(input logic [31:0] value);
+    reg_write(ADDR_CTRL, value);
+    est_run = value[0];
+    est_adapt = value[2];
+    if (value[1]) begin
+      est_shot = 1'b1;
+    end
+    if (!est_run && !est_shot) begin
+      est_abandon();
+      est_phase = EST_IDLE;
+    end
+  endtask
+
+  task automatic write_step(input int value);
+    reg_write(ADDR_STEP, value);
+    est_step = value;
+  endtask
+
+  task automatic write_delay(input int lane, input logic [9:0] value);
+    reg_write(ADDR_DELAY + 12'(4 * lane), {22'b0, value});
+    ref_delays[10 * lane +: 10] = value;
+    est_delay_register[10 * lane +: 10] = value;
+  endtask
+
+  // ==========================================================================
+  // Resets, hold and rate switch
+  // ==========================================================================
+  task automatic rate_reset_starts();
+    hold_starts($realtime + sync_margin_ns());
+    est_reset();
+  endtask
+
+  task automatic pulse_rst_n(input real length_ns);
+    rst_n = 1'b0;
+    rate_reset_starts();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(input real length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+    presetn_rise_ns = $realtime;
+  endtask
+
+  // Accesses to rate registers fail until STATUS.RATE_RESET clears
+  task automatic wait_rate_domain();
+    real seen_ns;
+
+    wait_status(STATUS_RATE_RESET, 32'h0, "the rate domain out of reset", seen_ns);
+  endtask
+
+  task automatic release_hold();
+    hold_ends($realtime);
+    reg_write(ADDR_RATE, {30'b0, 1'b0, adc_rate});
+    settle_until = apb_end_ns + sync_margin_ns();
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input string what,
+                             output real seen_ns);
+    logic [31:0] data;
+    int          polls;
+
+    polls = 0;
+    seen_ns = 0.0;
+    forever begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & mask) == expected) begin
+        seen_ns = apb_end_ns;
+        break;
+      end
+      polls = polls + 1;
+      if (polls > 200) begin
+        fail($sformatf("STATUS never showed %s (last %h)", what, data));
+        break;
+      end
+    end
+  endtask
+
+  real worst_switch_ns = 0.0;
+  int  switches_measured = 0;
+
+  // Software order: request, wait for the new side, move the ADC model, then clear the hold
+  task automatic switch_rate(input bit target, input bit measure);
+    real written_ns;
+    real seen_ns;
+
+    settle_until = NEVER;
+    est_abandon();
+    reg_write(ADDR_RATE, {30'b0, 1'(random_range(0, 1)), target});
+    written_ns = apb_end_ns;
+    hold_starts(written_ns + sync_margin_ns());
+    wait_status(STATUS_RATE_A | STATUS_RATE_B | STATUS_SWITCHING | STATUS_HOLD,
+                (target ? STATUS_RATE_B : STATUS_RATE_A) | STATUS_HOLD,
+                target ? "rate B" : "rate A", seen_ns);
+    if (measure) begin
+      switches_measured = switches_measured + 1;
+      if (seen_ns - written_ns > worst_switch_ns) begin
+        worst_switch_ns = seen_ns - written_ns;
+      end
+      $display("switch to rate %s seen in STATUS %0.1f ns after the write", target ? "B" : "A",
+               seen_ns - written_ns);
+      // STATUS lags the roots by its synchronizer and one polling read
+      if (seen_ns - written_ns > SWITCH_LIMIT_NS + 6.0 * pclk_period_ns) begin
+        fail($sformatf("switch took %0.1f ns to show in STATUS", seen_ns - written_ns));
+      end
+    end
+    adc_rate = target;
+    wait_cycles(4);
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+  task automatic power_on_reset(input real rst_length_ns, input real presetn_length_ns, input real presetn_offset_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        #(presetn_offset_ns + presetn_length_ns);
+        presetn = 1'b1;
+        presetn_rise_ns = $realtime;
+      end
+      begin
+        #(rst_length_ns);
+        rst_n = 1'b1;
+      end
+    join
+    est_reset();
+    hold_starts(0.0);
+    adc_rate = 1'b0;
+    checking = 1'b1;
+    wait_rate_domain();
+  endtask
+
+  task automatic check_reset_values(input string when);
+    reg_check(ADDR_CTRL, 32'h7, 32'h0, {"CTRL ", when});
+    reg_check(ADDR_STEP, 32'hF, 32'h1, {"STEP ", when});
+    reg_check(ADDR_LANE_EN, 32'hFF, 32'hFF, {"LANE_EN ", when});
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0001, 32'h0, {"EST_STATUS ", when});
+    reg_check(ADDR_RATE, 32'h3, 32'h2, {"RATE ", when});
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, {"STATUS ", when});
+    for (int p = 0; p < 8; p++) begin
+      reg_check(ADDR_DELAY + 12'(4 * p), 32'h3FF, 32'h0, $sformatf("DELAY[%0d] %s", p, when));
+      reg_check(ADDR_ACC + 12'(4 * p), 32'hFFFF_FFFF, 32'h0, $sformatf("ACC[%0d] %s", p, when));
+    end
+  endtask
+
+  task automatic program_random(input logic [31:0] control, input bit nonzero_delays);
+    write_step(random_range(1, 15));
+    for (int p = 0; p < 8; p++) begin
+      write_delay(p, nonzero_delays ? 10'(random_range(-512, 511)) : 10'd0);
+    end
+    write_ctrl(control);
+  endtask
+
+  task automatic start_random_traffic(input int permille);
+    valid_permille = permille;
+    traffic = TRAFFIC_RANDOM;
+  endtask
+
+  // Reads and checks the estimator registers after the reference's update
+  task automatic check_update(input int number, input bit against_case);
+    logic [31:0] data;
+    int          polls;
+    longint      due;
+
+    polls = 0;
+    while (est_updates < number) begin
+      wait_cycles(1);
+      polls = polls + 1;
+      if (polls > 3 * 4352 + 4000) begin
+        fail($sformatf("the reference reached no update %0d", number));
+        return;
+      end
+    end
+    due = est_update_edge[number - 1] + 40;
+    while (edge_count < due) begin
+      wait_cycles(1);
+    end
+    polls = 0;
+    forever begin
+      reg_read(ADDR_EST_STATUS, data);
+      if (data[31:16] >= 16'(number) || polls > 20) begin
+        break;
+      end
+      polls = polls + 1;
+    end
+    if (data[31:16] !== 16'(number)) begin
+      fail($sformatf("EST_STATUS.UPDATES reads %0d, expected %0d", data[31:16], number));
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read(ADDR_ACC + 12'(4 * p), data);
+      if (data !== est_acc_register[p]) begin
+        fail($sformatf("update %0d: ACC[%0d] reads %0d, reference %0d", number, p, $signed(data),
+                       est_acc_register[p]));
+      end
+      if (against_case && data !== case_acc[8 * (number - 1) + p]) begin
+        fail($sformatf("update %0d: ACC[%0d] reads %0d, acc.hex %0d", number, p, $signed(data),
+                       $signed(case_acc[8 * (number - 1) + p])));
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read(ADDR_DELAY + 12'(4 * p), data);
+      if (data[9:0] !== est_delay_register[10 * p +: 10]) begin
+        fail($sformatf("update %0d: DELAY[%0d] reads %0d, reference %0d", number, p, $signed(data[9:0]),
+                       $signed(est_delay_register[10 * p +: 10])));
+      end
+      if (against_case && data[9:0] !== case_after[8 * (number - 1) + p][9:0]) begin
+        fail($sformatf("update %0d: DELAY[%0d] reads %0d, delays_after.hex %0d", number, p,
+                       $signed(data[9:0]), $signed(case_after[8 * (number - 1) + p][9:0])));
+      end
+    end
+    $display("update %0d checked at edge %0d", number, edge_count);
+  endtask
+
+  task automatic check_update_count(input string when);
+
+    if (est_ambiguous) begin
+      $display("EST_STATUS.UPDATES not compared %s: a block was abandoned near its update", when);
+    end else begin
+      reg_check(ADDR_EST_STATUS, 32'hFFFF_0000, {16'(est_updates), 16'h0}, {"EST_STATUS.UPDATES ", when});
+    end
+  endtask
+
+  task automatic print_figure(input string name, input real value);
+    if (value == real'(longint'(value))) begin
+      $display("FIGURE %s %0d", name, longint'(value));
+    end else begin
+      $display("FIGURE %s %0.3f", name, value);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs on model cases: workload, rate_b, gaps, clipped
+  // ==========================================================================
+  task automatic run_case(input bit rate_b, input bit continuous);
+    int  interval;
+    real samples_per_cycle;
+
+    load_case(case_name);
+    power_on_reset(100.0, 50.0, 0.0);
+    if (rate_b) begin
+      switch_rate(1'b1, 1'b1);
+    end
+    write_step(int'(case_control[1]));
+    for (int p = 0; p < 8; p++) begin
+      write_delay(p, case_delays[p][9:0]);
+    end
+    reg_write(ADDR_LANE_EN, case_control[2]);
+    write_ctrl(case_control[0]);
+    release_hold();
+    seen_delays = ref_delays;
+    wait_cycles(20);
+    case_active = 1'b1;
+    case_pointer = 0;
+    traffic = TRAFFIC_CASE;
+
+    for (int b = 1; b <= case_updates; b++) begin
+      check_update(b, 1'b1);
+    end
+    wait (case_done);
+    wait_cycles(30);
+
+    if (case_rows_seen != case_rows) begin
+      fail($sformatf("%0d valid output rows seen, output.hex holds %0d", case_rows_seen, case_rows));
+    end
+    if (case_rows_seen > 0) begin
+      print_figure("latency_cycles", real'(worst_latency));
+      if (continuous) begin
+        samples_per_cycle = 64.0 * real'(case_rows_seen) / real'(last_valid_edge - first_valid_edge + 1);
+        print_figure("samples_per_cycle", samples_per_cycle);
+      end
+    end
+    if (continuous && case_updates >= 2) begin
+      if (delay_change_edge.size() < 2) begin
+        fail($sformatf("update interval not measurable: %0d delay changes seen at the output",
+                       delay_change_edge.size()));
+      end else begin
+        interval = 0;
+        for (int i = 1; i < delay_change_edge.size(); i++) begin
+          if (int'(delay_change_edge[i] - delay_change_edge[i - 1]) > interval) begin
+            interval = int'(delay_change_edge[i] - delay_change_edge[i - 1]);
+          end
+        end
+        print_figure("update_interval_cycles", real'(interval));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: rate switch under traffic
+  // ==========================================================================
+  task automatic run_switch();
+    real seen_ns;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    start_random_traffic(1000);
+    wait_cycles(random_range(150, 300));
+
+    for (int i = 0; i < 4; i++) begin
+      switch_rate(!adc_rate, 1'b1);
+      wait_cycles(random_range(0, 40));
+      release_hold();
+      wait_cycles(random_range(150, 300));
+    end
+
+    // Rate-domain write right behind the switch request: it waits and then takes effect
+    settle_until = NEVER;
+    est_abandon();
+    reg_write(ADDR_RATE, {30'b0, 1'b1, !adc_rate});
+    hold_starts(apb_end_ns + sync_margin_ns());
+    reg_write(ADDR_STEP, 32'd6);
+    est_step = 6;
+    wait_status(STATUS_RATE_A | STATUS_RATE_B | STATUS_SWITCHING,
+                !adc_rate ? STATUS_RATE_B : STATUS_RATE_A, "the new rate", seen_ns);
+    adc_rate = !adc_rate;
+    wait_cycles(4);
+    release_hold();
+    reg_check(ADDR_STEP, 32'hF, 32'd6, "STEP written during the switch");
+    wait_cycles(200);
+
+    // Hold the switch at its last step by stopping clk_rb
+    if (adc_rate) begin
+      switch_rate(1'b0, 1'b1);
+      release_hold();
+      wait_cycles(100);
+    end
+    start_random_traffic(900);
+    wait_cycles(100);
+    settle_until = NEVER;
+    est_abandon();
+    rb_paused = 1'b1;
+    reg_write(ADDR_RATE, 32'h3);
+    hold_starts(apb_end_ns + sync_margin_ns());
+    repeat (4) @(posedge pclk);
+    reg_check(ADDR_STATUS, STATUS_SWITCHING | STATUS_RATE_B, STATUS_SWITCHING, "STATUS with clk_rb stopped");
+    reg_expect_error(1'b1, ADDR_RATE, 32'h2, "RATE write while switching");
+    background_done = 1'b0;
+    fork
+      begin
+        logic [31:0] read_data;
+        bit          error;
+        bit          lost;
+        int          waits;
+
+        apb_access(1'b0, ADDR_STEP, '0, read_data, error, lost, waits);
+        background_data = read_data;
+        background_error = error;
+        background_lost = lost;
+        background_done = 1'b1;
+      end
+    join_none
+    repeat (20) @(posedge pclk);
+    if (background_done) begin
+      fail("rate-domain read completed while the new clock was stopped");
+    end
+    rb_paused = 1'b0;
+    wait (background_done);
+    if (background_error || background_lost || background_data[3:0] !== 4'd6) begin
+      fail($sformatf("STEP read during the switch: PSLVERR %0d lost %0d data %h", background_error,
+                     background_lost, background_data));
+    end
+    wait_status(STATUS_RATE_B | STATUS_SWITCHING, STATUS_RATE_B, "rate B after the stopped clock", seen_ns);
+    adc_rate = 1'b1;
+    wait_cycles(4);
+    release_hold();
+    wait_cycles(200);
+    switch_rate(1'b0, 1'b1);
+    release_hold();
+    wait_cycles(200);
+    reg_check(ADDR_RATE, 32'h3, 32'h0, "RATE after the switches");
+    while (edge_count < 6000) begin
+      wait_cycles(1);
+    end
+    check_update_count("after the switches");
+    $display("%0d switches, worst %0.1f ns to STATUS", switches_measured, worst_switch_ns);
+  endtask
+
+  // ==========================================================================
+  // Run: presetn alone at rate B, in traffic, in accesses and in a switch
+  // ==========================================================================
+  task automatic run_presetn();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          error;
+    bit          lost;
+    int          waits;
+    logic [31:0] step_value;
+    logic [79:0] delays_before;
+    real         seen_ns;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    switch_rate(1'b1, 1'b0);
+    program_random(CTRL_RUN, 1'b1);
+    reg_write(ADDR_LANE_EN, 32'hFF);
+    release_hold();
+    start_random_traffic(1000);
+    wait_cycles(random_range(100, 200));
+
+    // presetn alone in traffic: no row lost, no register changed
+    delays_before = ref_delays;
+    #(random_range(0, 9999) * 0.001);
+    pulse_presetn(PRESETN_MIN_NS);
+    wait_cycles(100);
+    reg_check(ADDR_RATE, 32'h3, 32'h1, "RATE after presetn");
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_B, "STATUS after presetn");
+    reg_check(ADDR_CTRL, 32'h7, CTRL_RUN, "CTRL after presetn");
+    reg_check(ADDR_STEP, 32'hF, 32'(est_step), "STEP after presetn");
+    for (int p = 0; p < 8; p++) begin
+      reg_check(ADDR_DELAY + 12'(4 * p), 32'h3FF, 32'(delays_before[10 * p +: 10]),
+                $sformatf("DELAY[%0d] after presetn", p));
+    end
+
+    // presetn in each cycle of a rate-domain access; the master drops the access
+    apb_abort_on_presetn = 1'b1;
+    step_value = 32'(est_step);
+    for (int k = 0; k < 10; k++) begin
+      fork
+        begin
+          apb_access(1'b1, ADDR_STEP, 32'(1 + (k % 15)), read_data, error, lost, waits);
+        end
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(random_range(0, 9999) * 0.001);
+          pulse_presetn(PRESETN_MIN_NS + random_range(0, 10));
+        end
+      join
+      reg_read(ADDR_STEP, data);
+      if (data[3:0] !== step_value[3:0] && data[3:0] !== 4'(1 + (k % 15))) begin
+        fail($sformatf("STEP reads %h after presetn in an access, neither old %h nor new %h", data,
+                       step_value, 1 + (k % 15)));
+      end
+      reg_write(ADDR_STEP, 32'(2 + (k % 13)));
+      reg_check(ADDR_STEP, 32'hF, 32'(2 + (k % 13)), "STEP written after presetn in an access");
+      step_value = 32'(2 + (k % 13));
+      est_step = 2 + (k % 13);
+      wait_cycles(random_range(10, 40));
+    end
+
+    // presetn in each cycle of local reads, which complete in their first access cycle
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          apb_access(1'b0, (k % 2 == 1) ? ADDR_STATUS : ADDR_RATE, '0, read_data, error, lost, waits);
+          apb_access(1'b0, (k % 2 == 1) ? ADDR_RATE : ADDR_STATUS, '0, read_data, error, lost, waits);
+        end
+        begin
+          @(posedge pclk);
+          repeat (k / 2) @(posedge pclk);
+          #(1.5 + (k % 2) * 4.0 + random_range(0, 999) * 0.003);
+          pulse_presetn(PRESETN_MIN_NS);
+        end
+      join
+      reg_check(ADDR_RATE, 32'h3, {31'b0, adc_rate}, "RATE after presetn in a local read");
+    end
+
+    // presetn in each of the first cycles of a switch: the switch still completes
+    for (int k = 0; k < 6; k++) begin
+      settle_until = NEVER;
+      est_abandon();
+      reg_write(ADDR_RATE, {30'b0, 1'b1, !adc_rate});
+      hold_starts(apb_end_ns + sync_margin_ns());
+      repeat (k) @(posedge pclk);
+      #(random_range(0, 9999) * 0.001);
+      pulse_presetn(PRESETN_MIN_NS + random_range(0, 10));
+      wait_status(STATUS_RATE_A | STATUS_RATE_B | STATUS_SWITCHING,
+                  !adc_rate ? STATUS_RATE_B : STATUS_RATE_A, "the new rate after presetn in a switch", seen_ns);
+      adc_rate = !adc_rate;
+      wait_cycles(4);
+      release_hold();
+      wait_cycles(random_range(60, 120));
+    end
+    apb_abort_on_presetn = 1'b0;
+    reg_check(ADDR_RATE, 32'h3, {31'b0, adc_rate}, "RATE after the switches with presetn");
+    reg_check(ADDR_STATUS, 32'h1F, adc_rate ? STATUS_RATE_B : STATUS_RATE_A, "STATUS after the switches with presetn");
+    check_update_count("after presetn");
+  endtask
+
+  // ==========================================================================
+  // Run: rst_n alone in traffic, in accesses and in a switch
+  // ==========================================================================
+  // Back-to-back writes from the release on, each setup phase in the cycle after the last
+  // access completed: the first one that completes OKAY must take effect. Refused writes
+  // take two cycles, so the start alternates by one cycle between calls.
+  int first_access_calls = 0;
+
+  task automatic first_access_after_rst_n();
+    int attempt;
+    int value;
+    int waits;
+    bit ready_seen;
+    bit error_seen;
+
+    attempt = 0;
+    value = 2;
+    first_access_calls = first_access_calls + 1;
+    repeat (1 + first_access_calls % 2) @(posedge pclk);
+    #(APB_DRIVE_NS);
+    forever begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b1;
+      paddr = ADDR_STEP;
+      pwdata = 32'(value);
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge pclk);
+        ready_seen = pready;
+        error_seen = pslverr;
+        @(posedge pclk);
+        if (ready_seen || waits > APB_TIMEOUT) begin
+          break;
+        end
+        waits = waits + 1;
+      end
+      #(APB_DRIVE_NS);
+      apb_accesses = apb_accesses + 1;
+      if (!ready_seen) begin
+        fail("write after rst_n never completed");
+        break;
+      end
+      if (!error_seen) begin
+        break;
+      end
+      attempt = attempt + 1;
+      value = 2 + (attempt % 14);
+      if (attempt > 100) begin
+        fail("rate domain never left reset");
+        break;
+      end
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    $display("first OKAY rate-domain write after %0d refused ones from the rst_n release", attempt);
+    reg_check(ADDR_STEP, 32'hF, 32'(value), "STEP written in the first access after rst_n");
+    reg_check(ADDR_STATUS, STATUS_RATE_RESET, 32'h0, "STATUS.RATE_RESET after rst_n");
+    est_step = value;
+  endtask
+
+  task automatic run_rst_n();
+    logic [31:0] read_data;
+    bit          error;
+    bit          lost;
+    int          waits;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    start_random_traffic(1000);
+    wait_cycles(random_range(200, 400));
+
+    // rst_n alone in traffic, with accesses during the reset
+    #(random_range(0, 9999) * 0.001);
+    rst_n = 1'b0;
+    rate_reset_starts();
+    #(RST_MIN_NS / 2.0);
+    reg_expect_error(1'b0, ADDR_CTRL, '0, "CTRL read in rst_n reset");
+    reg_expect_error(1'b1, ADDR_RATE, 32'h0, "RATE write in rst_n reset");
+    reg_check(ADDR_STATUS, STATUS_RATE_RESET, STATUS_RATE_RESET, "STATUS.RATE_RESET in reset");
+    rst_n = 1'b1;
+    first_access_after_rst_n();
+    reg_check(ADDR_CTRL, 32'h7, 32'h0, "CTRL after rst_n");
+    reg_check(ADDR_LANE_EN, 32'hFF, 32'hFF, "LANE_EN after rst_n");
+    reg_check(ADDR_RATE, 32'h3, 32'h2, "RATE after rst_n");
+    reg_check(ADDR_DELAY + 12'd12, 32'h3FF, 32'h0, "DELAY[3] after rst_n");
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    wait_cycles(random_range(100, 200));
+
+    // rst_n in each cycle of a rate-domain access
+    for (int k = 0; k < 10; k++) begin
+      fork
+        begin
+          apb_access(1'b1, ADDR_STEP, 32'(3 + k % 12), read_data, error, lost, waits);
+          if (lost) begin
+            fail("rate-domain write never completed across rst_n");
+          end
+        end
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(random_range(0, 9999) * 0.001);
+          pulse_rst_n(RST_MIN_NS);
+        end
+      join
+      first_access_after_rst_n();
+      reg_check(ADDR_RATE, 32'h3, 32'h2, "RATE after rst_n in an access");
+    end
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    wait_cycles(150);
+
+    // rst_n in each of the first cycles of a switch: the reset returns to rate A
+    for (int k = 0; k < 6; k++) begin
+      settle_until = NEVER;
+      est_abandon();
+      reg_write(ADDR_RATE, 32'h3);
+      hold_starts(apb_end_ns + sync_margin_ns());
+      repeat (k) @(posedge pclk);
+      #(random_range(0, 9999) * 0.001);
+      pulse_rst_n(RST_MIN_NS);
+      adc_rate = 1'b0;
+      first_access_after_rst_n();
+      reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after rst_n in a switch");
+      reg_check(ADDR_RATE, 32'h3, 32'h2, "RATE after rst_n in a switch");
+      program_random(CTRL_RUN, 1'b1);
+      release_hold();
+      wait_cycles(random_range(60, 120));
+    end
+
+    // rst_n alone at rate B
+    switch_rate(1'b1, 1'b0);
+    release_hold();
+    wait_cycles(150);
+    pulse_rst_n(RST_MIN_NS);
+    adc_rate = 1'b0;
+    first_access_after_rst_n();
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after rst_n at rate B");
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    wait_cycles(200);
+    check_update_count("after rst_n");
+  endtask
+
+  // ==========================================================================
+  // Run: every reset together at minimum length from random states
+  // ==========================================================================
+  task automatic run_resets();
+    real offset_ns;
+    int  start_state;
+
+    // Power-on at the minimum lengths
+    offset_ns = random_range(0, 30000) * 0.001;
+    power_on_reset(RST_MIN_NS, PRESETN_MIN_NS, offset_ns);
+    check_reset_values("after power-on reset");
+
+    for (int i = 0; i < 4; i++) begin
+      program_random(CTRL_RUN | CTRL_ADAPT, 1'b1);
+      reg_write(ADDR_LANE_EN, 32'hFF);
+      start_state = (i == 0) ? 0 : random_range(0, 3);
+      if (start_state >= 2) begin
+        switch_rate(1'b1, 1'b0);
+      end
+      release_hold();
+      start_random_traffic(random_range(850, 1000));
+      wait_cycles(random_range(100, 600));
+
+      // Start states: rate A, rate A in a switch, rate B, rate B in a switch
+      if (start_state == 1 || start_state == 3) begin
+        settle_until = NEVER;
+        est_abandon();
+        reg_write(ADDR_RATE, {30'b0, 1'b1, !adc_rate});
+        hold_starts(apb_end_ns + sync_margin_ns());
+        repeat (random_range(0, 4)) @(posedge pclk);
+      end
+      #(random_range(0, 9999) * 0.001);
+      offset_ns = random_range(0, 30000) * 0.001;
+      fork
+        pulse_rst_n(RST_MIN_NS);
+        begin
+          #(offset_ns);
+          pulse_presetn(PRESETN_MIN_NS);
+        end
+      join
+      adc_rate = 1'b0;
+      wait_rate_domain();
+      check_reset_values($sformatf("after both resets from start state %0d", start_state));
+    end
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    start_random_traffic(1000);
+    wait_cycles(300);
+  endtask
+
+  // ==========================================================================
+  // Run: APB outcomes, reset values and accesses right after presetn
+  // ==========================================================================
+  task automatic run_apb();
+    logic [31:0] read_data;
+    bit          error;
+    bit          lost;
+    int          waits;
+    real         phase_ns;
+    int          value;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    check_reset_values("after reset");
+
+    // Errors: unmapped, read-only, DELAY with ADAPT set
+    reg_expect_error(1'b0, 12'h018, '0, "read of unmapped 0x018");
+    reg_expect_error(1'b1, 12'h01C, 32'h1, "write of unmapped 0x01C");
+    reg_expect_error(1'b0, 12'h060, '0, "read of unmapped 0x060");
+    reg_expect_error(1'b1, 12'h100, 32'h5, "write of unmapped 0x100");
+    reg_expect_error(1'b0, 12'hFFC, '0, "read of unmapped 0xFFC");
+    reg_expect_error(1'b1, ADDR_EST_STATUS, 32'hFFFF_FFFF, "write of EST_STATUS");
+    reg_expect_error(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, "write of STATUS");
+    reg_expect_error(1'b1, ADDR_ACC + 12'd12, 32'h1234_5678, "write of ACC[3]");
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0001, 32'h0, "EST_STATUS after a refused write");
+    reg_check(ADDR_ACC + 12'd12, 32'hFFFF_FFFF, 32'h0, "ACC[3] after a refused write");
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after a refused write");
+
+    write_delay(5, 10'h155);
+    reg_write(ADDR_CTRL, CTRL_ADAPT);
+    reg_expect_error(1'b1, ADDR_DELAY + 12'd20, 32'h0AA, "DELAY write with ADAPT set");
+    reg_check(ADDR_DELAY + 12'd20, 32'h3FF, 32'h155, "DELAY[5] after a refused write");
+    reg_write(ADDR_CTRL, 32'h0);
+    write_delay(5, 10'h0AA);
+    reg_check(ADDR_DELAY + 12'd20, 32'h3FF, 32'h0AA, "DELAY[5] written with ADAPT clear");
+
+    // Fields, SHOT reading 0, and the two low address bits ignored
+    reg_write(ADDR_STEP | 12'h3, 32'hFFFF_FFF9);
+    reg_check(ADDR_STEP, 32'hF, 32'h9, "STEP written at offset 0x007");
+    reg_check(ADDR_STATUS | 12'h1, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS read at offset 0x015");
+    reg_write(ADDR_CTRL, CTRL_SHOT);
+    reg_check(ADDR_CTRL, 32'h7, 32'h0, "CTRL after SHOT");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_LANE_EN, 32'h5A);
+    reg_check(ADDR_LANE_EN, 32'hFF, 32'h5A, "LANE_EN");
+    reg_write(ADDR_LANE_EN, 32'hFF);
+    for (int p = 0; p < 8; p++) begin
+      write_delay(p, 10'(100 * p - 400));
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_check(ADDR_DELAY + 12'(4 * p), 32'h3FF, 32'(10'(100 * p - 400)), $sformatf("DELAY[%0d]", p));
+    end
+
+    // Rate-domain accesses while rst_n is asserted fail at once
+    rst_n = 1'b0;
+    rate_reset_starts();
+    repeat (3) @(posedge pclk);
+    apb_access(1'b0, ADDR_STEP, '0, read_data, error, lost, waits);
+    $display("STEP read in rst_n reset: PSLVERR %0d after %0d wait cycles", error, waits);
+    if (!error || read_data !== '0 || waits > 2) begin
+      fail($sformatf("STEP read in rst_n reset: PSLVERR %0d data %h waits %0d", error, read_data, waits));
+    end
+    reg_expect_error(1'b1, ADDR_DELAY, 32'h5, "DELAY write in rst_n reset");
+    reg_expect_error(1'b0, ADDR_ACC, '0, "ACC read in rst_n reset");
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_RATE_RESET | STATUS_HOLD, "STATUS in rst_n reset");
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    first_access_after_rst_n();
+    check_reset_values_after_first_access();
+
+    // Accesses whose access phase would end in pclk cycle 1, 2 or 3 after presetn rises
+    for (int trial = 0; trial < 9; trial++) begin
+      case (trial % 3)
+        0: phase_ns = 0.1;
+        1: phase_ns = pclk_period_ns - 0.1;
+        default: phase_ns = random_range(100, 9900) * 0.001;
+      endcase
+      for (int k = 1; k <= 3; k++) begin
+        value = 1 + ((trial * 3 + k) % 15);
+        presetn_then_access(k, phase_ns, 1'b1, ADDR_STEP, 32'(value));
+        reg_check(ADDR_STEP, 32'hF, 32'(value), $sformatf("STEP written to end in cycle %0d after presetn", k));
+        presetn_then_access(k, phase_ns, 1'b1, ADDR_RATE, {30'b0, 1'(k % 2), 1'b0});
+        reg_check(ADDR_RATE, 32'h3, {30'b0, 1'(k % 2), 1'b0},
+                  $sformatf("RATE written to end in cycle %0d after presetn", k));
+        presetn_then_access(k, phase_ns, 1'b0, ADDR_STEP, '0);
+      end
+    end
+    reg_write(ADDR_RATE, 32'h2);
+  endtask
+
+  task automatic check_reset_values_after_first_access();
+    reg_check(ADDR_CTRL, 32'h7, 32'h0, "CTRL after rst_n");
+    reg_check(ADDR_LANE_EN, 32'hFF, 32'hFF, "LANE_EN after rst_n");
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0001, 32'h0, "EST_STATUS after rst_n");
+    reg_check(ADDR_RATE, 32'h3, 32'h2, "RATE after rst_n");
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after rst_n");
+    for (int p = 0; p < 8; p++) begin
+      reg_check(ADDR_DELAY + 12'(4 * p), 32'h3FF, 32'h0, $sformatf("DELAY[%0d] after rst_n", p));
+    end
+  endtask
+
+  // presetn rises phase_ns after pclk edge E0. The setup phase sits in the cycle ending
+  // at E(k-1), so the access could complete at E(k), the k-th edge after the rise.
+  task automatic presetn_then_access(input int k, input real phase_ns, input bit write, input logic [11:0] address,
+                                     input logic [31:0] data);
+    int cycles;
+
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge pclk);
+        #(phase_ns);
+        presetn = 1'b1;
+        presetn_rise_ns = $realtime;
+      end
+      begin
+        repeat (2 + k) @(posedge pclk);
+        #(APB_DRIVE_NS);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = data;
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        penable = 1'b1;
+        cycles = 0;
+        background_ready = 1'b0;
+        background_error = 1'b0;
+        forever begin
+          @(negedge pclk);
+          background_ready = pready;
+          background_error = pslverr;
+          @(posedge pclk);
+          if (background_ready || cycles > APB_TIMEOUT) begin
+            break;
+          end
+          cycles = cycles + 1;
+        end
+      end
+    join
+    if (!background_ready) begin
+      fail("access started before the presetn rise never completed");
+    end else if (background_error) begin
+      fail($sformatf("access to %h ending %0d cycles after presetn got PSLVERR", address, k));
+    end
+    #(APB_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Run: lane enable off and on under traffic, estimator blocks and SHOT
+  // ==========================================================================
+  task automatic disable_lane_for(input int lane, input int cycles);
+
+    settle_until = NEVER;
+    est_abandon();
+    reg_write(ADDR_LANE_EN, 32'hFF & ~(32'h1 << lane));
+    lane_window = open_quiet(apb_end_ns);
+    wait_cycles(cycles);
+    quiet_to[lane_window] = $realtime;
+    reg_write(ADDR_LANE_EN, 32'hFF);
+    settle_until = apb_end_ns + rb_period_ns;
+  endtask
+
+  task automatic run_lane_enable();
+    int          updates_before;
+    longint      abandoned_end;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    program_random(CTRL_RUN | CTRL_ADAPT, 1'b1);
+    release_hold();
+    start_random_traffic(1000);
+
+    // A lane stopped in the estimation: the block is abandoned
+    while (!(est_phase == EST_ESTIMATE && edge_count > est_capture_end + 300)) begin
+      wait_cycles(1);
+    end
+    abandoned_end = est_capture_end;
+    disable_lane_for(random_range(0, 7), random_range(30, 90));
+    while (edge_count < abandoned_end + 4096 + 150) begin
+      wait_cycles(1);
+    end
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0000, 32'h0, "EST_STATUS.UPDATES after an abandoned block");
+    check_update(1, 1'b0);
+
+    // A lane stopped in the capture of the next block
+    while (!(est_phase == EST_CAPTURE && est_count > 40 && est_count < 120)) begin
+      wait_cycles(1);
+    end
+    disable_lane_for(random_range(0, 7), random_range(5, 40));
+    check_update(2, 1'b0);
+
+    // RUN cleared in the estimation: the block is abandoned
+    while (!(est_phase == EST_ESTIMATE && edge_count > est_capture_end + 300)) begin
+      wait_cycles(1);
+    end
+    abandoned_end = est_capture_end;
+    write_ctrl(CTRL_ADAPT);
+    reg_check(ADDR_EST_STATUS, 32'h1, 32'h0, "EST_STATUS.BUSY with RUN cleared in the estimation");
+    while (edge_count < abandoned_end + 4096 + 150) begin
+      wait_cycles(1);
+    end
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0000, 32'h0002_0000, "EST_STATUS.UPDATES after RUN was cleared");
+
+    // Exactly one block on SHOT, started with no traffic
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(40);
+    write_ctrl(CTRL_ADAPT);
+    reg_check(ADDR_EST_STATUS, 32'h1, 32'h0, "EST_STATUS.BUSY with RUN cleared");
+    write_ctrl(CTRL_ADAPT | CTRL_SHOT);
+    reg_check(ADDR_CTRL, 32'h7, CTRL_ADAPT, "CTRL after SHOT");
+    reg_check(ADDR_EST_STATUS, 32'h1, 32'h1, "EST_STATUS.BUSY after SHOT");
+    start_random_traffic(1000);
+    updates_before = est_updates;
+    check_update(updates_before + 1, 1'b0);
+    reg_check(ADDR_EST_STATUS, 32'h1, 32'h0, "EST_STATUS.BUSY after the SHOT block");
+    wait_cycles(4500);
+    reg_check(ADDR_EST_STATUS, 32'hFFFF_0001, {16'(updates_before + 1), 16'h0}, "EST_STATUS after SHOT");
+    if (est_updates != updates_before + 1) begin
+      fail("reference ran more than one block on SHOT");
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_case(1'b0, 1'b1);
+      "rate_b": run_case(1'b1, 1'b1);
+      "gaps": run_case(1'b0, 1'b0);
+      "clipped": run_case(1'b0, 1'b1);
+      "switch": run_switch();
+      "presetn": run_presetn();
+      "rst_n": run_rst_n();
+      "resets": run_resets();
+      "apb": run_apb();
+      "lane_enable": run_lane_enable();
+      default: fail({"unknown run ", test_name});
+    endcase
+  endtask
+
+  task automatic finish_run();
+    errors = errors + arithmetic_errors;
+    $display("%0d valid rows, %0d checked against the reference, %0d APB accesses", valid_rows, checked_rows,
+             apb_accesses);
+    if (test_name != "apb" && checked_rows == 0) begin
+      fail("no output row was checked");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    adc_data = '0;
+    adc_valid = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_clk = 1'b0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", ra_period_ns));
+    random_state = random_state ^ (longint'(seed) * 64'h1000_0001);
+    void'(next_random(random_state));
+    ra_phase_ns = random_range(0, 999) * 0.001 * ra_period_ns;
+    rb_phase_ns = random_range(0, 999) * 0.001 * rb_period_ns;
+    pclk_phase_ns = random_range(0, 999) * 0.001 * pclk_period_ns;
+    case (test_name)
+      "workload": case_name = "estimator";
+      "rate_b": case_name = "farrow_a";
+      "gaps": case_name = "gaps";
+      "clipped": case_name = "clipped";
+      default: case_name = "";
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("run %s, case %s, seed %0d, clk_ra %0.5f ns, clk_rb %0.5f ns", test_name, case_name, seed,
+             ra_period_ns, rb_period_ns);
+    config_done = 1'b1;
+
+    run_selected();
+    finish_run();
+  end
+
+endmodule
