@@ -1,0 +1,43 @@
+# =============================================================================
+# skeq_rate_b.sdc : rate B case analysis and port budgets
+# =============================================================================
+
+# =============================================================================
+# Uncertainty
+# =============================================================================
+
+set_clock_uncertainty -setup 40 [all_clocks]
+
+# =============================================================================
+# Clock selection
+# =============================================================================
+
+# Rate B runs the top's rate mux on its clk_rb side, so the side enables are
+# held there. This stops clk_ra at its gate and leaves it only on its
+# synchronizer.
+set_case_analysis 0 [get_pins u_root_top.u_gate_a/B]
+set_case_analysis 1 [get_pins u_root_top.u_gate_b/B]
+
+# The root's test mux passes the rate clock and the pclk test mux passes pclk.
+# Each select is held at both of its pins.
+set_case_analysis 0 [get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
+set_case_analysis 0 [get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
+
+# Each lane's own root stops clk_ra and scan_clk in rate B, which its view
+# can't show. Holding those clock pins leaves the lane's arcs on clk_rb, the
+# only clock that meets the top's registers. The lane's own sign-off times
+# its synchronizer crossings on clk_ra.
+set_case_analysis 0 [get_pins {u_lane*/clk_ra u_lane*/scan_clk}]
+
+# test_mode and scan_en are 0 in functional use. Holding them keeps the reset
+# bypasses and the scan muxes out of the timing, and leaves the clock gates
+# to their functional enables.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+port_budgets clk_rb $adc_inputs  $out_outputs  600.0  533.0
+port_budgets pclk   $apb_inputs  $apb_outputs  5000.0 5000.0
+port_budgets clk_rb $test_inputs $test_outputs 666.67 666.67
