@@ -277,7 +277,10 @@ ungated root clock that is 0 while ``rst_n`` is asserted, so the top's rate
 logic has no clock in reset. The output register's valid bit is gated by the
 top's reset synchronizer, which asserts without a clock, so ``out_valid`` is
 0 from the start of the reset. The gate opens two cycles before the
-synchronizer releases, so every control register sees a clocked reset. The APB logic runs on ``pclk`` through its own
+synchronizer releases, so every control register sees a clocked reset.
+Each lane's gate enable is its ``LANE_EN`` bit ANDed with the top's gate
+enable, so the lanes also stop in reset and start only once ``LANE_EN`` has
+been reset. The APB logic runs on ``pclk`` through its own
 test multiplexer, which takes ``scan_clk`` from the top's root.
 
 5.2 Resets

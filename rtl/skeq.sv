@@ -73,6 +73,7 @@ module skeq (
   logic          adapt;
   logic    [3:0] step;
   logic    [7:0] lane_enable;
+  logic    [7:0] lane_clock_enable;
   logic          delay_write;
   logic    [2:0] delay_index;
   logic    [9:0] delay_data;
@@ -264,6 +265,10 @@ module skeq (
     .out_valid        (out_valid)
   );
 
+  // The lane gates stay closed while the top's own gate is, so no lane runs
+  // on an enable that the top has not yet reset.
+  assign lane_clock_enable = lane_enable & {8{root_enable}};
+
   skeq_lane u_lane [7:0] (
     .clk_ra    (clk_ra),
     .clk_rb    (clk_rb),
@@ -271,7 +276,7 @@ module skeq (
     .rst_n     (rst_n),
     .rate_sel  (rate_sel),
     .rate_ack  (lane_rate_ack),
-    .lane_en   (lane_enable),
+    .lane_en   (lane_clock_enable),
     .in_data   (feed_data),
     .in_valid  (feed_valid),
     .delay     (delay),

@@ -1,0 +1,119 @@
+# =============================================================================
+# own.mk : the project's own checks and their tests
+# =============================================================================
+
+# Every target runs from the project's root. A check whose input is missing
+# fails, and a session that ends without a verdict line fails too.
+
+PYTHON        ?= python3
+OWN_WORK      ?= build/own
+OWN_THREADS   ?= 2
+OWN_TIMEOUT   ?= 3600
+OWN_MODES     ?= rate_a rate_b shift
+OWN_CORNERS   ?= SS FF
+
+OWN_LANE_RESULTS ?= build/flow/skeq_lane/results/asap7/skeq_lane/base
+OWN_TOP_RESULTS  ?= build/flow/skeq/results/asap7/skeq/base
+OWN_LANE_SIGNOFF ?= build/signoff/skeq_lane
+OWN_TOP_SIGNOFF  ?= build/signoff/skeq
+
+# Inputs of each check
+OWN_LANE_NETLIST   ?= $(OWN_LANE_RESULTS)/6_final.v
+OWN_TOP_NETLIST    ?= $(OWN_TOP_RESULTS)/6_final.v
+OWN_LANE_FINAL_DB  ?= $(OWN_LANE_RESULTS)/6_final.odb
+OWN_TOP_FINAL_DB   ?= $(OWN_TOP_RESULTS)/6_final.odb
+OWN_LANE_CLOCK_DB  ?= $(OWN_LANE_RESULTS)/4_cts.odb
+OWN_FLAT_NETLISTS  ?= $(OWN_TOP_SIGNOFF)/layout/final.v $(OWN_LANE_SIGNOFF)/layout/final.v
+OWN_TOP_SPEF_DIR   ?= $(OWN_TOP_SIGNOFF)/parasitics
+OWN_LANE_SPEF_DIR  ?= $(OWN_LANE_SIGNOFF)/parasitics
+
+OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_splash -threads $(OWN_THREADS)
+OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
+
+.PHONY: own-checks own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
+        own-clock-tree-lane own-clock-tree own-flat-timing own-cases own-check-tests
+
+# -----------------------------------------------------------------------------
+# Sign-off set
+# -----------------------------------------------------------------------------
+# Each check runs whatever an earlier one gave, so that one run lists every
+# miss.
+own-checks:
+	@status=0; \
+	for target in own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
+	              own-clock-tree own-flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Four-state simulation
+# -----------------------------------------------------------------------------
+own-four-state-rtl:
+	@status=0; \
+	$(PYTHON) scripts/four_state.py skeq_lane || status=1; \
+	$(PYTHON) scripts/four_state.py skeq || status=1; \
+	exit $$status
+
+own-four-state-netlist:
+	@status=0; \
+	$(PYTHON) scripts/four_state.py skeq_lane --netlist $(OWN_LANE_NETLIST) || status=1; \
+	$(PYTHON) scripts/four_state.py skeq --netlist $(OWN_TOP_NETLIST) \
+	  --netlist $(OWN_LANE_NETLIST) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# SLVT share and partition geometry
+# -----------------------------------------------------------------------------
+own-vt-share:
+	$(PYTHON) scripts/vt_share.py $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST)
+
+own-geometry:
+	@mkdir -p $(OWN_WORK)/geometry; \
+	status=0; \
+	for level in lane:$(OWN_LANE_FINAL_DB) top:$(OWN_TOP_FINAL_DB); do \
+	  log=$(OWN_WORK)/geometry/$${level%%:*}.log; \
+	  $(OWN_OPENROAD) -python scripts/partition_geometry.py $${level#*:} > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL partition_geometry: no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock tree and flat timing, one session a mode and corner
+# -----------------------------------------------------------------------------
+# $(1): script, $(2): work folder, $(3): tool, $(4): inputs for each corner
+define own_sessions
+	@mkdir -p $(OWN_WORK)/$(2); \
+	status=0; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    log=$(OWN_WORK)/$(2)/$$mode.$$corner.log; \
+	    env TIMING_MODE=$$mode TIMING_CORNER=$$corner $(4) \
+	      $(3) -exit scripts/$(1) > $$log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL $(1) $$mode $$corner: no verdict, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+OWN_FLAT_INPUTS = TIMING_TOP=skeq TIMING_NETLISTS="$(OWN_FLAT_NETLISTS)" \
+  TIMING_SPEF=$(OWN_TOP_SPEF_DIR)/$$corner.spef TIMING_LANE_SPEF=$(OWN_LANE_SPEF_DIR)/$$corner.spef
+
+# The lane's first tree, with parasitics estimated from placement
+own-clock-tree-lane:
+	$(call own_sessions,clock_tree.tcl,clock_tree_lane,$(OWN_OPENROAD),TIMING_DB=$(OWN_LANE_CLOCK_DB))
+
+own-clock-tree:
+	$(call own_sessions,clock_tree.tcl,clock_tree,$(OWN_STA),$(OWN_FLAT_INPUTS))
+
+own-flat-timing:
+	$(call own_sessions,flat_timing.tcl,flat_timing,$(OWN_STA),$(OWN_FLAT_INPUTS))
+
+# -----------------------------------------------------------------------------
+# Tests of the checks
+# -----------------------------------------------------------------------------
+own-cases:
+	$(PYTHON) scripts/tests/own_cases.py
+
+own-check-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/tests
