@@ -1,0 +1,68 @@
+# =============================================================================
+# skeq.mk : top flow through placement, and the lane views it reads
+# =============================================================================
+
+TOP_CONFIG        = flow/skeq/config.mk
+TOP_WORK          = build/flow/skeq
+TOP_SDC          ?= constraints/skeq.sdc
+TOP_CORES        ?= 4
+TOP_CPUS         ?= 8-11
+LANE_VIEW_WORK   ?= build/flow/skeq_lane
+LANE_VIEW_STAGE  ?= 3_place
+LANE_VIEWS       ?= $(LANE_VIEW_WORK)/views
+LANE_VIEW_SOURCE  = $(LANE_VIEW_WORK)/results/asap7/skeq_lane/base/$(LANE_VIEW_STAGE).odb
+
+# The flow runs from the project's root, so every path stays relative. The
+# platform sets DONT_USE_CELLS after the design's configuration is read, so
+# the list comes from the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS_MAKE    = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+               $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_CORES)
+TOP_FLOW     = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+               SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: lane-views top-synth top-floorplan top-place top-check top-place-report top-clean
+
+# -----------------------------------------------------------------------------
+# Lane views
+# -----------------------------------------------------------------------------
+# One session a corner, in the lane's own flow environment. Each rule
+# removes its old view first, so that a view not written afresh fails it.
+LANE_VIEW_FILES = $(LANE_VIEWS)/skeq_lane.lef \
+                  $(LANE_VIEWS)/skeq_lane_slow.lib \
+                  $(LANE_VIEWS)/skeq_lane_fast.lib
+
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_VIEWS)/skeq_lane.lef: $(LANE_VIEWS)/skeq_lane_slow.lib
+
+$(LANE_VIEWS)/skeq_lane_%.lib: $(LANE_VIEW_SOURCE) flow/skeq/lane_views.tcl
+	mkdir -p $(LANE_VIEWS)/logs
+	rm -f $@ $(if $(filter slow,$*),$(LANE_VIEWS)/skeq_lane.lef)
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/skeq_lane/config.mk WORK_HOME=$(LANE_VIEW_WORK) \
+	  LOG_DIR=$(LANE_VIEWS)/logs RUN_SCRIPT=flow/skeq/lane_views.tcl RUN_LOG_NAME_STEM=$* \
+	  LANE_VIEW_CORNER=$* LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_DIR=$(LANE_VIEWS) run
+	test -s $@
+
+# -----------------------------------------------------------------------------
+# Top stages
+# -----------------------------------------------------------------------------
+top-synth: $(LANE_VIEW_FILES)
+	$(TOP_FLOW) synth
+
+top-floorplan: $(LANE_VIEW_FILES)
+	$(TOP_FLOW) floorplan
+
+top-place: $(LANE_VIEW_FILES)
+	$(TOP_FLOW) place
+
+# Constraints, macros, placement and supplies of the placed top
+top-check: top-place
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/check_stage.tcl CHECK_STAGE=3_place \
+	  RUN_LOG_NAME_STEM=check_3_place run
+
+top-place-report: top-place
+	$(TOP_FLOW) RUN_SCRIPT=flow/skeq/place_report.tcl RUN_LOG_NAME_STEM=place_report run
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,136 @@
+# =============================================================================
+# config.mk : skeq top flow settings
+# =============================================================================
+
+export DESIGN_NAME     = skeq
+export DESIGN_NICKNAME = skeq
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+# The lane sources are read for their ports only. The lane is a hardened
+# block here, taken from its LEF and Liberty views.
+export VERILOG_FILES = rtl/skeq_sync.sv \
+                       rtl/skeq_sync_fall.sv \
+                       rtl/skeq_reset_sync.sv \
+                       rtl/skeq_clock_gate.sv \
+                       rtl/skeq_clock_mux.sv \
+                       rtl/skeq_clock_root.sv \
+                       rtl/skeq_farrow.sv \
+                       rtl/skeq_lane.sv \
+                       rtl/skeq_sram.sv \
+                       $(sort $(wildcard rtl/skeq_est*.sv)) \
+                       rtl/skeq_datapath.sv \
+                       rtl/skeq_regfile.sv \
+                       rtl/skeq_apb.sv \
+                       rtl/skeq_switch_ctrl.sv \
+                       rtl/skeq.sv
+export SYNTH_BLACKBOXES = skeq_lane
+export SDC_FILE        ?= constraints/skeq.sdc
+
+# Later stages lose SDC_FILE, so hooks read the file under this name.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The lane views are written from the lane's placed database, one corner a
+# session. The SRAM has a typical view only, which the SDC derates.
+export LANE_VIEWS ?= build/flow/skeq_lane/views
+LANE_LEF           = $(LANE_VIEWS)/skeq_lane.lef
+SRAM_LEF           = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB           = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/skeq_lane_slow.lib
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# LVT gives the flops, clock buffers, ties and fill. Synthesis maps logic to
+# LVT only and repair moves cells to SLVT by slack.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/skeq_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/skeq_lane_fast.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The top's own logic is flattened, with instance names joined by a dot as
+# the constraints name them.
+export SYNTH_SCRIPT                = flow/synth.tcl
+export SYNTH_HDL_FRONTEND          = slang
+export SYNTH_HIERARCHICAL          = 1
+export SYNTH_KEEP_MODULES          =
+export SYNTH_HIER_SEPARATOR        = .
+export SYNTH_ARGS                  = -booth
+export SYNTH_DONT_USE_CELLS        = *_ASAP7_75t_SL SDF*
+export SYNTH_CLOCK_GATE_MIN_FLOPS  = 4
+export ADDER_MAP_FILE              =
+export ABC_CLOCK_PERIOD_IN_PS      = 1000
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die holds two rows of four lanes, three channels between the lanes of a
+# row and a margin at every edge, and is half as high as it is wide. The
+# width is rounded up to a multiple of 0.864 um, which keeps both halves on
+# the site and M5 grids. The core starts on the site and row grids, and the
+# lanes sit flush with it.
+export TOP_CHANNEL  = 10
+TOP_MARGIN_X        = 3.024
+TOP_MARGIN_Y        = 3.24
+LANE_WIDTH         := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(LANE_LEF) 2>/dev/null)
+DIE_WIDTH          := $(shell awk 'BEGIN { w = 2 * $(TOP_MARGIN_X) + 4 * $(LANE_WIDTH) + 3 * $(TOP_CHANNEL); \
+                        printf "%.3f", 0.864 * int(w / 0.864 + 0.9999) }')
+DIE_HEIGHT         := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) / 2 }')
+CORE_EAST          := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - $(TOP_MARGIN_X) }')
+CORE_NORTH         := $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) - $(TOP_MARGIN_Y) }')
+
+export DIE_AREA          = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA         = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(CORE_EAST) $(CORE_NORTH)
+export PLACE_SITE        = asap7sc7p5t
+export PRE_FLOORPLAN_TCL = flow/skeq/scan.tcl
+export FOOTPRINT_TCL     = flow/skeq/floorplan.tcl
+export POST_TAPCELL_TCL  = flow/skeq/root.tcl
+export PDN_TCL           = flow/skeq/pdn.tcl
+
+# Top cells keep 1 um from every macro outline.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan
+export SCAN_CHAINS        = 4
+export SCAN_EXCLUDE       = u_root_top.* u_reset_*
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/skeq/scan_chains.tcl
+export POST_RESIZE_TCL       = flow/common/repair_setup.tcl
+export TNS_END_PERCENT       = 100
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+# -----------------------------------------------------------------------------
+# Stage restarts
+# -----------------------------------------------------------------------------
+# The flow's own rules do not list these scripts, so a change to one of them
+# reruns its stage from here.
+TOP_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
+$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
+$(TOP_RESULTS)/2_1_floorplan.odb: flow/skeq/scan.tcl flow/common/scan.tcl flow/skeq/pins.tcl \
+  flow/skeq/grid.tcl
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: flow/skeq/root.tcl
+$(TOP_RESULTS)/2_4_floorplan_pdn.odb: flow/skeq/grid.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: flow/skeq/scan_chains.tcl flow/common/scan.tcl
+$(TOP_RESULTS)/3_4_place_resized.odb: flow/common/repair_setup.tcl
