@@ -292,7 +292,8 @@ proc exempt { name patterns } {
   return 0
 }
 
-# Loads of a net, followed through the buffers that repair put in.
+# Loads of a net, followed through the buffers and delay cells that repair
+# put in.
 proc net_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -301,7 +302,7 @@ proc net_loads { net } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [string match BUF* $master] } {
+    if { [string match BUF* $master] || [string match HB* $master] } {
       set output [$inst findITerm Y]
       if { [$output getNet] != "NULL" } {
         lappend loads {*}[net_loads [$output getNet]]

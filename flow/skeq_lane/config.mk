@@ -1,0 +1,115 @@
+# =============================================================================
+# config.mk : skeq_lane flow settings
+# =============================================================================
+
+export DESIGN_NAME     = skeq_lane
+export DESIGN_NICKNAME = skeq_lane
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+export VERILOG_FILES = rtl/skeq_sync_fall.sv \
+                       rtl/skeq_reset_sync.sv \
+                       rtl/skeq_clock_gate.sv \
+                       rtl/skeq_clock_mux.sv \
+                       rtl/skeq_clock_root.sv \
+                       rtl/skeq_farrow.sv \
+                       rtl/skeq_lane.sv
+export SDC_FILE     ?= constraints/skeq_lane.sdc
+
+# Later stages lose SDC_FILE, so the clock step reads it under this name.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# LVT gives the flops, clock buffers, ties and fill. Synthesis maps logic to
+# LVT only and repair moves cells to SLVT by slack.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The SDC drives every input port from BUFx4_ASAP7_75t_R, so the RVT buffer
+# Liberty is read at both corners. Synthesis never reads it, and OpenROAD
+# marks its cells dont-use because no RVT LEF is read, so no RVT cell is
+# placed.
+export SLOW_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Of the settings tried in trial synthesis, Booth multipliers mapped by ABC
+# left the Horner steps the most slack. The stock adder map is left out.
+export SYNTH_SCRIPT                = flow/synth.tcl
+export SYNTH_HDL_FRONTEND          = slang
+export SYNTH_HIERARCHICAL          = 1
+export SYNTH_KEEP_MODULES          = skeq_farrow
+export SYNTH_HIER_SEPARATOR        = .
+export SYNTH_ARGS                  = -booth
+export SYNTH_DONT_USE_CELLS        = *_ASAP7_75t_SL SDF*
+export SYNTH_CLOCK_GATE_MIN_FLOPS  = 4
+export ADDER_MAP_FILE              =
+export ABC_CLOCK_PERIOD_IN_PS      = 1000
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The scan flops go in before the core is sized, so the utilization counts
+# them. Placement adds about as many buffers as the floorplan takes out of
+# the synthesized netlist, and the clock tree and hold repair add about a
+# point, so the netlist fills 61% of the core for 62% when the tree is built.
+export CORE_UTILIZATION         = 61
+export CORE_ASPECT_RATIO        = 0.6667
+export CORE_MARGIN              = 1.08
+export PLACE_SITE               = asap7sc7p5t
+export FOOTPRINT_TCL            = flow/skeq_lane/floorplan.tcl
+export PRE_FLOORPLAN_TCL        = flow/skeq_lane/scan.tcl
+export PDN_TCL                  = flow/skeq_lane/pdn.tcl
+
+export MIN_ROUTING_LAYER        = M2
+export MIN_CLK_ROUTING_LAYER    = M4
+export MAX_ROUTING_LAYER        = M6
+
+# Clock root and reset synchronizer, kept as instantiated and out of scan
+export KEEP_CELLS               = u_root.* u_reset.*
+
+# Scan
+export SCAN_CHAINS              = 2
+export SCAN_EXCLUDE             = $(KEEP_CELLS)
+export SCAN_OUTPUT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY            = 0.68
+export POST_GLOBAL_PLACE_TCL    = flow/skeq_lane/place.tcl
+export POST_RESIZE_TCL          = flow/common/repair_setup.tcl
+export TNS_END_PERCENT          = 100
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export PRE_CTS_TCL              = flow/skeq_lane/clock.tcl
+export POST_CTS_TCL             = flow/common/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Stage restarts
+# -----------------------------------------------------------------------------
+# The flow's own rules do not list these scripts, so a change to one of them
+# reruns its stage from here.
+LANE_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
+$(LANE_RESULTS)/1_2_yosys.v: flow/synth.tcl
+$(LANE_RESULTS)/2_1_floorplan.odb: flow/skeq_lane/scan.tcl flow/common/scan.tcl \
+  flow/common/keep_cells.tcl
+$(LANE_RESULTS)/3_3_place_gp.odb: flow/skeq_lane/place.tcl flow/common/scan.tcl
+$(LANE_RESULTS)/3_4_place_resized.odb: flow/common/repair_setup.tcl
+$(LANE_RESULTS)/4_1_cts.odb: flow/skeq_lane/clock.tcl flow/common/clock_post.tcl \
+  flow/common/keep_cells.tcl
