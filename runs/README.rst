@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+==============
+Run table
+==============
+
+Every run that decided something is listed below, failed ones too. Times
+are in ps at the slow corner unless stated, and area is standard-cell area.
+
+=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+Run            Level      Stage       WNS      TNS       Hold        Overflow  DRC    Area um2    Record
+=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+model          model      closed loop n/a      n/a       n/a         n/a       n/a    n/a         model_convergence.rst
+lane-trial-1   skeq_lane  placement   +31.4    0         -8.5 (FF)   not run   n/a    4,485       lane_trial.rst
+lane-trial-1   skeq_lane  clock tree  +13.7    0         +9.8 (FF)   not run   n/a    4,577       lane_trial.rst
+top-trial-1    skeq       placement   -4,296   -169,404  -0.8        not run   n/a    2,462       top_trial.rst
+top-trial-2    skeq       placement   +43.8    0         -0.8        0         n/a    2,462       top_trial.rst
+=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+
+The top's runs are of its own logic with the lanes as placed-lane views and
+ideal clocks. ``top-trial-2`` used constraints with the reset bound corrected.
