@@ -5,7 +5,8 @@
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all ci model-test cases bench-lane bench-top early-lane early-top signoff clean
+.PHONY: all ci model-test cases bench-lane bench-top bench-lane-mutants bench-top-mutants \
+        early-lane early-top
 
 all: ci
 
@@ -13,7 +14,7 @@ all: ci
 # Reference model and cases
 # -----------------------------------------------------------------------------
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model/test_model.py
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -27,10 +28,29 @@ bench-lane:
 bench-top:
 	$(SIGNOFF) run signoff/skeq.toml --only lock,design,bench
 
+bench-lane-mutants:
+	$(SIGNOFF) run signoff/skeq_lane.toml --only lock,design,bench,mutants
+
+bench-top-mutants:
+	$(SIGNOFF) run signoff/skeq.toml --only lock,design,bench,mutants
+
+# -----------------------------------------------------------------------------
+# Constraints and taps before routing
+# -----------------------------------------------------------------------------
+early-lane: lane-place
+	$(SIGNOFF) run signoff/skeq_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/skeq.toml --early $(TOP_WORK)/results/asap7/skeq/base/1_synth.v
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: model-test bench-lane bench-top
+# The lane goes through placement with its checks and their failing inputs,
+# then the top is synthesized against the placed lane's views.
+ci: model-test own-check-tests bench-lane-mutants bench-top-mutants \
+    lane-place lane-check-floorplan-fails lane-check-stage-fails early-lane \
+    lane-views early-top
 
 include flow/flow.mk
 include flow/skeq.mk
