@@ -29,10 +29,10 @@ bench-top:
 	$(SIGNOFF) run signoff/skeq.toml --only lock,design,bench
 
 bench-lane-mutants:
-	$(SIGNOFF) run signoff/skeq_lane.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/skeq_lane.toml --only lock,design,bench,coverage,mutants
 
 bench-top-mutants:
-	$(SIGNOFF) run signoff/skeq.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/skeq.toml --only lock,design,bench,coverage,mutants
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

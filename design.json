@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -75,13 +75,14 @@
       "+test=clipped",
       "+test=lane_enable +seed=6",
       "+test=rate_b +case=estimator",
-      "+test=switch +seed=7"
+      "+test=test_mode +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/skeq_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "skeq_lane"
   ],
   "platform": "asap7",
   "flow": {

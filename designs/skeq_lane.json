@@ -23,7 +23,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -47,7 +47,8 @@
       "+test=rate_a",
       "+test=rate_b +seed=2",
       "+test=reset +seed=3",
-      "+test=rate_b +seed=4"
+      "+test=rate_b +seed=4",
+      "+test=test_mode +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

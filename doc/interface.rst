@@ -73,7 +73,8 @@ Port              Width  Dir    Description
 ``clk_rb``        1      in     rate B clock
 ``scan_clk``      1      in     scan shift clock
 ``rst_n``         1      in     raw reset, synchronized inside the lane
-``rate_sel``      1      in     0 selects ``clk_ra``, 1 selects ``clk_rb``, asynchronous
+``rate_sel``      1      in     0 selects ``clk_ra``, 1 selects ``clk_rb``, asynchronous,
+                                each value held at least 10 ns
 ``rate_ack``      2      out    bit 0: ``clk_ra`` runs at the root, bit 1: ``clk_rb`` runs
 ``lane_en``       1      in     root clock gate enable, from a top rate-domain register
 ``in_data``       256    in     four-sample windows, see 3.2

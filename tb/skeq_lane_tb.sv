@@ -16,6 +16,8 @@ module skeq_lane_tb;
   localparam real DRIVE_NS        = 0.1;
   localparam real SWITCH_LIMIT_NS = 85.3;
   localparam real RST_MIN_NS      = 60.0;
+  localparam real SCAN_PERIOD_NS  = 10.0;
+  localparam real SELECT_HOLD_NS  = 10.0;
   localparam real NEVER           = 1.0e30;
 
   // ==========================================================================
@@ -72,6 +74,9 @@ module skeq_lane_tb;
   real             rb_phase_ns = 0.0;
   real             watchdog_ns = 100000.0;
   bit              config_done /* verilator public_flat_rw */ = 1'b0;
+  bit              ra_paused /* verilator public_flat_rw */ = 1'b0;
+  bit              rb_paused /* verilator public_flat_rw */ = 1'b0;
+  bit              scan_running /* verilator public_flat_rw */ = 1'b0;
   int              errors /* verilator public_flat_rw */ = 0;
   int              error_prints /* verilator public_flat_rw */ = 0;
 
@@ -97,11 +102,15 @@ module skeq_lane_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // The rate clocks can be stopped low, to show that scan_clk alone clocks the lane in test mode
   initial begin
     clk_ra = 1'b0;
     wait (config_done);
     #(ra_phase_ns);
     forever begin
+      if (ra_paused) begin
+        wait (!ra_paused);
+      end
       clk_ra = 1'b1;
       #(ra_period_ns / 2.0);
       clk_ra = 1'b0;
@@ -114,10 +123,26 @@ module skeq_lane_tb;
     wait (config_done);
     #(rb_phase_ns);
     forever begin
+      if (rb_paused) begin
+        wait (!rb_paused);
+      end
       clk_rb = 1'b1;
       #(rb_period_ns / 2.0);
       clk_rb = 1'b0;
       #(rb_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (config_done);
+    if (scan_running) begin
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
+      end
     end
   end
 
@@ -190,8 +215,10 @@ module skeq_lane_tb;
   // Stimulus and monitor on the selected rate clock
   // ==========================================================================
   // A line presented before an edge that the root gate lets through is registered by
-  // the lane. The stream waits while lane_en is low, so the lane sees every line.
+  // the lane. The stream waits while lane_en is low, so the lane sees every line. In
+  // test mode the bench follows scan_clk, and the root gate passes every edge.
   bit     bench_rate /* verilator public_flat_rw */ = 1'b0;
+  bit     scan_edges /* verilator public_flat_rw */ = 1'b0;
   bit     streaming /* verilator public_flat_rw */ = 1'b0;
   bit     checking /* verilator public_flat_rw */ = 1'b0;
   int     gate_permille /* verilator public_flat_rw */ = 0;
@@ -204,9 +231,13 @@ module skeq_lane_tb;
   int     presented_line /* verilator public_flat_rw */ = -1;
   int     ring_line  [RING] = '{default: -1};
   real    ring_time  [RING] = '{default: 0.0};
+  bit     ring_reset [RING] = '{default: 1'b0};
+  bit     ring_first [RING] = '{default: 1'b0};
+  real    enabled_edge_ns /* verilator public_flat_rw */ = 0.0;
   real    reset_from /* verilator public_flat_rw */ = NEVER;
   real    reset_to /* verilator public_flat_rw */ = NEVER;
   real    reset_settle /* verilator public_flat_rw */ = 0.0;
+  real    select_ns /* verilator public_flat_rw */ = 0.0;
   logic [79:0] last_data /* verilator public_flat_rw */ = '0;
   logic        last_valid /* verilator public_flat_rw */ = 1'b0;
   int     valid_rows /* verilator public_flat_rw */ = 0;
@@ -219,11 +250,14 @@ module skeq_lane_tb;
 
   task automatic rate_edge();
     edge_count = edge_count + 1;
-    edge_enabled = lane_en;
+    edge_enabled = lane_en || test_mode;
     if (edge_enabled) begin
       lane_edges = lane_edges + 1;
       ring_line[ring_index(lane_edges)] = presented_line;
       ring_time[ring_index(lane_edges)] = $realtime;
+      ring_reset[ring_index(lane_edges)] = rst_n !== 1'b1;
+      ring_first[ring_index(lane_edges)] = $realtime > reset_to && enabled_edge_ns <= reset_to;
+      enabled_edge_ns = $realtime;
       if (presented_line >= 0) begin
         line_pointer = line_pointer + 1;
         if (line_pointer >= case_lines) begin
@@ -258,7 +292,9 @@ module skeq_lane_tb;
     bit  line_valid;
     real line_time;
 
-    if (checking) begin
+    if (checking && test_mode) begin
+      test_mode_sample();
+    end else if (checking) begin
       if (!edge_enabled) begin
         if (out_data !== last_data || out_valid !== last_valid) begin
           fail("lane outputs changed on an edge that lane_en gated off");
@@ -275,6 +311,10 @@ module skeq_lane_tb;
           end else begin
             if (line_time >= reset_from + 4.0 * rb_period_ns && line_time <= reset_to) begin
               fail("valid output from a line registered in reset");
+            end
+            // The release is synchronized, so the first root edge after it is still in reset
+            if (ring_first[slot]) begin
+              fail($sformatf("valid output from line %0d, registered at the first lane edge after rst_n rose", line));
             end
             if (out_data !== lane_out[line_rank[line]]) begin
               fail($sformatf("line %0d: out_data %h, lane_out.hex row %0d %h", line, out_data, line_rank[line],
@@ -298,26 +338,95 @@ module skeq_lane_tb;
     ->rate_tick;
   endtask
 
+  // In test mode the pin resets the valid pipeline at every scan_clk edge that it is low,
+  // and no synchronizer stretches it, so out_valid is exact there.
+  task automatic test_mode_sample();
+    int  line;
+    bit  line_valid;
+
+    line = ring_line[ring_index(lane_edges - LANE_LATENCY)];
+    line_valid = line >= 0 && lane_in[line][268];
+    for (int j = 0; j <= LANE_LATENCY; j++) begin
+      if (ring_reset[ring_index(lane_edges - j)]) begin
+        line_valid = 1'b0;
+      end
+    end
+    if (out_valid !== line_valid) begin
+      fail($sformatf("test mode: out_valid %b, expected %b for line %0d and the rst_n pin at the last %0d edges",
+                     out_valid, line_valid, line, LANE_LATENCY + 1));
+    end else if (line_valid) begin
+      valid_rows = valid_rows + 1;
+      if (out_data !== lane_out[line_rank[line]]) begin
+        fail($sformatf("test mode, line %0d: out_data %h, lane_out.hex row %0d %h", line, out_data,
+                       line_rank[line], lane_out[line_rank[line]]));
+      end
+    end
+  endtask
+
+  // Lane outputs move only at rising edges of the root clock
+  task automatic check_steady(input real period_ns);
+    logic [79:0] data;
+    logic        valid;
+
+    #(0.3 * period_ns);
+    data = out_data;
+    valid = out_valid;
+    #(0.5 * period_ns);
+    if (checking && (out_data !== data || out_valid !== valid)) begin
+      fail("lane outputs changed between rising edges of the root clock");
+    end
+  endtask
+
   always @(posedge clk_ra) begin
-    if (config_done && !bench_rate) begin
+    if (config_done && checking && !scan_edges && !bench_rate) begin
+      check_steady(ra_period_ns);
+    end
+  end
+
+  always @(posedge clk_rb) begin
+    if (config_done && checking && !scan_edges && bench_rate) begin
+      check_steady(rb_period_ns);
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (config_done && checking && scan_edges) begin
+      check_steady(SCAN_PERIOD_NS);
+    end
+  end
+
+  always @(posedge clk_ra) begin
+    if (config_done && !scan_edges && !bench_rate) begin
       rate_edge();
     end
   end
 
   always @(posedge clk_rb) begin
-    if (config_done && bench_rate) begin
+    if (config_done && !scan_edges && bench_rate) begin
+      rate_edge();
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (config_done && scan_edges) begin
       rate_edge();
     end
   end
 
   always @(negedge clk_ra) begin
-    if (config_done && !bench_rate) begin
+    if (config_done && !scan_edges && !bench_rate) begin
       rate_sample();
     end
   end
 
   always @(negedge clk_rb) begin
-    if (config_done && bench_rate) begin
+    if (config_done && !scan_edges && bench_rate) begin
+      rate_sample();
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (config_done && scan_edges) begin
       rate_sample();
     end
   end
@@ -383,9 +492,14 @@ module skeq_lane_tb;
     reset_settle = NEVER;
     rst_n = 1'b0;
     if (return_to_a) begin
+      // rate_sel comes from the top's select flop, a pclk register, so it holds each
+      // value for at least one pclk period
       #(1.0);
+      if ($realtime < select_ns + SELECT_HOLD_NS) begin
+        #(select_ns + SELECT_HOLD_NS - $realtime);
+      end
       rate_sel = 1'b0;
-      #(RST_MIN_NS - 1.0);
+      #(RST_MIN_NS - ($realtime - reset_from));
     end else begin
       #(RST_MIN_NS);
     end
@@ -454,9 +568,11 @@ module skeq_lane_tb;
     start_up();
     streaming = 1'b1;
     gate_permille = 100;
-    wait_cycles(random_range(100, 300));
-    #(random_range(0, 999) * 0.001);
-    pulse_rst_n(1'b0);
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(random_range(60, 200));
+      #(random_range(0, 999) * 0.001);
+      pulse_rst_n(1'b0);
+    end
     wait_cycles(random_range(100, 200));
 
     // rst_n in a switch to rate B: the select returns to A and so must the root
@@ -466,6 +582,7 @@ module skeq_lane_tb;
       wait_cycles(LANE_LATENCY + 4);
       checking = 1'b0;
       rate_sel = 1'b1;
+      select_ns = $realtime;
       #(k * 1.7 + random_range(0, 999) * 0.001);
       pulse_rst_n(1'b1);
       wait_cycles(4);
@@ -490,6 +607,105 @@ module skeq_lane_tb;
   endtask
 
   // ==========================================================================
+  // Run: test mode, with scan_clk alone clocking the lane
+  // ==========================================================================
+  // Changes of rst_n are placed after a scan_clk fall, away from the rising edges
+  task automatic after_scan_fall(input real delay_ns);
+    @(negedge scan_clk);
+    #(delay_ns);
+  endtask
+
+  task automatic select_in_test_mode(input bit target);
+    real start_ns;
+
+    start_ns = $realtime;
+    rate_sel = target;
+    while (rate_ack !== (target ? 2'b10 : 2'b01) && $realtime - start_ns < 4.0 * SWITCH_LIMIT_NS) begin
+      #0.05;
+    end
+    if (rate_ack !== (target ? 2'b10 : 2'b01)) begin
+      fail($sformatf("test mode: rate_ack %b, the rate side never moved to %s", rate_ack, target ? "B" : "A"));
+    end else begin
+      $display("test mode: rate_ack shows rate %s %0.2f ns after rate_sel", target ? "B" : "A",
+               $realtime - start_ns);
+      if ($realtime - start_ns > SWITCH_LIMIT_NS) begin
+        fail($sformatf("test mode: rate side took %0.2f ns to move", $realtime - start_ns));
+      end
+    end
+  endtask
+
+  task automatic run_test_mode();
+    rst_n = 1'b0;
+    rate_sel = 1'b0;
+    #(RST_MIN_NS);
+    ack_checking = 1'b1;
+    if (rate_ack !== 2'b01) begin
+      fail($sformatf("rate_ack %b after power-on reset in test mode, expected rate A", rate_ack));
+    end
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    rst_n = 1'b1;
+    checking = 1'b1;
+
+    // lane_en toggles, and the root gate must ignore it
+    play_case(300);
+    streaming = 1'b1;
+    gate_permille = 500;
+    wait_cycles(random_range(20, 40));
+
+    // A pulse between two edges resets nothing
+    after_scan_fall(random_range(500, 1500) * 0.001);
+    rst_n = 1'b0;
+    #(2.5);
+    rst_n = 1'b1;
+    wait_cycles(random_range(20, 40));
+
+    // A pulse over one edge resets at that edge only
+    after_scan_fall(random_range(500, 4000) * 0.001);
+    rst_n = 1'b0;
+    #(6.0);
+    rst_n = 1'b1;
+    wait_cycles(random_range(20, 40));
+
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    wait_cycles(random_range(20, 40));
+
+    // The rate side moves and stops under traffic, unseen by the lane
+    select_in_test_mode(1'b1);
+    wait_cycles(random_range(10, 20));
+    ra_paused = 1'b1;
+    rb_paused = 1'b1;
+    wait_cycles(30);
+    if (rate_ack !== 2'b10) begin
+      fail($sformatf("test mode: rate_ack %b with both rate clocks stopped at rate B", rate_ack));
+    end
+    ra_paused = 1'b0;
+    rb_paused = 1'b0;
+    wait_cycles(random_range(5, 15));
+    select_in_test_mode(1'b0);
+    wait_cycles(random_range(10, 20));
+
+    // Shift moves the chains of a netlist, so outputs are judged again only after a reset
+    checking = 1'b0;
+    scan_en = 1'b1;
+    repeat (24) begin
+      @(negedge scan_clk);
+      scan_in = 2'(random_word());
+    end
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    checking = 1'b1;
+    play_case(200);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -502,7 +718,6 @@ module skeq_lane_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    scan_clk = 1'b0;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -515,12 +730,18 @@ module skeq_lane_tb;
     $display("run %s, case %s, seed %0d, clk_ra %0.5f ns, clk_rb %0.5f ns", test_name, case_name, seed,
              ra_period_ns, rb_period_ns);
     load_case();
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      scan_edges = 1'b1;
+      scan_running = 1'b1;
+    end
     config_done = 1'b1;
 
     case (test_name)
       "rate_a": run_rate_a();
       "rate_b": run_rate_b();
       "reset": run_reset();
+      "test_mode": run_test_mode();
       default: fail({"unknown run ", test_name});
     endcase
 

@@ -38,6 +38,7 @@ module skeq_tb;
   localparam real SWITCH_LIMIT_NS = 85.3;
   localparam real RST_MIN_NS      = 60.0;
   localparam real PRESETN_MIN_NS  = 30.0;
+  localparam real SCAN_PERIOD_NS  = 10.0;
 
   // ==========================================================================
   // Device under test
@@ -107,7 +108,9 @@ module skeq_tb;
   real             pclk_phase_ns = 0.0;
   real             watchdog_ns = 200000.0;
   bit              config_done /* verilator public_flat_rw */ = 1'b0;
+  bit              ra_paused /* verilator public_flat_rw */ = 1'b0;
   bit              rb_paused /* verilator public_flat_rw */ = 1'b0;
+  bit              scan_running /* verilator public_flat_rw */ = 1'b0;
   int              errors /* verilator public_flat_rw */ = 0;
   int              error_prints /* verilator public_flat_rw */ = 0;
 
@@ -122,6 +125,10 @@ module skeq_tb;
     return low + int'(random_word() % (high - low + 1));
   endfunction
 
+  function automatic real apb_period_ns();
+    return test_mode ? SCAN_PERIOD_NS : pclk_period_ns;
+  endfunction
+
   task automatic fail(input string message);
     errors = errors + 1;
     if (error_prints < 40) begin
@@ -133,11 +140,16 @@ module skeq_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // The rate clocks can be stopped low: clk_rb to hold a rate switch at its last step,
+  // and both to show that scan_clk alone clocks the design in test mode
   initial begin
     clk_ra = 1'b0;
     wait (config_done);
     #(ra_phase_ns);
     forever begin
+      if (ra_paused) begin
+        wait (!ra_paused);
+      end
       clk_ra = 1'b1;
       #(ra_period_ns / 2.0);
       clk_ra = 1'b0;
@@ -145,7 +157,6 @@ module skeq_tb;
     end
   end
 
-  // clk_rb can be stopped low to hold a rate switch at its last step
   initial begin
     clk_rb = 1'b0;
     wait (config_done);
@@ -172,6 +183,22 @@ module skeq_tb;
       #(pclk_period_ns / 2.0);
     end
   end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (config_done);
+    if (scan_running) begin
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
+      end
+    end
+  end
+
+  // In test mode the APB logic runs on scan_clk through the top's root
+  wire apb_clk = test_mode ? scan_clk : pclk;
 
   initial begin
     wait (config_done);
@@ -254,13 +281,16 @@ module skeq_tb;
   // ==========================================================================
   // ADC model and rate-side bookkeeping
   // ==========================================================================
-  typedef enum int {TRAFFIC_IDLE, TRAFFIC_RANDOM, TRAFFIC_CASE} traffic_t;
+  typedef enum int {TRAFFIC_IDLE, TRAFFIC_RANDOM, TRAFFIC_CASE, TRAFFIC_ROW} traffic_t;
 
   traffic_t     traffic /* verilator public_flat_rw */ = TRAFFIC_IDLE;
   int           valid_permille /* verilator public_flat_rw */ = 1000;
   int           case_pointer /* verilator public_flat_rw */ = 0;
   bit           case_done /* verilator public_flat_rw */ = 1'b0;
   bit           adc_rate /* verilator public_flat_rw */ = 1'b0;
+  bit           scan_edges /* verilator public_flat_rw */ = 1'b0;
+  int           gap_rows /* verilator public_flat_rw */ = 0;
+  logic [511:0] fixed_row /* verilator public_flat_rw */ = '0;
   longint       edge_count /* verilator public_flat_rw */ = 0;
   logic [511:0] ring_data  [RING] = '{default: '0};
   bit           ring_valid [RING] = '{default: 1'b0};
@@ -290,6 +320,13 @@ module skeq_tb;
     valid = 1'b0;
     if (traffic == TRAFFIC_RANDOM) begin
       valid = random_range(0, 999) < valid_permille;
+      if (gap_rows > 0) begin
+        valid = 1'b0;
+        gap_rows = gap_rows - 1;
+      end
+    end else if (traffic == TRAFFIC_ROW) begin
+      row = fixed_row;
+      valid = 1'b1;
     end else if (traffic == TRAFFIC_CASE) begin
       if (case_pointer < case_lines) begin
         row = case_input[case_pointer][511:0];
@@ -315,26 +352,39 @@ module skeq_tb;
     drive_next_row();
   endtask
 
+  // In test mode every root takes scan_clk, and the ADC model and monitor follow it
   always @(posedge clk_ra) begin
-    if (config_done && !adc_rate) begin
+    if (config_done && !scan_edges && !adc_rate) begin
       rate_edge();
     end
   end
 
   always @(posedge clk_rb) begin
-    if (config_done && adc_rate) begin
+    if (config_done && !scan_edges && adc_rate) begin
+      rate_edge();
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (config_done && scan_edges) begin
       rate_edge();
     end
   end
 
   always @(negedge clk_ra) begin
-    if (config_done && !adc_rate) begin
+    if (config_done && !scan_edges && !adc_rate) begin
       rate_sample();
     end
   end
 
   always @(negedge clk_rb) begin
-    if (config_done && adc_rate) begin
+    if (config_done && !scan_edges && adc_rate) begin
+      rate_sample();
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (config_done && scan_edges) begin
       rate_sample();
     end
   end
@@ -377,7 +427,7 @@ module skeq_tb;
 
   // Margin for the hold or a reset to cross into the rate domain
   function automatic real sync_margin_ns();
-    return 6.0 * rb_period_ns;
+    return test_mode ? 6.0 * SCAN_PERIOD_NS : 6.0 * rb_period_ns;
   endfunction
 
   task automatic hold_starts(input real from_ns);
@@ -536,6 +586,9 @@ module skeq_tb;
   longint      last_valid_edge /* verilator public_flat_rw */ = 0;
   logic [79:0] seen_delays /* verilator public_flat_rw */ = '0;
   longint      delay_change_edge [$];
+  bit          abandon_watch /* verilator public_flat_rw */ = 1'b0;
+  real         rst_n_fall_ns /* verilator public_flat_rw */ = NEVER;
+  longint      blocked_edge /* verilator public_flat_rw */ = -1;
 
   task automatic rate_sample();
     longint       t;
@@ -557,6 +610,9 @@ module skeq_tb;
       history_slot = ring_index(t - 12);
       inputs_valid = ring_valid[current_slot] && ring_valid[history_slot];
       quiet = quiet_overlaps(ring_time[current_slot], ring_time[ring_index(t)]);
+      if ($realtime > rst_n_fall_ns + 0.1 && out_valid !== 1'b0) begin
+        fail("out_valid high while rst_n is asserted");
+      end
 
       if (out_valid === 1'b1) begin
         valid_rows = valid_rows + 1;
@@ -610,10 +666,48 @@ module skeq_tb;
           fail($sformatf("no valid output row at edge %0d after two consecutive valid input rows", t));
         end
       end
+      // With the watch on, the first row that a cleared LANE_EN bit blocks is the block
+      // cycle of the abandon, so the reference needs no guess near the update
+      if (abandon_watch && blocked_edge < 0 && out_valid === 1'b0 && inputs_valid) begin
+        blocked_edge = t;
+        if (est_phase == EST_ESTIMATE) begin
+          est_phase = (est_run || est_shot) ? EST_CAPTURE : EST_IDLE;
+          est_count = 0;
+        end
+      end
       est_cycle(t, out_valid === 1'b1, out_data);
     end
     ->rate_tick;
   endtask
+
+  // out_valid falls with rst_n, since the reset asserts without a clock
+  always @(negedge rst_n) begin
+    rst_n_fall_ns = $realtime;
+    #(0.2);
+    if (checking && !rst_n && out_valid !== 1'b0) begin
+      fail("out_valid high just after rst_n fell");
+    end
+  end
+
+  always @(posedge rst_n) begin
+    rst_n_fall_ns = NEVER;
+  end
+
+  // The root gate of the top closes in reset, so out_data holds until rst_n rises
+  always @(negedge rst_n) begin
+    logic [639:0] held;
+
+    if (checking && !test_mode) begin
+      #(4.0 * rb_period_ns);
+      held = out_data;
+      if (!rst_n) begin
+        @(posedge rst_n);
+        if (out_data !== held) begin
+          fail("out_data changed while rst_n was asserted");
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // APB master
@@ -621,6 +715,8 @@ module skeq_tb;
   bit  apb_abort_on_presetn /* verilator public_flat_rw */ = 1'b0;
   real presetn_rise_ns /* verilator public_flat_rw */ = 0.0;
   real apb_start_ns /* verilator public_flat_rw */ = 0.0;
+  longint apb_start_edge /* verilator public_flat_rw */ = 0;
+  longint apb_wanted_edge /* verilator public_flat_rw */ = -1;
   real apb_end_ns /* verilator public_flat_rw */ = 0.0;
   int  apb_accesses /* verilator public_flat_rw */ = 0;
 
@@ -642,8 +738,13 @@ module skeq_tb;
     error = 1'b0;
     lost = 1'b0;
     waits = 0;
-    @(posedge pclk);
+    @(posedge apb_clk);
     #(APB_DRIVE_NS);
+    // A setup phase can be held back to a given rate edge
+    while (apb_wanted_edge >= 0 && edge_count < apb_wanted_edge) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+    end
     if (apb_abort_on_presetn && !presetn) begin
       lost = 1'b1;
       return;
@@ -654,11 +755,12 @@ module skeq_tb;
     paddr = address;
     pwdata = write_data;
     apb_start_ns = $realtime;
-    @(posedge pclk);
+    apb_start_edge = edge_count;
+    @(posedge apb_clk);
     #(APB_DRIVE_NS);
     penable = 1'b1;
     forever begin
-      @(negedge pclk);
+      @(negedge apb_clk);
       if (apb_abort_on_presetn && !presetn) begin
         psel = 1'b0;
         penable = 1'b0;
@@ -668,7 +770,7 @@ module skeq_tb;
       ready_seen = pready;
       error_seen = pslverr;
       data_seen = prdata;
-      @(posedge pclk);
+      @(posedge apb_clk);
       if (ready_seen) begin
         break;
       end
@@ -694,13 +796,31 @@ module skeq_tb;
   // pready stays low from the moment presetn falls
   bit apb_judging /* verilator public_flat_rw */ = 1'b0;
 
-  always @(posedge pclk) begin
+  always @(posedge apb_clk) begin
     apb_judging <= config_done;
   end
 
-  always @(negedge pclk) begin
+  always @(negedge apb_clk) begin
     if (apb_judging && !presetn && pready !== 1'b0) begin
       fail("pready high while presetn is asserted");
+    end
+  end
+
+  // prdata may change only with pready high or in reset. The interface leaves it free
+  // while an access waits, and the bench holds it to its last value there, so that a
+  // stray load of the read register shows at the port.
+  logic [31:0] prdata_held /* verilator public_flat_rw */ = '0;
+  bit          prdata_judging /* verilator public_flat_rw */ = 1'b1;
+
+  always @(negedge apb_clk) begin
+    if (apb_judging) begin
+      if (!prdata_judging || pready === 1'b1 || !presetn ||
+          $realtime < presetn_rise_ns + 3.0 * apb_period_ns()) begin
+        prdata_held = prdata;
+      end else if (prdata !== prdata_held) begin
+        fail($sformatf("prdata moved from %h to %h with pready low", prdata_held, prdata));
+        prdata_held = prdata;
+      end
     end
   end
 
@@ -792,15 +912,18 @@ module skeq_tb;
   // ==========================================================================
   // Resets, hold and rate switch
   // ==========================================================================
-  task automatic rate_reset_starts();
+  // The reference clears its registers a moment after the pin falls, so that a row
+  // sampled in the same time step is still judged against the delays that computed it
+  task automatic assert_rst_n();
+    rst_n = 1'b0;
     hold_starts($realtime + sync_margin_ns());
+    #(0.05);
     est_reset();
   endtask
 
   task automatic pulse_rst_n(input real length_ns);
-    rst_n = 1'b0;
-    rate_reset_starts();
-    #(length_ns);
+    assert_rst_n();
+    #(length_ns - 0.05);
     rst_n = 1'b1;
   endtask
 
@@ -1057,6 +1180,54 @@ module skeq_tb;
   endtask
 
   // ==========================================================================
+  // Equal accumulators: D = 0 leaves a delay unchanged
+  // ==========================================================================
+  // At delay 0 every lane passes its sample unchanged into the capture, and captured
+  // slot k holds input sample k - 8 of a row. The row below, the same in every cycle,
+  // gives ACC = 255, -765, 255, -255, 255, -255, 255, 255, so lanes 2, 4, 6 and 7 meet
+  // D = 0 with both kinds of comparator input. The low eight bits of 255 are set, so a
+  // fault in any bit of a compared accumulator moves a delay.
+  task automatic run_equal_accumulators();
+    int number;
+
+    case_active = 1'b0;
+    write_ctrl(32'h0);
+    for (int p = 0; p < 8; p++) begin
+      write_delay(p, 10'd0);
+    end
+    write_step(random_range(1, 15));
+    fixed_row = '0;
+    fixed_row[8 * 48 +: 8] = 8'd1;
+    fixed_row[8 * 49 +: 8] = 8'd3;
+    fixed_row[8 * 52 +: 8] = 8'd1;
+    fixed_row[8 * 53 +: 8] = 8'd1;
+    fixed_row[8 * 55 +: 8] = 8'd1;
+    fixed_row[8 * 56 +: 8] = 8'd2;
+    fixed_row[8 * 58 +: 8] = 8'd1;
+    fixed_row[8 * 59 +: 8] = 8'd1;
+    fixed_row[8 * 62 +: 8] = 8'd1;
+    fixed_row[8 * 63 +: 8] = 8'd1;
+    write_ctrl(CTRL_RUN | CTRL_ADAPT);
+    traffic = TRAFFIC_ROW;
+    number = est_updates + 1;
+    check_update(number, 1'b0);
+    $display("equal accumulators: ACC %0d %0d %0d %0d %0d %0d %0d %0d", est_acc_register[0], est_acc_register[1],
+             est_acc_register[2], est_acc_register[3], est_acc_register[4], est_acc_register[5],
+             est_acc_register[6], est_acc_register[7]);
+    if (est_acc_register[0] != 255 || est_acc_register[2] != 255 || est_acc_register[4] != 255 ||
+        est_acc_register[6] != 255 || est_acc_register[7] != 255) begin
+      fail("the block of equal rows did not give ACC = 255 in lanes 0, 2, 4, 6 and 7");
+    end
+    for (int p = 2; p < 8; p += 2) begin
+      reg_check(ADDR_DELAY + 12'(4 * p), 32'h3FF, 32'h0, $sformatf("DELAY[%0d] after an update with D = 0", p));
+    end
+    reg_check(ADDR_DELAY + 12'd28, 32'h3FF, 32'h0, "DELAY[7] after an update with D = 0");
+    write_ctrl(32'h0);
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(20);
+  endtask
+
+  // ==========================================================================
   // Run: rate switch under traffic
   // ==========================================================================
   task automatic run_switch();
@@ -1266,7 +1437,7 @@ module skeq_tb;
     attempt = 0;
     value = 2;
     first_access_calls = first_access_calls + 1;
-    repeat (1 + first_access_calls % 2) @(posedge pclk);
+    repeat (1 + first_access_calls % 2) @(posedge apb_clk);
     #(APB_DRIVE_NS);
     forever begin
       psel = 1'b1;
@@ -1274,15 +1445,15 @@ module skeq_tb;
       pwrite = 1'b1;
       paddr = ADDR_STEP;
       pwdata = 32'(value);
-      @(posedge pclk);
+      @(posedge apb_clk);
       #(APB_DRIVE_NS);
       penable = 1'b1;
       waits = 0;
       forever begin
-        @(negedge pclk);
+        @(negedge apb_clk);
         ready_seen = pready;
         error_seen = pslverr;
-        @(posedge pclk);
+        @(posedge apb_clk);
         if (ready_seen || waits > APB_TIMEOUT) begin
           break;
         end
@@ -1327,8 +1498,7 @@ module skeq_tb;
 
     // rst_n alone in traffic, with accesses during the reset
     #(random_range(0, 9999) * 0.001);
-    rst_n = 1'b0;
-    rate_reset_starts();
+    assert_rst_n();
     #(RST_MIN_NS / 2.0);
     reg_expect_error(1'b0, ADDR_CTRL, '0, "CTRL read in rst_n reset");
     reg_expect_error(1'b1, ADDR_RATE, 32'h0, "RATE write in rst_n reset");
@@ -1392,6 +1562,29 @@ module skeq_tb;
     adc_rate = 1'b0;
     first_access_after_rst_n();
     reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after rst_n at rate B");
+    program_random(CTRL_RUN, 1'b1);
+    release_hold();
+    wait_cycles(200);
+
+    // rst_n released before the rate clocks run: the rate domain stays in reset
+    ra_paused = 1'b1;
+    rb_paused = 1'b1;
+    repeat (2) @(posedge pclk);
+    #(random_range(0, 9999) * 0.001);
+    pulse_rst_n(RST_MIN_NS);
+    repeat (random_range(4, 8)) @(posedge pclk);
+    reg_check(ADDR_STATUS, STATUS_RATE_RESET | STATUS_HOLD, STATUS_RATE_RESET | STATUS_HOLD,
+              "STATUS with rst_n released and no rate clock");
+    apb_access(1'b0, ADDR_STEP, '0, read_data, error, lost, waits);
+    if (!error || read_data !== '0 || waits > 0) begin
+      fail($sformatf("STEP read with no rate clock after rst_n: PSLVERR %0d data %h waits %0d", error,
+                     read_data, waits));
+    end
+    reg_expect_error(1'b1, ADDR_LANE_EN, 32'h0F, "LANE_EN write with no rate clock after rst_n");
+    ra_paused = 1'b0;
+    rb_paused = 1'b0;
+    first_access_after_rst_n();
+    reg_check(ADDR_LANE_EN, 32'hFF, 32'hFF, "LANE_EN after rst_n with the rate clocks stopped");
     program_random(CTRL_RUN, 1'b1);
     release_hold();
     wait_cycles(200);
@@ -1501,8 +1694,7 @@ module skeq_tb;
     end
 
     // Rate-domain accesses while rst_n is asserted fail at once
-    rst_n = 1'b0;
-    rate_reset_starts();
+    assert_rst_n();
     repeat (3) @(posedge pclk);
     apb_access(1'b0, ADDR_STEP, '0, read_data, error, lost, waits);
     $display("STEP read in rst_n reset: PSLVERR %0d after %0d wait cycles", error, waits);
@@ -1673,6 +1865,210 @@ module skeq_tb;
     if (est_updates != updates_before + 1) begin
       fail("reference ran more than one block on SHOT");
     end
+
+    write_ctrl(CTRL_RUN | CTRL_ADAPT);
+    lane_enable_at_update();
+    check_update_count("after LANE_EN at the update");
+  endtask
+
+  // ==========================================================================
+  // LANE_EN cleared at the last cycle of the estimation
+  // ==========================================================================
+  // The setup phase of the write can be held to a rate edge, and the first blocked row
+  // gives the cycle in which the bit was 0, which the reference takes as the abandon.
+  task automatic disable_lane_at(input int lane, input longint start_edge, output longint write_edge,
+                                 output longint blocked);
+    int waited;
+
+    settle_until = NEVER;
+    blocked_edge = -1;
+    abandon_watch = 1'b1;
+    apb_wanted_edge = start_edge;
+    reg_write(ADDR_LANE_EN, 32'hFF & ~(32'h1 << lane));
+    apb_wanted_edge = -1;
+    write_edge = apb_start_edge;
+    lane_window = open_quiet(apb_end_ns);
+    waited = 0;
+    while (blocked_edge < 0 && waited < 100) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    abandon_watch = 1'b0;
+    blocked = blocked_edge;
+    if (blocked < 0) begin
+      fail("no output row was blocked after a LANE_EN bit was cleared");
+    end
+    wait_cycles(random_range(5, 20));
+    quiet_to[lane_window] = $realtime;
+    reg_write(ADDR_LANE_EN, 32'hFF);
+    settle_until = apb_end_ns + rb_period_ns;
+  endtask
+
+  task automatic check_estimator_registers(input string when);
+    logic [31:0] data;
+
+    reg_read(ADDR_EST_STATUS, data);
+    if (data[31:16] !== 16'(est_updates)) begin
+      fail($sformatf("EST_STATUS.UPDATES reads %0d %s, reference %0d", data[31:16], when, est_updates));
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read(ADDR_ACC + 12'(4 * p), data);
+      if (data !== est_acc_register[p]) begin
+        fail($sformatf("ACC[%0d] reads %0d %s, reference %0d", p, $signed(data), when, est_acc_register[p]));
+      end
+      reg_read(ADDR_DELAY + 12'(4 * p), data);
+      if (data[9:0] !== est_delay_register[10 * p +: 10]) begin
+        fail($sformatf("DELAY[%0d] reads %0d %s, reference %0d", p, $signed(data[9:0]), when,
+                       $signed(est_delay_register[10 * p +: 10])));
+      end
+    end
+  endtask
+
+  // Rate A and pclk have a ratio of exactly 10, so every setup phase starts at the same
+  // rate edge modulo 10. An ADC gap at the start of capture moves the block to match.
+  task automatic lane_enable_at_update();
+    longint write_edge;
+    longint blocked;
+    longint latency;
+    longint residue;
+    longint update_edge;
+    longint target;
+    int     offset;
+    int     hits;
+    int     tries;
+    string  outcome;
+
+    if (adc_rate || pclk_period_ns != 10.0 * ra_period_ns) begin
+      fail("LANE_EN at the update needs rate A at a tenth of the pclk period");
+      return;
+    end
+
+    // Latency from the setup phase to the first blocked row, well inside the estimation
+    while (!(est_phase == EST_ESTIMATE && edge_count > est_capture_end + 300)) begin
+      wait_cycles(1);
+    end
+    disable_lane_at(random_range(0, 7), -1, write_edge, blocked);
+    latency = blocked - write_edge;
+    residue = write_edge % 10;
+    $display("LANE_EN write: first blocked row %0d rate cycles after the setup phase", latency);
+
+    hits = 0;
+    tries = 0;
+    while (tries < 5 && !(tries >= 3 && hits > 0)) begin
+      offset = (tries == 1) ? 1 : ((tries == 2) ? -1 : 0);
+      tries = tries + 1;
+
+      // Gap of g rows from edge n + 2: capture restarts at n + g + 14 and the block
+      // reaches cycle 4,351 at n + g + 4365. Edge n + 1 is already driven at a sample.
+      do begin
+        wait_cycles(1);
+      end while (!(est_phase == EST_CAPTURE && est_count >= 1 && est_count < 100));
+      for (int g = 1; g <= 10; g++) begin
+        target = edge_count + g + 4365 + offset - latency;
+        if (((target - residue) % 10 + 10) % 10 == 0) begin
+          gap_rows = g;
+          break;
+        end
+      end
+      while (!(est_phase == EST_ESTIMATE)) begin
+        wait_cycles(1);
+      end
+      check_estimator_registers($sformatf("before LANE_EN try %0d", tries));
+
+      update_edge = est_capture_end + 4096;
+      target = update_edge + offset - latency;
+      disable_lane_at(random_range(0, 7), target, write_edge, blocked);
+      if (blocked == update_edge) begin
+        hits = hits + 1;
+      end
+      outcome = (blocked <= update_edge) ? "abandoned" : "updated";
+      $display("LANE_EN try %0d: first blocked row in block cycle %0d, the block is %s", tries,
+               4351 + blocked - update_edge, outcome);
+    end
+    if (hits == 0) begin
+      fail("no LANE_EN write blocked the last cycle of the estimation");
+    end
+    wait_cycles(100);
+    check_estimator_registers("after the LANE_EN tries");
+  endtask
+
+  // ==========================================================================
+  // Run: test mode, with scan_clk at every root and the reset pins acting directly
+  // ==========================================================================
+  // Pin changes are placed after a scan_clk fall, away from the rising edges
+  task automatic after_scan_fall(input real delay_ns);
+    @(negedge scan_clk);
+    #(delay_ns);
+  endtask
+
+  task automatic run_test_mode();
+    int value;
+
+    power_on_reset(RST_MIN_NS, PRESETN_MIN_NS, random_range(0, 30000) * 0.001);
+    check_reset_values("after reset in test mode");
+    program_random(32'h0, 1'b1);
+    release_hold();
+    start_random_traffic(900);
+    wait_cycles(random_range(150, 250));
+
+    // rst_n alone in traffic
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    pulse_rst_n(RST_MIN_NS);
+    first_access_after_rst_n();
+    check_reset_values_after_first_access();
+    program_random(32'h0, 1'b1);
+    release_hold();
+    wait_cycles(random_range(100, 200));
+
+    // presetn alone in traffic, and a write in the first cycle after it
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    pulse_presetn(PRESETN_MIN_NS);
+    value = random_range(1, 15);
+    reg_write(ADDR_STEP, 32'(value));
+    est_step = value;
+    reg_check(ADDR_STEP, 32'hF, 32'(value), "STEP written right after presetn in test mode");
+    wait_cycles(random_range(50, 100));
+
+    // The rate side moves under traffic, and then both rate clocks stop
+    switch_rate(1'b1, 1'b0);
+    release_hold();
+    wait_cycles(random_range(100, 200));
+    ra_paused = 1'b1;
+    rb_paused = 1'b1;
+    wait_cycles(random_range(100, 200));
+    ra_paused = 1'b0;
+    rb_paused = 1'b0;
+    wait_cycles(random_range(10, 20));
+    switch_rate(1'b0, 1'b0);
+    release_hold();
+    wait_cycles(random_range(100, 200));
+
+    // Shift moves the chains of a netlist, so both resets follow before outputs count again
+    checking = 1'b0;
+    prdata_judging = 1'b0;
+    traffic = TRAFFIC_IDLE;
+    scan_en = 1'b1;
+    repeat (30) begin
+      @(negedge scan_clk);
+      scan_in = 20'(random_word());
+    end
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    after_scan_fall(random_range(500, 4500) * 0.001);
+    fork
+      pulse_rst_n(RST_MIN_NS);
+      pulse_presetn(PRESETN_MIN_NS);
+    join
+    adc_rate = 1'b0;
+    checking = 1'b1;
+    prdata_judging = 1'b1;
+    wait_rate_domain();
+    check_reset_values("after shift and both resets in test mode");
+    program_random(32'h0, 1'b1);
+    release_hold();
+    start_random_traffic(1000);
+    wait_cycles(random_range(100, 200));
   endtask
 
   // ==========================================================================
@@ -1683,13 +2079,17 @@ module skeq_tb;
       "workload": run_case(1'b0, 1'b1);
       "rate_b": run_case(1'b1, 1'b1);
       "gaps": run_case(1'b0, 1'b0);
-      "clipped": run_case(1'b0, 1'b1);
+      "clipped": begin
+        run_case(1'b0, 1'b1);
+        run_equal_accumulators();
+      end
       "switch": run_switch();
       "presetn": run_presetn();
       "rst_n": run_rst_n();
       "resets": run_resets();
       "apb": run_apb();
       "lane_enable": run_lane_enable();
+      "test_mode": run_test_mode();
       default: fail({"unknown run ", test_name});
     endcase
   endtask
@@ -1722,7 +2122,6 @@ module skeq_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    scan_clk = 1'b0;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1740,6 +2139,11 @@ module skeq_tb;
       default: case_name = "";
     endcase
     void'($value$plusargs("case=%s", case_name));
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      scan_edges = 1'b1;
+      scan_running = 1'b1;
+    end
     $display("run %s, case %s, seed %0d, clk_ra %0.5f ns, clk_rb %0.5f ns", test_name, case_name, seed,
              ra_period_ns, rb_period_ns);
     config_done = 1'b1;
