@@ -9,6 +9,21 @@ source /opt/signoff/sdc.tcl
 
 set sdc_mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
 
+# Objects for case analysis, set_sense and exceptions. OpenROAD crashes on
+# an empty list in set_sense, and an exception whose list is empty covers
+# every path, so a pattern that matches nothing stops the read here.
+proc matching {command patterns} {
+  set objects {}
+  foreach pattern $patterns {
+    set found [$command -quiet $pattern]
+    if {![llength $found]} {
+      error "$command $pattern matches nothing"
+    }
+    lappend objects {*}$found
+  }
+  return $objects
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
@@ -53,7 +68,7 @@ if {$sdc_mode eq "flow"} {
   # carries the rate clocks. Only scan_clk ever passes that leg, so the rate
   # clocks are stopped there to keep the APB logic off the rate period.
   set_sense -type clock -stop_propagation -clocks [get_clocks {clk_ra clk_rb}] \
-    [get_pins u_pclk_mux.u_combine/B1]
+    [matching get_pins u_pclk_mux.u_combine/B1]
 }
 
 # =============================================================================
@@ -92,6 +107,11 @@ if {$sdc_mode eq "flow"} {
   port_budgets clk_ra   $adc_inputs  $out_outputs 450.0  400.0
   port_budgets clk_rb   $adc_inputs  $out_outputs 600.0  533.0
   port_budgets pclk     $apb_inputs  $apb_outputs 5000.0 5000.0
+
+  # The rate modes time the scan data ports on the rate clock, with test_mode
+  # and scan_en held, so the flow gives them those budgets too.
+  port_budgets clk_ra   {scan_in*}   {scan_out*}   500.0  500.0
+  port_budgets clk_rb   {scan_in*}   {scan_out*}   666.67 666.67
   port_budgets scan_clk [concat $adc_inputs $apb_inputs $test_inputs] \
                         [concat $out_outputs $apb_outputs $test_outputs] 5000.0 5000.0
 }
@@ -104,8 +124,8 @@ if {$sdc_mode eq "flow"} {
 # Rate mux of the top's root
 # -----------------------------------------------------------------------------
 
-set root_stages  [get_pins {u_root_top.u_sync_a.u_stage1/D u_root_top.u_sync_b.u_stage1/D}]
-set root_enables [get_pins {u_root_top.u_sync_a.u_stage2/CLK u_root_top.u_sync_b.u_stage2/CLK}]
+set root_stages  [matching get_pins {u_root_top.u_sync_a.u_stage1/D u_root_top.u_sync_b.u_stage1/D}]
+set root_enables [matching get_pins {u_root_top.u_sync_a.u_stage2/CLK u_root_top.u_sync_b.u_stage2/CLK}]
 
 # Each side's enable holds off the request of the other side, so it crosses
 # into the other rate clock, where the synchronizer resolves it. The bound
@@ -114,49 +134,32 @@ set_max_delay 500 -ignore_clock_latency -from $root_enables -to $root_stages
 set_false_path -hold -from $root_enables -to $root_stages
 
 # -----------------------------------------------------------------------------
-# Rate select and side reports
+# Rate select
 # -----------------------------------------------------------------------------
 
 # The select flop on pclk drives the synchronizers of all nine rate muxes at
 # once. The bound keeps their switch times alike. Each lane adds its own
 # bound from its pin.
-set select_stages [concat $root_stages [get_pins {u_lane*/rate_sel}]]
+set select_stages [concat $root_stages [matching get_pins u_lane*/rate_sel]]
 set_max_delay 1000 -ignore_clock_latency -to $select_stages
 set_false_path -hold -to $select_stages
-
-# The nine roots report their running side on clk_ra and clk_rb, each bit
-# into a two-stage synchronizer on pclk.
-set side_stages [get_pins {u_switch.u_ack_sync*.stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $side_stages
-set_false_path -hold -to $side_stages
 
 # -----------------------------------------------------------------------------
 # Handshakes between pclk and the rate domain
 # -----------------------------------------------------------------------------
 
-# The hold request and the register request each enter a two-stage
-# synchronizer in the rate domain, which must see them within one rate period.
-# Their acknowledges, and the end of the rate domain's reset, enter
-# synchronizers on pclk in the same way. These synchronizers also take their
-# own domain's synchronous reset, so each bound starts at the other domain.
-set pclk_registers [get_pins {u_apb.*/CLK u_switch.*/CLK}]
-set rate_registers [get_pins {u_regfile.*/CLK u_datapath.*/CLK u_reset_rate.*/CLK}]
-set_max_delay 1000 -ignore_clock_latency -from $pclk_registers \
-  -to [get_pins {u_datapath.u_hold_sync.stage1*/D u_regfile.u_request_sync.stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $rate_registers \
-  -to [get_pins {u_apb.u_acknowledge_sync.stage1*/D u_switch.u_hold_sync.stage1*/D u_switch.u_running_sync.stage1*/D}]
-
-# Address, write flag and data of a register request are loaded at least one
-# pclk cycle before the request rises and held until the acknowledge falls.
-# The rate domain reads them only after the synchronized request, so the
-# bound of two rate periods leaves them settled well before then.
-set_max_delay 2000 -ignore_clock_latency \
-  -from [get_pins {u_apb.request_address*/CLK u_apb.request_write*/CLK u_apb.request_data*/CLK}]
-
-# Read data and the error flag of a register request are loaded with the
-# acknowledge and held until the next request. pclk reads them only after the
-# synchronized acknowledge, two pclk cycles later.
-set_max_delay 2000 -ignore_clock_latency -from [get_pins {u_regfile.read_data*/CLK u_regfile.read_error*/CLK}]
+# Every other path between pclk and a rate clock either enters a two-stage
+# synchronizer or leaves a register that its handshake holds stable. The
+# synchronizers take the hold and register requests, their acknowledges, the
+# end of the rate domain's reset and the running sides of the nine roots.
+# The held registers are the request's address, write flag and data, loaded a
+# pclk cycle before the request, and the read data and error flag, loaded with
+# the acknowledge. Each is read only after its synchronized strobe, two cycles
+# of the reading clock later. One rate period bounds them all. The bound names
+# the clocks, not the flops, because the flow replaces every flop by its scan
+# flop after reading the SDC, which drops the pins named on those flops.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_ra clk_rb}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_ra clk_rb}] -to [get_clocks pclk]
 
 # Every path between pclk and a rate clock is one of the crossings bounded
 # above, and hold has no meaning between these asynchronous clocks. In shift
@@ -168,8 +171,30 @@ set_false_path -hold -from [get_clocks {clk_ra clk_rb}] -to [get_clocks pclk]
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_n and presetn are asynchronous, and each partition synchronizes their
-# release at its root, so only their arrival is bounded. Shift holds them
-# inactive.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set reset_ports [get_ports {rst_n presetn}]
+
+# rst_n and presetn are asynchronous. They reach the asynchronous set and
+# reset of every reset synchronizer and, through the second stage's set and
+# the test-mode bypass, the control registers, all of which a clock checks.
+# Each partition synchronizes their release at its root, so only their
+# arrival is bounded. The lanes' rst_n pins are bounded alike. Shift holds
+# both resets inactive.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [all_clocks]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [matching get_pins u_lane*/rst_n]
+set_false_path -hold -from $reset_ports
+
+# The lane's view turns the recovery checks behind its rst_n pin into setup
+# checks, which the flow's check_setup counts as unconstrained without a
+# clocked arrival. A zero input delay on clk_ra gives rst_n one, and the bound
+# above still decides its timing.
+if {$sdc_mode eq "flow"} {
+  set_input_delay 0 -clock [get_clocks clk_ra] [get_ports rst_n]
+}
+
+# A reset drives out_valid and pready low as soon as it is asserted, without a
+# clock, so that no row or access is taken in reset. That edge is asynchronous
+# at the receiver, and no clock can check it. Only the flow, which leaves
+# test_mode free, times it, through the reset synchronizers' test-mode bypass.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from $reset_ports -to [get_ports {out_valid pready}]
+}

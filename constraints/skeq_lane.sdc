@@ -9,6 +9,21 @@ source /opt/signoff/sdc.tcl
 
 set sdc_mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
 
+# Objects for case analysis and exceptions. OpenROAD crashes on an empty
+# list in set_sense, and an exception whose list is empty covers every path,
+# so a pattern that matches nothing stops the read here.
+proc matching {command patterns} {
+  set objects {}
+  foreach pattern $patterns {
+    set found [$command -quiet $pattern]
+    if {![llength $found]} {
+      error "$command $pattern matches nothing"
+    }
+    lappend objects {*}$found
+  }
+  return $objects
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
@@ -66,9 +81,11 @@ proc port_budgets {clock ports} {
   set_output_delay {*}$outside -min 0     -add_delay $outputs
 }
 
+# The rate modes also time the scan data ports, with test_mode and scan_en
+# held, so the flow gives them the rate budgets too.
 if {$sdc_mode eq "flow"} {
-  port_budgets clk_ra   $data_ports
-  port_budgets clk_rb   $data_ports
+  port_budgets clk_ra   [concat $data_ports {scan_in* scan_out*}]
+  port_budgets clk_rb   [concat $data_ports {scan_in* scan_out*}]
   port_budgets scan_clk $timed_ports
 }
 
@@ -76,8 +93,8 @@ if {$sdc_mode eq "flow"} {
 # Crossings and asynchronous ports
 # =============================================================================
 
-set first_stages [get_pins {u_root.u_sync_a.u_stage1/D u_root.u_sync_b.u_stage1/D}]
-set side_enables [get_pins {u_root.u_sync_a.u_stage2/CLK u_root.u_sync_b.u_stage2/CLK}]
+set first_stages [matching get_pins {u_root.u_sync_a.u_stage1/D u_root.u_sync_b.u_stage1/D}]
+set side_enables [matching get_pins {u_root.u_sync_a.u_stage2/CLK u_root.u_sync_b.u_stage2/CLK}]
 
 # rate_sel comes from the top's select flop on pclk and is resolved by the
 # falling-edge synchronizer on each side of the rate mux. The bound keeps the
@@ -96,8 +113,9 @@ set_false_path -hold -from $side_enables -to $first_stages
 set_max_delay 500 -ignore_clock_latency -from $side_enables -to [get_ports rate_ack*]
 set_false_path -hold -from $side_enables -to [get_ports rate_ack*]
 
-# rst_n is asynchronous. It reaches the reset synchronizer at the root, and in
-# test mode the control registers through the bypass. The synchronizer
-# resolves its release, so only its arrival is bounded.
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous. It reaches the asynchronous set and reset of the
+# reset synchronizer at the root and, through the second stage's set and the
+# test-mode bypass, the control registers, all of which a clock checks. The
+# synchronizer resolves its release, so only its arrival is bounded.
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to [all_clocks]
 set_false_path -hold -from [get_ports rst_n]

@@ -8,7 +8,7 @@
 
 # The test mux passes scan_clk, held at both pins of its select. clk_ra and
 # clk_rb then reach only their own synchronizers.
-set_case_analysis 1 [get_pins {u_root.u_test_mux.u_select_invert/A u_root.u_test_mux.u_combine/B2}]
+set_case_analysis 1 [matching get_pins {u_root.u_test_mux.u_select_invert/A u_root.u_test_mux.u_combine/B2}]
 
 # test_mode and scan_en stay free. Held at 1 they would hold the test enable
 # of the root gate and of every inferred clock gate, and OpenSTA passes no

@@ -9,24 +9,24 @@
 # Rate A runs the top's rate mux on its clk_ra side, so the side enables are
 # held there. This stops clk_rb at its gate and leaves it only on its
 # synchronizer.
-set_case_analysis 1 [get_pins u_root_top.u_gate_a/B]
-set_case_analysis 0 [get_pins u_root_top.u_gate_b/B]
+set_case_analysis 1 [matching get_pins u_root_top.u_gate_a/B]
+set_case_analysis 0 [matching get_pins u_root_top.u_gate_b/B]
 
 # The root's test mux passes the rate clock and the pclk test mux passes pclk.
 # Each select is held at both of its pins.
-set_case_analysis 0 [get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
-set_case_analysis 0 [get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
+set_case_analysis 0 [matching get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
+set_case_analysis 0 [matching get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
 
 # Each lane's own root stops clk_rb and scan_clk in rate A, which its view
 # can't show. Holding those clock pins leaves the lane's arcs on clk_ra, the
 # only clock that meets the top's registers. The lane's own sign-off times
 # its synchronizer crossings on clk_rb.
-set_case_analysis 0 [get_pins {u_lane*/clk_rb u_lane*/scan_clk}]
+set_case_analysis 0 [matching get_pins {u_lane*/clk_rb u_lane*/scan_clk}]
 
 # test_mode and scan_en are 0 in functional use. Holding them keeps the reset
 # bypasses and the scan muxes out of the timing, and leaves the clock gates
 # to their functional enables.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [matching get_ports {test_mode scan_en}]
 
 # =============================================================================
 # Port budgets

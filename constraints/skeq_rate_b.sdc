@@ -15,24 +15,24 @@ set_clock_uncertainty -setup 40 [all_clocks]
 # Rate B runs the top's rate mux on its clk_rb side, so the side enables are
 # held there. This stops clk_ra at its gate and leaves it only on its
 # synchronizer.
-set_case_analysis 0 [get_pins u_root_top.u_gate_a/B]
-set_case_analysis 1 [get_pins u_root_top.u_gate_b/B]
+set_case_analysis 0 [matching get_pins u_root_top.u_gate_a/B]
+set_case_analysis 1 [matching get_pins u_root_top.u_gate_b/B]
 
 # The root's test mux passes the rate clock and the pclk test mux passes pclk.
 # Each select is held at both of its pins.
-set_case_analysis 0 [get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
-set_case_analysis 0 [get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
+set_case_analysis 0 [matching get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
+set_case_analysis 0 [matching get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
 
 # Each lane's own root stops clk_ra and scan_clk in rate B, which its view
 # can't show. Holding those clock pins leaves the lane's arcs on clk_rb, the
 # only clock that meets the top's registers. The lane's own sign-off times
 # its synchronizer crossings on clk_ra.
-set_case_analysis 0 [get_pins {u_lane*/clk_ra u_lane*/scan_clk}]
+set_case_analysis 0 [matching get_pins {u_lane*/clk_ra u_lane*/scan_clk}]
 
 # test_mode and scan_en are 0 in functional use. Holding them keeps the reset
 # bypasses and the scan muxes out of the timing, and leaves the clock gates
 # to their functional enables.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [matching get_ports {test_mode scan_en}]
 
 # =============================================================================
 # Port budgets

@@ -9,18 +9,18 @@
 # The root's test mux passes scan_clk, and the pclk test mux passes the
 # scan_clk of the top's root. Each select is held at both of its pins, which
 # stops pclk at its mux and leaves clk_ra and clk_rb on their synchronizers.
-set_case_analysis 1 [get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
-set_case_analysis 1 [get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
+set_case_analysis 1 [matching get_pins {u_root_top.u_test_mux.u_select_invert/A u_root_top.u_test_mux.u_combine/B2}]
+set_case_analysis 1 [matching get_pins {u_pclk_mux.u_select_invert/A u_pclk_mux.u_combine/B2}]
 
 # Each lane's own root stops clk_ra and clk_rb in shift, which its view can't
 # show. Holding those clock pins leaves the lane's arcs on scan_clk, the only
 # clock that meets the top's registers.
-set_case_analysis 0 [get_pins {u_lane*/clk_ra u_lane*/clk_rb}]
+set_case_analysis 0 [matching get_pins {u_lane*/clk_ra u_lane*/clk_rb}]
 
 # Both resets are inactive while the chains shift. Held so, they keep the
 # test-mode bypass, which would take them straight to the control registers
 # and through to out_valid and pready, out of shift timing.
-set_case_analysis 1 [get_ports {rst_n presetn}]
+set_case_analysis 1 [matching get_ports {rst_n presetn}]
 
 # test_mode and scan_en stay free. Held at 1 they would hold the test enable
 # of every clock gate, and OpenSTA passes no edge through an ASAP7 clock gate

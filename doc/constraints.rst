@@ -39,6 +39,15 @@ joined by dots (``u_root.u_gate_b/B``). Port budgets use
 ``at_mean_arrival`` from the sign-off tools, so they follow the clock tree
 once ``clock_tree_built`` is set.
 
+Every pin that case analysis, ``set_sense`` or an exception names is looked
+up by the procedure ``matching``, which stops the read with an error on a
+pattern that matches nothing. OpenROAD crashes on an empty list in
+``set_sense``, and an exception with an empty list would cover every path.
+Exceptions name only clocks, ports and pins of instantiated cells (clock
+roots, reset synchronizers, lane pins). The flow replaces every synthesized
+flop by its scan flop after it has read the SDC, which drops any pin named on
+such a flop from the constraints that the later stages read.
+
 2 Clocks
 ========
 
@@ -120,7 +129,8 @@ test multiplexer, and the rate clocks are stopped at that multiplexer's
 
 Every port budget counts from the mean clock arrival at the registers of its
 clock. Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks included, and
-every output drives 5 fF. The top's budgets are the specification's and are
+every output drives 5 fF. The flows read the RVT buffer Liberty at both
+corners for this driver only, and place no RVT cell. The top's budgets are the specification's and are
 listed below. The minimum delay is 0 throughout.
 
 =======================================  ==========  ==========  ==========
@@ -207,7 +217,7 @@ The lane's exceptions are listed below.
    * - second stages of ``u_sync_a`` and ``u_sync_b`` to ``rate_ack``
      - 500
      - running side reported to the top's ``pclk`` synchronizers
-   * - ``rst_n`` to everything
+   * - ``rst_n`` to every register and reset synchronizer pin that a clock checks
      - 500
      - asynchronous reset, synchronized at the root for release
    * - flow only: ``clk_ra``, ``clk_rb``, ``scan_clk`` logically exclusive
@@ -218,7 +228,7 @@ The lane's exceptions are listed below.
 -------
 
 The top's exceptions are listed below. The bounds of 1000 ps keep every
-synchronizer input within one ``clk_ra`` period. The held data has two.
+synchronizer input and all held data within one ``clk_ra`` period.
 
 .. list-table::
    :header-rows: 1
@@ -233,27 +243,26 @@ synchronizer input within one ``clk_ra`` period. The held data has two.
    * - everything to the first stages of ``u_root_top`` and to ``u_lane*/rate_sel``
      - 1000
      - select flop to the nine rate muxes, bounded alike for equal switch times
-   * - everything to the first stages of ``u_switch.u_ack_sync``
+   * - ``pclk`` to and from ``clk_ra`` and ``clk_rb``
      - 1000
-     - running sides of the nine roots into ``pclk``
-   * - ``u_apb`` and ``u_switch`` to the hold and request synchronizers
-     - 1000
-     - requests into two-stage synchronizers in the rate domain
-   * - ``u_regfile``, ``u_datapath`` and ``u_reset_rate`` to the acknowledge, hold and running synchronizers
-     - 1000
-     - acknowledges and the end of the rate domain's reset into two-stage synchronizers on ``pclk``
-   * - ``u_apb.request_address``, ``request_write`` and ``request_data`` to everything
-     - 2000
-     - held from before the request until the acknowledge falls
-   * - ``u_regfile.read_data`` and ``read_error`` to everything
-     - 2000
-     - held from the acknowledge until the next request
+     - every such path enters a two-stage synchronizer (hold and register
+       requests, their acknowledges, the end of the rate domain's reset, the
+       nine running sides) or leaves a register held stable by its handshake
+       (request address, write flag and data, read data and error)
    * - ``pclk`` to and from ``clk_ra`` and ``clk_rb``
      - hold only
      - every such path is one of the crossings above
-   * - ``rst_n`` and ``presetn`` to everything
+   * - ``rst_n`` and ``presetn`` to every register and reset synchronizer pin that a clock checks, and to ``u_lane*/rst_n``
      - 1000
      - asynchronous, synchronized at each root
+   * - ``rst_n`` and ``presetn`` to ``out_valid`` and ``pready``
+     - false
+     - a reset drives both outputs low at once, without a clock, so the edge
+       is asynchronous at the receiver
+   * - flow only: ``rst_n`` input delay 0 on ``clk_ra``
+     - arrival
+     - the lane view turns the recovery checks behind its ``rst_n`` into
+       setup checks, which ``check_setup`` counts only with a clocked arrival
    * - flow only: ``clk_ra``, ``clk_rb``, ``scan_clk`` logically exclusive
      - group
      - all pass the root without case analysis
@@ -264,21 +273,28 @@ synchronizer input within one ``clk_ra`` period. The held data has two.
      - sense
      - only ``scan_clk`` passes that leg
 
-The synchronizers of the register and hold handshakes take their own
-domain's synchronous reset, so their bounds start at the other domain's
-registers and leave the reset paths timed normally.
+The crossings between ``pclk`` and the rate clocks are bounded by clock, not
+by register, so the bounds hold in the flow after the scan flops go in. A
+synchronizer's own synchronous reset comes from its own domain and is timed
+normally.
 
 6 Checks
 ========
 
-Each level's files were read for every mode with OpenSTA on a Yosys
-synthesis of the RTL, the top with a timing view of the lane written by
-OpenSTA from the lane's netlist and its flow SDC. They were also run through
-``signoff run --early`` on those netlists and on the lane's placed flow
-database, and through sign-off's crossing check. ``check_setup -verbose``
-reports no unclocked register and no unmatched name, and every mode times
-over 2,200 endpoints in the lane and over 6,600 in the top. Its remaining
-lines are listed below, with the reason each one stands.
+Both levels' files were read on the placed databases of their own flows
+(``make -f flow/skeq.mk top-place top-check`` and ``make -f flow/flow.mk
+lane-place``), without ``SIGNOFF_MODE``. The stage check after placement,
+which counts every warning of ``read_sdc`` and every line of
+``check_setup``, is clean at both levels. The top's exceptions reach the
+placed stage intact in the SDC that the flow writes back. ``signoff run
+--early`` on both placed databases and on the top's synthesized netlist, the
+top with the lane's slow, typical and fast views written from the placed lane,
+passes the sdc, constrained and exceptions checks in all three modes. A
+``set_sense`` on a pin that does not exist stops the stage check with the
+name of the pattern, where it crashed OpenROAD before.
+
+In the sign-off modes ``check_setup`` still lists the lines below, with which
+sign-off's own check passes.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +304,33 @@ lines are listed below, with the reason each one stands.
      - Reason
    * - inputs ``rst_n``, ``rate_sel`` and ``presetn`` without input delay, outputs ``rate_ack`` without output delay
      - asynchronous, bounded by ``set_max_delay``
-   * - registers with several clocks
-     - OpenSTA lists every clock that reaches a register before case analysis
-   * - lane ``rst_n`` pins at the top unconstrained
+   * - lane ``rst_n`` pins at the top unconstrained in ``rate_a`` and ``rate_b``
      - the lane view's checks on ``rst_n`` have no clocked arrival, though the bound covers them
    * - ``u_switch.u_ack_sync`` first stages of a stopped side unconstrained
      - the lane pin of the stopped clock launches them, and the mode of that side times them
-   * - lane ``scan_out`` at the top unconstrained
-     - the lanes' chains are not stitched yet
 
-Sign-off's own check of the constraints passes with every one of them. The
-slack of these trial runs says nothing about the design and is not recorded.
+The slack of the placed top, with ideal clocks and placement parasitics at
+both corners, is listed below for the run above. It is an estimate that
+rests on the typical-only SRAM model, and says little before the clock tree
+is built. Hold is shown as the flow leaves it before hold repair.
+
+==========  ========  ==============  ===============  ==============
+Mode        Clock     Setup WNS (ps)  Setup TNS (ps)   Hold WNS (ps)
+==========  ========  ==============  ===============  ==============
+flow        clk_ra    -6.75           -10.90           0.78
+flow        clk_rb    149.92          0                0.78
+flow        pclk      167.46          0                15.61
+flow        scan_clk  -365.93         -621.45          0.78
+rate_a      clk_ra    -6.75           -10.90           0.78
+rate_b      clk_rb    105.42          0                0.78
+shift       scan_clk  -365.93         -621.45          0.78
+==========  ========  ==============  ===============  ==============
+
+Two findings are open. In ``rate_a`` the lane scan outputs ``scan_out[10]``
+and ``scan_out[12]`` miss their 500 ps budget by 7 ps at the top's port. In
+``shift`` and in the flow, ``test_mode`` reaches ``out_valid`` (-366 ps) and
+``pready`` (-256 ps) through the reset synchronizers' test-mode bypass, a
+combinational path from an input to an output that both hold half of the
+``scan_clk`` period. ``test_mode`` is held during the whole of a test, so the
+path never carries a transition while a chain shifts. Cutting it is a false
+path inside one clock and needs its proof or testbench assertion first.

@@ -30,7 +30,12 @@ TOP_FLOW     = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 # removes its old view first, so that a view not written afresh fails it.
 LANE_VIEW_FILES = $(LANE_VIEWS)/skeq_lane.lef \
                   $(LANE_VIEWS)/skeq_lane_slow.lib \
+                  $(LANE_VIEWS)/skeq_lane_typical.lib \
                   $(LANE_VIEWS)/skeq_lane_fast.lib
+
+# The lane flow loads no typical corner, and sign-off wants a typical view of
+# every macro, so the typical session names the platform's list itself.
+LANE_TYPICAL_LIBS = '$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz'
 
 lane-views: $(LANE_VIEW_FILES)
 
@@ -41,7 +46,8 @@ $(LANE_VIEWS)/skeq_lane_%.lib: $(LANE_VIEW_SOURCE) flow/skeq/lane_views.tcl
 	rm -f $@ $(if $(filter slow,$*),$(LANE_VIEWS)/skeq_lane.lef)
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/skeq_lane/config.mk WORK_HOME=$(LANE_VIEW_WORK) \
 	  LOG_DIR=$(LANE_VIEWS)/logs RUN_SCRIPT=flow/skeq/lane_views.tcl RUN_LOG_NAME_STEM=$* \
-	  LANE_VIEW_CORNER=$* LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_DIR=$(LANE_VIEWS) run
+	  LANE_VIEW_CORNER=$* LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_DIR=$(LANE_VIEWS) \
+	  TYPICAL_LIB_FILES=$(LANE_TYPICAL_LIBS) run
 	test -s $@
 
 # -----------------------------------------------------------------------------

@@ -13,6 +13,13 @@ gds   = "build/flow/skeq/results/asap7/skeq/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The hardened lane, by the views that its flow writes
+[[macro]]
+name = "skeq_lane"
+lef  = "build/flow/skeq_lane/views/skeq_lane.lef"
+gds  = "build/flow/skeq_lane/results/asap7/skeq_lane/base/6_final.gds"
+lib  = { slow = "build/flow/skeq_lane/views/skeq_lane_slow.lib", typical = "build/flow/skeq_lane/views/skeq_lane_typical.lib", fast = "build/flow/skeq_lane/views/skeq_lane_fast.lib" }
+
 # Modes
 [[mode]]
 name = "rate_a"

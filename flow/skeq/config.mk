@@ -56,6 +56,13 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/skeq_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/skeq_lane_fast.lib
 
+# The SDC drives every input port from BUFx4_ASAP7_75t_R, so the RVT buffer
+# Liberty is read at both corners. Synthesis never reads it, and OpenROAD
+# marks its cells dont-use because no RVT LEF is read, so no RVT cell is
+# placed.
+export SLOW_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
