@@ -91,9 +91,20 @@ def lane_stand_in():
 def untimed_lane():
     """Every register behind a root gate whose enables are tied high, through
     which OpenSTA passes no clock edge, and no rate mux."""
-    cells = [("TIEHIx1_ASAP7_75t_L", "u_tie_high", {"H": "tie_high"}),
+    # The root keeps the names that the lane's constraints hold, but its
+    # synchronizers are clocked by a tie cell, so they are not timed either.
+    root = [("DFFLQNx1_ASAP7_75t_L", f"u_root.u_sync_{side}.u_stage{stage}",
+             {"CLK": "tie_high", "D": "tie_high", "QN": f"sync_{side}{stage}"})
+            for side in "ab" for stage in (1, 2)]
+    root += [("AND2x2_ASAP7_75t_SL", "u_root.u_gate_a", {"A": "clk_ra", "B": "tie_high", "Y": "gated_a"}),
+             ("AND2x2_ASAP7_75t_SL", "u_root.u_gate_b", {"A": "clk_rb", "B": "tie_high", "Y": "gated_b"}),
+             ("OR2x2_ASAP7_75t_SL", "u_root.u_rate_or", {"A": "gated_a", "B": "gated_b", "Y": "rate_clk"}),
+             ("INVx1_ASAP7_75t_SL", "u_root.u_test_mux.u_select_invert", {"A": "tie_high", "Y": "select_n"}),
+             ("AO22x2_ASAP7_75t_SL", "u_root.u_test_mux.u_combine",
+              {"A1": "rate_clk", "A2": "select_n", "B1": "scan_clk", "B2": "tie_high", "Y": "rate_clk_pre"})]
+    cells = [("TIEHIx1_ASAP7_75t_L", "u_tie_high", {"H": "tie_high"})] + root + [
              ("ICGx2_ASAP7_75t_SL", "u_root.u_gate.u_icg",
-              {"CLK": "clk_ra", "ENA": "tie_high", "SE": "tie_high", "GCLK": "root_clk"}),
+              {"CLK": "rate_clk_pre", "ENA": "tie_high", "SE": "tie_high", "GCLK": "root_clk"}),
              ("TIEHIx1_ASAP7_75t_L", "u_ack_a", {"H": "rate_ack[0]"}),
              ("TIEHIx1_ASAP7_75t_L", "u_ack_b", {"H": "rate_ack[1]"}),
              ("TIEHIx1_ASAP7_75t_L", "u_valid", {"H": "out_valid"})]
