@@ -204,7 +204,9 @@ Mode                   Case analysis                                Data path cl
                        rate multiplexer on the ``clk_ra`` side      ``pclk``
 ``rate_b``             ``test_mode`` 0, ``scan_en`` 0, every        ``clk_rb``,
                        rate multiplexer on the ``clk_rb`` side      ``pclk``
-``shift``              ``test_mode`` 1, ``scan_en`` 1               ``scan_clk``
+``shift``              every test multiplexer select on the         ``scan_clk``
+                       ``scan_clk`` side, ``test_mode`` and
+                       ``scan_en`` left free
 =====================  ===========================================  ================
 
 The crossings inside a root (select to synchronizer, one side's enable to
@@ -686,10 +688,14 @@ Run                Content
 ``apb``            every access outcome of interface specification 6.1, and
                    accesses ending in each of the first three ``pclk`` cycles
                    after ``presetn``
+``test_mode``      every root and the APB logic on ``scan_clk``, the reset
+                   pins acting directly, a switch with both rate clocks
+                   stopped, then a shift phase followed by both resets
 =================  ==========================================================
 
-The lane has a short bench of its own that runs both rates and sweeps the
-delay over its range against the model.
+The lane has a short bench of its own that runs both rates against the
+model's lane case, resets in traffic and in a switch, and a test-mode run in
+which the ``rst_n`` pin controls reset at every ``scan_clk`` edge.
 
 9.3 Own scripts
 ---------------
