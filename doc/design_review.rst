@@ -151,9 +151,10 @@ specification* (block).
      - serious
      - The slope is the short central difference z[i+1] - z[i-1]
        (interface 4.2), which responds to every skew pattern except a
-       common delay. The polyphase Hilbert term that the requirements name
-       is evaluated in the model convergence record, which gives its
-       outcome.
+       common delay. The estimator has no Hilbert filter: an
+       analytic-signal detector with a polyphase Hilbert term cancelled
+       the response to some skew patterns and settled worse in the model's
+       convergence runs, so the requirements' Hilbert filter is left out.
      - Model convergence runs at 0.5 and 0.9 of the Nyquist frequency. Bench
        run ``workload`` on the model's estimator case.
    * - DR13
@@ -175,6 +176,24 @@ specification* (block).
        12 cycles after (interface 3.5), and the estimator abandons its block
        (interface 4.4).
      - Bench run ``lane_enable``.
+   * - DR15
+     - ``LANE_EN`` sits behind the top's root gate, which is closed while
+       ``rst_n`` is asserted, so after power-up every lane ran on an unknown
+       enable and its ``out_valid`` was unknown for 12.5 ns after reset.
+     - minor
+     - Each lane's gate enable is its ``LANE_EN`` bit ANDed with the top's
+       gate enable, so the lanes stop with the top in reset (interface 5.1).
+     - Four-state simulation of the placed top and lane netlists
+       (``scripts/four_state.py``).
+   * - DR16
+     - A ``rate_sel`` pulse shorter than about 5 ns can enable both sides of
+       a lane's glitch-free multiplexer at once, so the root clock glitches.
+     - minor
+     - The top drives ``rate_sel`` from a ``pclk`` register, which holds
+       each value for at least 10 ns, and the lane's port table states that
+       minimum (interface 2.2).
+     - Lane bench runs hold ``rate_sel`` for 10 ns. A 4 ns hold fails 46 of
+       60 seeds in a scratch sweep, 6 ns none.
 
 2 Budgets that closed
 =====================
@@ -198,6 +217,10 @@ SRAM read path                      about 350 ps, typical-only SRAM model
 latency                             12 of 15 cycles
 rate switch                         about 55 of 85.3 ns once sequenced
 ==================================  =============================================
+
+Trial synthesis replaced the area figures. A lane is 35,912 cells and
+4,339 um2 after synthesis, so its core at 62% is 107.62 x 72.47 um and the
+top die 466.56 x 233.28 um (run records of the lane and top trials).
 
 The static IR drop could not be checked against the plan, which gave no
 bump pitch or strap sizes. The block specification now gives both
