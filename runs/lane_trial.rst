@@ -72,6 +72,13 @@ Cells                35,011           36,235
 Utilization          60.6%            62.7%
 ===================  ===============  ================
 
+The root chain and lane tree were measured against the insertion budget of
+the block specification by ``scripts/clock_tree.tcl`` on this clock tree, at
+SS in ``rate_a``. The root chain (rate multiplexer, test multiplexer and root
+gate) reads 144.7 ps against its 130 ps budget, and the tree below the gate
+about 190 ps against 230 ps, so the lane's part of the 600 ps insertion limit
+holds with 335 ps in all.
+
 4 Not checked
 =============
 
