@@ -41,7 +41,7 @@ early-lane: lane-place
 	$(SIGNOFF) run signoff/skeq_lane.toml --early $(LANE_RESULTS)/3_place.odb
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/skeq.toml --early $(TOP_WORK)/results/asap7/skeq/base/1_synth.v
+	$(SIGNOFF) run signoff/skeq.toml --early $(TOP_WORK)/results/asap7/skeq/base/1_2_yosys.v
 
 # -----------------------------------------------------------------------------
 # Continuous integration
