@@ -79,6 +79,13 @@ gate) reads 144.7 ps against its 130 ps budget, and the tree below the gate
 about 190 ps against 230 ps, so the lane's part of the 600 ps insertion limit
 holds with 335 ps in all.
 
+A first route of this clock tree database (``lane-route-1``) reached global
+route with no overflow on any layer (M2 44.4%, M3 32.2%, M4 5.5%, M5 2.1%
+used; 163,679 um of wire). It was stopped after 50 minutes in the flow's
+timing report after global route, which does not end on a design whose clock
+is selected ahead of its reference pin. Routing runs set
+``SKIP_REPORT_METRICS = 1``.
+
 4 Not checked
 =============
 

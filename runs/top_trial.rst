@@ -56,6 +56,24 @@ Synthesis merged the 2,048 feed register bits into 536 flops, since the lane
 windows overlap. Timing meets with the merged registers, but the plan places
 one feed register per lane at its port edge, and this is open.
 
+After the corrections the top was placed again with the committed
+constraints (``top-trial-3``). The figures per mode are listed below, at the
+slow corner with ideal clocks.
+
+=========  ========  ===============  ==========
+Mode       Clock     Setup WNS / TNS  Hold WNS
+=========  ========  ===============  ==========
+rate_a     clk_ra    -6.75 / -10.90   +0.78
+rate_b     clk_rb    +105.42 / 0      +0.78
+flow       pclk      +167.46 / 0      +15.61
+shift      scan_clk  -365.93 / -621   +0.78
+=========  ========  ===============  ==========
+
+The ``clk_ra`` misses are ``scan_out[10]`` and ``scan_out[12]`` against their
+port budget, which the flow now times. The ``scan_clk`` miss is the path from
+``test_mode`` through the reset synchronizers' bypass to ``out_valid`` and
+``pready``, half a ``scan_clk`` period at each end. Both are open.
+
 4 Not checked
 =============
 

@@ -29,7 +29,7 @@ commit that carries this README unless the run record says otherwise.
 | Mutants caught | 85% of 30, 70% of 20 control | pass at both levels | `--only mutants`, both levels |
 | Lane setup slack at placement, SS, `rate_a` | at least -50 ps | +31.4 ps | `make lane-place`, runs/lane_trial.rst |
 | Lane setup / hold slack after clock tree | 0 ps | +13.7 / +9.8 ps (placement parasitics) | `make lane-cts`, runs/lane_trial.rst |
-| Top setup slack at placement, SS, `rate_a` | at least -50 ps | +43.8 ps on `clk_ra`, ideal clocks | `make top-place`, runs/top_trial.rst |
+| Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, runs/top_trial.rst (run top-trial-3) |
 | Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | runs/lane_trial.rst |
 | Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | runs/top_trial.rst |
 | Lane utilization | 62% | 62.7% after clock tree | `scripts/partition_geometry.py`, runs/lane_trial.rst |
@@ -61,6 +61,16 @@ Open:
   plan's 360 x 180 um.
 - The estimator has no Hilbert filter: the model's convergence runs showed
   that the analytic-signal detector settles worse (runs/model_convergence.rst).
+- At the top, `test_mode` reaches `out_valid` and `pready` through the
+  reset synchronizers' test bypass, which misses the shift budget by 366 ps
+  at placement, and `scan_out[10]` and `scan_out[12]` miss the `rate_a`
+  budget by 7 ps.
+- Synthesis merges the top's feed registers (536 flops for 2,048 bits), where
+  the plan places one feed register per lane at its port edge, and the lane's
+  Farrow units are not yet held in columns above their output pins.
+- The flow's timing report at global route does not end on this design
+  (the clock is selected ahead of the reference pin), so routing runs need
+  `SKIP_REPORT_METRICS = 1`; the first lane route was stopped for this.
 - The rate-switch simulation of the routed netlists, the scan shift
   simulation through every chain, and flat timing of the hierarchy wait for
   routed databases.
