@@ -150,22 +150,22 @@ overflows 13 bits for any input.
 
 The registers below are counted in cycles of the selected rate clock.
 
-====  ====================================================  =====
-Edge  Register                                              Level
-====  ====================================================  =====
-0     ADC input register (``adc_data``, ``adc_valid``)      top
-1     lane feed register, ``in_valid``; delay register      top
-2     lane input register (window, ``delay``)               lane
-3     coefficients k0 to k3 and mu                          lane
-4     k3 * mu, with k2, k1, k0, mu carried                  lane
-5     v2                                                    lane
-6     v2 * mu                                               lane
-7     v1                                                    lane
-8     v1 * mu                                               lane
-9     v0                                                    lane
-10    y, lane output register (``out_data``, ``out_valid``) lane
-11    output register (``out_data``, ``out_valid``)         top
-====  ====================================================  =====
+====  =====================================================  =====
+Edge  Register                                               Level
+====  =====================================================  =====
+0     ADC input register (``adc_data``, ``adc_valid``)       top
+1     lane feed register, ``in_valid``; delay register       top
+2     lane input register (window, ``delay``)                lane
+3     coefficients k0 to k3 and mu                           lane
+4     k3 * mu, with k2, k1, k0, mu carried                   lane
+5     v2                                                     lane
+6     v2 * mu                                                lane
+7     v1                                                     lane
+8     v1 * mu                                                lane
+9     v0                                                     lane
+10    y, lane output register (``out_data``, ``out_valid``)  lane
+11    output register (``out_data``, ``out_valid``)          top
+====  =====================================================  =====
 
 A row registered at edge 0 leaves the output register 11 cycles later. The
 samples of its first eight output slots come from the history row, so their

@@ -27,16 +27,16 @@ commit that carries this README unless the run record says otherwise.
 | Delay update interval | at most 4,352 cycles | 4,352 | same |
 | Latency, ADC input register to output port | at most 15 cycles | 12 | same |
 | Mutants caught | 85% of 30, 70% of 20 control | pass at both levels | `--only mutants`, both levels |
-| Lane setup slack at placement, SS, `rate_a` | at least -50 ps | +31.4 ps | `make lane-place`, runs/lane_trial.rst |
-| Lane setup / hold slack after clock tree | 0 ps | +13.7 / +9.8 ps (placement parasitics) | `make lane-cts`, runs/lane_trial.rst |
-| Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, runs/top_trial.rst (run top-trial-3) |
-| Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | runs/lane_trial.rst |
-| Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | runs/top_trial.rst |
-| Lane utilization | 62% | 62.7% after clock tree | `scripts/partition_geometry.py`, runs/lane_trial.rst |
+| Lane setup slack at placement, SS, `rate_a` | at least -50 ps | +31.4 ps | `make lane-place`, record *Lane trial run* |
+| Lane setup / hold slack after clock tree | 0 ps | +13.7 / +9.8 ps (placement parasitics) | `make lane-cts`, record *Lane trial run* |
+| Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, record *Top trial run* (run top-trial-3) |
+| Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | record *Lane trial run* |
+| Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | record *Top trial run* |
+| Lane utilization | 62% | 62.7% after clock tree | `scripts/partition_geometry.py`, record *Lane trial run* |
 | Channels between partitions | at most 10 um | 9.98 um | `scripts/partition_geometry.py` |
 | SLVT share | at most 25% per level | lane 0.2%, top 6.2% | `scripts/vt_share.py` |
 | Lane insertion delay / skew (estimate, placement parasitics) | 600 ps / 80 ps | 335 ps / 11 ps at SS `rate_a` | `scripts/clock_tree.tcl` on the lane's clock tree |
-| Top die | plan 360 x 180 um | 466.56 x 233.28 um | runs/top_trial.rst |
+| Top die | plan 360 x 180 um | 466.56 x 233.28 um | record *Top trial run* |
 | Setup and hold at every mode and corner, extracted | 0 ps | not run yet | `signoff run`, next stage |
 | Static IR drop | 1% lane, 2% top | not run yet | `signoff run`, next stage |
 | Rate switch, netlist simulation | 64 `clk_rb` cycles, no pulse under 450 ps | not run yet | next stage |
@@ -60,7 +60,7 @@ Open:
 - The top outline follows the real lane size (466.56 x 233.28 um), not the
   plan's 360 x 180 um.
 - The estimator has no Hilbert filter: the model's convergence runs showed
-  that the analytic-signal detector settles worse (runs/model_convergence.rst).
+  that the analytic-signal detector settles worse (record *Estimator convergence in the model*).
 - At the top, `test_mode` reaches `out_valid` and `pready` through the
   reset synchronizers' test bypass, which misses the shift budget by 366 ps
   at placement, and `scan_out[10]` and `scan_out[12]` miss the `rate_a`
