@@ -89,7 +89,8 @@ The test command, run by continuous integration, is:
 It runs the model's tests, the tests of the project's own checks, the lock,
 design, bench and mutant checks of both levels, the lane flow through
 placement with its checks and their failing inputs, `signoff run --early` on
-the placed lane and on the top's synthesized netlist.
+the placed lane and on the top's synthesized netlist. It took 20 minutes from
+a clean checkout with an empty home folder.
 
 | Target | Does |
 |---|---|
