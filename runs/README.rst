@@ -19,6 +19,7 @@ top-trial-1    skeq       placement   -4,296   -169,404  -0.8        not run   n
 top-trial-2    skeq       placement   +43.8    0         -0.8        0         n/a    2,462       Top trial run
 top-trial-3    skeq       placement   -6.75    -10.9     +0.8        not run   n/a    n/r         Top trial run
 lane-route-1   skeq_lane  global rt.  n/r      n/r       n/r         0         n/a    4,577       Lane trial run
+lane-route-2   skeq_lane  route       n/r      n/r       n/r         0         0      4,577       Lane trial run
 =============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The top's runs are of its
@@ -26,4 +27,5 @@ own logic with the lanes as placed-lane views and ideal clocks. ``top-trial-2`` 
 port driver changed; ``top-trial-3`` used the committed constraints after the
 reset and held-data bounds were corrected, which also time the scan ports in
 the flow, and is the figure of record. ``lane-route-1`` was stopped in the
-flow's report after global route.
+flow's report after global route, and ``lane-route-2`` routed with no router
+violation; DRC there is the router's count, not the kit deck's.

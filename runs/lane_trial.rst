@@ -83,8 +83,23 @@ A first route of this clock tree database (``lane-route-1``) reached global
 route with no overflow on any layer (M2 44.4%, M3 32.2%, M4 5.5%, M5 2.1%
 used; 163,679 um of wire). It was stopped after 50 minutes in the flow's
 timing report after global route, which does not end on a design whose clock
-is selected ahead of its reference pin. Routing runs set
-``SKIP_REPORT_METRICS = 1``.
+is selected ahead of its reference pin.
+
+The second attempt (``lane-route-2``) set ``SKIP_REPORT_METRICS = 1`` and
+routed the same database in 16 minutes of detailed routing on 7 threads. Its
+lines are listed below.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 111345 um.
+   Total number of vias = 343019.
+   [INFO ANT-0002] Found 0 net violations.
+
+Timing of the routed lane was not read: extraction and sign-off are the next
+stage. The database came from a clock tree built while the flow's do-not-use
+list briefly lacked the scan flops, so it is a routability trial and not the
+database of record.
 
 4 Not checked
 =============

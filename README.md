@@ -13,7 +13,8 @@ the control, the delays and the rate switch.
 ![Top after placement: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column](runs/skeq_place.png)
 
 The design is **not signed off**. The trial netlist of both levels is
-placed; routing, GDS and the full `signoff` runs are the next stage. Every
+placed, and a first route of the lane finished with no router violation;
+extraction, GDS and the full `signoff` runs are the next stage. Every
 open item is listed in `signoff/pending` and below.
 
 ## Targets and results
