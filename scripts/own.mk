@@ -31,7 +31,7 @@ OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_splash -threads $(OWN_THREADS
 OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 
 .PHONY: own-checks own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
-        own-clock-tree-lane own-clock-tree own-flat-timing own-cases own-check-tests
+        own-clock-tree-lane own-clock-tree own-flat-timing own-scan-shift own-cases own-check-tests
 
 # -----------------------------------------------------------------------------
 # Sign-off set
@@ -41,7 +41,7 @@ OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 own-checks:
 	@status=0; \
 	for target in own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
-	              own-clock-tree own-flat-timing; do \
+	              own-clock-tree own-flat-timing own-scan-shift; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -108,6 +108,24 @@ own-clock-tree:
 
 own-flat-timing:
 	$(call own_sessions,flat_timing.tcl,flat_timing,$(OWN_STA),$(OWN_FLAT_INPUTS))
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+own-scan-shift:
+	@mkdir -p $(OWN_WORK)/scan_shift; \
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py $(OWN_LANE_NETLIST) --top skeq_lane \
+	  --work $(OWN_WORK)/scan_shift/skeq_lane --timeout $(OWN_TIMEOUT) \
+	  > $(OWN_WORK)/scan_shift/skeq_lane.log 2>&1 || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) --top skeq \
+	  --work $(OWN_WORK)/scan_shift/skeq --timeout $(OWN_TIMEOUT) \
+	  > $(OWN_WORK)/scan_shift/skeq.log 2>&1 || status=1; \
+	for level in skeq_lane skeq; do \
+	  grep -E "^(PASS|FAIL)" $(OWN_WORK)/scan_shift/$$level.log || \
+	    { echo "FAIL scan_shift $$level: no verdict, see $(OWN_WORK)/scan_shift/$$level.log"; status=1; }; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Tests of the checks
