@@ -44,6 +44,33 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/skeq.toml --early $(TOP_WORK)/results/asap7/skeq/base/1_2_yosys.v
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels are built to GDS, the lane first since the top reads its views,
+# then sign-off and the project's own checks run on each. Every step runs
+# whatever an earlier one failed, so that one run lists every miss.
+SIGNOFF_STAGE = LANE_VIEW_STAGE=6_final
+
+.PHONY: signoff signoff-build signoff-lane signoff-top
+
+signoff-build:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory top-final $(SIGNOFF_STAGE)
+
+signoff-lane:
+	$(SIGNOFF) run signoff/skeq_lane.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/skeq.toml
+
+signoff: signoff-build
+	@status=0; \
+	for target in signoff-lane signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory $$target $(SIGNOFF_STAGE) || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The lane goes through placement with its checks and their failing inputs,

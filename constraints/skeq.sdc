@@ -198,3 +198,15 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode eq "flow"} {
   set_false_path -from $reset_ports -to [get_ports {out_valid pready}]
 }
+
+# The flow leaves test_mode free, so a rate register that reaches a port
+# through a reset bypass is also timed against scan_clk's port budget, with
+# the 1 ns reset bound, while clk_ra and clk_rb never run with scan_clk. The
+# false paths make the exclusion of the clock groups above win over that
+# bound. test_mode itself is static in every mode (sign-off holds it by case
+# analysis), so its own paths to the outputs are cut as well.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_clocks {clk_ra clk_rb}] -to [get_clocks scan_clk]
+  set_false_path -from [get_clocks scan_clk] -to [get_clocks {clk_ra clk_rb}]
+  set_false_path -from [get_ports test_mode] -to [all_outputs]
+}

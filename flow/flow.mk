@@ -34,7 +34,7 @@ LANE_CHECK = $(MAKE) --no-print-directory -f flow/flow.mk
 # Each stage is the flow's own target, which reruns from the first database
 # that is older than its inputs. The checks after a stage rerun only when the
 # database, the SDC or the check changes.
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-flow-tools
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-flow-tools
 
 lane-flow-tools:
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
@@ -58,6 +58,17 @@ lane-place: lane-floorplan
 lane-cts: lane-place
 	$(LANE_FLOW) cts
 	$(LANE_CHECK) $(LANE_CHECKS)/4_cts.ok
+
+lane-route: lane-cts
+	$(LANE_FLOW) route
+
+# Fill, the final database, its netlist, parasitics and GDS. Cells added
+# after the clock tree join the supplies only in the final report, so the
+# supplies are checked on the final database.
+lane-final: lane-route
+	$(LANE_FLOW) finish
+	test -s $(LANE_RESULTS)/6_final.gds
+	$(LANE_CHECK) $(LANE_CHECKS)/6_final.ok
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -21,7 +21,8 @@ ORFS_MAKE    = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_FLOW     = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: lane-views top-synth top-floorplan top-place top-check top-place-report top-clean
+.PHONY: lane-views lane-handoff top-synth top-floorplan top-place top-cts top-route top-final \
+        top-check top-place-report top-clean
 
 # -----------------------------------------------------------------------------
 # Lane views
@@ -38,6 +39,17 @@ LANE_VIEW_FILES = $(LANE_VIEWS)/skeq_lane.lef \
 LANE_TYPICAL_LIBS = '$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz'
 
 lane-views: $(LANE_VIEW_FILES)
+
+# The routed lane's GDS, netlist, parasitics and SDC go beside its timing
+# views. Only a final database has them.
+LANE_HANDOFF_FILES = $(addprefix $(LANE_VIEWS)/skeq_lane.,gds v spef sdc)
+
+lane-handoff: $(LANE_VIEW_FILES) $(LANE_HANDOFF_FILES)
+
+$(LANE_VIEWS)/skeq_lane.%: $(LANE_VIEW_WORK)/results/asap7/skeq_lane/base/6_final.%
+	@test "$(LANE_VIEW_STAGE)" = 6_final || { echo "hand-off views need LANE_VIEW_STAGE=6_final"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
 
 $(LANE_VIEWS)/skeq_lane.lef: $(LANE_VIEWS)/skeq_lane_slow.lib
 
@@ -61,6 +73,22 @@ top-floorplan: $(LANE_VIEW_FILES)
 
 top-place: $(LANE_VIEW_FILES)
 	$(TOP_FLOW) place
+
+top-cts: $(LANE_VIEW_FILES)
+	$(TOP_FLOW) cts
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/check_stage.tcl CHECK_STAGE=4_cts \
+	  RUN_LOG_NAME_STEM=check_4_cts run
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+# The top's GDS merges the routed lane's. Cells added after the clock tree
+# join the supplies only in the final report.
+top-final: lane-handoff top-route
+	$(TOP_FLOW) finish
+	test -s $(TOP_WORK)/results/asap7/skeq/base/6_final.gds
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/check_stage.tcl CHECK_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=check_6_final run
 
 # Constraints, macros, placement and supplies of the placed top
 top-check: top-place

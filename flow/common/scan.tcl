@@ -229,7 +229,7 @@ proc scan_chain_connect { flops scan_in scan_out } {
     $driver disconnect
     odb::dbInst_destroy $inst
     set buffer [odb::dbInst_create $block \
-      [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] "${scan_out}_scan_buffer"]
+      [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] "[string map {[ _ ] {}} $scan_out]_buffer"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[[lindex $flops end] getLocation]

@@ -75,7 +75,10 @@ export SYNTH_KEEP_MODULES          =
 export SYNTH_HIER_SEPARATOR        = .
 export SYNTH_ARGS                  = -booth
 export SYNTH_DONT_USE_CELLS        = *_ASAP7_75t_SL SDF*
-export SYNTH_CLOCK_GATE_MIN_FLOPS  = 4
+# No clock gates are inferred in the top. A gated branch adds its gate and
+# subtree to the latency of its registers, and the tree builder balances
+# such branches only coarsely, so the top's registers stay on one tree.
+export SYNTH_CLOCK_GATE_MIN_FLOPS  = 1000000
 export ADDER_MAP_FILE              =
 export ABC_CLOCK_PERIOD_IN_PS      = 1000
 
@@ -129,6 +132,37 @@ export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Root and reset cells are held out of repair. The SRAM clock pins join the
+# register tree after it is built, and repair follows in the hook, so that
+# port budgets count from the built tree.
+export KEEP_CELLS             = u_root_top.* u_reset_*
+export PRE_CTS_TCL            = flow/skeq/clock.tcl
+export POST_CTS_TCL           = flow/skeq/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The lanes' own insertion delay is left out of the balance, so that the
+# lane clock pins and the top's root are reached at about the same time and
+# the identical root chains below keep the nine partitions together. Delay
+# buffers would otherwise hold the top's registers back to the lanes'
+# internal latency. Long segments of BUFx12f keep the spine's insertion
+# within budget.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -delay_buffer_derate 0 -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 150 -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# Routing and final reports
+# -----------------------------------------------------------------------------
+# The flow's timing report does not end on a clock selected ahead of its
+# reference pin. The lane GDS is merged into the top's.
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = flow/skeq/final.tcl
+export ADDITIONAL_GDS       = $(LANE_VIEWS)/skeq_lane.gds
+
+# -----------------------------------------------------------------------------
 # Stage restarts
 # -----------------------------------------------------------------------------
 # The flow's own rules do not list these scripts, so a change to one of them
@@ -141,3 +175,5 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: flow/skeq/root.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: flow/skeq/grid.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: flow/skeq/scan_chains.tcl flow/common/scan.tcl
 $(TOP_RESULTS)/3_4_place_resized.odb: flow/common/repair_setup.tcl
+$(TOP_RESULTS)/4_1_cts.odb: flow/skeq/clock.tcl flow/skeq/clock_post.tcl flow/common/clock_post.tcl \
+  flow/common/keep_cells.tcl

@@ -101,6 +101,14 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
+# Routing and reports
+# -----------------------------------------------------------------------------
+# The flow's timing report walks every path from a port whose clock is
+# selected ahead of its reference pin and does not end, so its metrics are
+# left out. Timing after each stage comes from the stage checks.
+export SKIP_REPORT_METRICS      = 1
+
+# -----------------------------------------------------------------------------
 # Stage restarts
 # -----------------------------------------------------------------------------
 # The flow's own rules do not list these scripts, so a change to one of them
