@@ -363,19 +363,32 @@ cycles after each of them ends (interface specification 3.5).
 6.1 Lane outline
 ----------------
 
-The lane outline follows from its cell area at 62% utilization and an
-aspect ratio of 1.5. The figures below are first estimates from 24,000
-cells at about 0.11 um2 each after scan and repair. The lane's trial
-synthesis and first placement replace them.
+The lane outline follows from its cell area at 62% utilization and an aspect
+ratio of 1.5. Trial synthesis of the cubic lane gives 35,912 cells in
+4,339 um2, and after the clock tree and hold repair the lane holds 36,235
+cells in 4,640 um2 (*Lane trial run*). The flow sizes the core at floorplan,
+with the scan flops already in, for 61% utilization, because placement
+buffering, the clock tree and hold repair add about one point. The core is
+drawn on whole sites and rows, and a margin of four rows is left on every
+side. The figures are listed below.
 
-================================  ==========================================
-Item                              First estimate
-================================  ==========================================
-lane cell area                    2,700 um2
-core needed at 62%                4,355 um2
-lane outline                      81.0 x 54.0 um (1,500 sites x 200 rows)
-utilization on that outline       61.7%
-================================  ==========================================
+================================  ==============================================
+Item                              Value
+================================  ==============================================
+lane cell area after synthesis    4,339 um2 (35,912 cells)
+lane cell area after clock tree   4,640 um2 (36,235 cells)
+core needed at 62%                7,484 um2
+lane core                         105.462 x 70.200 um (1,953 sites x 260 rows),
+                                  7,403 um2
+core margin                       1.08 um on every side
+lane outline                      107.623 x 72.472 um (1.485 : 1), 7,800 um2
+utilization after clock tree      62.7%
+================================  ==============================================
+
+The lane outline, 107.623 x 72.472 um (7,799.65 um2), is the lane's
+die-area goal. The first estimate was 81 x 54 um, from 24,000 cells of about
+0.11 um2, and trial synthesis came out at 1.5 times those cells and 1.6 times
+that area.
 
 The lane has no core ring. Its row count is even, so that a copy mirrored
 about the x axis keeps the order of its supply rails. The eight Farrow
@@ -388,22 +401,42 @@ root sits at the middle of its south edge.
 
 The top is twice as wide as it is tall. Two rows of four lanes sit either
 side of a spine that runs west to east through the middle. Its outline
-follows from the lane outline, 10 um channels between the lanes of a row
-and a 3 um margin at the die edge.
+follows from the lane outline, channels of at most 10 um between the lanes
+of a row and a margin at every edge. The margins are 56 sites (3.024 um) at
+the west and east edges and 12 rows (3.24 um) at the south and north edges,
+so that the core starts on the site and row grids and the lanes sit flush
+with it. The die width is rounded up to a multiple of 0.864 um, which keeps
+both halves of the die on the site and M5 grids. The column pitch is rounded
+down to whole M5 tracks (0.048 um), so that the lane pins stay on the top's
+tracks and no channel exceeds 10 um.
 
-==========================  =========================================  ==========
-Dimension                   Sum                                        First est.
-==========================  =========================================  ==========
-die width                   3 + 4 x 81 + 3 x 10 + 3                    360 um
-die height                  half the die width                         180 um
-spine height                180 - 2 x 54 - 2 x 3                       66 um
-==========================  =========================================  ==========
+The dimensions are derived below.
 
-The spine is thus about one lane height. Its height is set by the SRAM
-(42 um) and two register bands, not by area. Eight SRAMs cover 5,618 um2 and the top's 16,000 cells
-(about 1,760 um2) need about 2,840 um2 at 62%, together 36% of the
-23,364 um2 spine. The channels hold no top cells, and top cells keep 1 um
-from every lane outline.
+==============  ==================================================  ==========
+Dimension       Sum                                                 Value
+==============  ==================================================  ==========
+die width       2 x 3.024 + 4 x 107.623 + 3 x 10 = 466.540,         466.56 um
+                rounded up to 540 x 0.864
+die height      half the die width                                  233.28 um
+core            466.56 - 2 x 3.024 by 233.28 - 2 x 3.24             460.512 x
+                                                                    226.800 um
+column pitch    107.623 + 10, rounded down to 2,450 M5 tracks       117.600 um
+channel         117.600 - 107.623                                   9.977 um
+spine height    233.28 - 2 x 3.24 - 2 x 72.472                      81.856 um
+==============  ==================================================  ==========
+
+The top outline, 466.56 x 233.28 um, is the top's die-area goal of
+108,839 um2 (108,839.12 um2 exactly). It follows the lane outline by the
+sums above and changes only with it. The first estimate was 360 x 180 um
+with a 66 um spine, on the first estimate of the lane.
+
+The spine is thus a little more than one lane height. Its height is set by
+the lane rows, not by area, and it holds the SRAM (42 um) and two register
+bands with room to spare. Eight SRAMs cover 5,618 um2, and the top's own
+15,562 cells at floorplan (2,286 um2 with scan flops, in the top floorplan
+built on the lane outline above) need about 3,690 um2 at 62%, together a
+quarter of the 37,696 um2 spine. The channels hold no top cells, and top
+cells keep 1 um from every lane outline.
 
 6.3 Lane placement
 ------------------
@@ -418,27 +451,27 @@ and move with the lane outline.
 =====  =====  ======  =====================  ===========
 Lane   Row    Column  Origin x, y (um)       Orientation
 =====  =====  ======  =====================  ===========
-0      upper  0       3, 123                 R0
-1      upper  1       94, 123                R0
-2      upper  2       185, 123               R0
-3      upper  3       276, 123               R0
-7      lower  0       3, 3                   MX
-6      lower  1       94, 3                  MX
-5      lower  2       185, 3                 MX
-4      lower  3       276, 3                 MX
+0      upper  0       3.024, 157.568         R0
+1      upper  1       120.624, 157.568       R0
+2      upper  2       238.224, 157.568       R0
+3      upper  3       355.824, 157.568       R0
+7      lower  0       3.024, 3.240           MX
+6      lower  1       120.624, 3.240         MX
+5      lower  2       238.224, 3.240         MX
+4      lower  3       355.824, 3.240         MX
 =====  =====  ======  =====================  ===========
 
-Column c spans x = 3 + 91c to 84 + 91c, and its centre line is
-x = 43.5 + 91c.
+Column c spans x = 3.024 + 117.6c to 110.647 + 117.6c, and its centre line
+is x = 56.836 + 117.6c.
 
 6.4 Spine
 ---------
 
-The spine (y = 57 to 123 um) has three bands. The north band holds the ADC
-input register, the history row, and the feed and delay registers of the
-upper lanes beside each lane's port edge. The middle band holds the SRAMs
-and the estimator. The south band holds the feed and delay registers of the
-lower lanes and the output register.
+The spine (y = 75.712 to 157.568 um) has three bands. The north band holds
+the ADC input register, the history row, and the feed and delay registers of
+the upper lanes beside each lane's port edge. The middle band holds the
+SRAMs and the estimator. The south band holds the feed and delay registers
+of the lower lanes and the output register.
 
 Phases 2 and 6 feed a whole row (lanes 0 to 3 and lanes 4 to 7). Their
 input registers sit at the spine centre, and their 64-bit fan-out spans the
@@ -449,13 +482,15 @@ The SRAMs sit in four pairs, SRAM c and SRAM 7 - c in column c, so that
 capture writes stay local. Their pins are all on one edge of the macro. The
 placement rule of each pair is listed below.
 
-==============  ===========  ==========================================  ==========
-SRAM            Orientation  x (um)                                      y (um)
-==============  ===========  ==========================================  ==========
-c (west)        MY           43.5 + 91c - 22.72 to 43.5 + 91c - 6        69 to 111
-7 - c (east)    R0           43.5 + 91c + 6 to 43.5 + 91c + 22.72        69 to 111
-==============  ===========  ==========================================  ==========
+==============  ===========  ==================================  ==================
+SRAM            Orientation  x (um)                              y (um)
+==============  ===========  ==================================  ==================
+c (west)        MY           34.128 + 117.6c to 50.848 + 117.6c  95.664 to 137.664
+7 - c (east)    R0           62.832 + 117.6c to 79.552 + 117.6c  95.664 to 137.664
+==============  ===========  ==================================  ==================
 
+The pin edges lie 6 um either side of the column's centre line and the
+macros are centred on the spine, each edge rounded to the M5 track grid.
 Both pin edges face a 12 um channel on the column's centre line, which
 holds the pair's write and read logic and room for about five hold buffers
 on every SRAM input. The estimator and the top's root sit between the pairs
@@ -476,12 +511,12 @@ of phase c comes before the byte of phase 7 - c, bit 0 first. Sample k is
 ``adc_data[8k+7:8k]``, so slot m of phase p is k = 8m + p. The 128 pins of a
 column are at a pitch of 0.512 um (8 M7 tracks), centred on the column and
 skipping the tracks of the M7 power straps. ``adc_valid`` is at the die
-centre, x = 180 um.
+centre, x = 233.28 um, on the nearest free M7 track.
 
 South edge (``out_data``, ``out_valid``). The pins are on M7 with the same
 order, 10 bits per sample, ``out_data[10k+9:10k]`` for k = 8m + p. The 160
 pins of a column are at a pitch of 0.384 um (6 M7 tracks). ``out_valid`` is
-at x = 180 um.
+at x = 233.28 um.
 
 West edge. The pins lie within the spine height, since top signals cross
 the lane rows only on M7 and a west pin needs a horizontal layer. They
@@ -498,7 +533,7 @@ Group  Pins                                                        Count
 2      ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,   48
        ``presetn``
 3      ``pclk``                                                    1
-4      ``scan_clk``, ``clk_ra`` (at y = 90 um), ``clk_rb``         3
+4      ``scan_clk``, ``clk_ra`` (at y = 116.64 um), ``clk_rb``     3
 5      ``prdata``, ``pready``, ``pslverr``                         34
 6      ``rst_n``, ``test_mode``, ``scan_en``                       3
 7      ``scan_in``, ``scan_out`` bits 0 to 3 (top's own chains)    8
@@ -561,32 +596,46 @@ are widened, up to 3.2 um, before anything else changes.
 
 The block is fed by flip-chip bumps on M9, and sign-off uses them as the
 power sources of the top. The bump sites are the specification's. They
-form a checkerboard at a pitch of 40 um over the 360 x 180 um die, the finer
-end of the usual micro-bump range, because the die is small and dense.
-Each site has a 16 um pad. Site (i, j) for i = 0 to 8 and j = 0 to 3 lies at
+form a checkerboard at a pitch of 40 um, the finer end of the usual
+micro-bump range, because the die is small and dense. Each site has a 16 um
+pad, and the array holds as many columns and rows as fit with every pad
+wholly inside the die, 12 columns across 466.56 um and 6 rows across
+233.28 um. The rows are centred on the die. The columns are centred and
+then moved to the nearest x = 0 (mod 8) um at which every pad covers two
+whole M9 straps of each net, which puts the array 2.72 um east of the die
+centre. Site (i, j) for i = 0 to 11 and j = 0 to 5 lies at
 
-    x = 20 + 40i um, y = 30 + 40j um
+    x = 16 + 40i um, y = 16.64 + 40j um
 
 and is ``VDD`` where i + j is even and ``VSS`` where it is odd. The sites are
 listed below by row.
 
-======  ==========================  ==========================
-y (um)  ``VDD`` at x (um)           ``VSS`` at x (um)
-======  ==========================  ==========================
-30      20, 100, 180, 260, 340      60, 140, 220, 300
-70      60, 140, 220, 300           20, 100, 180, 260, 340
-110     20, 100, 180, 260, 340      60, 140, 220, 300
-150     60, 140, 220, 300           20, 100, 180, 260, 340
-======  ==========================  ==========================
+======  ============================  ============================
+y (um)  ``VDD`` at x (um)             ``VSS`` at x (um)
+======  ============================  ============================
+16.64   16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
+56.64   56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
+96.64   16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
+136.64  56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
+176.64  16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
+216.64  56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
+======  ============================  ============================
 
-That is 18 sites for each rail. A pad centred at x = 4 (mod 8) um covers
-exactly two M9 straps of each net. The power sources of a site at
-(x\ :sub:`b`, y\ :sub:`b`) are the points on the two M9 straps of its own net
-under the pad, at y\ :sub:`b` - 6, y\ :sub:`b` and y\ :sub:`b` + 6 um, six
-points a site. For ``VDD`` the straps are at x\ :sub:`b` - 2 and
-x\ :sub:`b` + 6 um, and for ``VSS`` at x\ :sub:`b` - 6 and x\ :sub:`b` + 2 um.
-The sites move with the die only if the outline changes, and then by the
-same rule.
+That is 36 sites for each rail. The M9 straps of section 7.2 are drawn from
+the west edge of the core and run the full die height, ``VDD`` from x = 10
+to 458 um and ``VSS`` from x = 14 to 462 um. A pad centred at
+x = 0 (mod 8) um covers exactly two whole straps of each net, ``VDD`` at
+x\ :sub:`b` - 6 and x\ :sub:`b` + 2 um and ``VSS`` at x\ :sub:`b` - 2 and
+x\ :sub:`b` + 6 um. On an exactly centred array (x = 13.28 + 40i) every pad
+would cover only one whole ``VSS`` strap, which is why the columns move.
+The power sources of a site at (x\ :sub:`b`, y\ :sub:`b`) are the points
+on the two M9 straps of its own net under the pad, at
+y\ :sub:`b` - 6, y\ :sub:`b` and y\ :sub:`b` + 6 um, six points a site and
+216 for each rail. The sites and points were checked against the M9 straps
+of the top's floorplan database on the lane outline of section 6.1: every
+pad lies inside the die over two whole straps of each net, and every point
+lies on a strap of its own net. The sites move with the die only if the
+outline changes, and then by the same rule.
 
 7.4 Static IR drop
 ------------------
@@ -604,10 +653,10 @@ total  3%     21 mV                               sum of the two figures
 =====  =====  =====  ===========================  ==============================
 
 Each SRAM counts 4 mW. For sizing the grid a planning figure of 150 mW for
-the whole block is used, 32 mW of it from the eight SRAMs, which is about
-2.3 W/mm2. This is an estimate, not a run's result. It gives 214 mA per rail
-and about 12 mA per bump site. The power and drop figures come from the
-first sign-off runs.
+the whole block is used, 32 mW of it from the eight SRAMs. It was set on the
+first cell estimates, and on the 0.109 mm2 die it is about 1.4 W/mm2. This is
+an estimate, not a run's result. It gives 214 mA per rail and about 6 mA per
+bump site. The power and drop figures come from the first sign-off runs.
 
 8 Scan
 ======
@@ -730,6 +779,14 @@ lane first. CI runs ``signoff run --only lock,design,bench`` with mutants,
 placement of the lane. The full rebuild runs every level to GDS, then the
 sign-off command and the scripts above. The design is signed off when one
 such run gives SIGNOFF PASS at every level and those scripts pass.
+
+9.5 RTL freeze
+--------------
+
+The RTL is frozen as of this revision of the specification. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and the change names that reason. The die-area goals of
+sections 6.1 and 6.2 join the sign-off targets at the freeze.
 
 10 Known risks
 ==============
