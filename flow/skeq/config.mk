@@ -134,10 +134,13 @@ export HOLD_SLACK_MARGIN     = 10
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Root and reset cells are held out of repair. The SRAM clock pins join the
+# Root gates and muxes are held out of repair. The SRAM clock pins join the
 # register tree after it is built, and repair follows in the hook, so that
 # port budgets count from the built tree.
-export KEEP_CELLS             = u_root_top.* u_reset_*
+# The synchronizer flops stay free, so that hold repair may put a buffer
+# between two stages where the tree clocks them apart.
+export KEEP_CELLS             = u_root_top.u_gate* u_root_top.u_rate_or \
+                                u_root_top.u_test_mux.* u_pclk_mux.*
 export PRE_CTS_TCL            = flow/skeq/clock.tcl
 export POST_CTS_TCL           = flow/skeq/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
