@@ -31,7 +31,8 @@ OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_splash -threads $(OWN_THREADS
 OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 
 .PHONY: own-checks own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
-        own-clock-tree-lane own-clock-tree own-flat-timing own-scan-shift own-cases own-check-tests
+        own-clock-tree-lane own-clock-tree own-flat-timing own-scan-shift own-switch-simulation \
+        own-cases own-check-tests
 
 # -----------------------------------------------------------------------------
 # Sign-off set
@@ -41,7 +42,7 @@ OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 own-checks:
 	@status=0; \
 	for target in own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
-	              own-clock-tree own-flat-timing own-scan-shift; do \
+	              own-clock-tree own-flat-timing own-scan-shift own-switch-simulation; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -124,6 +125,25 @@ own-scan-shift:
 	for level in skeq_lane skeq; do \
 	  grep -E "^(PASS|FAIL)" $(OWN_WORK)/scan_shift/$$level.log || \
 	    { echo "FAIL scan_shift $$level: no verdict, see $(OWN_WORK)/scan_shift/$$level.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Rate switch in the timed netlists
+# -----------------------------------------------------------------------------
+# One run a corner, about an hour each, most of it in Icarus's SDF reader.
+OWN_SWITCH_TIMEOUT ?= 10800
+
+own-switch-simulation:
+	@mkdir -p $(OWN_WORK)/switch_simulation; \
+	status=0; \
+	for corner in $(OWN_CORNERS); do \
+	  log=$(OWN_WORK)/switch_simulation/$$corner.log; \
+	  $(PYTHON) scripts/switch_simulation.py --corner $$corner --timeout $(OWN_SWITCH_TIMEOUT) \
+	    --top-netlist $(OWN_TOP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
+	    --top-spef $(OWN_TOP_SPEF_DIR)/$$corner.spef --lane-spef $(OWN_LANE_SPEF_DIR)/$$corner.spef \
+	    --work $(OWN_WORK)/switch_simulation/$$corner > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL switch_simulation $$corner: no verdict, see $$log"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+# =============================================================================
+# switch_simulation.py : timed netlist run of the rate switch
+# =============================================================================
+"""Rate switch of skeq, A to B and back under traffic, in the routed
+netlists with SDF delays of one corner.
+
+OpenSTA writes the SDF from the top's and the lane's netlists and SPEF
+(switch_simulation_sdf.tcl), and Icarus runs switch_simulation_tb.sv on the
+netlists with cell models that take the SDF (switch_simulation_models.py,
+switch_simulation_netlist.py). The run fails when a switch takes longer than
+the specification's limit from the pclk edge that completes the RATE write
+to the first edge of the new clock at the last of the nine roots, when a
+root has a high or low pulse under the limit, when a root or control output
+is unknown after reset, when a switch never completes, or when the SDF was
+not applied.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import switch_simulation_models as models    # noqa: E402
+import switch_simulation_netlist as netlist  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+
+# Limits of the specification's rate switch section
+COMPLETION_LIMIT_NS = 64 * 4.0 / 3.0
+PULSE_LIMIT_NS = 0.450
+
+# The SDF value of a root gate's rise arc is rounded to 1 ps by the models.
+ANNOTATION_TOLERANCE_NS = 0.0015
+
+CORNER_SELECT = {"SS": "max", "TT": "max", "FF": "min"}
+ROOT_CELLS = {"gate": ("u_gate.u_icg", "CLK", "GCLK"),
+              "side_a": ("u_sync_a.u_stage2", None, "QN"),
+              "side_b": ("u_sync_b.u_stage2", None, "QN")}
+SWITCHES = ("A_TO_B", "B_TO_A")
+ROOT_NAMES = [f"u_lane[{p}]" for p in range(8)] + ["u_root_top"]
+
+
+class CannotRun(Exception):
+    pass
+
+
+def tool(name):
+    path = shutil.which(name)
+    if not path:
+        raise CannotRun(f"{name} is not installed")
+    return path
+
+
+def readable(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{path} not found")
+    return path.resolve()
+
+
+# -----------------------------------------------------------------------------
+# Preparation
+# -----------------------------------------------------------------------------
+
+def lane_copies(instances):
+    """Plain names of the eight lane copies, in lane order."""
+    copies = sorted((name for name, cell in instances.items() if cell == "skeq_lane"),
+                    key=lambda name: int(re.search(r"(\d+)\D*$", name).group(1)))
+    if len(copies) != 8:
+        raise CannotRun(f"found {len(copies)} skeq_lane copies in the top netlist, not 8")
+    return copies
+
+
+def root_instances(names, top_instances, lane_instances, copies):
+    """Plain hierarchical names of each root's cells, lanes first, and the
+    raw SDF paths of the root gates."""
+    roots = []
+    watch = {}
+    raw_names = {plain: raw for raw, plain in names.plain.items()}
+    for index, prefix in enumerate(["u_root"] * 8 + ["u_root_top"]):
+        table = lane_instances if index < 8 else top_instances
+        path = [copies[index]] if index < 8 else []
+        raw_path = [raw_names.get(copies[index], copies[index])] if index < 8 else []
+        cells = {}
+        for role, (suffix, _, _) in ROOT_CELLS.items():
+            raw = f"{prefix}.{suffix}"
+            plain = names.plain.get(raw, raw)
+            if plain not in table:
+                raise CannotRun(f"no {raw} in the {'lane' if index < 8 else 'top'} netlist")
+            cells[role] = ".".join(path + [plain])
+        roots.append(cells)
+        watch[(tuple(raw_path + [f"{prefix}.u_gate.u_icg"]), "CLK", "GCLK")] = index
+    return roots, watch
+
+
+def write_probes(work, roots):
+    lines = []
+    for k, cells in enumerate(roots):
+        lines.append(f"assign root_clock[{k}] = dut.{cells['gate']}.GCLK;")
+        lines.append(f"assign root_input[{k}] = dut.{cells['gate']}.CLK;")
+        lines.append(f"assign side_a[{k}] = dut.{cells['side_a']}.QN;")
+        lines.append(f"assign side_b[{k}] = dut.{cells['side_b']}.QN;")
+    (work / "switch_simulation_probes.svh").write_text(
+        "// Written by scripts/switch_simulation.py\n" + "\n".join(lines) + "\n")
+
+
+def write_sdf(args, work, timeout):
+    """OpenSTA's SDF of the flat design, or the one given."""
+    if args.sdf:
+        return readable(args.sdf)
+    target = work / f"{args.corner}.sta.sdf"
+    target.unlink(missing_ok=True)
+    environment = {**os.environ,
+                   "SWITCH_CORNER": args.corner,
+                   "SWITCH_TOP_NETLIST": str(readable(args.top_netlist)),
+                   "SWITCH_LANE_NETLIST": str(readable(args.lane_netlist)),
+                   "SWITCH_TOP_SPEF": str(readable(args.top_spef)),
+                   "SWITCH_LANE_SPEF": str(readable(args.lane_spef)),
+                   "SWITCH_SDF": str(target)}
+    log = work / f"{args.corner}.sdf.log"
+    command = [tool("sta"), "-no_splash", "-exit", str(SCRIPTS / "switch_simulation_sdf.tcl")]
+    with log.open("w") as out:
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"sta ran past {timeout} s, see {log}")
+    text = log.read_text()
+    failure = re.search(r"^SDF FAIL (.*)$", text, re.M)
+    if failure:
+        raise CannotRun(f"SDF not written: {failure.group(1)}")
+    if result.returncode != 0 or not re.search(r"^SDF WRITTEN", text, re.M) or not target.is_file():
+        raise CannotRun(f"sta wrote no SDF, see {log}")
+    return target
+
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+def simulate(args, work, timeout):
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise CannotRun("FLOW_HOME is not set")
+    platform = Path(flow_home) / "platforms" / "asap7"
+    iverilog, vvp = tool("iverilog"), tool("vvp")
+
+    # Netlists with plain names
+    names = netlist.Names()
+    sources = [readable(args.top_netlist), readable(args.lane_netlist)]
+    targets = [work / "skeq.v", work / "skeq_lane.v"]
+    try:
+        (top_instances, top_tied), (lane_instances, lane_tied) = netlist.rewrite_netlists(sources, targets, names)
+    except (netlist.NetlistError, OSError) as error:
+        raise CannotRun(f"netlists: {error}")
+    copies = lane_copies(top_instances)
+    roots, watch = root_instances(names, top_instances, lane_instances, copies)
+    tied = {((name,), pin) for name, pin in top_tied}
+    tied |= {((copy, name), pin) for copy in copies for name, pin in lane_tied}
+    write_probes(work, roots)
+
+    # Cell models
+    kit_cells = {cell for table in (top_instances, lane_instances) for cell in table.values()
+                 if "_ASAP7_75t_" in cell}
+    try:
+        models.write_models(kit_cells, platform / "verilog" / "stdcell", platform / "lib" / "NLDM",
+                            work / "cells.v")
+    except (models.ModelError, OSError) as error:
+        raise CannotRun(f"cell models: {error}")
+
+    # SDF
+    sta_sdf = write_sdf(args, work, timeout)
+    sdf = work / f"{args.corner}.sdf"
+    try:
+        counts, watched = netlist.convert_sdf(sta_sdf, sdf, names, CORNER_SELECT[args.corner], watch, tied)
+    except (netlist.NetlistError, OSError) as error:
+        raise CannotRun(f"SDF: {error}")
+    if not args.keep_sdf and not args.sdf:
+        sta_sdf.unlink()
+    expected = {watch[key]: value for key, value in watched.items()}
+
+    # Compile and run
+    log = work / f"{args.corner}.sim.log"
+    binary = work / f"{args.corner}.vvp"
+    compile_command = [iverilog, "-g2012", "-gspecify", "-s", "switch_simulation_tb", "-I", str(work),
+                       f"-DSWITCH_SDF=\"{sdf}\"", "-o", str(binary),
+                       str(SCRIPTS / "switch_simulation_tb.sv"), str(work / "cells.v"),
+                       str(SCRIPTS / "switch_simulation_sram.v"), *map(str, targets)]
+    with log.open("w") as out:
+        out.write(" ".join(compile_command) + "\n")
+        out.flush()
+        try:
+            built = subprocess.run(compile_command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"iverilog ran past {timeout} s, see {log}")
+        if built.returncode != 0:
+            raise CannotRun(f"iverilog failed, see {log}")
+        out.write(f"vvp -n {binary}\n")
+        out.flush()
+        try:
+            simulated = subprocess.run([vvp, "-n", str(binary)], stdout=out, stderr=subprocess.STDOUT,
+                                       timeout=timeout, cwd=work)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"simulation ran past {timeout} s, see {log}")
+    output = log.read_text()
+    if simulated.returncode != 0:
+        raise CannotRun(f"vvp exited with {simulated.returncode}, see {log}")
+    return output, counts, expected, log
+
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+def judge(corner, output, counts, expected, log):
+    misses = []
+    label = f"switch_simulation {corner}"
+
+    # Annotation
+    sdf_errors = re.findall(r"^SDF ERROR.*$", output, re.M)
+    annotated = counts["iopaths"] - len(sdf_errors)
+    print(f"  SDF: {counts['cells']} cells, {counts['iopaths']} arcs ({counts['conditional']} conditional "
+          f"arcs merged), {counts['wires_folded']} of {counts['wires']} wire delays folded into arcs, "
+          f"{counts['cells_left_out']} macros on their own model, {counts['tied']} arcs from tied inputs left "
+          f"out; {len(sdf_errors)} arcs not applied")
+    if sdf_errors:
+        misses.append(f"{len(sdf_errors)} SDF arcs not applied, first: {sdf_errors[0]}")
+    if annotated <= 0:
+        misses.append("the SDF applied to no cell")
+
+    if not re.search(r"^SWITCH END", output, re.M):
+        raise CannotRun(f"the bench did not finish, see {log}")
+
+    # Roots
+    root_lines = {int(match.group(1)): match for match in re.finditer(
+        r"^SWITCH ROOT (\d+) rises=(\d+) min_high_ns=(\S+) at (\S+) min_low_ns=(\S+) at (\S+) "
+        r"gate_rise_ns=(\S+) unknowns=(\d+)$", output, re.M)}
+    if sorted(root_lines) != list(range(9)):
+        raise CannotRun(f"the bench reported {len(root_lines)} of 9 roots, see {log}")
+    worst_high = worst_low = None
+    for k in range(9):
+        match = root_lines[k]
+        rises, high, low = int(match.group(2)), float(match.group(3)), float(match.group(5))
+        gate_rise = float(match.group(7))
+        rise_expected = expected.get(k, (None, None))[0]
+        print(f"  root {ROOT_NAMES[k]:11s} rising edges {rises:5d}  shortest high {high * 1000:7.1f} ps "
+              f"at {float(match.group(4)):9.3f} ns  shortest low {low * 1000:7.1f} ps at "
+              f"{float(match.group(6)):9.3f} ns  gate rise {gate_rise * 1000:6.1f} ps (SDF "
+              f"{'none' if rise_expected is None else f'{rise_expected * 1000:.1f}'} ps)")
+        if rises < 2:
+            misses.append(f"root {ROOT_NAMES[k]} never ran")
+            continue
+        if high < PULSE_LIMIT_NS:
+            misses.append(f"root {ROOT_NAMES[k]} high pulse {high * 1000:.1f} ps at {match.group(4)} ns")
+        if low < PULSE_LIMIT_NS:
+            misses.append(f"root {ROOT_NAMES[k]} low pulse {low * 1000:.1f} ps at {match.group(6)} ns")
+        if int(match.group(8)):
+            misses.append(f"root {ROOT_NAMES[k]} clock unknown {match.group(8)} times after reset")
+        if rise_expected is None:
+            misses.append(f"root {ROOT_NAMES[k]} gate has no CLK to GCLK arc in the SDF")
+        elif gate_rise <= 0 or abs(gate_rise - rise_expected) > ANNOTATION_TOLERANCE_NS:
+            misses.append(f"root {ROOT_NAMES[k]} gate rises {gate_rise * 1000:.1f} ps after its clock, "
+                          f"the SDF gives {rise_expected * 1000:.1f} ps")
+        worst_high = high if worst_high is None else min(worst_high, high)
+        worst_low = low if worst_low is None else min(worst_low, low)
+
+    for line in re.findall(r"^SWITCH UNKNOWN (.*)$", output, re.M):
+        misses.append(f"unknown after reset: {line}")
+    for line in re.findall(r"^SWITCH APB_ERROR (.*)$", output, re.M):
+        misses.append(f"APB error: {line}")
+    if re.search(r"^SWITCH TIMEOUT simulation", output, re.M):
+        misses.append("the bench ran into its time limit")
+
+    # Traffic before each switch
+    traffic = re.findall(r"^SWITCH TRAFFIC (\S+) rows=(\d+)", output, re.M)
+    for phase, rows in traffic:
+        print(f"  traffic {phase}: {rows} valid output rows")
+        if int(rows) == 0:
+            misses.append(f"no valid output row in {phase}")
+    if len(traffic) != 3:
+        misses.append(f"{len(traffic)} of 3 traffic phases ran")
+
+    # Switches
+    completions = {}
+    for name in SWITCHES:
+        done = re.search(rf"^SWITCH DONE {name} request_ns=(\S+) completion_ns=(\S+) last_root=(\S+) "
+                         rf"status_ns=(\S+)$", output, re.M)
+        edges = dict(re.findall(rf"^SWITCH EDGE {name} root=(\d+) first_new_edge_ns=(\S+)$", output, re.M))
+        if re.search(rf"^SWITCH TIMEOUT {name}", output, re.M) or not done:
+            misses.append(f"{name} never completed")
+            continue
+        late = [ROOT_NAMES[int(k)] for k, value in edges.items() if value == "none"]
+        if len(edges) != 9 or late:
+            misses.append(f"{name}: no new clock edge at {', '.join(late) or 'some roots'}")
+            continue
+        completion = float(done.group(2))
+        completions[name] = completion
+        print(f"  {name}: request at {float(done.group(1)):.3f} ns, last root "
+              f"{ROOT_NAMES[int(done.group(3))]} runs the new clock after {completion:.3f} ns, "
+              f"STATUS shows it after {float(done.group(4)):.1f} ns")
+        if completion > COMPLETION_LIMIT_NS:
+            misses.append(f"{name} took {completion:.3f} ns, over {COMPLETION_LIMIT_NS:.1f} ns")
+
+    summary = (f"completion {', '.join(f'{name} {value:.2f} ns' for name, value in completions.items()) or 'none'}"
+               f" (limit {COMPLETION_LIMIT_NS:.1f} ns), shortest high "
+               f"{'none' if worst_high is None else f'{worst_high * 1000:.1f} ps'}, shortest low "
+               f"{'none' if worst_low is None else f'{worst_low * 1000:.1f} ps'} (limit "
+               f"{PULSE_LIMIT_NS * 1000:.0f} ps), {annotated} SDF arcs applied")
+    if misses:
+        print(f"FAIL {label}: {summary}")
+        for miss in misses:
+            print(f"  miss: {miss}")
+        return False
+    print(f"PASS {label}: {summary}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--top-netlist", required=True, help="final netlist of skeq")
+    parser.add_argument("--lane-netlist", required=True, help="final netlist of skeq_lane")
+    parser.add_argument("--top-spef", help="parasitics of skeq at the corner")
+    parser.add_argument("--lane-spef", help="parasitics of skeq_lane at the corner")
+    parser.add_argument("--corner", required=True, choices=sorted(CORNER_SELECT))
+    parser.add_argument("--sdf", help="an SDF of OpenSTA's to use instead of writing one")
+    parser.add_argument("--work", type=Path, help="work folder, default build/own/switch_simulation/CORNER")
+    parser.add_argument("--timeout", type=int, default=7200, help="seconds for each tool")
+    parser.add_argument("--keep-sdf", action="store_true", help="keep OpenSTA's SDF beside the rewritten one")
+    args = parser.parse_args()
+
+    label = f"switch_simulation {args.corner}"
+    work = (args.work or ROOT / "build" / "own" / "switch_simulation" / args.corner).resolve()
+    try:
+        if not args.sdf and not (args.top_spef and args.lane_spef):
+            raise CannotRun("give --top-spef and --lane-spef, or --sdf")
+        work.mkdir(parents=True, exist_ok=True)
+        output, counts, expected, log = simulate(args, work, args.timeout)
+        passed = judge(args.corner, output, counts, expected, log)
+    except (CannotRun, OSError) as error:
+        print(f"FAIL {label}: cannot run: {error}")
+        passed = False
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
