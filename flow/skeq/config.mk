@@ -162,6 +162,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # The flow's timing report does not end on a clock selected ahead of its
 # reference pin. The lane GDS is merged into the top's.
 export SKIP_REPORT_METRICS  = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/skeq/route.tcl
 export PRE_FINAL_REPORT_TCL = flow/skeq/final.tcl
 export ADDITIONAL_GDS       = $(LANE_VIEWS)/skeq_lane.gds
 
