@@ -1,0 +1,14 @@
+name,figure,value
+skeq_lane,cell_area_um2,4611.35
+skeq_lane,core_area_um2,7403.43
+skeq_lane,die_area_um2,7799.65
+skeq_lane,excepted_endpoints,66
+skeq_lane,exceptions,17
+skeq_lane,hold_slack_ns,0.007326
+skeq_lane,max_delays_ns,0.5
+skeq_lane,period_ns,1
+skeq_lane,power_mw,20.042
+skeq_lane,setup_slack_ns,0.027044
+skeq_lane,synth_cells,35912
+skeq_lane,timed_endpoints,17943
+skeq_lane,wire_length_um,111291
