@@ -194,6 +194,18 @@ specification* (block).
        minimum (interface 2.2).
      - Lane bench runs hold ``rate_sel`` for 10 ns. A 4 ns hold fails 46 of
        60 seeds in a scratch sweep, 6 ns none.
+   * - DR17
+     - The fix of DR15 was not enough. The top's gate opens two root cycles
+       before the rate domain's reset synchronizer releases, and ``LANE_EN``
+       takes its reset value only on the first of those edges, so every lane
+       root passed one unknown pulse after ``rst_n`` in the delayed netlist
+       simulation of the trial netlists.
+     - minor
+     - The lane gate enables are also ANDed with the rate domain's reset
+       synchronizer output, which asserts without a clock (interface 5.1).
+     - Rate-switch simulation of the routed netlists with delays
+       (``scripts/switch_simulation.py``), which fails on any unknown root
+       clock after reset.
 
 2 Budgets that closed
 =====================

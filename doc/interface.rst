@@ -280,8 +280,9 @@ top's reset synchronizer, which asserts without a clock, so ``out_valid`` is
 0 from the start of the reset. The gate opens two cycles before the
 synchronizer releases, so every control register sees a clocked reset.
 Each lane's gate enable is its ``LANE_EN`` bit ANDed with the top's gate
-enable, so the lanes also stop in reset and start only once ``LANE_EN`` has
-been reset. The APB logic runs on ``pclk`` through its own
+enable and with the top's reset synchronizer output, so the lanes stop as
+soon as a reset asserts and start only after the synchronizer releases, by
+which time ``LANE_EN`` has been reset. The APB logic runs on ``pclk`` through its own
 test multiplexer, which takes ``scan_clk`` from the top's root.
 
 5.2 Resets

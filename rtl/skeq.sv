@@ -265,9 +265,11 @@ module skeq (
     .out_valid        (out_valid)
   );
 
-  // The lane gates stay closed while the top's own gate is, so no lane runs
-  // on an enable that the top has not yet reset.
-  assign lane_clock_enable = lane_enable & {8{root_enable}};
+  // The lane gates stay closed until the rate domain leaves reset. LANE_EN
+  // takes its reset value only on the first root edges after the top's gate
+  // opens, and rate_reset_n, which asserts without a clock, holds the lane
+  // enables at 0 until then.
+  assign lane_clock_enable = lane_enable & {8{root_enable & rate_reset_n}};
 
   skeq_lane u_lane [7:0] (
     .clk_ra    (clk_ra),
