@@ -215,8 +215,9 @@ if {$sdc_mode eq "flow"} {
 # through a reset bypass is also timed against scan_clk's port budget, with
 # the 1 ns reset bound, while clk_ra and clk_rb never run with scan_clk. The
 # false paths make the exclusion of the clock groups above win over that
-# bound. test_mode itself is static in every mode (sign-off holds it by case
-# analysis), so its own paths to the outputs are cut as well.
+# bound. test_mode itself is static in every mode (0 by case analysis in the
+# rate modes, and 1 by definition in shift), so its own paths to the outputs
+# are cut as well.
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks {clk_ra clk_rb}] -to [get_clocks scan_clk]
   set_false_path -from [get_clocks scan_clk] -to [get_clocks {clk_ra clk_rb}]

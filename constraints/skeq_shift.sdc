@@ -26,6 +26,12 @@ set_case_analysis 1 [matching get_ports {rst_n presetn}]
 # of every clock gate, and OpenSTA passes no edge through an ASAP7 clock gate
 # so held, which would leave the registers behind it untimed in this mode.
 
+# test_mode is 1 throughout shift, which is what defines this mode, so no
+# edge starts at it here. It is left free only for the clock gates, and its
+# paths through the reset synchronizers' bypass to out_valid and pready are
+# false.
+set_false_path -from [get_ports test_mode] -to [get_ports {out_valid pready}]
+
 # =============================================================================
 # Port budgets
 # =============================================================================

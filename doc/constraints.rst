@@ -68,10 +68,14 @@ The derate is 5% early and late on every cell and net, clock and data. The
 ``fakeram_256x64`` model has a typical view only, so its cell delays carry
 10% each way.
 
-No ``set_max_transition -clock_path`` is set. Sign-off already holds the
-slew at register clock pins to 60 ps at the typical corner on the routed
-layout, and a limit of the SDC's own would have to be measured by the project
-at every clock tree pin, corner and mode.
+Neither level's SDC sets a clock-path maximum transition
+(``set_max_transition -clock_path``). The slew check at every pin of the
+clock tree (buffers, gates, multiplexers and clock pins) in each corner and
+mode therefore does not apply. The clock slew is held by sign-off's
+``clocks`` check instead, which limits the slew at register clock pins to
+its 60 ps for ASAP7 at the typical corner on the routed layout. The
+signed-off lane reads 16 ps there (run ``lane-signoff-3``, record *Lane
+sign-off run*).
 
 3 Modes
 =======
@@ -119,7 +123,12 @@ In the flow (no ``SIGNOFF_MODE``) the three rate and scan clocks pass every
 root together and are declared logically exclusive. At the top ``pclk`` and
 ``scan_clk`` are exclusive as well, since they meet only behind the ``pclk``
 test multiplexer, and the rate clocks are stopped at that multiplexer's
-``scan_clk`` leg, which only ``scan_clk`` ever passes.
+``scan_clk`` leg, which only ``scan_clk`` ever passes. The flow also leaves
+``test_mode`` free, so a rate register that reaches a port through a reset
+synchronizer's test-mode bypass is timed against ``scan_clk``'s port budget.
+The top's flow SDC cuts the paths between the rate clocks and ``scan_clk``,
+and those from ``test_mode`` to the outputs, to keep them out of repair
+(section 5.2).
 
 4 Port budgets
 ==============
@@ -188,9 +197,14 @@ delay. They are bounded as section 5.1 lists.
 ============
 
 Every exception below has its reason written above it in the SDC. None is a
-multicycle path, and none cuts a path inside one clock. Each crossing is
-bounded for setup by ``set_max_delay -ignore_clock_latency`` and cut for
-hold by ``set_false_path -hold``. The synchronizer structure behind each one
+multicycle path. Two cut paths inside one clock: the false paths from
+``test_mode`` to the outputs in the flow and in ``shift``, where both ends
+carry ``scan_clk`` budgets. Their proof is the definition of the modes.
+``test_mode`` is 1 throughout shift and 0 in both rate modes, so no
+transition ever starts at it while a mode is timed. It stays free in the
+flow and in ``shift`` only because OpenSTA passes no edge through an ASAP7
+clock gate whose test enable is held (section 3). Each crossing is bounded for setup by ``set_max_delay
+-ignore_clock_latency`` and cut for hold by ``set_false_path -hold``. The synchronizer structure behind each one
 is checked by the sign-off crossing check against the configuration's
 ``[[crossing]]`` entries. The handshakes that hold data stable are
 exercised by the testbench runs ``apb``, ``presetn``, ``rst_n``, ``switch``
@@ -255,10 +269,20 @@ synchronizer input and all held data within one ``clk_ra`` period.
    * - ``rst_n`` and ``presetn`` to every register and reset synchronizer pin that a clock checks, and to ``u_lane*/rst_n``
      - 1000
      - asynchronous, synchronized at each root
-   * - ``rst_n`` and ``presetn`` to ``out_valid`` and ``pready``
+   * - ``scan_in*`` to ``pclk``, and ``pclk`` to ``scan_out*``, set only
+       where the netlist holds scan flops
+     - false
+     - the scan ports carry rate-clock budgets while a top chain may start or
+       end on a ``pclk`` flop. Outside ``shift``, ``scan_en`` is 0 by case
+       analysis, so no scan input is selected and ``scan_out`` is read by
+       nothing. In ``shift`` every flop is on ``scan_clk`` and these paths
+       keep their checks. The chains exist only once the flow has stitched
+       them, so the synthesized netlist gets neither exception
+   * - flow only: ``rst_n`` and ``presetn`` to ``out_valid`` and ``pready``
      - false
      - a reset drives both outputs low at once, without a clock, so the edge
-       is asynchronous at the receiver
+       is asynchronous at the receiver. Only the flow, which leaves
+       ``test_mode`` free, times it, through the test-mode bypass
    * - flow only: ``rst_n`` input delay 0 on ``clk_ra``
      - arrival
      - the lane view turns the recovery checks behind its ``rst_n`` into
@@ -272,26 +296,58 @@ synchronizer input and all held data within one ``clk_ra`` period.
    * - flow only: ``clk_ra`` and ``clk_rb`` stopped at ``u_pclk_mux.u_combine/B1``
      - sense
      - only ``scan_clk`` passes that leg
+   * - flow only: ``clk_ra`` and ``clk_rb`` to and from ``scan_clk``
+     - false
+     - with ``test_mode`` free, a rate register that reaches a port through a
+       reset bypass is also timed against ``scan_clk``'s port budget under
+       the 1000 ps reset bound. The rate clocks never run with ``scan_clk``,
+       and the false paths let the clock groups' exclusion win over that
+       bound
+   * - flow only: ``test_mode`` to every output
+     - false
+     - ``test_mode`` is static during every test, so its paths through the
+       reset synchronizers' test-mode bypass to ``out_valid`` and ``pready``
+       never carry a transition while a chain shifts
+   * - ``shift``: ``test_mode`` to ``out_valid`` and ``pready``
+     - false
+     - the same paths in sign-off's ``shift`` mode, where ``test_mode`` is 1
+       by the mode's definition and left free only for the clock gates
 
 The crossings between ``pclk`` and the rate clocks are bounded by clock, not
 by register, so the bounds hold in the flow after the scan flops go in. A
 synchronizer's own synchronous reset comes from its own domain and is timed
 normally.
 
+The two scan port exceptions are set only when the netlist has pins named
+``SI``. Sign-off's exceptions check wants every exception to match paths in
+some mode, and on the synthesized netlist, before the flow adds the chains,
+these two matched nothing. Before they were set, repair after the top's
+clock tree stopped at -419 ps on the scan port paths that reach ``pclk``
+flops (run ``top-cts-2``, record *Top clock tree*).
+
+The rate modes hold ``test_mode`` at 0 by case analysis. ``shift`` leaves
+it free (section 3), so its own SDC cuts the paths to ``out_valid`` and
+``pready`` as the flow's does.
+
 6 Checks
 ========
 
-Both levels' files were read on the placed databases of their own flows
-(``make -f flow/skeq.mk top-place top-check`` and ``make -f flow/flow.mk
-lane-place``), without ``SIGNOFF_MODE``. The stage check after placement,
-which counts every warning of ``read_sdc`` and every line of
-``check_setup``, is clean at both levels. The top's exceptions reach the
-placed stage intact in the SDC that the flow writes back. ``signoff run
---early`` on both placed databases and on the top's synthesized netlist, the
-top with the lane's slow, typical and fast views written from the placed lane,
-passes the sdc, constrained and exceptions checks in all three modes. A
-``set_sense`` on a pin that does not exist stops the stage check with the
-name of the pattern, where it crashed OpenROAD before.
+The lane's files pass sign-off's sdc, constrained, exceptions and clocks
+checks on the routed lane in all three modes at SS, TT and FF, within a run
+that ended in SIGNOFF PASS (run ``lane-signoff-3``, record *Lane sign-off
+run*). The top's files have not yet been read by sign-off on a routed top.
+
+Both levels' files are also read on the databases of their own flows,
+without ``SIGNOFF_MODE``. The stage check after placement, which counts
+every warning of ``read_sdc`` and every line of ``check_setup``, is clean at
+both levels, and the top's exceptions reach the placed stage intact in the
+SDC that the flow writes back. ``signoff run --early`` (``make early-lane``
+and ``make early-top``) reads the placed lane and the top's synthesized
+netlist, the top with the lane's slow, typical and fast views written from
+the placed lane, and passes the sdc, constrained and exceptions checks in all
+three modes. ``make signoff`` reads views written from the final lane
+instead. A ``set_sense`` on a pin that does not exist stops the stage check
+with the name of the pattern, where it crashed OpenROAD before.
 
 In the sign-off modes ``check_setup`` still lists the lines below, with which
 sign-off's own check passes.
@@ -309,28 +365,32 @@ sign-off's own check passes.
    * - ``u_switch.u_ack_sync`` first stages of a stopped side unconstrained
      - the lane pin of the stopped clock launches them, and the mode of that side times them
 
-The slack of the placed top, with ideal clocks and placement parasitics at
-both corners, is listed below for the run above. It is an estimate that
-rests on the typical-only SRAM model, and says little before the clock tree
-is built. Hold is shown as the flow leaves it before hold repair.
+The slack of the placed top with the committed constraints, ideal clocks and
+placement parasitics at the slow corner, is listed below (run
+``top-trial-3``, record *Top trial run*). It is an estimate that rests on the
+typical-only SRAM model, and says little before the clock tree is built.
 
-==========  ========  ==============  ===============  ==============
-Mode        Clock     Setup WNS (ps)  Setup TNS (ps)   Hold WNS (ps)
-==========  ========  ==============  ===============  ==============
-flow        clk_ra    -6.75           -10.90           0.78
-flow        clk_rb    149.92          0                0.78
-flow        pclk      167.46          0                15.61
-flow        scan_clk  -365.93         -621.45          0.78
-rate_a      clk_ra    -6.75           -10.90           0.78
-rate_b      clk_rb    105.42          0                0.78
-shift       scan_clk  -365.93         -621.45          0.78
-==========  ========  ==============  ===============  ==============
+=========  ========  ====================  ==============
+Mode       Clock     Setup WNS / TNS (ps)  Hold WNS (ps)
+=========  ========  ====================  ==============
+rate_a     clk_ra    -6.75 / -10.90        +0.78
+rate_b     clk_rb    +105.42 / 0           +0.78
+flow       pclk      +167.46 / 0           +15.61
+shift      scan_clk  -365.93 / -621        +0.78
+=========  ========  ====================  ==============
 
-Two findings are open. In ``rate_a`` the lane scan outputs ``scan_out[10]``
-and ``scan_out[12]`` miss their 500 ps budget by 7 ps at the top's port. In
-``shift`` and in the flow, ``test_mode`` reaches ``out_valid`` (-366 ps) and
-``pready`` (-256 ps) through the reset synchronizers' test-mode bypass, a
-combinational path from an input to an output that both hold half of the
-``scan_clk`` period. ``test_mode`` is held during the whole of a test, so the
-path never carries a transition while a chain shifts. Cutting it is a false
-path inside one clock and needs its proof or testbench assertion first.
+With the clock tree built and repaired, the worst setup slack in the flow's
+mode is -55.5 ps, from ``scan_in[11]`` straight to the lane 3 pin
+``scan_in[1]``, and hold is -4.6 ps against the flow's 10 ps margin (run
+``top-cts-3``, record *Top clock tree*). These figures also rest on
+placement parasitics.
+
+Two findings are open. First, the top's scan ports miss their rate-clock
+budgets. At placement ``scan_out[10]`` and ``scan_out[12]`` missed their
+500 ps in ``rate_a`` by up to 6.75 ps, and after the clock tree the worst
+path is the one from ``scan_in[11]`` above. Second, ``test_mode`` reaches
+``out_valid`` and ``pready`` through the reset synchronizers' test-mode
+bypass, a combinational path from an input to an output that both hold half
+of the ``scan_clk`` period (-365.93 ps in ``shift`` at placement). The flow
+and ``shift`` now cut it, on the proof given in section 5. Sign-off of the
+routed top decides both.

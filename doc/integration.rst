@@ -9,10 +9,10 @@ Nouakchott-SKEQ integration notes
 1 Block
 =======
 
-``skeq`` is a hard macro of 360 x 180 um (first estimate) with eight
-hardened ``skeq_lane`` partitions and eight SRAMs inside. The chip holds four
-copies, one per ADC, each between its ADC demultiplexer and its dispersion
-equalizer. The copies share nothing but clocks, resets, test controls and
+``skeq`` is a hard macro of 466.56 x 233.28 um (block specification,
+section 6.2) with eight hardened ``skeq_lane`` partitions and eight SRAMs
+inside. The chip holds four copies, one per ADC, each between its ADC
+demultiplexer and its dispersion equalizer. The copies share nothing but clocks, resets, test controls and
 the APB bus. Register behaviour and the exact arithmetic are given in the
 *Nouakchott-SKEQ interface specification*, and the floorplan, clocking and
 power grid in the *Nouakchott-SKEQ block specification*.
@@ -62,7 +62,7 @@ BUFx4 driver on every input and a load of 5 fF on every output.
    * - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - west
      - M4, M6
-     - ``scan_clk``
+     - ``scan_clk`` in shift, else the rate clock
      - input and output delay of half the period
 
 The ADC and output pins are grouped over the lane columns in the order that
@@ -85,6 +85,45 @@ throughout ``rst_n``, because each root stops its old side and starts its
 new side on falling edges of both clocks. ``pclk`` must run for every
 register access, every rate switch and the release of ``rst_n``.
 ``scan_clk`` is used only in ``shift``.
+
+Inside the block ``clk_ra``, ``clk_rb`` and ``scan_clk`` each run by a tree
+of their own from the west pins to the eight lane clock pins and to the
+top's own root, and each of the nine roots selects the clock of its
+partition. A further tree below the top's root reaches the top's registers.
+The trees are built as listed below. The trials behind each choice are given
+in the record *Top clock tree*.
+
+- The lanes' own insertion delay is left out of the balance, and no delay
+  buffers are inserted. The lane clock pins and the top's root input are
+  then reached at about the same time, and the identical root chains below
+  them keep the nine partitions together.
+- The top infers no clock gates, so all of its registers hang on the one
+  tree below its root gate.
+- The buffers that the tree builder puts between the top's test
+  multiplexer and its root gate are removed after the tree is built. In the
+  lane those two cells are joined directly, and the buffers made the top's
+  chain 95 ps longer than the lanes'.
+- The SRAM clock pins are taken off the root net before the tree is built,
+  and each is hung on the nearest leaf net of the register tree after it, so
+  that every SRAM is clocked with the registers around it.
+- The trees use BUFx4, BUFx8 and BUFx12f, with a BUFx12f root buffer,
+  segments 150 um apart and clusters of at most 30 sinks within 80 um.
+
+The trial figures below are read at SS with placement parasitics and the 5%
+late derate, each on one register path (record *Top clock tree*).
+
+=========  ==================================================  ============  ============
+Tree       Settings                                            Lane clk_ra   Top register
+                                                               pin
+=========  ==================================================  ============  ============
+top-cts-1  the tree builder's defaults                         290 ps        893 ps
+cts-d      no insertion delay, no delay buffers, clusters of   250 ps        595 ps
+           30 within 80 um, BUFx12f 150 um apart
+=========  ==================================================  ============  ============
+
+The insertion and skew of record come from flat timing of the routed
+netlists, which has not run yet. Until it has, the chip's clock tree should
+allow for the full 600 ps limit.
 
 4 Resets and power-up
 =====================
@@ -173,47 +212,103 @@ The block has 20 scan chains of muxed-D flops, four in the top and two in
 each lane, on ``scan_in[19:0]`` and ``scan_out[19:0]``. With ``test_mode``
 at 1 every root takes ``scan_clk`` and the reset synchronizers are bypassed,
 so ``rst_n`` and ``presetn`` act directly. ``scan_en`` at 1 shifts. Each
-chain inverts at every flop, and the scan shift record gives the length and
-polarity of each chain. The glitch-free multiplexers' select synchronizers
-and the reset synchronizers are not scanned. In functional use
+chain inverts at every flop, and the scan shift simulation derives each
+chain's polarity from its length. The glitch-free multiplexers' select
+synchronizers and the reset synchronizers are not scanned. In functional use
 ``test_mode`` and ``scan_en`` are held at 0.
 
 9 Hand-off
 ==========
 
 The views below are built by the repository's Makefile from a clean
-checkout, for the lane and for the top. None is committed.
+checkout. None is committed.
 
-=============================  ==============================================================
-View                           Content
-=============================  ==============================================================
-GDS                            lane, and top with the eight lanes and SRAMs merged
-LEF                            lane abstract (signal pins on M5, supply pins on M6) and top
-                               abstract (signal pins on M4, M6 and M7, supply on M9)
-Liberty                        lane and top, one file per corner (SS, TT, FF) and mode, each
-                               written in a session with that corner alone loaded, from an
-                               SDC without a driving cell
-netlist                        final Verilog of lane and top, with scan
-SPEF                           lane and top, from the kit's extraction rules
-SDC                            ``rate_a``, ``rate_b`` and ``shift`` for each level
-switch simulation record       the routed-netlist switch run, with completion time and the
-                               shortest pulse at each root
-=============================  ==============================================================
+The lane's views are written by ``make lane-handoff
+LANE_VIEW_STAGE=6_final`` from the final database of the lane, which is
+signed off in all three modes at SS, TT and FF (run ``lane-signoff-3``,
+record *Lane sign-off run*). They are listed below.
+
+========  =====================================================================
+View      Content
+========  =====================================================================
+LEF       abstract of the final lane, signal pins on M5 and supply pins on M6
+Liberty   one file for each corner (slow, typical, fast), each written in a
+          session of its own with that corner alone loaded, with the final
+          lane's parasitics, from the lane SDC read without
+          ``set_driving_cell``
+GDS       the final lane's, copied
+netlist   the final lane's Verilog with scan, copied
+SPEF      the final lane's parasitics from the kit's extraction rules, copied
+SDC       the flow's SDC as the final lane database holds it, copied
+========  =====================================================================
 
 The Liberty views are written one corner to a session because with several
-corners loaded the fast view takes the slow clock-to-output, which hides
-hold misses at the level above. The SDC files are ``constraints/skeq.sdc``
-with ``constraints/skeq_rate_a.sdc``, ``constraints/skeq_rate_b.sdc`` or
-``constraints/skeq_shift.sdc`` at the top, and the ``skeq_lane`` files of the
-same names for a lane.
+corners loaded the fast view takes the slow clock-to-output, which hides hold
+misses at the level above. The timing model counts a port's driving cell
+into every arc, so the lane SDC is read with ``set_driving_cell`` turned off.
+The lane's flow loads only the slow and fast corners, so the typical session
+reads the kit's typical Liberty itself. The GDS, netlist, SPEF and SDC exist
+only for a final database, and their rule stops with an error for any other
+``LANE_VIEW_STAGE``. With the stage at its default (``3_place``), ``make
+lane-views`` writes the LEF and Liberty of the placed lane, which the early
+top check in continuous integration reads. Those are not hand-off views.
+
+The lane puts a BUFx2 on each of its ``lane_en``, ``rst_n`` and
+``test_mode`` ports after global placement. These ports reach the
+hand-instantiated root and reset cells, which the flow's port buffering
+passes by (record *Lane sign-off run*). The lane's Liberty arcs from these
+pins therefore include that buffer.
+
+``make top-final`` builds the top to GDS and writes its views, listed below.
+It builds the lane's views first, and the top's GDS merges the routed lane's.
+
+========  =====================================================================
+View      Content
+========  =====================================================================
+GDS       the top with the eight lanes merged, the ``fakeram_256x64`` cells
+          empty, since the kit gives that SRAM a LEF and a Liberty only
+netlist   the final Verilog of the top, with scan, the lanes as instances
+SPEF      the top's parasitics from the kit's extraction rules
+SDC       the flow's SDC as the final top database holds it
+========  =====================================================================
+
+No target writes a LEF or Liberty of the top yet, so both are open. The
+sign-off constraints of each level are the committed files
+``constraints/skeq.sdc`` with ``constraints/skeq_rate_a.sdc``,
+``constraints/skeq_rate_b.sdc`` or ``constraints/skeq_shift.sdc`` at the top,
+and the ``skeq_lane`` files of the same names for a lane.
 
 Lane views serve flat timing of the hierarchy. In the top the lanes are
 ``u_lane[0]`` to ``u_lane[7]``, lanes 0 to 3 in R0 and lanes 4 to 7 in MX.
 For flat timing, read both final netlists, link the top, and read the lane
 SPEF once for each lane instance by its path.
 
+10 Power
+========
+
 Each copy of the block is fed at the bump sites of section 7.3 of the block
 specification, in the block's own coordinates, with ``VDD`` and ``VSS`` on
 alternate sites of a 40 um checkerboard. The block's power comes from the
-sign-off power check. Until that has run, 150 mW is a planning estimate
-only.
+top's sign-off power check, which has not run yet. Sign-off reads 20.0 mW
+for one lane at the typical corner (run ``lane-signoff-3``, record *Lane
+sign-off run*). Eight lanes at that figure come to 160 mW, more than the
+planning estimate of 150 mW for the whole block (block specification,
+section 7.4).
+
+11 Sign-off
+===========
+
+``make signoff`` builds both levels to GDS and judges them. It runs
+``make lane-final``, then ``make top-final`` with
+``LANE_VIEW_STAGE=6_final``, which writes the lane's hand-off views before
+the top's final stage. It then runs ``signoff`` on the lane, ``signoff`` on
+the top and the project's own checks (four-state simulation, SLVT share,
+partition geometry, clock tree, flat timing, scan shift and the rate-switch
+simulation of the routed netlists). Each of these three steps runs whatever
+an earlier one gave, so that one run lists every miss, and the target fails
+if any step failed.
+
+The lane has passed its part (SIGNOFF PASS, run ``lane-signoff-3``, record
+*Lane sign-off run*). The top's sign-off, flat timing, the clock tree figures
+and the rate-switch simulation of the routed netlists have not run yet, so
+the switch simulation record for the hand-off is still open.

@@ -9,20 +9,29 @@ Run table
 Every run that decided something is listed below, failed ones too. Times
 are in ps at the slow corner unless stated, and area is standard-cell area.
 
-=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
-Run            Level      Stage       WNS      TNS       Hold        Overflow  DRC    Area um2    Record
-=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
-model          model      loop        n/a      n/a       n/a         n/a       n/a    n/a         Estimator convergence
-lane-trial-1   skeq_lane  placement   +31.4    0         -8.5 (FF)   not run   n/a    4,485       Lane trial run
-lane-trial-1   skeq_lane  clock tree  +13.7    0         +9.8 (FF)   not run   n/a    4,577       Lane trial run
-top-trial-1    skeq       placement   -4,296   -169,404  -0.8        not run   n/a    2,462       Top trial run
-top-trial-2    skeq       placement   +43.8    0         -0.8        0         n/a    2,462       Top trial run
-top-trial-3    skeq       placement   -6.75    -10.9     +0.8        not run   n/a    n/r         Top trial run
-lane-route-1   skeq_lane  global rt.  n/r      n/r       n/r         0         n/a    4,577       Lane trial run
-lane-route-2   skeq_lane  route       n/r      n/r       n/r         0         0      4,577       Lane trial run
-=============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+Run             Level      Stage       WNS      TNS       Hold        Overflow  DRC    Area um2    Record
+==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
+model           model      loop        n/a      n/a       n/a         n/a       n/a    n/a         Estimator convergence
+lane-trial-1    skeq_lane  placement   +31.4    0         -8.5 (FF)   not run   n/a    4,485       Lane trial run
+lane-trial-1    skeq_lane  clock tree  +13.7    0         +9.8 (FF)   not run   n/a    4,577       Lane trial run
+top-trial-1     skeq       placement   -4,296   -169,404  -0.8        not run   n/a    2,462       Top trial run
+top-trial-2     skeq       placement   +43.8    0         -0.8        0         n/a    2,462       Top trial run
+top-trial-3     skeq       placement   -6.75    -10.9     +0.8        not run   n/a    n/r         Top trial run
+lane-route-1    skeq_lane  global rt.  n/r      n/r       n/r         0         n/a    4,577       Lane trial run
+lane-route-2    skeq_lane  route       n/r      n/r       n/r         0         0      4,577       Lane trial run
+lane-signoff-1  skeq_lane  sign-off    +33.5    0         +8.4 (FF)   0         0      4,610       Lane sign-off run
+lane-signoff-3  skeq_lane  sign-off    +27.0    0         +7.3 (FF)   0         0      4,611       Lane sign-off run
+top-cts-1       skeq       clock tree  -4,288   -148,133  -183        not run   n/a    n/r         Top clock tree
+top-cts-2       skeq       clock tree  -419     -134,815  -160        not run   n/a    n/r         Top clock tree
+top-cts-3       skeq       clock tree  -55.5    -381      -4.6        not run   n/a    n/r         Top clock tree
+top-route-2     skeq       global rt.  n/r      n/r       n/r         0         n/a    n/r         Top clock tree
+==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
-n/r marks a figure that the run did not report. The top's runs are of its
+n/r marks a figure that the run did not report. The clock tree runs of the
+top are read in the flow's mode, which leaves ``test_mode`` and ``scan_en``
+free, before repair; ``top-cts-1`` and ``top-cts-2`` stopped in hold repair
+(RSZ-3009), and ``top-cts-3`` is after repair. The top's runs are of its
 own logic with the lanes as placed-lane views and ideal clocks. ``top-trial-2`` used a scratch copy of the constraints with the
 port driver changed; ``top-trial-3`` used the committed constraints after the
 reset and held-data bounds were corrected, which also time the scan ports in

@@ -10,12 +10,19 @@ captures 256 corrected rows into eight `fakeram_256x64` SRAMs, measures each
 lane's residual skew against lane 0 and steps its delay. An APB3 port holds
 the control, the delays and the rate switch.
 
-![Top after placement: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column](runs/skeq_place.png)
+![Routed lane: Farrow logic (blue), flops (green), clock buffers (orange)](runs/skeq_lane_final.png)
 
-The design is **not signed off**. The trial netlist of both levels is
-placed, and a first route of the lane finished with no router violation;
-extraction, GDS and the full `signoff` runs are the next stage. Every
-open item is listed in `signoff/pending` and below.
+The lane `skeq_lane` is **signed off**: `signoff run signoff/skeq_lane.toml`
+ends in SIGNOFF PASS in all three modes at every corner (record *Lane
+sign-off run*). The top `skeq` is **not signed off**. Its clock tree is
+built and its route was running when this revision was made; its GDS,
+`signoff run`, flat timing, the clock-tree figures and the rate-switch
+simulation of the routed netlists are the next stage. Every open item is
+listed in `signoff/pending` and below.
+
+The RTL is frozen at this revision (block specification, section 9.5).
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
@@ -30,51 +37,71 @@ commit that carries this README unless the run record says otherwise.
 | Mutants caught | 85% of 30, 70% of 20 control | pass at both levels | `--only mutants`, both levels |
 | Lane setup slack at placement, SS, `rate_a` | at least -50 ps | +31.4 ps | `make lane-place`, record *Lane trial run* |
 | Lane setup / hold slack after clock tree | 0 ps | +13.7 / +9.8 ps (placement parasitics) | `make lane-cts`, record *Lane trial run* |
+| Lane setup / hold slack, routed, extracted, every mode and corner | 0 ps | +27.0 ps (`rate_a`, SS) / +7.3 ps (FF) | `signoff run signoff/skeq_lane.toml`, record *Lane sign-off run* |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same |
+| Top setup / hold slack after clock tree, flow's mode | 0 ps | -55.5 ps (`scan_in[11]` to lane 3) / -4.6 ps, placement parasitics | `make top-cts`, record *Top clock tree* |
 | Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, record *Top trial run* (run top-trial-3) |
 | Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | record *Lane trial run* |
 | Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | record *Top trial run* |
-| Lane utilization | 62% | 62.7% after clock tree | `scripts/partition_geometry.py`, record *Lane trial run* |
+| Lane utilization | 62% | 62.70% routed | `scripts/partition_geometry.py`, record *Lane sign-off run* |
 | Channels between partitions | at most 10 um | 9.98 um | `scripts/partition_geometry.py` |
-| SLVT share | at most 25% per level | lane 0.2%, top 6.2% | `scripts/vt_share.py` |
+| SLVT share | at most 25% per level | lane 0.15% routed, top 6.2% at placement | `scripts/vt_share.py`, record *Lane sign-off run* |
 | Lane insertion delay / skew (estimate, placement parasitics) | 600 ps / 80 ps | 335 ps / 11 ps at SS `rate_a` | `scripts/clock_tree.tcl` on the lane's clock tree |
-| Top die | plan 360 x 180 um | 466.56 x 233.28 um | record *Top trial run* |
-| Setup and hold at every mode and corner, extracted | 0 ps | not run yet | `signoff run`, next stage |
-| Static IR drop | 1% lane, 2% top | not run yet | `signoff run`, next stage |
-| Rate switch, netlist simulation | 64 `clk_rb` cycles, no pulse under 450 ps | not run yet | next stage |
+| Lane die / top die | die-area goals, block specification 6.1 and 6.2 | 107.62 x 72.47 um / 466.56 x 233.28 um | lane: sign-off goal met; top: record *Top trial run* |
+| Top setup and hold at every mode and corner, extracted | 0 ps | not run yet | `signoff run signoff/skeq.toml`, next stage |
+| Static IR drop | 1% lane, 2% top | lane 0.27%; top not run yet | record *Lane sign-off run* |
+| Scan shift through every chain | every chain | lane: 2 chains, 2,523 flops pass on the routed netlist; top: 20 chains pass on the placed top with the trial lane | `scripts/scan_shift.py`, record *Lane sign-off run* |
+| Rate switch, netlist simulation | 64 `clk_rb` cycles, no pulse under 450 ps | not run on the routed netlists; trial netlists in `signoff/pending` | `scripts/switch_simulation.py`, next stage |
 
 Figures resting on the SRAM's typical-only Liberty are estimates.
 
 ## What is closed and what is open
 
-Closed in this stage: the specification and interface (doc/), the
-bit-exact reference model and its cases, the RTL of both levels at full
-size, the self-checking benches (12 top runs, 4 lane runs), constraints for
-all three modes at both levels, the lane flow through the clock tree and the
-top flow through placement, and the project's own checks.
+Closed: the specification and interface (doc/), the bit-exact reference
+model and its cases, the RTL of both levels (frozen), the self-checking
+benches, constraints for all three modes at both levels, the lane from RTL
+to GDS and its sign-off (SIGNOFF PASS), the lane's hand-off views (LEF,
+Liberty a corner a session without the port driving cell, GDS, netlist,
+SPEF, SDC), the top's clock tree with the SRAM clock pins on the register
+tree, and the project's own checks, each with a failing input: scan shift,
+rate-switch simulation, flat timing, clock tree, four-state, SLVT share and
+partition geometry.
 
 Open:
 
-- Routing, GDS, hand-off views and `signoff run` on both levels.
+- The top's route, GDS and `signoff run` in every mode, with flat timing,
+  the clock-tree figures (skew within a lane 80 ps, across levels 100 ps,
+  insertion 600 ps), the scan shift and the four-state run on its routed
+  netlist.
+- The rate-switch simulation on trial netlists (routed trial lane, placed
+  top with a scratch tree) completed the switch in about 35 ns at SS and FF
+  against 85.3 ns, and found two issues. Every lane root passes one unknown
+  pulse after `rst_n`, because `LANE_EN` is reset only by the first edge of
+  the top's root while `root_enable` already opens the lane gates; gating
+  the lane enables with the rate domain's synchronized reset would remove
+  it, an RTL change that the next top run carries. The top root showed a
+  267 ps runt at SS with that scratch tree; the flow's tree is not yet
+  simulated. The shortest lane low pulse was 453 ps against 450 ps.
+- At the top, scan ports that feed a lane directly miss the `rate_a` budget
+  by up to 55 ps after the clock tree (`scan_in[11]` to lane 3), since both
+  levels take half the period at the lane edge.
+- The top's setup at the top (`top-cts-3`) and hold rest on placement
+  parasitics; 2,617 hold buffers were added, most on shift paths.
 - The lane is 35,912 cells against the plan's 24,000 with cubic Farrow
   units. A second-order lane would come nearer the plan; the cubic order is
   kept because it meets timing and stays under the locked ceiling.
 - The top outline follows the real lane size (466.56 x 233.28 um), not the
-  plan's 360 x 180 um.
+  plan's 360 x 180 um; the specification now derives it.
 - The estimator has no Hilbert filter: the model's convergence runs showed
-  that the analytic-signal detector settles worse (record *Estimator convergence in the model*).
-- At the top, `test_mode` reaches `out_valid` and `pready` through the
-  reset synchronizers' test bypass, which misses the shift budget by 366 ps
-  at placement, and `scan_out[10]` and `scan_out[12]` miss the `rate_a`
-  budget by 7 ps.
+  that the analytic-signal detector settles worse (record *Estimator
+  convergence in the model*).
 - Synthesis merges the top's feed registers (536 flops for 2,048 bits), where
   the plan places one feed register per lane at its port edge, and the lane's
   Farrow units are not yet held in columns above their output pins.
 - The flow's timing report at global route does not end on this design
-  (the clock is selected ahead of the reference pin), so routing runs need
-  `SKIP_REPORT_METRICS = 1`; the first lane route was stopped for this.
-- The rate-switch simulation of the routed netlists, the scan shift
-  simulation through every chain, and flat timing of the hierarchy wait for
-  routed databases.
+  (the clock is selected ahead of the reference pin), so both levels set
+  `SKIP_REPORT_METRICS = 1`, and the flow's own slack comes from the stage
+  logs.
 
 ## Using it
 
@@ -96,8 +123,10 @@ a clean checkout with an empty home folder.
 | Target | Does |
 |---|---|
 | `make ci` | the continuous integration set above |
-| `make lane-place`, `make lane-cts` | lane flow stages, 8 threads on cores 0-7 |
-| `make lane-views`, `make top-place` | lane views for the top, top flow through placement |
+| `make lane-place`, `make lane-cts`, `make lane-final` | lane flow stages to GDS, 8 threads on cores 0-7 |
+| `make lane-views`, `make lane-handoff` | lane views for the top (`LANE_VIEW_STAGE=6_final` for the routed lane) |
+| `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and the own checks |
 | `make own-checks` | the project's own sign-off scripts |
 | `make cases` | regenerates tests/cases from the model |
 
