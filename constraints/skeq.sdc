@@ -166,9 +166,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_ra clk_rb}] -to 
 # analysis, so a scan flop's SI input is never selected and its output
 # reaches scan_out only as a port that nothing reads. Those port paths
 # between a rate clock and pclk are therefore false. In shift every flop is
-# on scan_clk and they keep their checks. The chains exist only once the flow
-# has stitched them, so the synthesized netlist gets neither exception.
-if {[llength [get_pins -quiet */SI]]} {
+# on scan_clk and they keep their checks. The rate modes cut every scan port
+# path on the same grounds in their own files, so these two serve the flow,
+# which leaves scan_en free. The chains exist only once the flow has
+# stitched them, so the synthesized netlist gets neither exception.
+if {$sdc_mode eq "flow" && [llength [get_pins -quiet */SI]]} {
   set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
   set_false_path -from [get_clocks pclk] -to [get_ports scan_out*]
 }

@@ -41,3 +41,18 @@ set_case_analysis 0 [matching get_ports {test_mode scan_en}]
 port_budgets clk_rb $adc_inputs  $out_outputs  600.0  533.0
 port_budgets pclk   $apb_inputs  $apb_outputs  5000.0 5000.0
 port_budgets clk_rb $test_inputs $test_outputs 666.67 666.67
+
+# Scan ports outside shift
+# scan_en is 0 by case analysis here, so no scan flop selects its SI input
+# and nothing that scan_in drives is observed, and scan_out is defined only
+# while test_mode is 1, so nothing reads it. Both keep their budgets, which
+# shift times on scan_clk. Each lane chain passes the top between a port and
+# a lane pin, and both levels take half the period at the lane edge, which
+# leaves no time for the top's wire. The paths are therefore only bounded,
+# by two rate-A periods, which also bounds those that cross to or from a
+# pclk flop at the end of a chain. The chains exist only once the flow has
+# stitched them.
+if {[llength [get_pins -quiet */SI]]} {
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out*]
+}

@@ -32,6 +32,15 @@ set_case_analysis 1 [matching get_ports {rst_n presetn}]
 # false.
 set_false_path -from [get_ports test_mode] -to [get_ports {out_valid pready}]
 
+# Rate clocks in shift
+# clk_ra and clk_rb still run the select synchronizers of every root, and the
+# top root's running sides reach the switch controller's pclk-side
+# synchronizers as rate_ack, which scan_clk clocks in this mode. Those
+# synchronizers resolve them, so the crossings are bounded for setup and cut
+# for hold, as between the rate clocks and pclk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_ra clk_rb}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks {clk_ra clk_rb}] -to [get_clocks scan_clk]
+
 # =============================================================================
 # Port budgets
 # =============================================================================

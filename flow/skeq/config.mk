@@ -118,7 +118,9 @@ export MAX_ROUTING_LAYER     = M7
 
 # Scan
 export SCAN_CHAINS        = 4
-export SCAN_EXCLUDE       = u_root_top.* u_reset_*
+# Synchronizer flops stay out of the chains, since a first stage must feed
+# its second stage and nothing else.
+export SCAN_EXCLUDE       = u_root_top.* u_reset_* *_sync.* *u_ack_sync*
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
@@ -128,6 +130,11 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/skeq/scan_chains.tcl
 export POST_RESIZE_TCL       = flow/common/repair_setup.tcl
 export TNS_END_PERCENT       = 100
+
+# Routed wires are longer than the estimates that repair works from, and the
+# first routed top had 192 pins over the slew limit at SS.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 
@@ -150,10 +157,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the identical root chains below keep the nine partitions together. Delay
 # buffers would otherwise hold the top's registers back to the lanes'
 # internal latency. Long segments of BUFx12f keep the spine's insertion
-# within budget.
+# within budget. The leaf clusters are left to the tree builder: clusters of
+# 30 within 80 um gave leaf slews up to 200 ps at the typical corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -delay_buffer_derate 0 -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-  -distance_between_buffers 150 -root_buf BUFx12f_ASAP7_75t_L \
+  -delay_buffer_derate 0 -distance_between_buffers 150 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------

@@ -5,9 +5,9 @@
 # Widths, pitches per net and strap centres in um from the die origin. M7
 # straps sit on M7 tracks (0.016 + 0.064 k), VDD and VSS 10.24 um apart.
 set ::grid_straps {
-  M7 { width 0.544  pitch 20.48  vdd 5.136  vss 15.376 }
-  M8 { width 1.6    pitch 8.0    vdd 2.0    vss 6.0    }
-  M9 { width 1.6    pitch 8.0    vdd 2.0    vss 6.0    }
+  M7 { width 1.088  pitch 20.48  vdd 5.136  vss 15.376 }
+  M8 { width 2.4    pitch 8.0    vdd 2.0    vss 6.0    }
+  M9 { width 2.4    pitch 8.0    vdd 2.0    vss 6.0    }
 }
 
 # Strap centres of one layer from low to high across the die, as
