@@ -23,7 +23,7 @@ POINT_OFFSETS = (-6.0, 0.0, 6.0)
 
 # M9 straps of the top grid, centres from the die origin
 STRAP_PITCH = 8.0
-STRAP_WIDTH = 2.4
+STRAP_WIDTH = 2.0
 STRAP_CENTRE = {"VDD": 2.0, "VSS": 6.0}
 
 # Straps under a pad at x = 0 (mod 8), relative to its centre

@@ -3,11 +3,13 @@
 # =============================================================================
 
 # Widths, pitches per net and strap centres in um from the die origin. M7
-# straps sit on M7 tracks (0.016 + 0.064 k), VDD and VSS 10.24 um apart.
+# straps sit on M7 tracks (0.016 + 0.064 k), VDD and VSS 5.12 um apart. M7
+# allows no strap wider than 0.544 um and M8 and M9 none wider than 2.0 um,
+# so the drop is cut by more M7 straps and by M8 and M9 at their widest.
 set ::grid_straps {
-  M7 { width 1.088  pitch 20.48  vdd 5.136  vss 15.376 }
-  M8 { width 2.4    pitch 8.0    vdd 2.0    vss 6.0    }
-  M9 { width 2.4    pitch 8.0    vdd 2.0    vss 6.0    }
+  M7 { width 0.544  pitch 10.24  vdd 5.136  vss 10.256 }
+  M8 { width 2.0    pitch 8.0    vdd 2.0    vss 6.0    }
+  M9 { width 2.0    pitch 8.0    vdd 2.0    vss 6.0    }
 }
 
 # Strap centres of one layer from low to high across the die, as
