@@ -273,9 +273,12 @@ sum with 5% derate                                            562 ps
 
 The 38 ps left is the margin. The root chain and the lane tree are measured
 in the lane's first clock tree before the top floorplan is frozen
-(design review DR6). The top's root input is delayed so that the mean
-arrival at the top's own registers equals that in the lanes, and the tree
-below it is held to the same 230 ps.
+(design review DR6). The top's root input is reached at about the same time
+as the lane clock pins, and its identical root chain and a tree held to the
+same 230 ps keep the top's registers with the lanes'. The tree builder is
+kept from balancing the top's registers against the lanes' internal
+insertion, which held them back to 893 ps in the first top tree (record
+*Top clock tree*).
 
 The skew limits are 80 ps within a lane and 100 ps between any two
 registers of different partitions, the ``pclk`` registers included in
@@ -580,16 +583,19 @@ the top adds the layers below.
 =====  ==========  ===========  =============  ==========================================
 Layer  Direction   Strap width  Pitch per net  Position
 =====  ==========  ===========  =============  ==========================================
-M7     vertical    0.544 um     20.48 um       VDD and VSS 10.24 um apart, over lanes too
-M8     horizontal  1.6 um       8 um           VDD centred at y = 2 (mod 8) um,
+M7     vertical    0.544 um     10.24 um       VDD and VSS 5.12 um apart, over lanes too
+M8     horizontal  2.0 um       8 um           VDD centred at y = 2 (mod 8) um,
                                                VSS at y = 6 (mod 8) um
-M9     vertical    1.6 um       8 um           VDD centred at x = 2 (mod 8) um,
+M9     vertical    2.0 um       8 um           VDD centred at x = 2 (mod 8) um,
                                                VSS at x = 6 (mod 8) um
 =====  ==========  ===========  =============  ==========================================
 
-The M7 straps leave most M7 tracks to the buses that cross the lanes. The
-strap widths are first choices. If the drop exceeds its share, M8 and M9
-are widened, up to 3.2 um, before anything else changes.
+The M7 straps still leave most M7 tracks to the buses that cross the lanes.
+The first grid had M7 straps every 20.48 um and M8 and M9 straps 1.6 um
+wide, and dropped 2.9% on VDD and 3.0% on VSS inside the lower lanes
+against the top's 2%. M8 and M9 were then widened to 2.0 um, the widest the
+technology allows on those layers, and M7, which allows no strap wider than
+0.544 um, was given twice as many straps.
 
 7.3 Bump sites
 --------------
@@ -683,12 +689,13 @@ The chains follow these rules:
   latch (DLLx1, transparent while its clock is low). Lane chains never leave
   their lane. In the top a chain that passes from the rate root's registers
   to the ``pclk`` branch does so through a lockup latch.
-- No chain ends on a synchronizer's first stage.
-- Registers clocked ahead of a test multiplexer (the select synchronizers
-  of the rate multiplexers) and the reset synchronizers' flops are not
-  scanned.
-- Clock gates inferred in synthesis take their test enable from
-  ``scan_en``. Root gates take it from ``test_mode``.
+- No chain passes through a synchronizer. Registers clocked ahead of a test
+  multiplexer (the select synchronizers of the rate multiplexers), the
+  reset synchronizers' flops and the two-stage synchronizers of the
+  handshakes are not scanned.
+- Clock gates inferred in synthesis (in the lanes only; the top infers
+  none, so that its registers share one balanced tree) take their test
+  enable from ``scan_en``. Root gates take it from ``test_mode``.
 
 In ``shift`` every register sees ``scan_clk`` at 100 MHz through its root,
 and the reset synchronizers are bypassed. Chain lengths come from trial
