@@ -1,4 +1,20 @@
 name,figure,value
+skeq,bench_latency_cycles,12
+skeq,bench_samples_per_cycle,64
+skeq,bench_update_interval_cycles,4352
+skeq,cell_area_um2,2998.76
+skeq,core_area_um2,104444
+skeq,die_area_um2,108839
+skeq,excepted_endpoints,2066
+skeq,exceptions,34
+skeq,hold_slack_ns,-0.002846
+skeq,max_delays_ns,3.5
+skeq,period_ns,1
+skeq,power_mw,239.668
+skeq,setup_slack_ns,-0.026234
+skeq,synth_cells,15889
+skeq,timed_endpoints,32485
+skeq,wire_length_um,685158
 skeq_lane,cell_area_um2,4611.35
 skeq_lane,core_area_um2,7403.43
 skeq_lane,die_area_um2,7799.65

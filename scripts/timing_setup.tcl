@@ -113,6 +113,24 @@ proc read_spef_file {file {path ""}} {
   sta::set_path_divider /
 }
 
+# Loads on the net of a driver pin or port, by name
+proc driver_loads {name} {
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $ports]}]
+}
+
 proc read_parasitics {} {
   global spef lane_spef lane_copies openroad
   if {$spef ne ""} {
@@ -121,15 +139,35 @@ proc read_parasitics {} {
       read_spef_file $lane_spef [get_full_name $copy]
     }
     # A net that no SPEF names would be timed without its wire, so every
-    # driver must be annotated.
-    with_output_to_variable annotation { report_parasitic_annotation }
+    # driver with a load must be annotated. A driver with no load (an unread
+    # input port, a clock tree's dummy load) has no wire to extract.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> none partial]} {
       error "unread parasitic annotation report: $annotation"
     }
-    if {$none || $partial} {
-      error "$none drivers have no parasitics and $partial only some"
+    set loaded 0
+    set unloaded 0
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+      set name [string trim $line]
+      if {[string match "Found *" $name]} {
+        break
+      }
+      if {$name eq ""} {
+        continue
+      }
+      if {[driver_loads $name] > 0} {
+        incr loaded
+      } else {
+        incr unloaded
+      }
     }
-    return "read from SPEF"
+    if {$loaded + $unloaded != $none} {
+      error "parasitic annotation report lists [expr {$loaded + $unloaded}] of $none unannotated drivers"
+    }
+    if {$loaded || $partial} {
+      error "$loaded loaded drivers have no parasitics and $partial only some"
+    }
+    return "read from SPEF, $unloaded drivers with no load left out"
   }
   if {$openroad} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -171,6 +209,20 @@ proc lane_constraints {copy mode} {
   $child alias get_ports lane_objects $prefix ports
   foreach command {set_case_analysis set_max_delay set_false_path} {
     $child alias $command lane_exception $command
+  }
+  # The lane SDC's own helper, which fails on a pattern that matches nothing
+  $child eval {
+    proc matching {command patterns} {
+      set objects {}
+      foreach pattern $patterns {
+        set found [$command $pattern]
+        if {![llength $found]} {
+          error "$command $pattern matches nothing"
+        }
+        lappend objects {*}$found
+      }
+      return $objects
+    }
   }
 
   set kept {set set_case_analysis set_max_delay set_false_path}
