@@ -26,12 +26,16 @@ top-cts-1       skeq       clock tree  -4,288   -148,133  -183        not run   
 top-cts-2       skeq       clock tree  -419     -134,815  -160        not run   n/a    n/r         Top clock tree
 top-cts-3       skeq       clock tree  -55.5    -381      -4.6        not run   n/a    n/r         Top clock tree
 top-route-2     skeq       global rt.  n/r      n/r       n/r         0         n/a    n/r         Top clock tree
+top-signoff-1   skeq       sign-off    +6.7     0         -351.7      0         0      2,981       Top sign-off runs
+top-signoff-2   skeq       sign-off    -26.2    -26.2     -2.8 (FF)   0         0      2,999       Top sign-off runs
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The clock tree runs of the
 top are read in the flow's mode, which leaves ``test_mode`` and ``scan_en``
 free, before repair; ``top-cts-1`` and ``top-cts-2`` stopped in hold repair
-(RSZ-3009), and ``top-cts-3`` is after repair. The top's runs are of its
+(RSZ-3009), and ``top-cts-3`` is after repair. The sign-off runs' area is
+the top's own cells, and their DRC column counts judged markers of the
+kit's deck on the windows that sign-off draws. The top's runs are of its
 own logic with the lanes as placed-lane views and ideal clocks. ``top-trial-2`` used a scratch copy of the constraints with the
 port driver changed; ``top-trial-3`` used the committed constraints after the
 reset and held-data bounds were corrected, which also time the scan ports in

@@ -64,3 +64,42 @@ Power (typical)            238.2 mW, 214.9 mW of it in the lanes
 Wire length                688,100 um
 Cell area (top's own)      2,981 um2
 =========================  =================
+
+3 Top of record
+===============
+
+The second run (``top-signoff-2``) passed crossings, IR, structure,
+constrained, DRC on the drawn windows, LVS against the layout's pins,
+routing, levels, goals and the bench and coverage on the netlists. Four
+checks stay open, each listed in ``signoff/pending`` with its figure.
+
+========================================  =================  =================
+Figure                                    top-signoff-1      top-signoff-2
+========================================  =================  =================
+Setup slack, worst (``rate_a``, SS)       +6.7 ps            -26.2 ps (1 path)
+Hold slack, rate modes (FF)               +2.0 ps            -2.8 ps (1 pin)
+Hold slack, ``shift`` (SS)                -351.7 ps          +29.0 ps
+Setup slack, ``rate_b`` (SS)              +84.9 ps           +72.3 ps
+Pins over the slew limit (SS)             192                51
+Clock-pin slew (TT)                       201 ps             125 ps
+Port-register spread (``rate_a``, SS)     70 ps              59 ps
+Static drop                               3.0%               1.74%
+Power (typical)                           238.2 mW           239.7 mW
+Wire length                               688,100 um         685,160 um
+========================================  =================  =================
+
+The setup miss is one estimator path, from the ``estimating`` flag to a row
+buffer bit, which the tree's latency moved. The hold miss is at one SRAM
+data input. Both, and the 51 slew misses (most on long nets from placement
+buffers and on output buffers), are left for an ECO on the routed database.
+The clock-pin slew misses are on the net from the top's test mux to its
+root gate, whose buffers are removed after the tree is built (record *Top
+clock tree*); the mux then drives the gate and three registers alone.
+Static drop fell from 3.0% to 1.74% with the wider grid.
+
+The RTL check finds 201 of 4,225 registers (the accumulator of lane 1) and
+ten delay inputs of lane 1 that differ from the RTL over random cycles, in
+both runs, while equivalence between the final and the synthesized netlist
+is proved. Its cause was not traced in this run.
+
+The layout picture of the second run is ``runs/skeq_final.png``.

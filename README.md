@@ -10,15 +10,14 @@ captures 256 corrected rows into eight `fakeram_256x64` SRAMs, measures each
 lane's residual skew against lane 0 and steps its delay. An APB3 port holds
 the control, the delays and the rate switch.
 
-![Routed lane: Farrow logic (blue), flops (green), clock buffers (orange)](runs/skeq_lane_final.png)
+![Routed top: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column](runs/skeq_final.png)
 
 The lane `skeq_lane` is **signed off**: `signoff run signoff/skeq_lane.toml`
 ends in SIGNOFF PASS in all three modes at every corner (record *Lane
-sign-off run*). The top `skeq` is **not signed off**. Its clock tree is
-built and its route was running when this revision was made; its GDS,
-`signoff run`, flat timing, the clock-tree figures and the rate-switch
-simulation of the routed netlists are the next stage. Every open item is
-listed in `signoff/pending` and below.
+sign-off run*). The top `skeq` is routed, with GDS, and has been through
+`signoff run` in every mode at every corner; it is **not signed off**. Four
+checks stay open (slew, slack, clocks, RTL match) and are listed with
+their figures in `signoff/pending` and in the record *Top sign-off runs*.
 
 The RTL is frozen at this revision (block specification, section 9.5).
 After the freeze an RTL change needs a reason from a report, a review
@@ -40,17 +39,18 @@ commit that carries this README unless the run record says otherwise.
 | Lane setup / hold slack, routed, extracted, every mode and corner | 0 ps | +27.0 ps (`rate_a`, SS) / +7.3 ps (FF) | `signoff run signoff/skeq_lane.toml`, record *Lane sign-off run* |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same |
 | Top setup / hold slack after clock tree, flow's mode | 0 ps | -55.5 ps (`scan_in[11]` to lane 3) / -4.6 ps, placement parasitics | `make top-cts`, record *Top clock tree* |
+| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | -26.2 ps (`rate_a`, SS, one path) / -2.8 ps (FF, one SRAM pin) | `signoff run signoff/skeq.toml`, record *Top sign-off runs* (top-signoff-2) |
 | Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, record *Top trial run* (run top-trial-3) |
 | Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | record *Lane trial run* |
 | Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | record *Top trial run* |
 | Lane utilization | 62% | 62.70% routed | `scripts/partition_geometry.py`, record *Lane sign-off run* |
-| Channels between partitions | at most 10 um | 9.98 um | `scripts/partition_geometry.py` |
-| SLVT share | at most 25% per level | lane 0.15% routed, top 6.2% at placement | `scripts/vt_share.py`, record *Lane sign-off run* |
+| Channels between partitions | at most 10 um | 9.98 um, routed | `scripts/partition_geometry.py`, record *Top sign-off runs* |
+| SLVT share | at most 25% per level | lane 0.15%, top 0.47%, routed | `scripts/vt_share.py`, record *Top sign-off runs* |
 | Lane insertion delay / skew (estimate, placement parasitics) | 600 ps / 80 ps | 335 ps / 11 ps at SS `rate_a` | `scripts/clock_tree.tcl` on the lane's clock tree |
 | Lane die / top die | die-area goals, block specification 6.1 and 6.2 | 107.62 x 72.47 um / 466.56 x 233.28 um | lane: sign-off goal met; top: record *Top trial run* |
-| Top setup and hold at every mode and corner, extracted | 0 ps | not run yet | `signoff run signoff/skeq.toml`, next stage |
-| Static IR drop | 1% lane, 2% top | lane 0.27%; top not run yet | record *Lane sign-off run* |
-| Scan shift through every chain | every chain | lane: 2 chains, 2,523 flops pass on the routed netlist; top: 20 chains pass on the placed top with the trial lane | `scripts/scan_shift.py`, record *Lane sign-off run* |
+| Static IR drop | 1% lane, 2% top | lane 0.27%, top 1.74% | records *Lane sign-off run*, *Top sign-off runs* |
+| Power, typical corner | plan 150 mW | 239.7 mW, 214.8 mW of it in the lanes | record *Top sign-off runs* |
+| Scan shift through every chain | every chain | 2 lane chains and all 20 top chains (23,318 flops) pass on the routed netlists | `scripts/scan_shift.py`, record *Top sign-off runs* |
 | Rate switch, netlist simulation | 64 `clk_rb` cycles, no pulse under 450 ps | not run on the routed netlists; trial netlists in `signoff/pending` | `scripts/switch_simulation.py`, next stage |
 
 Figures resting on the SRAM's typical-only Liberty are estimates.
