@@ -103,3 +103,38 @@ both runs, while equivalence between the final and the synthesized netlist
 is proved. Its cause was not traced in this run.
 
 The layout picture of the second run is ``runs/skeq_final.png``.
+
+4 Own checks on the routed netlists
+===================================
+
+The project's own checks ran on the final netlists of both levels. Flat
+timing and the clock-tree check read the flow's extraction of each level
+(``6_final.spef``, the lane's by instance path), because the lane's
+sign-off SPEF names the lane's hierarchy inside flat net names and is not
+read under the top. Their lines are listed below, one a mode at the binding
+corner.
+
+.. code-block:: text
+
+   PASS scan_shift skeq: 20 chains, 23318 scan flops, 4058 cycles, 963 s
+   PASS vt_share skeq: SLVT 107 of 22823 standard cells (0.47%), limit 25%
+   PASS partition_geometry skeq: 14 channels, widest 9.98 um, limit 10 um
+   FAIL four_state skeq (netlist): u_lane[0..7] out_valid unknown 60.0 to 65.5 ns
+   FAIL flat_timing skeq rate_a SS: setup WNS -26.2 ps, hold WNS 26.2 ps
+   FAIL flat_timing skeq rate_a FF: hold WNS -2.8 ps
+   PASS flat_timing skeq rate_b SS: setup WNS 72.3 ps, hold WNS 25.7 ps
+   FAIL flat_timing skeq shift FF: setup WNS 399.2 ps, hold WNS -34.1 ps
+   FAIL clock_tree skeq rate_a SS: skew within 97.5 ps, across 119.6 ps, insertion 615.4 ps
+   PASS clock_tree skeq rate_a FF: skew within 75.3 ps, across 91.2 ps, insertion 407.9 ps
+   FAIL clock_tree skeq shift SS: skew within 192.4 ps, across 247.5 ps, insertion 678.8 ps
+
+Flat timing agrees with sign-off on the two rate-mode misses. In shift it
+finds hold misses of up to 34.1 ps at the APB registers, whose ``scan_clk``
+comes through the ``pclk`` test mux after the top's root, which sign-off's
+timing of the top with the lane views does not show. The lanes' trees are
+within 13.5 ps each. The top's spread comes from the SRAM clock pins on
+leaves far from their drivers (the latest pin is SRAM 4's at 615 ps) and,
+in shift, from the ``pclk`` branch and the lockup latches. The four-state
+miss follows from DR17: the lane gates stay closed while the rate domain
+is in reset, so a lane is first clocked, and reset, after ``rst_n``
+releases.

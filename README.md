@@ -46,7 +46,9 @@ commit that carries this README unless the run record says otherwise.
 | Lane utilization | 62% | 62.70% routed | `scripts/partition_geometry.py`, record *Lane sign-off run* |
 | Channels between partitions | at most 10 um | 9.98 um, routed | `scripts/partition_geometry.py`, record *Top sign-off runs* |
 | SLVT share | at most 25% per level | lane 0.15%, top 0.47%, routed | `scripts/vt_share.py`, record *Top sign-off runs* |
-| Lane insertion delay / skew (estimate, placement parasitics) | 600 ps / 80 ps | 335 ps / 11 ps at SS `rate_a` | `scripts/clock_tree.tcl` on the lane's clock tree |
+| Skew within a partition / across levels / insertion, routed, SS | 80 ps / 100 ps / 600 ps | lanes 13.5 ps; top 97.5 ps, across 119.6 ps, insertion 615 ps in `rate_a` (shift: 192 / 248 / 679 ps); FF passes in the rate modes | `scripts/clock_tree.tcl`, record *Top sign-off runs* |
+| Flat timing of the hierarchy, every mode and corner | 0 ps | rate modes as sign-off (-26.2 ps setup, -2.8 ps hold); shift hold -34.1 ps at the APB registers | `scripts/flat_timing.tcl`, record *Top sign-off runs* |
+| Four-state run after reset | no unknown control output | lane: pass; top: lane `out_valid` unknown 60.0 to 65.5 ns | `scripts/four_state.py`, record *Top sign-off runs* |
 | Lane die / top die | die-area goals, block specification 6.1 and 6.2 | 107.62 x 72.47 um / 466.56 x 233.28 um | lane: sign-off goal met; top: record *Top trial run* |
 | Static IR drop | 1% lane, 2% top | lane 0.27%, top 1.74% | records *Lane sign-off run*, *Top sign-off runs* |
 | Power, typical corner | plan 150 mW | 239.7 mW, 214.8 mW of it in the lanes | record *Top sign-off runs* |
