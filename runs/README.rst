@@ -28,6 +28,7 @@ top-cts-3       skeq       clock tree  -55.5    -381      -4.6        not run   
 top-route-2     skeq       global rt.  n/r      n/r       n/r         0         n/a    n/r         Top clock tree
 top-signoff-1   skeq       sign-off    +6.7     0         -351.7      0         0      2,981       Top sign-off runs
 top-signoff-2   skeq       sign-off    -26.2    -26.2     -2.8 (FF)   0         0      2,999       Top sign-off runs
+switch-1        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The clock tree runs of the

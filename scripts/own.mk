@@ -23,9 +23,23 @@ OWN_TOP_NETLIST    ?= $(OWN_TOP_RESULTS)/6_final.v
 OWN_LANE_FINAL_DB  ?= $(OWN_LANE_RESULTS)/6_final.odb
 OWN_TOP_FINAL_DB   ?= $(OWN_TOP_RESULTS)/6_final.odb
 OWN_LANE_CLOCK_DB  ?= $(OWN_LANE_RESULTS)/4_cts.odb
-OWN_FLAT_NETLISTS  ?= $(OWN_TOP_SIGNOFF)/layout/final.v $(OWN_LANE_SIGNOFF)/layout/final.v
-OWN_TOP_SPEF_DIR   ?= $(OWN_TOP_SIGNOFF)/parasitics
-OWN_LANE_SPEF_DIR  ?= $(OWN_LANE_SIGNOFF)/parasitics
+# The lane's sign-off SPEF names its hierarchy inside flat net names, which
+# the reader cannot place under a lane copy of the top, so the hierarchy is
+# timed and simulated from the flow's own extraction of each level. The
+# kit has one set of extraction rules, so one SPEF serves both corners.
+OWN_FLAT_NETLISTS  ?= $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST)
+OWN_TOP_SPEF_DIR   ?= $(OWN_WORK)/spef/skeq
+OWN_LANE_SPEF_DIR  ?= $(OWN_WORK)/spef/skeq_lane
+
+.PHONY: own-spef
+own-spef:
+	@mkdir -p $(OWN_TOP_SPEF_DIR) $(OWN_LANE_SPEF_DIR)
+	@for corner in $(OWN_CORNERS); do \
+	  test -s $(OWN_TOP_RESULTS)/6_final.spef && test -s $(OWN_LANE_RESULTS)/6_final.spef || \
+	    { echo "FAIL own-spef: no 6_final.spef"; exit 1; }; \
+	  ln -sfn $(abspath $(OWN_TOP_RESULTS))/6_final.spef $(OWN_TOP_SPEF_DIR)/$$corner.spef; \
+	  ln -sfn $(abspath $(OWN_LANE_RESULTS))/6_final.spef $(OWN_LANE_SPEF_DIR)/$$corner.spef; \
+	done
 
 OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_splash -threads $(OWN_THREADS)
 OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
@@ -104,10 +118,10 @@ OWN_FLAT_INPUTS = TIMING_TOP=skeq TIMING_NETLISTS="$(OWN_FLAT_NETLISTS)" \
 own-clock-tree-lane:
 	$(call own_sessions,clock_tree.tcl,clock_tree_lane,$(OWN_OPENROAD),TIMING_DB=$(OWN_LANE_CLOCK_DB))
 
-own-clock-tree:
+own-clock-tree: own-spef
 	$(call own_sessions,clock_tree.tcl,clock_tree,$(OWN_STA),$(OWN_FLAT_INPUTS))
 
-own-flat-timing:
+own-flat-timing: own-spef
 	$(call own_sessions,flat_timing.tcl,flat_timing,$(OWN_STA),$(OWN_FLAT_INPUTS))
 
 # -----------------------------------------------------------------------------
@@ -134,7 +148,7 @@ own-scan-shift:
 # One run a corner, about an hour each, most of it in Icarus's SDF reader.
 OWN_SWITCH_TIMEOUT ?= 10800
 
-own-switch-simulation:
+own-switch-simulation: own-spef
 	@mkdir -p $(OWN_WORK)/switch_simulation; \
 	status=0; \
 	for corner in $(OWN_CORNERS); do \

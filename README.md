@@ -53,7 +53,7 @@ commit that carries this README unless the run record says otherwise.
 | Static IR drop | 1% lane, 2% top | lane 0.27%, top 1.74% | records *Lane sign-off run*, *Top sign-off runs* |
 | Power, typical corner | plan 150 mW | 239.7 mW, 214.8 mW of it in the lanes | record *Top sign-off runs* |
 | Scan shift through every chain | every chain | 2 lane chains and all 20 top chains (23,318 flops) pass on the routed netlists | `scripts/scan_shift.py`, record *Top sign-off runs* |
-| Rate switch, netlist simulation | 64 `clk_rb` cycles, no pulse under 450 ps | not run on the routed netlists; trial netlists in `signoff/pending` | `scripts/switch_simulation.py`, next stage |
+| Rate switch, routed netlists with delays | 64 `clk_rb` cycles (85.3 ns), no pulse under 450 ps | 35.2 ns, shortest pulse 464 ps (SS); 35.1 ns, 480 ps (FF) | `scripts/switch_simulation.py`, record *Rate switch in the routed netlists* |
 
 Figures resting on the SRAM's typical-only Liberty are estimates.
 
@@ -75,15 +75,6 @@ Open:
   the clock-tree figures (skew within a lane 80 ps, across levels 100 ps,
   insertion 600 ps), the scan shift and the four-state run on its routed
   netlist.
-- The rate-switch simulation on trial netlists (routed trial lane, placed
-  top with a scratch tree) completed the switch in about 35 ns at SS and FF
-  against 85.3 ns, and found two issues. Every lane root passes one unknown
-  pulse after `rst_n`, because `LANE_EN` is reset only by the first edge of
-  the top's root while `root_enable` already opens the lane gates; gating
-  the lane enables with the rate domain's synchronized reset would remove
-  it, an RTL change that the next top run carries. The top root showed a
-  267 ps runt at SS with that scratch tree; the flow's tree is not yet
-  simulated. The shortest lane low pulse was 453 ps against 450 ps.
 - At the top, scan ports that feed a lane directly miss the `rate_a` budget
   by up to 55 ps after the clock tree (`scan_in[11]` to lane 3), since both
   levels take half the period at the lane edge.
