@@ -210,6 +210,9 @@ proc lane_constraints {copy mode} {
   foreach command {set_case_analysis set_max_delay set_false_path} {
     $child alias $command lane_exception $command
   }
+  # Clocks are the top's, by the same names
+  $child alias all_clocks all_clocks
+  $child alias get_clocks get_clocks
   # The lane SDC's own helper, which fails on a pattern that matches nothing
   $child eval {
     proc matching {command patterns} {
