@@ -94,3 +94,8 @@ max = 4352
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: eight lanes at 62% utilization, 10 um channels, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 108840

@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.040]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7800
