@@ -10,7 +10,7 @@ Nouakchott-SKEQ interface specification
 ==========
 
 ``skeq`` takes one 64-sample row per cycle from the ADC demultiplexer, corrects
-the sampling skew of each of the eight sub-ADCs with cubic Farrow
+the sampling skew of each of the eight sub-ADCs with second-order Farrow
 interpolators in eight ``skeq_lane`` partitions, and sends one 64-sample row
 per cycle to the dispersion equalizer. A background estimator captures 256
 corrected rows into eight SRAMs, measures each sub-ADC's residual skew and
@@ -23,6 +23,12 @@ model are read differently.
 
 2 Ports
 =======
+
+Both ``skeq`` and ``skeq_lane`` have the parameter ``FARROW_ORDER``, the
+order of the interpolator in section 3.3. Order 2 is adopted and is the
+default of both modules. Order 3 is kept in the RTL as a build option, and
+the port widths and figures in this document are those of order 2 unless
+order 3 is named.
 
 2.1 Top ports
 -------------
@@ -77,7 +83,7 @@ Port              Width  Dir    Description
                                 each value held at least 10 ns
 ``rate_ack``      2      out    bit 0: ``clk_ra`` runs at the root, bit 1: ``clk_rb`` runs
 ``lane_en``       1      in     root clock gate enable, from a top rate-domain register
-``in_data``       256    in     four-sample windows, see 3.2
+``in_data``       192    in     three-sample windows, see 3.2 (256 at order 3)
 ``in_valid``      1      in     window row valid
 ``delay``         10     in     fractional delay, signed, units of 1/1024 sample
 ``out_data``      80     out    eight corrected samples, slot m in [10m+9:10m]
@@ -106,25 +112,50 @@ output lags the input by eight samples and output slot k is still corrected
 by lane k mod 8. Lane p produces output samples k = 8m + p, m = 0 to 7, and m
 is the lane's output slot.
 
-Output sample y[n] is interpolated from the window x[n-1], x[n], x[n+1] and
-x[n+2]. For output row r every window lies in input rows r - 1 and r. The
-top keeps the last valid input row (the history row) for this.
+Output sample y[n] is interpolated from the window x[n-1], x[n] and x[n+1],
+to which order 3 adds x[n+2]. For output row r every window lies in input
+rows r - 1 and r. The top keeps the last valid input row (the history row)
+for this.
 
 3.2 Lane feed
 -------------
 
 Let s[0..127] be the history row followed by the current row, s[j] = x[64(r-1)
-+ j]. The window of lane p, slot m, is s[55 + 8m + p + i], i = 0 to 3:
++ j]. Each slot has TAPS = ``FARROW_ORDER`` + 1 taps, three at order 2. The
+window of lane p, slot m, is s[55 + 8m + p + i], i = 0 to TAPS - 1:
 
-    in_data[32m + 8i + 7 : 32m + 8i] = s[55 + 8m + p + i]
+    in_data[8 TAPS m + 8i + 7 : 8 TAPS m + 8i] = s[55 + 8m + p + i]
+
+``in_data`` is therefore 64 TAPS bits wide, 192 at order 2, and slot m
+occupies bits [24m + 23 : 24m] at order 2.
 
 3.3 Farrow interpolator
 -----------------------
 
-Every lane runs eight identical cubic interpolators, one per output slot.
-With a = x[n-1], b = x[n], c = x[n+1], d = x[n+2] (8-bit signed) and mu the
-lane's ``delay`` (10-bit signed, -512 to +511), the arithmetic below is exact.
+Every lane runs eight identical second-order interpolators, one per output
+slot. With a = x[n-1], b = x[n], c = x[n+1] (8-bit signed) and mu the lane's
+``delay`` (10-bit signed, -512 to +511), the arithmetic below is exact.
 ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+
+=======  ==================================================  ===========
+Step     Value                                               Width
+=======  ==================================================  ===========
+coeff    k2 = a - 2b + c                                     11 signed
+coeff    k1 = c - a                                          11 signed
+coeff    k0 = 2b                                             11 signed
+Horner   v1 = ((k2 * mu) >>> 10) + k1                        11 signed
+Horner   v0 = ((v1 * mu) >>> 10) + k0                        11 signed
+scale    t  = 2 v0                                           12 signed
+output   y  = t saturated to -512 .. +511                    10 signed
+=======  ==================================================  ===========
+
+The coefficients are twice the Lagrange combinations for the points -1, 0
+and 1, so v0 is about twice the sample at n + mu/1024, and the scale step
+doubles it again. With mu = 0 the output is exactly 4b. No step leaves its
+width for any input.
+
+With ``FARROW_ORDER`` = 3 each interpolator is cubic. It also takes d =
+x[n+2] (8-bit signed) and computes the steps below exactly.
 
 =======  ==================================================  ===========
 Step     Value                                               Width
@@ -140,15 +171,15 @@ scale    t  = (v0 * 683 + 512) >>> 10                        13 signed
 output   y  = t saturated to -512 .. +511                    10 signed
 =======  ==================================================  ===========
 
-The coefficients are six times the Lagrange combinations for the points -1,
-0, 1 and 2, so v0 is about six times the sample at n + mu/1024, and the scale
-step multiplies by 4/6. With mu = 0 the output is exactly 4b. No step
-overflows 13 bits for any input.
+The cubic coefficients are six times the Lagrange combinations for the
+points -1, 0, 1 and 2, and the scale step multiplies by 4/6. With mu = 0
+the output is again exactly 4b, and no step overflows 13 bits.
 
 3.4 Pipeline and latency
 ------------------------
 
-The registers below are counted in cycles of the selected rate clock.
+The registers at order 2 are listed below, counted in cycles of the
+selected rate clock.
 
 ====  =====================================================  =====
 Edge  Register                                               Level
@@ -156,21 +187,24 @@ Edge  Register                                               Level
 0     ADC input register (``adc_data``, ``adc_valid``)       top
 1     lane feed register, ``in_valid``; delay register       top
 2     lane input register (window, ``delay``)                lane
-3     coefficients k0 to k3 and mu                           lane
-4     k3 * mu, with k2, k1, k0, mu carried                   lane
-5     v2                                                     lane
-6     v2 * mu                                                lane
-7     v1                                                     lane
-8     v1 * mu                                                lane
-9     v0                                                     lane
-10    y, lane output register (``out_data``, ``out_valid``)  lane
-11    output register (``out_data``, ``out_valid``)          top
+3     coefficients k0 to k2 and mu                           lane
+4     k2 * mu, with k1, k0, mu carried                       lane
+5     v1                                                     lane
+6     v1 * mu                                                lane
+7     v0                                                     lane
+8     y, lane output register (``out_data``, ``out_valid``)  lane
+9     output register (``out_data``, ``out_valid``)          top
 ====  =====================================================  =====
 
-A row registered at edge 0 leaves the output register 11 cycles later. The
+A row registered at edge 0 leaves the output register 9 cycles later. The
 samples of its first eight output slots come from the history row, so their
-latency from their own input register is 12 cycles. The lane applies the
+latency from their own input register is 10 cycles. The lane applies the
 ``delay`` that it registers at edge 2 together with the window.
+
+The lane output register is at edge 2 ``FARROW_ORDER`` + 4. At order 3 the
+further Horner step (k3 * mu, then v2) adds two edges, so the lane output
+register is at edge 10, the output register at edge 11, and the two
+latencies are 11 and 12 cycles.
 
 3.5 Valid rules
 ---------------
@@ -185,8 +219,10 @@ output rows.
 ``out_valid`` is the feed row's valid bit carried through the pipeline, and
 is forced low in every cycle in which any of the following held in any of
 the last 12 cycles, the current one included: the hold was set, a
-``LANE_EN`` bit was 0, or the rate domain was in reset. ``out_data`` is
-undefined while ``out_valid`` is low.
+``LANE_EN`` bit was 0, or the rate domain was in reset. The 12 cycles do
+not depend on the interpolator order. ``out_data`` is undefined while
+``out_valid`` is low, except that the slots of a lane whose ``LANE_EN`` bit
+is 0 hold their value, because that lane's root clock is stopped.
 
 4 Estimator
 ===========
@@ -252,8 +288,9 @@ With ``CTRL.RUN`` set and continuous valid traffic, capture takes cycles 0 to
 the top's delay registers from cycle 4,352, in which the next block's capture
 starts with address 0. One update per lane therefore follows every 4,352
 cycles. The delay register feeds the lane input register, so the output rows
-in cycles 4,352 to 4,361 (rows 0 to 9 of the next block) were computed with
-the previous delays, and rows 10 to 255 with the new ones.
+in cycles 4,352 to 4,359 (rows 0 to 7 of the next block) were computed with
+the previous delays, and rows 8 to 255 with the new ones. At order 3 the
+first ten rows (cycles 4,352 to 4,361) carry the previous delays.
 
 A block is abandoned, and capture starts again at address 0 when the
 condition clears, if the hold is set, any ``LANE_EN`` bit is 0, or ``RUN`` is
@@ -279,11 +316,15 @@ logic has no clock in reset. The output register's valid bit is gated by the
 top's reset synchronizer, which asserts without a clock, so ``out_valid`` is
 0 from the start of the reset. The gate opens two cycles before the
 synchronizer releases, so every control register sees a clocked reset.
-Each lane's gate enable is its ``LANE_EN`` bit ANDed with the top's gate
-enable and with the top's reset synchronizer output, so the lanes stop as
-soon as a reset asserts and start only after the synchronizer releases, by
-which time ``LANE_EN`` has been reset. The APB logic runs on ``pclk`` through its own
-test multiplexer, which takes ``scan_clk`` from the top's root.
+Each lane's gate enable is the top's gate enable ANDed with the OR of the
+lane's ``LANE_EN`` bit and a reset flag. The flag is a register on the
+ungated rate clock that loads 1 while the top's reset synchronizer holds the
+rate domain in reset. The lane gates therefore follow the top's gate during
+the reset, every lane sees the edges that reset its own synchronizer and
+valid pipeline, and ``LANE_EN``, which is unknown until its first clocked
+reset, is not used. From the first rate clock edge after the release
+``LANE_EN`` alone gates each lane. The APB logic runs on ``pclk`` through its
+own test multiplexer, which takes ``scan_clk`` from the top's root.
 
 5.2 Resets
 ----------

@@ -129,8 +129,9 @@ def alternative_accumulators(z, name):
     return e[margin:-margin].reshape(-1, model.LANES).sum(axis=0)
 
 
-def block_accumulators(input_rows, delays_old, delays_new, name):
-    acc, rows = model.block_accumulators(input_rows, delays_old, delays_new)
+def block_accumulators(input_rows, delays_old, delays_new, name, order=None):
+    acc, rows = model.block_accumulators(input_rows, delays_old, delays_new,
+                                         order)
     if name != "specified":
         acc = alternative_accumulators(model.capture(rows), name)
     return acc, rows
@@ -140,7 +141,7 @@ def block_accumulators(input_rows, delays_old, delays_new, name):
 # Open-loop modal gain
 # -----------------------------------------------------------------------------
 
-def modal_gains(name, band, blocks, seed, amplitude=0.05):
+def modal_gains(name, band, blocks, seed, amplitude=0.05, order=None):
     """Gain of mean(D) for each spatial skew mode m of the eight lanes.
 
     The skew matrix G[p, q] = d acc[p] / d t[q] is circulant for a
@@ -153,13 +154,13 @@ def modal_gains(name, band, blocks, seed, amplitude=0.05):
     for _ in range(blocks):
         state = rng.bit_generator.state
         base_rows = skewed_noise(rng, 257, band, np.zeros(model.LANES))
-        base, _ = block_accumulators(base_rows, zero, zero, name)
+        base, _ = block_accumulators(base_rows, zero, zero, name, order)
         for lane in range(model.LANES):
             rng.bit_generator.state = state
             skews = np.zeros(model.LANES)
             skews[lane] = amplitude
             rows = skewed_noise(rng, 257, band, skews)
-            acc, _ = block_accumulators(rows, zero, zero, name)
+            acc, _ = block_accumulators(rows, zero, zero, name, order)
             gain[:, lane] += (acc - base) / amplitude
     terms = (model.BLOCK_SAMPLES - 16) / model.LANES
     gain /= blocks * terms * RMS ** 2
@@ -173,7 +174,7 @@ def modal_gains(name, band, blocks, seed, amplitude=0.05):
 # Closed loop
 # -----------------------------------------------------------------------------
 
-def closed_loop(name, band, step, blocks, seed, skews=SKEWS):
+def closed_loop(name, band, step, blocks, seed, skews=SKEWS, order=None):
     rng = np.random.default_rng(seed)
     skews = np.asarray(skews, dtype=float)
     delays = np.zeros(model.LANES, dtype=np.int64)
@@ -183,11 +184,12 @@ def closed_loop(name, band, step, blocks, seed, skews=SKEWS):
     for _ in range(blocks):
         input_rows, ideal, slope = skewed_noise(rng, 257, band, skews,
                                                 reference=True)
-        acc, rows = block_accumulators(input_rows, delays_old, delays, name)
+        acc, rows = block_accumulators(input_rows, delays_old, delays, name,
+                                       order)
         residual = skews + delays / 1024.0
         formula.append(residual - residual[0])
-        measured.append(measured_skew(rows[model.OLD_DELAY_ROWS:], ideal,
-                                      slope, model.OLD_DELAY_ROWS))
+        old_rows = model.old_delay_rows(order)
+        measured.append(measured_skew(rows[old_rows:], ideal, slope, old_rows))
         last_delays = delays
         delays_old = delays
         delays = model.update(delays, acc, step, adapt=True)
@@ -231,20 +233,21 @@ def print_table(header, rows):
     print()
 
 
-def report_gains(blocks, seed):
+def report_gains(blocks, seed, order):
     header = ["detector", "band"] + [f"m = {m}" for m in range(1, 5)]
     rows = []
     for name in GAIN_DETECTORS:
         for band in (0.5, 0.9):
-            gains = modal_gains(name, band, blocks, seed)
+            gains = modal_gains(name, band, blocks, seed, order=order)
             rows.append([name, f"{band:.1f}"]
                         + [f"{gains[m].real:+.3f}" for m in range(1, 5)])
-    print("Modal gain, real part (1/sample, per term and rms^2)")
+    print(f"Modal gain, real part (1/sample, per term and rms^2), "
+          f"Farrow order {order}")
     print()
     print_table(header, rows)
 
 
-def report_sign(blocks, seed):
+def report_sign(blocks, seed, order):
     """Measured skew with the delays set from the known skews, both signs."""
     skews = np.asarray(SKEWS)
     header = ["band", "delays", "rms", "rms ps", "max", "max ps"]
@@ -257,25 +260,27 @@ def report_sign(blocks, seed):
             for _ in range(blocks):
                 input_rows, ideal, slope = skewed_noise(rng, 257, band, skews,
                                                         reference=True)
-                _, out = model.block_accumulators(input_rows, delays, delays)
+                _, out = model.block_accumulators(input_rows, delays, delays,
+                                                  order)
                 measured += measured_skew(out, ideal, slope, 0) / blocks
             value = rms_over_lanes(measured)
             peak = np.abs(measured[1:]).max()
             rows.append([f"{band:.1f}", label, f"{value:.4f}",
                          f"{value * SAMPLE_PS:.3f}", f"{peak:.4f}",
                          f"{peak * SAMPLE_PS:.3f}"])
-    print("Measured skew of lanes 1-7 with fixed delays")
+    print(f"Measured skew of lanes 1-7 with fixed delays, Farrow order {order}")
     print()
     print_table(header, rows)
 
 
-def report_run(key, blocks, seed, tail, trace):
+def report_run(key, blocks, seed, tail, trace, order):
     name, band, step, default_blocks = RUNS[key]
     blocks = blocks or default_blocks
-    formula, measured, delays = closed_loop(name, band, step, blocks, seed)
+    formula, measured, delays = closed_loop(name, band, step, blocks, seed,
+                                            order=order)
 
     print(f"Run {key}: detector {name}, band {band} of Nyquist, STEP {step}, "
-          f"{blocks} blocks, seed {seed}")
+          f"{blocks} blocks, seed {seed}, Farrow order {order}")
     print()
     header = ["lane", "skew", "delay", "before", "before ps", "after",
               "after ps", "measured", "measured ps"]
@@ -336,18 +341,21 @@ def main():
     parser.add_argument("--sign", action="store_true",
                         help="also measure the skew with delays set from the skews")
     parser.add_argument("--trace", help="folder for per-block residual CSV files")
+    parser.add_argument("--order", type=int, choices=(2, 3),
+                        default=model.FARROW_ORDER,
+                        help="Farrow interpolator order")
     arguments = parser.parse_args()
 
     for key in arguments.runs:
         if key not in RUNS:
             sys.exit(f"unknown run {key}")
     if arguments.gains:
-        report_gains(arguments.gain_blocks, arguments.seed)
+        report_gains(arguments.gain_blocks, arguments.seed, arguments.order)
     if arguments.sign:
-        report_sign(arguments.gain_blocks, arguments.seed)
+        report_sign(arguments.gain_blocks, arguments.seed, arguments.order)
     for key in arguments.runs:
         report_run(key, arguments.blocks, arguments.seed, arguments.tail,
-                   arguments.trace)
+                   arguments.trace, arguments.order)
 
 
 if __name__ == "__main__":

@@ -200,15 +200,21 @@ def estimator(root):
     return f"{count} input rows, {len(outputs)} output rows, 2 updates"
 
 
+# Windows of largest curvature and slope for each order, and the clipped peak
+EXTREME_WINDOWS = {
+    2: ([-128, 127, -128], [127, -128, 127], [-128, 127, 127], [100, 127, 127]),
+    3: ([-128, 127, 127, -128], [127, -128, -128, 127], [100, 127, 127, 100]),
+}
+
+
 def lane_random(root):
     rng = np.random.default_rng(105)
     count = 400
-    windows = rng.integers(-128, 128, (count, 8, 4))
+    extremes = EXTREME_WINDOWS[model.FARROW_ORDER]
+    windows = rng.integers(-128, 128, (count, 8, model.taps()))
     windows[50] = 127
     windows[51] = -128
-    windows[52] = [-128, 127, 127, -128]
-    windows[53] = [127, -128, -128, 127]
-    windows[54] = [100, 127, 127, 100]
+    windows[52:52 + len(extremes)] = np.array(extremes)[:, None, :]
     delays = rng.integers(-512, 512, count)
     delays[50:60] = [0, 0, 511, -512, 51, 511, -512, 1, -1, 256]
     valids = rng.random(count) < 0.8

@@ -15,9 +15,41 @@ BLOCK_ROWS = 256
 BLOCK_SAMPLES = BLOCK_ROWS * ROW_SAMPLES
 ESTIMATE_CYCLES = 4096
 BLOCK_CYCLES = BLOCK_ROWS + ESTIMATE_CYCLES
-LANE_PIPELINE = 10
-OLD_DELAY_ROWS = 10
 BLOCKED_CYCLES = 12
+FARROW_ORDER = 2
+
+
+# -----------------------------------------------------------------------------
+# Pipeline by interpolator order
+# -----------------------------------------------------------------------------
+
+def farrow_order(order=None):
+    order = FARROW_ORDER if order is None else order
+    if order not in (2, 3):
+        raise ValueError(f"Farrow order {order} is not built")
+    return order
+
+
+def taps(order=None):
+    return farrow_order(order) + 1
+
+
+def lane_pipeline(order=None):
+    """Registers from the lane input register to the top's output register."""
+    return 2 * farrow_order(order) + 4
+
+
+def old_delay_rows(order=None):
+    """Rows of a block still computed with the delays before an update.
+
+    The delay register feeds the lane input register, so these are the
+    rows already in the lane pipeline when the delays change.
+    """
+    return lane_pipeline(order)
+
+
+LANE_PIPELINE = lane_pipeline()
+OLD_DELAY_ROWS = old_delay_rows()
 
 
 # -----------------------------------------------------------------------------
@@ -38,10 +70,31 @@ def check_width(value, bits, name):
 
 
 # -----------------------------------------------------------------------------
-# Cubic Farrow interpolator
+# Farrow interpolators
 # -----------------------------------------------------------------------------
 
-def farrow(a, b, c, d, mu):
+def quadratic(a, b, c, mu):
+    a, b, c, mu = (np.asarray(v, dtype=np.int64) for v in (a, b, c, mu))
+    for name, value in (("a", a), ("b", b), ("c", c)):
+        check_width(value, 8, name)
+    check_width(mu, 10, "mu")
+
+    k2 = a + c - 2 * b
+    k1 = c - a
+    k0 = 2 * b
+
+    v1 = ((k2 * mu) >> 10) + k1
+    v0 = ((v1 * mu) >> 10) + k0
+    t = 2 * v0
+
+    for name, value in (("k2", k2), ("k1", k1), ("k0", k0), ("v1", v1),
+                        ("v0", v0)):
+        check_width(value, 11, name)
+    check_width(t, 12, "t")
+    return np.clip(t, -512, 511)
+
+
+def cubic(a, b, c, d, mu):
     a, b, c, d, mu = (np.asarray(v, dtype=np.int64) for v in (a, b, c, d, mu))
     for name, value in (("a", a), ("b", b), ("c", c), ("d", d)):
         check_width(value, 8, name)
@@ -63,26 +116,35 @@ def farrow(a, b, c, d, mu):
     return np.clip(t, -512, 511)
 
 
-def lane_output(windows, delay):
-    """Eight slot outputs of one lane from its (8, 4) windows."""
+def farrow(windows, mu, order=None):
+    """Interpolator of the given order on windows with the taps last."""
     windows = np.asarray(windows, dtype=np.int64)
-    return farrow(windows[..., 0], windows[..., 1], windows[..., 2],
-                  windows[..., 3], delay)
+    if windows.shape[-1] != taps(order):
+        raise ValueError(f"{windows.shape[-1]} taps, {taps(order)} expected")
+    samples = [windows[..., i] for i in range(windows.shape[-1])]
+    if farrow_order(order) == 2:
+        return quadratic(*samples, mu)
+    return cubic(*samples, mu)
+
+
+def lane_output(windows, delay, order=None):
+    """Eight slot outputs of one lane from its (8, TAPS) windows."""
+    return farrow(windows, delay, order)
 
 
 # -----------------------------------------------------------------------------
 # Row framing and lane feed
 # -----------------------------------------------------------------------------
 
-def lane_windows(history, current, lane):
-    """Windows s[55 + 8m + p + i] of lane p, shape (8 slots, 4)."""
+def lane_windows(history, current, lane, order=None):
+    """Windows s[55 + 8m + p + i] of lane p, shape (8 slots, TAPS)."""
     s = np.concatenate([np.asarray(history), np.asarray(current)])
     slot = np.arange(8)[:, None]
-    tap = np.arange(4)[None, :]
+    tap = np.arange(taps(order))[None, :]
     return s[WINDOW_BASE + 8 * slot + lane + tap].astype(np.int64)
 
 
-def output_rows(history, current, delays):
+def output_rows(history, current, delays, order=None):
     """Output rows from history rows and current rows, shape (R, 64).
 
     delays is (8,) for all rows or (R, 8) for one set per row.
@@ -91,13 +153,12 @@ def output_rows(history, current, delays):
     current = np.atleast_2d(np.asarray(current, dtype=np.int64))
     s = np.concatenate([history, current], axis=1)
     k = np.arange(ROW_SAMPLES)
-    windows = s[:, WINDOW_BASE + k[:, None] + np.arange(4)[None, :]]
+    windows = s[:, WINDOW_BASE + k[:, None] + np.arange(taps(order))[None, :]]
     delays = np.asarray(delays, dtype=np.int64)
     mu = delays[..., k % LANES]
     if mu.ndim == 1:
         mu = mu[None, :]
-    return farrow(windows[..., 0], windows[..., 1], windows[..., 2],
-                  windows[..., 3], mu)
+    return farrow(windows, mu, order)
 
 
 # -----------------------------------------------------------------------------
@@ -133,30 +194,31 @@ def update(delays, acc, step, adapt):
     return delays
 
 
-def block_accumulators(input_rows, delays_old, delays_new):
+def block_accumulators(input_rows, delays_old, delays_new, order=None):
     """Accumulators of a block captured from 257 consecutive valid input rows.
 
-    Output row r is built from input rows r and r + 1. Rows 0 to 9 carry
-    delays_old and rows 10 to 255 delays_new, as in every block after an
-    update under continuous traffic.
+    Output row r is built from input rows r and r + 1. The first
+    old_delay_rows() rows carry delays_old and the rest delays_new, as in
+    every block after an update under continuous traffic.
     """
     input_rows = np.asarray(input_rows, dtype=np.int64)
+    old_rows = old_delay_rows(order)
     delays = np.empty((BLOCK_ROWS, LANES), dtype=np.int64)
-    delays[:OLD_DELAY_ROWS] = delays_old
-    delays[OLD_DELAY_ROWS:] = delays_new
+    delays[:old_rows] = delays_old
+    delays[old_rows:] = delays_new
     rows = output_rows(input_rows[:BLOCK_ROWS], input_rows[1:BLOCK_ROWS + 1],
-                       delays)
+                       delays, order)
     return detector(capture(rows)), rows
 
 
-def continuous_traffic(input_rows, delays, step, adapt):
+def continuous_traffic(input_rows, delays, step, adapt, order=None):
     """Block-level model of RUN = 1 with a valid input row in every cycle.
 
     Output row i is built from input rows i and i + 1. Block b captures
     output rows 4352b to 4352b + 255, and its update applies from output
-    row 4352(b + 1) + 10 on. Returns the output rows, and the accumulators
-    and delays after each completed update. Agrees with Top for this
-    traffic.
+    row 4352(b + 1) + old_delay_rows() on. Returns the output rows, and the
+    accumulators and delays after each completed update. Agrees with Top
+    for this traffic.
     """
     input_rows = np.asarray(input_rows, dtype=np.int64)
     count = input_rows.shape[0] - 1
@@ -171,15 +233,16 @@ def continuous_traffic(input_rows, delays, step, adapt):
         block = slice(start, start + BLOCK_ROWS)
         rows = output_rows(input_rows[block],
                            input_rows[start + 1:start + BLOCK_ROWS + 1],
-                           row_delays[block])
+                           row_delays[block], order)
         acc = detector(capture(rows))
         delays = update(delays, acc, step, adapt)
         acc_list.append(acc)
         delay_list.append(delays)
         start += BLOCK_CYCLES
-        row_delays[start + OLD_DELAY_ROWS:] = delays
+        row_delays[start + old_delay_rows(order):] = delays
 
-    outputs = output_rows(input_rows[:count], input_rows[1:], row_delays)
+    outputs = output_rows(input_rows[:count], input_rows[1:], row_delays,
+                          order)
     return outputs, acc_list, delay_list
 
 
@@ -193,12 +256,15 @@ class Top:
     cycle() takes the pins adc_data and adc_valid of one cycle and returns
     out_valid and out_data of the same cycle. A row presented in cycle j is
     in the ADC input register in cycle j + 1 and, built with its history
-    row, in the output register in cycle j + 12. hold and lane_en are the
+    row, in the output register in cycle j + 2 + lane_pipeline(), which is
+    j + 10 at order 2 and j + 12 at order 3. hold and lane_en are the
     rate-domain values of the hold and LANE_EN in that cycle. Registers
     (delays, run, shot, adapt, step) may be written between cycles.
     """
 
-    def __init__(self, delays=(0,) * LANES, run=False, adapt=False, step=1):
+    def __init__(self, delays=(0,) * LANES, run=False, adapt=False, step=1,
+                 order=None):
+        self.order = farrow_order(order)
         self.delays = np.array(delays, dtype=np.int64)
         self.run = run
         self.adapt = adapt
@@ -213,7 +279,7 @@ class Top:
         self.input_valid_last = False
         self.history = np.zeros(ROW_SAMPLES, dtype=np.int64)
         self.feed = (False, None, None)
-        self.pipeline = deque([(False, None)] * LANE_PIPELINE)
+        self.pipeline = deque([(False, None)] * lane_pipeline(self.order))
         self.blocked = deque([False] * BLOCKED_CYCLES)
 
         self.state = "idle"
@@ -234,7 +300,8 @@ class Top:
         feed_valid, feed_history, feed_current = self.feed
         lane_row = None
         if feed_valid:
-            lane_row = output_rows(feed_history, feed_current, self.delays)[0]
+            lane_row = output_rows(feed_history, feed_current, self.delays,
+                                   self.order)[0]
         self.pipeline.pop()
         self.pipeline.appendleft((feed_valid, lane_row))
 

@@ -14,13 +14,23 @@ import gen_cases
 import skeq_model as model
 
 
+ORDERS = (2, 3)
+
+
 def lagrange(window, mu):
+    """Lagrange interpolation through points -1 to TAPS - 2 at mu/1024."""
+    window = np.asarray(window)
     t = np.asarray(mu) / 1024.0
-    weights = np.stack([-t * (t - 1) * (t - 2) / 6,
-                        (t + 1) * (t - 1) * (t - 2) / 2,
-                        -(t + 1) * t * (t - 2) / 2,
-                        (t + 1) * t * (t - 1) / 6], axis=-1)
-    return (np.asarray(window) * weights).sum(axis=-1)
+    if window.shape[-1] == 3:
+        weights = np.stack([t * (t - 1) / 2,
+                            -(t + 1) * (t - 1),
+                            (t + 1) * t / 2], axis=-1)
+    else:
+        weights = np.stack([-t * (t - 1) * (t - 2) / 6,
+                            (t + 1) * (t - 1) * (t - 2) / 2,
+                            -(t + 1) * t * (t - 2) / 2,
+                            (t + 1) * t * (t - 1) / 6], axis=-1)
+    return (window * weights).sum(axis=-1)
 
 
 def random_rows(rng, count):
@@ -31,96 +41,174 @@ def random_rows(rng, count):
 # Farrow arithmetic
 # -----------------------------------------------------------------------------
 
-def test_mu_zero_gives_four_times_sample():
+def test_default_order_is_the_built_one():
+    assert model.FARROW_ORDER == 2
+    assert model.taps() == 3
+    assert model.LANE_PIPELINE == 8
+    assert model.OLD_DELAY_ROWS == 8
+    assert model.BLOCKED_CYCLES == 12
+    assert [model.lane_pipeline(order) for order in ORDERS] == [8, 10]
+    with pytest.raises(ValueError):
+        model.lane_pipeline(4)
+
+
+@pytest.mark.parametrize("order", ORDERS)
+def test_mu_zero_gives_four_times_sample(order):
     rng = np.random.default_rng(1)
     b = np.repeat(np.arange(-128, 128), 64)
-    a, c, d = rng.integers(-128, 128, (3, b.size))
-    assert np.array_equal(model.farrow(a, b, c, d, 0), 4 * b)
+    windows = rng.integers(-128, 128, (b.size, order + 1))
+    windows[:, 1] = b
+    assert np.array_equal(model.farrow(windows, 0, order), 4 * b)
 
 
-def test_constant_window_gives_four_times_sample_for_every_mu():
-    b = np.arange(-128, 128)[:, None]
+@pytest.mark.parametrize("order", ORDERS)
+def test_constant_window_gives_four_times_sample_for_every_mu(order):
+    b = np.arange(-128, 128)[:, None, None]
+    windows = np.broadcast_to(b, (256, 1024, order + 1))
     mu = np.arange(-512, 512)[None, :]
-    y = model.farrow(b, b, b, b, mu)
-    assert np.array_equal(y, np.broadcast_to(4 * b, y.shape))
+    y = model.farrow(windows, mu, order)
+    assert np.array_equal(y, np.broadcast_to(4 * b[..., 0], y.shape))
 
 
-def test_output_within_two_steps_of_lagrange():
+@pytest.mark.parametrize("order, steps", [(2, 3), (3, 2)])
+def test_output_within_steps_of_lagrange(order, steps):
+    # the quadratic has one product less but doubles its last floor error
     rng = np.random.default_rng(2)
-    windows = rng.integers(-128, 128, (200000, 4))
+    windows = rng.integers(-128, 128, (200000, order + 1))
     mu = rng.integers(-512, 512, 200000)
     exact = 4 * lagrange(windows, mu)
-    y = model.farrow(*windows.T, mu)
+    y = model.farrow(windows, mu, order)
     inside = (exact > -511) & (exact < 510)
-    assert np.abs(y[inside] - exact[inside]).max() <= 2
+    assert np.abs(y[inside] - exact[inside]).max() <= steps
 
 
-def test_positive_mu_moves_toward_next_sample():
+@pytest.mark.parametrize("order", ORDERS)
+def test_positive_mu_moves_toward_next_sample(order):
     mu = np.arange(-512, 512)
-    y = model.farrow(-30, 0, 30, 60, mu)
+    window = np.array([-30, 0, 30, 60])[:order + 1]
+    y = model.farrow(window, mu, order)
     assert np.abs(y - 4 * 30 * mu / 1024).max() <= 2
     assert y[-1] > 0 > y[0]
 
 
-def test_symmetric_windows():
+def test_symmetric_windows_cubic():
     # a window symmetric about n + 1/2 rises toward mu = +511, and its
     # negation gives the negated output within the floor rounding
     mu = np.arange(-512, 512)
     for a, b in ((100, 127), (-40, 90), (0, -100)):
-        y = model.farrow(a, b, b, a, mu)
+        y = model.cubic(a, b, b, a, mu)
         exact = np.clip(4 * lagrange([a, b, b, a], mu), -512, 511)
         assert np.abs(y - exact).max() <= 2
         assert y[-1] >= y[512] >= y[0] or y[-1] <= y[512] <= y[0]
-        negated = model.farrow(-a, -b, -b, -a, mu)
+        negated = model.cubic(-a, -b, -b, -a, mu)
         assert np.abs(y + negated).max() <= 2
 
 
-def test_intermediates_fit_thirteen_bits():
+def test_symmetric_windows_quadratic():
+    # a window symmetric about n gives an even output in mu, and its
+    # negation the negated output, within the floor rounding of both
+    mu = np.arange(-511, 512)
+    for a, b in ((100, 127), (-40, 90), (0, -100), (-127, 127)):
+        y = model.quadratic(a, b, a, mu)
+        exact = np.clip(4 * lagrange([a, b, a], mu), -512, 511)
+        assert np.abs(y - exact).max() <= 3
+        assert np.abs(y - y[::-1]).max() <= 3
+        negated = model.quadratic(-a, -b, -a, mu)
+        assert np.abs(y + negated).max() <= 6
+
+
+def test_intermediates_fit_thirteen_bits_cubic():
     corners = np.array(list(itertools.product([-128, -127, 126, 127], repeat=4)))
     mu = np.arange(-512, 512)[None, :]
-    model.farrow(*[corners[:, i, None] for i in range(4)], mu)
+    model.cubic(*[corners[:, i, None] for i in range(4)], mu)
     with pytest.raises(OverflowError):
         model.check_width(4096, 13, "v0")
 
 
-def test_output_saturates_to_ten_bits():
-    assert model.farrow(-128, 127, 127, -128, 256) == 511
-    assert model.farrow(127, -128, -128, 127, 256) == -512
-    assert model.farrow(-128, 127, 127, -128, 0) == 508
+def test_intermediates_fit_eleven_bits_quadratic():
+    corners = np.array(list(itertools.product([-128, -127, 126, 127], repeat=3)))
+    mu = np.arange(-512, 512)[None, :]
+    model.quadratic(*[corners[:, i, None] for i in range(3)], mu)
+    with pytest.raises(OverflowError):
+        model.check_width(1024, 11, "v0")
+    with pytest.raises(OverflowError):
+        model.check_width(-1025, 11, "k2")
 
 
-def test_inputs_out_of_range_are_refused():
+def test_output_saturates_to_ten_bits_cubic():
+    assert model.cubic(-128, 127, 127, -128, 256) == 511
+    assert model.cubic(127, -128, -128, 127, 256) == -512
+    assert model.cubic(-128, 127, 127, -128, 0) == 508
+
+
+def test_output_saturates_to_ten_bits_quadratic():
+    assert model.quadratic(-128, 127, 127, 256) == 511
+    assert model.quadratic(127, -128, -128, 256) == -512
+    assert model.quadratic(-128, -128, 127, -256) == -512
+    assert model.quadratic(-128, 127, 127, 0) == 508
+    assert model.quadratic(127, -128, 127, 0) == -512
+    assert model.quadratic(-128, 127, -128, 511) == 252
+
+
+def test_quadratic_horner_steps():
+    # k2 = -27, k1 = 27, k0 = 254: v1 = -2 + 27, v0 = 1 + 254, t = 510
+    assert model.quadratic(100, 127, 127, 51) == 510
+    # k1 = +-2 at mu = -1: v0 is floor(-2/1024) = -1 or floor(2/1024) = 0
+    assert model.quadratic(-1, 0, 1, -1) == -2
+    assert model.quadratic(1, 0, -1, -1) == 0
+    # k2 = 1, k1 = -1 at mu = -512: v1 = floor(-1/2) - 1 = -2, v0 = 1
+    assert model.quadratic(1, 0, 0, -512) == 2
+
+
+@pytest.mark.parametrize("order", ORDERS)
+def test_inputs_out_of_range_are_refused(order):
+    window = np.zeros(order + 1, dtype=np.int64)
+    window[1] = 128
     with pytest.raises(OverflowError):
-        model.farrow(0, 128, 0, 0, 0)
+        model.farrow(window, 0, order)
     with pytest.raises(OverflowError):
-        model.farrow(0, 0, 0, 0, 512)
+        model.farrow(np.zeros(order + 1), 512, order)
+
+
+def test_window_width_follows_order():
+    with pytest.raises(ValueError):
+        model.farrow(np.zeros(4), 0, 2)
+    with pytest.raises(ValueError):
+        model.farrow(np.zeros(3), 0, 3)
+    with pytest.raises(ValueError):
+        model.farrow(np.zeros(4), 0)
+    assert model.farrow(np.full(3, 5), 100) == 20
 
 
 # -----------------------------------------------------------------------------
 # Framing
 # -----------------------------------------------------------------------------
 
-def test_output_row_lags_input_by_eight_samples():
+@pytest.mark.parametrize("order", ORDERS)
+def test_output_row_lags_input_by_eight_samples(order):
     rng = np.random.default_rng(3)
     rows = random_rows(rng, 5)
     stream = rows.reshape(-1)
-    out = model.output_rows(rows[:-1], rows[1:], np.zeros(8, dtype=np.int64))
+    out = model.output_rows(rows[:-1], rows[1:], np.zeros(8, dtype=np.int64),
+                            order)
     for r in range(4):
         n = 64 * (r + 1) + np.arange(64) - 8
         assert np.array_equal(out[r], 4 * stream[n])
 
 
-def test_lane_feed_matches_top_framing():
+@pytest.mark.parametrize("order", ORDERS)
+def test_lane_feed_matches_top_framing(order):
     rng = np.random.default_rng(4)
     history, current = random_rows(rng, 2)
     delays = rng.integers(-512, 512, 8)
-    row = model.output_rows(history, current, delays)[0]
+    row = model.output_rows(history, current, delays, order)[0]
     s = np.concatenate([history, current])
     for lane in range(8):
-        windows = model.lane_windows(history, current, lane)
+        windows = model.lane_windows(history, current, lane, order)
+        assert windows.shape == (8, order + 1)
         assert windows[0, 0] == s[55 + lane]
-        assert windows[7, 3] == s[55 + 56 + lane + 3]
-        assert np.array_equal(model.lane_output(windows, delays[lane]),
+        assert windows[7, order] == s[55 + 56 + lane + order]
+        assert np.array_equal(model.lane_output(windows, delays[lane], order),
                               row[lane::8])
 
 
@@ -134,8 +222,9 @@ def test_capture_rounds_and_saturates():
     assert np.array_equal(model.capture(y), c)
 
 
-def test_clipped_peak_captures_as_plus_127():
-    y = model.farrow(100, 127, 127, 100, 51)
+@pytest.mark.parametrize("order", ORDERS)
+def test_clipped_peak_captures_as_plus_127(order):
+    y = model.farrow([100, 127, 127, 100][:order + 1], 51, order)
     assert y == 510
     assert model.capture(y) == 127
     assert model.to_signed((y + 2) >> 2, 8) == -128
@@ -188,18 +277,19 @@ def test_late_lane_steps_its_delay_down():
     assert late >= 7
 
 
-def test_delay_opposite_to_skew_removes_it():
+@pytest.mark.parametrize("order, limit", [(2, 0.03), (3, 0.02)])
+def test_delay_opposite_to_skew_removes_it(order, limit):
     rng = np.random.default_rng(6)
     skews = np.array(convergence.SKEWS)
     rows, ideal, slope = convergence.skewed_noise(rng, 257, 0.5, skews,
                                                   reference=True)
     delays = -np.round(1024 * skews).astype(np.int64)
-    _, corrected = model.block_accumulators(rows, delays, delays)
-    _, raw = model.block_accumulators(rows, 0 * delays, 0 * delays)
+    _, corrected = model.block_accumulators(rows, delays, delays, order)
+    _, raw = model.block_accumulators(rows, 0 * delays, 0 * delays, order)
     residual = convergence.measured_skew(corrected, ideal, slope, 0)
     before = convergence.measured_skew(raw, ideal, slope, 0)
     assert np.abs(before - (skews - skews[0])).max() < 0.005
-    assert np.abs(residual).max() < 0.02
+    assert np.abs(residual).max() < limit
 
 
 # -----------------------------------------------------------------------------
@@ -217,27 +307,31 @@ def run(top, rows, valids, tail=20):
     return outputs
 
 
-def test_gap_invalidates_two_rows_and_keeps_history():
+@pytest.mark.parametrize("order", ORDERS)
+def test_gap_invalidates_two_rows_and_keeps_history(order):
     rng = np.random.default_rng(7)
     rows = random_rows(rng, 8)
     valids = [True, True, False, True, True, True, False, True]
     delays = rng.integers(-512, 512, 8)
-    outputs = run(model.Top(delays), rows, valids)
+    outputs = run(model.Top(delays, order=order), rows, valids)
     pairs = [(0, 1), (3, 4), (4, 5)]
     assert len(outputs) == len(pairs)
     for out, (h, c) in zip(outputs, pairs):
-        assert np.array_equal(out, model.output_rows(rows[h], rows[c], delays)[0])
+        expected = model.output_rows(rows[h], rows[c], delays, order)[0]
+        assert np.array_equal(out, expected)
 
 
-def test_output_latency_is_twelve_cycles_from_the_pins():
+@pytest.mark.parametrize("order, latency", [(2, 10), (3, 12)])
+def test_output_latency_from_the_pins(order, latency):
+    # row 1, with row 0 as its history, is presented in cycle 1
     rows = np.ones((3, 64), dtype=np.int64)
-    top = model.Top()
+    top = model.Top(order=order)
     valid_cycles = []
     for cycle in range(20):
         out_valid, _ = top.cycle(rows[min(cycle, 2)], cycle < 3)
         if out_valid:
             valid_cycles.append(cycle)
-    assert valid_cycles == [13, 14]
+    assert valid_cycles == [1 + latency, 2 + latency]
 
 
 def test_gap_restarts_capture():
@@ -254,55 +348,66 @@ def test_gap_restarts_capture():
     assert np.array_equal(top.acc, model.detector(model.capture(block)))
 
 
-def test_old_delays_in_first_ten_rows_of_next_block():
+@pytest.mark.parametrize("order, old", [(2, 8), (3, 10)])
+def test_old_delays_in_first_rows_of_next_block(order, old):
     rng = np.random.default_rng(9)
     rows = random_rows(rng, model.BLOCK_CYCLES + 40)
     valids = np.ones(rows.shape[0], dtype=bool)
     delays = rng.integers(-100, 100, 8)
-    top = model.Top(delays, run=True, adapt=True, step=8)
+    top = model.Top(delays, run=True, adapt=True, step=8, order=order)
     outputs = np.array(run(top, rows, valids))
     assert top.updates == 1
+    assert model.old_delay_rows(order) == old
     new = top.delays
     assert not np.array_equal(new, delays)
 
     start = model.BLOCK_CYCLES
-    old_rows = model.output_rows(rows[start:start + 10], rows[start + 1:start + 11],
-                                 delays)
-    new_rows = model.output_rows(rows[start + 10:start + 30],
-                                 rows[start + 11:start + 31], new)
-    assert np.array_equal(outputs[start:start + 10], old_rows)
-    assert np.array_equal(outputs[start + 10:start + 30], new_rows)
+    old_rows = model.output_rows(rows[start:start + old],
+                                 rows[start + 1:start + old + 1], delays, order)
+    new_rows = model.output_rows(rows[start + old:start + 30],
+                                 rows[start + old + 1:start + 31], new, order)
+    assert np.array_equal(outputs[start:start + old], old_rows)
+    assert np.array_equal(outputs[start + old:start + 30], new_rows)
+    last_old = start + old - 1
     assert not np.array_equal(
-        outputs[start + 9],
-        model.output_rows(rows[start + 9], rows[start + 10], new)[0])
+        outputs[last_old],
+        model.output_rows(rows[last_old], rows[last_old + 1], new, order)[0])
 
 
-def test_block_model_agrees_with_cycle_model():
+@pytest.mark.parametrize("order", ORDERS)
+def test_block_model_agrees_with_cycle_model(order):
     rng = np.random.default_rng(10)
     count = 2 * model.BLOCK_CYCLES + 60
     rows = random_rows(rng, count)
     delays = rng.integers(-512, 512, 8)
-    top = model.Top(delays, run=True, adapt=True, step=3)
+    top = model.Top(delays, run=True, adapt=True, step=3, order=order)
     outputs = np.array(run(top, rows, np.ones(count, dtype=bool)))
-    fast, acc_list, delay_list = model.continuous_traffic(rows, delays, 3, True)
+    fast, acc_list, delay_list = model.continuous_traffic(rows, delays, 3, True,
+                                                          order)
     assert top.updates == 2 and len(acc_list) == 2
     assert np.array_equal(outputs, fast)
     assert np.array_equal(top.acc, acc_list[-1])
     assert np.array_equal(top.delays, delay_list[-1])
 
 
-def test_hold_forces_twelve_invalid_cycles_and_abandons_block():
+@pytest.mark.parametrize("order, last_missing", [(2, 61), (3, 63)])
+def test_hold_forces_twelve_invalid_cycles_and_abandons_block(order,
+                                                              last_missing):
+    # At order 3 the two rows that the hold drops leave the pipeline after
+    # the forced-low window, and at order 2 inside it.
     rng = np.random.default_rng(11)
     rows = random_rows(rng, 100)
-    top = model.Top(run=True)
+    top = model.Top(run=True, order=order)
     valid_cycles = []
     for cycle, row in enumerate(rows):
         out_valid, _ = top.cycle(row, True, hold=(cycle == 50))
         if out_valid:
             valid_cycles.append(cycle)
-    missing = sorted(set(range(13, 100)) - set(valid_cycles))
-    assert missing == list(range(50, 64))
-    assert top.address == 100 - 64
+    first = 3 + model.lane_pipeline(order)
+    missing = sorted(set(range(first, 100)) - set(valid_cycles))
+    assert valid_cycles[0] == first
+    assert missing == list(range(50, last_missing + 1))
+    assert top.address == 100 - (last_missing + 1)
 
 
 # -----------------------------------------------------------------------------

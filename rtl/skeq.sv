@@ -2,7 +2,9 @@
 // skeq.sv : skew equalizer top with eight lane partitions
 // ============================================================================
 
-module skeq (
+module skeq #(
+  parameter int FARROW_ORDER = 2
+) (
   input  logic [511:0] adc_data,
   input  logic         adc_valid,
   output logic [639:0] out_data,
@@ -46,7 +48,7 @@ module skeq (
   logic          hold;
   logic          hold_acknowledge;
   logic          blocking;
-  logic [2047:0] feed_data;
+  logic [512*(FARROW_ORDER+1)-1:0] feed_data;
   logic          feed_valid;
   logic  [639:0] lane_data;
   logic    [7:0] lane_valid;
@@ -74,6 +76,7 @@ module skeq (
   logic    [3:0] step;
   logic    [7:0] lane_enable;
   logic    [7:0] lane_clock_enable;
+  logic          lane_reset_window;
   logic          delay_write;
   logic    [2:0] delay_index;
   logic    [9:0] delay_data;
@@ -248,7 +251,9 @@ module skeq (
   // Data path and lanes
   // ==========================================================================
 
-  skeq_datapath u_datapath (
+  skeq_datapath #(
+    .TAPS (FARROW_ORDER + 1)
+  ) u_datapath (
     .clk              (root_clk),
     .reset_n          (rate_reset_n),
     .adc_data         (adc_data),
@@ -265,13 +270,21 @@ module skeq (
     .out_valid        (out_valid)
   );
 
-  // The lane gates stay closed until the rate domain leaves reset. LANE_EN
-  // takes its reset value only on the first root edges after the top's gate
-  // opens, and rate_reset_n, which asserts without a clock, holds the lane
-  // enables at 0 until then.
-  assign lane_clock_enable = lane_enable & {8{root_enable & rate_reset_n}};
+  // Lane gates. While the rate domain is in reset the lane gates follow the
+  // top's gate, so each lane's own reset synchronizer and valid pipeline see
+  // clock edges before rst_n has released everywhere, and LANE_EN, which is
+  // unknown until the first root edge, is not read. The reset term is
+  // registered on the ungated rate clock, because rate_reset_n asserts
+  // without a clock and must not reach a lane gate's enable directly.
+  always_ff @(posedge rate_clk_pre) begin
+    lane_reset_window <= ~rate_reset_n;
+  end
 
-  skeq_lane u_lane [7:0] (
+  assign lane_clock_enable = {8{root_enable}} & (lane_enable | {8{lane_reset_window}});
+
+  skeq_lane #(
+    .FARROW_ORDER (FARROW_ORDER)
+  ) u_lane [7:0] (
     .clk_ra    (clk_ra),
     .clk_rb    (clk_rb),
     .scan_clk  (scan_clk),

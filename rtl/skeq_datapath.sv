@@ -2,7 +2,9 @@
 // skeq_datapath.sv : input, history, feed and output registers
 // ============================================================================
 
-module skeq_datapath (
+module skeq_datapath #(
+  parameter int TAPS = 3
+) (
   input  logic          clk,
   input  logic          reset_n,
   input  logic  [511:0] adc_data,
@@ -11,7 +13,7 @@ module skeq_datapath (
   output logic          hold_acknowledge,
   input  logic    [7:0] lane_enable,
   output logic          blocking,
-  output logic [2047:0] feed_data,
+  output logic [512*TAPS-1:0] feed_data,
   output logic          feed_valid,
   input  logic  [639:0] lane_data,
   input  logic    [7:0] lane_valid,
@@ -24,7 +26,7 @@ module skeq_datapath (
   logic          input_valid_last;
   logic   [71:0] history_tail;
   logic  [535:0] stream;
-  logic [2047:0] window;
+  logic [512*TAPS-1:0] window;
   logic  [639:0] output_row;
   logic          row_valid;
   logic          hold;
@@ -78,8 +80,8 @@ module skeq_datapath (
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_feed
     for (genvar slot = 0; slot < 8; slot++) begin : slot_feed
-      for (genvar tap = 0; tap < 4; tap++) begin : tap_feed
-        assign window[256*lane + 32*slot + 8*tap +: 8] = stream[8*(8*slot + lane + tap) +: 8];
+      for (genvar tap = 0; tap < TAPS; tap++) begin : tap_feed
+        assign window[64*TAPS*lane + 8*TAPS*slot + 8*tap +: 8] = stream[8*(8*slot + lane + tap) +: 8];
       end
     end
   end
@@ -104,7 +106,7 @@ module skeq_datapath (
     end
   end
 
-  // Output register, edge 11
+  // Output register, one edge after the lane output register
   always_ff @(posedge clk) begin
     out_data <= output_row;
   end

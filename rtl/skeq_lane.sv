@@ -2,30 +2,37 @@
 // skeq_lane.sv : one sub-ADC skew correction partition
 // ============================================================================
 
-module skeq_lane (
-  input  logic         clk_ra,
-  input  logic         clk_rb,
-  input  logic         scan_clk,
-  input  logic         rst_n,
-  input  logic         rate_sel,
-  output logic   [1:0] rate_ack,
-  input  logic         lane_en,
-  input  logic [255:0] in_data,
-  input  logic         in_valid,
-  input  logic   [9:0] delay,
-  output logic  [79:0] out_data,
-  output logic         out_valid,
-  input  logic         test_mode,
-  input  logic         scan_en,
-  input  logic   [1:0] scan_in,
-  output logic   [1:0] scan_out
+module skeq_lane #(
+  parameter int FARROW_ORDER = 2
+) (
+  input  logic                             clk_ra,
+  input  logic                             clk_rb,
+  input  logic                             scan_clk,
+  input  logic                             rst_n,
+  input  logic                             rate_sel,
+  output logic                       [1:0] rate_ack,
+  input  logic                             lane_en,
+  input  logic [64*(FARROW_ORDER+1)-1:0] in_data,
+  input  logic                             in_valid,
+  input  logic                       [9:0] delay,
+  output logic                      [79:0] out_data,
+  output logic                             out_valid,
+  input  logic                             test_mode,
+  input  logic                             scan_en,
+  input  logic                       [1:0] scan_in,
+  output logic                       [1:0] scan_out
 );
 
-  logic           root_clk;
-  logic           reset_n;
-  logic   [255:0] window;
-  logic     [9:0] mu;
-  logic    [10:2] valid;
+  // Taps a slot, and the last interpolator edge, which is also the lane
+  // output register
+  localparam int TAPS      = FARROW_ORDER + 1;
+  localparam int LAST_EDGE = 2 * FARROW_ORDER + 4;
+
+  logic                root_clk;
+  logic                reset_n;
+  logic [64*TAPS-1:0]  window;
+  logic          [9:0] mu;
+  logic [LAST_EDGE:2]  valid;
 
   // Clock root and reset
   skeq_clock_root u_root (
@@ -53,21 +60,23 @@ module skeq_lane (
     mu     <= delay;
   end
 
-  // Valid pipeline, edges 2 to 10
+  // Valid pipeline, edges 2 to LAST_EDGE
   always_ff @(posedge root_clk) begin
     if (!reset_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[9:2], in_valid};
+      valid <= {valid[LAST_EDGE-1:2], in_valid};
     end
   end
 
-  assign out_valid = valid[10];
+  assign out_valid = valid[LAST_EDGE];
 
-  // Interpolators, edges 3 to 10. Unit m takes window bits [32m+31:32m] and
-  // drives out_data[10m+9:10m], so its last register is the lane output
-  // register.
-  skeq_farrow u_farrow [7:0] (
+  // Interpolators, edges 3 to LAST_EDGE. Unit m takes window bits
+  // [8 TAPS (m+1) - 1 : 8 TAPS m] and drives out_data[10m+9:10m], so its
+  // last register is the lane output register.
+  skeq_farrow #(
+    .ORDER (FARROW_ORDER)
+  ) u_farrow [7:0] (
     .clk    (root_clk),
     .window (window),
     .mu     (mu),

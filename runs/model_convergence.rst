@@ -12,7 +12,8 @@ Estimator convergence in the model
 The closed loop of section 4 of the interface specification was run in the
 bit-exact reference model: Farrow lanes, capture with saturation, the
 detector e[i] = z[i] (z[i+1] - z[i-1]), and sign-sign updates against lane
-0, with rows 0 to 9 of every block carrying the previous delays. Each block
+0, with the first rows of every block carrying the previous delays (ten rows
+with the cubic interpolator, eight with the second-order one). Each block
 is fed with fresh band-limited Gaussian noise (flat spectrum up to 0.5 or 0.9
 of the Nyquist frequency, 32 rms, rounded and saturated to 8 bits) sampled by
 eight sub-ADCs at times n + t[n mod 8] by an exact FFT fractional delay. The
@@ -22,16 +23,29 @@ and every delay starts at 0. One sample is 15.625 ps at 64 GS/s.
 Two residuals are given. The first is t[p] + DELAY[p]/1024, less lane 0's,
 a first-order figure. The second is measured: the least-squares timing
 offset of each lane's corrected samples (y/4) against the slope of the
-noise-free signal, less lane 0's, over rows 10 to 255 of each block. The
-figures after convergence are means over the last 100 blocks.
+noise-free signal, less lane 0's, over the rows of each block that carry
+the current delays. The figures after convergence are means over the last
+100 blocks.
 
 The runs were made with Python 3.11.7 and numpy 2.4.6 on one thread. The
-first command took 34 s.
+cubic interpolator (order 3) was run first, with the two commands below. They
+were made before the model had an order option, and the option ``--order 3``
+now repeats them. The sign table and run a1 (seed 1) were repeated that way
+and gave the same figures. The first command took 34 s.
 
 .. code-block:: sh
 
-   python3 model/convergence.py --gains --sign --gain-blocks 16
-   python3 model/convergence.py --seed 2 a1 a2 a3 a4 b1 c1
+   python3 model/convergence.py --order 3 --gains --sign --gain-blocks 16
+   python3 model/convergence.py --order 3 --seed 2 a1 a2 a3 a4 b1 c1
+
+The adopted second-order interpolator (order 2, the model's default) was
+run with the specified detector only, with the commands below. The first
+took 16 s.
+
+.. code-block:: sh
+
+   python3 model/convergence.py --order 2 --sign --gain-blocks 16 a1 a2 a3 a4
+   python3 model/convergence.py --order 2 --seed 2 a1 a2 a3 a4
 
 2 Sign convention
 =================
@@ -39,27 +53,30 @@ first command took 34 s.
 With mu > 0 the lane output moves toward x[n+1], so a lane whose sub-ADC
 samples t samples late produces samples at n + t + DELAY/1024. The loop must
 therefore settle at DELAY[p] = -1024 (t[p] - t[0]) + DELAY[0]. The table
-below, from the first command, measures the skew of the corrected stream
-with fixed delays over 16 blocks and confirms this sign.
+below, from the first command of each order, measures the skew of the
+corrected stream with fixed delays over 16 blocks and confirms this sign at
+both orders.
 
-====  ================  =============  =============
-Band  Delays            rms, sample    max, sample
-====  ================  =============  =============
-0.5   0                 0.0706         0.0998
-0.5   -1024 t           0.0062         0.0124
-0.5   +1024 t           0.1353         0.1958
-0.9   0                 0.0703         0.0993
-0.9   -1024 t           0.0297         0.0455
-0.9   +1024 t           0.1102         0.1596
-====  ================  =============  =============
+====  ================  ============  ============  ============  ============
+Band  Delays            Order 3 rms,  Order 3 max,  Order 2 rms,  Order 2 max,
+                        sample        sample        sample        sample
+====  ================  ============  ============  ============  ============
+0.5   0                 0.0706        0.0998        0.0706        0.0998
+0.5   -1024 t           0.0062        0.0124        0.0163        0.0234
+0.5   +1024 t           0.1353        0.1958        0.1237        0.1742
+0.9   0                 0.0703        0.0993        0.0703        0.0993
+0.9   -1024 t           0.0297        0.0455        0.0412        0.0576
+0.9   +1024 t           0.1102        0.1596        0.0986        0.1392
+====  ================  ============  ============  ============  ============
 
 The update rule of 4.3 matches. A lane that samples late has
 acc[p] - acc[0] > 0 and its delay is stepped down (unit test
 ``test_late_lane_steps_its_delay_down``). The first-order residual is only
 a first-order figure, because the interpolator also takes x[n-1], x[n+1] and
-x[n+2] from the neighbouring sub-ADCs with their own skews. Near the Nyquist
-frequency the cubic interpolator's delay also departs from mu/1024, so at
-0.9 the delays -1024 t leave 0.030 sample rms.
+x[n+2] from the neighbouring sub-ADCs with their own skews. The
+interpolator's delay also departs from mu/1024 as the frequency rises, so at
+0.9 the delays -1024 t leave 0.030 sample rms with the cubic and 0.041 with
+the second-order interpolator, which departs already at 0.5 (0.016).
 
 3 Open-loop gain
 ================
@@ -69,7 +86,8 @@ circulant over the eight lanes, so it is described by one gain per spatial
 mode m (skew pattern cos(2 pi m p / 8)). The gains below are per detector
 term and per unit rms squared, from 16 blocks with common noise and a skew
 of 0.05 sample on one lane at a time. A loop can only correct a mode with a
-clearly positive gain.
+clearly positive gain. The delays are 0 here, where both orders pass every
+sample through as 4b, so the gains hold for either order.
 
 ================================  ====  ======  ======  ======  ======
 Detector                          Band  m = 1   m = 2   m = 3   m = 4
@@ -104,8 +122,8 @@ long differentiator it turns the low modes negative.
 
 The table below gives the rms over lanes 1 to 7 of the residual skew before
 the first update (0.0707 sample, 1.105 ps, and at most 0.100 sample, 1.56
-ps, in every run) and after convergence. "Settled" is the first block whose
-measured rms is at most 0.02 sample.
+ps, in every run) and after convergence, with the cubic interpolator.
+"Settled" is the first block whose measured rms is at most 0.02 sample.
 
 ===  ====  ===============  ====  ====  ======  ===============  ===============  =========  =======
 Run  Seed  Detector         Band  STEP  Blocks  First-order rms  Measured rms     Measured   Settled
@@ -128,7 +146,25 @@ c2   1     spec. + Hilbert  0.9   4     300     0.0626 (0.979)   0.0464 (0.725) 
 c3   1     long + Hilbert   0.5   4     300     0.4816 (7.525)   0.4276 (6.681)   0.5374     never
 ===  ====  ===============  ====  ====  ======  ===============  ===============  =========  =======
 
-The per-lane result of run a1 (seed 1) is listed below. The delays are
+The runs of the specified detector with the second-order interpolator are
+listed below in the same form.
+
+===  ====  ====  ====  ======  ===============  ===============  =========  =======
+Run  Seed  Band  STEP  Blocks  First-order rms  Measured rms     Measured   Settled
+                               sample (ps)      sample (ps)      max
+===  ====  ====  ====  ======  ===============  ===============  =========  =======
+a1   1     0.5   4     300     0.0206 (0.322)   0.0077 (0.120)   0.0273     33
+a1   2     0.5   4     300     0.0204 (0.319)   0.0073 (0.114)   0.0230     50
+a2   1     0.5   1     600     0.0200 (0.313)   0.0106 (0.165)   0.0214     145
+a2   2     0.5   1     600     0.0190 (0.297)   0.0043 (0.066)   0.0097     241
+a3   1     0.9   4     300     0.0672 (1.051)   0.0160 (0.249)   0.0362     56
+a3   2     0.9   4     300     0.0699 (1.093)   0.0155 (0.243)   0.0411     72
+a4   1     0.9   1     600     0.0652 (1.019)   0.0142 (0.222)   0.0257     263
+a4   2     0.9   1     600     0.0620 (0.969)   0.0155 (0.242)   0.0263     222
+===  ====  ====  ====  ======  ===============  ===============  =========  =======
+
+The per-lane result of run a1 (seed 1) with the cubic interpolator is listed
+below. The delays are
 those of block 299, and the residuals are means over blocks 200 to 299.
 
 ====  ======  =====  ===============  ==================  ==================
@@ -174,12 +210,24 @@ away to the delay limit. These runs support the specification's detector
 without a Hilbert filter. The requirement names a polyphase Hilbert filter
 in the estimator, so that departure needs a recorded decision.
 
+With the second-order interpolator the loop behaves as with the cubic one at
+half the Nyquist frequency. It settles within 33 to 50 blocks at STEP 4 to
+0.007 to 0.008 sample rms measured (0.12 ps), and STEP 1 ends between 0.004
+and 0.011 sample. At 0.9 it settles to 0.014 to 0.016 sample (0.22 to 0.25
+ps), below the cubic interpolator's 0.023 to 0.025. The loop steers each
+delay to the value at which the timing fit is zero, so the quadratic's
+departure from mu/1024 costs nothing there. It only moves the delays, for
+example to -212 on lane 4 (t = +0.10) in run a3, where -1024 t is -102. The
+first-order residual (0.020 at 0.5, 0.062 to 0.070 at 0.9) shows that
+departure and is not a timing error.
+
 6 Model checks
 ==============
 
-``python3 -m pytest model/test_model.py`` passed 24 tests in 2.9 s. Each
-check was seen to fail on a model copy with one deliberate fault, made in
-``build/model/mutants``, as listed below.
+``python3 -m pytest model/test_model.py`` passed 44 tests in 4.3 s with
+both interpolator orders. Each check was seen to fail on a model copy with
+one deliberate fault. The faults below were made in ``build/model/mutants``
+on the cubic model, before the order option existed.
 
 =========================================================  ================
 Fault                                                      Failing tests
@@ -199,13 +247,37 @@ The last fault is equivalent to the model. An output row is valid only when
 its input row and the one before were both valid, and then the history row
 holds that previous row either way.
 
+The faults below were made on copies of the model with both orders, in a
+scratch folder outside the repository.
+
+=========================================================  ================
+Fault                                                      Failing tests
+=========================================================  ================
+first quadratic product rounded toward zero                3
+quadratic k1 = a - c                                       7
+quadratic output without saturation                        2
+order-2 lane pipeline one stage short                      4
+order-2 rows with the old delays one short                 3
+window taps start one sample late                          2
+quadratic width checks at 12 bits instead of 11            0
+=========================================================  ================
+
+The last fault is equivalent for every legal input, because no quadratic
+step can leave -511 to +511 (the magnitudes of k2, k1, k0 and mu are at
+most 510, 255, 256 and 512), far inside 11 bits. The unit test of the width check calls it
+directly.
+
 7 Not run
 =========
 
-The alternative detectors were run in floating point on the captured block,
-without the fixed-point widths, the polyphase structure or the four-per-cycle
-schedule of an implementation. Only skew was modelled: no gain or offset
-mismatch, bandwidth mismatch, jitter or tones. Every block was captured from
+The alternative detectors (runs b and c) were run only with the cubic
+interpolator, and the second-order runs repeat the specified detector alone.
+The measured residual is a timing fit, so interpolation error that is not a
+delay, such as the quadratic's amplitude response near the band edge, is not
+in these figures. The alternative detectors were run in floating point on
+the captured block, without the fixed-point widths, the polyphase structure
+or the four-per-cycle schedule of an implementation. Only skew was modelled:
+no gain or offset mismatch, bandwidth mismatch, jitter or tones. Every block was captured from
 continuous traffic, so no run covers abandoned blocks, and no run used the
 48 GS/s rate (where one sample is 20.8 ps). The skew set was the one above,
 with one further seed for the main runs. No run compared the model with the

@@ -230,11 +230,19 @@ if { $misplaced == 0 } {
 }
 
 # Slot groups run west to east: slot m's pins lie between slot m-1's and m+1's.
+set window_bits 0
+foreach bterm [$block getBTerms] {
+  if { [string match {in_data\[*} [$bterm getName]] } {
+    incr window_bits
+  }
+}
+set window_bits [expr { $window_bits / 8 }]
 set previous_east -1
 for { set slot 0 } { $slot < 8 } { incr slot } {
   set west 1e12
   set east -1
-  foreach name [list "in_data\[[expr { 32 * $slot }]\]" "in_data\[[expr { 32 * $slot + 31 }]\]" \
+  foreach name [list "in_data\[[expr { $window_bits * $slot }]\]" \
+    "in_data\[[expr { $window_bits * ($slot + 1) - 1 }]\]" \
     "out_data\[[expr { 10 * $slot }]\]" "out_data\[[expr { 10 * $slot + 9 }]\]"] {
     set bterm [$block findBTerm $name]
     if { $bterm == "NULL" || ![llength [$bterm getBPins]] } {

@@ -12,7 +12,8 @@ module skeq_lane_tb;
   // ==========================================================================
   localparam int  MAX_LINES       = 4096;
   localparam int  RING            = 32;
-  localparam int  LANE_LATENCY    = 8;
+  localparam int  LANE_LATENCY    = LANE_LAST_EDGE - 2;
+  localparam int  IN_BITS         = 8 * WINDOW_BITS;
   localparam real DRIVE_NS        = 0.1;
   localparam real SWITCH_LIMIT_NS = 85.3;
   localparam real RST_MIN_NS      = 60.0;
@@ -30,7 +31,7 @@ module skeq_lane_tb;
   logic         rate_sel;
   logic [1:0]   rate_ack;
   logic         lane_en;
-  logic [255:0] in_data;
+  logic [IN_BITS-1:0] in_data;
   logic         in_valid;
   logic [9:0]   delay;
   logic [79:0]  out_data;
@@ -162,12 +163,11 @@ module skeq_lane_tb;
   int           case_lines = 0;
   int           case_rows = 0;
 
-  function automatic logic [79:0] expected_row(input logic [255:0] windows, input logic [9:0] mu);
+  function automatic logic [79:0] expected_row(input logic [IN_BITS-1:0] windows, input logic [9:0] mu);
     logic [79:0] row;
 
     for (int m = 0; m < 8; m++) begin
-      row[10 * m +: 10] = farrow_sample(windows[32 * m +: 8], windows[32 * m + 8 +: 8], windows[32 * m + 16 +: 8],
-                                        windows[32 * m + 24 +: 8], mu);
+      row[10 * m +: 10] = farrow_sample(windows[WINDOW_BITS * m +: WINDOW_BITS], mu);
     end
     return row;
   endfunction
@@ -196,7 +196,7 @@ module skeq_lane_tb;
       line_rank[j] = valid_lines;
       if (lane_in[j][268]) begin
         if (valid_lines < case_rows &&
-            expected_row(lane_in[j][255:0], lane_in[j][265:256]) !== lane_out[valid_lines]) begin
+            expected_row(lane_in[j][IN_BITS-1:0], lane_in[j][265:256]) !== lane_out[valid_lines]) begin
           fail($sformatf("lane_out.hex row %0d differs from the reference interpolator", valid_lines));
         end
         valid_lines = valid_lines + 1;
@@ -274,12 +274,12 @@ module skeq_lane_tb;
     #(DRIVE_NS);
     if (streaming) begin
       presented_line = line_pointer;
-      in_data = lane_in[line_pointer][255:0];
+      in_data = lane_in[line_pointer][IN_BITS-1:0];
       delay = lane_in[line_pointer][265:256];
       in_valid = lane_in[line_pointer][268];
     end else begin
       presented_line = -1;
-      in_data = {8{random_word()}};
+      in_data = {(IN_BITS / 32){random_word()}};
       delay = 10'(random_word());
       in_valid = 1'b0;
     end
@@ -320,12 +320,12 @@ module skeq_lane_tb;
               fail($sformatf("line %0d: out_data %h, lane_out.hex row %0d %h", line, out_data, line_rank[line],
                              lane_out[line_rank[line]]));
             end
-            if (out_data !== expected_row(lane_in[line][255:0], lane_in[line][265:256])) begin
+            if (out_data !== expected_row(lane_in[line][IN_BITS-1:0], lane_in[line][265:256])) begin
               fail($sformatf("line %0d: out_data %h differs from the reference", line, out_data));
             end
           end
         end else if (out_valid === 1'b0) begin
-          if (line_valid && !(line_time >= reset_from - 12.0 * rb_period_ns && line_time <= reset_settle)) begin
+          if (line_valid && !(line_time >= reset_from - (LANE_LATENCY + 4) * rb_period_ns && line_time <= reset_settle)) begin
             fail($sformatf("no valid output for valid line %0d", line));
           end
         end else begin

@@ -394,7 +394,7 @@ module skeq_tb;
   endtask
 
   // ==========================================================================
-  // Quiet windows: out_valid must be low within 12 cycles of these
+  // Quiet windows: out_valid must be low within BLOCKED_CYCLES cycles of these
   // ==========================================================================
   localparam int QUIET_SLOTS = 16;
   localparam real NEVER = 1.0e30;
@@ -454,14 +454,12 @@ module skeq_tb;
 
   function automatic logic [639:0] expected_row(input logic [511:0] history, input logic [511:0] current,
                                                 input logic [79:0] delays);
-    logic [1023:0] window;
+    logic [1023:0] stream;
     logic [639:0]  row;
 
-    window = {current, history};
+    stream = {current, history};
     for (int k = 0; k < 64; k++) begin
-      row[10 * k +: 10] = farrow_sample(window[8 * (55 + k) +: 8], window[8 * (56 + k) +: 8],
-                                        window[8 * (57 + k) +: 8], window[8 * (58 + k) +: 8],
-                                        delays[10 * (k % 8) +: 10]);
+      row[10 * k +: 10] = farrow_sample(stream[8 * (55 + k) +: WINDOW_BITS], delays[10 * (k % 8) +: 10]);
     end
     return row;
   endfunction
@@ -537,9 +535,10 @@ module skeq_tb;
                                                   est_step);
       end
       est_delay_register = next_delays;
-      // The delay registers change in the next cycle and reach rows 10 cycles later
+      // The delay registers change in the next cycle, as edge 1 of the first row
+      // computed with them, and that row reaches the output register at OUTPUT_EDGE
       pending_delays = next_delays;
-      pending_edge = edge_number + 11;
+      pending_edge = edge_number + OUTPUT_EDGE;
       pending_valid = 1'b1;
     end
     est_shot = 1'b0;
@@ -601,15 +600,15 @@ module skeq_tb;
     int           latency;
 
     t = edge_count;
-    if (checking && t > 12) begin
+    if (checking && t > BLOCKED_CYCLES) begin
       if (pending_valid && t >= pending_edge) begin
         ref_delays = pending_delays;
         pending_valid = 1'b0;
       end
-      current_slot = ring_index(t - 11);
-      history_slot = ring_index(t - 12);
+      current_slot = ring_index(t - OUTPUT_EDGE);
+      history_slot = ring_index(t - OUTPUT_EDGE - 1);
       inputs_valid = ring_valid[current_slot] && ring_valid[history_slot];
-      quiet = quiet_overlaps(ring_time[current_slot], ring_time[ring_index(t)]);
+      quiet = quiet_overlaps(ring_time[ring_index(t - BLOCKED_CYCLES + 1)], ring_time[ring_index(t)]);
       if ($realtime > rst_n_fall_ns + 0.1 && out_valid !== 1'b0) begin
         fail("out_valid high while rst_n is asserted");
       end
@@ -617,10 +616,12 @@ module skeq_tb;
       if (out_valid === 1'b1) begin
         valid_rows = valid_rows + 1;
         if (quiet) begin
-          fail("out_valid high within 12 cycles of the hold, a disabled lane or a rate-domain reset");
+          fail($sformatf("out_valid high within %0d cycles of the hold, a disabled lane or a rate-domain reset",
+                         BLOCKED_CYCLES));
         end
         if (!inputs_valid) begin
-          fail("out_valid high without valid input rows registered 12 and 11 cycles before");
+          fail($sformatf("out_valid high without valid input rows registered %0d and %0d cycles before",
+                         OUTPUT_EDGE + 1, OUTPUT_EDGE));
         end else begin
           expected = expected_row(ring_data[history_slot], ring_data[current_slot], ref_delays);
           checked_rows = checked_rows + 1;
@@ -1796,13 +1797,32 @@ module skeq_tb;
   // ==========================================================================
   // Run: lane enable off and on under traffic, estimator blocks and SHOT
   // ==========================================================================
+  function automatic logic [79:0] lane_slots(input logic [639:0] row, input int lane);
+    logic [79:0] slots;
+
+    for (int m = 0; m < 8; m++) begin
+      slots[10 * m +: 10] = row[10 * (8 * m + lane) +: 10];
+    end
+    return slots;
+  endfunction
+
+  // A cleared LANE_EN bit stops the lane's root clock, so its slots of out_data hold
   task automatic disable_lane_for(input int lane, input int cycles);
+    logic [79:0] held;
 
     settle_until = NEVER;
     est_abandon();
     reg_write(ADDR_LANE_EN, 32'hFF & ~(32'h1 << lane));
     lane_window = open_quiet(apb_end_ns);
-    wait_cycles(cycles);
+    wait_cycles(2);
+    held = lane_slots(out_data, lane);
+    for (int i = 2; i < cycles; i++) begin
+      wait_cycles(1);
+      if (lane_slots(out_data, lane) !== held) begin
+        fail($sformatf("slots of lane %0d in out_data changed while its LANE_EN bit was 0", lane));
+        held = lane_slots(out_data, lane);
+      end
+    end
     quiet_to[lane_window] = $realtime;
     reg_write(ADDR_LANE_EN, 32'hFF);
     settle_until = apb_end_ns + rb_period_ns;
@@ -1958,13 +1978,14 @@ module skeq_tb;
       offset = (tries == 1) ? 1 : ((tries == 2) ? -1 : 0);
       tries = tries + 1;
 
-      // Gap of g rows from edge n + 2: capture restarts at n + g + 14 and the block
-      // reaches cycle 4,351 at n + g + 4365. Edge n + 1 is already driven at a sample.
+      // Gap of g rows from edge n + 2: capture restarts at n + g + 3 + OUTPUT_EDGE and
+      // the block reaches cycle 4,351 at n + g + 4354 + OUTPUT_EDGE. Edge n + 1 is
+      // already driven at a sample.
       do begin
         wait_cycles(1);
       end while (!(est_phase == EST_CAPTURE && est_count >= 1 && est_count < 100));
       for (int g = 1; g <= 10; g++) begin
-        target = edge_count + g + 4365 + offset - latency;
+        target = edge_count + g + 4354 + OUTPUT_EDGE + offset - latency;
         if (((target - residue) % 10 + 10) % 10 == 0) begin
           gap_rows = g;
           break;

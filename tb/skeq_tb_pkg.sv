@@ -4,47 +4,75 @@
 
 package skeq_tb_pkg;
 
+  // ==========================================================================
+  // Interpolator order and pipeline
+  // ==========================================================================
+  // The benches set no parameter of the design, so FARROW_ORDER must equal the
+  // default of skeq and skeq_lane. Edges count from the ADC input register.
+  localparam int FARROW_ORDER   = 2;
+  localparam int TAPS           = FARROW_ORDER + 1;
+  localparam int WINDOW_BITS    = 8 * TAPS;
+  localparam int LANE_LAST_EDGE = 2 * FARROW_ORDER + 4;
+  localparam int OUTPUT_EDGE    = LANE_LAST_EDGE + 1;
+  localparam int BLOCKED_CYCLES = 12;
+
   int arithmetic_errors = 0;
 
-  // Cubic Farrow interpolator, bit-exact
-  function automatic logic [9:0] farrow_sample(input logic [7:0] a_bits, input logic [7:0] b_bits,
-                                               input logic [7:0] c_bits, input logic [7:0] d_bits,
-                                               input logic [9:0] mu_bits);
-    int a;
-    int b;
-    int c;
-    int d;
-    int mu;
-    int k3;
-    int k2;
-    int k1;
-    int k0;
-    int v2;
-    int v1;
-    int v0;
-    int t;
+  // Farrow interpolator of FARROW_ORDER on one window, bit-exact
+  function automatic logic [9:0] farrow_sample(input logic [WINDOW_BITS-1:0] window, input logic [9:0] mu_bits);
+    logic [31:0] samples;
+    int          a;
+    int          b;
+    int          c;
+    int          d;
+    int          mu;
+    int          k3;
+    int          k2;
+    int          k1;
+    int          k0;
+    int          v2;
+    int          v1;
+    int          v0;
+    int          t;
 
-    a = int'(signed'(a_bits));
-    b = int'(signed'(b_bits));
-    c = int'(signed'(c_bits));
-    d = int'(signed'(d_bits));
+    samples = 32'(window);
+    a = int'(signed'(samples[7:0]));
+    b = int'(signed'(samples[15:8]));
+    c = int'(signed'(samples[23:16]));
+    d = int'(signed'(samples[31:24]));
     mu = int'(signed'(mu_bits));
 
-    k3 = -a + 3 * b - 3 * c + d;
-    k2 = 3 * a - 6 * b + 3 * c;
-    k1 = -2 * a - 3 * b + 6 * c - d;
-    k0 = 6 * b;
+    if (FARROW_ORDER == 2) begin
+      k2 = a + c - 2 * b;
+      k1 = c - a;
+      k0 = 2 * b;
 
-    v2 = ((k3 * mu) >>> 10) + k2;
-    v1 = ((v2 * mu) >>> 10) + k1;
-    v0 = ((v1 * mu) >>> 10) + k0;
-    t = (v0 * 683 + 512) >>> 10;
+      v1 = ((k2 * mu) >>> 10) + k1;
+      v0 = ((v1 * mu) >>> 10) + k0;
+      t = 2 * v0;
 
-    // Every step must fit in 13 bits
-    if (v2 < -4096 || v2 > 4095 || v1 < -4096 || v1 > 4095 || v0 < -4096 || v0 > 4095 ||
-        t < -4096 || t > 4095) begin
-      arithmetic_errors = arithmetic_errors + 1;
-      $display("ERROR Farrow step outside 13 bits: a %0d b %0d c %0d d %0d mu %0d", a, b, c, d, mu);
+      // Every step must fit in 11 bits
+      if (v1 < -1024 || v1 > 1023 || v0 < -1024 || v0 > 1023) begin
+        arithmetic_errors = arithmetic_errors + 1;
+        $display("ERROR Farrow step outside 11 bits: a %0d b %0d c %0d mu %0d", a, b, c, mu);
+      end
+    end else begin
+      k3 = -a + 3 * b - 3 * c + d;
+      k2 = 3 * a - 6 * b + 3 * c;
+      k1 = -2 * a - 3 * b + 6 * c - d;
+      k0 = 6 * b;
+
+      v2 = ((k3 * mu) >>> 10) + k2;
+      v1 = ((v2 * mu) >>> 10) + k1;
+      v0 = ((v1 * mu) >>> 10) + k0;
+      t = (v0 * 683 + 512) >>> 10;
+
+      // Every step must fit in 13 bits
+      if (v2 < -4096 || v2 > 4095 || v1 < -4096 || v1 > 4095 || v0 < -4096 || v0 > 4095 ||
+          t < -4096 || t > 4095) begin
+        arithmetic_errors = arithmetic_errors + 1;
+        $display("ERROR Farrow step outside 13 bits: a %0d b %0d c %0d d %0d mu %0d", a, b, c, d, mu);
+      end
     end
 
     if (t > 511) begin

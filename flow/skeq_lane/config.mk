@@ -63,7 +63,9 @@ export ABC_CLOCK_PERIOD_IN_PS      = 1000
 # the synthesized netlist, and the clock tree and hold repair add about a
 # point, so the netlist fills 61% of the core for 62% when the tree is built.
 export CORE_UTILIZATION         = 61
-export CORE_ASPECT_RATIO        = 0.6667
+# The core is a little flatter than 2 : 3, so that the die with its margins
+# comes out at 1.5 : 1.
+export CORE_ASPECT_RATIO        = 0.66
 export CORE_MARGIN              = 1.08
 export PLACE_SITE               = asap7sc7p5t
 export FOOTPRINT_TCL            = flow/skeq_lane/floorplan.tcl

@@ -18,12 +18,14 @@ proc bus_bits { name first count } {
 # -----------------------------------------------------------------------------
 # Port order, west to east
 # -----------------------------------------------------------------------------
-# Each output slot m has its four-sample window and its output sample side by
-# side, under Farrow unit m. The shared inputs, the clock root's ports and
-# scan sit between slots 3 and 4, with the clocks at the centre of the edge.
+# Each output slot m has its window and its output sample side by side,
+# under Farrow unit m. The window holds one byte a tap, so its width follows
+# the Farrow order. The shared inputs, the clock root's ports and scan sit
+# between slots 3 and 4, with the clocks at the centre of the edge.
+set window_bits [expr { [llength [get_ports in_data*]] / 8 }]
 set slot_ports {}
 for { set slot 0 } { $slot < 8 } { incr slot } {
-  lappend slot_ports [concat [bus_bits in_data [expr { 32 * $slot }] 32] \
+  lappend slot_ports [concat [bus_bits in_data [expr { $window_bits * $slot }] $window_bits] \
     [bus_bits out_data [expr { 10 * $slot }] 10]]
 }
 
