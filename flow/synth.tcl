@@ -21,6 +21,16 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   }
 }
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
+
+# Register arrays
+# The slang frontend reads every unpacked array as a memory. Its words are
+# mapped to one register per element here, as the RTL names them, because
+# the memory passes in synth merge words that are written together and name
+# the flops after the merged word (acc_register[1] would hold lanes 4 to 7).
+yosys proc
+memory_collect
+memory_map
+
 synth -top $top -flatten -run :fine {*}$synth_args
 synth -top $top -flatten -run fine: {*}$synth_args
 
