@@ -82,3 +82,4 @@ ci: model-test own-check-tests bench-lane-mutants bench-top-mutants \
 include flow/flow.mk
 include flow/skeq.mk
 include scripts/own.mk
+include flow/handoff.mk
