@@ -75,7 +75,7 @@ signoff: signoff-build
 # -----------------------------------------------------------------------------
 # The lane goes through placement with its checks and their failing inputs,
 # then the top is synthesized against the placed lane's views.
-ci: model-test own-check-tests bench-lane-mutants bench-top-mutants \
+ci: model-test own-check-tests bench-lane-mutants bench-top-mutants bench-lane-order3 bench-lane-order3-fails \
     lane-place lane-check-floorplan-fails lane-check-stage-fails early-lane \
     lane-views early-top
 
@@ -83,3 +83,4 @@ include flow/flow.mk
 include flow/skeq.mk
 include scripts/own.mk
 include flow/handoff.mk
+include scripts/bench_order3.mk

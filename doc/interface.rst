@@ -135,24 +135,33 @@ occupies bits [24m + 23 : 24m] at order 2.
 Every lane runs eight identical second-order interpolators, one per output
 slot. With a = x[n-1], b = x[n], c = x[n+1] (8-bit signed) and mu the lane's
 ``delay`` (10-bit signed, -512 to +511), the arithmetic below is exact.
-``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity, so
+adding 512 before it rounds a product to the nearest multiple of 1024, with
+halves rounded up.
 
 =======  ==================================================  ===========
 Step     Value                                               Width
 =======  ==================================================  ===========
-coeff    k2 = a - 2b + c                                     11 signed
-coeff    k1 = c - a                                          11 signed
-coeff    k0 = 2b                                             11 signed
-Horner   v1 = ((k2 * mu) >>> 10) + k1                        11 signed
-Horner   v0 = ((v1 * mu) >>> 10) + k0                        11 signed
-scale    t  = 2 v0                                           12 signed
-output   y  = t saturated to -512 .. +511                    10 signed
+coeff    k2 = 2(a + c) - 4b                                  11 signed
+coeff    k1 = 2(c - a)                                       11 signed
+coeff    k0 = 4b                                             11 signed
+Horner   v1 = ((k2 * mu + 512) >>> 10) + k1                  11 signed
+Horner   v0 = ((v1 * mu + 512) >>> 10) + k0                  11 signed
+output   y  = v0 saturated to -512 .. +511                   10 signed
 =======  ==================================================  ===========
 
-The coefficients are twice the Lagrange combinations for the points -1, 0
-and 1, so v0 is about twice the sample at n + mu/1024, and the scale step
-doubles it again. With mu = 0 the output is exactly 4b. No step leaves its
-width for any input.
+The coefficients are four times the Lagrange combinations for the points
+-1, 0 and 1, so v0 is about four times the sample at n + mu/1024, which is
+the output scale. With mu = 0 the output is exactly 4b. The products with the
+rounding constant are 21 bits signed. No step leaves its width for any
+input, because k2 stays within +-1,020, v1 within +-765 and v0 within -639
+to +636.
+
+Inside the output range, y differs from the exact quadratic
+4 (b + (c - a) t / 2 + (a - 2b + c) t^2 / 2), with t = mu/1024, by at most
+3/4 of an output step. The mean difference over random windows is below
+0.01 step, and at any one delay it is at most 1/4 step (at mu = -512,
+where the second product is always a whole or half step before rounding).
 
 With ``FARROW_ORDER`` = 3 each interpolator is cubic. It also takes d =
 x[n+2] (8-bit signed) and computes the steps below exactly.
@@ -272,8 +281,19 @@ time, for each lane p = 1 to 7, with D = acc[p] - acc[0]:
 - D = 0: no change
 
 A positive delay moves a lane's output toward x[n+1]. A sub-ADC that samples
-t samples late makes its lane's accumulator rise above lane 0's, and the loop
-settles near delay[p] = delay[0] - 1024 (t[p] - t[0]).
+t samples late makes its lane's accumulator rise above lane 0's. For a
+signal far below the Nyquist frequency the loop settles near
+delay[p] = delay[0] - 1024 (t[p] - t[0]). The second-order interpolator
+delays higher frequencies by less than mu/1024, so on wider signals the loop
+settles at larger delays, by a factor of about 1.3 for noise up to half the
+Nyquist frequency and about 2 for noise up to 0.9 of it.
+
+The correctable skew therefore depends on the band. With delay[0] = 0, the
+loop settled to a residual of 0.02 sample rms or less for sub-ADC skews up
+to +-0.2 sample against lane 0 with noise up to half the Nyquist frequency,
+and up to +-0.1 sample with noise up to 0.9 of it (runs d3 and d4 in
+"Estimator convergence in the model", section 4). The delay range itself
+reaches +-0.39 sample and +-0.20 sample of timing offset in these two bands.
 
 The delays change only while ``CTRL.ADAPT`` is 1. Lane 0 is the reference
 and its delay never changes by an update. The accumulators are copied to the

@@ -13,6 +13,7 @@ import skeq_model as model
 SAMPLE_PS = 15.625
 FFT_LENGTH = 32768
 SKEWS = (0.0, 0.05, -0.08, 0.03, 0.10, -0.04, 0.06, -0.10)
+LARGE_SKEWS = (0.0, 0.30, -0.30, 0.10, 0.20, -0.15, 0.25, -0.25)
 RMS = 32.0
 DIFFERENTIATOR_TAPS = 32
 HILBERT_TAPS = 15
@@ -214,7 +215,18 @@ RUNS = {
     "c1": ("central_hilbert", 0.5, 4, 300),
     "c2": ("central_hilbert", 0.9, 4, 300),
     "c3": ("long_hilbert", 0.5, 4, 300),
+    "d1": ("specified", 0.9, 4, 300),
+    "d2": ("specified", 0.5, 4, 300),
+    "d3": ("specified", 0.9, 4, 300),
+    "d4": ("specified", 0.5, 4, 300),
 }
+RUN_SKEWS = {
+    "d1": LARGE_SKEWS,
+    "d2": LARGE_SKEWS,
+    "d3": tuple(skew / 3 for skew in LARGE_SKEWS),
+    "d4": tuple(skew * 2 / 3 for skew in LARGE_SKEWS),
+}
+REACH_DELAYS = (-512, -256, 256, 511)
 SETTLED = 0.02
 
 GAIN_DETECTORS = ("specified", "long", "central_hilbert", "long_hilbert")
@@ -273,11 +285,34 @@ def report_sign(blocks, seed, order):
     print_table(header, rows)
 
 
+def report_reach(blocks, seed, order):
+    """Measured delay of one lane with a fixed DELAY against lane 0 at 0."""
+    header = ["band"] + [f"DELAY {delay:+d}" for delay in REACH_DELAYS]
+    rows = []
+    for band in (0.5, 0.9):
+        rng = np.random.default_rng(seed)
+        delays = np.zeros(model.LANES, dtype=np.int64)
+        delays[1:1 + len(REACH_DELAYS)] = REACH_DELAYS
+        measured = np.zeros(model.LANES)
+        for _ in range(blocks):
+            input_rows, ideal, slope = skewed_noise(rng, 257, band,
+                                                    np.zeros(model.LANES),
+                                                    reference=True)
+            _, out = model.block_accumulators(input_rows, delays, delays, order)
+            measured += measured_skew(out, ideal, slope, 0) / blocks
+        rows.append([f"{band:.1f}"]
+                    + [f"{value:+.4f}" for value in measured[1:1 + len(REACH_DELAYS)]])
+    print(f"Measured delay (sample) of a lane against lane 0, Farrow order {order}")
+    print()
+    print_table(header, rows)
+
+
 def report_run(key, blocks, seed, tail, trace, order):
     name, band, step, default_blocks = RUNS[key]
+    skews = RUN_SKEWS.get(key, SKEWS)
     blocks = blocks or default_blocks
     formula, measured, delays = closed_loop(name, band, step, blocks, seed,
-                                            order=order)
+                                            skews=skews, order=order)
 
     print(f"Run {key}: detector {name}, band {band} of Nyquist, STEP {step}, "
           f"{blocks} blocks, seed {seed}, Farrow order {order}")
@@ -288,7 +323,7 @@ def report_run(key, blocks, seed, tail, trace, order):
     after_measured = measured[-tail:].mean(axis=0)
     rows = []
     for lane in range(model.LANES):
-        rows.append([lane, f"{SKEWS[lane]:+.3f}", f"{delays[lane]:+d}",
+        rows.append([lane, f"{skews[lane]:+.3f}", f"{delays[lane]:+d}",
                      f"{formula[0, lane]:+.4f}",
                      f"{formula[0, lane] * SAMPLE_PS:+.3f}",
                      f"{after[lane]:+.4f}", f"{after[lane] * SAMPLE_PS:+.3f}",
@@ -340,6 +375,8 @@ def main():
     parser.add_argument("--gain-blocks", type=int, default=8)
     parser.add_argument("--sign", action="store_true",
                         help="also measure the skew with delays set from the skews")
+    parser.add_argument("--reach", action="store_true",
+                        help="also measure the delay that fixed DELAY values apply")
     parser.add_argument("--trace", help="folder for per-block residual CSV files")
     parser.add_argument("--order", type=int, choices=(2, 3),
                         default=model.FARROW_ORDER,
@@ -353,6 +390,8 @@ def main():
         report_gains(arguments.gain_blocks, arguments.seed, arguments.order)
     if arguments.sign:
         report_sign(arguments.gain_blocks, arguments.seed, arguments.order)
+    if arguments.reach:
+        report_reach(arguments.gain_blocks, arguments.seed, arguments.order)
     for key in arguments.runs:
         report_run(key, arguments.blocks, arguments.seed, arguments.tail,
                    arguments.trace, arguments.order)

@@ -60,13 +60,14 @@ def control_words(run, adapt, step, updates):
 # Cycle-based run of the top
 # -----------------------------------------------------------------------------
 
-def run_top(rows, valids, delays, run=False, adapt=False, step=1, updates=0):
+def run_top(rows, valids, delays, run=False, adapt=False, step=1, updates=0,
+            order=None):
     """Presents one line per cycle, then idles with adc_valid low.
 
     Idling continues until the pipeline has drained and the given number
     of updates has completed.
     """
-    top = model.Top(delays, run=run, adapt=adapt, step=step)
+    top = model.Top(delays, run=run, adapt=adapt, step=step, order=order)
     outputs = []
     acc_list = []
     delay_list = []
@@ -83,7 +84,7 @@ def run_top(rows, valids, delays, run=False, adapt=False, step=1, updates=0):
     for row, valid in zip(rows, valids):
         step_once(row, valid)
     for drain in range(DRAIN_LIMIT):
-        if drain > model.LANE_PIPELINE + 2 and top.updates >= updates:
+        if drain > model.lane_pipeline(order) + 2 and top.updates >= updates:
             break
         step_once(idle, False)
     if top.updates != updates:
@@ -95,7 +96,7 @@ def run_top(rows, valids, delays, run=False, adapt=False, step=1, updates=0):
 # Cases
 # -----------------------------------------------------------------------------
 
-def farrow_a(root):
+def farrow_a(root, order=None):
     rng = np.random.default_rng(101)
     rows = rng.integers(-128, 128, (300, model.ROW_SAMPLES))
     rows[100] = 127
@@ -106,7 +107,7 @@ def farrow_a(root):
     delays = rng.integers(-512, 512, model.LANES)
     delays[3] = -512
     delays[6] = 511
-    outputs, _, _ = run_top(rows, valids, delays)
+    outputs, _, _ = run_top(rows, valids, delays, order=order)
     write_top_case(os.path.join(root, "farrow_a"), rows, valids, delays,
                    control_words(False, False, 1, 0), outputs)
     return f"{rows.shape[0]} input rows, {len(outputs)} output rows"
@@ -124,7 +125,7 @@ def gap_pattern(rng):
     return np.array(valids)
 
 
-def gaps(root):
+def gaps(root, order=None):
     rng = np.random.default_rng(102)
     valids = gap_pattern(rng)
     rows = convergence.skewed_noise(rng, valids.size, 0.5, convergence.SKEWS)
@@ -132,7 +133,8 @@ def gaps(root):
     rows[~valids] = idle[~valids]
     delays = rng.integers(-300, 300, model.LANES)
     outputs, acc_list, delay_list = run_top(rows, valids, delays, run=True,
-                                            adapt=False, step=1, updates=1)
+                                            adapt=False, step=1, updates=1,
+                                            order=order)
     write_top_case(os.path.join(root, "gaps"), rows, valids, delays,
                    control_words(True, False, 1, 1), outputs, acc_list,
                    delay_list)
@@ -153,7 +155,7 @@ def clipped_rows(rng, skews):
     return rows
 
 
-def clipped(root):
+def clipped(root, order=None):
     rng = np.random.default_rng(103)
     step = 4
 
@@ -167,7 +169,8 @@ def clipped(root):
     valids = np.ones(rows.shape[0], dtype=bool)
 
     outputs, acc_list, delay_list = run_top(rows, valids, delays, run=True,
-                                            adapt=True, step=step, updates=1)
+                                            adapt=True, step=step, updates=1,
+                                            order=order)
     if delay_list[0][3] != -512 or delay_list[0][4] != 511:
         raise RuntimeError("clipped case does not reach the delay limits")
 
@@ -185,7 +188,7 @@ def clipped(root):
             f"{saturated} captured samples saturated, 1 update")
 
 
-def estimator(root):
+def estimator(root, order=None):
     rng = np.random.default_rng(104)
     count = 2 * model.BLOCK_CYCLES + 96
     rows = convergence.skewed_noise(rng, count, 0.5, convergence.SKEWS)
@@ -193,7 +196,8 @@ def estimator(root):
     delays = np.array([17, -40, 66, -23, -90, 35, -52, 88])
     step = 4
     outputs, acc_list, delay_list = run_top(rows, valids, delays, run=True,
-                                            adapt=True, step=step, updates=2)
+                                            adapt=True, step=step, updates=2,
+                                            order=order)
     write_top_case(os.path.join(root, "estimator"), rows, valids, delays,
                    control_words(True, True, step, 2), outputs, acc_list,
                    delay_list)
@@ -207,11 +211,11 @@ EXTREME_WINDOWS = {
 }
 
 
-def lane_random(root):
+def lane_random(root, order=None):
     rng = np.random.default_rng(105)
     count = 400
-    extremes = EXTREME_WINDOWS[model.FARROW_ORDER]
-    windows = rng.integers(-128, 128, (count, 8, model.taps()))
+    extremes = EXTREME_WINDOWS[model.farrow_order(order)]
+    windows = rng.integers(-128, 128, (count, 8, model.taps(order)))
     windows[50] = 127
     windows[51] = -128
     windows[52:52 + len(extremes)] = np.array(extremes)[:, None, :]
@@ -228,7 +232,8 @@ def lane_random(root):
         word |= int(valid) << 268
         lines.append(f"{word:068x}")
         if valid:
-            outputs.append(f"{pack(model.lane_output(window, delay), 10):020x}")
+            outputs.append(
+                f"{pack(model.lane_output(window, delay, order), 10):020x}")
 
     folder = os.path.join(root, "lane_random")
     os.makedirs(folder, exist_ok=True)
@@ -250,10 +255,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=CASES_DIR,
                         help="folder to write the cases into")
+    parser.add_argument("--order", type=int, choices=(2, 3),
+                        default=model.FARROW_ORDER,
+                        help="Farrow interpolator order of the cases")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
     for name in arguments.cases:
-        summary = CASES[name](arguments.out)
+        summary = CASES[name](arguments.out, arguments.order)
         print(f"{name}: {summary}")
 
 

@@ -79,19 +79,19 @@ def quadratic(a, b, c, mu):
         check_width(value, 8, name)
     check_width(mu, 10, "mu")
 
-    k2 = a + c - 2 * b
-    k1 = c - a
-    k0 = 2 * b
+    k2 = 2 * (a + c) - 4 * b
+    k1 = 2 * (c - a)
+    k0 = 4 * b
 
-    v1 = ((k2 * mu) >> 10) + k1
-    v0 = ((v1 * mu) >> 10) + k0
-    t = 2 * v0
+    v1 = ((k2 * mu + 512) >> 10) + k1
+    v0 = ((v1 * mu + 512) >> 10) + k0
 
     for name, value in (("k2", k2), ("k1", k1), ("k0", k0), ("v1", v1),
                         ("v0", v0)):
         check_width(value, 11, name)
-    check_width(t, 12, "t")
-    return np.clip(t, -512, 511)
+    for name, value in (("k2 * mu", k2 * mu + 512), ("v1 * mu", v1 * mu + 512)):
+        check_width(value, 21, name)
+    return np.clip(v0, -512, 511)
 
 
 def cubic(a, b, c, d, mu):

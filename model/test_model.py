@@ -70,9 +70,8 @@ def test_constant_window_gives_four_times_sample_for_every_mu(order):
     assert np.array_equal(y, np.broadcast_to(4 * b[..., 0], y.shape))
 
 
-@pytest.mark.parametrize("order, steps", [(2, 3), (3, 2)])
+@pytest.mark.parametrize("order, steps", [(2, 1), (3, 2)])
 def test_output_within_steps_of_lagrange(order, steps):
-    # the quadratic has one product less but doubles its last floor error
     rng = np.random.default_rng(2)
     windows = rng.integers(-128, 128, (200000, order + 1))
     mu = rng.integers(-512, 512, 200000)
@@ -106,15 +105,65 @@ def test_symmetric_windows_cubic():
 
 def test_symmetric_windows_quadratic():
     # a window symmetric about n gives an even output in mu, and its
-    # negation the negated output, within the floor rounding of both
+    # negation the negated output, within the rounding of both products
     mu = np.arange(-511, 512)
     for a, b in ((100, 127), (-40, 90), (0, -100), (-127, 127)):
         y = model.quadratic(a, b, a, mu)
         exact = np.clip(4 * lagrange([a, b, a], mu), -512, 511)
-        assert np.abs(y - exact).max() <= 3
-        assert np.abs(y - y[::-1]).max() <= 3
+        assert np.abs(y - exact).max() <= 1
+        assert np.abs(y - y[::-1]).max() <= 1
         negated = model.quadratic(-a, -b, -a, mu)
-        assert np.abs(y + negated).max() <= 6
+        assert np.abs(y + negated).max() <= 1
+
+
+# Quadratic error against the exact polynomial, in output steps. The two
+# rounded products add errors e1 * mu/1024 and e0 with |e1|, |e0| <= 1/2
+# and |mu/1024| <= 1/2, so no output inside the range is off by more than
+# 3/4. A product whose residue is uniform over k multiples of 1024/k is
+# biased by 1/(2k) by the rounding half up, so the mean error at one delay
+# is at most 1/4 (mu = -512), and over all delays near 0.
+QUADRATIC_MAX_ERROR = 0.75
+QUADRATIC_MEAN_ERROR = 0.1
+QUADRATIC_DELAY_BIAS = 0.3
+
+
+def quadratic_exact(a, b, c, mu):
+    t = np.asarray(mu) / 1024.0
+    return 4 * (b + t * (c - a) / 2 + t ** 2 * (a - 2 * b + c) / 2)
+
+
+def test_quadratic_error_against_exact_polynomial():
+    rng = np.random.default_rng(12)
+    a, b, c = rng.integers(-128, 128, (3, 500000))
+    mu = rng.integers(-512, 512, 500000)
+    exact = quadratic_exact(a, b, c, mu)
+    inside = (exact >= -512) & (exact <= 511)
+    error = model.quadratic(a, b, c, mu)[inside] - exact[inside]
+    assert inside.mean() > 0.9
+    assert abs(error.mean()) <= QUADRATIC_MEAN_ERROR
+    assert np.abs(error).max() <= QUADRATIC_MAX_ERROR
+
+
+def test_quadratic_bias_of_every_delay():
+    # a lane-dependent mean offset makes interleaving spurs
+    rng = np.random.default_rng(13)
+    a, b, c = (v[:, None] for v in rng.integers(-128, 128, (3, 4000)))
+    mu = np.arange(-512, 512)[None, :]
+    exact = quadratic_exact(a, b, c, mu)
+    inside = (exact >= -512) & (exact <= 511)
+    error = np.where(inside, model.quadratic(a, b, c, mu) - exact, 0.0)
+    bias = error.sum(axis=0) / inside.sum(axis=0)
+    assert np.abs(bias).max() <= QUADRATIC_DELAY_BIAS
+
+
+def test_quadratic_odd_outputs_away_from_saturation():
+    rng = np.random.default_rng(14)
+    a, b, c = rng.integers(-128, 128, (3, 100000))
+    mu = rng.integers(-512, 512, 100000)
+    y = model.quadratic(a, b, c, mu)
+    inside = (y > -500) & (y < 500) & (mu != 0)
+    odd = (y[inside] % 2 == 1).mean()
+    assert 0.45 <= odd <= 0.55
 
 
 def test_intermediates_fit_thirteen_bits_cubic():
@@ -147,16 +196,19 @@ def test_output_saturates_to_ten_bits_quadratic():
     assert model.quadratic(-128, -128, 127, -256) == -512
     assert model.quadratic(-128, 127, 127, 0) == 508
     assert model.quadratic(127, -128, 127, 0) == -512
-    assert model.quadratic(-128, 127, -128, 511) == 252
+    assert model.quadratic(-128, 127, -128, 511) == 254
 
 
 def test_quadratic_horner_steps():
-    # k2 = -27, k1 = 27, k0 = 254: v1 = -2 + 27, v0 = 1 + 254, t = 510
-    assert model.quadratic(100, 127, 127, 51) == 510
-    # k1 = +-2 at mu = -1: v0 is floor(-2/1024) = -1 or floor(2/1024) = 0
-    assert model.quadratic(-1, 0, 1, -1) == -2
+    # k2 = -54, k1 = 54, k0 = 508: v1 = -3 + 54, v0 = 3 + 508
+    assert model.quadratic(100, 127, 127, 51) == 511
+    # k1 = +-4 at mu = -1: both products round to 0
+    assert model.quadratic(-1, 0, 1, -1) == 0
     assert model.quadratic(1, 0, -1, -1) == 0
-    # k2 = 1, k1 = -1 at mu = -512: v1 = floor(-1/2) - 1 = -2, v0 = 1
+    # k1 = 4 at mu = +-128: v1 * mu is +-1/2, and halves round up
+    assert model.quadratic(-1, 0, 1, 128) == 1
+    assert model.quadratic(-1, 0, 1, -128) == 0
+    # k2 = 2, k1 = -2 at mu = -512: v1 = -1 - 2, v0 = round(3/2) = 2
     assert model.quadratic(1, 0, 0, -512) == 2
 
 
@@ -222,10 +274,10 @@ def test_capture_rounds_and_saturates():
     assert np.array_equal(model.capture(y), c)
 
 
-@pytest.mark.parametrize("order", ORDERS)
-def test_clipped_peak_captures_as_plus_127(order):
+@pytest.mark.parametrize("order, peak", [(2, 511), (3, 510)])
+def test_clipped_peak_captures_as_plus_127(order, peak):
     y = model.farrow([100, 127, 127, 100][:order + 1], 51, order)
-    assert y == 510
+    assert y == peak
     assert model.capture(y) == 127
     assert model.to_signed((y + 2) >> 2, 8) == -128
 

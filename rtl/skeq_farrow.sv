@@ -14,8 +14,10 @@ module skeq_farrow #(
   if (ORDER == 2) begin : quadratic
 
     // Register names end in the pipeline edge that loads them. The
-    // quadratic through x[n-1], x[n] and x[n+1] is scaled by 2, and each
-    // product is registered already shifted right by 10.
+    // quadratic through x[n-1], x[n] and x[n+1] is scaled by 4, the output
+    // scale. Each product is registered already shifted right by 10, with
+    // its bit 9 beside it, and the following add takes that bit as its
+    // carry in, which rounds the product half up without a constant adder.
 
     logic signed [10:0] a;
     logic signed [10:0] b;
@@ -27,6 +29,7 @@ module skeq_farrow #(
     logic signed  [9:0] mu_3;
 
     logic signed [10:0] k2_mu_4;
+    logic               k2_round_4;
     logic signed [10:0] k1_4;
     logic signed [10:0] k0_4;
     logic signed  [9:0] mu_4;
@@ -36,13 +39,13 @@ module skeq_farrow #(
     logic signed  [9:0] mu_5;
 
     logic signed [10:0] v1_mu_6;
+    logic               v1_round_6;
     logic signed [10:0] k0_6;
 
     logic signed [10:0] v0_7;
 
     logic signed [20:0] k2_product;
     logic signed [20:0] v1_product;
-    logic signed [11:0] t;
 
     // Window samples x[n-1] to x[n+1]
     assign a = {{3{window[7]}}, window[7:0]};
@@ -52,9 +55,9 @@ module skeq_farrow #(
     // Edge 3: coefficients. Every unit keeps its own copy of mu, so the
     // multiplier select lines stay inside the unit.
     always_ff @(posedge clk) begin
-      k2_3 <= a + c - 11'sd2 * b;
-      k1_3 <= c - a;
-      k0_3 <= 11'sd2 * b;
+      k2_3 <= 11'sd2 * (a + c) - 11'sd4 * b;
+      k1_3 <= 11'sd2 * (c - a);
+      k0_3 <= 11'sd4 * b;
       mu_3 <= mu;
     end
 
@@ -62,15 +65,16 @@ module skeq_farrow #(
     assign k2_product = k2_3 * mu_3;
 
     always_ff @(posedge clk) begin
-      k2_mu_4 <= k2_product[20:10];
-      k1_4    <= k1_3;
-      k0_4    <= k0_3;
-      mu_4    <= mu_3;
+      k2_mu_4    <= k2_product[20:10];
+      k2_round_4 <= k2_product[9];
+      k1_4       <= k1_3;
+      k0_4       <= k0_3;
+      mu_4       <= mu_3;
     end
 
     // Edge 5: v1
     always_ff @(posedge clk) begin
-      v1_5 <= k2_mu_4 + k1_4;
+      v1_5 <= k2_mu_4 + k1_4 + {10'd0, k2_round_4};
       k0_5 <= k0_4;
       mu_5 <= mu_4;
     end
@@ -79,22 +83,21 @@ module skeq_farrow #(
     assign v1_product = v1_5 * mu_5;
 
     always_ff @(posedge clk) begin
-      v1_mu_6 <= v1_product[20:10];
-      k0_6    <= k0_5;
+      v1_mu_6    <= v1_product[20:10];
+      v1_round_6 <= v1_product[9];
+      k0_6       <= k0_5;
     end
 
     // Edge 7: v0
     always_ff @(posedge clk) begin
-      v0_7 <= v1_mu_6 + k0_6;
+      v0_7 <= v1_mu_6 + k0_6 + {10'd0, v1_round_6};
     end
 
-    // Edge 8: scale by 2 and saturate where bits 11 to 9 of t differ
-    assign t = {v0_7, 1'b0};
-
+    // Edge 8: saturate where bits 10 and 9 of v0 differ
     always_ff @(posedge clk) begin
-      if (t[11:9] == {3{t[11]}}) begin
-        y <= t[9:0];
-      end else if (t[11]) begin
+      if (v0_7[10:9] == {2{v0_7[10]}}) begin
+        y <= v0_7[9:0];
+      end else if (v0_7[10]) begin
         y <= -10'sd512;
       end else begin
         y <= 10'sd511;

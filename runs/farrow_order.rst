@@ -34,15 +34,28 @@ Order  Taps a slot     Cells      Flops  Area um2     Distance from 24,000
 2      3 (quadratic)   15,295     1,345  1,889.55     -8,705
 =====  ==============  =========  =====  ===========  ========================
 
-Order 2 is nearer the planned 24,000 cells and is adopted. Its unit has two
-Horner steps instead of three, and a three-tap window, so the lane input
-register holds 192 bits instead of 256 and the pipeline is two edges
-shorter. The throughput is unchanged at 64 samples per cycle. The order-2
+Order 2 is nearer the planned 24,000 cells and is adopted, in the rounded
+form of section 3. Its unit has two Horner steps instead of three, and a
+three-tap window, so the lane input register holds 192 bits instead of 256
+and the pipeline is two edges shorter. The throughput is unchanged at 64 samples per cycle. The order-2
 lane is still well below the plan, and the block specification's planned
 lane size follows this synthesis rather than the first estimate. No logic
 is added to reach the planned size.
 
-3 Notes
+3 Rounding
+==========
+
+The first order-2 unit worked at half the output scale with both products
+floored, so the output's least significant bit was always 0 and every lane
+with a nonzero delay carried a mean error of -0.99 output steps, an offset
+that differs between lanes. The adopted unit works at the output scale and
+rounds both products half up, the product's bit 9 entering the following
+add as its carry in. Its error against the exact quadratic is +0.002 steps
+on average, 0.30 rms and 0.75 at most (model tests). The lane then
+synthesizes to 15,855 cells and 1,971.5 um2 with the same settings. A first
+form that added the rounding constant to each product took 17,941 cells.
+
+4 Notes
 =======
 
 The cubic count equals the one of the first lane trial (*Lane trial run*),

@@ -39,13 +39,20 @@ and gave the same figures. The first command took 34 s.
    python3 model/convergence.py --order 3 --seed 2 a1 a2 a3 a4 b1 c1
 
 The adopted second-order interpolator (order 2, the model's default) was
-run with the specified detector only, with the commands below. The first
-took 16 s.
+run with the specified detector only, with the commands below. Its figures
+are those of the arithmetic at the output scale with both products rounded.
+The first command took 38 s.
 
 .. code-block:: sh
 
-   python3 model/convergence.py --order 2 --sign --gain-blocks 16 a1 a2 a3 a4
+   python3 model/convergence.py --order 2 --sign --reach --gain-blocks 16 a1 a2 a3 a4 d1 d2
    python3 model/convergence.py --order 2 --seed 2 a1 a2 a3 a4
+   python3 model/convergence.py --order 2 d3 d4
+   python3 model/convergence.py --order 2 --seed 2 d1 d2 d3 d4
+
+Runs d1 to d4 take larger skews of the pattern t = (0, +0.30, -0.30, +0.10,
++0.20, -0.15, +0.25, -0.25) sample in d1 and d2, scaled by 1/3 in d3 and by
+2/3 in d4.
 
 2 Sign convention
 =================
@@ -62,11 +69,11 @@ Band  Delays            Order 3 rms,  Order 3 max,  Order 2 rms,  Order 2 max,
                         sample        sample        sample        sample
 ====  ================  ============  ============  ============  ============
 0.5   0                 0.0706        0.0998        0.0706        0.0998
-0.5   -1024 t           0.0062        0.0124        0.0163        0.0234
-0.5   +1024 t           0.1353        0.1958        0.1237        0.1742
+0.5   -1024 t           0.0062        0.0124        0.0162        0.0231
+0.5   +1024 t           0.1353        0.1958        0.1238        0.1745
 0.9   0                 0.0703        0.0993        0.0703        0.0993
-0.9   -1024 t           0.0297        0.0455        0.0412        0.0576
-0.9   +1024 t           0.1102        0.1596        0.0986        0.1392
+0.9   -1024 t           0.0297        0.0455        0.0412        0.0575
+0.9   +1024 t           0.1102        0.1596        0.0986        0.1394
 ====  ================  ============  ============  ============  ============
 
 The update rule of 4.3 matches. A lane that samples late has
@@ -77,6 +84,21 @@ x[n+2] from the neighbouring sub-ADCs with their own skews. The
 interpolator's delay also departs from mu/1024 as the frequency rises, so at
 0.9 the delays -1024 t leave 0.030 sample rms with the cubic and 0.041 with
 the second-order interpolator, which departs already at 0.5 (0.016).
+
+The table below, from the same command at order 2, gives the timing offset
+that a fixed DELAY applies, measured on a lane against lane 0 with no skew
+and DELAY[0] = 0, over 16 blocks. It bounds the skew that the loop can
+reach in each band.
+
+====  ==========  ==========  ==========  ==========
+Band  DELAY -512  DELAY -256  DELAY +256  DELAY +511
+====  ==========  ==========  ==========  ==========
+0.5   -0.3869     -0.1934     +0.1932     +0.3853
+0.9   -0.1978     -0.1001     +0.0993     +0.1981
+====  ==========  ==========  ==========  ==========
+
+The second-order interpolator applies about 0.77 of mu/1024 at 0.5 and 0.39
+of it at 0.9.
 
 3 Open-loop gain
 ================
@@ -153,15 +175,50 @@ listed below in the same form.
 Run  Seed  Band  STEP  Blocks  First-order rms  Measured rms     Measured   Settled
                                sample (ps)      sample (ps)      max
 ===  ====  ====  ====  ======  ===============  ===============  =========  =======
-a1   1     0.5   4     300     0.0206 (0.322)   0.0077 (0.120)   0.0273     33
-a1   2     0.5   4     300     0.0204 (0.319)   0.0073 (0.114)   0.0230     50
-a2   1     0.5   1     600     0.0200 (0.313)   0.0106 (0.165)   0.0214     145
-a2   2     0.5   1     600     0.0190 (0.297)   0.0043 (0.066)   0.0097     241
-a3   1     0.9   4     300     0.0672 (1.051)   0.0160 (0.249)   0.0362     56
-a3   2     0.9   4     300     0.0699 (1.093)   0.0155 (0.243)   0.0411     72
-a4   1     0.9   1     600     0.0652 (1.019)   0.0142 (0.222)   0.0257     263
-a4   2     0.9   1     600     0.0620 (0.969)   0.0155 (0.242)   0.0263     222
+a1   1     0.5   4     300     0.0209 (0.327)   0.0079 (0.124)   0.0232     37
+a1   2     0.5   4     300     0.0210 (0.327)   0.0082 (0.128)   0.0240     50
+a2   1     0.5   1     600     0.0200 (0.313)   0.0105 (0.165)   0.0214     145
+a2   2     0.5   1     600     0.0188 (0.293)   0.0044 (0.069)   0.0113     238
+a3   1     0.9   4     300     0.0666 (1.041)   0.0156 (0.243)   0.0326     56
+a3   2     0.9   4     300     0.0708 (1.106)   0.0159 (0.248)   0.0413     65
+a4   1     0.9   1     600     0.0653 (1.020)   0.0143 (0.223)   0.0258     263
+a4   2     0.9   1     600     0.0620 (0.969)   0.0155 (0.242)   0.0262     222
 ===  ====  ====  ====  ======  ===============  ===============  =========  =======
+
+The runs with larger skews are listed below, with the measured rms of the
+first block in place of the skew before correction. Peak is the largest
+skew of the set, STEP is 4 and every run has 300 blocks.
+
+===  ====  ====  =====  ===========  ===============  ===============  =========  =======
+Run  Seed  Band  Peak   First block  First-order rms  Measured rms     Measured   Settled
+                        measured     sample (ps)      sample (ps)      max
+===  ====  ====  =====  ===========  ===============  ===============  =========  =======
+d1   1     0.9   0.30   0.2209       0.1354 (2.115)   0.0572 (0.894)   0.1077     never
+d1   2     0.9   0.30   0.2195       0.1330 (2.079)   0.0550 (0.860)   0.0981     never
+d2   1     0.5   0.30   0.2285       0.0496 (0.776)   0.0305 (0.477)   0.0726     170
+d2   2     0.5   0.30   0.2282       0.0491 (0.767)   0.0283 (0.442)   0.0638     never
+d3   1     0.9   0.10   0.0770       0.0707 (1.105)   0.0184 (0.287)   0.0331     44
+d3   2     0.9   0.10   0.0769       0.0721 (1.126)   0.0168 (0.262)   0.0279     52
+d4   1     0.5   0.20   0.1536       0.0419 (0.655)   0.0204 (0.319)   0.0503     92
+d4   2     0.5   0.20   0.1535       0.0389 (0.608)   0.0168 (0.262)   0.0449     62
+===  ====  ====  =====  ===========  ===============  ===============  =========  =======
+
+The per-lane result of run d1 (seed 1) is listed below, with the delays of
+block 299 and measured residuals averaged over blocks 200 to 299.
+
+====  ======  =====  ==================
+Lane  t       DELAY  Measured after,
+                     sample (ps)
+====  ======  =====  ==================
+0     0       0      0
+1     +0.300  -452   +0.0448 (+0.700)
+2     -0.300  +492   -0.0369 (-0.577)
+3     +0.100  +36    +0.0983 (+1.537)
+4     +0.200  -300   +0.0416 (+0.650)
+5     -0.150  +276   -0.0617 (-0.964)
+6     +0.250  -404   +0.0602 (+0.941)
+7     -0.250  +436   -0.0219 (-0.342)
+====  ======  =====  ==================
 
 The per-lane result of run a1 (seed 1) with the cubic interpolator is listed
 below. The delays are
@@ -211,20 +268,34 @@ without a Hilbert filter. The requirement names a polyphase Hilbert filter
 in the estimator, so that departure needs a recorded decision.
 
 With the second-order interpolator the loop behaves as with the cubic one at
-half the Nyquist frequency. It settles within 33 to 50 blocks at STEP 4 to
-0.007 to 0.008 sample rms measured (0.12 ps), and STEP 1 ends between 0.004
+half the Nyquist frequency. It settles within 37 to 50 blocks at STEP 4 to
+0.008 sample rms measured (0.12 to 0.13 ps), and STEP 1 ends between 0.004
 and 0.011 sample. At 0.9 it settles to 0.014 to 0.016 sample (0.22 to 0.25
 ps), below the cubic interpolator's 0.023 to 0.025. The loop steers each
 delay to the value at which the timing fit is zero, so the quadratic's
 departure from mu/1024 costs nothing there. It only moves the delays, for
-example to -212 on lane 4 (t = +0.10) in run a3, where -1024 t is -102. The
-first-order residual (0.020 at 0.5, 0.062 to 0.070 at 0.9) shows that
-departure and is not a timing error.
+example to -204 on lane 4 (t = +0.10) in run a3, where -1024 t is -102. The
+first-order residual (0.019 to 0.021 at 0.5, 0.062 to 0.071 at 0.9) shows
+that departure and is not a timing error. These figures moved by less than
+the spread between seeds when the quadratic's products were rounded and its
+scale raised to the output's, since a mean offset common to a lane barely
+changes a timing fit.
+
+Larger skews leave a residual that grows with the skew, even where the
+delays stay inside their range. Each window takes x[n-1] and x[n+1] from the
+neighbouring sub-ADCs, whose own skews bend the quadratic, and the loop then
+balances lanes against each other rather than against time. With skews up
+to +-0.2 sample at 0.5 (d4) and +-0.1 sample at 0.9 (d3) the loop still
+settles to 0.02 sample rms or less. With +-0.3 sample it ends at 0.028 to
+0.031 sample at 0.5 (d2) and at 0.055 to 0.057 sample at 0.9 (d1), where no
+block reaches 0.02. In d1 lane 3 (t = +0.10) is driven to +36, the wrong
+sign, and keeps 0.098 sample. At 0.9 a skew of 0.3 sample is also beyond
+the reach of the delay range, +-0.20 sample.
 
 6 Model checks
 ==============
 
-``python3 -m pytest model/test_model.py`` passed 44 tests in 4.3 s with
+``python3 -m pytest model/test_model.py`` passed 47 tests in 4.3 s with
 both interpolator orders. Each check was seen to fail on a model copy with
 one deliberate fault. The faults below were made in ``build/model/mutants``
 on the cubic model, before the order option existed.
@@ -248,7 +319,8 @@ its input row and the one before were both valid, and then the history row
 holds that previous row either way.
 
 The faults below were made on copies of the model with both orders, in a
-scratch folder outside the repository.
+scratch folder outside the repository, while the quadratic still had its
+previous arithmetic.
 
 =========================================================  ================
 Fault                                                      Failing tests
@@ -263,15 +335,47 @@ quadratic width checks at 12 bits instead of 11            0
 =========================================================  ================
 
 The last fault is equivalent for every legal input, because no quadratic
-step can leave -511 to +511 (the magnitudes of k2, k1, k0 and mu are at
-most 510, 255, 256 and 512), far inside 11 bits. The unit test of the width check calls it
-directly.
+step leaves 11 bits. The unit test of the width check calls it directly.
+
+When the quadratic moved to the output scale with rounded products, three
+tests were added: the error against the exact polynomial (mean at most 0.1
+step, maximum at most 3/4 step, the bound that two roundings of half a step
+allow when |mu/1024| is at most 1/2), the mean error of every delay (at most
+0.3 step), and odd outputs away from saturation (45% to 55% of them). The
+faults below were made in ``build/model_round`` on copies of the model and
+its tests, and each copy was run without the test of the committed cases,
+which every arithmetic fault also fails.
+
+=========================================================  ================
+Fault                                                      Failing tests
+=========================================================  ================
+previous arithmetic (scale 2, products floored, t = 2 v0)  8
+first product floored                                      2
+second product floored                                     7
+both products floored                                      7
+both products rounded with 511, halves down                1
+first product rounded toward zero                          1
+quadratic k1 = 2(a - c)                                    8
+quadratic output without saturation                        1
+quadratic width checks at 12 bits instead of 11            0
+=========================================================  ================
+
+All three new tests fail on the previous arithmetic. Its mean error is
+-0.99 step, its largest error 2.97 steps, the mean error of one delay
+reaches 1.5 steps in magnitude, and no output is odd. Of the new tests, a
+floored first product fails only the maximum (0.98 step), and so does a
+first product rounded toward zero. Rounding halves down is caught by the hand-worked Horner steps
+alone, since it moves only outputs whose products end in exactly one half.
+The width fault is equivalent for the reason above (k2 reaches +-1,020, v1
++-765 and v0 -639 to +636).
 
 7 Not run
 =========
 
 The alternative detectors (runs b and c) were run only with the cubic
 interpolator, and the second-order runs repeat the specified detector alone.
+The large-skew runs (d1 to d4) and the delay reach were made at order 2
+only, with one skew pattern.
 The measured residual is a timing fit, so interpolation error that is not a
 delay, such as the quadratic's amplitude response near the band edge, is not
 in these figures. The alternative detectors were run in floating point on

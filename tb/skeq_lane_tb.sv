@@ -67,6 +67,7 @@ module skeq_lane_tb;
   // life analysis otherwise carries a constant across a wait inside a branch.
   string           test_name = "rate_a";
   string           case_name = "lane_random";
+  string           case_root = "tests/cases";
   int              seed = 1;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
   real             ra_period_ns = 1.0;
@@ -84,7 +85,8 @@ module skeq_lane_tb;
   function automatic int unsigned random_word();
     longint unsigned value;
 
-    value = next_random(random_state);
+    random_state = next_random(random_state);
+    value = random_state;
     return value[47:16];
   endfunction
 
@@ -176,7 +178,7 @@ module skeq_lane_tb;
     string folder;
     int    valid_lines;
 
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {case_root, "/", case_name, "/"};
     for (int i = 0; i < MAX_LINES; i++) begin
       lane_in[i] = '1;
       lane_out[i] = '1;
@@ -229,10 +231,10 @@ module skeq_lane_tb;
   longint lane_edges /* verilator public_flat_rw */ = 0;
   bit     edge_enabled /* verilator public_flat_rw */ = 1'b0;
   int     presented_line /* verilator public_flat_rw */ = -1;
-  int     ring_line  [RING] = '{default: -1};
-  real    ring_time  [RING] = '{default: 0.0};
-  bit     ring_reset [RING] = '{default: 1'b0};
-  bit     ring_first [RING] = '{default: 1'b0};
+  int     ring_line  [RING];
+  real    ring_time  [RING];
+  bit     ring_reset [RING];
+  bit     ring_first [RING];
   real    enabled_edge_ns /* verilator public_flat_rw */ = 0.0;
   real    reset_from /* verilator public_flat_rw */ = NEVER;
   real    reset_to /* verilator public_flat_rw */ = NEVER;
@@ -722,14 +724,21 @@ module skeq_lane_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("period_ns=%f", ra_period_ns));
     random_state = random_state ^ (longint'(seed) * 64'h1000_0001);
-    void'(next_random(random_state));
+    random_state = next_random(random_state);
     ra_phase_ns = random_range(0, 999) * 0.001 * ra_period_ns;
     rb_phase_ns = random_range(0, 999) * 0.001 * rb_period_ns;
-    $display("run %s, case %s, seed %0d, clk_ra %0.5f ns, clk_rb %0.5f ns", test_name, case_name, seed,
-             ra_period_ns, rb_period_ns);
+    $display("run %s, case %s/%s, order %0d, seed %0d, clk_ra %0.5f ns, clk_rb %0.5f ns", test_name, case_root,
+             case_name, FARROW_ORDER, seed, ra_period_ns, rb_period_ns);
     load_case();
+    for (int i = 0; i < RING; i++) begin
+      ring_line[i] = -1;
+      ring_time[i] = 0.0;
+      ring_reset[i] = 1'b0;
+      ring_first[i] = 1'b0;
+    end
     if (test_name == "test_mode") begin
       test_mode = 1'b1;
       scan_edges = 1'b1;
@@ -737,13 +746,18 @@ module skeq_lane_tb;
     end
     config_done = 1'b1;
 
-    case (test_name)
-      "rate_a": run_rate_a();
-      "rate_b": run_rate_b();
-      "reset": run_reset();
-      "test_mode": run_test_mode();
-      default: fail({"unknown run ", test_name});
-    endcase
+    // An if chain, because Icarus cannot take a string as a case expression
+    if (test_name == "rate_a") begin
+      run_rate_a();
+    end else if (test_name == "rate_b") begin
+      run_rate_b();
+    end else if (test_name == "reset") begin
+      run_reset();
+    end else if (test_name == "test_mode") begin
+      run_test_mode();
+    end else begin
+      fail({"unknown run ", test_name});
+    end
 
     errors = errors + arithmetic_errors;
     $display("%0d valid rows checked, %0d gated edges", valid_rows, gated_edges);

@@ -117,7 +117,8 @@ module skeq_tb;
   function automatic int unsigned random_word();
     longint unsigned value;
 
-    value = next_random(random_state);
+    random_state = next_random(random_state);
+    value = random_state;
     return value[47:16];
   endfunction
 
@@ -2148,7 +2149,7 @@ module skeq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", ra_period_ns));
     random_state = random_state ^ (longint'(seed) * 64'h1000_0001);
-    void'(next_random(random_state));
+    random_state = next_random(random_state);
     ra_phase_ns = random_range(0, 999) * 0.001 * ra_period_ns;
     rb_phase_ns = random_range(0, 999) * 0.001 * rb_period_ns;
     pclk_phase_ns = random_range(0, 999) * 0.001 * pclk_period_ns;

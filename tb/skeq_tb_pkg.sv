@@ -8,8 +8,14 @@ package skeq_tb_pkg;
   // Interpolator order and pipeline
   // ==========================================================================
   // The benches set no parameter of the design, so FARROW_ORDER must equal the
-  // default of skeq and skeq_lane. Edges count from the ADC input register.
+  // default of skeq and skeq_lane. Only the order-3 lane run defines
+  // SKEQ_FARROW_ORDER, and it sets the lane's parameter to match. Edges count
+  // from the ADC input register.
+`ifdef SKEQ_FARROW_ORDER
+  localparam int FARROW_ORDER   = `SKEQ_FARROW_ORDER;
+`else
   localparam int FARROW_ORDER   = 2;
+`endif
   localparam int TAPS           = FARROW_ORDER + 1;
   localparam int WINDOW_BITS    = 8 * TAPS;
   localparam int LANE_LAST_EDGE = 2 * FARROW_ORDER + 4;
@@ -43,16 +49,17 @@ package skeq_tb_pkg;
     mu = int'(signed'(mu_bits));
 
     if (FARROW_ORDER == 2) begin
-      k2 = a + c - 2 * b;
-      k1 = c - a;
-      k0 = 2 * b;
+      k2 = 2 * (a + c) - 4 * b;
+      k1 = 2 * (c - a);
+      k0 = 4 * b;
 
-      v1 = ((k2 * mu) >>> 10) + k1;
-      v0 = ((v1 * mu) >>> 10) + k0;
-      t = 2 * v0;
+      // Both products are rounded, half up
+      v1 = ((k2 * mu + 512) >>> 10) + k1;
+      v0 = ((v1 * mu + 512) >>> 10) + k0;
+      t = v0;
 
       // Every step must fit in 11 bits
-      if (v1 < -1024 || v1 > 1023 || v0 < -1024 || v0 > 1023) begin
+      if (k2 < -1024 || k2 > 1023 || v1 < -1024 || v1 > 1023 || v0 < -1024 || v0 > 1023) begin
         arithmetic_errors = arithmetic_errors + 1;
         $display("ERROR Farrow step outside 11 bits: a %0d b %0d c %0d mu %0d", a, b, c, mu);
       end
@@ -119,11 +126,13 @@ package skeq_tb_pkg;
   endfunction
 
   // Bench random numbers (xorshift64), independent of the simulator's own
-  function automatic longint unsigned next_random(inout longint unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 7);
-    state = state ^ (state << 17);
-    return state;
+  function automatic longint unsigned next_random(input longint unsigned state);
+    longint unsigned next;
+
+    next = state ^ (state << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    return next;
   endfunction
 
 endpackage
