@@ -46,9 +46,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # The SRAM model has a typical view only, so its delays carry twice the
-# derate of the characterized cells.
+# derate of the characterized cells, and its setup and hold requirements are
+# raised by the same 10% at every corner.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram_256x64]
 
 # -----------------------------------------------------------------------------
 # Flow: every clock free behind the muxes
@@ -192,7 +195,9 @@ set reset_ports [get_ports {rst_n presetn}]
 # the test-mode bypass, the control registers, all of which a clock checks.
 # Each partition synchronizes their release at its root, so only their
 # arrival is bounded. The lanes' rst_n pins are bounded alike. Shift holds
-# both resets inactive.
+# both resets inactive. No reset reaches a root gate's enable without first
+# passing a register on the gate's own clock (root_enable, lane_reset_window),
+# so a reset cannot cut a root pulse short.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [all_clocks]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [matching get_pins u_lane*/rst_n]
 set_false_path -hold -from $reset_ports

@@ -66,7 +66,8 @@ Clock         Level    Period (ps)  Setup uncertainty   Hold        Derate
 
 The derate is 5% early and late on every cell and net, clock and data. The
 ``fakeram_256x64`` model has a typical view only, so its cell delays carry
-10% each way.
+10% each way and its setup and hold requirements are raised by 10% at every
+corner. Figures at the SRAM pins remain estimates.
 
 Neither level's SDC sets a clock-path maximum transition
 (``set_max_transition -clock_path``). The slew check at every pin of the
@@ -268,7 +269,10 @@ synchronizer input and all held data within one ``clk_ra`` period.
      - every such path is one of the crossings above
    * - ``rst_n`` and ``presetn`` to every register and reset synchronizer pin that a clock checks, and to ``u_lane*/rst_n``
      - 1000
-     - asynchronous, synchronized at each root
+     - asynchronous, synchronized at each root. No reset reaches a root
+       gate's enable without a register on that gate's clock
+       (``root_enable``, ``lane_reset_window``), so a reset that starts
+       near a clock edge cannot cut a root pulse short
    * - ``scan_in*`` to ``pclk``, and ``pclk`` to ``scan_out*``, set only
        where the netlist holds scan flops
      - false

@@ -206,6 +206,22 @@ specification* (block).
      - Rate-switch simulation of the routed netlists with delays
        (``scripts/switch_simulation.py``), which fails on any unknown root
        clock after reset.
+   * - DR18
+     - The fix of DR17 keeps every lane gate closed until the rate domain
+       leaves reset, so a lane is first clocked after ``rst_n`` has released
+       and its valid pipeline is never reset. In the four-state run of the
+       routed netlists each lane's ``out_valid`` was unknown from 60.0 to
+       65.5 ns after power-up. DR17's enable also took ``rate_reset_n``,
+       which asserts without a clock, straight to the lane gate enables, so
+       a reset could reach a gate's enable close to a clock edge.
+     - minor
+     - While the rate domain is in reset the lane gates follow the top's
+       gate. The reset term is a register on the ungated rate clock
+       (``lane_reset_window``), so ``LANE_EN`` is not read before it holds
+       its reset value and no reset reaches a gate enable unregistered.
+     - Four-state run (``scripts/four_state.py``); the top bench's
+       ``lane_enable`` run, which caught a mutant holding
+       ``lane_reset_window`` stuck; the rate-switch simulation.
 
 2 Budgets that closed
 =====================

@@ -12,7 +12,8 @@ Nouakchott-SKEQ block specification
 Nouakchott-SKEQ corrects the sampling skew of one eight-way time-interleaved
 ADC in a 400G coherent receiver. Each cycle it takes a row of 64 eight-bit
 samples from the ADC demultiplexer, delays the samples of each sub-ADC by that
-sub-ADC's own fractional delay with cubic Farrow interpolators, and sends a
+sub-ADC's own fractional delay with second-order Farrow interpolators, and
+sends a
 row of 64 ten-bit samples to the dispersion equalizer. A background estimator
 captures the corrected stream, measures the residual skew of each sub-ADC
 against sub-ADC 0 and steps its delay. The block runs at 1.0 GHz (rate A,
@@ -36,30 +37,35 @@ controller and its own clock root. Eight copies of one hardened lane,
 The copies take no parameter override, so everything that differs between
 lanes (delay, enable, scan connection) arrives on ports.
 
-The sizes below are first estimates. Trial synthesis replaces them.
+The first estimates and the trial synthesis that replaced them are listed
+below.
 
-=====================  ======  ==============  ==================================
-Partition              Copies  Cells, each     Note
-=====================  ======  ==============  ==================================
-``skeq_lane``          8       24,000          first estimate, after scan
-``skeq`` own logic     1       16,000          first estimate, after scan
-``fakeram_256x64``     8       macro           256 words of 64 bits, one port
-Total                          208,000 cells   and eight SRAMs
-=====================  ======  ==============  ==================================
+=====================  ======  ==========  ===============  ====================
+Partition              Copies  First plan  Trial synthesis  Note
+=====================  ======  ==========  ===============  ====================
+``skeq_lane``          8       24,000      15,855           order 2, before scan
+``skeq`` own logic     1       16,000      see 6.2          before scan
+``fakeram_256x64``     8       macro       macro            256 words of 64 bits
+=====================  ======  ==========  ===============  ====================
 
-The interpolator is cubic, as section 3.3 of the interface specification
-defines it. Farrow order moves lane size the most. A second-order lane is
-allowed if trial synthesis shows that cubic cannot reach about 24,000 cells,
-at unchanged throughput and ports, but it needs a new revision of that
-section and of the reference model first.
+Farrow order moves lane size the most. Trial synthesis of the lane gives
+35,912 cells at order 3 (cubic) and 15,295 at order 2, and 15,855 at order 2
+with both products rounded, the form adopted (record *Farrow order by trial
+synthesis*). Order 2 is nearer the first estimate of 24,000 and is adopted,
+at unchanged throughput. Section 3.3 of the interface specification
+defines its arithmetic, and the reference model implements both orders
+(``FARROW_ORDER``). The planned lane size is thus about 15,900 cells before
+scan, not 24,000, and the block about 141,000 cells rather than 208,000.
+Order is the only size lever the requirements allow, so no logic is added
+to reach the first estimate.
 
 1.2 Data flow
 -------------
 
 Sample k of a row comes from sub-ADC (phase) k mod 8, so phase p owns the
 samples k = 8m + p, m = 0 to 7, and m is the output slot. Interpolating
-sample n needs x[n-1] to x[n+2], so lane p receives phases p - 1 to p + 2
-(mod 8). The top keeps the last valid row (the history row), and the output
+sample n at order 2 needs x[n-1] to x[n+1], so lane p receives phases p - 1
+to p + 1 (mod 8), three taps a slot. The top keeps the last valid row (the history row), and the output
 row lags the input by eight samples so that every window lies within the
 history row and the current row. The framing and the window of each lane
 slot are given in sections 3.1 and 3.2 of the interface specification.
@@ -71,17 +77,17 @@ Bus                        Width  From                     To
 =========================  =====  =======================  ========================
 ``adc_data``               512    ADC demultiplexer        ADC input register
 history row                512    ADC input register       lane feed registers
-``in_data``, each lane     256    lane feed register       lane input register
+``in_data``, each lane     192    lane feed register       lane input register
 ``delay``, each lane       10     delay register           lane input register
 ``out_data``, each lane    80     lane output register     top output register
 ``out_data``               640    top output register      dispersion equalizer
 capture word, each SRAM    64     top output register      SRAM p
 =========================  =====  =======================  ========================
 
-The eight lane feeds are 2,048 wires in all. Each lane runs eight identical
-interpolators, one per output slot, each a coefficient stage and three
-Horner steps of two pipeline stages. A Horner step is split because a
-13 x 10 multiply and an add do not fit 1 ns at SS. The first stage reduces
+The eight lane feeds are 1,536 wires in all. Each lane runs eight identical
+interpolators, one per output slot, each a coefficient stage and two
+Horner steps of two pipeline stages. A Horner step is split because an
+11 x 10 multiply and an add are not given one 1 ns cycle at SS. The first stage reduces
 the partial products and the added coefficient to carry-save form, and the
 second does the carry-propagate add.
 
@@ -99,14 +105,14 @@ Edge  Register                                                 Level
 0     ADC input register                                       top
 1     lane feed register and delay register, at the lane edge  top
 2     lane input register                                      lane
-3     coefficients k0 to k3                                    lane
-4-9   three Horner steps, two stages each                      lane
-10    round, scale and saturate, lane output register          lane
-11    output register driving ``out_data``                     top
+3     coefficients k0 to k2                                    lane
+4-7   two Horner steps, two stages each                        lane
+8     scale and saturate, lane output register                 lane
+9     output register driving ``out_data``                     top
 ====  =======================================================  =====
 
 A sample of the history row waits one more cycle, so the worst latency is
-12 cycles against the limit of 15, in both modes. The bench's workload run
+10 cycles against the limit of 15, in both modes. The bench's workload run
 measures it (``FIGURE latency_cycles``), together with the throughput
 (``FIGURE samples_per_cycle``) and the update interval
 (``FIGURE update_interval_cycles``).
@@ -164,7 +170,7 @@ At cycle 4,352 each lane p = 1 to 7 steps its delay by ``STEP`` against the
 sign of acc[p] - acc[0], saturating at -512 and +511, while ``CTRL.ADAPT``
 is set. Lane 0 is the reference. The single-port SRAMs then start the next
 block's capture, so one update per lane follows every 4,352 cycles. The
-first 10 rows of a block were corrected with the previous delays, as
+first 8 rows of a block were corrected with the previous delays, as
 section 4.4 of the interface specification states. A block is abandoned
 while the hold is set, while any ``LANE_EN`` bit is 0 and when ``RUN`` is
 cleared with no shot pending.
@@ -236,8 +242,10 @@ The roots are listed below.
 ==============  =========================  ======================================
 Root            Place                      Gate enable
 ==============  =========================  ======================================
-lane p          middle of the lane's       ``lane_en`` (``LANE_EN`` bit p)
-                south edge
+lane p          middle of the lane's       ``lane_en``: the top's gate enable
+                south edge                 and either ``LANE_EN`` bit p or the
+                                           rate domain's reset, registered on
+                                           the ungated root clock
 top             spine centre               register on the ungated root clock,
                                            0 while ``rst_n`` is asserted
 ==============  =========================  ======================================
@@ -300,6 +308,35 @@ and, in ``shift``, the ``pclk`` registers) has the same 80 ps spread. The
 input and output registers hang on one level of that tree, so that their
 arrivals stay near their mean as sign-off's port-skew check requires. The
 clock slew at register clock pins is at most 60 ps at the typical corner.
+
+Both levels gate their enabled register groups. Synthesis gives every
+group of flops that shares an enable a clock gate (ICGx1) when the group
+holds four flops or more in a lane and eight or more in the top. In the top
+that is 13 gates over 633 of its 3,185 flops (20%) at synthesis: the
+history row, the eight delay registers, the register file's write group,
+two estimator groups of 216 flops, and the APB request group on ``pclk``.
+The tree builder builds the tree below each gate, and below the ``pclk``
+test multiplexer's ``scan_clk`` leg, as a tree of its own and hangs the
+gate on a leaf of the root's tree, so the registers behind it come late by
+the gate and its subtree (70 to 125 ps at SS). After the tree is built each
+such branch input is driven instead by a new clock buffer beside the driver
+of an upper net of the root's tree, the net that brings its registers
+nearest the mean arrival of the root's free registers, and the gates below
+the ``pclk`` multiplexer move up its own tree alike (``flow/skeq/clock_post.tcl``;
+arrivals are read with both test multiplexers on ``scan_clk``). Each SRAM
+clock pin gets a leaf buffer of its own beside its pin edge, driven from the
+net above the nearest register leaf, so that the SRAMs are clocked at the
+leaf level without loading a register leaf with the wire to the macro. The
+tree builder reaches the eight lane clock pins of each clock from one
+cluster, up to 80 ps apart, so each early lane pin gets a chain of buffers
+beside it that brings it within one buffer delay of the latest. The tree's
+segments are 100 um long, so that every branch of the H-tree is buffered
+alike.
+
+The ``input_valid`` group (the history row) is gated although the sustained
+workload keeps it enabled, because ``adc_valid`` gaps, the hold and a rate
+switch leave it idle. The other groups are enabled only by their own
+events (a register write, a delay update, a phase of the estimator).
 
 4.5 Rate switch timing
 ----------------------
@@ -475,6 +512,15 @@ the ADC input register, the history row, and the feed and delay registers of
 the upper lanes beside each lane's port edge. The middle band holds the
 SRAMs and the estimator. The south band holds the feed and delay registers
 of the lower lanes and the output register.
+
+The feed registers are built once per stream sample, not once per lane.
+Every tap of every lane window is one of the 66 samples s[55] to s[120] of
+the history and current rows, and synthesis merges registers with equal
+inputs, so the 1,536 window bits come from 528 feed flops. Each flop drives
+the lanes whose windows hold its sample (up to three), and the placer puts
+it between them. Copies per lane would add 1,008 flops and are kept only
+where placed timing of a feed path needs them, which no run has shown so
+far.
 
 Phases 2 and 6 feed a whole row (lanes 0 to 3 and lanes 4 to 7). Their
 input registers sit at the spine centre, and their 64-bit fan-out spans the
@@ -693,9 +739,9 @@ The chains follow these rules:
   multiplexer (the select synchronizers of the rate multiplexers), the
   reset synchronizers' flops and the two-stage synchronizers of the
   handshakes are not scanned.
-- Clock gates inferred in synthesis (in the lanes only; the top infers
-  none, so that its registers share one balanced tree) take their test
-  enable from ``scan_en``. Root gates take it from ``test_mode``.
+- Clock gates inferred in synthesis (for four or more flops sharing an
+  enable in a lane, eight or more in the top) take their test enable from
+  ``scan_en``. Root gates take it from ``test_mode``.
 
 In ``shift`` every register sees ``scan_clk`` at 100 MHz through its root,
 and the reset synchronizers are bypassed. Chain lengths come from trial
@@ -790,9 +836,15 @@ such run gives SIGNOFF PASS at every level and those scripts pass.
 9.5 RTL freeze
 --------------
 
-The RTL is frozen as of this revision of the specification. After the
-freeze an RTL change needs a reason from a report, a review finding or a
-failing test, and the change names that reason. The die-area goals of
+The RTL was frozen once and is frozen again as of this revision of the
+specification. The changes between the two freezes, each with its reason,
+are the Farrow order 2 (the trial synthesis of section 1.1), the lane gate
+enable held open during the rate domain's reset through a register (the
+four-state run, design review DR18), and the register arrays mapped per
+element in synthesis (the rtl check, record *Top netlist against RTL:
+register names*). After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and the change names that
+reason. The die-area goals of
 sections 6.1 and 6.2 join the sign-off targets at the freeze.
 
 10 Known risks
@@ -808,11 +860,11 @@ The risks below are open until the runs named measure them.
      - Measure taken
      - Measured by
    * - 192 Horner multiplies per cycle at 1 GHz with at most 25% SLVT,
-       at 62% utilization
+       at 62% utilization (128 at order 2)
      - two-stage Horner step, hierarchical synthesis keeping the Farrow
        unit, repair swapping to SLVT only by slack
      - lane trial synthesis and placement, SLVT share script
-   * - 256-bit buses into every lane
+   * - 256-bit buses into every lane (192 bits at order 2)
      - ring order, slot-ordered pins, feed registers beside each lane's
        port edge
      - top placement and routing

@@ -282,9 +282,9 @@ module skeq #(
 
   assign lane_clock_enable = {8{root_enable}} & (lane_enable | {8{lane_reset_window}});
 
-  skeq_lane #(
-    .FARROW_ORDER (FARROW_ORDER)
-  ) u_lane [7:0] (
+  // A hardened lane takes no parameter override, so its own default order
+  // must equal FARROW_ORDER.
+  skeq_lane u_lane [7:0] (
     .clk_ra    (clk_ra),
     .clk_rb    (clk_rb),
     .scan_clk  (scan_clk),

@@ -137,7 +137,7 @@ if { $slvt_pct <= [dict get $target slvt_max_pct] } {
 # Keep-outs
 # -----------------------------------------------------------------------------
 # The clock root's fence sits at the middle of the port edge and holds the
-# root cells only.
+# root and reset synchronizer cells only.
 set fences 0
 foreach region [$block getRegions] {
   incr fences

@@ -9,16 +9,15 @@ export PLATFORM        = asap7
 # -----------------------------------------------------------------------------
 # Sources and constraints
 # -----------------------------------------------------------------------------
-# The lane sources are read for their ports only. The lane is a hardened
-# block here, taken from its LEF and Liberty views.
+# The lane is a hardened block here, read from its LEF and Liberty views
+# only. Its source would give the instances its parameters, which the views
+# do not have.
 export VERILOG_FILES = rtl/skeq_sync.sv \
                        rtl/skeq_sync_fall.sv \
                        rtl/skeq_reset_sync.sv \
                        rtl/skeq_clock_gate.sv \
                        rtl/skeq_clock_mux.sv \
                        rtl/skeq_clock_root.sv \
-                       rtl/skeq_farrow.sv \
-                       rtl/skeq_lane.sv \
                        rtl/skeq_sram.sv \
                        $(sort $(wildcard rtl/skeq_est*.sv)) \
                        rtl/skeq_datapath.sv \
@@ -75,10 +74,10 @@ export SYNTH_KEEP_MODULES          =
 export SYNTH_HIER_SEPARATOR        = .
 export SYNTH_ARGS                  = -booth
 export SYNTH_DONT_USE_CELLS        = *_ASAP7_75t_SL SDF*
-# No clock gates are inferred in the top. A gated branch adds its gate and
-# subtree to the latency of its registers, and the tree builder balances
-# such branches only coarsely, so the top's registers stay on one tree.
-export SYNTH_CLOCK_GATE_MIN_FLOPS  = 1000000
+# Register groups of eight flops or more that share an enable get a clock
+# gate. The tree builder balances the gated branches against the free ones
+# (see the clock tree settings).
+export SYNTH_CLOCK_GATE_MIN_FLOPS  = 8
 export ADDER_MAP_FILE              =
 export ABC_CLOCK_PERIOD_IN_PS      = 1000
 
@@ -156,11 +155,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # lane clock pins and the top's root are reached at about the same time and
 # the identical root chains below keep the nine partitions together. Delay
 # buffers would otherwise hold the top's registers back to the lanes'
-# internal latency. Long segments of BUFx12f keep the spine's insertion
-# within budget. The leaf clusters are left to the tree builder: clusters of
-# 30 within 80 um gave leaf slews up to 200 ps at the typical corner.
+# internal latency. Segments of 100 um keep the H-tree's branches alike: at
+# 150 um, repair buffered some long branches and not others, and the top's
+# registers spread over 150 ps at placement (record *Top clock tree*). The
+# leaf clusters are left to the tree builder.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -delay_buffer_derate 0 -distance_between_buffers 150 -root_buf BUFx12f_ASAP7_75t_L \
+  -delay_buffer_derate 0 -distance_between_buffers 100 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------

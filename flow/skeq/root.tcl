@@ -52,6 +52,21 @@ if { ![llength $root_cells] } {
   utl::error FLW 971 "No clock root cells (u_root_top) in the netlist."
 }
 
+# The registers on the test mux output (the root gate's enable, the lane
+# gates' reset window and the reset synchronizer of the ungated clock) join
+# the row, so that the unbuffered net from the mux stays a few sites long.
+set pre_net [$block findNet rate_clk_pre]
+if { $pre_net == "NULL" } {
+  utl::error FLW 973 "No net rate_clk_pre at the top's root."
+}
+foreach iterm [$pre_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![regexp {^u_root_top[./]} [$inst getName]] } {
+    lappend root_cells [list [$inst getName] $inst]
+    incr width [[$inst getMaster] getWidth]
+  }
+}
+
 # First free stretch of the row from the centre eastwards, on the site grid
 proc blocking_end { x1 x2 y1 y2 } {
   foreach inst [[ord::get_db_block] getInsts] {

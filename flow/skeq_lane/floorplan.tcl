@@ -85,9 +85,11 @@ utl::info FLW 923 "Placed [llength $order] pins on $layer, [format %.3f $pitch] 
 # Clock root at the middle of the port edge
 # -----------------------------------------------------------------------------
 # The root cells are fenced into a small box above the clock pins, so the
-# insertion delay from the pins to the root gate stays short. Repair leaves
-# them and the reset synchronizer as instantiated, so every root is built
-# from the same cells.
+# insertion delay from the pins to the root gate stays short. The reset
+# synchronizer's two stages join them, so that both hang on one leaf of the
+# tree, since repair may not put a hold buffer between them. Repair leaves
+# all these cells as instantiated, so every root is built from the same
+# cells.
 source [file join [file dirname [info script]] .. common keep_cells.tcl]
 
 # global_connect passes over dont-touch cells, so every cell's supply pins
@@ -114,7 +116,7 @@ foreach inst [$block getInsts] {
       $iterm connect [dict get $supplies $type]
     }
   }
-  if { [string match u_root.* $name] } {
+  if { [string match u_root.* $name] || [string match u_reset.* $name] } {
     lappend root_cells $inst
     set master [$inst getMaster]
     set root_area [expr { $root_area + [$master getWidth] * [$master getHeight] }]
