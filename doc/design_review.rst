@@ -12,7 +12,8 @@ Nouakchott-SKEQ design review
 Before design work the plan was worked through concrete cases against the
 requirements, and every fault that could be shown with a failing case is
 listed below. Rows DR12 to DR14 come from the same kind of review of later
-changes to the detector, the hold and the lane enables. Each row gives the
+changes to the detector, the hold and the lane enables, and rows DR19 to
+DR26 from reviews of the Farrow order change and of the top's clock gating. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -222,6 +223,79 @@ specification* (block).
      - Four-state run (``scripts/four_state.py``); the top bench's
        ``lane_enable`` run, which caught a mutant holding
        ``lane_reset_window`` stuck; the rate-switch simulation.
+
+   * - DR19
+     - Farrow order 2: the lane takes its own phase and two neighbours'
+       (192 bits), where the requirements name three neighbours and 256
+       bits, which follow from the cubic unit.
+     - major
+     - None. A second-order unit centred on the lane's own sample needs
+       three taps. A four-tap second-order form (piecewise parabolic,
+       alpha 1/2) over the delay range of +-0.5 sample has a worst
+       interpolation error of -14.1 dB at 0.25 of Nyquist against -30.7 dB
+       for the three-tap quadratic, and a fourth tap used as a linear
+       correction of the cubic term was worse than three taps at every
+       band tried. Listed as a departure in the README.
+     - Model tests of both orders; record *Farrow order by trial synthesis*.
+   * - DR20
+     - Order 2 at half the output scale with floored products: output bit 0
+       is always 0, and every lane with a nonzero delay carries a mean error
+       of -0.99 steps (window -1, 0, 1 with mu -1 gives -2 for an exact
+       -0.008), an offset that differs between lanes.
+     - minor
+     - The unit works at the output scale and rounds both products half up,
+       bit 9 of each product entering the next add as its carry in
+       (interface 3.3). Mean error +0.002, rms 0.30, worst 0.75 steps.
+     - Model tests bounding the error against the exact quadratic and
+       requiring odd outputs, each seen to fail on the old arithmetic;
+       bench and mutants of both levels.
+   * - DR21
+     - The integration notes and the README still gave the cubic latency of
+       11 and 12 cycles, and the block specification the cubic widths and
+       pipeline; an equalizer aligned on the notes would be 2 cycles off.
+     - major
+     - Both documents give 9 and 10 cycles (interface 3.4) and the
+       order-2 widths.
+     - Bench ``workload``, ``FIGURE latency_cycles`` 10.
+   * - DR22
+     - At order 2 the largest delay moves a band-limited signal less: mu
+       of +511 gives +0.38 sample at 0.5 of Nyquist and +0.20 at 0.9, and a
+       skew of 0.3 sample at 0.9 pins lane 4 at -512.
+     - minor
+     - Interface 4.3 states the correctable skew by band (about +-0.2
+       sample at 0.5 of Nyquist, +-0.1 at 0.9) and the settling rule as a
+       low-frequency figure.
+     - Large-skew runs d1 to d4 of the convergence record.
+   * - DR23
+     - No bench elaborated the cubic branch kept behind ``FARROW_ORDER``,
+       so a changed cubic constant passed every run.
+     - minor
+     - ``make bench-lane-order3`` runs the lane bench at order 3 in CI.
+     - ``bench-lane-order3-fails``, which changes 683 to 682.
+   * - DR24
+     - Top clock gating: a gate's clock input moved up the tree hung on a
+       long unbuffered wire (up to 83 um), with 123 to 153 ps of slew at
+       SS and its 216 registers 44 ps after the free registers' mean.
+     - major
+     - The moved input is driven by a new BUFx8 beside the upper net's
+       driver, and the net is chosen nearest the target on either side.
+     - ``FLW-0998`` lines of the clock tree stage (each group's offset,
+       with a warning beyond 30 ps); sign-off's clock slew check.
+   * - DR25
+     - The branch balance read the worst arrival at a register, which was
+       ``test_mode``'s 5 ns input delay carried through the test mux
+       select, not a clock latency.
+     - minor
+     - Arrivals are read with both test mux selects held at 1, so every
+       arrival is ``scan_clk``'s latency through the root.
+     - ``FLW-0988`` figures against the clock-tree script.
+   * - DR26
+     - The branch balance skipped without an error a branch with no
+       arrival, and its climb could pass an inverter.
+     - minor
+     - Both stop the stage with an error, and the climb passes buffers
+       only.
+     - Clock tree stage log.
 
 2 Budgets that closed
 =====================

@@ -558,7 +558,7 @@ carries the pins of phases c and 7 - c, the phases of its two lanes. From
 west to east they run by input slot m = 0 to 7, and within slot m the byte
 of phase c comes before the byte of phase 7 - c, bit 0 first. Sample k is
 ``adc_data[8k+7:8k]``, so slot m of phase p is k = 8m + p. The 128 pins of a
-column are at a pitch of 0.512 um (8 M7 tracks), centred on the column and
+column are at a pitch of 0.384 um (6 M7 tracks), centred on the column and
 skipping the tracks of the M7 power straps. ``adc_valid`` is at the die
 centre, x = 233.28 um, on the nearest free M7 track.
 

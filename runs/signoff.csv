@@ -15,16 +15,16 @@ skeq,setup_slack_ns,-0.026234
 skeq,synth_cells,15889
 skeq,timed_endpoints,32485
 skeq,wire_length_um,685158
-skeq_lane,cell_area_um2,4611.35
-skeq_lane,core_area_um2,7403.43
-skeq_lane,die_area_um2,7799.65
-skeq_lane,excepted_endpoints,66
+skeq_lane,cell_area_um2,2149.12
+skeq_lane,core_area_um2,3388.39
+skeq_lane,die_area_um2,3657.41
+skeq_lane,excepted_endpoints,62
 skeq_lane,exceptions,17
-skeq_lane,hold_slack_ns,0.007326
+skeq_lane,hold_slack_ns,0.00936
 skeq_lane,max_delays_ns,0.5
 skeq_lane,period_ns,1
-skeq_lane,power_mw,20.042
-skeq_lane,setup_slack_ns,0.027044
-skeq_lane,synth_cells,35912
-skeq_lane,timed_endpoints,17943
-skeq_lane,wire_length_um,111291
+skeq_lane,power_mw,9.64331
+skeq_lane,setup_slack_ns,0.031105
+skeq_lane,synth_cells,15855
+skeq_lane,timed_endpoints,9865
+skeq_lane,wire_length_um,51588.6

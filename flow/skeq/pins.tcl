@@ -102,7 +102,7 @@ proc column_order { bus width column } {
 }
 
 set edges {
-  north { bus adc_data  width 8   tracks 8  valid adc_valid }
+  north { bus adc_data  width 8   tracks 6  valid adc_valid }
   south { bus out_data  width 10  tracks 6  valid out_valid }
 }
 set ::placed {}
@@ -112,6 +112,10 @@ dict for {edge settings} $edges {
   for { set column 0 } { $column < 4 } { incr column } {
     set names [column_order [dict get $settings bus] [dict get $settings width] $column]
     set slots [m7_slots [dict get $column_centre $column] [llength $names] $pitch]
+    if { [lindex $slots 0] < $::m7_width || [lindex $slots end] > $die_width - $::m7_width } {
+      utl::error FLW 945 "The $edge pins of column $column run from [lindex $slots 0] to\
+        [lindex $slots end] um, beyond the die."
+    }
     foreach name $names x $slots {
       place_pin -pin_name $name -layer M7 -location [list $x $y] \
         -pin_size [list $::m7_width $::pin_depth] -force_to_die_boundary
