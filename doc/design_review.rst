@@ -12,8 +12,9 @@ Nouakchott-SKEQ design review
 Before design work the plan was worked through concrete cases against the
 requirements, and every fault that could be shown with a failing case is
 listed below. Rows DR12 to DR14 come from the same kind of review of later
-changes to the detector, the hold and the lane enables, and rows DR19 to
-DR26 from reviews of the Farrow order change and of the top's clock gating. Each row gives the
+changes to the detector, the hold and the lane enables, rows DR19 to
+DR26 from reviews of the Farrow order change and of the top's clock gating,
+and DR27 from the rate-switch simulation. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -296,6 +297,17 @@ specification* (block).
      - Both stop the stage with an error, and the climb passes buffers
        only.
      - Clock tree stage log.
+   * - DR27
+     - A ``RATE`` write whose setup phase falls in the first two ``pclk``
+       cycles after ``presetn`` rises switched the rate while the APB
+       interface was still in reset, and the same access, taken again after
+       the reset, then ended with PSLVERR because a switch was in progress
+       (found by the rate-switch simulation's ``presetn_release`` phases).
+     - minor
+     - A ``RATE`` write acts only when the interface is out of reset
+       (interface 6.1).
+     - Rate-switch simulation, scenarios ``presetn_release_0`` to ``_2``;
+       bench ``presetn``.
 
 2 Budgets that closed
 =====================

@@ -840,9 +840,11 @@ The RTL was frozen once and is frozen again as of this revision of the
 specification. The changes between the two freezes, each with its reason,
 are the Farrow order 2 (the trial synthesis of section 1.1), the lane gate
 enable held open during the rate domain's reset through a register (the
-four-state run, design review DR18), and the register arrays mapped per
-element in synthesis (the rtl check, record *Top netlist against RTL:
-register names*). After the freeze an RTL change needs a reason from a
+four-state run, design review DR18), the rounded products of the order-2
+unit (design review DR20), a ``RATE`` write held back while the APB
+interface is in reset (the rate-switch simulation, design review DR27), and
+the register arrays mapped per element in synthesis (the rtl check, record
+*Top netlist against RTL: register names*). After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and the change names that
 reason. The die-area goals of
 sections 6.1 and 6.2 join the sign-off targets at the freeze.

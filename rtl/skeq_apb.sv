@@ -76,8 +76,10 @@ module skeq_apb (
   assign forward = forward_selected & ~(pwrite & read_only) & ~rate_reset;
   assign refused = ~(rate_selected | status_selected) | (pwrite & (read_only | switching | rate_reset));
 
-  // RATE writes act in the cycle the access is taken
-  assign rate_write      = start & rate_selected & pwrite & ~switching & ~rate_reset;
+  // RATE writes act in the cycle the access is taken. An access seen while
+  // the interface is still in reset is taken again after it, so it must not
+  // act yet.
+  assign rate_write      = reset_n & start & rate_selected & pwrite & ~switching & ~rate_reset;
   assign rate_write_data = pwdata[1:0];
 
   // Acknowledge from the rate domain. Its reset value keeps a new request

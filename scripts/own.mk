@@ -145,19 +145,24 @@ own-scan-shift:
 # -----------------------------------------------------------------------------
 # Rate switch in the timed netlists
 # -----------------------------------------------------------------------------
-# One run a corner, about an hour each, most of it in Icarus's SDF reader.
+# One run a corner, the corners side by side, each about 75 minutes, most of
+# it in Icarus's SDF reader.
 OWN_SWITCH_TIMEOUT ?= 10800
 
 own-switch-simulation: own-spef
 	@mkdir -p $(OWN_WORK)/switch_simulation; \
-	status=0; \
 	for corner in $(OWN_CORNERS); do \
-	  log=$(OWN_WORK)/switch_simulation/$$corner.log; \
 	  $(PYTHON) scripts/switch_simulation.py --corner $$corner --timeout $(OWN_SWITCH_TIMEOUT) \
 	    --top-netlist $(OWN_TOP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
 	    --top-spef $(OWN_TOP_SPEF_DIR)/$$corner.spef --lane-spef $(OWN_LANE_SPEF_DIR)/$$corner.spef \
-	    --work $(OWN_WORK)/switch_simulation/$$corner > $$log 2>&1 || status=1; \
+	    --work $(OWN_WORK)/switch_simulation/$$corner > $(OWN_WORK)/switch_simulation/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(OWN_CORNERS); do \
+	  log=$(OWN_WORK)/switch_simulation/$$corner.log; \
 	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL switch_simulation $$corner: no verdict, see $$log"; status=1; }; \
+	  grep -q "^PASS" $$log && ! grep -q "^FAIL" $$log || status=1; \
 	done; \
 	exit $$status
 

@@ -2,18 +2,23 @@
 # =============================================================================
 # switch_simulation.py : timed netlist run of the rate switch
 # =============================================================================
-"""Rate switch of skeq, A to B and back under traffic, in the routed
-netlists with SDF delays of one corner.
+"""Rate switches of skeq in the routed netlists with SDF delays of one
+corner: A to B and back under traffic, then a switch requested in each
+phase of the hold, of rst_n and of presetn.
 
 OpenSTA writes the SDF from the top's and the lane's netlists and SPEF
 (switch_simulation_sdf.tcl), and Icarus runs switch_simulation_tb.sv on the
 netlists with cell models that take the SDF (switch_simulation_models.py,
-switch_simulation_netlist.py). The run fails when a switch takes longer than
-the specification's limit from the pclk edge that completes the RATE write
-to the first edge of the new clock at the last of the nine roots, when a
-root has a high or low pulse under the limit, when a root or control output
-is unknown after reset, when a switch never completes, or when the SDF was
-not applied.
+switch_simulation_netlist.py). Every scenario of SCENARIOS must report, and
+its outcome must be the one the interface specification gives: the switch
+completes within the limit from the pclk edge that completes the RATE write
+to the first edge of the new clock at the last of the nine roots, or the
+write is refused with no root moving, or rst_n returns every root to rate A.
+The run also fails on a high or low pulse under the limit at a root gate's
+output or input, on a root or control output unknown after reset, on an
+unexpected APB error, and when the SDF was not applied. --part runs the
+switch under traffic or the phase scenarios alone, and its verdict names
+the part.
 """
 
 import argparse
@@ -44,6 +49,43 @@ ROOT_CELLS = {"gate": ("u_gate.u_icg", "CLK", "GCLK"),
               "side_b": ("u_sync_b.u_stage2", None, "QN")}
 SWITCHES = ("A_TO_B", "B_TO_A")
 ROOT_NAMES = [f"u_lane[{p}]" for p in range(8)] + ["u_root_top"]
+
+# STATUS fields
+RATE_A, RATE_B, SWITCHING, RATE_RESET, HOLD = (1 << bit for bit in range(5))
+
+# Scenarios in the bench's order: expected outcome, the interface
+# specification's section, the expected error of each further RATE write,
+# and the checks after a reset. "either" is a refusal or a complete switch,
+# and "lost" is no switch or a complete one, whatever the error.
+SCENARIOS = [
+    ("hold_set_0",           "complete", "6.2", {"set": 0}, ""),
+    ("hold_set_1",           "complete", "6.2", {"set": 0}, ""),
+    ("hold_set_2",           "complete", "6.2", {"set": 0}, ""),
+    ("hold_set_3",           "complete", "6.2", {"set": 0}, ""),
+    ("hold_acknowledged",    "complete", "5.3", {}, ""),
+    ("switch_in_progress",   "complete", "6.2", {"second": 1}, ""),
+    ("hold_clear_0",         "complete", "5.4", {"clear": 0}, ""),
+    ("hold_clear_1",         "complete", "5.4", {"clear": 0}, ""),
+    ("hold_clear_2",         "complete", "5.4", {"clear": 0}, ""),
+    ("hold_clear_3",         "complete", "5.4", {"clear": 0}, ""),
+    ("hold_clear_4",         "complete", "5.4", {"clear": 0}, ""),
+    ("rst_n_asserted",       "refused",  "6.2", {}, "sides ready"),
+    ("rst_n_in_hold_wait",   "return",   "5.2", {"switch": 0}, "sides ready"),
+    ("rst_n_in_root_wait",   "return",   "5.2", {"switch": 0}, "sides ready"),
+    ("rst_n_release_0",      "either",   "6.1", {}, "sides"),
+    ("rst_n_release_1",      "either",   "6.1", {}, "sides"),
+    ("rst_n_release_2",      "either",   "6.1", {}, "sides"),
+    ("rst_n_release_3",      "either",   "6.1", {}, "sides"),
+    ("rst_n_release_4",      "either",   "6.1", {}, "sides"),
+    ("rst_n_release_5",      "either",   "6.1", {}, "sides"),
+    ("rst_n_first_write",    "complete", "6.1", {}, "sides ready"),
+    ("presetn_asserted",     "lost",     "6.1", {}, ""),
+    ("presetn_release_0",    "complete", "6.1", {}, ""),
+    ("presetn_release_1",    "complete", "6.1", {}, ""),
+    ("presetn_release_2",    "complete", "6.1", {}, ""),
+    ("presetn_in_hold_wait", "complete", "5.2", {}, ""),
+    ("presetn_in_root_wait", "complete", "5.2", {}, ""),
+]
 
 
 class CannotRun(Exception):
@@ -201,11 +243,11 @@ def simulate(args, work, timeout):
             raise CannotRun(f"iverilog ran past {timeout} s, see {log}")
         if built.returncode != 0:
             raise CannotRun(f"iverilog failed, see {log}")
-        out.write(f"vvp -n {binary}\n")
+        out.write(f"vvp -n {binary} +part={args.part}\n")
         out.flush()
         try:
-            simulated = subprocess.run([vvp, "-n", str(binary)], stdout=out, stderr=subprocess.STDOUT,
-                                       timeout=timeout, cwd=work)
+            simulated = subprocess.run([vvp, "-n", str(binary), f"+part={args.part}"], stdout=out,
+                                       stderr=subprocess.STDOUT, timeout=timeout, cwd=work)
         except subprocess.TimeoutExpired:
             raise CannotRun(f"simulation ran past {timeout} s, see {log}")
     output = log.read_text()
@@ -218,9 +260,120 @@ def simulate(args, work, timeout):
 # Verdict
 # -----------------------------------------------------------------------------
 
-def judge(corner, output, counts, expected, log):
+def nanoseconds(text):
+    """A bench figure, or None where the bench saw no such pulse or edge."""
+    if text == "none":
+        return None
+    value = float(text)
+    return None if value >= 1.0e8 else value
+
+
+def judge_scenarios(output):
+    """Checks each scenario's outcome and pulses, and prints its table."""
     misses = []
-    label = f"switch_simulation {corner}"
+    worst = None
+    lines = {match.group(1): match for match in re.finditer(
+        r"^SWITCH SCENARIO (\S+) expect=(\S+) target=(\S) request_ns=\S+ error=(\d) moved=(\d+) edges=(\d+) "
+        r"completion_ns=(\S+) last_root=(\S+) status=0x([0-9a-fA-FxXzZ]+) side=(-?\d+)$", output, re.M)}
+    writes = {(scenario, label): int(error) for scenario, label, error in re.findall(
+        r"^SWITCH WRITE (\S+) (\S+) error=(\d)$", output, re.M)}
+    resets = {scenario: (side_a, side_b) for scenario, side_a, side_b in re.findall(
+        r"^SWITCH RESET (\S+) rst_n released at \S+ ns side_a=(\S+) side_b=(\S+)$", output, re.M)}
+    readies = dict(re.findall(r"^SWITCH READY (\S+) status=0x([0-9a-fA-FxXzZ]+) after_ns=\S+$", output, re.M))
+    pulses = {}
+    for match in re.finditer(r"^SWITCH SCENARIO_ROOT (\S+) root=(\d+) min_high_ns=(\S+) min_low_ns=(\S+) "
+                             r"input_min_high_ns=(\S+) input_min_low_ns=(\S+)$", output, re.M):
+        pulses.setdefault(match.group(1), {})[int(match.group(2))] = [nanoseconds(value) for value in match.groups()[2:]]
+
+    def status_of(text):
+        return None if re.search(r"[xXzZ]", text) else int(text, 16)
+
+    for name, outcome, section, expected_writes, after_reset in SCENARIOS:
+        found = []
+        line = lines.get(name)
+        if outcome != "return" and not line:
+            misses.append(f"{name}: no outcome reported")
+            continue
+        for label, error in expected_writes.items():
+            if (name, label) not in writes:
+                misses.append(f"{name}: {label} write not reported")
+            elif writes[(name, label)] != error:
+                found.append(f"{label} write {'refused' if writes[(name, label)] else 'accepted'}")
+
+        # Outcome of the switch request
+        result = "returned to A"
+        completion = None
+        if line:
+            if line.group(2) != outcome:
+                misses.append(f"{name}: the bench expects {line.group(2)}, the script {outcome}")
+            error, moved, edges = int(line.group(4)), int(line.group(5)), int(line.group(6))
+            completion = nanoseconds(line.group(7))
+            status = status_of(line.group(9))
+            target = RATE_B if line.group(3) == "B" else RATE_A
+            old = RATE_A if target == RATE_B else RATE_B
+            switched = edges == 9 and completion is not None
+            unmoved = moved == 0 and edges == 0
+            if switched:
+                result = f"switched in {completion:.2f} ns" + (", PSLVERR" if error else "")
+                worst = completion if worst is None else max(worst, completion)
+            elif unmoved:
+                result = "no switch" + (", PSLVERR" if error else ", no error")
+            else:
+                result = f"{moved} roots moved, {edges} ran the new clock"
+            if switched:
+                if outcome == "refused" or error and outcome != "lost":
+                    found.append(f"{result}, expected {'a refusal' if outcome == 'refused' else 'no error'}")
+                if completion > COMPLETION_LIMIT_NS:
+                    found.append(f"completion {completion:.3f} ns over {COMPLETION_LIMIT_NS:.1f} ns")
+                if status is None or status & (target | old | SWITCHING | HOLD) != target | HOLD:
+                    found.append(f"STATUS 0x{line.group(9)} after the switch")
+            elif unmoved:
+                if outcome == "complete" or not error and outcome != "lost":
+                    found.append(f"{result}, expected {'a complete switch' if outcome == 'complete' else 'PSLVERR'}")
+                if status is None or status & (target | old | SWITCHING) != old:
+                    found.append(f"STATUS 0x{line.group(9)} after no switch")
+            else:
+                found.append(result)
+
+        # Every root on rate A at the release of rst_n, and the rate domain
+        # out of reset with the hold set
+        if "sides" in after_reset:
+            if name not in resets:
+                misses.append(f"{name}: no rst_n release reported")
+            elif resets[name] != ("1" * 9, "0" * 9):
+                off = [ROOT_NAMES[8 - index] for index, (a, b) in enumerate(zip(*resets[name])) if (a, b) != ("1", "0")]
+                found.append(f"{', '.join(off)} not on rate A at the release of rst_n")
+        if "ready" in after_reset:
+            status = status_of(readies.get(name, "x"))
+            if name not in readies:
+                misses.append(f"{name}: rate domain never reported out of reset")
+            elif status is None or status & (RATE_A | RATE_B | SWITCHING | RATE_RESET | HOLD) != RATE_A | HOLD:
+                found.append(f"STATUS 0x{readies[name]} after rst_n")
+
+        # Pulses at each root gate's output and input
+        table = pulses.get(name, {})
+        if sorted(table) != list(range(9)):
+            misses.append(f"{name}: {len(table)} of 9 roots reported")
+        print(f"  {name} (interface {section}, {outcome}): {result}")
+        for k in sorted(table):
+            high, low, input_high, input_low = table[k]
+            print(f"    root {ROOT_NAMES[k]:11s} shortest high {fmt_ps(high)}  low {fmt_ps(low)}   gate input "
+                  f"high {fmt_ps(input_high)}  low {fmt_ps(input_low)}")
+            for level, value in (("high", high), ("low", low), ("gate input high", input_high),
+                                 ("gate input low", input_low)):
+                if value is not None and value < PULSE_LIMIT_NS:
+                    found.append(f"root {ROOT_NAMES[k]} {level} pulse {value * 1000:.1f} ps")
+        misses += [f"{name}: {text}" for text in found]
+    return misses, worst
+
+
+def fmt_ps(value):
+    return "      -" if value is None else f"{value * 1000:7.1f}"
+
+
+def judge(corner, part, output, counts, expected, log):
+    misses = []
+    label = run_label(corner, part)
 
     # Annotation
     sdf_errors = re.findall(r"^SDF ERROR.*$", output, re.M)
@@ -240,7 +393,7 @@ def judge(corner, output, counts, expected, log):
     # Roots
     root_lines = {int(match.group(1)): match for match in re.finditer(
         r"^SWITCH ROOT (\d+) rises=(\d+) min_high_ns=(\S+) at (\S+) min_low_ns=(\S+) at (\S+) "
-        r"gate_rise_ns=(\S+) unknowns=(\d+)$", output, re.M)}
+        r"gate_rise_ns=(\S+) unknowns=(\d+) input_min_high_ns=(\S+) input_min_low_ns=(\S+)$", output, re.M)}
     if sorted(root_lines) != list(range(9)):
         raise CannotRun(f"the bench reported {len(root_lines)} of 9 roots, see {log}")
     worst_high = worst_low = None
@@ -260,6 +413,9 @@ def judge(corner, output, counts, expected, log):
             misses.append(f"root {ROOT_NAMES[k]} high pulse {high * 1000:.1f} ps at {match.group(4)} ns")
         if low < PULSE_LIMIT_NS:
             misses.append(f"root {ROOT_NAMES[k]} low pulse {low * 1000:.1f} ps at {match.group(6)} ns")
+        for level, value in (("high", match.group(9)), ("low", match.group(10))):
+            if float(value) < PULSE_LIMIT_NS:
+                misses.append(f"root {ROOT_NAMES[k]} gate input {level} pulse {float(value) * 1000:.1f} ps")
         if int(match.group(8)):
             misses.append(f"root {ROOT_NAMES[k]} clock unknown {match.group(8)} times after reset")
         if rise_expected is None:
@@ -276,6 +432,35 @@ def judge(corner, output, counts, expected, log):
         misses.append(f"APB error: {line}")
     if re.search(r"^SWITCH TIMEOUT simulation", output, re.M):
         misses.append("the bench ran into its time limit")
+
+    summary = []
+    if part != "phases":
+        summary.append(judge_traffic(output, misses))
+    if part != "switch":
+        scenario_misses, worst_completion = judge_scenarios(output)
+        misses += scenario_misses
+        summary.append(f"{len(SCENARIOS)} phase scenarios, slowest "
+                       f"{'none' if worst_completion is None else f'{worst_completion:.2f} ns'}")
+
+    summary = ", ".join(summary + [
+        f"shortest high {'none' if worst_high is None else f'{worst_high * 1000:.1f} ps'}, shortest low "
+        f"{'none' if worst_low is None else f'{worst_low * 1000:.1f} ps'} (limit {PULSE_LIMIT_NS * 1000:.0f} ps), "
+        f"{annotated} SDF arcs applied"])
+    if misses:
+        print(f"FAIL {label}: {summary}")
+        for miss in misses:
+            print(f"  miss: {miss}")
+        return False
+    print(f"PASS {label}: {summary}")
+    return True
+
+
+def run_label(corner, part):
+    return f"switch_simulation {corner}" + ("" if part == "all" else f" ({part} only)")
+
+
+def judge_traffic(output, misses):
+    """The switch A to B and back under traffic."""
 
     # Traffic before each switch
     traffic = re.findall(r"^SWITCH TRAFFIC (\S+) rows=(\d+)", output, re.M)
@@ -307,18 +492,8 @@ def judge(corner, output, counts, expected, log):
         if completion > COMPLETION_LIMIT_NS:
             misses.append(f"{name} took {completion:.3f} ns, over {COMPLETION_LIMIT_NS:.1f} ns")
 
-    summary = (f"completion {', '.join(f'{name} {value:.2f} ns' for name, value in completions.items()) or 'none'}"
-               f" (limit {COMPLETION_LIMIT_NS:.1f} ns), shortest high "
-               f"{'none' if worst_high is None else f'{worst_high * 1000:.1f} ps'}, shortest low "
-               f"{'none' if worst_low is None else f'{worst_low * 1000:.1f} ps'} (limit "
-               f"{PULSE_LIMIT_NS * 1000:.0f} ps), {annotated} SDF arcs applied")
-    if misses:
-        print(f"FAIL {label}: {summary}")
-        for miss in misses:
-            print(f"  miss: {miss}")
-        return False
-    print(f"PASS {label}: {summary}")
-    return True
+    return (f"completion {', '.join(f'{name} {value:.2f} ns' for name, value in completions.items()) or 'none'}"
+            f" (limit {COMPLETION_LIMIT_NS:.1f} ns)")
 
 
 def main():
@@ -332,16 +507,18 @@ def main():
     parser.add_argument("--work", type=Path, help="work folder, default build/own/switch_simulation/CORNER")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each tool")
     parser.add_argument("--keep-sdf", action="store_true", help="keep OpenSTA's SDF beside the rewritten one")
+    parser.add_argument("--part", choices=("all", "switch", "phases"), default="all",
+                        help="the switch under traffic, the phase scenarios, or both (default)")
     args = parser.parse_args()
 
-    label = f"switch_simulation {args.corner}"
+    label = run_label(args.corner, args.part)
     work = (args.work or ROOT / "build" / "own" / "switch_simulation" / args.corner).resolve()
     try:
         if not args.sdf and not (args.top_spef and args.lane_spef):
             raise CannotRun("give --top-spef and --lane-spef, or --sdf")
         work.mkdir(parents=True, exist_ok=True)
         output, counts, expected, log = simulate(args, work, args.timeout)
-        passed = judge(args.corner, output, counts, expected, log)
+        passed = judge(args.corner, args.part, output, counts, expected, log)
     except (CannotRun, OSError) as error:
         print(f"FAIL {label}: cannot run: {error}")
         passed = False

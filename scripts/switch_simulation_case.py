@@ -3,14 +3,18 @@
 # switch_simulation_case.py : small netlists for testing the switch run
 # =============================================================================
 """Writes tests/cases/own_switch_simulation: a small skeq of ASAP7 cells
-with the real top ports, a RATE register, a STATUS read of the nine roots'
-sides and the nine clock roots under their netlist names, and three lanes to
-put under it. skeq_lane.v has the root of the RTL. In skeq_lane_overlap.v
+with the real top ports, the nine clock roots under their netlist names, a
+RATE write that is refused while a switch is in progress or the rate domain
+is in reset, a STATUS word, a pready held low through presetn, and the lane
+to put under it. skeq_lane.v has the root of the RTL. In skeq_lane_overlap.v
 side B starts on the raw select while side A still runs, so both clocks
 pass the OR gate together and make short pulses. In skeq_lane_slow.v side B
-starts 72 clk_rb edges after the select, later than the limit. Each netlist
-comes with a SPEF that puts a small capacitance on every net. --check
-compares instead of writing."""
+starts 72 clk_rb edges after the select, later than the limit. In
+skeq_lane_reset.v rst_n opens side A at once, so a reset during rate B lets
+both clocks through. skeq_unrefused.v accepts a RATE write in rate reset,
+and in skeq_presetn.v presetn clears the select instead of rst_n. Each
+netlist comes with a SPEF that puts a small capacitance on every net.
+--check compares instead of writing."""
 
 import argparse
 import sys
@@ -58,7 +62,8 @@ def clock_root(prefix, select, enable, fault=None):
     """The root of the RTL: glitch-free rate mux, test mux and root gate.
     fault "overlap" lets side B start at once on the raw select while side A
     stops only after six of its edges, so both clocks pass together for a
-    while. fault "slow" puts 70 more stages ahead of side B's synchronizer."""
+    while. fault "slow" puts 70 more stages ahead of side B's synchronizer.
+    fault "reset" opens side A's clock gate while rst_n is asserted."""
     def name(suffix):
         return f"{prefix}.{suffix}"
 
@@ -89,8 +94,15 @@ def clock_root(prefix, select, enable, fault=None):
          {"CLK": "clk_rb", "D": net("stage1_b_n"), "QN": net("en_b")}),
     ]
     gate_b = select if fault == "overlap" else net("en_b")
+    gate_a = net("en_a")
+    if fault == "reset":
+        cells += [
+            ("INVx1_ASAP7_75t_L", name("u_reset_invert"), {"A": "rst_n", "Y": net("reset")}),
+            ("OR2x2_ASAP7_75t_L", name("u_reset_open_a"), {"A": net("en_a"), "B": net("reset"), "Y": net("open_a")}),
+        ]
+        gate_a = net("open_a")
     cells += [
-        ("AND2x2_ASAP7_75t_SL", name("u_gate_a"), {"A": "clk_ra", "B": net("en_a"), "Y": net("gated_a")}),
+        ("AND2x2_ASAP7_75t_SL", name("u_gate_a"), {"A": "clk_ra", "B": gate_a, "Y": net("gated_a")}),
         ("AND2x2_ASAP7_75t_SL", name("u_gate_b"), {"A": "clk_rb", "B": gate_b, "Y": net("gated_b")}),
         ("OR2x2_ASAP7_75t_SL", name("u_rate_or"), {"A": net("gated_a"), "B": net("gated_b"), "Y": net("rate_clk")}),
         ("INVx1_ASAP7_75t_SL", name("u_test_mux.u_select_invert"), {"A": "test_mode", "Y": net("test_n")}),
@@ -119,38 +131,93 @@ def lane(fault=None):
     return cells + tie_low(unused, "u_tie")
 
 
-def top():
-    """A RATE register in pclk, written at 0x010 and cleared by rst_n, a
-    STATUS word of the nine roots' sides, and out_valid registered from
-    adc_valid on the top's root."""
+def register(name, clock, data, out):
+    """A flop and the inverter that gives its true output."""
+    return [("DFFHQNx1_ASAP7_75t_L", name, {"CLK": clock, "D": data, "QN": f"{out}_n"}),
+            ("INVx1_ASAP7_75t_L", f"{name}_out", {"A": f"{out}_n", "Y": out})]
+
+
+def top(fault=None):
+    """The switch controller without its hold handshake: a RATE register in
+    pclk, cleared by rst_n, that a write changes at once. fault "unrefused"
+    takes a write while the rate domain is in reset, and fault "presetn"
+    clears the select with presetn instead of rst_n. STATUS reads at every
+    address, and out_valid is adc_valid registered on the top's root."""
     cells = [("TIEHIx1_ASAP7_75t_L", "u_tie_high", {"H": "tie_high"})]
     cells += clock_root("u_root_top", "rate_sel", "tie_high")
 
-    # RATE write decode and select register
+    # pready follows presetn through two pclk stages and falls with it
+    cells += register("u_apb_sync1", "pclk", "presetn", "apb_stage1")
+    cells += register("u_apb_sync2", "pclk", "apb_stage1", "apb_stage2")
+    cells += [("AND2x2_ASAP7_75t_L", "u_ready", {"A": "presetn", "B": "apb_stage2", "Y": "pready"})]
+
+    # Rate domain out of reset four pclk edges after rst_n rises
+    previous = "rst_n"
+    for stage in range(1, 5):
+        cells += register(f"u_rate_sync{stage}", "pclk", previous, f"rate_stage{stage}")
+        previous = f"rate_stage{stage}"
     cells += [
-        ("AND4x1_ASAP7_75t_L", "u_decode_access", {"A": "psel", "B": "penable", "C": "pwrite", "D": "paddr[4]",
-                                                   "Y": "access"}),
-        ("NOR2x1_ASAP7_75t_L", "u_decode_offset", {"A": "paddr[2]", "B": "paddr[5]", "Y": "offset_rate"}),
-        ("AND2x2_ASAP7_75t_L", "u_decode_rate", {"A": "access", "B": "offset_rate", "Y": "write_rate"}),
-        ("INVx1_ASAP7_75t_L", "u_write_invert", {"A": "write_rate", "Y": "write_rate_n"}),
-        ("AO22x1_ASAP7_75t_L", "u_select_next", {"A1": "write_rate", "A2": "pwdata[0]", "B1": "write_rate_n",
-                                                 "B2": "rate_sel", "Y": "select_next"}),
-        ("AND2x2_ASAP7_75t_L", "u_select_reset", {"A": "select_next", "B": "rst_n", "Y": "select_d"}),
-        ("DFFHQNx1_ASAP7_75t_L", "u_switch.rate_sel", {"CLK": "pclk", "D": "select_d", "QN": "rate_sel_n"}),
-        ("INVx1_ASAP7_75t_L", "u_select_out", {"A": "rate_sel_n", "Y": "rate_sel"}),
+        ("AND2x2_ASAP7_75t_L", "u_rate_running", {"A": "rst_n", "B": "rate_stage4", "Y": "rate_running"}),
+        ("INVx1_ASAP7_75t_L", "u_rate_reset", {"A": "rate_running", "Y": "prdata[3]"}),
     ]
 
-    # STATUS: every root on side A, every root on side B
+    # Every root on side A, every root on side B, each into pclk
     acks_a = [f"lane_ack[{2 * p}]" for p in range(8)] + ["u_root_top_en_a"]
     acks_b = [f"lane_ack[{2 * p + 1}]" for p in range(8)] + ["u_root_top_en_b"]
-    for side, acks, out in (("a", acks_a, "prdata[0]"), ("b", acks_b, "prdata[1]")):
+    for side, acks in (("a", acks_a), ("b", acks_b)):
         cells += [
             ("AND4x1_ASAP7_75t_L", f"u_status_{side}_0", dict(zip("ABCD", acks[0:4]), Y=f"status_{side}_0")),
             ("AND4x1_ASAP7_75t_L", f"u_status_{side}_1", dict(zip("ABCD", acks[4:8]), Y=f"status_{side}_1")),
             ("AND3x1_ASAP7_75t_L", f"u_status_{side}",
-             {"A": f"status_{side}_0", "B": f"status_{side}_1", "C": acks[8], "Y": out}),
+             {"A": f"status_{side}_0", "B": f"status_{side}_1", "C": acks[8], "Y": f"all_{side}"}),
         ]
-    cells += [("TIEHIx1_ASAP7_75t_L", "u_ready", {"H": "pready"})]
+        cells += register(f"u_sync_{side}1", "pclk", f"all_{side}", f"all_{side}_stage1")
+        cells += register(f"u_sync_{side}2", "pclk", f"all_{side}_stage1", f"all_{side}_synced")
+    cells += [
+        ("BUFx2_ASAP7_75t_L", "u_status_rate_a", {"A": "all_a_synced", "Y": "prdata[0]"}),
+        ("BUFx2_ASAP7_75t_L", "u_status_rate_b", {"A": "all_b_synced", "Y": "prdata[1]"}),
+        ("AO22x1_ASAP7_75t_L", "u_switching", {"A1": "rate_sel", "A2": "all_b_synced_n", "B1": "rate_sel_n",
+                                               "B2": "all_a_synced_n", "Y": "prdata[2]"}),
+    ]
+
+    # RATE write, refused while switching or in rate reset
+    refusal = {"A": "prdata[2]", "B": "prdata[3]", "Y": "refused"}
+    if fault == "unrefused":
+        refusal = {"A": "prdata[2]", "B": "prdata[2]", "Y": "refused"}
+    cells += [
+        ("AND4x1_ASAP7_75t_L", "u_decode_access", {"A": "psel", "B": "penable", "C": "pwrite", "D": "paddr[4]",
+                                                   "Y": "access"}),
+        ("NOR2x1_ASAP7_75t_L", "u_decode_offset", {"A": "paddr[2]", "B": "paddr[5]", "Y": "offset_rate"}),
+        ("AND3x1_ASAP7_75t_L", "u_decode_rate", {"A": "access", "B": "offset_rate", "C": "pready",
+                                                 "Y": "write_rate"}),
+        ("OR2x2_ASAP7_75t_L", "u_refused", refusal),
+        ("AND2x2_ASAP7_75t_L", "u_error", {"A": "write_rate", "B": "refused", "Y": "pslverr"}),
+        ("INVx1_ASAP7_75t_L", "u_refused_invert", {"A": "refused", "Y": "refused_n"}),
+        ("AND2x2_ASAP7_75t_L", "u_accept", {"A": "write_rate", "B": "refused_n", "Y": "accept"}),
+        ("INVx1_ASAP7_75t_L", "u_accept_invert", {"A": "accept", "Y": "accept_n"}),
+        ("INVx1_ASAP7_75t_L", "u_reset_invert", {"A": "rst_n", "Y": "reset"}),
+    ]
+
+    # Select, cleared by rst_n
+    cells += [
+        ("AO22x1_ASAP7_75t_L", "u_select_next", {"A1": "accept", "A2": "pwdata[0]", "B1": "accept_n",
+                                                 "B2": "rate_sel", "Y": "select_next"}),
+        ("AND2x2_ASAP7_75t_L", "u_select_reset",
+         {"A": "select_next", "B": "presetn" if fault == "presetn" else "rst_n", "Y": "select_d"}),
+    ]
+    cells += [("DFFHQNx1_ASAP7_75t_L", "u_switch.rate_sel", {"CLK": "pclk", "D": "select_d", "QN": "rate_sel_n"}),
+              ("INVx1_ASAP7_75t_L", "u_select_out", {"A": "rate_sel_n", "Y": "rate_sel"})]
+
+    # HOLD, set by rst_n and by every switch
+    cells += [
+        ("XOR2x1_ASAP7_75t_L", "u_hold_differs", {"A": "pwdata[0]", "B": "rate_sel", "Y": "differs"}),
+        ("OR2x2_ASAP7_75t_L", "u_hold_written", {"A": "differs", "B": "pwdata[1]", "Y": "hold_written"}),
+        ("AO22x1_ASAP7_75t_L", "u_hold_next", {"A1": "accept", "A2": "hold_written", "B1": "accept_n",
+                                               "B2": "prdata[4]", "Y": "hold_next"}),
+        ("OR2x2_ASAP7_75t_L", "u_hold_reset", {"A": "hold_next", "B": "reset", "Y": "hold_d"}),
+        ("DFFHQNx1_ASAP7_75t_L", "u_hold", {"CLK": "pclk", "D": "hold_d", "QN": "hold_n"}),
+        ("INVx1_ASAP7_75t_L", "u_hold_out", {"A": "hold_n", "Y": "prdata[4]"}),
+    ]
 
     # Output valid
     cells += [
@@ -166,8 +233,8 @@ def top():
                 "test_mode": "test_mode", "scan_en": "scan_en"}
         cells.append(("skeq_lane", f"u_lane[{p}]", pins))
 
-    unused = ([f"out_data[{bit}]" for bit in range(640)] + [f"prdata[{bit}]" for bit in range(2, 32)]
-              + ["pslverr"] + [f"scan_out[{bit}]" for bit in range(20)])
+    unused = ([f"out_data[{bit}]" for bit in range(640)] + [f"prdata[{bit}]" for bit in range(5, 32)]
+              + [f"scan_out[{bit}]" for bit in range(20)])
     return cells + tie_low(unused, "u_tie")
 
 
@@ -249,14 +316,18 @@ def spef(design, ports, cells):
 
 
 def cases():
-    top_cells = top()
-    files = {
-        "skeq.v": netlist("skeq", TOP_PORTS, top_cells, "Small skeq: RATE, STATUS and the nine clock roots."),
-        "skeq.spef": spef("skeq", TOP_PORTS, top_cells),
-    }
+    files = {}
+    tops = {"skeq": (None, "Small skeq: RATE, STATUS and the nine clock roots."),
+            "skeq_unrefused": ("unrefused", "Small skeq that takes a RATE write in rate reset."),
+            "skeq_presetn": ("presetn", "Small skeq whose select is cleared by presetn, not rst_n.")}
+    for stem, (fault, purpose) in tops.items():
+        cells = top(fault)
+        files[f"{stem}.v"] = netlist("skeq", TOP_PORTS, cells, purpose)
+        files[f"{stem}.spef"] = spef("skeq", TOP_PORTS, cells)
     lanes = {"skeq_lane": (None, "Small skeq_lane with the root of the RTL."),
              "skeq_lane_overlap": ("overlap", "Small skeq_lane whose side B starts before side A stops."),
-             "skeq_lane_slow": ("slow", "Small skeq_lane whose side B starts 72 clk_rb edges late.")}
+             "skeq_lane_slow": ("slow", "Small skeq_lane whose side B starts 72 clk_rb edges late."),
+             "skeq_lane_reset": ("reset", "Small skeq_lane whose side A opens while rst_n is asserted.")}
     for stem, (fault, purpose) in lanes.items():
         cells = lane(fault)
         files[f"{stem}.v"] = netlist("skeq_lane", LANE_PORTS, cells, purpose)

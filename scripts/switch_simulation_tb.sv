@@ -1,5 +1,5 @@
 // ============================================================================
-// switch_simulation_tb.sv : rate switch of the timed netlists under traffic
+// switch_simulation_tb.sv : rate switches of the timed netlists
 // ============================================================================
 
 `timescale 1ns / 1fs
@@ -15,6 +15,16 @@ module switch_simulation_tb;
   localparam real SWITCH_NS     = 2000.0;
   localparam real LIMIT_NS      = 20000.0;
 
+  // Minimum reset lengths of the interface specification
+  localparam real RST_NS        = 60.0;
+  localparam real PRESET_NS     = 30.0;
+
+  // A switch that has not moved every root this long after its request is
+  // judged as it stands. The window is longer than the completion limit, so
+  // a late switch is still measured.
+  localparam real SETTLE_NS     = 100.0;
+  localparam real READY_NS      = 400.0;
+
   // The rate clocks start at unrelated irrational offsets, so that no edge
   // of one lines up with an edge of the other or of pclk.
   localparam real RA_OFFSET_NS   = 0.3183099;
@@ -27,6 +37,12 @@ module switch_simulation_tb;
   localparam logic [11:0] RATE    = 12'h010;
   localparam logic [11:0] STATUS  = 12'h014;
   localparam logic [11:0] DELAY   = 12'h020;
+
+  localparam int RATE_A     = 0;
+  localparam int RATE_B     = 1;
+  localparam int SWITCHING  = 2;
+  localparam int RATE_RESET = 3;
+  localparam int HOLD       = 4;
 
   logic         clk_ra    = 1'b0;
   logic         clk_rb    = 1'b0;
@@ -108,8 +124,11 @@ module switch_simulation_tb;
   // ==========================================================================
 
   // The ADC runs on the rate that the block runs, and moves to the new rate
-  // before software clears the hold.
-  logic adc_on_b = 1'b0;
+  // before software clears the hold. In the phase scenarios its data stands
+  // still: nothing in this simulation makes a delay depend on data, and the
+  // data path's activity takes most of the run time.
+  logic adc_on_b  = 1'b0;
+  bit   adc_quiet = 1'b0;
 
   function automatic logic [511:0] random_row();
     logic [511:0] row;
@@ -121,14 +140,18 @@ module switch_simulation_tb;
 
   always @(posedge clk_ra) begin
     if (!adc_on_b) begin
-      adc_data  <= #0.05 random_row();
+      if (!adc_quiet) begin
+        adc_data <= #0.05 random_row();
+      end
       adc_valid <= #0.05 1'b1;
     end
   end
 
   always @(posedge clk_rb) begin
     if (adc_on_b) begin
-      adc_data  <= #0.05 random_row();
+      if (!adc_quiet) begin
+        adc_data <= #0.05 random_row();
+      end
       adc_valid <= #0.05 1'b1;
     end
   end
@@ -166,15 +189,27 @@ module switch_simulation_tb;
   real low_at_ns   [ROOTS];
   real new_edge_ns [ROOTS];
   bit  new_edge    [ROOTS];
+  bit  moved       [ROOTS];
   real gate_rise_ns[ROOTS];
+
+  // Shortest pulses of the scenario in progress, at the root gate's output
+  // and at its input, the glitch-free multiplexer's output
+  real scenario_high      [ROOTS];
+  real scenario_low       [ROOTS];
+  real scenario_input_high[ROOTS];
+  real scenario_input_low [ROOTS];
+  real input_min_high_ns  [ROOTS];
+  real input_min_low_ns   [ROOTS];
 
   initial begin
     for (int k = 0; k < ROOTS; k++) begin
-      rises[k]        = 0;
-      unknowns[k]     = 0;
-      min_high_ns[k]  = 1.0e9;
-      min_low_ns[k]   = 1.0e9;
-      gate_rise_ns[k] = -1.0;
+      rises[k]             = 0;
+      unknowns[k]          = 0;
+      min_high_ns[k]       = 1.0e9;
+      min_low_ns[k]        = 1.0e9;
+      input_min_high_ns[k] = 1.0e9;
+      input_min_low_ns[k]  = 1.0e9;
+      gate_rise_ns[k]      = -1.0;
     end
   end
 
@@ -182,9 +217,25 @@ module switch_simulation_tb;
     real last_rise_ns  = -1.0;
     real last_fall_ns  = -1.0;
     real input_rise_ns = -1.0;
+    real input_fall_ns = -1.0;
 
-    always @(posedge root_input[k]) begin
-      input_rise_ns = $realtime;
+    always @(root_input[k]) begin
+      if (root_input[k] === 1'b1) begin
+        if (checking && input_fall_ns >= 0.0) begin
+          input_min_low_ns[k]    = shorter(input_min_low_ns[k], $realtime - input_fall_ns);
+          scenario_input_low[k]  = shorter(scenario_input_low[k], $realtime - input_fall_ns);
+        end
+        input_rise_ns = $realtime;
+      end else if (root_input[k] === 1'b0) begin
+        if (checking && input_rise_ns >= 0.0) begin
+          input_min_high_ns[k]   = shorter(input_min_high_ns[k], $realtime - input_rise_ns);
+          scenario_input_high[k] = shorter(scenario_input_high[k], $realtime - input_rise_ns);
+        end
+        input_fall_ns = $realtime;
+      end else begin
+        input_rise_ns = -1.0;
+        input_fall_ns = -1.0;
+      end
     end
 
     always @(root_clock[k]) begin
@@ -202,6 +253,9 @@ module switch_simulation_tb;
             min_low_ns[k] = $realtime - last_fall_ns;
             low_at_ns[k]  = $realtime;
           end
+          if (last_fall_ns >= 0.0) begin
+            scenario_low[k] = shorter(scenario_low[k], $realtime - last_fall_ns);
+          end
           last_rise_ns = $realtime;
           if (input_rise_ns >= 0.0) begin
             gate_rise_ns[k] = $realtime - input_rise_ns;
@@ -217,11 +271,26 @@ module switch_simulation_tb;
             min_high_ns[k] = $realtime - last_rise_ns;
             high_at_ns[k]  = $realtime;
           end
+          if (last_rise_ns >= 0.0) begin
+            scenario_high[k] = shorter(scenario_high[k], $realtime - last_rise_ns);
+          end
           last_fall_ns = $realtime;
         end
       end
     end
+
+    // A root has moved once its new side alone is enabled, whether or not
+    // its gate lets an edge through.
+    always @(side_a[k] or side_b[k]) begin
+      if (measuring && side_b[k] === to_b && side_a[k] === !to_b) begin
+        moved[k] = 1'b1;
+      end
+    end
   end
+
+  function automatic real shorter(input real a, input real b);
+    return a < b ? a : b;
+  endfunction
 
   // ==========================================================================
   // Unknown control outputs
@@ -259,10 +328,11 @@ module switch_simulation_tb;
   bit apb_errors = 1'b0;
 
   // Inputs change on the falling pclk edge, and the rising edge that sees
-  // pready high completes the access.
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output real done_ns);
-    @(negedge pclk);
+  // pready high completes the access. A transfer starts its setup phase at
+  // once, so the caller stands on a falling edge, and it leaves psel high
+  // for a following transfer to start back to back.
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output real done_ns);
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -275,13 +345,25 @@ module switch_simulation_tb;
     end while (pready !== 1'b1);
     done_ns   = $realtime;
     read_data = prdata;
-    if (pslverr !== 1'b0) begin
-      $display("SWITCH APB_ERROR %s 0x%03h at %0.3f ns", write ? "write" : "read", address, done_ns);
-      apb_errors = 1'b1;
-    end
+    error     = pslverr !== 1'b0;
+  endtask
+
+  task automatic apb_idle();
     @(negedge pclk);
     psel    = 1'b0;
     penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output real done_ns);
+    bit error;
+    @(negedge pclk);
+    apb_transfer(write, address, data, read_data, error, done_ns);
+    if (error) begin
+      $display("SWITCH APB_ERROR %s 0x%03h at %0.3f ns", write ? "write" : "read", address, done_ns);
+      apb_errors = 1'b1;
+    end
+    apb_idle();
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output real done_ns);
@@ -295,7 +377,7 @@ module switch_simulation_tb;
   endtask
 
   // ==========================================================================
-  // Sequence
+  // Switch A to B and back under traffic
   // ==========================================================================
 
   task automatic await_traffic(input string phase);
@@ -310,6 +392,15 @@ module switch_simulation_tb;
     $fflush();
   endtask
 
+  task automatic arm(input bit target_b);
+    for (int k = 0; k < ROOTS; k++) begin
+      new_edge[k] = 1'b0;
+      moved[k]    = 1'b0;
+    end
+    to_b      = target_b;
+    measuring = 1'b1;
+  endtask
+
   task automatic rate_switch(input bit target_b, input string name);
     real         done_ns;
     real         last_ns;
@@ -317,19 +408,15 @@ module switch_simulation_tb;
     logic [31:0] status;
     bit          reported;
 
-    for (int k = 0; k < ROOTS; k++) begin
-      new_edge[k] = 1'b0;
-    end
-    to_b = target_b;
+    arm(target_b);
     apb_write(RATE, {30'h0, 1'b0, target_b}, done_ns);
     request_ns = done_ns;
-    measuring  = 1'b1;
 
     // Completion as software sees it
     reported = 1'b0;
     while (!reported && $realtime < request_ns + SWITCH_NS) begin
       apb_read(STATUS, status);
-      reported = status[target_b ? 1 : 0] && !status[2];
+      reported = status[target_b ? RATE_B : RATE_A] && !status[SWITCHING];
     end
     measuring = 1'b0;
 
@@ -354,25 +441,8 @@ module switch_simulation_tb;
     end
   endtask
 
-  initial begin
-    real         done_ns;
-    logic [31:0] status;
-
-    // Resets from power-up, longer than their minimum lengths
-    #(RESET_NS);
-    presetn = 1'b1;
-    rst_n   = 1'b1;
-    checking = 1'b1;
-    $display("SWITCH RESET released at %0.3f ns", $realtime);
-    $fflush();
-
-    // Rate-domain registers answer once STATUS no longer shows the rate
-    // domain in reset.
-    status = 32'h8;
-    while (status[3] !== 1'b0 && $realtime < LIMIT_NS) begin
-      apb_read(STATUS, status);
-    end
-    $display("SWITCH READY at %0.3f ns", $realtime);
+  task automatic switch_under_traffic();
+    real done_ns;
 
     // Configuration, lanes on, hold cleared
     apb_write(STEP, 32'h2, done_ns);
@@ -395,6 +465,409 @@ module switch_simulation_tb;
     adc_on_b = 1'b0;
     apb_write(RATE, 32'h0, done_ns);
     await_traffic("rate_a_again");
+  endtask
+
+  // ==========================================================================
+  // Switches requested in each phase of the hold and of the resets
+  // ==========================================================================
+
+  string scenario = "";
+  bit    on_b = 1'b0;
+
+  task automatic scenario_begin(input string name);
+    scenario = name;
+    for (int k = 0; k < ROOTS; k++) begin
+      scenario_high[k]       = 1.0e9;
+      scenario_low[k]        = 1.0e9;
+      scenario_input_high[k] = 1.0e9;
+      scenario_input_low[k]  = 1.0e9;
+    end
+  endtask
+
+  task automatic scenario_end();
+    for (int k = 0; k < ROOTS; k++) begin
+      $display("SWITCH SCENARIO_ROOT %s root=%0d min_high_ns=%0.4f min_low_ns=%0.4f input_min_high_ns=%0.4f input_min_low_ns=%0.4f",
+               scenario, k, scenario_high[k], scenario_low[k], scenario_input_high[k], scenario_input_low[k]);
+    end
+    $fflush();
+  endtask
+
+  // The side that every root runs: 0 (A), 1 (B), or -1 when the roots differ
+  function automatic int roots_side();
+    if (side_a === {ROOTS{1'b1}} && side_b === {ROOTS{1'b0}}) begin
+      return 0;
+    end
+    if (side_b === {ROOTS{1'b1}} && side_a === {ROOTS{1'b0}}) begin
+      return 1;
+    end
+    return -1;
+  endfunction
+
+  // A write of RATE from a falling pclk edge, whose error is the scenario's
+  // to judge
+  task automatic rate_write(input bit select, input bit hold, output bit error, output real done_ns);
+    logic [31:0] ignored;
+    apb_transfer(1'b1, RATE, {30'h0, hold, select}, ignored, error, done_ns);
+  endtask
+
+  // Waits until every root has run the new clock or the settle window has
+  // passed, then reports the outcome with STATUS as software reads it.
+  task automatic settle(input string outcome, input bit error, input real request);
+    real         last_ns;
+    int          last_root;
+    int          moved_roots;
+    int          edges;
+    logic [31:0] status;
+
+    do begin
+      #1.0;
+      edges = 0;
+      for (int k = 0; k < ROOTS; k++) begin
+        edges += new_edge[k];
+      end
+    end while (edges < ROOTS && $realtime < request + SETTLE_NS);
+    measuring = 1'b0;
+
+    last_ns     = -1.0;
+    last_root   = -1;
+    moved_roots = 0;
+    for (int k = 0; k < ROOTS; k++) begin
+      moved_roots += moved[k];
+      if (new_edge[k] && new_edge_ns[k] > last_ns) begin
+        last_ns   = new_edge_ns[k];
+        last_root = k;
+      end
+    end
+    // STATUS until the controller has seen the roots
+    status = 32'h4;
+    while (status[SWITCHING] !== 1'b0 && $realtime < request + SETTLE_NS + READY_NS) begin
+      apb_read(STATUS, status);
+    end
+    if (roots_side() >= 0) begin
+      on_b = roots_side();
+    end
+    if (edges == ROOTS) begin
+      $display("SWITCH SCENARIO %s expect=%s target=%s request_ns=%0.4f error=%0d moved=%0d edges=%0d completion_ns=%0.4f last_root=%0d status=0x%02h side=%0d",
+               scenario, outcome, to_b ? "B" : "A", request, error, moved_roots, edges, last_ns - request, last_root,
+               status[7:0], roots_side());
+    end else begin
+      $display("SWITCH SCENARIO %s expect=%s target=%s request_ns=%0.4f error=%0d moved=%0d edges=%0d completion_ns=none last_root=none status=0x%02h side=%0d",
+               scenario, outcome, to_b ? "B" : "A", request, error, moved_roots, edges, status[7:0], roots_side());
+    end
+  endtask
+
+  // Software's steps after a switch: the ADC moves to the rate in use, the
+  // hold is cleared, and rows flow again.
+  task automatic resume(input real settle_ns);
+    real done_ns;
+    adc_on_b = on_b;
+    apb_write(RATE, {30'h0, 1'b0, on_b}, done_ns);
+    #(settle_ns);
+  endtask
+
+  // Pulses one reset, lead_ns after the call. At the release of rst_n every
+  // root must run clk_ra. A switch attempt that must not act before the
+  // release is armed there.
+  task automatic reset_pulse(input bit apb, input real lead_ns, input int arm_target);
+    #(lead_ns);
+    if (apb) begin
+      presetn = 1'b0;
+      #(PRESET_NS);
+      presetn = 1'b1;
+      $display("SWITCH RESET %s presetn released at %0.3f ns", scenario, $realtime);
+    end else begin
+      rst_n = 1'b0;
+      #(RST_NS);
+      rst_n = 1'b1;
+      $display("SWITCH RESET %s rst_n released at %0.3f ns side_a=%b side_b=%b", scenario, $realtime,
+               side_a, side_b);
+    end
+    if (arm_target >= 0) begin
+      arm(arm_target[0]);
+    end
+  endtask
+
+  // After rst_n, STATUS until the rate domain is out of reset. The roots
+  // run rate A then, with no switch and the hold set.
+  task automatic await_rate_domain();
+    logic [31:0] status;
+    real         start_ns;
+    start_ns = $realtime;
+    status   = 32'h8;
+    while (status[RATE_RESET] !== 1'b0 && $realtime < start_ns + READY_NS) begin
+      apb_read(STATUS, status);
+    end
+    $display("SWITCH READY %s status=0x%02h after_ns=%0.3f", scenario, status[7:0], $realtime - start_ns);
+    on_b     = 1'b0;
+    adc_on_b = 1'b0;
+  endtask
+
+  task automatic report_write(input string label, input bit error);
+    $display("SWITCH WRITE %s %s error=%0d", scenario, label, error);
+  endtask
+
+  // Waits until the first root leaves the side it runs
+  task automatic await_root_change(input real deadline_ns);
+    while ((to_b ? side_a : side_b) === {ROOTS{1'b1}} && $realtime < deadline_ns) begin
+      #0.005;
+    end
+  endtask
+
+  // Hold being set: a RATE write that sets HOLD, then the switch, gap idle
+  // cycles later
+  task automatic hold_setting(input int gap);
+    bit  error;
+    real done_ns;
+    scenario_begin($sformatf("hold_set_%0d", gap));
+    resume(60.0);
+    @(negedge pclk);
+    rate_write(on_b, 1'b1, error, done_ns);
+    report_write("set", error);
+    repeat (gap) begin
+      apb_idle();
+    end
+    arm(!on_b);
+    @(negedge pclk);
+    rate_write(!on_b, 1'b0, error, done_ns);
+    apb_idle();
+    settle("complete", error, done_ns);
+    scenario_end();
+  endtask
+
+  // Hold being cleared: the switch follows the write of HOLD = 0 after gap
+  // idle cycles. The switch before has left the hold set.
+  task automatic hold_clearing(input int gap);
+    bit  error;
+    real done_ns;
+    scenario_begin($sformatf("hold_clear_%0d", gap));
+    adc_on_b = on_b;
+    @(negedge pclk);
+    rate_write(on_b, 1'b0, error, done_ns);
+    report_write("clear", error);
+    repeat (gap) begin
+      apb_idle();
+    end
+    arm(!on_b);
+    @(negedge pclk);
+    rate_write(!on_b, 1'b0, error, done_ns);
+    apb_idle();
+    settle("complete", error, done_ns);
+    scenario_end();
+  endtask
+
+  task automatic hold_phases();
+    bit  error;
+    bit  second_error;
+    real done_ns;
+    real second_ns;
+
+    for (int gap = 0; gap < 4; gap++) begin
+      hold_setting(gap);
+    end
+
+    // Hold set by the switch before and acknowledged long since
+    scenario_begin("hold_acknowledged");
+    #60.0;
+    arm(!on_b);
+    @(negedge pclk);
+    rate_write(!on_b, 1'b0, error, done_ns);
+    apb_idle();
+    settle("complete", error, done_ns);
+    scenario_end();
+
+    // A second write while the switch is in progress, back to back
+    scenario_begin("switch_in_progress");
+    arm(!on_b);
+    @(negedge pclk);
+    rate_write(!on_b, 1'b0, error, done_ns);
+    @(negedge pclk);
+    rate_write(on_b, 1'b0, second_error, second_ns);
+    apb_idle();
+    report_write("second", second_error);
+    settle("complete", error, done_ns);
+    scenario_end();
+
+    for (int gap = 0; gap < 5; gap++) begin
+      hold_clearing(gap);
+    end
+  endtask
+
+  task automatic rst_n_phases();
+    bit  error;
+    real done_ns;
+
+    // Write while rst_n is asserted, from rate B under traffic. Whether it
+    // acted shows after the release.
+    scenario_begin("rst_n_asserted");
+    resume(60.0);
+    @(negedge pclk);
+    fork
+      reset_pulse(1'b0, 2.5, 1);
+      begin
+        repeat (2) @(negedge pclk);
+        rate_write(1'b1, 1'b0, error, done_ns);
+        apb_idle();
+      end
+    join
+    settle("refused", error, done_ns);
+    await_rate_domain();
+    scenario_end();
+
+    // rst_n in the hold wait of a switch, and as the first root leaves
+    // rate A
+    for (int phase = 0; phase < 2; phase++) begin
+      scenario_begin(phase == 0 ? "rst_n_in_hold_wait" : "rst_n_in_root_wait");
+      resume(60.0);
+      arm(1'b1);
+      @(negedge pclk);
+      rate_write(1'b1, 1'b0, error, done_ns);
+      report_write("switch", error);
+      apb_idle();
+      if (phase == 0) begin
+        reset_pulse(1'b0, 2.5, -1);
+      end else begin
+        await_root_change(done_ns + SETTLE_NS);
+        reset_pulse(1'b0, 0.0, -1);
+      end
+      measuring = 1'b0;
+      await_rate_domain();
+      scenario_end();
+    end
+
+    // Write sampled in each pclk cycle of the release, and the first write
+    // after STATUS shows the rate domain out of reset. The release falls
+    // 2.5 ns after a falling edge, so the first write's setup phase starts
+    // 1 ns after it.
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      scenario_begin($sformatf("rst_n_release_%0d", cycle));
+      @(negedge pclk);
+      fork
+        reset_pulse(1'b0, 2.5, 1);
+        begin
+          if (cycle == 0) begin
+            #(RST_NS + 3.5);
+          end else begin
+            repeat (6 + cycle) @(negedge pclk);
+          end
+          rate_write(1'b1, 1'b0, error, done_ns);
+          apb_idle();
+        end
+      join
+      settle("either", error, done_ns);
+      scenario_end();
+    end
+
+    scenario_begin("rst_n_first_write");
+    @(negedge pclk);
+    reset_pulse(1'b0, 2.5, -1);
+    await_rate_domain();
+    arm(1'b1);
+    rate_write(1'b1, 1'b0, error, done_ns);
+    apb_idle();
+    settle("complete", error, done_ns);
+    scenario_end();
+  endtask
+
+  task automatic presetn_phases();
+    bit  error;
+    real done_ns;
+
+    // Write presented while presetn is asserted
+    scenario_begin("presetn_asserted");
+    arm(!on_b);
+    @(negedge pclk);
+    fork
+      reset_pulse(1'b1, 2.5, -1);
+      begin
+        @(negedge pclk);
+        rate_write(!on_b, 1'b0, error, done_ns);
+        apb_idle();
+      end
+    join
+    settle("lost", error, done_ns);
+    scenario_end();
+
+    // Write sampled in each pclk cycle of the release, set up after it
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      scenario_begin($sformatf("presetn_release_%0d", cycle));
+      arm(!on_b);
+      @(negedge pclk);
+      fork
+        reset_pulse(1'b1, 2.5, -1);
+        begin
+          if (cycle == 0) begin
+            #(PRESET_NS + 3.5);
+          end else begin
+            repeat (3 + cycle) @(negedge pclk);
+          end
+          rate_write(!on_b, 1'b0, error, done_ns);
+          apb_idle();
+        end
+      join
+      settle("complete", error, done_ns);
+      scenario_end();
+    end
+
+    // presetn in the hold wait of a switch, and as the first root leaves
+    // the old side
+    for (int phase = 0; phase < 2; phase++) begin
+      scenario_begin(phase == 0 ? "presetn_in_hold_wait" : "presetn_in_root_wait");
+      resume(60.0);
+      arm(!on_b);
+      @(negedge pclk);
+      rate_write(!on_b, 1'b0, error, done_ns);
+      apb_idle();
+      if (phase == 1) begin
+        await_root_change(done_ns + SETTLE_NS);
+      end
+      fork
+        reset_pulse(1'b1, phase == 0 ? 2.5 : 0.0, -1);
+        settle("complete", error, done_ns);
+      join
+      scenario_end();
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  // +part=switch runs only the switch under traffic, +part=phases only the
+  // phase scenarios, so that the two can run as separate simulations.
+  initial begin
+    logic [31:0] status;
+    string       part;
+
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+
+    // Resets from power-up, longer than their minimum lengths
+    #(RESET_NS);
+    presetn = 1'b1;
+    rst_n   = 1'b1;
+    checking = 1'b1;
+    $display("SWITCH RESET released at %0.3f ns", $realtime);
+    $fflush();
+
+    // Rate-domain registers answer once STATUS no longer shows the rate
+    // domain in reset.
+    status = 32'h8;
+    while (status[RATE_RESET] !== 1'b0 && $realtime < LIMIT_NS) begin
+      apb_read(STATUS, status);
+    end
+    $display("SWITCH READY at %0.3f ns", $realtime);
+
+    if (part != "phases") begin
+      switch_under_traffic();
+    end
+    if (part != "switch") begin
+      adc_quiet = 1'b1;
+      resume(60.0);
+      hold_phases();
+      rst_n_phases();
+      presetn_phases();
+    end
 
     report();
     $finish;
@@ -410,9 +883,9 @@ module switch_simulation_tb;
     end
 
     for (int k = 0; k < ROOTS; k++) begin
-      $display("SWITCH ROOT %0d rises=%0d min_high_ns=%0.4f at %0.3f min_low_ns=%0.4f at %0.3f gate_rise_ns=%0.4f unknowns=%0d",
+      $display("SWITCH ROOT %0d rises=%0d min_high_ns=%0.4f at %0.3f min_low_ns=%0.4f at %0.3f gate_rise_ns=%0.4f unknowns=%0d input_min_high_ns=%0.4f input_min_low_ns=%0.4f",
                k, rises[k], min_high_ns[k], high_at_ns[k], min_low_ns[k], low_at_ns[k], gate_rise_ns[k],
-               unknowns[k]);
+               unknowns[k], input_min_high_ns[k], input_min_low_ns[k]);
       if (unknowns[k]) begin
         $display("SWITCH UNKNOWN root %0d clock from %0.3f ns", k, first_x_ns[k]);
       end
