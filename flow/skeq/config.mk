@@ -171,6 +171,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/skeq/route.tcl
 export PRE_FINAL_REPORT_TCL = flow/skeq/final.tcl
+
+# ECO stage on the routed database, before fill
+export POST_DETAIL_ROUTE_TCL = flow/skeq/eco.tcl
 export ADDITIONAL_GDS       = $(LANE_VIEWS)/skeq_lane.gds
 
 # -----------------------------------------------------------------------------
@@ -188,3 +191,4 @@ $(TOP_RESULTS)/3_3_place_gp.odb: flow/skeq/scan_chains.tcl flow/common/scan.tcl
 $(TOP_RESULTS)/3_4_place_resized.odb: flow/common/repair_setup.tcl
 $(TOP_RESULTS)/4_1_cts.odb: flow/skeq/clock.tcl flow/skeq/clock_post.tcl flow/common/clock_post.tcl \
   flow/common/keep_cells.tcl
+$(TOP_RESULTS)/5_2_route.odb: flow/skeq/eco.tcl flow/common/eco.tcl flow/common/keep_cells.tcl

@@ -55,7 +55,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # -----------------------------------------------------------------------------
 # Each lane's M6 straps are its supply pins, joined by the M7 straps above.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells skeq_lane
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells skeq_lane \
+  -halo {1 1 1 1}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # The SRAM supply pins on M4 are joined by the spine's M5 straps over it.

@@ -110,6 +110,9 @@ export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_AS
 # left out. Timing after each stage comes from the stage checks.
 export SKIP_REPORT_METRICS      = 1
 
+# ECO stage on the routed database, before fill
+export POST_DETAIL_ROUTE_TCL    = flow/skeq_lane/eco.tcl
+
 # -----------------------------------------------------------------------------
 # Stage restarts
 # -----------------------------------------------------------------------------
@@ -123,3 +126,4 @@ $(LANE_RESULTS)/3_3_place_gp.odb: flow/skeq_lane/place.tcl flow/common/scan.tcl
 $(LANE_RESULTS)/3_4_place_resized.odb: flow/common/repair_setup.tcl
 $(LANE_RESULTS)/4_1_cts.odb: flow/skeq_lane/clock.tcl flow/common/clock_post.tcl \
   flow/common/keep_cells.tcl
+$(LANE_RESULTS)/5_2_route.odb: flow/skeq_lane/eco.tcl flow/common/eco.tcl flow/common/keep_cells.tcl
