@@ -29,6 +29,15 @@ top-route-2     skeq       global rt.  n/r      n/r       n/r         0         
 top-signoff-1   skeq       sign-off    +6.7     0         -351.7      0         0      2,981       Top sign-off runs
 top-signoff-2   skeq       sign-off    -26.2    -26.2     -2.8 (FF)   0         0      2,999       Top sign-off runs
 switch-1        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+lane-order-3    skeq_lane  synthesis   n/r      n/r       n/r         n/a       n/a    4,339       Farrow order by trial synthesis
+lane-order-2    skeq_lane  synthesis   n/r      n/r       n/r         n/a       n/a    1,890       Farrow order by trial synthesis
+lane-signoff-4  skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Lane sign-off run, order 2
+top-cts-4       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
+top-cts-5       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
+top-cts-6       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
+top-cts-7       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
+top-cts-8       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
+top-route-3     skeq       route       n/r      n/r       -100.6      0         166    n/r         Top clock tree with clock gates
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The clock tree runs of the

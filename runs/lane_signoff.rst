@@ -87,3 +87,45 @@ the falling-edge synchronizers included. The project's own skew figure,
 between registers behind the root gate, comes from the flat run of the top
 and is recorded with it. The hold slack of 7.3 ps is within the 4 to 6 ps by
 which a block's hold can read worse in flat timing than alone.
+
+5 Order-2 lane (lane-signoff-4)
+===============================
+
+The lane was rebuilt at Farrow order 2 with rounded products
+(``make lane-final``, 8 threads) and signed off with
+``signoff run signoff/skeq_lane.toml --record``. Two runs before it decided
+the flow. The first order-2 lane stopped in hold repair after the tree with
+RSZ-3009: the reset synchronizer's second stage missed its hold margin and
+repair could not put a buffer between the two held stages. Nets whose every
+pin is a held cell are now held too, and the two stages join the root's
+fence, so that both hang on one leaf. In the next run the reset
+synchronizer was the worst hold path at +1.8 ps (FF), with the stages on
+two leaves; with the fence it is no longer the worst. The command's own
+lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS skeq_lane: 27 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, faults, record
+   figures: synth_cells=15855 die_area_um2=3657.4 core_area_um2=3388.4
+     cell_area_um2=2149.1 wire_length_um=51589 power_mw=9.6433 period_ns=1
+     setup_slack_ns=0.031105 hold_slack_ns=0.00936 timed_endpoints=9865
+   ir  drop/VDD 0.367 % (at most 1), drop/VSS 0.33229 % (at most 1)
+
+The order-2 lane against the cubic lane of record is listed below.
+
+======================  =================  =================
+Figure                  lane-signoff-3     lane-signoff-4
+======================  =================  =================
+Farrow order            3                  2, rounded
+cells after synthesis   35,912             15,855
+die                     107.62 x 72.47 um  73.887 x 49.500 um
+cell area               4,611 um2          2,149 um2
+setup, rate_a, SS       +27.0 ps           +31.1 ps
+hold, FF                +7.3 ps            +9.4 ps
+static drop, VDD        0.27%              0.37%
+power, TT, rate_a       20.0 mW            9.6 mW
+======================  =================  =================
+
+The project's own checks of the order-2 lane run with the top's and are
+recorded with it.
