@@ -258,12 +258,11 @@ top's root (design review DR7). The SRAM clock pins hang on the top's root.
 4.4 Insertion and skew budgets
 ------------------------------
 
-``clk_ra``, ``clk_rb`` and ``scan_clk`` run from the west pins to the spine
-centre on M6 and then by a balanced H-tree to the eight lane clock pins and
-the top's root. The tree has BUFx12f-class repeaters about 135 um apart.
-Every lane clock pin lies at the same tree length of about 350 um from the
-west pins (180 um of trunk, 91 um and 45.5 um of H-tree in the spine, and
-33 um to the lane edge).
+``clk_ra``, ``clk_rb`` and ``scan_clk`` run from the west pins by the tree
+builder's H-tree, in segments of 100 um, to the eight lane clock pins and
+the top's root input, and the early ones get buffer chains after the tree
+is built (see below), so that every lane pin and the top's root input of a
+clock are reached within about one buffer delay.
 
 The insertion budget below holds for all three modes at SS, and includes
 the 5% late derate. The limit is 600 ps from the top's clock port to any
@@ -404,37 +403,34 @@ cycles after each of them ends (interface specification 3.5).
 ----------------
 
 The lane outline follows from its cell area at 62% utilization and an aspect
-ratio of 1.5. Trial synthesis of the cubic lane gives 35,912 cells in
-4,339 um2, and after the clock tree and hold repair the lane holds 36,235
-cells in 4,640 um2 (*Lane trial run*). The flow sizes the core at floorplan,
-with the scan flops already in, for 61% utilization, because placement
-buffering, the clock tree and hold repair add about one point. The core is
-drawn on whole sites and rows, and a margin of four rows is left on every
-side. The figures are listed below.
+ratio of 1.5. Synthesis of the order-2 lane gives 15,855 cells in
+1,971.5 um2 (record *Farrow order by trial synthesis*). The flow sizes the
+core at floorplan, with the scan flops already in, for 61% utilization,
+because placement buffering, the clock tree and hold repair add about one
+point. The core is drawn on whole sites and rows, a margin of four rows is
+left on every side, and the core is 0.66 as high as it is wide, so that the
+die comes out at 1.5 : 1. The figures are listed below.
 
 ================================  ==============================================
 Item                              Value
 ================================  ==============================================
-lane cell area after synthesis    4,339 um2 (35,912 cells)
-lane cell area after clock tree   4,640 um2 (36,235 cells)
-core needed at 62%                7,484 um2
-lane core                         105.462 x 70.200 um (1,953 sites x 260 rows),
-                                  7,403 um2
-core margin                       1.08 um on every side
-lane outline                      107.623 x 72.472 um (1.485 : 1), 7,800 um2
-utilization after clock tree      62.7%
+lane cell area after synthesis    1,971.5 um2 (15,855 cells)
+core at 61% of the scan netlist   71.712 x 47.250 um (1,328 sites x 175 rows),
+                                  3,388 um2
+core margin                       1.08 um on every side, 1.17 um at the north
+lane outline                      73.887 x 49.500 um (1.493 : 1), 3,657 um2
+lane cell area, routed            2,149 um2 (sign-off run lane-signoff-4)
 ================================  ==============================================
 
-The lane outline, 107.623 x 72.472 um (7,799.65 um2), is the lane's
-die-area goal. The first estimate was 81 x 54 um, from 24,000 cells of about
-0.11 um2, and trial synthesis came out at 1.5 times those cells and 1.6 times
-that area.
+The lane outline, 73.887 x 49.500 um (3,657.4 um2), is the lane's
+die-area goal, below the frozen ceiling of 7,800 um2 of the cubic lane. The
+first estimate was 81 x 54 um, from 24,000 cells of about 0.11 um2.
 
-The lane has no core ring. Its row count is even, so that a copy mirrored
-about the x axis keeps the order of its supply rails. The eight Farrow
-units stand side by side, unit m above the pins of output slot m, with the
-pipeline running north and returning south to the output pins. The lane's
-root sits at the middle of its south edge.
+The lane has no core ring. It joins the top only through its M6 supply
+pins, so a copy mirrored about the x axis needs no particular row count.
+The eight Farrow units stand side by side, unit m above the pins of output
+slot m, with the pipeline running north and returning south to the output
+pins. The lane's root sits at the middle of its south edge.
 
 6.2 Top outline
 ---------------
@@ -455,27 +451,24 @@ The dimensions are derived below.
 ==============  ==================================================  ==========
 Dimension       Sum                                                 Value
 ==============  ==================================================  ==========
-die width       2 x 3.024 + 4 x 107.623 + 3 x 10 = 466.540,         466.56 um
-                rounded up to 540 x 0.864
-die height      half the die width                                  233.28 um
-core            466.56 - 2 x 3.024 by 233.28 - 2 x 3.24             460.512 x
-                                                                    226.800 um
-column pitch    107.623 + 10, rounded down to 2,450 M5 tracks       117.600 um
-channel         117.600 - 107.623                                   9.977 um
-spine height    233.28 - 2 x 3.24 - 2 x 72.472                      81.856 um
+die width       2 x 3.024 + 4 x 73.887 + 3 x 10 = 331.596,         331.776 um
+                rounded up to 384 x 0.864
+die height      half the die width                                  165.888 um
+core            331.776 - 2 x 3.024 by 165.888 - 2 x 3.24           325.728 x
+                                                                    159.408 um
+column pitch    73.887 + 10, rounded down to 1,747 M5 tracks        83.856 um
+channel         83.856 - 73.887                                     9.969 um
+spine height    165.888 - 2 x 3.24 - 2 x 49.500                     60.408 um
 ==============  ==================================================  ==========
 
-The top outline, 466.56 x 233.28 um, is the top's die-area goal of
-108,839 um2 (108,839.12 um2 exactly). It follows the lane outline by the
-sums above and changes only with it. The first estimate was 360 x 180 um
-with a 66 um spine, on the first estimate of the lane.
+The top outline, 331.776 x 165.888 um, is the top's die-area goal of
+55,037 um2, below the frozen ceiling of 108,840 um2 of the cubic design. It
+follows the lane outline by the sums above and changes only with it.
 
-The spine is thus a little more than one lane height. Its height is set by
-the lane rows, not by area, and it holds the SRAM (42 um) and two register
-bands with room to spare. Eight SRAMs cover 5,618 um2, and the top's own
-15,562 cells at floorplan (2,286 um2 with scan flops, in the top floorplan
-built on the lane outline above) need about 3,690 um2 at 62%, together a
-quarter of the 37,696 um2 spine. The channels hold no top cells, and top
+The spine holds the SRAM (42 um) and two register bands of about 8 um.
+Eight SRAMs cover 5,618 um2, and the top's own 14,512 cells at synthesis
+(about 2,300 um2 with scan flops) need about 3,700 um2 at 62%, together
+under half of the 19,700 um2 spine. The channels hold no top cells, and top
 cells keep 1 um from every lane outline.
 
 6.3 Lane placement
@@ -491,23 +484,24 @@ and move with the lane outline.
 =====  =====  ======  =====================  ===========
 Lane   Row    Column  Origin x, y (um)       Orientation
 =====  =====  ======  =====================  ===========
-0      upper  0       3.024, 157.568         R0
-1      upper  1       120.624, 157.568       R0
-2      upper  2       238.224, 157.568       R0
-3      upper  3       355.824, 157.568       R0
+0      upper  0       3.024, 113.040         R0
+1      upper  1       86.880, 113.040        R0
+2      upper  2       170.736, 113.040       R0
+3      upper  3       254.592, 113.040       R0
 7      lower  0       3.024, 3.240           MX
-6      lower  1       120.624, 3.240         MX
-5      lower  2       238.224, 3.240         MX
-4      lower  3       355.824, 3.240         MX
+6      lower  1       86.880, 3.240          MX
+5      lower  2       170.736, 3.240         MX
+4      lower  3       254.592, 3.240         MX
 =====  =====  ======  =====================  ===========
 
-Column c spans x = 3.024 + 117.6c to 110.647 + 117.6c, and its centre line
-is x = 56.836 + 117.6c.
+Column c spans x = 3.024 + 83.856c to 76.911 + 83.856c, and its centre line
+is x = 39.968 + 83.856c. The upper row's north edge lies on the M5 grid,
+0.108 um inside the core.
 
 6.4 Spine
 ---------
 
-The spine (y = 75.712 to 157.568 um) has three bands. The north band holds
+The spine (y = 52.740 to 113.040 um) has three bands. The north band holds
 the ADC input register, the history row, and the feed and delay registers of
 the upper lanes beside each lane's port edge. The middle band holds the
 SRAMs and the estimator. The south band holds the feed and delay registers
@@ -522,21 +516,20 @@ it between them. Copies per lane would add 1,008 flops and are kept only
 where placed timing of a feed path needs them, which no run has shown so
 far.
 
-Phases 2 and 6 feed a whole row (lanes 0 to 3 and lanes 4 to 7). Their
-input registers sit at the spine centre, and their 64-bit fan-out spans the
-full width with repeaters in the north and south bands. Every other phase
-feeds lanes within three adjacent columns.
+Phase k feeds lanes k - 1, k and k + 1 (mod 8), so every phase feeds lanes
+within at most three adjacent columns, and phases 1, 2, 5 and 6 span
+three.
 
 The SRAMs sit in four pairs, SRAM c and SRAM 7 - c in column c, so that
 capture writes stay local. Their pins are all on one edge of the macro. The
 placement rule of each pair is listed below.
 
-==============  ===========  ==================================  ==================
-SRAM            Orientation  x (um)                              y (um)
-==============  ===========  ==================================  ==================
-c (west)        MY           34.128 + 117.6c to 50.848 + 117.6c  95.664 to 137.664
-7 - c (east)    R0           62.832 + 117.6c to 79.552 + 117.6c  95.664 to 137.664
-==============  ===========  ==================================  ==================
+==============  ===========  ====================================  ==================
+SRAM            Orientation  x (um)                                y (um)
+==============  ===========  ====================================  ==================
+c (west)        MY           17.232 + 83.856c to 33.952 + 83.856c  61.872 to 103.872
+7 - c (east)    R0           45.984 + 83.856c to 62.704 + 83.856c  61.872 to 103.872
+==============  ===========  ====================================  ==================
 
 The pin edges lie 6 um either side of the column's centre line and the
 macros are centred on the spine, each edge rounded to the M5 track grid.
@@ -560,12 +553,12 @@ of phase c comes before the byte of phase 7 - c, bit 0 first. Sample k is
 ``adc_data[8k+7:8k]``, so slot m of phase p is k = 8m + p. The 128 pins of a
 column are at a pitch of 0.384 um (6 M7 tracks), centred on the column and
 skipping the tracks of the M7 power straps. ``adc_valid`` is at the die
-centre, x = 233.28 um, on the nearest free M7 track.
+centre, x = 165.888 um, on the nearest free M7 track.
 
 South edge (``out_data``, ``out_valid``). The pins are on M7 with the same
 order, 10 bits per sample, ``out_data[10k+9:10k]`` for k = 8m + p. The 160
 pins of a column are at a pitch of 0.384 um (6 M7 tracks). ``out_valid`` is
-at x = 233.28 um.
+at x = 165.888 um.
 
 West edge. The pins lie within the spine height, since top signals cross
 the lane rows only on M7 and a west pin needs a horizontal layer. They
@@ -651,43 +644,38 @@ power sources of the top. The bump sites are the specification's. They
 form a checkerboard at a pitch of 40 um, the finer end of the usual
 micro-bump range, because the die is small and dense. Each site has a 16 um
 pad, and the array holds as many columns and rows as fit with every pad
-wholly inside the die, 12 columns across 466.56 um and 6 rows across
-233.28 um. The rows are centred on the die. The columns are centred and
+wholly inside the die, 8 columns across 331.776 um and 4 rows across
+165.888 um. The rows are centred on the die. The columns are centred and
 then moved to the nearest x = 0 (mod 8) um at which every pad covers two
-whole M9 straps of each net, which puts the array 2.72 um east of the die
-centre. Site (i, j) for i = 0 to 11 and j = 0 to 5 lies at
+whole M9 straps of each net, which puts the array 1.888 um west of the die
+centre. Site (i, j) for i = 0 to 7 and j = 0 to 3 lies at
 
-    x = 16 + 40i um, y = 16.64 + 40j um
+    x = 24 + 40i um, y = 22.944 + 40j um
 
 and is ``VDD`` where i + j is even and ``VSS`` where it is odd. The sites are
 listed below by row.
 
-======  ============================  ============================
-y (um)  ``VDD`` at x (um)             ``VSS`` at x (um)
-======  ============================  ============================
-16.64   16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
-56.64   56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
-96.64   16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
-136.64  56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
-176.64  16, 96, 176, 256, 336, 416    56, 136, 216, 296, 376, 456
-216.64  56, 136, 216, 296, 376, 456   16, 96, 176, 256, 336, 416
-======  ============================  ============================
+=======  ====================  ====================
+y (um)   ``VDD`` at x (um)     ``VSS`` at x (um)
+=======  ====================  ====================
+22.944   24, 104, 184, 264     64, 144, 224, 304
+62.944   64, 144, 224, 304     24, 104, 184, 264
+102.944  24, 104, 184, 264     64, 144, 224, 304
+142.944  64, 144, 224, 304     24, 104, 184, 264
+=======  ====================  ====================
 
-That is 36 sites for each rail. The M9 straps of section 7.2 are drawn from
+That is 16 sites for each rail. The M9 straps of section 7.2 are drawn from
 the west edge of the core and run the full die height, ``VDD`` from x = 10
-to 458 um and ``VSS`` from x = 14 to 462 um. A pad centred at
+to 322 um and ``VSS`` from x = 14 to 326 um. A pad centred at
 x = 0 (mod 8) um covers exactly two whole straps of each net, ``VDD`` at
 x\ :sub:`b` - 6 and x\ :sub:`b` + 2 um and ``VSS`` at x\ :sub:`b` - 2 and
-x\ :sub:`b` + 6 um. On an exactly centred array (x = 13.28 + 40i) every pad
-would cover only one whole ``VSS`` strap, which is why the columns move.
-The power sources of a site at (x\ :sub:`b`, y\ :sub:`b`) are the points
-on the two M9 straps of its own net under the pad, at
-y\ :sub:`b` - 6, y\ :sub:`b` and y\ :sub:`b` + 6 um, six points a site and
-216 for each rail. The sites and points were checked against the M9 straps
-of the top's floorplan database on the lane outline of section 6.1: every
-pad lies inside the die over two whole straps of each net, and every point
-lies on a strap of its own net. The sites move with the die only if the
-outline changes, and then by the same rule.
+x\ :sub:`b` + 6 um. The power sources of a site at
+(x\ :sub:`b`, y\ :sub:`b`) are the points on the two M9 straps of its own
+net under the pad, at y\ :sub:`b` - 6, y\ :sub:`b` and y\ :sub:`b` + 6 um,
+six points a site and 96 for each rail, generated by
+``scripts/bump_sites.py --die 331.776 165.888 --margin 3.024`` into the
+top's sign-off file. The sites move with the die only if the outline
+changes, and then by the same rule.
 
 7.4 Static IR drop
 ------------------
@@ -706,9 +694,10 @@ total  3%     21 mV                               sum of the two figures
 
 Each SRAM counts 4 mW. For sizing the grid a planning figure of 150 mW for
 the whole block is used, 32 mW of it from the eight SRAMs. It was set on the
-first cell estimates, and on the 0.109 mm2 die it is about 1.4 W/mm2. This is
-an estimate, not a run's result. It gives 214 mA per rail and about 6 mA per
-bump site. The power and drop figures come from the first sign-off runs.
+first cell estimates, and on the 0.055 mm2 die of the order-2 design it is
+about 2.7 W/mm2. This is an estimate, not a run's result. It gives 214 mA
+per rail and about 13 mA per bump site. The measured power and drop figures
+come from the sign-off runs.
 
 8 Scan
 ======
