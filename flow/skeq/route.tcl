@@ -2,6 +2,60 @@
 # route.tcl : nets inside the root cells held before global route
 # =============================================================================
 
+# Repair after global route cannot put a buffer ahead of a held cell's
+# input either (RSZ-3006), so where a net drives held and free loads, the
+# held pins get a buffer of their own beside them first. The free loads
+# then stay open to repair.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set isolated 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+    continue
+  }
+  set held_pins {}
+  set free 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[$iterm getInst] isDoNotTouch] } {
+      lappend held_pins $iterm
+    } else {
+      incr free
+    }
+  }
+  if { ![llength $held_pins] || (!$free && ![llength [$net getBTerms]]) } {
+    continue
+  }
+  set name "held_input_buffer_$isolated"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $net
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $output
+    }
+  }
+  foreach iterm $held_pins {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $inst setDoNotTouch 1
+  }
+  set box [[lindex $held_pins 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr isolated
+}
+if { $isolated } {
+  global_connect
+  detailed_placement
+  utl::info FLW 975 "Gave the held inputs of $isolated mixed nets a buffer of their own."
+}
+
 # Repair after global route cannot buffer a net whose loads are all held
 # root cells (RSZ-3006), so such nets are held as well.
 set held 0
