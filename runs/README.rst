@@ -37,10 +37,16 @@ top-cts-5       skeq       clock tree  n/r      n/r       n/r         not run   
 top-cts-6       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
 top-cts-7       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
 top-cts-8       skeq       clock tree  n/r      n/r       n/r         not run   n/a    n/r         Top clock tree with clock gates
-top-route-3     skeq       route       n/r      n/r       -100.6      0         166    n/r         Top clock tree with clock gates
+top-route-3     skeq       route       n/r      n/r       -100.6      0         166    n/r         Top route on the order-2 lane
+top-cts-9       skeq       clock tree  +9.9     0         -3.6        not run   n/a    n/r         Top route on the order-2 lane
+top-route-4     skeq       global rt.  -143.4   n/r       -12.2       0         n/a    n/r         Top route on the order-2 lane
+top-route-4     skeq       route, ECO  -186.7   n/r       +1.1        0         0      n/r         Top route on the order-2 lane
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
-n/r marks a figure that the run did not report. The clock tree runs of the
+n/r marks a figure that the run did not report. The flow's WNS of
+``top-route-4`` is the flow-only path from a ``scan_in`` port to a lane's
+``scan_in`` pin on ``scan_clk``'s port budget, which the sign-off modes bound
+by ``set_max_delay`` instead. The clock tree runs of the
 top are read in the flow's mode, which leaves ``test_mode`` and ``scan_en``
 free, before repair; ``top-cts-1`` and ``top-cts-2`` stopped in hold repair
 (RSZ-3009), and ``top-cts-3`` is after repair. The sign-off runs' area is
