@@ -110,3 +110,11 @@ from those that repair was judged on. The setup figure is the flow-only
 ``scan_in`` path of the run table's note. A better ECO keeps the first
 route's wires on the nets it did not touch, which this router did not allow
 in one session.
+
+Sign-off's ``routing`` check then found the router's patch wires missing
+from the final database (12,392 ``Min_Area`` markers on M2 and corner
+spacing on M2 to M7), with the note that extraction drops them. The ECO
+stage had extracted the live database after the second detailed route.
+The stage now writes a copy and extracts it in a session of its own
+(``flow/common/eco_extract.tcl``), so the routed database keeps its
+patches; that form has not yet been run on the top.

@@ -10,17 +10,20 @@
 # sets eco_margins before sourcing this one.
 
 set block [ord::get_db_block]
+set ::eco_dir [file dirname [info script]]
 
 # Extraction
-# A process corner can be defined once a session.
+# Extraction drops the router's patch wires from the database it runs on, so
+# a written copy is extracted in a session of its own.
 proc eco_extract { name } {
-  if { ![info exists ::eco_corner_defined] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set db $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  write_db $db
+  set ::env(ECO_EXTRACT_DB) $db
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  file delete $db
   read_spef $spef
 }
 
@@ -58,7 +61,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The hand-instantiated root and synchronizer cells stay as they are.
-source [file join [file dirname [info script]] keep_cells.tcl]
+source [file join $::eco_dir keep_cells.tcl]
 keep_cells 1
 unset_dont_use [get_lib_cells */HB*xp67*]
 # Timing stays on the extracted parasitics, and the cells that repair adds
