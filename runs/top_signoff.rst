@@ -138,3 +138,79 @@ in shift, from the ``pclk`` branch and the lockup latches. The four-state
 miss follows from DR17: the lane gates stay closed while the rate domain
 is in reset, so a lane is first clocked, and reset, after ``rst_n``
 releases.
+
+5 Order-2 top (top-signoff-3)
+=============================
+
+``signoff run signoff/skeq.toml --record -j 8`` ran on ``top-route-4``, the
+order-2 top built against the signed-off lane of ``lane-signoff-4``. The
+command's last lines:
+
+.. code-block:: text
+
+   SIGNOFF FAIL skeq (not signed off): 21 passed; failed: rtl, crossings,
+     routing, drc, lvs, clocks; open: slack, electrical
+   figures: synth_cells=14293 die_area_um2=55038 cell_area_um2=2779.4
+     power_mw=152.28 setup_slack_ns=0.019553 hold_slack_ns=-0.002852
+
+The failures have four causes.
+
+- ``rtl`` and ``clocks`` pass; each failed on its stale pending row
+  ("nothing fails under the pending row"). The rtl check's 201 registers of
+  top-signoff-2 are gone with the per-element array mapping (record *Top
+  netlist against RTL: register names*), and the clock checks pass with the
+  gated tree, the SRAM leaves and the root row.
+- ``crossings`` listed four crossings with no entry: the cross-coupled
+  enables of the top's rate mux and their acknowledges to the switch
+  controller. The lane's configuration lists the first kind, the top's did
+  not. With two entries added, ``--only crossings`` passes (15 of 15).
+- ``routing``, ``drc`` and ``lvs`` read the router's patch wires missing
+  (12,392 M2 minimum-area markers, 143 M2.S.6 and 1,043 M3.S.6 of the deck,
+  three M2 wires missing from the GDS). The ECO stage's extraction of the
+  live database dropped them (record *Top route on the order-2 lane*).
+- ``slack``: one scan link from ``root_enable``, which the root row puts on
+  the ungated clock ahead of the root gate, to ``u_datapath.out_data[50]``
+  misses hold by 2.9 ps at FF. ``electrical``: 16 pins over the slew limit
+  at SS after the ECO stage's second route, worst 487 ps.
+
+The figures against the cubic top of record are listed below.
+
+=======================  ================  ================
+Figure                   top-signoff-2     top-signoff-3
+=======================  ================  ================
+die                      466.56 x 233.28   331.776 x 165.888
+setup, worst             -26.2 ps          +19.6 ps
+hold, worst (FF)         -2.8 ps           -2.9 ps
+slew misses at SS        51                16
+static drop VDD / VSS    1.74%             1.39% / 1.46%
+power, TT, workload      239.7 mW          152.3 mW
+clock checks             fail              pass
+rtl check                fail              pass
+=======================  ================  ================
+
+The project's own checks on the netlists of ``top-route-4`` gave the lines
+below.
+
+.. code-block:: text
+
+   PASS scan_shift skeq: 20 chains, 14079 scan flops
+   PASS vt_share skeq: SLVT 83 of 20372 standard cells (0.41%)
+   PASS partition_geometry skeq: 14 channels, widest 9.97 um
+   FAIL four_state skeq (netlist): power-up: u_lane[0] out_valid unknown in
+     36 samples, 60.0 to 63.5 ns (each lane alike)
+   FAIL flat_timing skeq rate_a SS: setup WNS -2.7 ps; rate_a FF: hold WNS -2.9 ps
+   PASS flat_timing skeq rate_b SS, shift SS
+   FAIL clock_tree skeq rate_a SS: top skew 80.7 ps (428.9 to 509.6 ps),
+     across partitions 87.6 ps, insertion 516.5 ps
+   FAIL clock_tree skeq shift SS: top skew 128.7 ps (latest a lockup latch),
+     across partitions 102.9 ps
+   PASS clock_tree skeq rate_a FF, rate_b FF
+
+The rate-switch simulation was not run on these netlists.
+
+Clock gating was judged in a power session of its own on the sign-off
+database and activity: the top's own cells draw 43.13 mW with the gates and
+44.25 mW with every pin behind a gate given the activity of the gate's
+clock input, so the gates save about 1.1 mW (2.5%) in the workload, where
+the history row's and the estimator's groups are enabled nearly every
+cycle. This is an estimate on the same layout, not a second design.

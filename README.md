@@ -4,97 +4,122 @@ Nouakchott-SKEQ is the sampling-skew equalizer of one eight-way
 time-interleaved ADC in a 400G coherent DSP, built in ASAP7 for 1.0 GHz
 (`clk_ra`, 64 GS/s) and 750 MHz (`clk_rb`, 48 GS/s). The top `skeq` takes 64
 eight-bit samples per cycle, feeds each of eight hardened `skeq_lane`
-partitions its own sub-ADC's phase with three neighbours, and reassembles
-their cubic Farrow outputs into a 640-bit row. A background estimator
-captures 256 corrected rows into eight `fakeram_256x64` SRAMs, measures each
-lane's residual skew against lane 0 and steps its delay. An APB3 port holds
-the control, the delays and the rate switch.
+partitions its own sub-ADC's phase with both neighbours, and reassembles
+their second-order Farrow outputs into a 640-bit row. A background
+estimator captures 256 corrected rows into eight `fakeram_256x64` SRAMs,
+measures each lane's residual skew against lane 0 and steps its delay. An
+APB3 port holds the control, the delays and the rate switch.
 
 ![Routed top: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column](runs/skeq_final.png)
 
 The lane `skeq_lane` is **signed off**: `signoff run signoff/skeq_lane.toml`
-ends in SIGNOFF PASS in all three modes at every corner (record *Lane
-sign-off run*). The top `skeq` is routed, with GDS, and has been through
-`signoff run` in every mode at every corner; it is **not signed off**. Four
-checks stay open (slew, slack, clocks, RTL match) and are listed with
-their figures in `signoff/pending` and in the record *Top sign-off runs*.
+ends in SIGNOFF PASS in all three modes at every corner (run
+`lane-signoff-4`, record *Lane sign-off run*). The top `skeq` is routed on
+the order-2 lane with no router violation and through its ECO stage (run
+`top-route-4`, record *Top route on the order-2 lane*); it is **not signed
+off**. Its sign-off run `top-signoff-3` passes 21 checks, IR drop, power,
+equivalence, gate-level bench and goals among them, with +19.6 ps of setup
+slack. The RTL
+match and the clock checks now pass, and failed there only because their
+pending rows were stale; the crossings pass in a later crossings-only run
+once two synchronizer entries were listed. Routing, DRC and LVS fail
+because the ECO stage's extraction dropped the router's patch wires, a
+fault of the stage that is fixed but not yet rerun on the top (record *Top
+route on the order-2 lane*). Every open item stands in `signoff/pending`
+with its figure.
 
-The RTL is frozen at this revision (block specification, section 9.5).
-After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test.
+The RTL is frozen again at this revision (block specification, section
+9.5), after the Farrow order 2, the lane gate enables during reset, the
+rounded products and the APB reset fix, each with its reason.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, all on the
-commit that carries this README unless the run record says otherwise.
+The figures below come from the runs named in the last column. Every run
+used the RTL of this revision; the run records give each run's stage and
+scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per cycle | 64 | `signoff run signoff/skeq.toml --only bench`, run `test=workload` |
+| Throughput | 64 samples per cycle | 64 | `signoff run signoff/skeq.toml --only bench`, `test=workload` |
 | Delay update interval | at most 4,352 cycles | 4,352 | same |
-| Latency, ADC input register to output port | at most 15 cycles | 12 | same |
-| Mutants caught | 85% of 30, 70% of 20 control | pass at both levels | `--only mutants`, both levels |
-| Lane setup slack at placement, SS, `rate_a` | at least -50 ps | +31.4 ps | `make lane-place`, record *Lane trial run* |
-| Lane setup / hold slack after clock tree | 0 ps | +13.7 / +9.8 ps (placement parasitics) | `make lane-cts`, record *Lane trial run* |
-| Lane setup / hold slack, routed, extracted, every mode and corner | 0 ps | +27.0 ps (`rate_a`, SS) / +7.3 ps (FF) | `signoff run signoff/skeq_lane.toml`, record *Lane sign-off run* |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same |
-| Top setup / hold slack after clock tree, flow's mode | 0 ps | -55.5 ps (`scan_in[11]` to lane 3) / -4.6 ps, placement parasitics | `make top-cts`, record *Top clock tree* |
-| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | -26.2 ps (`rate_a`, SS, one path) / -2.8 ps (FF, one SRAM pin) | `signoff run signoff/skeq.toml`, record *Top sign-off runs* (top-signoff-2) |
-| Top setup slack at placement, SS, `rate_a` | at least -50 ps | -6.75 ps on `clk_ra`, ideal clocks | `make top-place`, record *Top trial run* (run top-trial-3) |
-| Lane cells | plan 24,000, ceiling 48,000 | 35,912 after synthesis, 36,235 after clock tree | record *Lane trial run* |
-| Top's own cells | plan 16,000, ceiling 32,000 | 14,714 after synthesis, 17,463 after placement | record *Top trial run* |
-| Lane utilization | 62% | 62.70% routed | `scripts/partition_geometry.py`, record *Lane sign-off run* |
-| Channels between partitions | at most 10 um | 9.98 um, routed | `scripts/partition_geometry.py`, record *Top sign-off runs* |
-| SLVT share | at most 25% per level | lane 0.15%, top 0.47%, routed | `scripts/vt_share.py`, record *Top sign-off runs* |
-| Skew within a partition / across levels / insertion, routed, SS | 80 ps / 100 ps / 600 ps | lanes 13.5 ps; top 97.5 ps, across 119.6 ps, insertion 615 ps in `rate_a` (shift: 192 / 248 / 679 ps); FF passes in the rate modes | `scripts/clock_tree.tcl`, record *Top sign-off runs* |
-| Flat timing of the hierarchy, every mode and corner | 0 ps | rate modes as sign-off (-26.2 ps setup, -2.8 ps hold); shift hold -34.1 ps at the APB registers | `scripts/flat_timing.tcl`, record *Top sign-off runs* |
-| Four-state run after reset | no unknown control output | lane: pass; top: lane `out_valid` unknown 60.0 to 65.5 ns | `scripts/four_state.py`, record *Top sign-off runs* |
-| Lane die / top die | die-area goals, block specification 6.1 and 6.2 | 107.62 x 72.47 um / 466.56 x 233.28 um | lane: sign-off goal met; top: record *Top trial run* |
-| Static IR drop | 1% lane, 2% top | lane 0.27%, top 1.74% | records *Lane sign-off run*, *Top sign-off runs* |
-| Power, typical corner | plan 150 mW | 239.7 mW, 214.8 mW of it in the lanes | record *Top sign-off runs* |
-| Scan shift through every chain | every chain | 2 lane chains and all 20 top chains (23,318 flops) pass on the routed netlists | `scripts/scan_shift.py`, record *Top sign-off runs* |
-| Rate switch, routed netlists with delays | 64 `clk_rb` cycles (85.3 ns), no pulse under 450 ps | 35.2 ns, shortest pulse 464 ps (SS); 35.1 ns, 480 ps (FF) | `scripts/switch_simulation.py`, record *Rate switch in the routed netlists* |
+| Latency, ADC input register to output port | at most 15 cycles | 10 (9 for a current-row sample) | same |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 (lane), 30 of 30 and 19 of 20 (top) | `--only mutants`, both levels |
+| Lane cells | plan 24,000, ceiling 48,000 | 15,855 after synthesis (order 2; 35,912 at order 3) | record *Farrow order by trial synthesis* |
+| Top's own cells | plan 16,000, ceiling 32,000 | 14,512 after synthesis | top synthesis of `top-route-4` |
+| Lane sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `lane-signoff-4`, record *Lane sign-off run* |
+| Lane setup / hold slack, routed, extracted | 0 ps | +31.1 ps (`rate_a`, SS) / +9.4 ps (FF) | `lane-signoff-4` |
+| Lane static IR drop | 1% | 0.37% VDD, 0.33% VSS | `lane-signoff-4` |
+| Lane power, typical, `rate_a` workload | none | 9.6 mW | `lane-signoff-4` |
+| Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `lane-signoff-4` |
+| Top's own cells after placement and repair | ceiling 32,000 | 20,372 standard cells, 2,779 um2 | `top-route-4` (`scripts/vt_share.py`), `top-signoff-3` |
+| Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-3` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on patch wires that the ECO stage's extraction dropped; slack and electrical open | `top-signoff-3`, record *Top sign-off runs* |
+| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +19.6 ps / -2.9 ps (FF, one scan path) | `top-signoff-3` |
+| Slew at SS | 320 ps | 16 pins over, worst 487 ps | `top-signoff-3` |
+| Clock checks (port-register spread, clock slew) | sign-off's | pass | `top-signoff-3` |
+| Clock-domain crossings | every crossing listed | pass (two entries added after the run) | `signoff run --only crossings` on `top-route-4` |
+| Netlist against RTL | equal | pass | `top-signoff-3` |
+| Router violations, global-route overflow | 0 | 0 and 0 | `top-route-4` |
+| Skew within a partition / across levels / insertion, routed, SS | 80 / 100 / 600 ps | `rate_a`: 80.7 / 87.6 / 517 ps; `rate_b`: 80.7 / 93.1 / 521 ps; `shift`: 128.7 / 102.9 / 503 ps; FF passes in the rate modes | `scripts/clock_tree.tcl` on `top-route-4` |
+| Flat timing of the hierarchy | 0 ps | `rate_a` SS setup -2.7 ps; hold -2.9 ps at FF; `rate_b` and `shift` SS pass | `scripts/flat_timing.tcl` on `top-route-4` |
+| Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.39% VDD / 1.46% VSS | `lane-signoff-4`, `top-signoff-3` |
+| Power, typical corner, workload | plan 150 mW | 152.3 mW, 77.1 mW of it in the lanes and 22.5 mW in the SRAMs (estimate) | `top-signoff-3` |
+| Clock gating in the top | enabled groups gated | 13 gates, 633 of 3,185 flops (20%); in the workload the top's own cells draw 43.1 mW, and 44.3 mW with every gate held open (estimate, 2.5% saved) | synthesis of `top-route-4`, power session on `top-signoff-3` |
+| Scan shift through every chain | every chain | 2 lane and 20 top chains (14,079 top scan flops) | `scripts/scan_shift.py` on `top-route-4` |
+| Four-state run after reset | no unknown control output | lane and RTL pass; top netlist: lane `out_valid` unknown 60.0 to 63.5 ns | `scripts/four_state.py` on `top-route-4` |
+| SLVT share | at most 25% per level | lane 0.23%, top 0.41% | `scripts/vt_share.py` on `top-route-4` |
+| Utilization / channels | 62% / at most 10 um | lane 63.9%, widest channel 9.97 um | `scripts/partition_geometry.py` on `top-route-4` |
+| Rate switch, routed netlists | 64 `clk_rb` cycles, no pulse under 450 ps | not run on the order-2 netlists; 35.2 ns and 464 ps on the cubic netlists | record *Rate switch in the routed netlists* |
 
-Figures resting on the SRAM's typical-only Liberty are estimates.
+Figures resting on the SRAM's typical-only Liberty (its pin timing, the
+top's power and drop) are estimates.
+
+## Departures from the requirements
+
+- The lane interpolators are second order, chosen by trial synthesis as the
+  requirements allow (record *Farrow order by trial synthesis*). A
+  second-order unit centred on the lane's own sample needs three taps, so a
+  lane takes its own phase and both neighbours (192 bits), not three
+  neighbours and 256 bits (design review DR19).
+- The estimator has no polyphase Hilbert filter. In the model, adding the
+  Hilbert term cancels most of the detector's response to the skew patterns
+  of modes 3 and 4 (record *Estimator convergence in the model*, section 3),
+  while the loop without it settles at 0.5 and 0.9 of the Nyquist frequency
+  (design review DR12).
+- The design is about 141,000 cells, not the planned 208,000, because the
+  second-order lane is 15,855 cells; no logic is added to reach the plan.
+- The M8 and M9 straps are 2.0 um wide, the widest the technology allows on
+  those layers.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the bit-exact reference
-model and its cases, the RTL of both levels (frozen), the self-checking
-benches, constraints for all three modes at both levels, the lane from RTL
-to GDS and its sign-off (SIGNOFF PASS), the lane's hand-off views (LEF,
-Liberty a corner a session without the port driving cell, GDS, netlist,
-SPEF, SDC), the top's clock tree with the SRAM clock pins on the register
-tree, and the project's own checks, each with a failing input: scan shift,
-rate-switch simulation, flat timing, clock tree, four-state, SLVT share and
-partition geometry.
+model at both Farrow orders and its cases, the RTL of both levels (frozen
+again), the self-checking benches, constraints for all three modes at both
+levels, the order-2 lane from RTL to GDS and its sign-off (SIGNOFF PASS),
+the top's gated clock tree with balanced branches, lane pins and SRAM
+leaves, the ECO stage on the routed database of both levels, `make handoff`
+with its read-back checks, and the project's own checks, each with a
+failing input.
 
 Open:
 
-- The top's route, GDS and `signoff run` in every mode, with flat timing,
-  the clock-tree figures (skew within a lane 80 ps, across levels 100 ps,
-  insertion 600 ps), the scan shift and the four-state run on its routed
-  netlist.
-- At the top, scan ports that feed a lane directly miss the `rate_a` budget
-  by up to 55 ps after the clock tree (`scan_in[11]` to lane 3), since both
-  levels take half the period at the lane edge.
-- The top's setup at the top (`top-cts-3`) and hold rest on placement
-  parasitics; 2,617 hold buffers were added, most on shift paths.
-- The lane is 35,912 cells against the plan's 24,000 with cubic Farrow
-  units. A second-order lane would come nearer the plan; the cubic order is
-  kept because it meets timing and stays under the locked ceiling.
-- The top outline follows the real lane size (466.56 x 233.28 um), not the
-  plan's 360 x 180 um; the specification now derives it.
-- The estimator has no Hilbert filter: the model's convergence runs showed
-  that the analytic-signal detector settles worse (record *Estimator
-  convergence in the model*).
-- Synthesis merges the top's feed registers (536 flops for 2,048 bits), where
-  the plan places one feed register per lane at its port edge, and the lane's
-  Farrow units are not yet held in columns above their output pins.
-- The flow's timing report at global route does not end on this design
-  (the clock is selected ahead of the reference pin), so both levels set
-  `SKIP_REPORT_METRICS = 1`, and the flow's own slack comes from the stage
-  logs.
+- The top's routed database of record lacks the router's patch wires
+  (routing, DRC and LVS in `top-signoff-3`); the ECO stage now extracts a
+  written copy, and the top must be routed again with it.
+- One hold path misses by 2.9 ps at FF (a scan link from `root_enable` in
+  the root row), and 16 pins exceed the slew limit at SS after the ECO
+  stage's second route.
+- The four-state run of the top's netlist still finds each lane's
+  `out_valid` unknown for 3.5 ns after `rst_n` releases; the lane gate
+  enable must not wait for the top's own gate during reset.
+- The top's registers spread 80.7 ps at SS (80 allowed), and in `shift`
+  the lockup latches take the spread to 128.7 ps and 102.9 ps across
+  levels.
+- The rate-switch simulation, with its new hold and reset phases, has not
+  run on the order-2 netlists.
+- Release 1.0 (`doc/release.rst`, `signoff run --release`) waits for the
+  top's sign-off.
 
 ## Using it
 
@@ -108,19 +133,22 @@ The test command, run by continuous integration, is:
     bash .ci/run
 
 It runs the model's tests, the tests of the project's own checks, the lock,
-design, bench and mutant checks of both levels, the lane flow through
-placement with its checks and their failing inputs, `signoff run --early` on
-the placed lane and on the top's synthesized netlist. It took 20 minutes from
-a clean checkout with an empty home folder.
+design, bench and mutant checks of both levels, the lane bench at Farrow
+order 3, the lane flow through placement with its checks and their failing
+inputs, `signoff run --early` on the placed lane and on the top's
+synthesized netlist. It took 11 minutes from a clean checkout with an empty
+home folder (commit 9c64515).
 
 | Target | Does |
 |---|---|
 | `make ci` | the continuous integration set above |
 | `make lane-place`, `make lane-cts`, `make lane-final` | lane flow stages to GDS, 8 threads on cores 0-7 |
 | `make lane-views`, `make lane-handoff` | lane views for the top (`LANE_VIEW_STAGE=6_final` for the routed lane) |
-| `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS |
+| `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS; both levels' route stage ends with the ECO stage (`flow/common/eco.tcl`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and the own checks |
 | `make own-checks` | the project's own sign-off scripts |
+| `make handoff`, `make handoff-check-fails` | hand-off views of both levels in `build/handoff`, each read back; the read-back checks on broken views |
+| `make bench-lane-order3` | the lane bench with the cubic interpolator |
 | `make cases` | regenerates tests/cases from the model |
 
 ## Layout of the repository
