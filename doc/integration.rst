@@ -208,10 +208,11 @@ specification, section 4.4, and record *Top clock tree*).
   above the nearest register leaf.
 
 The insertion and skew of record come from flat timing of the routed
-netlists, in the three modes at SS and FF (run **TBD(flat_timing_run)**).
-The worst insertion delay is **TBD(clock_insertion_max_ps)** and the worst
-skew across levels **TBD(clock_skew_across_levels_ps)**. Until these are
-read, the chip's clock plan should allow for the full 600 ps.
+netlists, in the three modes at SS and FF (run top-route-4).
+The worst insertion delay is 521 ps (``rate_b``, SS) and the worst skew
+across levels 102.9 ps (``shift``, SS; 93.1 ps in the rate modes). The
+chip's clock plan should still allow for the full 600 ps, since the top
+is not yet signed off.
 
 5 Resets and power-up
 =====================
@@ -616,23 +617,23 @@ listed below, at the 0.70 V of sign-off's power corner (typical).
 =====  =====  =====  ===================  ============================  ============================
 Level  Share  Limit  Fed at               Measured ``VDD``              Measured ``VSS``
 =====  =====  =====  ===================  ============================  ============================
-lane   1%     7 mV   its M6 supply pins   2.57 mV (0.37%)       2.33 mV (0.33%)
-top    2%     14 mV  the bump sites       **TBD(ir_top_vdd_mv)**        **TBD(ir_top_vss_mv)**
+lane   1%     7 mV   its M6 supply pins   2.57 mV (0.37%)               2.33 mV (0.33%)
+top    2%     14 mV  the bump sites       9.76 mV (1.39%)               10.2 mV (1.46%)
 total  3%     21 mV                       sum of the two                sum of the two
 =====  =====  =====  ===================  ============================  ============================
 
 The lane's figures come from the ``ir`` check of the lane's sign-off (run
 lane-signoff-4) and the top's from that of the top's sign-off
-(run **TBD(top_signoff_run)**). Sign-off treats the bump sites as ideal
+(run top-signoff-3). Sign-off treats the bump sites as ideal
 sources, so the drop in the bumps and the package is not part of the
 block's 3% and is left to the chip.
 
 11.3 Power at the workload
 --------------------------
 
-One copy draws **TBD(power_workload_mw)** at the typical corner, lanes and
+One copy draws 152.3 mW, an estimate since the SRAMs have a typical view only (22.5 mW of it), at the typical corner, lanes and
 SRAMs included, with the activity of the testbench's workload run (run
-**TBD(top_signoff_run)**). The four copies draw four times that. The grid
+top-signoff-3). The four copies draw four times that. The grid
 was sized for a planning figure of 150 mW a copy, 32 mW of it from the
 eight SRAMs (block specification, section 7.4), which is an estimate and
 not a run's result.
@@ -785,8 +786,10 @@ from the placed database, a LEF pin removed, a Liberty port removed, the
 slow view under the fast view's name, the GDS outline shifted by 1 um, a GDS
 label removed, the lane not merged into the top's GDS, the setup
 uncertainty removed from an SDC and a net removed from the SPEF. On the
-hand-off databases ``make handoff`` gives **TBD(handoff_result)** and
-``make handoff-check-fails`` gives **TBD(handoff_fails_result)**.
+databases of runs lane-signoff-4 and top-route-4, ``make handoff`` ended
+"PASS handoff: 12 read-back checks" and ``make handoff-check-fails``
+ended "PASS handoff-check-fails: 9 broken views failed their checks". The
+top's views are not yet those of a signed-off database.
 
 For flat timing of the hierarchy, read both netlists, link the top, and read
 the lane SPEF once for each lane instance by its path. In the top the lanes
@@ -810,24 +813,25 @@ The verdicts on the hand-off databases are listed below.
 Level  Verdict                           Run
 =====  ================================  ================================
 lane   SIGNOFF PASS     lane-signoff-4
-top    **TBD(top_signoff_verdict)**      **TBD(top_signoff_run)**
+top    SIGNOFF FAIL      top-signoff-3
 =====  ================================  ================================
 
 The worst slacks of the top in each mode are listed below, setup at SS and
-hold at FF, with sign-off's extraction (run **TBD(top_signoff_run)**).
+hold at FF, with sign-off's extraction (run top-signoff-3).
 
 ======  ====================================  ====================================
 Mode    Setup                                 Hold
 ======  ====================================  ====================================
-rate_a  **TBD(top_setup_wns_rate_a_ps)**      **TBD(top_hold_wns_rate_a_ps)**
-rate_b  **TBD(top_setup_wns_rate_b_ps)**      **TBD(top_hold_wns_rate_b_ps)**
-shift   **TBD(top_setup_wns_shift_ps)**       **TBD(top_hold_wns_shift_ps)**
+rate_a  +19.6 ps      -2.9 ps
+rate_b  +51.5 ps      -2.9 ps
+shift   +367.9 ps       -2.9 ps
 ======  ====================================  ====================================
 
 The switch simulation record of the hand-off is *Rate switch in the routed
-netlists*. It runs the switch from rate A to rate B and back under traffic on
-the routed netlists of both levels with delays, at SS and FF (run
-**TBD(switch_run)**). The last root runs the new clock
-**TBD(switch_completion_ns)** after the request at worst, against 85.3 ns,
-and the shortest pulse at any root is **TBD(switch_shortest_pulse_ps)**,
+netlists*. It runs the switch from rate A to rate B and back under traffic,
+and then from a switch requested in each phase of a hold and of a reset, on
+the routed netlists of both levels with delays, at SS and FF. It has not yet
+run on the order-2 netlists of this revision. On the cubic netlists of the
+previous revision the last root ran the new clock 35.2 ns after the request
+at worst, against 85.3 ns, and the shortest pulse at any root was 464 ps,
 against 450 ps.

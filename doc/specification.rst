@@ -448,10 +448,10 @@ tracks and no channel exceeds 10 um.
 
 The dimensions are derived below.
 
-==============  ==================================================  ==========
+==============  ==================================================  ===========
 Dimension       Sum                                                 Value
-==============  ==================================================  ==========
-die width       2 x 3.024 + 4 x 73.887 + 3 x 10 = 331.596,         331.776 um
+==============  ==================================================  ===========
+die width       2 x 3.024 + 4 x 73.887 + 3 x 10 = 331.596,          331.776 um
                 rounded up to 384 x 0.864
 die height      half the die width                                  165.888 um
 core            331.776 - 2 x 3.024 by 165.888 - 2 x 3.24           325.728 x
@@ -459,7 +459,7 @@ core            331.776 - 2 x 3.024 by 165.888 - 2 x 3.24           325.728 x
 column pitch    73.887 + 10, rounded down to 1,747 M5 tracks        83.856 um
 channel         83.856 - 73.887                                     9.969 um
 spine height    165.888 - 2 x 3.24 - 2 x 49.500                     60.408 um
-==============  ==================================================  ==========
+==============  ==================================================  ===========
 
 The top outline, 331.776 x 165.888 um, is the top's die-area goal of
 55,037 um2, below the frozen ceiling of 108,840 um2 of the cubic design. It

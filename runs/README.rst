@@ -41,6 +41,7 @@ top-route-3     skeq       route       n/r      n/r       -100.6      0         
 top-cts-9       skeq       clock tree  +9.9     0         -3.6        not run   n/a    n/r         Top route on the order-2 lane
 top-route-4     skeq       global rt.  -143.4   n/r       -12.2       0         n/a    n/r         Top route on the order-2 lane
 top-route-4     skeq       route, ECO  -186.7   n/r       +1.1        0         0      n/r         Top route on the order-2 lane
+top-signoff-3   skeq       sign-off    +19.6    0         -2.9 (FF)   0         1,187  2,779       Top sign-off runs
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of

@@ -340,7 +340,7 @@ step leaves 11 bits. The unit test of the width check calls it directly.
 When the quadratic moved to the output scale with rounded products, three
 tests were added: the error against the exact polynomial (mean at most 0.1
 step, maximum at most 3/4 step, the bound that two roundings of half a step
-allow when |mu/1024| is at most 1/2), the mean error of every delay (at most
+allow when abs(mu/1024) is at most 1/2), the mean error of every delay (at most
 0.3 step), and odd outputs away from saturation (45% to 55% of them). The
 faults below were made in ``build/model_round`` on copies of the model and
 its tests, and each copy was run without the test of the committed cases,
