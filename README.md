@@ -34,9 +34,12 @@ rounded products and the APB reset fix, each with its reason.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. Every run
-used the RTL of this revision; the run records give each run's stage and
-scripts.
+The figures below come from the runs named in the last column, on the RTL
+of this revision. The lane's runs used the scripts of commit b9d169a, before
+the ECO stage joined the lane's flow (that stage has not run on the lane),
+and the top's those of commit 9c64515; later commits change the ECO
+stage's extraction, two crossing entries and documents only. The run records give
+each run's stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,8 +91,6 @@ top's power and drop) are estimates.
   (design review DR12).
 - The design is about 141,000 cells, not the planned 208,000, because the
   second-order lane is 15,855 cells; no logic is added to reach the plan.
-- The M8 and M9 straps are 2.0 um wide, the widest the technology allows on
-  those layers.
 
 ## What is closed and what is open
 
