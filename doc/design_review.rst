@@ -14,7 +14,7 @@ requirements, and every fault that could be shown with a failing case is
 listed below. Rows DR12 to DR14 come from the same kind of review of later
 changes to the detector, the hold and the lane enables, rows DR19 to
 DR26 from reviews of the Farrow order change and of the top's clock gating,
-and DR27 from the rate-switch simulation. Each row gives the
+DR27 from the rate-switch simulation and DR28 from the four-state run. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -308,6 +308,23 @@ specification* (block).
        (interface 6.1).
      - Rate-switch simulation, scenarios ``presetn_release_0`` to ``_2``;
        bench ``presetn``.
+   * - DR28
+     - The fix of DR18 was not enough. The lane gates still followed the
+       top's gate while the rate domain was in reset, so in the four-state
+       run of the routed netlists each lane's ``out_valid`` was unknown from
+       60.0 to 63.5 ns after power-up. With the lane gates open in reset the
+       synthesized netlist still failed (68.6 to 70.5 ns): a lane leaves
+       reset two of its own edges after ``rst_n`` releases, while the feed
+       valid register takes its reset value only at the first root edge
+       after the top's gate opens, two edges later, so each lane shifted in
+       two unknown valids.
+     - minor
+     - Every lane gate is open while the rate domain is in reset
+       (``lane_reset_window`` alone, not ANDed with the top's gate), and the
+       lanes take the feed valid ANDed with the rate domain's synchronized
+       reset, so it is 0 until the feed valid register has been reset.
+     - Four-state run (``scripts/four_state.py``) of the RTL and of the
+       synthesized and routed netlists; the rate-switch simulation.
 
 2 Budgets that closed
 =====================

@@ -387,7 +387,13 @@ The top's root gate is closed while ``rst_n`` is asserted. Because control
 registers reset synchronously, the gate must open at least two root-clock
 cycles before the top's synchronized reset deasserts, so that every control
 register of the top takes its reset value after every reset, power-up
-included. The four-state simulation checks this.
+included. The lane gates are open while the rate domain is in reset, by a
+register on the ungated rate clock, so each lane's reset synchronizer and
+valid pipeline are clocked while ``rst_n`` is asserted. A lane leaves reset
+two of its own edges after ``rst_n`` releases, before the top's feed valid
+register has taken its reset value, so the lanes take the feed valid ANDed
+with the top's synchronized reset (design review DR18, DR28). The
+four-state simulation checks this.
 
 The hold is set by ``rst_n`` and by every rate switch, and is cleared only
 by software writing ``RATE.HOLD`` with 0, after it has set the ADC
@@ -835,7 +841,10 @@ interface is in reset (the rate-switch simulation, design review DR27), and
 the register arrays mapped per element in synthesis (the rtl check, record
 *Top netlist against RTL: register names*). After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and the change names that
-reason. The die-area goals of
+reason. One change followed the second freeze: the lane gates open alone
+in reset and the lanes' valid ANDed with the synchronized reset, whose
+reason is the four-state run of the routed and synthesized netlists
+(design review DR28). The die-area goals of
 sections 6.1 and 6.2 join the sign-off targets at the freeze.
 
 10 Known risks

@@ -50,6 +50,7 @@ module skeq #(
   logic          blocking;
   logic [512*(FARROW_ORDER+1)-1:0] feed_data;
   logic          feed_valid;
+  logic          lane_valid_in;
   logic  [639:0] lane_data;
   logic    [7:0] lane_valid;
 
@@ -270,17 +271,26 @@ module skeq #(
     .out_valid        (out_valid)
   );
 
-  // Lane gates. While the rate domain is in reset the lane gates follow the
-  // top's gate, so each lane's own reset synchronizer and valid pipeline see
-  // clock edges before rst_n has released everywhere, and LANE_EN, which is
-  // unknown until the first root edge, is not read. The reset term is
-  // registered on the ungated rate clock, because rate_reset_n asserts
-  // without a clock and must not reach a lane gate's enable directly.
+  // Lane gates. While the rate domain is in reset every lane gate is open,
+  // whatever the top's own gate does, so each lane's reset synchronizer and
+  // valid pipeline see clock edges while rst_n is still asserted, and
+  // LANE_EN, which is unknown until the first root edge, is not read. The
+  // top's gate is closed in reset, so the reset term is not ANDed with it.
+  // The reset term is registered on the ungated rate clock, because
+  // rate_reset_n asserts without a clock and must not reach a lane gate's
+  // enable directly.
   always_ff @(posedge rate_clk_pre) begin
     lane_reset_window <= ~rate_reset_n;
   end
 
-  assign lane_clock_enable = {8{root_enable}} & (lane_enable | {8{lane_reset_window}});
+  assign lane_clock_enable = {8{lane_reset_window}} | ({8{root_enable}} & lane_enable);
+
+  // The lanes leave reset two of their own edges after rst_n releases, and
+  // the feed valid register takes its reset value only at the first root
+  // edge after the top's gate opens, two edges later. The lanes therefore
+  // take a valid that is 0 while the rate domain is in reset. The reset
+  // synchronizer's output is a register of the root clock after release.
+  assign lane_valid_in = feed_valid & rate_reset_n;
 
   // A hardened lane takes no parameter override, so its own default order
   // must equal FARROW_ORDER.
@@ -293,7 +303,7 @@ module skeq #(
     .rate_ack  (lane_rate_ack),
     .lane_en   (lane_clock_enable),
     .in_data   (feed_data),
-    .in_valid  (feed_valid),
+    .in_valid  (lane_valid_in),
     .delay     (delay),
     .out_data  (lane_data),
     .out_valid (lane_valid),
