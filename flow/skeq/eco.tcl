@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Sign-off reads slew against the 320 ps limit with no margin, so slew is
-# repaired with the flow's own margin. Hold keeps 5 ps for the difference
-# between this extraction and sign-off's.
-set ::eco_margins [dict create slew 20 capacitance 20 setup 0 hold 5]
+# repaired with the flow's own margin. Hold keeps 12 ps for the difference
+# between this session and sign-off: on the first routed order-2 top this
+# session read +1.1 ps after repair where sign-off read -2.9 ps at FF.
+set ::eco_margins [dict create slew 20 capacitance 20 setup 0 hold 12]
 source [file join [file dirname [info script]] .. common eco.tcl]
