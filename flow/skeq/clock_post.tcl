@@ -268,11 +268,14 @@ proc hang_branch { branch net count } {
   $branch connect $input
 }
 
-# One more buffer in a branch's chain, beside the chain's last buffer, which
-# then drives only the new one
+# One more buffer in a branch's chain, beside the branch pin: the chain's
+# head still drives the long wire from the upper net, and the delay buffers
+# stand at the branch, away from the root. Stacked beside the root gate, the
+# first order-2 top's chains crowded the root's routing, and the scan_clk
+# wire to the top's test mux was routed with 64 fF and 446 ps of slew.
 proc lengthen_chain { branch } {
   set net [$branch getNet]
-  lassign [[[driver_iterm $net] getInst] getLocation] x y
+  lassign [pin_location $branch] x y
   set output [branch_buffer $net $x $y]
   $branch disconnect
   $branch connect $output
@@ -391,8 +394,8 @@ proc chain_length { branch } {
   return $count
 }
 
-# One buffer fewer in a branch's chain: the last one, beside the chain's
-# head, is removed and the branch takes its input net
+# One buffer fewer in a branch's chain: the one that drives the branch pin
+# is removed and the branch takes its input net
 proc shorten_chain { branch } {
   set net [$branch getNet]
   set inst [[driver_iterm $net] getInst]
