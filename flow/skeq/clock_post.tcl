@@ -183,12 +183,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # Late latency at a pin from its clock's source edge, in ps, or empty where
-# no clock arrives. A latch acts on its opening edge, the falling one for the
-# kit's lockup latch (DLLx1), and a register on the rising one.
+# no clock arrives
 proc arrival { iterm } {
   set pin [sta::find_pin [$iterm getName]]
-  set edge_rf [expr { [string match DLL* [[[$iterm getInst] getMaster] getName]] ? "fall" : "rise" }]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge_rf max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if { $path eq "NULL" || $path eq "" } {
     return {}
   }
@@ -221,64 +219,30 @@ proc update_arrivals { } {
   sta::worst_slack_cmd max
 }
 
-# Registers below a net, those behind its inner branches included
-proc registers_below { net } {
-  lassign [tree_below $net] - registers inner
-  foreach pin $inner {
-    set next [output_net [$pin getInst]]
-    if { $next != "NULL" } {
-      lappend registers {*}[registers_below $next]
-    }
-  }
-  return $registers
-}
-
 set ::branch_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set ::branch_buffer_count 0
 
-# A new branch buffer at a location, from one net to a new one
-proc branch_buffer { input x y } {
+# Drives the branch pin from net through a new buffer beside net's driver
+proc hang_branch { branch net } {
   set block [ord::get_db_block]
   set name "branch_buffer_$::branch_buffer_count"
-  incr ::branch_buffer_count
   set buffer [odb::dbInst_create $block $::branch_buffer_master $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if { [$pin isInputSignal] } {
-      $pin connect $input
+      $pin connect $net
     } elseif { [$pin isOutputSignal] } {
       $pin connect $output
     }
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
-# Drives the branch pin from net through a chain of count new buffers beside
-# net's driver, the last of which drives the wire to the branch
-proc hang_branch { branch net count } {
-  lassign [[[driver_iterm $net] getInst] getLocation] x y
-  set input $net
-  for { set i 0 } { $i < $count } { incr i } {
-    set input [branch_buffer $input $x $y]
-  }
-  $branch disconnect
-  $branch connect $input
-}
-
-# One more buffer in a branch's chain, beside the branch pin: the chain's
-# head still drives the long wire from the upper net, and the delay buffers
-# stand at the branch, away from the root. Stacked beside the root gate, the
-# first order-2 top's chains crowded the root's routing, and the scan_clk
-# wire to the top's test mux was routed with 64 fF and 446 ps of slew.
-proc lengthen_chain { branch } {
-  set net [$branch getNet]
-  lassign [pin_location $branch] x y
-  set output [branch_buffer $net $x $y]
   $branch disconnect
   $branch connect $output
+  lassign [[[driver_iterm $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::branch_buffer_count
+  return $buffer
 }
 
 # Nets above a branch, nearest first, each with the arrival at its
@@ -309,137 +273,6 @@ proc upper_nets { branch root_net } {
   return $nets
 }
 
-# Removes a branch's chain of branch buffers and leaves the pin unconnected
-proc unhang_branch { branch } {
-  set net [$branch getNet]
-  $branch disconnect
-  while { [string match branch_buffer_*_net [$net getName]] } {
-    set inst [[driver_iterm $net] getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
-# A buffer's delay with its wire to a branch, in ps: a guess until the first
-# move measures it. Chains stop at six buffers.
-set ::branch_step 20.0
-set ::chain_limit 6
-
-# Moves a branch pin up its tree until the registers behind it (or the latch
-# itself) are no later than the target mean by more than a tolerance, then
-# lengthens its chain while they are early by more than the tolerance. The
-# first net tried is the nearest one that the measured step predicts not to
-# be late; every later choice follows the arrivals measured after the move.
-proc settle_branch { branch registers target_mean root_net } {
-  set tolerance 8.0
-  set branch_arrival [arrival $branch]
-  set registers_mean [mean_arrival $registers]
-  if { $branch_arrival eq {} || $registers_mean eq {} } {
-    utl::error FLW 994 "No clock arrives at [$branch getName] or its [llength $registers] registers."
-  }
-  set branch_delay [expr { $registers_mean - $branch_arrival }]
-  set target [expr { $target_mean - $branch_delay }]
-  set old [[$branch getNet] getName]
-  set nets [upper_nets $branch $root_net]
-  if { ![llength $nets] || $registers_mean - $target_mean <= $tolerance } {
-    utl::info FLW 992 "[$branch getName]: [llength $registers] registers\
-      [format %.1f $branch_delay] ps behind it, stays ([format %+.1f [expr { $registers_mean - $target_mean }]] ps\
-      from the target mean)."
-    return
-  }
-
-  set index [expr { [llength $nets] - 1 }]
-  for { set i 0 } { $i < [llength $nets] } { incr i } {
-    if { [lindex $nets $i 1] + $::branch_step <= $target + $tolerance } {
-      set index $i
-      break
-    }
-  }
-  while 1 {
-    lassign [lindex $nets $index] net value
-    hang_branch $branch $net 1
-    update_arrivals
-    set ::branch_step [expr { [arrival $branch] - [arrival [driver_iterm $net]] }]
-    set offset [expr { [mean_arrival $registers] - $target_mean }]
-    if { $offset <= $tolerance || $index == [llength $nets] - 1 } {
-      break
-    }
-    unhang_branch $branch
-    incr index
-  }
-
-  set count 1
-  while { $offset < -$tolerance && $count < $::chain_limit } {
-    lengthen_chain $branch
-    update_arrivals
-    incr count
-    set offset [expr { [mean_arrival $registers] - $target_mean }]
-  }
-  utl::info FLW 989 "[$branch getName]: [llength $registers] registers\
-    [format %.1f $branch_delay] ps behind it, moved from $old to [$net getName]\
-    through $count buffers ([format %.1f [arrival $branch]] ps, target [format %.1f $target] ps,\
-    registers [format %+.1f $offset] ps from the target mean)."
-}
-
-# Buffers of the chain that drives a branch pin
-proc chain_length { branch } {
-  set count 0
-  set net [$branch getNet]
-  while { [string match branch_buffer_*_net [$net getName]] } {
-    incr count
-    set net [[[[driver_iterm $net] getInst] findITerm A] getNet]
-  }
-  return $count
-}
-
-# One buffer fewer in a branch's chain: the one that drives the branch pin
-# is removed and the branch takes its input net
-proc shorten_chain { branch } {
-  set net [$branch getNet]
-  set inst [[driver_iterm $net] getInst]
-  set input [[$inst findITerm A] getNet]
-  $branch disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  $branch connect $input
-}
-
-# The buffers that the first pass adds load the root's tree and move its
-# free registers' mean: the first routed order-2 top's moved by 20 ps. The
-# second pass lengthens or shortens each moved branch's chain against the
-# new mean, while the branch's registers are off it by more than the
-# tolerance.
-proc retune_branch { branch registers target_mean } {
-  set tolerance 8.0
-  set count [chain_length $branch]
-  if { !$count } {
-    return
-  }
-  set start $count
-  set offset [expr { [mean_arrival $registers] - $target_mean }]
-  while { $offset < -$tolerance && $count < $::chain_limit } {
-    lengthen_chain $branch
-    update_arrivals
-    incr count
-    set offset [expr { [mean_arrival $registers] - $target_mean }]
-  }
-  while { $offset > $tolerance && $count > 1 } {
-    shorten_chain $branch
-    update_arrivals
-    incr count -1
-    set offset [expr { [mean_arrival $registers] - $target_mean }]
-  }
-  if { $count != $start } {
-    utl::info FLW 983 "[$branch getName]: chain of $start buffers now $count,\
-      registers [format %+.1f $offset] ps from the mean of [format %.1f $target_mean] ps."
-  }
-}
-
-# Every branch below a root net, against the mean of the root's free
-# registers. A branch's registers are those of its whole subtree, so that
-# the clock gates inside the pclk branch are counted with it.
 proc balance_branches { root_net } {
   lassign [tree_below $root_net] leaves free_registers branches
   set free_mean [mean_arrival $free_registers]
@@ -449,37 +282,59 @@ proc balance_branches { root_net } {
   utl::info FLW 988 "[$root_net getName]: [llength $free_registers] free registers at\
     [format %.1f $free_mean] ps on average, [llength $branches] branches."
 
+  # Delay of a new buffer and its wire, measured on the first move
+  set buffer_delay {}
   foreach branch $branches {
     set branch_net [output_net [$branch getInst]]
     if { $branch_net == "NULL" } {
       continue
     }
-    lassign [tree_below $branch_net] - - inner
+    lassign [tree_below $branch_net] - registers inner
     if { [llength $inner] } {
-      utl::info FLW 993 "[$branch getName] drives [llength $inner] further branches, counted with its registers."
+      utl::info FLW 993 "[$branch getName] drives [llength $inner] further branches, balanced only on a tree of their own."
     }
-    set registers [registers_below $branch_net]
     if { ![llength $registers] } {
       continue
     }
-    settle_branch $branch $registers $free_mean $root_net
-  }
+    set branch_arrival [arrival $branch]
+    set registers_mean [mean_arrival $registers]
+    if { $branch_arrival eq {} || $registers_mean eq {} } {
+      utl::error FLW 994 "No clock arrives at [$branch getName] or its [llength $registers] registers."
+    }
+    set branch_delay [expr { $registers_mean - $branch_arrival }]
+    set target [expr { $free_mean - $branch_delay }]
 
-  update_arrivals
-  set free_mean [mean_arrival $free_registers]
-  utl::info FLW 988 "[$root_net getName]: free registers at [format %.1f $free_mean] ps\
-    on average after the first pass."
-  foreach branch $branches {
-    set branch_net [output_net [$branch getInst]]
-    if { $branch_net == "NULL" } {
+    # Best of staying and of each upper net, with the buffer's delay added
+    set step [expr { $buffer_delay eq {} ? 20.0 : $buffer_delay }]
+    set best {}
+    set best_error [expr { abs($branch_arrival - $target) }]
+    foreach entry [upper_nets $branch $root_net] {
+      lassign $entry net value
+      set error [expr { abs($value + $step - $target) }]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best eq {} } {
+      utl::info FLW 992 "[$branch getName]: [llength $registers] registers\
+        [format %.1f $branch_delay] ps behind it, stays ([format %.1f $branch_arrival] ps,\
+        target [format %.1f $target] ps)."
       continue
     }
-    set registers [registers_below $branch_net]
-    if { [llength $registers] } {
-      retune_branch $branch $registers $free_mean
+    set old [[$branch getNet] getName]
+    set driver_arrival [arrival [driver_iterm $best]]
+    set buffer [hang_branch $branch $best]
+    update_arrivals
+    set new_arrival [arrival $branch]
+    if { $buffer_delay eq {} } {
+      set buffer_delay [expr { $new_arrival - $driver_arrival }]
     }
+    utl::info FLW 989 "[$branch getName]: [llength $registers] registers\
+      [format %.1f $branch_delay] ps behind it, moved from $old to [$best getName]\
+      through [$buffer getName] ([format %.1f $new_arrival] ps, target [format %.1f $target] ps)."
   }
-  return [list $branches $free_mean]
+  return $branches
 }
 
 proc report_branches { root_net branches } {
@@ -490,13 +345,14 @@ proc report_branches { root_net branches } {
     if { $branch_net == "NULL" } {
       continue
     }
-    set registers_mean [mean_arrival [registers_below $branch_net]]
+    lassign [tree_below $branch_net] - registers
+    set registers_mean [mean_arrival $registers]
     if { $registers_mean eq {} } {
       continue
     }
     set offset [expr { $registers_mean - $free_mean }]
     utl::info FLW 998 "[$branch getName]: registers at [format %.1f $registers_mean] ps,\
-      [format %+.1f $offset] ps from the free registers' mean of [format %.1f $free_mean] ps."
+      [format %+.1f $offset] ps from the free registers' mean."
     if { abs($offset) > 30 } {
       utl::warn FLW 997 "[$branch getName]: registers [format %+.1f $offset] ps from the mean."
     }
@@ -510,34 +366,11 @@ set pclk_mux [$block findInst u_pclk_mux.u_combine]
 if { $root_gate == "NULL" || $pclk_mux == "NULL" } {
   utl::error FLW 991 "The top's root gate or pclk test mux is missing."
 }
-set root_mean {}
 foreach net [list [output_net $root_gate] [output_net $pclk_mux]] {
-  lassign [balance_branches $net] branches free_mean
-  if { $root_mean eq {} } {
-    set root_mean $free_mean
-  }
+  set branches [balance_branches $net]
   update_arrivals
   report_branches $net $branches
 }
-
-# Lockup latches
-# A lockup latch takes the clock of the register before it in the chain and
-# acts on the falling edge, which comes later through the tree than the
-# rising one: the first routed order-2 top had one 34 ps after its gate's
-# registers and 129 ps after the top's earliest register in shift. Each is
-# moved up its own tree towards the root's mean, no higher than its clock
-# gate, so that it keeps the gate of the register before it.
-foreach inst [$block getInsts] {
-  if { ![string match scan_lockup* [$inst getName]] } {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  if { $pin == "NULL" || [$pin getNet] == "NULL" } {
-    utl::error FLW 984 "Lockup latch [$inst getName] has no clock net."
-  }
-  settle_branch $pin [list $pin] $root_mean NULL
-}
-update_arrivals
 unset_case_analysis $test_selects
 update_arrivals
 
