@@ -44,3 +44,44 @@ Icarus checks no setup or hold, so the crossings inside the muxes rest on
 sign-off's bounds. The SRAM model has no delays, and it is on no measured
 path. The lane's sign-off extraction was not used, because its SPEF names
 the lane's hierarchy inside flat net names and is not read under the top.
+
+4 Order-2 netlists (``switch-2``)
+================================
+
+The same script ran at SS and at FF on the final netlists of the order-2
+top ``top-route-4`` and lane ``lane-signoff-4``, with the 27 scenarios that
+request a switch in each phase of a hold and of a reset, 3 threads for both
+corners (``make own-switch-simulation``, about 20 minutes). Icarus applied
+347,413 arcs a corner. These netlists predate design review DR28, which
+changed only the lanes' valid and gate enable during reset.
+
+.. code-block:: text
+
+   PASS switch_simulation SS: completion A_TO_B 35.21 ns, B_TO_A 34.45 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.54 ns, shortest high
+     518.0 ps, shortest low 468.0 ps (limit 450 ps), 347413 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.08 ns, B_TO_A 34.32 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.41 ns, shortest high
+     507.0 ps, shortest low 486.0 ps (limit 450 ps), 347413 SDF arcs applied
+
+The shortest pulses at each root over the whole run, in ps:
+
+==========  ==============  ==============  ==============  ==============
+Root        SS high (ps)    SS low (ps)     FF high (ps)    FF low (ps)
+==========  ==============  ==============  ==============  ==============
+u_lane[0]   532.0           468.0           512.0           488.0
+u_lane[1]   530.0           470.0           507.0           493.0
+u_lane[2]   529.0           471.0           509.0           491.0
+u_lane[3]   531.0           469.0           514.0           486.0
+u_lane[4]   532.0           468.0           514.0           486.0
+u_lane[5]   530.0           470.0           510.0           490.0
+u_lane[6]   529.0           471.0           509.0           491.0
+u_lane[7]   531.0           469.0           514.0           486.0
+u_root_top  518.0           482.0           507.0           493.0
+==========  ==============  ==============  ==============  ==============
+
+The slowest scenario at both corners is ``hold_clear_0`` (interface 5.4),
+44.54 ns at SS. The scenarios ``rst_n_asserted`` and ``rst_n_release_0`` to
+``_3`` end with PSLVERR and no switch, and ``rst_n_in_hold_wait`` and
+``rst_n_in_root_wait`` return to rate A, each an outcome that its scenario
+accepts (interface 5.2, 6.1, 6.2).
