@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. top_closure.rst : the top's closure runs on the frozen RTL
+.. ===========================================================================
+
+============================
+Top closure on the frozen RTL
+============================
+
+1 Runs
+======
+
+The top was taken again from synthesis to GDS with
+``make top-final LANE_VIEW_STAGE=6_final TOP_CPUS=0-7 TOP_CORES=8`` against
+the views of the signed-off lane (``lane-signoff-4``), after one RTL change
+and changes to the clock tree and the ECO stage. The lane was rebuilt from
+a clean clone of the repository with ``make lane-final`` at 8 threads: its
+synthesized netlist, placed, clock-tree and routed databases and its final
+netlist are bit-identical to those of ``lane-signoff-4`` (md5 of
+``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb`` and
+``6_final.v``), and its ECO stage found nothing to repair:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: 0 slew and 0 capacitance violations, worst
+     setup 31.1 ps, worst hold 8.7 ps.
+   [INFO FLW-0961] ECO: nothing to repair.
+
+2 RTL: lane valid after reset
+=============================
+
+The four-state run of the routed ``top-route-4`` netlists found each lane's
+``out_valid`` unknown from 60.0 to 63.5 ns after power-up. With the lane
+gates open alone while the rate domain is in reset (``lane_reset_window``
+no longer ANDed with the top's gate), the synthesized netlist still failed:
+
+.. code-block:: text
+
+   FAIL four_state skeq (netlist): 160 misses in 16198 samples, 8 signals
+     and phases: power-up: u_lane[0] out_valid unknown in 20 samples, 68.6
+     to 70.5 ns
+
+A lane leaves reset two of its own edges after ``rst_n`` releases; the feed
+valid register takes its reset value at the first root edge after the
+top's gate opens, two edges later, so each lane shifted in two unknown
+valids. The lanes now take the feed valid ANDed with the rate domain's
+synchronized reset (design review DR28). The RTL four-state run, the
+synthesized netlist's four-state run and the top's bench with its
+coverage and mutants pass on the changed RTL:
+
+.. code-block:: text
+
+   PASS four_state skeq (netlist): no unknown control output after
+     power-up, presetn, rst_n resets, 16198 samples
+   SIGNOFF PARTIAL skeq (not signed off): 5 passed
+
+3 Clock tree
+============
+
+``top-route-4`` missed the top's skew budget by 0.7 ps in ``rate_a`` and
+``rate_b`` (80.7 ps at SS), its latest registers being the 33 read-data
+registers behind one clock gate, 20 ps later than any free register. The
+tree's branch balance chose one upper net by a fixed guess of a buffer's
+delay and could only add one buffer; a branch hung on the net above its
+leaf was often 20 to 30 ps late, and the ``pclk`` branch and its gate
+further still. In shift a lockup latch, which acts on the falling edge, was
+the latest sink, 34 ps after its gate's registers:
+
+.. code-block:: text
+
+   miss: top skew 80.7 ps over 3089 sinks (428.9 to 509.6 ps, latest
+     u_regfile.read_data[7]$_DFFE_PP_/CLK), limit 80 ps
+   miss: top skew 128.7 ps over 3194 sinks (374.1 to 502.8 ps, latest
+     scan_lockup_0_0/CLK), limit 80 ps
+
+``flow/skeq/clock_post.tcl`` now settles each branch by measured arrivals:
+the nearest upper net that the measured step predicts not to be late, then
+one net higher while the branch's registers (those behind inner gates
+included) are late by more than 8 ps, then delay buffers while they are
+early. A second pass retunes each chain against the free registers' mean
+as the first pass left it. Each lockup latch is moved up its own gated tree
+by the same rule, on its falling-edge arrival. At the clock tree stage
+(placement parasitics) the gated branches' offsets from the free registers'
+mean were:
+
+==========  =====================================  ===================  ============
+Run         Balance                                Branch offsets       Hold buffers
+==========  =====================================  ===================  ============
+top-cts-9   one net by a guessed step              -22.8 to +27.7 ps    1,975
+top-cts-10  measured, delay buffers at the root    -15.4 to +7.6 ps     1,894
+top-cts-11  measured, delay buffers at the branch  -19.3 to +5.2 ps     1,887
+==========  =====================================  ===================  ============
+
+Offsets are those of the log's last report (FLW-0998) for the root's
+branches; the ``pclk`` branch's inner gate lies +17.8 ps from the ``pclk``
+registers' mean in both new trees, since it already hangs on the ``pclk``
+mux output, and the lockup latch +15.1 ps from the root's mean (it was the
+latest sink, 34 ps after its gate's registers, in ``top-route-4``). A
+buffer of the chain moves a branch by about 20 to 30 ps, so the second pass
+leaves branches up to 19 ps off the mean. Hold buffers are those of the
+flow's repair after the tree.
+
+In ``top-cts-10`` the chains' delay buffers stood beside the root gate.
+``top-route-5``, routed on that tree, stopped in its ECO stage: the
+extraction before repair read -157.8 ps of hold at FF, all of it in shift,
+where the ``scan_clk`` wire from the tree to the top's test mux had been
+routed at 63.9 fF against 27.3 fF in ``top-route-4``:
+
+.. code-block:: text
+
+   63.9   14.6   20.6  110.3 ^ clkbuf_1_1__f_scan_clk/Y (BUFx12f_ASAP7_75t_L)
+         446.4  148.7  259.0 ^ u_root_top.u_test_mux.u_combine/B1 (AO22x2_ASAP7_75t_SL)
+
+Hold repair added 3,141 buffers, and the incremental global route after it
+had not ended after 35 minutes; the run was stopped. In ``top-cts-11`` the
+delay buffers stood beside the branch pins, and only each chain's first
+buffer beside the upper net's driver. Its global route still read hold
+far worse than that of ``top-route-4`` (-40.9 ps over 724 endpoints):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1456 endpoints with hold violations.
+        0 |  ... | -183.709 | -44216.203 | u_switch.u_ack_sync[8].data_out$_DFF_P_/D
+
+The two synchronizer stages sit 49 um apart on two leaves of the ``pclk``
+tree in this tree and in that of ``top-route-4`` alike, and their leaf
+wires differ by about 26 um, far too little for 180 ps. The global route's
+clock wiring was not read, so the cause was not traced; a clock net
+detoured near the root, where the moved branches' buffers start, as in
+``top-cts-10``, is the likely one. The run was stopped in its repair. The branch balance of
+``top-route-4`` (one upper net, one buffer) was restored for the run of
+record below, and its skew figure stands as the best of the three trees.
+
+4 ECO stage in two rounds
+=========================
+
+In ``top-route-4`` the ECO stage read 3 slew misses before its route and 16
+after it, 7 of them on ``wire`` repeaters that its own repair had added:
+the repair times new nets from their pins' loads only, so a repeater's own
+wire is first seen in the next extraction. The stage now runs a second
+round on the extraction of the first round's route, which repairs slew and
+capacitance only (and hold, if that repair takes it below zero), and routes
+again. The top's margins are 12 ps of hold, for the 4 ps by which sign-off
+read hold worse than the stage did in ``top-route-4``, and 10 ps of setup,
+since flat timing of that top read a feed path into a lane at -2.7 ps
+where sign-off with the lane views passed. The lane's stage is unchanged
+in effect: it repairs nothing when nothing misses (section 1).
+
+5 Run of record
+===============
+
+``top-cts-12`` is the tree of ``top-route-4`` (restored balance) on the
+changed RTL. The flow's stages read:
+
+.. code-block:: text
+
+   4_1_cts   [INFO RSZ-0032] Inserted 1854 hold buffers.   worst slack max 29.54, min -1.10
+   5_1_grt   [INFO RSZ-0046] Found 1197 endpoints with hold violations.  (-80.028 ps)
+             [INFO RSZ-0032] Inserted 1394 hold buffers.
+   5_2_route [INFO DRT-0199]   Number of violations = 0.
+             [INFO FLW-0960] ECO before: 21 slew and 1 capacitance violations,
+               worst setup -53.6 ps, worst hold -21.6 ps.
+             [INFO RSZ-0032] Inserted 709 hold buffers.
+             [INFO FLW-0962] ECO round 1: 2314 cells added, resized or moved, 23662 wires removed.
+             [INFO FLW-0960] ECO after round 1: 19 slew and 0 capacitance violations,
+               worst setup -46.2 ps, worst hold 6.8 ps.
+             [INFO FLW-0962] ECO round 2: 59 cells added, resized or moved, 24383 wires removed.
+
+The setup figures of the stage are the flow-only path from a ``scan_in``
+port to a lane's ``scan_in`` pin on ``scan_clk``'s port budget, which the
+sign-off modes bound by ``set_max_delay`` instead (run table). The hold
+repair at global route added 1,394 buffers against 104 in ``top-route-4``
+(which read -40.9 ps there), and the extraction after detailed routing
+read -21.6 ps against -5.0 ps; the cause of the larger global-route reading
+on the same tree was not traced.
