@@ -211,6 +211,8 @@ The insertion and skew of record come from flat timing of the routed
 netlists, in the three modes at SS and FF (run top-route-4).
 The worst insertion delay is 521 ps (``rate_b``, SS) and the worst skew
 across levels 102.9 ps (``shift``, SS; 93.1 ps in the rate modes). The
+later route top-route-7, whose clock nets the ECO stage routed again,
+reads 627 ps and 113.4 ps. The
 chip's clock plan should still allow for the full 600 ps, since the top
 is not yet signed off.
 
@@ -631,9 +633,10 @@ block's 3% and is left to the chip.
 11.3 Power at the workload
 --------------------------
 
-One copy draws 152.3 mW, an estimate since the SRAMs have a typical view only (22.5 mW of it), at the typical corner, lanes and
-SRAMs included, with the activity of the testbench's workload run (run
-top-signoff-3). The four copies draw four times that. The grid
+One copy draws 153.2 mW, an estimate since the SRAMs have a typical view
+only, at the typical corner, lanes and SRAMs included, with the activity
+of the testbench's workload run (run top-signoff-4; 152.3 mW in
+top-signoff-3, 22.5 mW of it in the SRAMs). The four copies draw four times that. The grid
 was sized for a planning figure of 150 mW a copy, 32 mW of it from the
 eight SRAMs (block specification, section 7.4), which is an estimate and
 not a run's result.
@@ -812,19 +815,19 @@ The verdicts on the hand-off databases are listed below.
 =====  ================================  ================================
 Level  Verdict                           Run
 =====  ================================  ================================
-lane   SIGNOFF PASS     lane-signoff-4
-top    SIGNOFF FAIL      top-signoff-3
+lane   SIGNOFF PASS                      lane-signoff-4
+top    SIGNOFF FAIL                      top-signoff-4
 =====  ================================  ================================
 
 The worst slacks of the top in each mode are listed below, setup at SS and
-hold at FF, with sign-off's extraction (run top-signoff-3).
+hold at FF, with sign-off's extraction (run top-signoff-4).
 
 ======  ====================================  ====================================
 Mode    Setup                                 Hold
 ======  ====================================  ====================================
-rate_a  +19.6 ps      -2.9 ps
-rate_b  +51.5 ps      -2.9 ps
-shift   +367.9 ps       -2.9 ps
+rate_a  -80.9 ps                              +7.4 ps
+rate_b  +105.3 ps                             +0.5 ps
+shift   +297.7 ps                             +1.0 ps
 ======  ====================================  ====================================
 
 The switch simulation record of the hand-off is *Rate switch in the routed

@@ -52,6 +52,9 @@ top-cts-12      skeq       clock tree  +29.5    0         -1.1        not run   
 top-route-7     skeq       global rt.  n/r      n/r       -80.0       0         n/a    n/r         Top closure on the frozen RTL
 top-route-7     skeq       ECO, before -53.6    n/r       -21.6       0         0      n/r         Top closure on the frozen RTL
 switch-2        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+top-route-7     skeq       ECO, after  -80.9    n/r       +6.2        0         0      n/r         Top closure on the frozen RTL
+top-signoff-4   skeq       sign-off    -80.9    -159.2    +0.5 (FF)   0         1      2,983       Top closure on the frozen RTL
+switch-3        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of

@@ -85,3 +85,40 @@ The slowest scenario at both corners is ``hold_clear_0`` (interface 5.4),
 ``_3`` end with PSLVERR and no switch, and ``rst_n_in_hold_wait`` and
 ``rst_n_in_root_wait`` return to rate A, each an outcome that its scenario
 accepts (interface 5.2, 6.1, 6.2).
+
+5 Netlists of record (``switch-3``)
+===================================
+
+``make own-switch-simulation`` ran again on the final netlists of
+``top-route-7`` (after design review DR28) and ``lane-signoff-4``, both
+corners side by side, 2 threads, about 20 minutes; 350,167 arcs a corner.
+Both corners passed:
+
+.. code-block:: text
+
+   PASS switch_simulation SS: completion A_TO_B 35.25 ns, B_TO_A 34.49 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.58 ns, shortest high
+     519.0 ps, shortest low 466.0 ps (limit 450 ps), 350167 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.11 ns, B_TO_A 34.35 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.44 ns, shortest high
+     509.0 ps, shortest low 480.0 ps (limit 450 ps), 350167 SDF arcs applied
+
+The shortest pulses at each root over the whole run, in ps:
+
+==========  ==============  ==============  ==============  ==============
+Root        SS high (ps)    SS low (ps)     FF high (ps)    FF low (ps)
+==========  ==============  ==============  ==============  ==============
+u_lane[0]   532.0           468.0           519.0           481.0
+u_lane[1]   530.0           470.0           511.0           489.0
+u_lane[2]   531.0           469.0           512.0           488.0
+u_lane[3]   532.0           468.0           518.0           482.0
+u_lane[4]   533.0           467.0           518.0           482.0
+u_lane[5]   531.0           469.0           514.0           486.0
+u_lane[6]   531.0           469.0           513.0           487.0
+u_lane[7]   534.0           466.0           520.0           480.0
+u_root_top  519.0           481.0           509.0           491.0
+==========  ==============  ==============  ==============  ==============
+
+The top of this run is not signed off (record *Top closure on the frozen
+RTL*), so this is the switch record of the design as it stands, not of a
+release. Section 3 applies here too.

@@ -172,3 +172,60 @@ repair at global route added 1,394 buffers against 104 in ``top-route-4``
 (which read -40.9 ps there), and the extraction after detailed routing
 read -21.6 ps against -5.0 ps; the cause of the larger global-route reading
 on the same tree was not traced.
+
+6 Sign-off and own checks of the run of record
+==============================================
+
+``signoff run signoff/skeq.toml --record -j 7`` on ``top-route-7``
+(``top-signoff-4``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL skeq (not signed off): 23 passed; failed: routing, lvs,
+     clocks; open: drc, slack, electrical; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   fail pending/*: nothing fails under the pending row skeq:routing: remove the row
+   fail pending/*: nothing fails under the pending row skeq:lvs: remove the row
+   fail setup/rate_a/SS: -0.08089 ns (at least 0), u_datapath.out_data[203]$_DFF_P_/QN
+     to u_estimator.u_detector.row_buffer[32][2]$_DFF_P_/D; 2 of 8571 endpoints miss
+   fail slew/rate_a/SS: 15 pins over; worst _20121_/A2 0.585 ns (at most 0.32)
+   fail slew/rate_a/TT: 77.649 ps (at most 60), u_switch.u_ack_sync[16].stage1$_DFF_P_/CLK; 45 of 3186 pins over
+   fail port_skew/rate_a/SS/clk_ra: 0.059691 ns (at most 0.05); 59 of 1168 port registers over
+   fail rule/V7.M7.EN.1: 1 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (328.59, 57.09)
+
+Routing and LVS now pass: they failed only on their stale pending rows,
+which are removed, so the written copy that the ECO stage extracts keeps
+the router's patch wires. Hold passes at every corner (worst +0.5 ps at
+FF in ``rate_b``). The own checks on the same netlists:
+
+======================  ==============================================================
+Check                   Result
+======================  ==============================================================
+four-state, netlists    PASS at both levels (the lanes' ``out_valid`` is known
+                        throughout)
+scan shift              PASS, 2 lane and 20 top chains, 14,079 top scan flops
+SLVT share              PASS, lane 0.23%, top 0.47%
+partition geometry      PASS, lane 63.88%, widest channel 9.97 um
+rate switch             PASS at SS and FF (record *Rate switch in the routed netlists*)
+flat timing             FAIL: ``rate_a`` SS setup -80.9 ps; hold at FF -1.9 ps
+                        (``rate_a``) and -12.9 ps (``rate_b``)
+clock tree              FAIL: the top's registers spread 115.6 ps at SS, insertion
+                        601.6 and 627.1 ps, 113.4 ps across levels in shift
+======================  ==============================================================
+
+Against ``top-route-4`` the route of record is clean (routing, DRC but one
+marker, LVS), passes hold, four-state and the rate switch, and its tree is
+worse: the top's registers were at 429 to 510 ps in ``rate_a`` at SS and
+are now at 486 to 602 ps, and the new setup miss, the clock pin slew and
+the port-register spread came with it. The ECO stage destroys every signal
+and clock wire before each of its two routes, so the clock tree was routed
+three times in this run; the stage read setup at -46.2 ps after its first
+round and -80.9 ps after its second, which repaired slew only. The next
+step is an ECO stage that keeps the clock nets' wires and routes only the
+changed signal nets, and a slew repair that sees a new repeater's wire.
+
+One control mutant survives at the top (95% caught, 85% required): the
+lane reset synchronizer's ``synced_n`` held at 1 in its ``test_mode`` mux
+(``rtl/skeq_reset_sync.sv``, lane 3's copy), which no top bench run tells
+apart. It is a weakness of the top bench and is listed here; whether the
+lane's own mutant draw held the same fault was not read.
