@@ -45,12 +45,12 @@ top-signoff-3   skeq       sign-off    +19.6    0         -2.9 (FF)   0         
 lane-rebuild-1  skeq_lane  route       +31.1    0         +8.7        0         0      n/r         Top closure on the frozen RTL
 top-cts-10      skeq       clock tree  +22.3    0         -4.9        not run   n/a    n/r         Top closure on the frozen RTL
 top-route-5     skeq       global rt.  n/r      n/r       -229.4      0         n/a    n/r         Top closure on the frozen RTL
-top-route-5     skeq       ECO, before -29.5    n/r       -157.8      0         0      n/r         Top closure on the frozen RTL
+top-route-5     skeq       ECO before  -29.5    n/r       -157.8      0         0      n/r         Top closure on the frozen RTL
 top-cts-11      skeq       clock tree  +25.8    0         -1.1        not run   n/a    n/r         Top closure on the frozen RTL
 top-route-6     skeq       global rt.  n/r      n/r       -183.7      0         n/a    n/r         Top closure on the frozen RTL
 top-cts-12      skeq       clock tree  +29.5    0         -1.1        not run   n/a    n/r         Top closure on the frozen RTL
 top-route-7     skeq       global rt.  n/r      n/r       -80.0       0         n/a    n/r         Top closure on the frozen RTL
-top-route-7     skeq       ECO, before -53.6    n/r       -21.6       0         0      n/r         Top closure on the frozen RTL
+top-route-7     skeq       ECO before  -53.6    n/r       -21.6       0         0      n/r         Top closure on the frozen RTL
 switch-2        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 top-route-7     skeq       ECO, after  -80.9    n/r       +6.2        0         0      n/r         Top closure on the frozen RTL
 top-signoff-4   skeq       sign-off    -80.9    -159.2    +0.5 (FF)   0         1      2,983       Top closure on the frozen RTL
@@ -74,7 +74,7 @@ flow's report after global route, and ``lane-route-2`` routed with no router
 violation; DRC there is the router's count, not the kit deck's.
 
 The global-route hold of ``top-route-5`` to ``top-route-7`` is the flow's
-own reading before its hold repair; ``ECO, before`` is the ECO stage's
+own reading before its hold repair; ``ECO before`` is the ECO stage's
 reading of its extraction before any repair, and its setup figure is the
 flow-only ``scan_in`` path described above. ``lane-rebuild-1`` is the lane
 rebuilt from a clean clone, identical to the database of

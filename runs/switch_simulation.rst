@@ -46,7 +46,7 @@ path. The lane's sign-off extraction was not used, because its SPEF names
 the lane's hierarchy inside flat net names and is not read under the top.
 
 4 Order-2 netlists (``switch-2``)
-================================
+=================================
 
 The same script ran at SS and at FF on the final netlists of the order-2
 top ``top-route-4`` and lane ``lane-signoff-4``, with the 27 scenarios that

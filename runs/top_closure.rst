@@ -2,9 +2,9 @@
 .. top_closure.rst : the top's closure runs on the frozen RTL
 .. ===========================================================================
 
-============================
+=============================
 Top closure on the frozen RTL
-============================
+=============================
 
 1 Runs
 ======
