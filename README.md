@@ -19,11 +19,13 @@ ends in SIGNOFF PASS in all three modes at every corner (run
 from a clean clone is identical to it. The top `skeq` is **not signed
 off**. Its route of record (`top-route-7`, record *Top closure on the
 frozen RTL*) has no router violation, and its sign-off run `top-signoff-4`
-passes 23 checks, routing and LVS among them, with hold met at every
-corner; it misses setup by 80.9 ps at SS in `rate_a`, 15 pins exceed the
-slew limit, the clocks check finds 77.6 ps of clock slew at TT and a 59.7 ps
-port-register spread, and one DRC marker remains. These came with a clock
-tree that the ECO stage rerouted twice; the earlier route `top-route-4` had
+passes 23 checks, with hold met at every corner; routing and LVS failed
+there only on their stale pending rows, which are now removed. It misses
+setup by 80.9 ps at SS in `rate_a`, 15 pins exceed the slew limit, the
+clocks check finds 77.6 ps of clock slew at TT and a 59.7 ps port-register
+spread, and one DRC marker remains. These appeared with a clock tree that
+the ECO stage routed again twice (the likely cause, not traced to the
+wire); the earlier route `top-route-4` had
 +19.6 ps of setup and a tree within 0.7 ps of its budget. Every open item
 stands in `signoff/pending` with its figure. Release 1.0 is not made.
 
@@ -56,7 +58,7 @@ of commit 652a8ee. The run records give each run's stage.
 | Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `lane-signoff-4` |
 | Top's own cells after placement and repair | ceiling 32,000 | 22,919 standard cells, 2,983 um2 | `top-route-7` (`scripts/vt_share.py`), `top-signoff-4` |
 | Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-4` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (routing and LVS among them, failing only on their stale pending rows); clocks fail; slack, electrical and drc open | `top-signoff-4`, record *Top closure on the frozen RTL* |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing and LVS fail only on their stale pending rows (now removed); clocks fail; slack, electrical and drc open | `top-signoff-4`, record *Top closure on the frozen RTL* |
 | Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | -80.9 ps (`rate_a`, SS, 2 endpoints) / +0.5 ps (FF) | `top-signoff-4` (`top-signoff-3`: +19.6 / -2.9 ps) |
 | Slew at SS | 320 ps | 15 pins over, worst 585 ps | `top-signoff-4` |
 | Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | 59.7 ps (`rate_a`, SS), 77.6 ps (45 pins) | `top-signoff-4` (`top-signoff-3`: pass) |
