@@ -217,7 +217,7 @@ Against ``top-route-4`` the route of record is clean (routing, DRC but one
 marker, LVS), passes hold, four-state and the rate switch, and its tree is
 worse: the top's registers were at 429 to 510 ps in ``rate_a`` at SS and
 are now at 486 to 602 ps, and the new setup miss, the clock pin slew and
-the port-register spread came with it. The ECO stage destroys every signal
+the port-register spread appeared with it. The ECO stage destroys every signal
 and clock wire before each of its two routes, so the clock tree was routed
 three times in this run; the stage read setup at -46.2 ps after its first
 round and -80.9 ps after its second, which repaired slew only. The next
