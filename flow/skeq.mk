@@ -21,7 +21,7 @@ ORFS_MAKE    = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_FLOW     = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: lane-views lane-handoff top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: lane-views lane-handoff top-synth top-floorplan top-place top-cts top-route top-eco top-final \
         top-check top-place-report top-clean
 
 # -----------------------------------------------------------------------------
@@ -81,6 +81,11 @@ top-cts: $(LANE_VIEW_FILES)
 
 top-route: top-cts
 	$(TOP_FLOW) route
+
+# The ECO stage alone, on the route stage's saved detailed route
+top-eco: $(LANE_VIEW_FILES)
+	test -s $(TOP_WORK)/results/asap7/skeq/base/5_2_route_drt.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/eco_restart.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # The top's GDS merges the routed lane's. Cells added after the clock tree
 # join the supplies only in the final report.

@@ -4,14 +4,24 @@
 
 # Runs after detailed routing and before fill, as the routed database's ECO
 # stage. The block is extracted with the kit's rules and timed as sign-off
-# times it. Only what misses is repaired: slew and capacitance, then setup,
-# then hold, and the block is then routed again on guides updated for the
-# changed nets; a second round repairs the slew and capacitance of the new
-# wires. Nothing is done when nothing misses. The block's own file
-# sets eco_margins before sourcing this one.
+# times it. Only what misses is repaired. In the clock tree, the buffers of
+# branches that routing made late take the SLVT flavor, and registers whose
+# clock pin misses the slew limit get a leaf buffer of their own. Then slew
+# and capacitance, setup and hold are repaired. Cells that repair leaves
+# alone are locked while the new and resized ones are legalized, and only
+# the nets whose pins changed, or whose cells were added, resized or moved,
+# lose their wires and are routed again: every other wire, the clock
+# tree's included, stays as detailed routing left it. A second round
+# repairs the slew and capacitance of the new wires. Nothing is done when
+# no data path misses. The block's own file sets eco_margins before
+# sourcing this one.
 
 set block [ord::get_db_block]
 set ::eco_dir [file dirname [info script]]
+
+# The database as detailed routing left it, so that the stage can be
+# repeated from here without routing again.
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # Extraction
 # Extraction drops the router's patch wires from the database it runs on, so
@@ -64,7 +74,7 @@ proc eco_cells { } {
 }
 
 proc eco_changed { placed } {
-  set changed 0
+  set changed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [dict exists $placed $name] } {
@@ -73,19 +83,325 @@ proc eco_changed { placed } {
         continue
       }
     }
-    incr changed
+    dict set changed $name 1
   }
   return $changed
 }
 
-# The detailed router reroutes every net in a new session's first pass and
-# takes the old wires for obstacles, so every signal wire is removed and
-# the block is routed again on the updated guides.
-proc eco_route { round placed } {
+# Each routed net's pins, to find the nets that a round reconnects
+proc eco_routed_net { net } {
+  return [expr { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] }]
+}
+
+proc eco_net_pins { net } {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc eco_nets { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [eco_routed_net $net] } {
+      dict set pins [$net getName] [eco_net_pins $net]
+    }
+  }
+  return $pins
+}
+
+# The delay cells serve hold repair only: as repeaters on a long wire they
+# make slow, weak drivers (HB1xp67 at 365 ps of slew on the first top whose
+# slew repair could use them).
+set ::eco_delay_cells [get_lib_cells */HB*xp67*]
+
+proc eco_repair_hold { } {
+  unset_dont_use $::eco_delay_cells
+  repair_timing -hold -setup_margin 0 -hold_margin [dict get $::eco_margins hold]
+  set_dont_use $::eco_delay_cells
+}
+
+# Repair sizes a net's repeaters by the Steiner tree of its pins, so a net
+# whose routed wire is far slower keeps its slew miss (a placed OA21x2
+# reached a load 60 um away at 589 ps). Each net that still misses on the
+# extracted parasitics gets a strong buffer halfway between its driver and
+# its loads.
+proc eco_buffer_slow_nets { round } {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq {} } {
+      utl::warn FLW 967 "ECO: no pin $name for its slew miss."
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+
+  set inserted 0
+  dict for { name net } $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set db_net [sta::sta_to_db_net $net]
+    if { [llength $driver] != 1 || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" } {
+      utl::warn FLW 968 "ECO: the slew miss on $name has no single free driver."
+      continue
+    }
+    set driver_x 0.0
+    set driver_y 0.0
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if { !$found } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver_x $pin_x
+        set driver_y $pin_y
+      } else {
+        set load_x [expr { $load_x + $pin_x }]
+        set load_y [expr { $load_y + $pin_y }]
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr { round(($driver_x + $load_x / $loads) / 2) }]]
+    set y [ord::dbu_to_microns [expr { round(($driver_y + $load_y / $loads) / 2) }]]
+    incr inserted
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location [list $x $y] \
+      -buffer_name eco${round}_slew_$inserted -net_name eco${round}_slew_net_$inserted
+  }
+  utl::info FLW 969 "ECO: $inserted slow nets buffered."
+}
+
+# Registers below a clock net, through buffers, inverters and clock gates
+proc eco_clock_registers { net } {
+  if { [info exists ::eco_below([$net getName])] } {
+    return $::eco_below([$net getName])
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF)} $master] } {
+      lappend registers [$inst getName]
+    } elseif { [regexp {^(BUF|INV|ICG)} $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend registers {*}[eco_clock_registers [$output getNet]]
+        }
+      }
+    }
+  }
+  set ::eco_below([$net getName]) $registers
+  return $registers
+}
+
+# A branch that routing made slow leaves its registers late against the
+# rest of their tree (the wire to four level-5 buffers of the top's root
+# tree was routed at 2.5 times the capacitance of an earlier route, and 59
+# port registers came 50 to 60 ps after the mean). Each buffer whose
+# registers are at least three quarters late by more than late_ps takes
+# the SLVT flavor of its cell. The flavors share one layout, so no wire
+# changes.
+proc eco_speed_late_branches { late_ps } {
+  array unset ::eco_below
+  set arrivals [dict create]
+  foreach register [all_registers -edge_triggered] {
+    if { ![regexp {^(SDF|DFF)} [get_property $register ref_name]] } {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if { $pin eq {} } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      dict set arrivals [[sta::sta_to_db_inst $register] getName] $arrival
+    }
+  }
+
   set block [ord::get_db_block]
+  set swapped 0
+  foreach root [$block getNets] {
+    set driver [$root getFirstOutput]
+    if { [$root getSigType] ne "CLOCK" || $driver == "NULL" ||
+      [regexp {^BUF|^INV} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set total 0.0
+    set count 0
+    foreach register [eco_clock_registers $root] {
+      if { [dict exists $arrivals $register] } {
+        set total [expr { $total + [dict get $arrivals $register] }]
+        incr count
+      }
+    }
+    if { $count < 100 } {
+      continue
+    }
+    set mean [expr { $total / $count }]
+
+    set pending [list $root]
+    while { [llength $pending] } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [$iterm isOutputSignal] || ![regexp {^BUF} $master] } {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if { $output == "NULL" || [$output getNet] == "NULL" } {
+          continue
+        }
+        lappend pending [$output getNet]
+        set late 0
+        set known 0
+        foreach register [eco_clock_registers [$output getNet]] {
+          if { [dict exists $arrivals $register] } {
+            incr known
+            if { [dict get $arrivals $register] > $mean + $late_ps } {
+              incr late
+            }
+          }
+        }
+        if { $known == 0 || $late < 0.75 * $known || ![regexp {_[LR]$} $master] } {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [regsub {_[LR]$} $master _SL]]
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 972 "ECO: $swapped clock buffers of late branches take the SLVT flavor."
+}
+
+# A register whose clock pin misses the slew limit sits far out on its
+# leaf net (the pclk leaves reach the synchronizers beside each root). The
+# registers of such a net that miss are given a leaf buffer of their own,
+# placed at their centroid. Clock gates keep their branch nets.
+proc eco_split_clock_leaves { limit_ps } {
+  set nets [dict create]
+  foreach register [all_registers -edge_triggered] {
+    if { ![regexp {^(SDF|DFF)} [get_property $register ref_name]] } {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if { $pin eq {} } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew eq "INF" || $slew <= $limit_ps } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend nets [get_full_name $net] $pin
+  }
+
+  set inserted 0
+  dict for { name pins } $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr { $x + $pin_x }]
+      set y [expr { $y + $pin_y }]
+    }
+    set count [llength $pins]
+    set x [ord::dbu_to_microns [expr { round($x / $count) }]]
+    set y [ord::dbu_to_microns [expr { round($y / $count) }]]
+    incr inserted
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_leaf_$inserted -net_name eco_clock_leaf_net_$inserted
+  }
+  utl::info FLW 970 "ECO: $inserted clock leaf buffers for registers over $limit_ps ps of clock slew."
+}
+
+# Only new and resized cells move: every cell that repair left alone is
+# locked while detailed placement legalizes the rest. Should that fail,
+# placement is legalized with every cell free, as the stage did before.
+proc eco_place { placed } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    set name [$inst getName]
+    if { ![dict exists $placed $name] } {
+      continue
+    }
+    lassign [dict get $placed $name] location master
+    if { $location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch { detailed_placement } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { $failed } {
+    utl::warn FLW 964 "ECO: legalization with unchanged cells locked failed\
+      ($message); every cell is legalized."
+    detailed_placement
+  }
+  check_placement -verbose
+}
+
+proc eco_release_pin { round pin } {
+  set block [ord::get_db_block]
+  set separator [string last / $pin]
+  set inst_name [string range $pin 0 [expr { $separator - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    error "ECO round $round: no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr { $separator + 1 }] end]] getNet]
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    error "ECO round $round: $pin has no access point and its net no wire"
+  }
+  odb::dbWire_destroy $wire
+  utl::warn FLW 965 "ECO round $round: $pin had no access point, so the wire of\
+    [$net getName] is removed and routing is run again."
+}
+
+# The router keeps unchanged wires even where a new route shorts them, so
+# every signal net that a violation names loses its wire and is routed again.
+proc eco_release_violations { round } {
+  set block [ord::get_db_block]
+  set file [open $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt]
+  set report [read $file]
+  close $file
+  set names [dict create]
+  foreach { match name } [regexp -all -inline -- {net:(\S+)} $report] {
+    dict set names $name 1
+  }
   set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] } {
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || ![eco_routed_net $net] } {
       continue
     }
     set wire [$net getWire]
@@ -94,13 +410,84 @@ proc eco_route { round placed } {
       incr destroyed
     }
   }
-  utl::info FLW 962 "ECO round $round: [eco_changed $placed] cells added, resized or moved,\
-    $destroyed wires removed."
+  utl::warn FLW 966 "ECO round $round: routing ends with [detailed_route_num_drvs]\
+    violations, so the wires of the $destroyed nets they name are removed and\
+    routing is run again."
+}
+
+# The router can stop on a pin of an unchanged net that has lost its access
+# points beside a new cell (DRT-1231). That net's wire is removed too and
+# the route is run again.
+proc eco_detailed_route { round } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 12 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      if { [detailed_route_num_drvs] == 0 || $attempt > 3 } {
+        return
+      }
+      eco_release_violations $round
+      continue
+    }
+    set pins [dict create]
+    foreach { match pin } [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
+      dict set pins $pin 1
+    }
+    if { [dict size $pins] == 0 } {
+      error $message
+    }
+    foreach pin [dict keys $pins] {
+      eco_release_pin $round $pin
+    }
+  }
+  error "ECO round $round: routing stopped on pin access 12 times"
+}
+
+# The nets whose pins changed, and those of added, resized or moved cells,
+# lose their wires and go to the global router as changed; the detailed
+# router then routes them and keeps every other wire.
+proc eco_route { round placed nets } {
+  set block [ord::get_db_block]
+  set changed [eco_changed $placed]
+  set destroyed 0
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if { ![eco_routed_net $net] } {
+      continue
+    }
+    set name [$net getName]
+    set dirty [expr { ![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net] }]
+    if { !$dirty } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $changed [[$iterm getInst] getName]] } {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if { !$dirty } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+      if { [$net getSigType] eq "CLOCK" } {
+        incr clock_nets
+      }
+    }
+  }
+  utl::info FLW 962 "ECO round $round: [dict size $changed] cells added, resized or moved,\
+    $destroyed wires removed ($clock_nets of clock nets)."
   global_route -end_incremental
   global_connect
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log -verbose 1
+  eco_detailed_route $round
   set drc_count [detailed_route_num_drvs]
   if { $drc_count > 0 } {
     utl::warn FLW 963 "ECO round $round: detailed routing ends with $drc_count violations."
@@ -110,40 +497,43 @@ proc eco_route { round placed } {
 # The hand-instantiated root and synchronizer cells stay as they are.
 source [file join $::eco_dir keep_cells.tcl]
 keep_cells 1
-unset_dont_use [get_lib_cells */HB*xp67*]
 
 # Round 1: every class. Timing stays on the extracted parasitics, and the
 # cells that repair adds start from their own pins' loads, so a repeater's
 # own wire is not seen until the block is routed and extracted again.
+eco_speed_late_branches [dict get $::eco_margins clock_late]
 set placed [eco_cells]
+set nets [eco_nets]
 global_route -start_incremental
 repair_clock_nets
+eco_split_clock_leaves [dict get $::eco_margins clock_slew]
 repair_design -slew_margin [dict get $::eco_margins slew] \
   -cap_margin [dict get $::eco_margins capacitance]
+eco_buffer_slow_nets 1
 repair_timing -setup -setup_margin [dict get $::eco_margins setup] -repair_tns 100
-repair_timing -hold -setup_margin 0 -hold_margin [dict get $::eco_margins hold]
-detailed_placement
-check_placement -verbose
-eco_route 1 $placed
+eco_repair_hold
+eco_place $placed
+eco_route 1 $placed $nets
 eco_extract 5_2_route_eco_round1
 set after [eco_figures "after round 1"]
 
 # Round 2: slew and capacitance only, on the extraction of round 1's route,
-# where the repeaters of round 1 and the hold buffers have their own wires.
-# The first routed top had 3 slew misses before round 1 and 16 after it,
-# all on nets that round 1 made. Hold is repaired again only where round 2's
-# repair took it below zero.
+# where the repeaters of round 1, the clock leaf buffers and the hold
+# buffers have their own wires. The first routed top had 3 slew misses
+# before round 1 and 16 after it, all on nets that round 1 made. Hold is
+# repaired again only where round 2's repair took it below zero.
 if { [dict get $after slew] > 0 || [dict get $after capacitance] > 0 } {
   set placed [eco_cells]
+  set nets [eco_nets]
   global_route -start_incremental
   repair_design -slew_margin [dict get $::eco_margins slew] \
     -cap_margin [dict get $::eco_margins capacitance]
+  eco_buffer_slow_nets 2
   if { [sta::worst_slack_cmd min] < 0 } {
-    repair_timing -hold -setup_margin 0 -hold_margin [dict get $::eco_margins hold]
+    eco_repair_hold
   }
-  detailed_placement
-  check_placement -verbose
-  eco_route 2 $placed
+  eco_place $placed
+  eco_route 2 $placed $nets
   eco_extract 5_2_route_eco_round2
   eco_figures "after round 2"
 }

@@ -8,5 +8,74 @@
 # session read +1.1 ps after repair where sign-off read -2.9 ps at FF.
 # Setup keeps 10 ps, since flat timing of the same top read a feed path into
 # a lane at -2.7 ps where sign-off with the lane views passed.
-set ::eco_margins [dict create slew 20 capacitance 20 setup 10 hold 12]
+# Clock pins are held to 50 ps at the slow corner, since sign-off read a
+# pclk register at 97.8 ps at the typical corner where this session read
+# 101.5 ps at the slow one, against a 60 ps limit at the typical corner.
+set ::eco_margins [dict create slew 20 capacitance 20 setup 10 hold 12 clock_slew 50 clock_late 30]
+
+# Supply straps
+# The grid stops a few M7 straps just inside an M8 strap at the east edge,
+# one of them 112 nm in, where the V7 cut lacks its 11 nm end enclosure
+# (V7.M7.EN.1). Each such end is carried across the M8 strap before the
+# block is routed again, so that the router sees the longer strap.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M8" } {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M7" } {
+        lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set extensions {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M7" } {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap west south east north
+        if { [$box xMin] < $west || [$box xMax] > $east } {
+          continue
+        }
+        set ends {}
+        if { [$box yMax] > $south && [$box yMax] < $north } {
+          lappend ends [list [$box yMax] $north]
+        }
+        if { [$box yMin] > $south && [$box yMin] < $north } {
+          lappend ends [list $south [$box yMin]]
+        }
+        foreach end $ends {
+          lassign $end bottom top
+          set covered 0
+          foreach column $columns {
+            lassign $column x1 y1 x2 y2
+            if { $x1 == [$box xMin] && $x2 == [$box xMax] && $y1 <= $bottom && $y2 >= $top } {
+              set covered 1
+            }
+          }
+          if { !$covered } {
+            lappend extensions [list $swire [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top]
+          }
+        }
+      }
+    }
+  }
+  foreach extension $extensions {
+    lassign $extension swire layer x1 y1 x2 y2
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+  }
+  utl::info FLW 971 "$net_name: [llength $extensions] M7 strap ends carried across their M8 strap."
+}
+
 source [file join [file dirname [info script]] .. common eco.tcl]
