@@ -211,10 +211,8 @@ The insertion and skew of record come from flat timing of the routed
 netlists, in the three modes at SS and FF (run top-route-4).
 The worst insertion delay is 521 ps (``rate_b``, SS) and the worst skew
 across levels 102.9 ps (``shift``, SS; 93.1 ps in the rate modes). The
-later route top-route-7, whose clock nets the ECO stage routed again,
-reads 627 ps and 113.4 ps. The
-chip's clock plan should still allow for the full 600 ps, since the top
-is not yet signed off.
+route of record top-eco-11 reads 591.9 ps (``rate_b``, SS) and 107.5 ps
+(``shift``, FF). The chip's clock plan should allow for the full 600 ps.
 
 5 Resets and power-up
 =====================
@@ -626,16 +624,16 @@ total  3%     21 mV                       sum of the two                sum of t
 
 The lane's figures come from the ``ir`` check of the lane's sign-off (run
 lane-signoff-4) and the top's from that of the top's sign-off
-(run top-signoff-3). Sign-off treats the bump sites as ideal
+(run top-signoff-9). Sign-off treats the bump sites as ideal
 sources, so the drop in the bumps and the package is not part of the
 block's 3% and is left to the chip.
 
 11.3 Power at the workload
 --------------------------
 
-One copy draws 153.2 mW, an estimate since the SRAMs have a typical view
+One copy draws 153.3 mW, an estimate since the SRAMs have a typical view
 only, at the typical corner, lanes and SRAMs included, with the activity
-of the testbench's workload run (run top-signoff-4; 152.3 mW in
+of the testbench's workload run (run top-signoff-9; 152.3 mW in
 top-signoff-3, 22.5 mW of it in the SRAMs). The four copies draw four times that. The grid
 was sized for a planning figure of 150 mW a copy, 32 mW of it from the
 eight SRAMs (block specification, section 7.4), which is an estimate and
@@ -816,25 +814,24 @@ The verdicts on the hand-off databases are listed below.
 Level  Verdict                           Run
 =====  ================================  ================================
 lane   SIGNOFF PASS                      lane-signoff-4
-top    SIGNOFF FAIL                      top-signoff-4
+top    SIGNOFF PASS                      top-signoff-9
 =====  ================================  ================================
 
 The worst slacks of the top in each mode are listed below, setup at SS and
-hold at FF, with sign-off's extraction (run top-signoff-4).
+hold at FF, with sign-off's extraction (run top-signoff-9).
 
 ======  ====================================  ====================================
 Mode    Setup                                 Hold
 ======  ====================================  ====================================
-rate_a  -80.9 ps                              +7.4 ps
-rate_b  +105.3 ps                             +0.5 ps
-shift   +297.7 ps                             +1.0 ps
+rate_a  +27.8 ps                              +8.3 ps
+rate_b  +106.3 ps                             +4.1 ps
+shift   +304.1 ps                             +6.7 ps
 ======  ====================================  ====================================
 
 The switch simulation record of the hand-off is *Rate switch in the routed
 netlists*. It runs the switch from rate A to rate B and back under traffic,
 and then from a switch requested in each phase of a hold and of a reset, on
-the routed netlists of both levels with delays, at SS and FF. It has not yet
-run on the order-2 netlists of this revision. On the cubic netlists of the
-previous revision the last root ran the new clock 35.2 ns after the request
-at worst, against 85.3 ns, and the shortest pulse at any root was 464 ps,
-against 450 ps.
+the routed netlists of both levels with delays, at SS and FF. On the
+netlists of top-eco-11 and lane-signoff-4 (run switch-4) the last root ran
+the new clock 35.24 ns after the request at worst, against 85.3 ns, and
+the shortest pulse at any root was 467 ps, against 450 ps.

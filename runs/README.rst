@@ -55,6 +55,16 @@ switch-2        both       netlist     n/a      n/a       n/a         n/a       
 top-route-7     skeq       ECO, after  -80.9    n/r       +6.2        0         0      n/r         Top closure on the frozen RTL
 top-signoff-4   skeq       sign-off    -80.9    -159.2    +0.5 (FF)   0         1      2,983       Top closure on the frozen RTL
 switch-3        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+top-route-8     skeq       ECO, after  -64.7    n/r       +6.2        0         0      n/r         Top closure on the frozen RTL
+top-signoff-5   skeq       sign-off    +23.5    0         +2.4 (FF)   0         1      2,983       Top closure on the frozen RTL
+top-eco-9       skeq       ECO, after  -40.0    n/r       +5.4        0         0      n/r         Top closure on the frozen RTL
+top-signoff-6   skeq       sign-off    +24.9    0         +5.9 (FF)   0         1      2,984       Top closure on the frozen RTL
+top-eco-10      skeq       ECO, after  -44.7    n/r       +1.2        0         0      n/r         Top closure on the frozen RTL
+top-signoff-7   skeq       sign-off    +24.8    0         +4.0 (FF)   n/a       not    n/r         Top closure on the frozen RTL
+top-eco-11      skeq       ECO, after  -39.1    n/r       +6.5        0         0      n/r         Top closure on the frozen RTL
+top-signoff-8   skeq       sign-off    +27.8    0         +4.1 (FF)   0         0      2,980       Top closure on the frozen RTL
+top-signoff-9   skeq       sign-off    +27.8    0         +4.1 (FF)   0         0      2,980       Top closure on the frozen RTL
+switch-4        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -79,3 +89,9 @@ reading of its extraction before any repair, and its setup figure is the
 flow-only ``scan_in`` path described above. ``lane-rebuild-1`` is the lane
 rebuilt from a clean clone, identical to the database of
 ``lane-signoff-4``; its figures are its ECO stage's readings.
+``top-route-8`` is the route stage of ``top-route-7`` run again from its
+global route with the ECO stage that keeps unchanged wires;
+``top-eco-9`` to ``top-eco-11`` are that stage run again on the saved
+detailed route of ``top-route-8`` as the stage changed, each through
+fill and the final report. ``top-signoff-7`` ran only the slack, clocks
+and electrical checks.

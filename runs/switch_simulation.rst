@@ -120,5 +120,40 @@ u_root_top  519.0           481.0           509.0           491.0
 ==========  ==============  ==============  ==============  ==============
 
 The top of this run is not signed off (record *Top closure on the frozen
-RTL*), so this is the switch record of the design as it stands, not of a
-release. Section 3 applies here too.
+RTL*). Section 3 applies here too.
+
+6 Netlists of the signed-off top (``switch-4``)
+===============================================
+
+``make own-switch-simulation`` ran on the final netlists of ``top-eco-11``
+and ``lane-signoff-4``, both corners side by side, 2 threads, about 20
+minutes; 350,115 arcs a corner. Both corners passed:
+
+.. code-block:: text
+
+   PASS switch_simulation SS: completion A_TO_B 35.24 ns, B_TO_A 34.48 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.58 ns, shortest high
+     519.0 ps, shortest low 467.0 ps (limit 450 ps), 350115 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.10 ns, B_TO_A 34.35 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.44 ns, shortest high
+     510.0 ps, shortest low 481.0 ps (limit 450 ps), 350115 SDF arcs applied
+
+The shortest pulses at each root over the whole run, in ps:
+
+==========  ==============  ==============  ==============  ==============
+Root        SS high (ps)    SS low (ps)     FF high (ps)    FF low (ps)
+==========  ==============  ==============  ==============  ==============
+u_lane[0]   531.0           469.0           516.0           484.0
+u_lane[1]   528.0           472.0           511.0           489.0
+u_lane[2]   529.0           471.0           512.0           488.0
+u_lane[3]   532.0           468.0           517.0           483.0
+u_lane[4]   531.0           469.0           517.0           483.0
+u_lane[5]   530.0           470.0           513.0           487.0
+u_lane[6]   530.0           470.0           512.0           488.0
+u_lane[7]   533.0           467.0           519.0           481.0
+u_root_top  519.0           481.0           510.0           490.0
+==========  ==============  ==============  ==============  ==============
+
+These netlists are those of the top's sign-off run ``top-signoff-9``
+(record *Top closure on the frozen RTL*). Release 1.0 is not made, so
+this is not yet the record of a release. Section 3 applies here too.

@@ -217,15 +217,180 @@ Against ``top-route-4`` the route of record is clean (routing, DRC but one
 marker, LVS), passes hold, four-state and the rate switch, and its tree is
 worse: the top's registers were at 429 to 510 ps in ``rate_a`` at SS and
 are now at 486 to 602 ps, and the new setup miss, the clock pin slew and
-the port-register spread appeared with it. The ECO stage destroys every signal
-and clock wire before each of its two routes, so the clock tree was routed
-three times in this run; the stage read setup at -46.2 ps after its first
-round and -80.9 ps after its second, which repaired slew only. The next
-step is an ECO stage that keeps the clock nets' wires and routes only the
-changed signal nets, and a slew repair that sees a new repeater's wire.
+the port-register spread appeared with it. The ECO stage destroyed every
+signal and clock wire before each of its two routes; section 7 shows that
+the clock misses came from detailed routing itself and the setup miss from
+the stage's slew repair.
 
 One control mutant survives at the top (95% caught, 85% required): the
 lane reset synchronizer's ``synced_n`` held at 1 in its ``test_mode`` mux
-(``rtl/skeq_reset_sync.sv``, lane 3's copy), which no top bench run tells
-apart. It is a weakness of the top bench and is listed here; whether the
-lane's own mutant draw held the same fault was not read.
+(``rtl/skeq_reset_sync.sv``, lane 3's copy). A probe of the top's ports in
+all 12 bench runs, and in reset sequences written to expose it (traffic
+with the rate clocks stopped through a 60 ns ``rst_n``, with ``LANE_EN``
+at 0xF7, at rate B, power-up from all-ones and random states, ``rst_n``
+while ``test_mode`` falls), found the mutant's port traces identical to
+the design's. The top masks a lane's own reset: the lane gates are open
+while the rate domain is in reset, the lanes' ``in_valid`` is ANDed with
+the top's synchronized reset, and ``out_valid`` is held low 12 cycles
+after reset, longer than the 7-stage lane pipeline. The lane's own bench
+catches the same fault (its mutant 90, ``test=reset``). The probe was
+not kept; the survivor stays listed.
+
+7 ECO stage that keeps unchanged wires
+======================================
+
+Two causes were found in ``top-route-7``. Its setup miss ran through a
+``wire`` repeater of the ECO stage built from a delay cell
+(``wire10976``, HB1xp67, 181 ps at 365 ps of slew), because the stage
+freed the HB cells for hold repair before its slew repair: eight such
+repeaters were in the netlist. And the stage destroyed every wire, the
+clock nets' included, before each of its routes. The stage now frees the
+delay cells for hold repair alone, locks every cell that repair leaves in
+place while the new ones are legalized, and removes the wires of only the
+nets whose pins changed or whose cells were added, resized or moved. Two
+router traps of this kind of route are handled in the stage: a pin of an
+untouched net that loses its access points beside a new cell (DRT-1231,
+seen on ``row_buffer[22][2]``'s scan enable in a trial on ``top-route-7``)
+and shorts between a new route and a kept wire (129 violations that the
+router left in the same trial); in both, the named nets lose their wires
+and the route is run again.
+
+``top-route-8`` is the route stage of ``top-route-7`` run again from its
+global route with this stage; its detailed route is identical up to the
+stage (same reading before repair):
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: 21 slew and 1 capacitance violations, worst setup -53.6 ps, worst hold -21.6 ps.
+   [INFO FLW-0962] ECO round 1: 790 cells added, resized or moved, 838 wires removed (0 of clock nets).
+   [INFO FLW-0960] ECO after round 1: 25 slew and 0 capacitance violations, worst setup -64.8 ps, worst hold 6.2 ps.
+   [INFO FLW-0962] ECO round 2: 19 cells added, resized or moved, 33 wires removed (0 of clock nets).
+   [INFO FLW-0960] ECO after round 2: 9 slew and 0 capacitance violations, worst setup -64.7 ps, worst hold 6.2 ps.
+
+Its sign-off run ``top-signoff-5`` passed setup (+23.5 ps) and hold
+(+2.4 ps at FF), so the setup miss of ``top-route-7`` is gone. The nine
+slew misses were the nets that missed before the stage, which its repair
+did not touch: repair sizes repeaters by the Steiner tree of a net's pins,
+and a net such as ``u_estimator.captured_row[53]``, whose OA21x2 reaches a
+load 60 um away at 589 ps, looks short to it. Each net that still misses
+on the extracted parasitics after repair now gets a BUFx12f halfway
+between its driver and its loads (``top-eco-9``, the stage restarted on
+the detailed route of ``top-route-8``: five nets in round 1, none left
+after round 2; ``top-signoff-6`` passes the electrical check).
+
+8 Clock misses of the routed tree
+=================================
+
+The clock pin slew and the port-register spread stayed with the tree
+untouched (``top-signoff-5``: 97.8 ps at TT, 60.2 ps), so detailed routing
+made them, not the old ECO stage. Two causes were traced on the extracted
+route:
+
+- The registers over the slew limit are ``pclk`` registers that sit far
+  out on their leaf nets (the switch's acknowledge synchronizers beside
+  each root, the APB read data) and a few registers at the far ends of
+  ``root_clk`` leaves.
+- The 59 port registers over the spread hang below one level-3 net of the
+  ``root_clk`` tree, ``clknet_3_1_0_root_clk``. Global route gave it 87
+  guide boxes, mostly on M4, and a detour to y = 99.2 um (38 boxes in
+  ``top-route-4``); extracted, it is 30.1 fF and 3.58 kOhm against
+  12.2 fF and 1.58 kOhm. Its four level-5 buffers see 110 to 182 ps of
+  slew (41 to 48 ps in ``top-route-4``) and their registers come 50 to
+  66 ps after the port registers' mean.
+
+The stage repairs both before its data repairs. Registers whose clock pin
+exceeds 50 ps at SS get a BUFx12f of their own at their centroid on their
+leaf net (9 leaf buffers, 9 clock nets routed again), and each clock buffer
+whose registers are at least three quarters later than the mean of their
+tree by more than 30 ps takes the SLVT flavor of its cell, which shares
+its layout, so no wire changes (33 buffers: ``clkbuf_3_1_0_root_clk``, its
+three late level-5 buffers and their leaves). Timed on the extraction of
+``top-route-8``, the flavor swap alone took the port registers from -27.7
+to +65.7 ps about their mean to -25.6 to +36.0 ps. The supply grid's DRC
+marker is the end of an M7 strap that stops 112 nm inside an M8 strap at
+the east edge, where the V7 cut lacks its end enclosure; the stage carries
+the six such strap ends across their M8 straps before it routes, so that
+the router sees them.
+
+The leaf buffers and strap ends alone (``top-eco-10``) passed the clock pin
+slew, setup (+24.8 ps) and hold (+4.0 ps) in a sign-off run of the slack,
+clocks and electrical checks only, and left the port spread at 59.3 ps.
+``top-eco-11`` adds the flavor swap and is the route of record:
+
+.. code-block:: text
+
+   [INFO FLW-0971] VDD: 4 M7 strap ends carried across their M8 strap.
+   [INFO FLW-0971] VSS: 2 M7 strap ends carried across their M8 strap.
+   [INFO FLW-0960] ECO before: 21 slew and 1 capacitance violations, worst setup -53.6 ps, worst hold -21.6 ps.
+   [INFO FLW-0972] ECO: 33 clock buffers of late branches take the SLVT flavor.
+   [INFO FLW-0970] ECO: 9 clock leaf buffers for registers over 50 ps of clock slew.
+   [INFO FLW-0969] ECO: 5 slow nets buffered.
+   [INFO RSZ-0032] Inserted 647 hold buffers.
+   [INFO FLW-0962] ECO round 1: 742 cells added, resized or moved, 793 wires removed (9 of clock nets).
+   [INFO FLW-0960] ECO after round 1: 10 slew and 1 capacitance violations, worst setup -51.8 ps, worst hold 6.5 ps.
+   [INFO FLW-0962] ECO round 2: 14 cells added, resized or moved, 26 wires removed (0 of clock nets).
+   [INFO FLW-0960] ECO after round 2: 0 slew and 0 capacitance violations, worst setup -39.1 ps, worst hold 6.5 ps.
+
+The setup figures are the flow-only ``scan_in`` path (run table).
+``top-eco-9`` to ``top-eco-11`` ran the stage on the saved detailed route
+of ``top-route-8`` with 7 threads, by the commands that ``make top-eco``
+now runs; the route stage of ``make top-final`` runs detailed routing and
+the stage in one session, which was not repeated on these scripts.
+
+9 Sign-off of the route of record
+=================================
+
+``signoff run signoff/skeq.toml --record -j 7`` on ``top-eco-11``
+(``top-signoff-8``) failed only on the four pending rows that nothing
+failed under any more:
+
+.. code-block:: text
+
+   SIGNOFF FAIL skeq (not signed off): 25 passed; failed: drc, slack, clocks,
+     electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail pending/*: nothing fails under the pending row skeq:drc: remove the row
+   fail pending/*: nothing fails under the pending row skeq:slack: remove the row
+   fail pending/*: nothing fails under the pending row skeq:clocks: remove the row
+   fail pending/*: nothing fails under the pending row skeq:electrical: remove the row
+
+With the rows removed, ``top-signoff-9`` ran the whole sign-off again on
+the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS skeq: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   figures: ... cell_area_um2=2980.2 wire_length_um=5.0812e+05 power_mw=153.29
+     period_ns=1 setup_slack_ns=0.027836 hold_slack_ns=0.004093 ...
+
+The top passes sign-off in every mode at every corner: setup +27.8 ps
+(``rate_a``, SS), hold +4.1 ps (``rate_b``, FF), no slew, capacitance or
+DRC marker, the port-register spread and the clock pin slew within their
+limits, IR drop 1.46%, 153.3 mW at the workload (an estimate, since the
+SRAMs have a typical view only).
+
+The own checks on the netlists of ``top-eco-11``:
+
+======================  ==============================================================
+Check                   Result
+======================  ==============================================================
+four-state, netlists    PASS at both levels
+scan shift              PASS, 2 lane and 20 top chains, 14,079 top scan flops
+SLVT share              PASS, lane 0.23%, top 0.61% (140 of 22,867 cells)
+partition geometry      PASS, lane 63.88%, widest channel 9.97 um
+rate switch             PASS at SS and FF (``switch-4``, record *Rate switch in the
+                        routed netlists*)
+flat timing             FAIL: ``rate_a`` SS setup -64.2 ps on five top-to-lane feed
+                        paths (``u_lane[2]`` ``window[99]``); hold at FF -10.9 ps
+                        (``rate_b``) and -8.7 ps (``shift``) on ADC input registers
+clock tree              FAIL: the top's registers spread 85.4 ps at SS and 104.9 ps
+                        at FF (80 allowed), 107.5 ps across levels in ``shift`` at
+                        FF (100 allowed); insertion 563.9 and 591.9 ps passes
+======================  ==============================================================
+
+The flat-timing misses are paths that sign-off times through the lane's
+Liberty view and passes: the feed paths into the lanes' window registers
+and the hold of the ADC input registers against their port budget. Why
+the flat reading differs by 64 ps on the feed paths was not traced. The
+own skew budget of 80 ps is tighter than sign-off's port-register spread,
+and the tree of record misses it by 5.4 ps at SS.
