@@ -112,8 +112,9 @@ Open:
   `make signoff` and `make handoff` from a clean checkout on the release
   commit). The top's route of record ran its ECO stage on a saved detailed
   route; the one-session route stage of `make signoff` was not run on
-  these scripts, and the hand-off views in `build/handoff` were last built
-  from `top-route-7`.
+  these scripts. `make handoff` built and read back the views of
+  `top-eco-11` and `lane-signoff-4` (`PASS handoff: 12 read-back checks`),
+  in the working build, not from a clean checkout.
 - Flat timing of the hierarchy reads -64.2 ps of setup at SS in `rate_a`
   on five feed paths into the lanes' window registers, and hold at FF down
   to -10.9 ps on ADC input registers, where sign-off with the lane views
@@ -140,8 +141,8 @@ It runs the model's tests, the tests of the project's own checks, the lock,
 design, bench and mutant checks of both levels, the lane bench at Farrow
 order 3, the lane flow through placement with its checks and their failing
 inputs, `signoff run --early` on the placed lane and on the top's
-synthesized netlist. It took 10 minutes from a clean checkout with an empty
-home folder (commit a5fedee).
+synthesized netlist. It took 11 minutes from a clean checkout with an empty
+home folder (commit 1e27371).
 
 | Target | Does |
 |---|---|
