@@ -367,7 +367,9 @@ The top passes sign-off in every mode at every corner: setup +27.8 ps
 (``rate_a``, SS), hold +4.1 ps (``rate_b``, FF), no slew, capacitance or
 DRC marker, the port-register spread and the clock pin slew within their
 limits, IR drop 1.46%, 153.3 mW at the workload (an estimate, since the
-SRAMs have a typical view only).
+SRAMs have a typical view only). ``signoff run signoff/skeq.toml
+--release`` on the same databases, with its own output folder, ended in
+``SIGNOFF PASS skeq: 30 passed``, the recorded figures included.
 
 The own checks on the netlists of ``top-eco-11``:
 

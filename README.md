@@ -20,7 +20,8 @@ from a clean clone is identical to it. The top `skeq` passes sign-off on
 its route of record: `signoff run signoff/skeq.toml` on `top-eco-11` ends
 in SIGNOFF PASS, 29 checks (run `top-signoff-9`, record *Top closure on the frozen
 RTL*), with setup +27.8 ps and hold +4.1 ps over every mode and corner,
-DRC, LVS and the clock checks clean. That route is the top's route stage
+DRC, LVS and the clock checks clean, and `signoff run signoff/skeq.toml
+--release` on the same databases passes as well (30 checks). That route is the top's route stage
 (`top-route-8`) with its ECO stage run again on the saved detailed route
 by the commands of `make top-eco`; `make signoff` from a clean checkout,
 which runs detailed routing and the ECO stage in one session, was not run
