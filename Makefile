@@ -3,6 +3,7 @@
 # =============================================================================
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 PYTHON  ?= python3
 
 .PHONY: all ci model-test cases bench-lane bench-top bench-lane-mutants bench-top-mutants \
@@ -58,10 +59,10 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final $(SIGNOFF_STAGE)
 
 signoff-lane:
-	$(SIGNOFF) run signoff/skeq_lane.toml
+	$(SIGNOFF) run signoff/skeq_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/skeq.toml
+	$(SIGNOFF) run signoff/skeq.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-build
 	@status=0; \
