@@ -5,8 +5,8 @@
 TOP_CONFIG        = flow/skeq/config.mk
 TOP_WORK          = build/flow/skeq
 TOP_SDC          ?= constraints/skeq.sdc
-TOP_CORES        ?= 8
-TOP_CPUS         ?= 0-7
+TOP_CORES        ?= 7
+TOP_CPUS         ?= 8-14
 LANE_VIEW_WORK   ?= build/flow/skeq_lane
 LANE_VIEW_STAGE  ?= 3_place
 LANE_VIEWS       ?= $(LANE_VIEW_WORK)/views
