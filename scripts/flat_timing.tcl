@@ -78,7 +78,25 @@ set setup_tns [picoseconds [sta::total_negative_slack_cmd max]]
 set hold_wns  [picoseconds [sta::worst_slack_cmd min]]
 set hold_tns  [picoseconds [sta::total_negative_slack_cmd min]]
 
+# =============================================================================
+# Slew
+# =============================================================================
+
+# A lane view times its inputs with an ideal edge, so only this session sees
+# the edge that a top net brings to a lane's first cell.
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set slew_misses [regexp -all -line {\(VIOLATED\)\s*$} $slews]
+set slew_worst ""
+if {$slew_misses} {
+  if {![regexp -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $slews -> pin limit slew]} {
+    puts "FAIL $label: unread slew report: $slews"
+    exit 1
+  }
+  set slew_worst " (worst [format %.1f $slew] ps against [format %.1f $limit] ps at $pin)"
+}
+
 set summary "setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps,\
+  $slew_misses pins over their slew limit$slew_worst,\
   timed endpoints $setup_timed setup and $hold_timed hold of [llength $endpoints], parasitics $parasitics"
 
 if {[llength $untimed]} {
@@ -89,7 +107,7 @@ if {$setup_wns eq "none" || $hold_wns eq "none"} {
   puts "FAIL $label: no worst slack, $summary"
   exit 1
 }
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses} {
   puts "FAIL $label: $summary"
   report_checks -path_delay max -format end -group_path_count 5
   report_checks -path_delay min -format end -group_path_count 5

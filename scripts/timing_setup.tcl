@@ -189,8 +189,50 @@ set ::SIGNOFF_MODE     $mode
 set ::SIGNOFF_CORNER   $corner
 set ::SIGNOFF_ROLE     [dict get $corner_roles $corner]
 set ::clock_tree_built 1
+# Port budgets count from the mean clock arrival at the top's own
+# registers. The arrival helper that the SDC sources leaves out only
+# macros, and in the flat netlist the lanes are no macros, so each time the
+# helper is read its register list is cut back to the top's.
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[string match *every_latency* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set prefixes [lmap copy $::lane_copies {string cat [get_full_name $copy] /}]
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {[lsearch -exact [lmap prefix $prefixes {string first $prefix $name}] 0] < 0} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
+if {[llength $lane_copies]} {
+  rename source flat_source
+  proc source {args} {
+    set result [uplevel 1 [list flat_source {*}$args]]
+    top_registers_only
+    return $result
+  }
+}
 foreach file [list $project/constraints/$top.sdc $project/constraints/${top}_$mode.sdc] {
   source [readable $file]
+}
+if {[llength $lane_copies]} {
+  rename source {}
+  rename flat_source source
 }
 
 # -----------------------------------------------------------------------------

@@ -128,8 +128,10 @@ def netlist(cells, purpose):
     return "\n".join(lines) + "\n"
 
 
-def spef(cells):
-    """A small capacitance on every net, so that each driver is annotated."""
+def spef(cells, heavy=None):
+    """A small capacitance on every net, so that each driver is annotated, and
+    the capacitance given in fF on each net named in heavy."""
+    heavy = heavy or {}
     def escaped(name):
         return name.replace(".", "\\.").replace("[", "\\[").replace("]", "\\]")
 
@@ -157,8 +159,9 @@ def spef(cells):
     lines += [f"{bit} {'I' if direction == 'input' else 'O'}" for direction, bit in port_bits()]
     for net, nodes in connections.items():
         driver = nodes[0][1]
-        lines += ["", f"*D_NET {net} 0.1", "*CONN", *(" ".join(node) for node in nodes),
-                  "*CAP", f"1 {driver} 0.1", "*RES"]
+        capacitance = heavy.get(net, 0.1)
+        lines += ["", f"*D_NET {net} {capacitance}", "*CONN", *(" ".join(node) for node in nodes),
+                  "*CAP", f"1 {driver} {capacitance}", "*RES"]
         lines += [f"{index} {driver} {node} 0.001" for index, (_, node, _) in enumerate(nodes[1:], 1)]
         lines.append("*END")
     return "\n".join(lines) + "\n"
@@ -251,6 +254,9 @@ def cases():
         "own_lane_stand_in/skeq_lane.v": netlist(lane_stand_in(), "Stand-in skeq_lane: out_valid never "
                                                  "leaves X, and one register is clocked 16 buffers late."),
         "own_lane_stand_in/skeq_lane.spef": spef(lane_stand_in()),
+        "own_slow_edge/skeq_lane.v": netlist(lane_stand_in(), "Stand-in skeq_lane with 2 pF on the valid "
+                                             "register's output net, far over the slew limit."),
+        "own_slow_edge/skeq_lane.spef": spef(lane_stand_in(), {"valid_n": 2000}),
         "own_untimed_lane/skeq_lane.v": netlist(untimed_lane(), "Untimed skeq_lane: the root gate's enables "
                                                 "are tied high, so no register is clocked."),
         "own_untimed_lane/skeq_lane.spef": spef(untimed_lane()),

@@ -146,6 +146,10 @@ def test_flat_timing_fails_with_no_timed_endpoint():
     failed(sta("flat_timing.tcl", **lane_case("own_untimed_lane", "shift")), "no timed endpoint")
 
 
+def test_flat_timing_fails_on_a_slow_edge():
+    failed(sta("flat_timing.tcl", **lane_case("own_slow_edge", "rate_a")), "6 pins over their slew limit (worst 22810.7 ps against 320.0 ps")
+
+
 def test_flat_timing_fails_without_a_mode():
     failed(sta("flat_timing.tcl", **{**lane_case("own_untimed_lane", "shift"), "TIMING_MODE": ""}),
            "cannot run")
