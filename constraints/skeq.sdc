@@ -53,6 +53,15 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram_256x64]
 
+# The lane view holds one clock-to-output table per arc, the lane's late
+# arrival, so a hold check scales a late value. The lane's shortest path to
+# an output runs about 3% under it at FF, its clock nets being lighter at
+# minimum load, so the lanes' early derate is 0.90. A flat netlist has no
+# lane view and times the lane's own cells.
+if {[llength [get_lib_cells -quiet */skeq_lane]]} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */skeq_lane]
+}
+
 # -----------------------------------------------------------------------------
 # Flow: every clock free behind the muxes
 # -----------------------------------------------------------------------------

@@ -102,10 +102,16 @@ define own_sessions
 	status=0; \
 	for mode in $(OWN_MODES); do \
 	  for corner in $(OWN_CORNERS); do \
-	    log=$(OWN_WORK)/$(2)/$$mode.$$corner.log; \
 	    env TIMING_MODE=$$mode TIMING_CORNER=$$corner $(4) \
-	      $(3) -exit scripts/$(1) > $$log 2>&1 || status=1; \
+	      $(3) -exit scripts/$(1) > $(OWN_WORK)/$(2)/$$mode.$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    log=$(OWN_WORK)/$(2)/$$mode.$$corner.log; \
 	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL $(1) $$mode $$corner: no verdict, see $$log"; status=1; }; \
+	    grep -q "^PASS" $$log || status=1; \
 	  done; \
 	done; \
 	exit $$status
