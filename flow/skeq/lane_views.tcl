@@ -73,40 +73,14 @@ proc drop_clock_tree_paths { path } {
   close $file
 }
 
-# The model's input constraints are scalars taken with an ideal edge, so a
-# slow edge at a lane pin would be timed as a sharp one. Each input pin gets
-# the kit's 320 ps input limit, so that the top's repair and sign-off buffer
-# any net that reaches a lane pin slower.
-proc limit_input_slew { path limit } {
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-
-  set kept {}
-  set count 0
-  foreach line $lines {
-    lappend kept $line
-    if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
-      lappend kept "${indent}max_transition : $limit;"
-      incr count
-    }
-  }
-
-  set file [open $path w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
-  return $count
-}
+source [file join [file dirname [info script]] .. common liberty_limits.tcl]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name skeq_lane_$corner $views/skeq_lane_$corner.lib
 if { !$tree_built } {
   drop_clock_tree_paths $views/skeq_lane_$corner.lib
 }
-set limited [limit_input_slew $views/skeq_lane_$corner.lib 320]
-if { $limited == 0 } {
-  utl::error FLW 951 "No input pin found in the $corner view of skeq_lane."
-}
+limit_input_slew $views/skeq_lane_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/skeq_lane.lef
 }
