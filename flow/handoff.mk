@@ -129,7 +129,7 @@ HANDOFF_SESSION = flow/handoff/session.tcl
 $(HANDOFF_TOP)/skeq_%.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/skeq.spef \
                            constraints/skeq.sdc $(HANDOFF_LOGS)/lane_views.ok \
                            $(foreach mode,$(HANDOFF_MODES),constraints/skeq_$(mode).sdc) \
-                           $(HANDOFF_SESSION) flow/handoff/liberty.tcl
+                           $(HANDOFF_SESSION) flow/handoff/liberty.tcl flow/common/liberty_limits.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@
 	$(HANDOFF_TOP_FLOW) RUN_SCRIPT=flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=skeq_$* \
