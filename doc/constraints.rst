@@ -69,6 +69,15 @@ The derate is 5% early and late on every cell and net, clock and data. The
 10% each way and its setup and hold requirements are raised by 10% at every
 corner. Figures at the SRAM pins remain estimates.
 
+The top reads each lane as a Liberty view, whose clock-to-output tables hold
+the lane's late arrival only, so a hold check at the top scales a late value
+by the early derate. The lane's shortest paths to its outputs run about 3%
+under the late ones at FF, because its clock nets are lighter at minimum
+load, and the flat netlist read 6.6 ps less hold on a lane-to-top path than
+the view did. The lane cells of the top therefore take an early derate of
+0.90. A flat netlist has no lane view, and the SDC then leaves the lanes at
+the common 5%.
+
 Neither level's SDC sets a clock-path maximum transition
 (``set_max_transition -clock_path``). The slew check at every pin of the
 clock tree (buffers, gates, multiplexers and clock pins) in each corner and

@@ -14,7 +14,8 @@ requirements, and every fault that could be shown with a failing case is
 listed below. Rows DR12 to DR14 come from the same kind of review of later
 changes to the detector, the hold and the lane enables, rows DR19 to
 DR26 from reviews of the Farrow order change and of the top's clock gating,
-DR27 from the rate-switch simulation and DR28 from the four-state run. Each row gives the
+DR27 from the rate-switch simulation, DR28 from the four-state run, and DR29
+and DR30 from the flat timing of the routed hierarchy. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -325,6 +326,31 @@ specification* (block).
        reset, so it is 0 until the feed valid register has been reset.
      - Four-state run (``scripts/four_state.py``) of the RTL and of the
        synthesized and routed netlists; the rate-switch simulation.
+   * - DR29
+     - A feed flop drives the window pins of up to three lanes. In the
+       routed top ``feed_data[115]`` ran 467 um from its driver to lane 2
+       (98 um apart) and reached the lane's first cell with a 1.16 ns edge,
+       setup -64.2 ps in ``rate_a`` at SS, while sign-off passed. The lane
+       view times its inputs with an ideal edge and set no slew limit on
+       them, so neither the top's repair nor sign-off saw 262 lane pins over
+       320 ps.
+     - major
+     - Every input pin of a lane view, and of the block's own hand-off
+       views, carries the kit's 320 ps limit, so the top's repair and ECO
+       stage buffer such nets and sign-off checks them (block 6.4).
+     - Flat timing (``scripts/flat_timing.tcl``), which now checks the slew
+       at every pin; sign-off ``electrical`` on the release databases.
+   * - DR30
+     - Hold of lane outputs at the top's output registers: the lane view
+       holds late clock-to-output tables only, scaled by the 0.95 early
+       derate, while the lane's shortest path is about 3% shorter at FF.
+       ``u_datapath.out_data[109]`` read +4.1 ps hold through the view and
+       -2.6 ps in the flat netlist (``rate_b``, FF).
+     - minor
+     - The top's SDC derates the lane views' early delays by 0.90
+       (*Nouakchott-SKEQ timing constraints*, section 2), so hold repair
+       pads these paths.
+     - Flat timing in ``rate_b`` and ``shift`` at FF; sign-off ``slack``.
 
 2 Budgets that closed
 =====================

@@ -370,7 +370,8 @@ Clock         Period (ps)  Setup uncertainty    Hold uncertainty
 
 The derate is 5% early and late on every cell and net. The SRAM's delays are
 derated by 10% each way, and its setup and hold requirements raised by 10%
-(section 13).
+(section 13). The lanes, read as Liberty views, take an early derate of
+0.90, because a view's clock-to-output tables are late arrivals only.
 
 10.2 Modes
 ----------
@@ -587,7 +588,12 @@ below.
   ``out_valid``, setup included, at most 400 ps (A) and 533 ps (B), each
   from the mean clock arrival at the block's port registers. The APB paths
   may take 5 ns each way.
-- Uncertainty and derate. The chip applies its own.
+- Uncertainty and derate. The chip applies its own. The block's Liberty
+  views have the same limits as the lane's. Their clock-to-output tables are
+  late arrivals, so the chip should derate the block's early cell delays by
+  0.90 (as the block does for its lanes) or time the block from its netlist
+  and SPEF. Every input pin of a view carries a 320 ps slew limit, because
+  its input constraints were taken with an ideal edge.
 
 11 Power
 ========

@@ -518,9 +518,12 @@ Every tap of every lane window is one of the 66 samples s[55] to s[120] of
 the history and current rows, and synthesis merges registers with equal
 inputs, so the 1,536 window bits come from 528 feed flops. Each flop drives
 the lanes whose windows hold its sample (up to three), and the placer puts
-it between them. Copies per lane would add 1,008 flops and are kept only
-where placed timing of a feed path needs them, which no run has shown so
-far.
+it between them. Copies per lane would add 1,008 flops. The routed top
+showed one such net (``feed_data[115]``, to lanes 0 to 2) detoured to
+467 um and reaching lane 2 with a 1.16 ns edge (design review DR29). A net
+like it gets repeaters rather than copies: every input pin of the lane view
+carries the kit's 320 ps slew limit, so the top's repair after global
+routing and its ECO stage buffer it, and sign-off checks it.
 
 Phase k feeds lanes k - 1, k and k + 1 (mod 8), so every phase feeds lanes
 within at most three adjacent columns, and phases 1, 2, 5 and 6 span
