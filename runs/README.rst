@@ -65,6 +65,8 @@ top-eco-11      skeq       ECO, after  -39.1    n/r       +6.5        0         
 top-signoff-8   skeq       sign-off    +27.8    0         +4.1 (FF)   0         0      2,980       Top closure on the frozen RTL
 top-signoff-9   skeq       sign-off    +27.8    0         +4.1 (FF)   0         0      2,980       Top closure on the frozen RTL
 switch-4        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+rebuild-1       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Top closure on the frozen RTL
+rebuild-1       skeq       sign-off    +28.1    0         -0.8 (FF)   0         0      2,980       Top closure on the frozen RTL
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -94,4 +96,6 @@ global route with the ECO stage that keeps unchanged wires;
 ``top-eco-9`` to ``top-eco-11`` are that stage run again on the saved
 detailed route of ``top-route-8`` as the stage changed, each through
 fill and the final report. ``top-signoff-7`` ran only the slack, clocks
-and electrical checks.
+and electrical checks. ``rebuild-1`` is ``make signoff`` from a clean
+clone of commit a88d406, both levels from RTL with detailed routing and
+the ECO stage in one session.

@@ -392,7 +392,140 @@ clock tree              FAIL: the top's registers spread 85.4 ps at SS and 104.9
 
 The flat-timing misses are paths that sign-off times through the lane's
 Liberty view and passes: the feed paths into the lanes' window registers
-and the hold of the ADC input registers against their port budget. Why
-the flat reading differs by 64 ps on the feed paths was not traced. The
+and the hold of the ADC input registers against their port budget. Section 10
+gives the cause of each difference. The
 own skew budget of 80 ps is tighter than sign-off's port-register spread,
 and the tree of record misses it by 5.4 ps at SS.
+
+10 Flat timing of the route of record
+=====================================
+
+The flat timing check reads the final netlists of both levels with the
+SPEF of each, eight lane copies in one session. On ``top-eco-11`` it
+missed where sign-off passed. Each difference was traced to its cause.
+
+Setup in ``rate_a`` at SS, -64.2 ps into ``u_lane[2]`` ``window[99]``:
+the feed flop ``feed_data[483]`` drives lanes 0, 1 and 2 through
+``_21654_`` (INVx5), and the router took the net 467 um from the driver to
+lane 2's pin, 98 um away, down the spine on M7, up the channel west of
+lane 1 on M5 and 158 um along the north edge of lanes 1 and 2 on M4. The
+net is 524 um and 98.5 fF in all, 9.65 kOhm from the driver to lane 2:
+
+.. code-block:: text
+
+   3  101.9   71.0   39.4  658.5 v _21654_/Y (INVx5_ASAP7_75t_L)
+            1163.7  389.1 1047.6 v u_lane[2]/hold1959/A (HB4xp67_ASAP7_75t_L)
+   1    1.2   85.5  315.8 1363.4 v u_lane[2]/hold1959/Y (HB4xp67_ASAP7_75t_L)
+
+Sign-off timed the same net and passed it by +198.4 ps at the lane pin.
+The lane view's input constraints are scalars, written with an ideal edge
+at the pin (``write_timing_model`` with the driving cell set aside), and
+the view carried no slew limit on its pins, so neither the top's repair
+nor sign-off's electrical check looked at the edge there. With the edge at
+``hold1959/A`` set to 0 the flat path read +181.8 ps. The flat session
+counted 262 lane pins over the kit's 320 ps limit (worst 1,194.6 ps), and
+a sign-off session with views that carry the limit listed the same pins.
+Every input pin of a lane view now carries ``max_transition : 320``
+(``flow/common/liberty_limits.tcl``), and the flat check reads the slew at
+every pin.
+
+Hold at FF, -10.9 ps (``rate_b``) and -8.7 ps (``shift``) at ADC input
+registers: the port budgets count from the register nearest the mean
+clock arrival, which the constraints find among every register outside a
+macro. In the flat netlist the lanes are no macros, so their 11,000
+earlier registers moved the mean 22 ps (``rate_b``, 324.7 against
+346.9 ps) and 25 ps (``shift``) early. The check now cuts the register
+list to the top's own, as sign-off reads it.
+
+Hold at FF, -2.6 ps at ``u_datapath.out_data[109]`` (``rate_b``), which
+sign-off read at +4.1 ps: the terms of both readings agree to 0.05 ps
+except the lane's clock-to-output delay, 199.1 ps through the view and
+193.0 ps in the lane's cells. ``write_timing_model`` writes one table per
+arc, the late arrival, with the lane's clock nets at their maximum load,
+and the 0.95 early derate scales that. The top's SDC now derates the lane
+views' early delays by 0.90; with it the same path reads -6.4 ps in a
+sign-off session on ``top-eco-11``, which hold repair pads.
+
+The table below gives the flat readings on ``top-eco-11`` before and after
+the check's reference fix.
+
+======  ======  ===============================  ===============================
+Mode    Corner  Before                           After
+======  ======  ===============================  ===============================
+rate_a  SS      setup -64.2 ps                   setup -64.2 ps, 262 pins over
+                                                 320 ps
+rate_b  FF      hold -10.9 ps (input_row)        hold -2.6 ps (out_data), 218
+                                                 pins over 320 ps
+======  ======  ===============================  ===============================
+
+11 Skew of the top's tree at FF
+===============================
+
+The top's registers spread 85.4 ps at SS and 104.9 ps at FF on
+``top-eco-11``, against 80 ps. The arrivals below the root gate were split
+into cell and wire delay at both corners (``rate_a``, late derate, one
+SPEF for every corner since the kit has one set of extraction rules).
+Wire delay per sink runs from 23 to 133 ps at both corners, while cell
+delay at FF is about 0.55 of that at SS, so a tree that balances wire
+with cells at SS opens up at FF.
+
+The table below compares the earliest and the latest sinks.
+
+==========================================  ======  ======  ======  ========
+Sink                                        Corner  Cells   Wire    Arrival
+==========================================  ======  ======  ======  ========
+``u_estimator.delay_register`` (earliest)   FF      77.9    23.0    290.3
+                                            SS      153.0   23.4    478.4
+``input_row[434]`` (latest at FF)           FF      73.2    132.6   395.2
+``row_buffer[66][3]`` (latest at SS)        SS      129.8   132.1   563.9
+==========================================  ======  ======  ======  ========
+
+The earliest sinks are the gated groups (the eight delay register groups
+and ``history_tail``), whose branch buffers tap the root net beside its
+driver and so skip its 291 um of unbuffered wire (38 fF, 56 to 65 ps to
+the level-3 buffers). The ungated registers alone span 69.1 ps at FF and
+62.3 ps at SS. The latest hang below ``clkbuf_3_1_0_root_clk``, whose nets
+back to the centre carry 59 to 60 ps of wire. The 33 SLVT buffers of the
+ECO stage, chosen on slow-corner arrivals, recover 31.1 ps at SS but only
+10.7 ps at FF.
+
+Not tried yet: hanging each gated branch where it sees the trunk wire and
+judging the balance at both corners, shortening the nets below
+``clkbuf_3_1_0_root_clk``, and buffering the root net into 100 um
+segments. From the measured delays the first alone would bring both
+corners to about 72 ps.
+
+12 One-session rebuild
+======================
+
+``make signoff`` ran once from a clean clone of commit a88d406 (run
+``rebuild-1``, top at 8 threads on cores 0-7), which differs from the
+route of record in one respect: detailed routing and the ECO stage run in
+one session, where ``top-eco-11`` ran the stage again on the saved
+detailed route of ``top-route-8``. Up to the clock tree the databases are
+the same as those of the route of record (md5 of ``4_cts.odb``). The ECO
+stage read:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: 21 slew and 1 capacitance violations, worst
+     setup -53.6 ps, worst hold -21.6 ps.
+   [INFO FLW-0960] ECO after round 2: 0 slew and 0 capacitance violations,
+     worst setup -59.2 ps, worst hold 3.0 ps.
+
+The lane signed off again with the figures of ``lane-signoff-4``. The top
+missed hold by 0.8 ps on the path that DR30 describes:
+
+.. code-block:: text
+
+   SIGNOFF PASS skeq_lane: 27 passed
+   FAIL  slack        65 of 66 items passed
+     fail hold/rate_b/FF: -0.000826 ns (at least 0), u_lane[2]/out_data[19]
+     to u_datapath.out_data[109]$_DFF_P_/D; 1 of 8541 endpoints miss
+   SIGNOFF FAIL skeq (not signed off): 28 passed; failed: slack
+
+Setup was +28.1 ps, power 153.28 mW and cell area 2,980.4 um2. The ECO
+stage's hold repair reads the same lane view as sign-off, and it left a
+worst hold of +3.0 ps in its own session, while sign-off read -0.8 ps on
+the final database. With the lanes' early derate of DR30 the stage pads
+such paths by about 10 ps more.
