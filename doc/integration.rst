@@ -823,6 +823,13 @@ lane   SIGNOFF PASS                      lane-signoff-4
 top    SIGNOFF PASS                      top-signoff-9
 =====  ================================  ================================
 
+The flat timing of the hierarchy later found two faults on these databases
+that the lane view hid from sign-off (design review DR29 and DR30): lane
+input pins reached by edges up to 1.2 ns, and hold on lane outputs 6.6 ps
+short of what the view showed. The flow now prevents both, but no database
+built with the fixes has been through sign-off, so the design is not yet
+signed off and the hand-off views of top-eco-11 carry both faults.
+
 The worst slacks of the top in each mode are listed below, setup at SS and
 hold at FF, with sign-off's extraction (run top-signoff-9).
 

@@ -67,6 +67,7 @@ top-signoff-9   skeq       sign-off    +27.8    0         +4.1 (FF)   0         
 switch-4        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 rebuild-1       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Top closure on the frozen RTL
 rebuild-1       skeq       sign-off    +28.1    0         -0.8 (FF)   0         0      2,980       Top closure on the frozen RTL
+rebuild-2       skeq       detailed    +5.1     n/r       n/r         0         n/r    n/r         Top closure on the frozen RTL
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -98,4 +99,6 @@ detailed route of ``top-route-8`` as the stage changed, each through
 fill and the final report. ``top-signoff-7`` ran only the slack, clocks
 and electrical checks. ``rebuild-1`` is ``make signoff`` from a clean
 clone of commit a88d406, both levels from RTL with detailed routing and
-the ECO stage in one session.
+the ECO stage in one session. ``rebuild-2`` is the same with the fixes of
+DR29 and DR30; it was stopped in the ECO stage's reroute, and its figures
+are a sign-off-like reading of its detailed route before that stage.

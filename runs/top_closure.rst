@@ -529,3 +529,40 @@ stage's hold repair reads the same lane view as sign-off, and it left a
 worst hold of +3.0 ps in its own session, while sign-off read -0.8 ps on
 the final database. With the lanes' early derate of DR30 the stage pads
 such paths by about 10 ps more.
+
+13 One-session build with the fixes
+===================================
+
+``make signoff`` was started from a clean clone of commit fc98e3e (run
+``rebuild-2``, top at 7 threads on cores 8-14), and commits 8196425 (the
+lanes' early derate, parallel own sessions) and 38e2a65 (the slew limit
+in one file) were added to that clone before its top stages began. The
+lane stages had run by then and read neither change, so the build is the
+one that a clean clone of 38e2a65 gives. The lane's databases equal those
+of ``rebuild-1``.
+
+With the slew limit on the lane pins, repair did more work at every stage,
+as the table below shows.
+
+=================================  ========================  ========================
+Step                               ``rebuild-1``             ``rebuild-2``
+=================================  ========================  ========================
+placement repair                   998 buffers, 411 nets     1,541 buffers, 812 nets
+repair after global routing        215 buffers, 231 nets     755 buffers, 423 nets
+global-route overflow, wire        0, 569,246 um             0, 574,007 um
+slew misses before the ECO stage   21                        207
+=================================  ========================  ========================
+
+Detailed routing still detoured nets that global routing had left short.
+A sign-off-like session on the detailed route before the ECO stage
+(``rate_a``, SS, lane views with the limit) listed 207 pins over 320 ps,
+the worst 898 ps at ``wire8707/A``, lane pins up to 858 ps
+(``u_lane[6]/in_data[126]``) and the ``scan_en`` net at 710 ps on the
+ADC input registers. Global routing used 4.4% of M7, so the detours are
+local to the lane edges and channels. Their cause was not traced. Worst
+setup in ``clk_ra`` there was +5.1 ps, on an estimator path whose capture
+clock came 115 ps before its launch clock. The ECO stage buffered 137
+slow nets and changed 951 cells in its first round. Its reroute of 950
+nets began with 16,796 router violations and was at 2 to 3 violations in
+iteration 58 when this record was written. The run ended there, so
+``rebuild-2`` gave no final database and no sign-off verdict.

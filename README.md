@@ -14,19 +14,25 @@ APB3 port holds the control, the delays and the rate switch.
 
 The lane `skeq_lane` is **signed off**: `signoff run signoff/skeq_lane.toml`
 ends in SIGNOFF PASS in all three modes at every corner (run
-`lane-signoff-4`, record *Lane sign-off run*), and
-`signoff run signoff/skeq_lane.toml --release` passes too; the lane rebuilt
-from a clean clone is identical to it. The top `skeq` passes sign-off on
-its route of record: `signoff run signoff/skeq.toml` on `top-eco-11` ends
-in SIGNOFF PASS, 29 checks (run `top-signoff-9`, record *Top closure on the frozen
-RTL*), with setup +27.8 ps and hold +4.1 ps over every mode and corner,
-DRC, LVS and the clock checks clean, and `signoff run signoff/skeq.toml
---release` on the same databases passes as well (30 checks). That route is the top's route stage
-(`top-route-8`) with its ECO stage run again on the saved detailed route
-by the commands of `make top-eco`; `make signoff` from a clean checkout,
-which runs detailed routing and the ECO stage in one session, was not run
-on these scripts, so release 1.0 is not made. The project's own flat
-timing and clock-tree budget checks still miss (see the open list).
+`lane-signoff-4`, record *Lane sign-off run*), `signoff run
+signoff/skeq_lane.toml --release` passes too, and `make signoff` from a
+clean clone rebuilt it with the same figures (`rebuild-1`).
+
+The top `skeq` is **not signed off**. Its route of record `top-eco-11`
+passed sign-off (`top-signoff-9`, 29 checks, setup +27.8 ps, hold +4.1 ps),
+but the project's flat timing of the hierarchy then found two faults that
+the lane's Liberty view hid from sign-off (design review DR29 and DR30,
+record *Top closure on the frozen RTL*, section 10): feed nets reaching
+lane pins with edges up to 1.2 ns, because the view set no slew limit on
+its inputs, and 6.6 ps of hold on lane outputs, because the view's
+clock-to-output tables are late arrivals only. The flow now limits the
+slew at every lane input pin and derates the lane views' early delays by
+0.90 (commits f4b211f to 38e2a65). `make signoff` from a clean clone of
+commit a88d406, before those fixes (`rebuild-1`), missed hold by 0.8 ps on
+the DR30 path. The same run with the fixes (`rebuild-2`) was still in
+the ECO stage's reroute when this revision was written, so the fixed flow
+has no sign-off verdict yet. Release 1.0 is not made, and the project's
+clock-tree skew budget still misses (see the open list).
 
 The RTL is frozen again at this revision (block specification, section
 9.5), after the Farrow order 2, the lane gate enables during reset, the
@@ -40,7 +46,9 @@ The figures below come from the runs named in the last column, on the RTL
 of this revision. The lane's runs used the scripts of commit b9d169a (its
 rebuild from a clean clone at commit 053749b gave the same databases); the
 top's runs `top-route-8`, `top-eco-11`, `top-signoff-9` and their own
-checks used the scripts of this commit. The run records give each run's
+checks used the scripts of commit 22d1bb0, and `rebuild-1` those of commit
+a88d406 (the same flow at fixed thread counts). The flat timing figures
+come from the check of this revision. The run records give each run's
 stage.
 
 | Target | Limit | Measured | Run |
@@ -58,15 +66,15 @@ stage.
 | Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `lane-signoff-4` |
 | Top's own cells after placement and repair | ceiling 32,000 | 22,867 standard cells, 2,980 um2 | `top-eco-11` (`scripts/vt_share.py`), `top-signoff-9` |
 | Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-9` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-signoff-9`, record *Top closure on the frozen RTL* |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the route of record; SIGNOFF FAIL in `rebuild-1` (hold -0.8 ps, DR30) | `top-signoff-9`, `rebuild-1`, record *Top closure on the frozen RTL* |
 | Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +27.8 ps / +4.1 ps (FF) | `top-signoff-9` |
 | Slew at SS | 320 ps | no pin over | `top-signoff-9` |
 | Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | pass | `top-signoff-9` (`top-signoff-5`: 60.2 ps, 97.8 ps) |
 | Clock-domain crossings | every crossing listed | pass | `top-signoff-9` |
 | Netlist against RTL | equal | pass | `top-signoff-9` |
 | Router violations, global-route overflow, DRC | 0 | 0, 0, 0 | `top-eco-11`, `top-signoff-9` |
-| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 85.4 / 80.4 (shift) / 591.9 ps; FF: 104.9 / 107.5 (shift) / 419.7 ps | `scripts/clock_tree.tcl` on `top-eco-11` |
-| Flat timing of the hierarchy | 0 ps | `rate_a` SS setup -64.2 ps (feed paths into the lanes); hold at FF -10.9 ps (`rate_b`) and -8.7 ps (`shift`) on ADC input registers; the other three pass | `scripts/flat_timing.tcl` on `top-eco-11` |
+| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 85.4 / 80.4 (shift) / 591.9 ps; FF: 104.9 / 107.5 (shift) / 419.7 ps (cause in section 11 of the record) | `scripts/clock_tree.tcl` on `top-eco-11` |
+| Flat timing of the hierarchy, slew at every pin | 0 ps, 320 ps | `rate_a` SS setup -64.2 ps and 262 lane pins over 320 ps (worst 1,194.6 ps, DR29); `rate_b` FF hold -2.6 ps on lane outputs (DR30); the earlier hold misses at ADC input registers were the check's own reference, now fixed | `scripts/flat_timing.tcl` on `top-eco-11` |
 | Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.46% | `lane-signoff-4`, `top-signoff-9` |
 | Power, typical corner, workload | plan 150 mW | 153.3 mW, the lanes counted at 9.64 mW each (estimate: the SRAMs have a typical view only) | `top-signoff-9` |
 | Clock gating in the top | enabled groups gated | 13 gates, 633 of 3,185 flops (20%); in the workload the top's own cells draw 43.1 mW, and 44.3 mW with every gate held open (estimate, 2.5% saved) | synthesis of `top-route-4`, power session on `top-signoff-3` |
@@ -109,20 +117,26 @@ and the rate switch at SS and FF with its hold and reset phase scenarios.
 
 Open:
 
+- Top sign-off on a one-session build: `rebuild-1` (commit a88d406)
+  missed hold by 0.8 ps on a lane-output path (DR30). `rebuild-2`, the
+  fixed flow, found 207 slew misses after detailed routing (nets detoured
+  at the lane edges, cause not traced) and did not reach a final database;
+  its ECO reroute of 950 nets ran past 58 router iterations.
 - Release 1.0 (`doc/release.rst`, `signoff run --release` on both levels,
   `make signoff` and `make handoff` from a clean checkout on the release
-  commit). The top's route of record ran its ECO stage on a saved detailed
-  route; the one-session route stage of `make signoff` was not run on
-  these scripts. `make handoff` built and read back the views of
-  `top-eco-11` and `lane-signoff-4` (`PASS handoff: 12 read-back checks`),
-  in the working build, not from a clean checkout.
-- Flat timing of the hierarchy reads -64.2 ps of setup at SS in `rate_a`
-  on five feed paths into the lanes' window registers, and hold at FF down
-  to -10.9 ps on ADC input registers, where sign-off with the lane views
-  passes; the 64 ps difference was not traced.
+  commit). `make handoff` built and read back the views of `top-eco-11`
+  and `lane-signoff-4` (`PASS handoff: 12 read-back checks`), in the
+  working build, not from a clean checkout.
+- Flat timing of the hierarchy on `top-eco-11`: 262 lane pins over the
+  320 ps slew limit and -64.2 ps of setup in `rate_a` at SS on the slowest
+  of them (DR29), and -2.6 ps of hold at FF on lane outputs (DR30). Both
+  are fixed in the flow from commit 38e2a65 on, which has not yet been run
+  to a final database.
 - The top's registers spread 85.4 ps at SS and 104.9 ps at FF against the
   project's 80 ps budget, and 107.5 ps across levels in `shift` at FF
-  against 100 ps.
+  against 100 ps. The cause is traced (gated branches tapped before the
+  root net's 291 um of wire, wire balanced with cell delay that shrinks at
+  FF); the fixes listed in section 11 of the record were not tried.
 - One control mutant survives at the top (lane 3's reset synchronizer held
   in its `test_mode` mux); it changes no top port in any run or probe, and
   the lane bench catches it.
@@ -142,15 +156,15 @@ It runs the model's tests, the tests of the project's own checks, the lock,
 design, bench and mutant checks of both levels, the lane bench at Farrow
 order 3, the lane flow through placement with its checks and their failing
 inputs, `signoff run --early` on the placed lane and on the top's
-synthesized netlist. It took 11 minutes from a clean checkout with an empty
-home folder (commit 1e27371).
+synthesized netlist. It took 14 minutes from a clean checkout with an empty
+home folder (commit 2ef5447).
 
 | Target | Does |
 |---|---|
 | `make ci` | the continuous integration set above |
 | `make lane-place`, `make lane-cts`, `make lane-final` | lane flow stages to GDS, 8 threads on cores 0-7 |
 | `make lane-views`, `make lane-handoff` | lane views for the top (`LANE_VIEW_STAGE=6_final` for the routed lane) |
-| `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS; both levels' route stage ends with the ECO stage (`flow/common/eco.tcl`) |
+| `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS, 7 threads on cores 8-14; both levels' route stage ends with the ECO stage (`flow/common/eco.tcl`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and the own checks |
 | `make own-checks` | the project's own sign-off scripts |
 | `make handoff`, `make handoff-check-fails` | hand-off views of both levels in `build/handoff`, each read back; the read-back checks on broken views |
