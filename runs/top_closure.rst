@@ -559,7 +559,11 @@ A sign-off-like session on the detailed route before the ECO stage
 the worst 898 ps at ``wire8707/A``, lane pins up to 858 ps
 (``u_lane[6]/in_data[126]``) and the ``scan_en`` net at 710 ps on the
 ADC input registers. Global routing used 4.4% of M7, so the detours are
-local to the lane edges and channels. Their cause was not traced. Worst
+local to the lane edges and channels. The net of ``u_lane[6]/in_data[126]``
+(``feed_data[1094]``, three pins, 88.8 um half-perimeter) holds 57.6 fF,
+about 300 um of wire at the 0.19 fF/um of the net traced in section 10,
+and the ``scan_en`` net (``net6638``, 24 pins, 60.1 um half-perimeter)
+56.8 fF. The cause of the detours was not traced. Worst
 setup in ``clk_ra`` there was +5.1 ps, on an estimator path whose capture
 clock came 115 ps before its launch clock. The ECO stage buffered 137
 slow nets and changed 951 cells in its first round. Its reroute of 950
