@@ -129,9 +129,10 @@ Open:
   working build, not from a clean checkout.
 - Flat timing of the hierarchy on `top-eco-11`: 262 lane pins over the
   320 ps slew limit and -64.2 ps of setup in `rate_a` at SS on the slowest
-  of them (DR29), and -2.6 ps of hold at FF on lane outputs (DR30). Both
-  are fixed in the flow from commit 38e2a65 on, which has not yet been run
-  to a final database.
+  of them (DR29), and -2.6 ps of hold at FF on lane outputs (DR30). From
+  commit 38e2a65 on, the top's repair and sign-off see both, but
+  `rebuild-2` shows detailed routing still leaving slow edges for the ECO
+  stage, and no database with the fixes has reached the end of the flow.
 - The top's registers spread 85.4 ps at SS and 104.9 ps at FF against the
   project's 80 ps budget, and 107.5 ps across levels in `shift` at FF
   against 100 ps. The cause is traced (gated branches tapped before the
