@@ -418,13 +418,19 @@ proc eco_release_violations { round } {
 # The router can stop on a pin of an unchanged net that has lost its access
 # points beside a new cell (DRT-1231). That net's wire is removed too and
 # the route is run again.
+# Each pass ends after 16 iterations. On the top the first pass of round 1
+# fell from 16,796 violations to 3 by its 9th iteration, then held two
+# violations until its 57th and stayed in its 58th for over half an hour;
+# a new pass with the named nets' wires removed starts those nets afresh.
+set ::eco_route_iterations 16
 proc eco_detailed_route { round } {
   set block [ord::get_db_block]
   for { set attempt 1 } { $attempt <= 12 } { incr attempt } {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log -verbose 1
+        -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log \
+        -droute_end_iter $::eco_route_iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if { !$failed } {
