@@ -81,3 +81,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 990 "Held $held nets between root cells."
+
+# Layer adjustment
+# The platform reserves a quarter of every layer's tracks (0.25). Over the
+# lanes the top has M7 alone, so every horizontal run is made in the spine,
+# where global routing then met overflow beside the estimator and removed
+# it by detours: on the placed and clock-built top, 1,205 of 4,952 signal
+# nets over 20 um ran more than twice their half-perimeter in guides, and
+# the 2-pin branch nets of the gated clock groups up to three times. With
+# 0.10 on every layer the same database routed with 580 such nets, 17% less
+# signal guide, branch nets at 1.0 to 1.6 times, and usage of at most 33%
+# on any layer (record Top closure on the frozen RTL, section 14).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
