@@ -5,7 +5,9 @@
 # Runs after detailed routing and before fill, as the routed database's ECO
 # stage. The block is extracted with the kit's rules and timed as sign-off
 # times it. Only what misses is repaired. In the clock tree, the buffers of
-# branches that routing made late take the SLVT flavor, and registers whose
+# branches that routing made late take the SLVT flavor, clock gates whose
+# registers routing left early get delay after the gate (where the block's
+# file names a root gate), and registers whose
 # clock pin misses the slew limit get a leaf buffer of their own. Then slew
 # and capacitance, setup and hold are repaired. Cells that repair leaves
 # alone are locked while the new and resized ones are legalized, and only
@@ -294,6 +296,263 @@ proc eco_speed_late_branches { late_ps } {
   utl::info FLW 972 "ECO: $swapped clock buffers of late branches take the SLVT flavor."
 }
 
+# -----------------------------------------------------------------------------
+# Gated branches against the free tree, after routing
+# -----------------------------------------------------------------------------
+# The clock stage balances each clock gate's branch against the root's free
+# registers on wires estimated from placement, at the slow corner. Routing
+# then lengthens the nets of the root's tree and of each branch by different
+# amounts, and wire delay, the same at every corner, takes a larger share
+# at the fast corner, so a branch can come out early at both corners. Each
+# branch whose registers are early against the mean of the free registers
+# at every corner, by more than early_ps, gets buffers between its clock
+# gate and the branch, one delay step at a time, for as long as its worst corner comes
+# nearer the free mean and none of its registers passes the latest free
+# register at any corner. Arrivals are read for one clock, with its clock
+# paths only, and for each corner of the session apart.
+
+# Late clock arrival of clock at a pin, in ps from its source edge, per
+# corner, as a dict corner -> arrival
+proc eco_corner_arrivals { pin clock } {
+  set arrivals [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    set tag [$path tag]
+    if { ![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} $tag -> corner name mark] ||
+      $name ne $clock } {
+      continue
+    }
+    set edge [expr { $mark eq "^" ? "rise" : "fall" }]
+    set value [expr { ([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12 }]
+    if { ![dict exists $arrivals $corner] || $value > [dict get $arrivals $corner] } {
+      dict set arrivals $corner $value
+    }
+  }
+  $paths finish
+  return $arrivals
+}
+
+# Net on a cell's output pin, or NULL
+proc eco_output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Registers below a clock net through buffers and inverters, and the clock
+# gates met on the way
+proc eco_free_tree { net } {
+  set registers {}
+  set gates {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] } {
+        lappend registers [$inst getName]
+      } elseif { [regexp {^(BUF|INV)} $master] } {
+        set output [eco_output_net $inst]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+      } elseif { [regexp {^ICG} $master] && [eco_output_net $inst] != "NULL" } {
+        lappend gates $inst
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Mean, earliest and latest arrival at registers' clock pins, per corner,
+# as a dict corner -> {mean earliest latest}
+proc eco_register_arrivals { registers clock } {
+  # The path iterator reads arrivals as last found: a search brings them up
+  # to date after a change.
+  sta::worst_slack_cmd max
+  set values [dict create]
+  foreach name $registers {
+    set pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
+    if { $pin eq {} } {
+      continue
+    }
+    dict for { corner value } [eco_corner_arrivals $pin $clock] {
+      dict lappend values $corner $value
+    }
+  }
+  set figures [dict create]
+  dict for { corner list } $values {
+    set sum 0.0
+    foreach value $list {
+      set sum [expr { $sum + $value }]
+    }
+    dict set figures $corner [list [expr { $sum / [llength $list] }] \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
+  return $figures
+}
+
+proc eco_format_figures { figures } {
+  set text {}
+  dict for { corner figure } $figures {
+    lassign $figure mean earliest latest
+    lappend text "$corner [format %.1f $mean] ([format %.1f $earliest] to [format %.1f $latest])"
+  }
+  return [join $text ", "]
+}
+
+# Distance of a branch's mean from the free mean at its worst corner, and
+# whether one of its registers passes the latest free register
+proc eco_branch_cost { figures free } {
+  set worst 0.0
+  set late 0
+  dict for { corner figure } $figures {
+    lassign $figure mean - latest
+    lassign [dict get $free $corner] free_mean - free_latest
+    set worst [expr { max($worst, abs($mean - $free_mean)) }]
+    if { $latest > $free_latest } {
+      set late 1
+    }
+  }
+  return [list $worst $late]
+}
+
+# A buffer between a clock gate and its branch, beside the gate. The gate
+# keeps its routed clock input; only its short output net changes.
+proc eco_delay_clock_pin { gate name } {
+  set block [ord::get_db_block]
+  set output_pin {}
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output_pin $iterm
+    }
+  }
+  set branch_net [$output_pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_branch_delay_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $output_pin disconnect
+  $output_pin connect $net
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $net
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $branch_net
+    }
+  }
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Takes the buffer nearest the gate out again
+proc eco_undelay_clock_pin { gate name } {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set net [$block findNet ${name}_net]
+  set branch_net NULL
+  foreach pin [$buffer getITerms] {
+    if { [$pin isOutputSignal] } {
+      set branch_net [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] == $net } {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc eco_balance_gated_branches { root_gate clock early_ps } {
+  set block [ord::get_db_block]
+  set gate_inst [$block findInst $root_gate]
+  if { $gate_inst == "NULL" } {
+    utl::error FLW 955 "ECO: no root gate $root_gate."
+  }
+  lassign [eco_free_tree [eco_output_net $gate_inst]] free gates
+  set free_figures [eco_register_arrivals $free $clock]
+  if { [dict size $free_figures] == 0 } {
+    utl::error FLW 956 "ECO: no $clock arrival at the [llength $free] free registers below $root_gate."
+  }
+  utl::info FLW 957 "ECO: [llength $free] free registers of $clock below $root_gate:\
+    [eco_format_figures $free_figures]."
+  set delayed 0
+  foreach gate $gates {
+    lassign [eco_free_tree [eco_output_net $gate]] registers
+    if { ![llength $registers] } {
+      continue
+    }
+    set figures [eco_register_arrivals $registers $clock]
+    set early 1
+    dict for { corner figure } $free_figures {
+      if { ![dict exists $figures $corner] ||
+        [lindex [dict get $figures $corner] 0] > [lindex $figure 0] - $early_ps } {
+        set early 0
+      }
+    }
+    if { !$early } {
+      continue
+    }
+    set before [eco_format_figures $figures]
+    # One buffer at a time, each measured, while the worst corner comes
+    # nearer the free mean and no register passes the latest free one
+    set base "eco_branch_delay_[incr delayed]"
+    lassign [eco_branch_cost $figures $free_figures] cost
+    set count 0
+    while { $count < 8 } {
+      incr count
+      eco_delay_clock_pin $gate ${base}_$count
+      set shifted [eco_register_arrivals $registers $clock]
+      lassign [eco_branch_cost $shifted $free_figures] next_cost late
+      if { !$late && $next_cost >= $cost && $count < 8 } {
+        # A first buffer that moves the branch too little on its own is
+        # given one more before the branch is left as it is.
+        incr count
+        eco_delay_clock_pin $gate ${base}_$count
+        set further [eco_register_arrivals $registers $clock]
+        lassign [eco_branch_cost $further $free_figures] further_cost late
+        if { !$late && $further_cost < $cost } {
+          set figures $further
+          set cost $further_cost
+          continue
+        }
+        eco_undelay_clock_pin $gate ${base}_$count
+        incr count -1
+      }
+      if { $late || $next_cost >= $cost } {
+        eco_undelay_clock_pin $gate ${base}_$count
+        incr count -1
+        break
+      }
+      set figures $shifted
+      set cost $next_cost
+    }
+    if { $count == 0 } {
+      incr delayed -1
+      utl::info FLW 958 "ECO: [$gate getName], [llength $registers] registers at $before,\
+        stays (a buffer would move it to [eco_format_figures $shifted])."
+      sta::worst_slack_cmd max
+      continue
+    }
+    utl::info FLW 959 "ECO: [$gate getName], [llength $registers] registers at $before,\
+      $count buffers after its gate, now [eco_format_figures $figures]."
+  }
+  utl::info FLW 954 "ECO: free registers now at [eco_format_figures [eco_register_arrivals $free $clock]]."
+}
+
 # A register whose clock pin misses the slew limit sits far out on its
 # leaf net (the pclk leaves reach the synchronizers beside each root). The
 # registers of such a net that miss are given a leaf buffer of their own,
@@ -511,6 +770,9 @@ eco_speed_late_branches [dict get $::eco_margins clock_late]
 set placed [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
+if { [info exists ::eco_gated_root] } {
+  eco_balance_gated_branches $::eco_gated_root $::eco_gated_clock $::eco_gated_early_ps
+}
 repair_clock_nets
 eco_split_clock_leaves [dict get $::eco_margins clock_slew]
 repair_design -slew_margin [dict get $::eco_margins slew] \

@@ -13,6 +13,18 @@
 # 101.5 ps at the slow one, against a 60 ps limit at the typical corner.
 set ::eco_margins [dict create slew 20 capacitance 20 setup 10 hold 12 clock_slew 50 clock_late 30]
 
+# Gated branches of the top's root tree are balanced again on the routed
+# database. On rebuild-2's detailed route nine of the twelve gated groups
+# sat 22 to 58 ps before the free registers' mean at the slow corner and
+# 35 to 61 ps at the fast one (flow constraints, clk_ra); buffers after
+# each gate brought all nine to within 17 ps of the mean at the slow
+# corner and 22 ps at the fast one (record Top closure on the frozen RTL,
+# section 15).
+set ::eco_gated_root u_root_top.u_gate.u_icg
+set ::eco_gated_clock clk_ra
+set ::eco_gated_early_ps 15
+set ::eco_branch_delay_cell BUFx4_ASAP7_75t_L
+
 # Supply straps
 # The grid stops a few M7 straps just inside an M8 strap at the east edge,
 # one of them 112 nm in, where the V7 cut lacks its 11 nm end enclosure
