@@ -674,6 +674,30 @@ proc eco_release_violations { round } {
     routing is run again."
 }
 
+# Should the routes of the changed nets still hold violations after two
+# passes, every signal and clock wire is removed and the block is routed
+# again in full on the global routes, as detailed routing first did. On the
+# top, a round whose passes began on a database read back from disk stayed
+# at 529 violations through a pass, its violations between unchanged and new
+# wires left alone by the router.
+proc eco_route_everything { round } {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![eco_routed_net $net] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::warn FLW 952 "ECO round $round: [detailed_route_num_drvs] violations after two\
+    passes, so all $removed wires are removed and the block is routed again in full."
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log -droute_end_iter 64 -verbose 1
+}
+
 # The router can stop on a pin of an unchanged net that has lost its access
 # points beside a new cell (DRT-1231). That net's wire is removed too and
 # the route is run again.
@@ -693,7 +717,11 @@ proc eco_detailed_route { round } {
     } message]
     set log [utl::teeStringEnd]
     if { !$failed } {
-      if { [detailed_route_num_drvs] == 0 || $attempt > 3 } {
+      if { [detailed_route_num_drvs] == 0 } {
+        return
+      }
+      if { $attempt > 1 } {
+        eco_route_everything $round
         return
       }
       eco_release_violations $round
