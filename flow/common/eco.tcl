@@ -21,9 +21,14 @@
 set block [ord::get_db_block]
 set ::eco_dir [file dirname [info script]]
 
+# A restart that needs only the procedures sets eco_define_only.
+set ::eco_run [expr { ![info exists ::eco_define_only] }]
+
 # The database as detailed routing left it, so that the stage can be
 # repeated from here without routing again.
-write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+if { $::eco_run } {
+  write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+}
 
 # Extraction
 # Extraction drops the router's patch wires from the database it runs on, so
@@ -53,17 +58,23 @@ proc eco_figures { label } {
 }
 
 # The constraints as the clock stage left them, with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-eco_extract 5_2_route_eco_before
-set before [eco_figures before]
+proc eco_constraints { } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
-if { [dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
-  [dict get $before setup] >= 0 && [dict get $before hold] >= 0 } {
-  utl::info FLW 961 "ECO: nothing to repair."
-  return
+if { $::eco_run } {
+  eco_constraints
+  eco_extract 5_2_route_eco_before
+  set before [eco_figures before]
+
+  if { [dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
+    [dict get $before setup] >= 0 && [dict get $before hold] >= 0 } {
+    utl::info FLW 961 "ECO: nothing to repair."
+    return
+  }
 }
 
 # Cells as routed, to find what a round adds, resizes or moves
@@ -787,6 +798,57 @@ proc eco_route { round placed nets } {
   }
 }
 
+# Register clock pins over the clock slew limit
+proc eco_clock_slew_misses { limit_ps } {
+  set misses 0
+  foreach register [all_registers -edge_triggered] {
+    if { ![regexp {^(SDF|DFF)} [get_property $register ref_name]] } {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if { $pin eq {} } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew ne "INF" && $slew > $limit_ps } {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# Last round: clock leaves and setup. A reroute can lengthen a clock leaf
+# (on rebuild-3, round 1 split one pclk leaf and its reroute left the last
+# register on it at 154.5 ps of clock slew at TT), and round 2 repairs
+# slew and capacitance only (rebuild-3 ended at -3.9 ps of setup on one
+# estimator path). This round splits the leaves whose registers miss the
+# clock slew limit and repairs setup, then routes what changed.
+proc eco_final_round { round } {
+  set placed [eco_cells]
+  set nets [eco_nets]
+  global_route -start_incremental
+  eco_split_clock_leaves [dict get $::eco_margins clock_slew]
+  repair_timing -setup -setup_margin [dict get $::eco_margins setup] -repair_tns 100
+  if { [sta::worst_slack_cmd min] < 0 } {
+    eco_repair_hold
+  }
+  eco_place $placed
+  eco_route $round $placed $nets
+  eco_extract 5_2_route_eco_round$round
+  return [eco_figures "after round $round"]
+}
+
+proc eco_final_round_needed { figures } {
+  set misses [eco_clock_slew_misses [dict get $::eco_margins clock_slew]]
+  utl::info FLW 951 "ECO: $misses register clock pins over\
+    [dict get $::eco_margins clock_slew] ps of clock slew."
+  return [expr { $misses > 0 || [dict get $figures setup] < 0 }]
+}
+
+if { !$::eco_run } {
+  return
+}
+
 # The hand-instantiated root and synchronizer cells stay as they are.
 source [file join $::eco_dir keep_cells.tcl]
 keep_cells 1
@@ -831,5 +893,10 @@ if { [dict get $after slew] > 0 || [dict get $after capacitance] > 0 } {
   eco_place $placed
   eco_route 2 $placed $nets
   eco_extract 5_2_route_eco_round2
-  eco_figures "after round 2"
+  set after [eco_figures "after round 2"]
+}
+
+# Round 3: clock leaves and setup, where the last reroute left a miss
+if { [eco_final_round_needed $after] } {
+  eco_final_round 3
 }
