@@ -14,8 +14,9 @@ requirements, and every fault that could be shown with a failing case is
 listed below. Rows DR12 to DR14 come from the same kind of review of later
 changes to the detector, the hold and the lane enables, rows DR19 to
 DR26 from reviews of the Farrow order change and of the top's clock gating,
-DR27 from the rate-switch simulation, DR28 from the four-state run, and DR29
-and DR30 from the flat timing of the routed hierarchy. Each row gives the
+DR27 from the rate-switch simulation, DR28 from the four-state run, DR29
+and DR30 from the flat timing of the routed hierarchy, and DR31 and DR32
+from the routed top's wires and clock arrivals. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -351,6 +352,31 @@ specification* (block).
        (*Nouakchott-SKEQ timing constraints*, section 2), so hold repair
        pads these paths.
      - Flat timing in ``rate_b`` and ``shift`` at FF; sign-off ``slack``.
+   * - DR31
+     - Global routing of the top detoured nets in the spine: with the
+       platform's reserve of a quarter of every layer, the overflow beside
+       the estimator was removed by routes of two to 3.6 times their
+       half-perimeter (668 nets over twice theirs in ``rebuild-2``). Repair
+       after global routing could not hold the slew of the rerouted nets
+       (207 pins over 320 ps after detailed routing), and the clock
+       branches to the gated groups carried 1.5 to 3.6 times their length.
+     - major
+     - The top's global route keeps a tenth of each layer in reserve
+       (``flow/skeq/route.tcl``).
+     - Run ``rebuild-3``: global-route figures, slew misses before the
+       ECO stage, sign-off ``electrical``.
+   * - DR32
+     - The clock stage balances the gated groups against the free registers
+       on wires estimated from placement, at the slow corner. On the routed
+       top nine of twelve gated groups came 22 to 61 ps before the free
+       registers' mean, at both corners, and the top's registers spread
+       over the project's 80 ps budget.
+     - minor
+     - The top's ECO stage reads each corner's arrivals on the extracted
+       route and puts buffers after each early gate until its registers
+       meet the free mean at both corners.
+     - Clock-tree check (``scripts/clock_tree.tcl``) on the release
+       databases.
 
 2 Budgets that closed
 =====================

@@ -332,6 +332,16 @@ beside it that brings it within one buffer delay of the latest. The tree's
 segments are 100 um long, so that every branch of the H-tree is buffered
 alike.
 
+Routing lengthens the root's nets and the branch nets by different
+amounts, and wire delay takes a larger share of each arrival at FF, so
+the balance is judged again on the routed and extracted top. Its ECO
+stage reads each corner's arrivals and puts buffers after every clock gate
+whose registers came early against the free registers' mean at both
+corners, until they meet it (design review DR32). The top's global route
+keeps a tenth of each layer in reserve rather than the platform's
+quarter, since the larger reserve sent clock and feed nets round the
+spine (DR31).
+
 The ``input_valid`` group (the history row) is gated although the sustained
 workload keeps it enabled, because ``adc_valid`` gaps, the hold and a rate
 switch leave it idle. The other groups are enabled only by their own

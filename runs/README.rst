@@ -68,6 +68,14 @@ switch-4        both       netlist     n/a      n/a       n/a         n/a       
 rebuild-1       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Top closure on the frozen RTL
 rebuild-1       skeq       sign-off    +28.1    0         -0.8 (FF)   0         0      2,980       Top closure on the frozen RTL
 rebuild-2       skeq       detailed    +5.1     n/r       n/r         0         n/r    n/r         Top closure on the frozen RTL
+rebuild-3       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Top closure on the frozen RTL
+rebuild-3       skeq       global rt.  +0.2     n/r       +10.0       0         n/a    n/r         Top closure on the frozen RTL
+rebuild-3       skeq       ECO before  -10.4    n/r       +0.1        0         0      n/r         Top closure on the frozen RTL
+rebuild-3       skeq       ECO, after  -3.9     n/r       +7.9        0         0      n/r         Top closure on the frozen RTL
+rebuild-3       skeq       sign-off    -3.9     -3.9      +8.7 (FF)   0         0      2,898       Top closure on the frozen RTL
+top-eco-12      skeq       ECO, after  +12.7    n/r       +3.4        0         0      n/r         Top closure on the frozen RTL
+top-signoff-10  skeq       sign-off    +12.7    0         +9.3 (FF)   0         0      2,898       Top closure on the frozen RTL
+switch-5        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -102,3 +110,9 @@ clone of commit a88d406, both levels from RTL with detailed routing and
 the ECO stage in one session. ``rebuild-2`` is the same with the fixes of
 DR29 and DR30; it was stopped in the ECO stage's reroute, and its figures
 are a sign-off-like reading of its detailed route before that stage.
+``rebuild-3`` is ``make signoff`` from a clean clone of commit ce03ea7
+with commits a6ad4d0, 626bbb9 and 4215403 pulled in before the stages
+that read them (record, section 16); its global-route figures are the
+flow's after repair. ``top-eco-12`` is the ECO stage's third round run on
+``rebuild-3``'s route by ``make top-eco-final``, and ``top-signoff-10`` the
+sign-off of its final database (``--record``, then ``--release``).

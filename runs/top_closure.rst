@@ -553,20 +553,279 @@ global-route overflow, wire        0, 569,246 um             0, 574,007 um
 slew misses before the ECO stage   21                        207
 =================================  ========================  ========================
 
-Detailed routing still detoured nets that global routing had left short.
+Nets still reached their loads with slow edges after detailed routing.
 A sign-off-like session on the detailed route before the ECO stage
 (``rate_a``, SS, lane views with the limit) listed 207 pins over 320 ps,
 the worst 898 ps at ``wire8707/A``, lane pins up to 858 ps
 (``u_lane[6]/in_data[126]``) and the ``scan_en`` net at 710 ps on the
-ADC input registers. Global routing used 4.4% of M7, so the detours are
-local to the lane edges and channels. The net of ``u_lane[6]/in_data[126]``
+ADC input registers. Global routing used 4.4% of M7. The net of ``u_lane[6]/in_data[126]``
 (``feed_data[1094]``, three pins, 88.8 um half-perimeter) holds 57.6 fF,
 about 300 um of wire at the 0.19 fF/um of the net traced in section 10,
 and the ``scan_en`` net (``net6638``, 24 pins, 60.1 um half-perimeter)
-56.8 fF. The cause of the detours was not traced. Worst
+56.8 fF. The detours were made by global routing (section 14). Worst
 setup in ``clk_ra`` there was +5.1 ps, on an estimator path whose capture
 clock came 115 ps before its launch clock. The ECO stage buffered 137
 slow nets and changed 951 cells in its first round. Its reroute of 950
 nets began with 16,796 router violations and was at 2 to 3 violations in
 iteration 58 when this record was written. The run ended there, so
 ``rebuild-2`` gave no final database and no sign-off verdict.
+14 Detours made by global routing
+=================================
+
+The detailed route of ``rebuild-2`` (before its ECO stage) was read net by
+net in OpenROAD's Python API, comparing each signal net's routed wire with
+its half-perimeter and with its global-route guides (``route.guide`` of
+the same run). Of the 4,192 nets with a half-perimeter over 20 um and
+guides, 668 carry more than twice their half-perimeter in wire, and none
+carries more than 1.5 times the length of its guides. The detailed router
+follows the guides: the detours are made by global routing.
+``feed_data[1094]`` runs from its driver at (216.9, 57.5) um to
+``u_lane[6]/in_data[126]`` at (136.6, 52.2) um, 88.8 um of
+half-perimeter, in 324 um of wire.
+
+Global routing met overflow at its first pass and took 13 extra
+iterations to remove it (GRT-0101, GRT-0102). Its congestion reports at
+iterations 5 and 10 show where:
+
+==========================================  ===========  ============
+Overflowing global-route cells              iteration 5  iteration 10
+==========================================  ===========  ============
+over the lane rows (M7 only, vertical)      9,946        1
+spine, x = 125 to 150 um                    253          90
+spine, elsewhere                            102          21
+==========================================  ===========  ============
+
+Over the lanes the top has only M7, which runs vertically, so every
+horizontal run of a top net is made in the spine. The first pass took the
+short way over the lanes (``out_data`` and ``feed_data`` are most of the
+nets named there) and the extra iterations moved those runs into the
+spine, where the platform's layer adjustment of 0.25 keeps a quarter of
+every layer's tracks in reserve. The last overflow, beside the estimator
+at x = 125 to 150 um where the SRAM read buses and the feed nets of
+columns 1 and 2 pass, was removed by sending nets round through other
+bands and the column channels.
+
+Clock nets were detoured too. The 2-pin nets from the branch buffers
+beside the root to the clock gates (63 to 105 um apart) carry 1.5 to 3.6
+times their half-perimeter (``branch_buffer_1_net``: 262.7 um for
+73.2 um), and ``clknet_0_root_clk`` 1.46 times. Against the clock stage's
+estimate the routed arrivals at the level-3 buffers came 33 to 42 ps
+later, and a gated group behind ``branch_buffer_1`` 116 ps later, so the
+tree that the clock stage balanced to 47.2 ps at FF spread 109.9 ps at FF
+and 123.2 ps at SS on this route (own clock-tree session, ``rate_a``).
+
+The clock-built database of ``rebuild-2`` was routed globally again, with
+no repair, for each adjustment below (one thread each, OpenROAD session of
+the flow's global route). Guide lengths count every guide box once per
+layer.
+
+================================  ==========  ============  ===========  ==========
+Layer adjustment                  extra       signal nets   signal       clock nets
+                                  iterations  over 2x HPWL  guide (um)   over 1.5x
+================================  ==========  ============  ===========  ==========
+0.25 (platform), clock M4-M7      13          1,205         530,653      92 of 114
+0.25, clock M6-M7 only            30, then    n/a           n/a          n/a
+                                  overflow
+0.25 on M2-M4, 0.10 on M5-M7      11          708           458,418      84 of 114
+0.10 on every layer               9           580           438,829      81 of 114
+================================  ==========  ============  ===========  ==========
+
+The top's global route now sets 0.10 on every layer (``route.tcl``). The
+lane keeps the platform's 0.25. Run ``rebuild-3`` (section 16) routed
+with it:
+
+=========================================  ===================  ===================
+Global route stage                         ``rebuild-2``        ``rebuild-3``
+=========================================  ===================  ===================
+extra iterations                           13                   6
+wire after global routing                  574,007 um           492,041 um
+highest layer usage                        35.9% (M3)           33.9% (M6)
+slew misses found by repair                429                  27
+repair buffers                             755 in 423 nets      43 in 27 nets
+setup after repair                         -207.3 ps            +0.2 ps
+hold after repair                          -57.4 ps (RSZ-0064)  +10.0 ps (margin met)
+hold buffers                               1,269                1,778
+stage time (7 threads)                     34 min 34 s          8 min 56 s
+=========================================  ===================  ===================
+
+15 Gated groups balanced again after routing
+============================================
+
+The clock stage hangs each gated branch on the root's tree by arrivals
+that it reads on wires estimated from placement, and at the corner whose
+arrival is latest. Routing then lengthens the nets of the root's tree and
+of each branch by different amounts (section 14), and wire delay, the same
+at both corners, takes a larger share of each arrival at FF. On the
+detailed route of ``rebuild-2``, read with the flow's constraints and the
+clock ``clk_ra`` alone, each corner apart:
+
+=====================  ==============  ====================  ====================
+Group                  registers       SS mean (ps)          FF mean (ps)
+=====================  ==============  ====================  ====================
+free registers         2,456           536.9 (497.9-585.8)   344.2 (322.4-383.3)
+``_23136_``            216             498.0                 304.7
+``_23132_``            10              478.6                 283.6
+``_23125_``            72              513.6                 307.7
+six more early groups  10 to 33 each   483.1 to 515.2        288.2 to 309.2
+=====================  ==============  ====================  ====================
+
+The ECO stage of the top now reads the arrival of each corner from the
+paths of its own corner (the session holds both) and, for every clock
+gate whose registers are early against the free registers' mean at both
+corners by more than 15 ps, puts ``BUFx4`` buffers after the gate, one at
+a time, each measured, while the worst corner comes nearer the mean and no
+register passes the latest free register. Buffers after the gate leave the
+gate's routed clock input alone; only its short output net changes. The
+same session on that route put two or three buffers after each of the
+nine early gates and brought every group to within 17 ps of the free mean
+at SS and 22 ps at FF (``_23136_``: 536.4 ps at SS, 328.8 ps at FF). The
+free registers' own spread (88 ps at SS, 61 ps at FF in the flow's view)
+is left as routing made it. The groups that routing made late keep the
+SLVT swap of the ECO stage.
+
+In ``rebuild-3`` (section 16), whose global route already left the clock
+nets shorter, the ECO stage found ten early gates and moved each by one or
+two buffers:
+
+==============  =========  ======================  ======================
+Gate            registers  SS mean, before/after   FF mean, before/after
+==============  =========  ======================  ======================
+free registers  2,456      490.9 (455.0-515.9)     305.1 (277.6-325.9)
+``_23127_``     216        468.5 / 507.0           278.9 / 303.0
+``_23136_``     216        456.1 / 494.4           269.0 / 293.2
+``_23131_``     10         470.5 / 508.7           277.7 / 301.8
+``_23130_``     10         455.8 / 493.8           263.4 / 287.6
+six more        10 each    455.0-474.8 / 486.5-    264.4-280.4 / 288.6-
+                           498.4                   293.9
+==============  =========  ======================  ======================
+
+16 One-session build with the route fixes
+=========================================
+
+``make signoff`` was started from a clean clone of commit ce03ea7 (run
+``rebuild-3``, lane at 8 threads on cores 0-7, top at 7 threads on cores
+8-14). Three commits were pulled into that clone while it ran, each before
+the stage that reads its file began: a6ad4d0 (layer adjustment 0.10, read
+by the global route), 626bbb9 (the ECO stage's balance of the gated
+groups) and 4215403 (a full reroute when an ECO reroute sticks), both read
+by the ECO stage. The lane stages and the top's stages up to the clock
+tree read none of them, so the build is the one that a clean clone of
+4215403 gives. The lane's final database and the top's clock-built
+database equal those of ``rebuild-2`` (md5 of ``6_final.odb`` and
+``4_cts.odb``).
+
+=================================  ========================  ========================
+Step                               ``rebuild-2``             ``rebuild-3``
+=================================  ========================  ========================
+global route: extra iterations,    13, 574,007 um            6, 492,041 um
+wire
+repair after global routing        755 buffers, 423 nets;    43 buffers, 27 nets;
+                                   setup -207.3 ps,          setup +0.2 ps, hold
+                                   hold -57.4 ps             +10.0 ps
+detailed route                     11,312 to 0 violations,   10,495 to 0, 47 min
+                                   49 min
+before the ECO stage (flow's       207 slew misses, setup    3 slew misses, setup
+constraints)                       -158.2 ps, hold -65.4 ps  -10.4 ps, hold +0.1 ps
+ECO round 1                        951 cells, 950 wires;     693 cells, 688 wires;
+                                   reroute stalled at 2      reroute 7,285 to 0
+                                   violations                violations
+ECO round 2                        not reached               41 cells, 64 wires;
+                                                             1,603 to 0
+after the ECO stage                n/a                       0 slew misses, setup
+                                                             -3.9 ps, hold +7.9 ps
+route stage, 7 threads             stopped after 1 h 45 min  2 h 07 min
+=================================  ========================  ========================
+
+The lane signed off as before, and ``signoff run --release`` on it passed
+(28 checks, setup +31.1 ps, hold +9.4 ps). The top's sign-off failed on
+two items, each a single pin:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed
+     fail slew/rate_a/TT: 154.52 ps (at most 60),
+       u_switch.u_ack_sync[16].stage1$_DFF_P_/CLK; 1 of 3186 pins over
+   FAIL  slack        65 of 66 items passed
+     fail setup/rate_a/SS: -0.003925 ns (at least 0),
+       u_datapath.out_data[72]$_DFF_P_/QN to
+       u_estimator.u_detector.row_buffer[19][4]$_DFF_P_/D; 1 of 8571
+       endpoints miss
+   SIGNOFF FAIL skeq (not signed off): 27 passed; failed: slack, clocks,
+     record
+
+Every other check passed, DRC and LVS included; ``record`` failed only
+because the recorded figures were those of the route of record. Both misses
+were left by the ECO stage's reroute. Round 1 split one ``pclk`` leaf
+(``clknet_3_5__leaf_pclk_root``) for registers over the clock slew limit;
+the reroute of that leaf, 124 um from its buffer at (119.0, 73.4) um,
+left the one register that stayed on it at 154.5 ps. Round 2 repairs slew
+and capacitance only, and its reroute left the estimator path at -3.9 ps
+(-246.6 ps after round 1's reroute, before round 2 repaired the slow
+nets). The ECO stage now has a third round for both (commit 472c362).
+
+The project's own checks on this build:
+
+- Clock tree: ``rate_a`` and ``rate_b`` pass at SS and FF (top skew
+  65.2 ps at SS and 54.3 ps at FF, across partitions at most 69.0 ps,
+  insertion at most 532.5 ps); ``shift`` passes at FF (79.5 ps) and
+  misses at SS (98.1 ps over 80, from 391.2 to 489.4 ps, the latest the
+  ``pclk`` synchronizer ``u_switch.u_ack_sync[8].stage1``).
+- Flat timing: no pin over its slew limit in any mode or corner (DR29
+  closed), hold at least +8.7 ps everywhere (DR30 closed), setup -3.9 ps
+  on the same path as sign-off in ``rate_a`` at SS, and positive in every
+  other mode and corner.
+
+The third round was run on this build's route stage database by
+``make top-eco-final`` (commit 472c362, 7 threads, 31 minutes), and
+``make top-final`` then redid fill, the final report and the GDS:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before the last round: 0 slew and 0 capacitance
+     violations, worst setup -3.9 ps, worst hold 2.4 ps.
+   [INFO FLW-0951] ECO: 4 register clock pins over 50 ps of clock slew.
+   [INFO FLW-0970] ECO: 2 clock leaf buffers for registers over 50 ps of
+     clock slew.
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   [INFO FLW-0962] ECO round 3: 6 cells added, resized or moved, 13 wires
+     removed (3 of clock nets).
+   [INFO DRT-0199]   Number of violations = 281.  (then 96, 86, 0)
+   [INFO FLW-0960] ECO after round 3: 0 slew and 0 capacitance
+     violations, worst setup 12.7 ps, worst hold 3.4 ps.
+
+This database (run ``top-eco-12``) is the release database. It was
+built by ``make signoff`` from a clean clone as described above, with the
+last round added as a restart; ``make signoff`` from a clean checkout of a
+commit whose route stage holds the third round has not been run.
+
+Sign-off of that database (``top-signoff-10``), first with ``--record``
+and then with ``--release``, and the project's checks on it:
+
+.. code-block:: text
+
+   SIGNOFF PASS skeq: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record                        (--record)
+   SIGNOFF PASS skeq: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults                                (--release)
+   PASS  slack        66 of 66 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  drc          3 of 3 items passed
+   PASS clock_tree skeq shift SS: worst skew within a partition 76.7 ps,
+     across partitions 66.1 ps, insertion 467.7 ps
+   PASS flat_timing skeq rate_a SS: setup WNS 12.7 ps TNS 0.0 ps, hold
+     WNS 10.2 ps TNS 0.0 ps, 0 pins over their slew limit
+
+=====================================  ===================  ===================
+Figure                                 ``rebuild-3``        ``top-signoff-10``
+=====================================  ===================  ===================
+setup, worst mode and corner           -3.9 ps              +12.7 ps
+hold, worst mode and corner            +8.7 ps              +9.3 ps
+clock pins over 60 ps at TT            1 (154.5 ps)         0 (42.5 ps worst)
+top skew in ``shift`` at SS (own)      98.1 ps              76.7 ps
+top skew in ``rate_a`` at SS / FF      65.2 / 54.3 ps       64.9 / 55.2 ps
+sign-off verdict                       FAIL, 2 checks       PASS, 30 checks
+=====================================  ===================  ===================
+
+Splitting the leaf also took the ``pclk`` synchronizers that had set the
+``shift`` skew at SS off the long leaf, which brought that skew under the
+budget.
