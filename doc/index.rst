@@ -18,3 +18,4 @@ documents are listed below.
    constraints
    integration
    design_review
+   release

@@ -849,6 +849,6 @@ The switch simulation record of the hand-off is *Rate switch in the routed
 netlists*. It runs the switch from rate A to rate B and back under traffic,
 and then from a switch requested in each phase of a hold and of a reset, on
 the routed netlists of both levels with delays, at SS and FF. On the
-netlists of top-eco-11 and lane-signoff-4 (run switch-4) the last root ran
-the new clock 35.24 ns after the request at worst, against 85.3 ns, and
-the shortest pulse at any root was 467 ps, against 450 ps.
+netlists of the release (run switch-5) the last root ran the new clock
+35.21 ns after the request at worst, against 85.3 ns, and the shortest
+pulse at any root was 470 ps, against 450 ps.

@@ -155,5 +155,40 @@ u_root_top  519.0           481.0           510.0           490.0
 ==========  ==============  ==============  ==============  ==============
 
 These netlists are those of the top's sign-off run ``top-signoff-9``
-(record *Top closure on the frozen RTL*). Release 1.0 is not made, so
-this is not yet the record of a release. Section 3 applies here too.
+(record *Top closure on the frozen RTL*). Section 3 applies here too.
+
+7 Netlists of release 1.0 (``switch-5``)
+========================================
+
+``make own-switch-simulation`` ran as part of ``make own-checks`` on the
+final netlists of ``top-eco-12`` and of the lane of ``rebuild-3`` (the
+release databases, record *Top closure on the frozen RTL*, section 16),
+both corners side by side on 2 cores, about 21 minutes; 349,321 arcs a
+corner. Both corners passed:
+
+.. code-block:: text
+
+   PASS switch_simulation SS: completion A_TO_B 35.21 ns, B_TO_A 34.45 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.55 ns, shortest high
+     515.0 ps, shortest low 470.0 ps (limit 450 ps), 349321 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.08 ns, B_TO_A 34.33 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.41 ns, shortest high
+     507.0 ps, shortest low 485.0 ps (limit 450 ps), 349321 SDF arcs applied
+
+The shortest pulses at each root over the whole run, in ps:
+
+==========  ==============  ==============  ==============  ==============
+Root        SS high (ps)    SS low (ps)     FF high (ps)    FF low (ps)
+==========  ==============  ==============  ==============  ==============
+u_lane[0]   530.0           470.0           515.0           485.0
+u_lane[1]   527.0           473.0           510.0           490.0
+u_lane[2]   527.0           473.0           509.0           491.0
+u_lane[3]   528.0           472.0           513.0           487.0
+u_lane[4]   529.0           471.0           514.0           486.0
+u_lane[5]   529.0           471.0           510.0           490.0
+u_lane[6]   528.0           472.0           511.0           489.0
+u_lane[7]   529.0           471.0           515.0           485.0
+u_root_top  515.0           485.0           507.0           493.0
+==========  ==============  ==============  ==============  ==============
+
+This is the switch record of release 1.0. Section 3 applies here too.

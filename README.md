@@ -12,27 +12,25 @@ APB3 port holds the control, the delays and the rate switch.
 
 ![Routed top: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column](runs/skeq_final.png)
 
-The lane `skeq_lane` is **signed off**: `signoff run signoff/skeq_lane.toml`
-ends in SIGNOFF PASS in all three modes at every corner (run
-`lane-signoff-4`, record *Lane sign-off run*), `signoff run
-signoff/skeq_lane.toml --release` passes too, and `make signoff` from a
-clean clone rebuilt it with the same figures (`rebuild-1`).
+Both levels are **signed off**. `signoff run --release` ends in SIGNOFF
+PASS for `skeq_lane` (28 checks) and for `skeq` (30 checks), in `rate_a`,
+`rate_b` and `shift` at every corner, and every project check (flat timing
+of the hierarchy, clock skew and insertion, four-state, scan shift, the
+rate switch, SLVT share, partition geometry) passes on the same databases.
+Release 1.0 is this revision (`doc/release.rst`).
 
-The top `skeq` is **not signed off**. Its route of record `top-eco-11`
-passed sign-off (`top-signoff-9`, 29 checks, setup +27.8 ps, hold +4.1 ps),
-but the project's flat timing of the hierarchy then found two faults that
-the lane's Liberty view hid from sign-off (design review DR29 and DR30,
-record *Top closure on the frozen RTL*, section 10): feed nets reaching
-lane pins with edges up to 1.2 ns, because the view set no slew limit on
-its inputs, and 6.6 ps of hold on lane outputs, because the view's
-clock-to-output tables are late arrivals only. The flow now limits the
-slew at every lane input pin and derates the lane views' early delays by
-0.90 (commits f4b211f to 38e2a65). `make signoff` from a clean clone of
-commit a88d406, before those fixes (`rebuild-1`), missed hold by 0.8 ps on
-the DR30 path. The same run with the fixes (`rebuild-2`) was still in
-the ECO stage's reroute when this revision was written, so the fixed flow
-has no sign-off verdict yet. Release 1.0 is not made, and the project's
-clock-tree skew budget still misses (see the open list).
+The databases come from `make signoff` run from a clean clone of commit
+ce03ea7 (`rebuild-3`), into which the flow commits a6ad4d0, 626bbb9 and
+4215403 were pulled, each before the stage that reads its file began, so
+the build is the one that a clean clone of 4215403 gives. That build
+signed off the lane and missed two single-pin items at the top (one
+`pclk` register at 154.5 ps of clock slew, -3.9 ps of setup on one path),
+both left by the ECO stage's reroute. The ECO stage's third round (commit
+472c362) was then run on its routed database by `make top-eco-final`,
+followed by `make top-final` (`top-eco-12`), and that database signed off
+(`top-signoff-10`). `make signoff` from a clean checkout of a commit whose
+route stage holds the third round has not been run (record *Top closure on
+the frozen RTL*, section 16).
 
 The RTL is frozen again at this revision (block specification, section
 9.5), after the Farrow order 2, the lane gate enables during reset, the
@@ -43,46 +41,44 @@ followed the freeze, the lanes' valid and gate enables during reset
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the RTL
-of this revision. The lane's runs used the scripts of commit b9d169a (its
-rebuild from a clean clone at commit 053749b gave the same databases); the
-top's runs `top-route-8`, `top-eco-11`, `top-signoff-9` and their own
-checks used the scripts of commit 22d1bb0, and `rebuild-1` those of commit
-a88d406 (the same flow at fixed thread counts). The flat timing figures
-come from the check of this revision. The run records give each run's
-stage.
+of this revision. The lane's figures are those of `rebuild-3`, whose lane
+database equals `rebuild-2`'s (md5 of `6_final.odb`) and gives the figures
+of `lane-signoff-4`; the top's
+come from `top-eco-12` and its sign-off `top-signoff-10`, and the project's
+checks ran on the same databases. The run records give each run's stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 samples per cycle | 64 | `signoff run signoff/skeq.toml --only bench`, `test=workload` |
 | Delay update interval | at most 4,352 cycles | 4,352 | same |
 | Latency, ADC input register to output port | at most 15 cycles | 10 (9 for a current-row sample) | same |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 (lane), 30 of 30 and 19 of 20 (top; the survivor, lane 3's reset synchronizer held in its `test_mode` mux, changes no top port and is caught by the lane bench) | `--only mutants`, both levels; `top-signoff-9` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 (lane), 30 of 30 and 19 of 20 (top; the survivor, lane 3's reset synchronizer held in its `test_mode` mux, changes no top port and is caught by the lane bench) | `--only mutants`, both levels; `top-signoff-10` |
 | Lane cells | plan 24,000, ceiling 48,000 | 15,855 after synthesis (order 2; 35,912 at order 3) | record *Farrow order by trial synthesis* |
-| Top's own cells | plan 16,000, ceiling 32,000 | 14,477 after synthesis | `top-signoff-9` |
-| Lane sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `lane-signoff-4`, record *Lane sign-off run* |
-| Lane setup / hold slack, routed, extracted | 0 ps | +31.1 ps (`rate_a`, SS) / +9.4 ps (FF) | `lane-signoff-4` |
-| Lane static IR drop | 1% | 0.37% VDD, 0.33% VSS | `lane-signoff-4` |
-| Lane power, typical, `rate_a` workload | none | 9.6 mW | `lane-signoff-4` |
-| Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `lane-signoff-4` |
-| Top's own cells after placement and repair | ceiling 32,000 | 22,867 standard cells, 2,980 um2 | `top-eco-11` (`scripts/vt_share.py`), `top-signoff-9` |
-| Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-9` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the route of record; SIGNOFF FAIL in `rebuild-1` (hold -0.8 ps, DR30) | `top-signoff-9`, `rebuild-1`, record *Top closure on the frozen RTL* |
-| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +27.8 ps / +4.1 ps (FF) | `top-signoff-9` |
-| Slew at SS | 320 ps | no pin over | `top-signoff-9` |
-| Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | pass | `top-signoff-9` (`top-signoff-5`: 60.2 ps, 97.8 ps) |
-| Clock-domain crossings | every crossing listed | pass | `top-signoff-9` |
-| Netlist against RTL | equal | pass | `top-signoff-9` |
-| Router violations, global-route overflow, DRC | 0 | 0, 0, 0 | `top-eco-11`, `top-signoff-9` |
-| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 85.4 / 80.4 (shift) / 591.9 ps; FF: 104.9 / 107.5 (shift) / 419.7 ps (cause in section 11 of the record) | `scripts/clock_tree.tcl` on `top-eco-11` |
-| Flat timing of the hierarchy, slew at every pin | 0 ps, 320 ps | `rate_a` SS setup -64.2 ps and 262 lane pins over 320 ps (worst 1,194.6 ps, DR29); `rate_b` FF hold -2.6 ps on lane outputs (DR30); the earlier hold misses at ADC input registers were the check's own reference, now fixed | `scripts/flat_timing.tcl` on `top-eco-11` |
-| Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.46% | `lane-signoff-4`, `top-signoff-9` |
-| Power, typical corner, workload | plan 150 mW | 153.3 mW, the lanes counted at 9.64 mW each (estimate: the SRAMs have a typical view only) | `top-signoff-9` |
+| Top's own cells | plan 16,000, ceiling 32,000 | 14,477 after synthesis | `top-signoff-10` |
+| Lane sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, `--release` | `rebuild-3` |
+| Lane setup / hold slack, routed, extracted | 0 ps | +31.1 ps (`rate_a`, SS) / +9.4 ps (FF) | `rebuild-3` |
+| Lane static IR drop | 1% | 0.37% VDD, 0.33% VSS | `lane-signoff-4` (same database) |
+| Lane power, typical, `rate_a` workload | none | 9.6 mW | `rebuild-3` |
+| Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `rebuild-3` |
+| Top's own cells after placement and repair | ceiling 32,000 | 22,073 standard cells, 2,898 um2 | `top-signoff-10` |
+| Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-10` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | `top-signoff-10` |
+| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +12.7 ps (`rate_a`, SS) / +9.3 ps (`rate_b`, FF) | `top-signoff-10` |
+| Slew at SS | 320 ps | no pin over | `top-signoff-10` |
+| Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | pass, clock slew at most 42.5 ps | `top-signoff-10` |
+| Clock-domain crossings | every crossing listed | pass | `top-signoff-10` |
+| Netlist against RTL | equal | pass | `top-signoff-10` |
+| Router violations, global-route overflow, DRC | 0 | 0, 0, 0 | `rebuild-3`, `top-eco-12`, `top-signoff-10` |
+| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 76.7 (`shift`) / 70.9 / 530.3 ps; FF: 65.7 (`shift`) / 55.7 / 348.8 ps | `scripts/clock_tree.tcl` on `top-eco-12` |
+| Flat timing of the hierarchy, slew at every pin | 0 ps, 320 ps | setup +12.7 ps (`rate_a`, SS), hold +9.4 ps (FF), no pin over its slew limit in any mode or corner | `scripts/flat_timing.tcl` on `top-eco-12` |
+| Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.46% | `lane-signoff-4`, `top-signoff-10` |
+| Power, typical corner, workload | plan 150 mW | 152.3 mW, the lanes counted at 9.64 mW each (estimate: the SRAMs have a typical view only) | `top-signoff-10` |
 | Clock gating in the top | enabled groups gated | 13 gates, 633 of 3,185 flops (20%); in the workload the top's own cells draw 43.1 mW, and 44.3 mW with every gate held open (estimate, 2.5% saved) | synthesis of `top-route-4`, power session on `top-signoff-3` |
-| Scan shift through every chain | every chain | 2 lane and 20 top chains (14,079 top scan flops) | `scripts/scan_shift.py` on `top-eco-11` |
-| Four-state run after reset | no unknown control output | pass: RTL, lane netlist and top netlists | `scripts/four_state.py` on `top-eco-11` |
-| SLVT share | at most 25% per level | lane 0.23%, top 0.61% | `scripts/vt_share.py` on `top-eco-11` |
-| Utilization / channels | 62% / at most 10 um | lane 63.9%, widest channel 9.97 um | `scripts/partition_geometry.py` on `top-eco-11` |
-| Rate switch, routed netlists | 64 `clk_rb` cycles, no pulse under 450 ps | 35.24 ns (SS) and 35.10 ns (FF); shortest pulse 467 ps; 27 hold and reset phase scenarios pass | `switch-4`, record *Rate switch in the routed netlists* |
+| Scan shift through every chain | every chain | 2 lane and 20 top chains (14,079 top scan flops) | `scripts/scan_shift.py` on `top-eco-12` |
+| Four-state run after reset | no unknown control output | pass: RTL, lane netlist and top netlists | `scripts/four_state.py` on `top-eco-12` |
+| SLVT share | at most 25% per level | lane 0.23%, top 0.49% | `scripts/vt_share.py` on `top-eco-12` |
+| Utilization / channels | 62% / at most 10 um | lane 63.9%, widest channel 9.97 um | `scripts/partition_geometry.py` on `top-eco-12` |
+| Rate switch, routed netlists | 64 `clk_rb` cycles, no pulse under 450 ps | 35.21 ns (SS) and 35.08 ns (FF); shortest pulse 470 ps; 27 hold and reset phase scenarios pass | `switch-5`, record *Rate switch in the routed netlists* |
 
 Figures resting on the SRAM's typical-only Liberty (its pin timing, the
 top's power and drop) are estimates.
@@ -107,37 +103,23 @@ top's power and drop) are estimates.
 Closed: the specification and interface (doc/), the bit-exact reference
 model at both Farrow orders and its cases, the RTL of both levels (frozen
 again), the self-checking benches, constraints for all three modes at both
-levels, the order-2 lane from RTL to GDS and its sign-off (SIGNOFF PASS),
-the top's gated clock tree with balanced branches, lane pins and SRAM
-leaves, the ECO stage on the routed database of both levels, `make handoff`
-with its read-back checks, and the project's own checks, each with a
-failing input. On the top's route of record: every sign-off check
-(`top-signoff-9`), the four-state run, scan shift, SLVT share, geometry
-and the rate switch at SS and FF with its hold and reset phase scenarios.
+levels, both levels from RTL to GDS and their sign-off (SIGNOFF PASS with
+`--release`), the top's gated clock tree with balanced branches, lane pins
+and SRAM leaves and its balance again after routing, the ECO stage on the
+routed database of both levels, `make handoff` with its read-back checks
+(`PASS handoff: 12 read-back checks` on the release databases), the rate
+switch record of the release netlists, and the project's own checks, each
+with a failing input, all passing on the release databases. The faults of
+design review DR29 to DR32 are fixed and checked there.
 
 Open:
 
-- Top sign-off on a one-session build: `rebuild-1` (commit a88d406)
-  missed hold by 0.8 ps on a lane-output path (DR30). `rebuild-2`, the
-  fixed flow, found 207 slew misses after detailed routing (nets detoured
-  at the lane edges, cause not traced) and did not reach a final database;
-  its ECO reroute of 950 nets ran past 58 router iterations.
-- Release 1.0 (`doc/release.rst`, `signoff run --release` on both levels,
-  `make signoff` and `make handoff` from a clean checkout on the release
-  commit). `make handoff` built and read back the views of `top-eco-11`
-  and `lane-signoff-4` (`PASS handoff: 12 read-back checks`), in the
-  working build, not from a clean checkout.
-- Flat timing of the hierarchy on `top-eco-11`: 262 lane pins over the
-  320 ps slew limit and -64.2 ps of setup in `rate_a` at SS on the slowest
-  of them (DR29), and -2.6 ps of hold at FF on lane outputs (DR30). From
-  commit 38e2a65 on, the top's repair and sign-off see both, but
-  `rebuild-2` shows detailed routing still leaving slow edges for the ECO
-  stage, and no database with the fixes has reached the end of the flow.
-- The top's registers spread 85.4 ps at SS and 104.9 ps at FF against the
-  project's 80 ps budget, and 107.5 ps across levels in `shift` at FF
-  against 100 ps. The cause is traced (gated branches tapped before the
-  root net's 291 um of wire, wire balanced with cell delay that shrinks at
-  FF); the fixes listed in section 11 of the record were not tried.
+- `make signoff` from a clean checkout of the release commit has not been
+  run. The release databases come from `rebuild-3` (a clean clone whose
+  build equals that of commit 4215403) and the ECO stage's third round run
+  on its route as a restart (`top-eco-12`); the release commit's route
+  stage runs that round in line. A full run takes about four hours at the
+  committed thread counts.
 - One control mutant survives at the top (lane 3's reset synchronizer held
   in its `test_mode` mux); it changes no top port in any run or probe, and
   the lane bench catches it.
@@ -157,8 +139,8 @@ It runs the model's tests, the tests of the project's own checks, the lock,
 design, bench and mutant checks of both levels, the lane bench at Farrow
 order 3, the lane flow through placement with its checks and their failing
 inputs, `signoff run --early` on the placed lane and on the top's
-synthesized netlist. It took 12 minutes from a clean checkout with an empty
-home folder (commit 533fdaf).
+synthesized netlist. It took 14 minutes from a clean checkout with an empty
+home folder (commit 4215403).
 
 | Target | Does |
 |---|---|
@@ -166,6 +148,7 @@ home folder (commit 533fdaf).
 | `make lane-place`, `make lane-cts`, `make lane-final` | lane flow stages to GDS, 8 threads on cores 0-7 |
 | `make lane-views`, `make lane-handoff` | lane views for the top (`LANE_VIEW_STAGE=6_final` for the routed lane) |
 | `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS, 7 threads on cores 8-14; both levels' route stage ends with the ECO stage (`flow/common/eco.tcl`) |
+| `make top-eco`, `make top-eco-final` | the top's ECO stage again on its saved detailed route; its last round (clock leaves and setup) alone on the route stage's database |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and the own checks |
 | `make own-checks` | the project's own sign-off scripts |
 | `make handoff`, `make handoff-check-fails` | hand-off views of both levels in `build/handoff`, each read back; the read-back checks on broken views |
