@@ -799,8 +799,9 @@ databases of runs lane-signoff-4 and top-route-4, ``make handoff`` ended
 "PASS handoff: 12 read-back checks" and ``make handoff-check-fails``
 ended "PASS handoff-check-fails: 9 broken views failed their checks". On
 the release databases (``rebuild-3`` for the lane, top-eco-12 for the top)
-``make handoff`` ended "PASS handoff: 12 read-back checks" again; the
-broken-view checks were not run again there.
+``make handoff`` ended "PASS handoff: 12 read-back checks" and ``make
+handoff-check-fails`` "PASS handoff-check-fails: 9 broken views failed
+their checks" again.
 
 For flat timing of the hierarchy, read both netlists, link the top, and read
 the lane SPEF once for each lane instance by its path. In the top the lanes

@@ -19,7 +19,10 @@ round (commit 472c362) was then run on the top's routed database by ``make
 top-eco-final`` and the final stage again by ``make top-final`` (run
 ``top-eco-12``). ``signoff``, ``signoff --release`` and the project's own
 checks ran on these databases, and ``make handoff`` built and read back the
-hand-off views from them, all in the same clone. The commits after 472c362
+hand-off views from them (``PASS handoff: 12 read-back checks``), and
+``make handoff-check-fails`` saw each read-back check fail on its broken
+view (``PASS handoff-check-fails: 9 broken views failed their checks``),
+all in the same clone. The commits after 472c362
 change only documents, run records and the sign-off record. The record of
 the build is *Top closure on the frozen RTL*, sections 13 to 16.
 
@@ -117,8 +120,6 @@ The departures below are deliberate and listed in the design review.
   been run. The release commit's route stage runs the ECO stage's third
   round in line, where the release databases had it as a restart on the
   build of ``rebuild-3``.
-- ``make handoff-check-fails`` (each read-back check on a broken view) was
-  not run again on the release databases; it passed on earlier ones.
 - One control mutant survives at the top (lane 3's reset synchronizer held
   in its ``test_mode`` mux). It changes no top port, and the lane bench
   catches it.

@@ -107,7 +107,8 @@ levels, both levels from RTL to GDS and their sign-off (SIGNOFF PASS with
 `--release`), the top's gated clock tree with balanced branches, lane pins
 and SRAM leaves and its balance again after routing, the ECO stage on the
 routed database of both levels, `make handoff` with its read-back checks
-(`PASS handoff: 12 read-back checks` on the release databases), the rate
+(`PASS handoff: 12 read-back checks` and `PASS handoff-check-fails: 9
+broken views failed their checks` on the release databases), the rate
 switch record of the release netlists, and the project's own checks, each
 with a failing input, all passing on the release databases. The faults of
 design review DR29 to DR32 are fixed and checked there.
