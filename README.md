@@ -140,8 +140,8 @@ It runs the model's tests, the tests of the project's own checks, the lock,
 design, bench and mutant checks of both levels, the lane bench at Farrow
 order 3, the lane flow through placement with its checks and their failing
 inputs, `signoff run --early` on the placed lane and on the top's
-synthesized netlist. It took 14 minutes from a clean checkout with an empty
-home folder (commit 4215403).
+synthesized netlist. It took 13 minutes from a clean checkout with an empty
+home folder (commit 2b2c219).
 
 | Target | Does |
 |---|---|
