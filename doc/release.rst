@@ -23,7 +23,8 @@ hand-off views from them (``PASS handoff: 12 read-back checks``), and
 ``make handoff-check-fails`` saw each read-back check fail on its broken
 view (``PASS handoff-check-fails: 9 broken views failed their checks``),
 all in the same clone. The commits after 472c362
-change only documents, run records and the sign-off record. The record of
+change only documents, run records, the sign-off record and the pending
+list. The record of
 the build is *Top closure on the frozen RTL*, sections 13 to 16.
 
 Both levels end in SIGNOFF PASS under ``signoff run --release``
