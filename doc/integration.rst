@@ -211,9 +211,9 @@ The insertion and skew of record come from flat timing of the routed
 netlists, in the three modes at SS and FF (run top-route-4).
 The worst insertion delay is 521 ps (``rate_b``, SS) and the worst skew
 across levels 102.9 ps (``shift``, SS; 93.1 ps in the rate modes). The
-release database (run top-eco-12) reads 530.3 ps (``rate_b``, SS) and
-70.9 ps across levels (``rate_a``, SS), and its top registers spread at
-most 76.7 ps (``shift``, SS). The chip's clock plan should allow for the
+release database (run rebuild-4) reads 532.1 ps (``rate_b``, SS) and
+69.0 ps across levels (``rate_a``, SS), and its top registers spread at
+most 78.4 ps (``shift``, SS). The chip's clock plan should allow for the
 full 600 ps.
 
 5 Resets and power-up
@@ -632,7 +632,7 @@ total  3%     21 mV                       sum of the two                sum of t
 
 The lane's figures come from the ``ir`` check of the lane's sign-off (run
 lane-signoff-4, whose database the release keeps) and the top's from that
-of the top's sign-off (run top-signoff-10). Sign-off treats the bump sites as ideal
+of the top's sign-off (run rebuild-4). Sign-off treats the bump sites as ideal
 sources, so the drop in the bumps and the package is not part of the
 block's 3% and is left to the chip.
 
@@ -641,7 +641,7 @@ block's 3% and is left to the chip.
 
 One copy draws 152.3 mW, an estimate since the SRAMs have a typical view
 only, at the typical corner, lanes and SRAMs included, with the activity
-of the testbench's workload run (run top-signoff-10; 22.5 mW of it in the
+of the testbench's workload run (run rebuild-4; 22.5 mW of it in the
 SRAMs in top-signoff-3). The four copies draw four times that. The grid
 was sized for a planning figure of 150 mW a copy, 32 mW of it from the
 eight SRAMs (block specification, section 7.4), which is an estimate and
@@ -798,10 +798,10 @@ uncertainty removed from an SDC and a net removed from the SPEF. On the
 databases of runs lane-signoff-4 and top-route-4, ``make handoff`` ended
 "PASS handoff: 12 read-back checks" and ``make handoff-check-fails``
 ended "PASS handoff-check-fails: 9 broken views failed their checks". On
-the release databases (``rebuild-3`` for the lane, top-eco-12 for the top)
-``make handoff`` ended "PASS handoff: 12 read-back checks" and ``make
-handoff-check-fails`` "PASS handoff-check-fails: 9 broken views failed
-their checks" again.
+the release databases (run rebuild-4, built by ``make signoff`` from a clean
+clone) ``make handoff`` ended "PASS handoff: 12 read-back checks" and
+``make handoff-check-fails`` "PASS handoff-check-fails: 9 broken views
+failed their checks" again.
 
 For flat timing of the hierarchy, read both netlists, link the top, and read
 the lane SPEF once for each lane instance by its path. In the top the lanes
@@ -824,8 +824,8 @@ The verdicts on the hand-off databases are listed below.
 =====  ================================  ================================
 Level  Verdict                           Run
 =====  ================================  ================================
-lane   SIGNOFF PASS, ``--release``       rebuild-3
-top    SIGNOFF PASS, ``--release``       top-signoff-10
+lane   SIGNOFF PASS, ``--release``       rebuild-4
+top    SIGNOFF PASS, ``--release``       rebuild-4
 =====  ================================  ================================
 
 The flat timing of the hierarchy found two faults on earlier databases
@@ -833,23 +833,23 @@ that the lane view hid from sign-off (design review DR29 and DR30): lane
 input pins reached by edges up to 1.2 ns, and hold on lane outputs 6.6 ps
 short of what the view showed. The flow now prevents both; on the release
 databases flat timing finds no pin over its slew limit and at least
-+9.4 ps of hold in every mode at FF.
++8.7 ps of hold in every mode at FF.
 
 The worst slacks of the top in each mode are listed below, setup at SS and
-hold at FF, with sign-off's extraction (run top-signoff-10).
+hold at FF, with sign-off's extraction (run rebuild-4).
 
 ======  ====================================  ====================================
 Mode    Setup                                 Hold
 ======  ====================================  ====================================
-rate_a  +12.7 ps                              +10.1 ps
-rate_b  +127.0 ps                             +9.3 ps
-shift   +342.5 ps                             +10.1 ps
+rate_a  +12.2 ps                              +10.1 ps
+rate_b  +127.1 ps                             +8.8 ps
+shift   +342.2 ps                             +10.6 ps
 ======  ====================================  ====================================
 
 The switch simulation record of the hand-off is *Rate switch in the routed
 netlists*. It runs the switch from rate A to rate B and back under traffic,
 and then from a switch requested in each phase of a hold and of a reset, on
 the routed netlists of both levels with delays, at SS and FF. On the
-netlists of the release (run switch-5) the last root ran the new clock
+netlists of the release (run switch-6) the last root ran the new clock
 35.21 ns after the request at worst, against 85.3 ns, and the shortest
-pulse at any root was 470 ps, against 450 ps.
+pulse at any root was 469 ps, against 450 ps.

@@ -11,21 +11,18 @@ Nouakchott-SKEQ release 1.0
 
 Release 1.0 hands ``skeq`` and its eight ``skeq_lane`` partitions to chip
 integration. Its databases were built by ``make signoff`` from a clean
-clone of commit ce03ea7 (run ``rebuild-3``), which rebuilds both levels
-from RTL to GDS, ECO stages included. Commits a6ad4d0, 626bbb9 and 4215403
-were pulled into that clone before the stages that read them began, so the
-build is the one that a clean clone of 4215403 gives. The ECO stage's third
-round (commit 472c362) was then run on the top's routed database by ``make
-top-eco-final`` and the final stage again by ``make top-final`` (run
-``top-eco-12``). ``signoff``, ``signoff --release`` and the project's own
-checks ran on these databases, and ``make handoff`` built and read back the
-hand-off views from them (``PASS handoff: 12 read-back checks``), and
-``make handoff-check-fails`` saw each read-back check fail on its broken
-view (``PASS handoff-check-fails: 9 broken views failed their checks``),
-all in the same clone. The commits after 472c362
-change only documents, run records, the sign-off record and the pending
-list. The record of
-the build is *Top closure on the frozen RTL*, sections 13 to 16.
+clone of commit 5f82400 (run ``rebuild-4``), which rebuilds both levels
+from RTL to GDS, ECO stages included, and runs ``signoff`` on each level
+and every project check; all passed. ``signoff run --release`` on both
+levels and ``signoff run --record`` on the top then ran on the same
+databases, and ``make handoff`` built and read back the hand-off views
+from them (``PASS handoff: 12 read-back checks``), and ``make
+handoff-check-fails`` saw each read-back check fail on its broken view
+(``PASS handoff-check-fails: 9 broken views failed their checks``), all in
+the same clone. The commits after 5f82400 change only documents, run
+records and the sign-off record. The record of the build is *Top closure
+on the frozen RTL*, section 17; sections 13 to 16 give the runs that led
+to it.
 
 Both levels end in SIGNOFF PASS under ``signoff run --release``
 (``skeq_lane``: 28 checks; ``skeq``: 30 checks), in ``rate_a``, ``rate_b``
@@ -67,8 +64,9 @@ repository and are not part of it.
 3 Targets and results
 =====================
 
-The figures below come from ``rebuild-3`` (lane), ``top-eco-12`` and its
-sign-off ``top-signoff-10`` (top) unless another run is named.
+The figures below come from ``rebuild-4`` and the project's checks on its
+databases, and the switch figures from ``switch-6``, unless another run is
+named.
 
 ==========================================  ==================  ==========================================
 Target                                      Limit               Result
@@ -79,16 +77,16 @@ latency, input register to output port      at most 15 cycles   10 cycles
 lane sign-off                               SIGNOFF PASS        PASS, 28 checks, ``--release``
 top sign-off                                SIGNOFF PASS        PASS, 30 checks, ``--release``
 lane setup / hold, every mode and corner    0 ps                +31.1 ps / +9.4 ps
-top setup / hold, every mode and corner     0 ps                +12.7 ps / +9.3 ps
-flat timing of the hierarchy                0 ps, 320 ps slew   +12.7 ps / +9.4 ps, no pin over its limit
-top skew / across levels / insertion        80 / 100 / 600 ps   76.7 / 70.9 / 530.3 ps (SS)
-static IR drop, lane / top                  1% / 2%             0.37% / 1.46%
+top setup / hold, every mode and corner     0 ps                +12.2 ps / +8.8 ps
+flat timing of the hierarchy                0 ps, 320 ps slew   +12.2 ps / +8.7 ps, no pin over its limit
+top skew / across levels / insertion        80 / 100 / 600 ps   78.4 / 69.0 / 532.1 ps (SS)
+static IR drop, lane / top                  1% / 2%             0.37% (lane-signoff-4) / 1.46%
 power at the workload, typical corner       plan 150 mW         152.3 mW (estimate: typical-only SRAM)
 lane cells after synthesis                  plan 24,000         15,855
 top's own cells after synthesis             plan 16,000         14,477
 SLVT share, lane / top                      at most 25%         0.23% / 0.49%
 lane utilization / widest channel           62% / 10 um         63.9% / 9.97 um
-rate switch, completion / shortest pulse    85.3 ns / 450 ps    35.21 ns / 470 ps
+rate switch, completion / shortest pulse    85.3 ns / 450 ps    35.21 ns / 469 ps
 scan shift                                  every chain         20 top and 2 lane chains
 ==========================================  ==================  ==========================================
 
@@ -117,10 +115,6 @@ The departures below are deliberate and listed in the design review.
 5 Open items and what was not run
 =================================
 
-- ``make signoff`` from a clean checkout of the release commit has not
-  been run. The release commit's route stage runs the ECO stage's third
-  round in line, where the release databases had it as a restart on the
-  build of ``rebuild-3``.
 - One control mutant survives at the top (lane 3's reset synchronizer held
   in its ``test_mode`` mux). It changes no top port, and the lane bench
   catches it.

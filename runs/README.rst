@@ -76,6 +76,10 @@ rebuild-3       skeq       sign-off    -3.9     -3.9      +8.7 (FF)   0         
 top-eco-12      skeq       ECO, after  +12.7    n/r       +3.4        0         0      n/r         Top closure on the frozen RTL
 top-signoff-10  skeq       sign-off    +12.7    0         +9.3 (FF)   0         0      2,898       Top closure on the frozen RTL
 switch-5        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+rebuild-4       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       Top closure on the frozen RTL
+rebuild-4       skeq       ECO, after  +12.2    n/r       +7.9        0         0      n/r         Top closure on the frozen RTL
+rebuild-4       skeq       sign-off    +12.2    0         +8.8 (FF)   0         0      2,898       Top closure on the frozen RTL
+switch-6        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -116,3 +120,9 @@ that read them (record, section 16); its global-route figures are the
 flow's after repair. ``top-eco-12`` is the ECO stage's third round run on
 ``rebuild-3``'s route by ``make top-eco-final``, and ``top-signoff-10`` the
 sign-off of its final database (``--record``, then ``--release``).
+``rebuild-4`` is ``make signoff`` from a clean clone of commit 5f82400,
+whose route stage runs the ECO stage's third round in line, followed by
+``signoff run --release`` on both levels and ``--record`` on the top
+(record, section 17); its databases are those of release 1.0.
+``switch-6`` is the switch simulation of its netlists, run by ``make
+signoff``.

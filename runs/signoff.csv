@@ -7,14 +7,14 @@ skeq,core_area_um2,51888.5
 skeq,die_area_um2,55037.7
 skeq,excepted_endpoints,2094
 skeq,exceptions,34
-skeq,hold_slack_ns,0.00929
+skeq,hold_slack_ns,0.008753
 skeq,max_delays_ns,3.5
 skeq,period_ns,1
 skeq,power_mw,152.292
-skeq,setup_slack_ns,0.012686
+skeq,setup_slack_ns,0.012247
 skeq,synth_cells,14477
 skeq,timed_endpoints,30949
-skeq,wire_length_um,459406
+skeq,wire_length_um,459411
 skeq_lane,cell_area_um2,2149.12
 skeq_lane,core_area_um2,3388.39
 skeq_lane,die_area_um2,3657.41

@@ -191,4 +191,42 @@ u_lane[7]   529.0           471.0           515.0           485.0
 u_root_top  515.0           485.0           507.0           493.0
 ==========  ==============  ==============  ==============  ==============
 
+These were the netlists of the release databases until ``rebuild-4``
+replaced them (section 8). Section 3 applies here too.
+
+8 Netlists of release 1.0 (``switch-6``)
+========================================
+
+``make own-switch-simulation`` ran as the last step of ``make signoff``
+from a clean clone of commit 5f82400 (run ``rebuild-4``, record *Top
+closure on the frozen RTL*, section 17), on the final netlists of both
+levels of that build, both corners side by side, about 30 minutes; 349,321
+arcs a corner, none left unapplied. The top's netlist differs from that
+of section 7 only by the ECO stage's third round. Both corners passed:
+
+.. code-block:: text
+
+   PASS switch_simulation SS: completion A_TO_B 35.21 ns, B_TO_A 34.45 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.55 ns, shortest high
+     516.0 ps, shortest low 469.0 ps (limit 450 ps), 349321 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.08 ns, B_TO_A 34.33 ns
+     (limit 85.3 ns), 27 phase scenarios, slowest 44.41 ns, shortest high
+     507.0 ps, shortest low 485.0 ps (limit 450 ps), 349321 SDF arcs applied
+
+The shortest pulses at each root over the whole run, in ps:
+
+==========  ==============  ==============  ==============  ==============
+Root        SS high (ps)    SS low (ps)     FF high (ps)    FF low (ps)
+==========  ==============  ==============  ==============  ==============
+u_lane[0]   531.0           469.0           515.0           485.0
+u_lane[1]   528.0           472.0           510.0           490.0
+u_lane[2]   528.0           472.0           509.0           491.0
+u_lane[3]   529.0           471.0           513.0           487.0
+u_lane[4]   530.0           470.0           514.0           486.0
+u_lane[5]   530.0           470.0           510.0           490.0
+u_lane[6]   529.0           471.0           511.0           489.0
+u_lane[7]   530.0           470.0           515.0           485.0
+u_root_top  516.0           484.0           507.0           493.0
+==========  ==============  ==============  ==============  ==============
+
 This is the switch record of release 1.0. Section 3 applies here too.

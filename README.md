@@ -20,17 +20,13 @@ rate switch, SLVT share, partition geometry) passes on the same databases.
 Release 1.0 is this revision (`doc/release.rst`).
 
 The databases come from `make signoff` run from a clean clone of commit
-ce03ea7 (`rebuild-3`), into which the flow commits a6ad4d0, 626bbb9 and
-4215403 were pulled, each before the stage that reads its file began, so
-the build is the one that a clean clone of 4215403 gives. That build
-signed off the lane and missed two single-pin items at the top (one
-`pclk` register at 154.5 ps of clock slew, -3.9 ps of setup on one path),
-both left by the ECO stage's reroute. The ECO stage's third round (commit
-472c362) was then run on its routed database by `make top-eco-final`,
-followed by `make top-final` (`top-eco-12`), and that database signed off
-(`top-signoff-10`). `make signoff` from a clean checkout of a commit whose
-route stage holds the third round has not been run (record *Top closure on
-the frozen RTL*, section 16).
+5f82400 (`rebuild-4`): both levels from RTL to GDS, ECO stages included,
+`signoff` on each level and every project check, all passing. `signoff
+run --release` (both levels), `signoff run --record` (top), `make handoff`
+(`PASS handoff: 12 read-back checks`) and `make handoff-check-fails`
+(`PASS handoff-check-fails: 9 broken views failed their checks`) then ran
+in the same clone (record *Top closure on the frozen RTL*, section 17).
+The commits after 5f82400 change only documents and the sign-off record.
 
 The RTL is frozen again at this revision (block specification, section
 9.5), after the Farrow order 2, the lane gate enables during reset, the
@@ -41,44 +37,43 @@ followed the freeze, the lanes' valid and gate enables during reset
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the RTL
-of this revision. The lane's figures are those of `rebuild-3`, whose lane
-database equals `rebuild-2`'s (md5 of `6_final.odb`) and gives the figures
-of `lane-signoff-4`; the top's
-come from `top-eco-12` and its sign-off `top-signoff-10`, and the project's
-checks ran on the same databases. The run records give each run's stage.
+of this revision. `rebuild-4` is the release build; its lane database
+equals that of `rebuild-3` and `lane-signoff-4` (md5 of `6_final.odb`),
+and the project's checks ran on its databases. The run records give each
+run's stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 samples per cycle | 64 | `signoff run signoff/skeq.toml --only bench`, `test=workload` |
 | Delay update interval | at most 4,352 cycles | 4,352 | same |
 | Latency, ADC input register to output port | at most 15 cycles | 10 (9 for a current-row sample) | same |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 (lane), 30 of 30 and 19 of 20 (top; the survivor, lane 3's reset synchronizer held in its `test_mode` mux, changes no top port and is caught by the lane bench) | `--only mutants`, both levels; `top-signoff-10` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 (lane), 30 of 30 and 19 of 20 (top; the survivor, lane 3's reset synchronizer held in its `test_mode` mux, changes no top port and is caught by the lane bench) | `--only mutants`, both levels; `rebuild-4` |
 | Lane cells | plan 24,000, ceiling 48,000 | 15,855 after synthesis (order 2; 35,912 at order 3) | record *Farrow order by trial synthesis* |
-| Top's own cells | plan 16,000, ceiling 32,000 | 14,477 after synthesis | `top-signoff-10` |
-| Lane sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, `--release` | `rebuild-3` |
-| Lane setup / hold slack, routed, extracted | 0 ps | +31.1 ps (`rate_a`, SS) / +9.4 ps (FF) | `rebuild-3` |
+| Top's own cells | plan 16,000, ceiling 32,000 | 14,477 after synthesis | `rebuild-4` |
+| Lane sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, `--release` | `rebuild-4` |
+| Lane setup / hold slack, routed, extracted | 0 ps | +31.1 ps (`rate_a`, SS) / +9.4 ps (FF) | `rebuild-4` |
 | Lane static IR drop | 1% | 0.37% VDD, 0.33% VSS | `lane-signoff-4` (same database) |
-| Lane power, typical, `rate_a` workload | none | 9.6 mW | `rebuild-3` |
-| Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `rebuild-3` |
-| Top's own cells after placement and repair | ceiling 32,000 | 22,073 standard cells, 2,898 um2 | `top-signoff-10` |
-| Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `top-signoff-10` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | `top-signoff-10` |
-| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +12.7 ps (`rate_a`, SS) / +9.3 ps (`rate_b`, FF) | `top-signoff-10` |
-| Slew at SS | 320 ps | no pin over | `top-signoff-10` |
-| Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | pass, clock slew at most 42.5 ps | `top-signoff-10` |
-| Clock-domain crossings | every crossing listed | pass | `top-signoff-10` |
-| Netlist against RTL | equal | pass | `top-signoff-10` |
-| Router violations, global-route overflow, DRC | 0 | 0, 0, 0 | `rebuild-3`, `top-eco-12`, `top-signoff-10` |
-| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 76.7 (`shift`) / 70.9 / 530.3 ps; FF: 65.7 (`shift`) / 55.7 / 348.8 ps | `scripts/clock_tree.tcl` on `top-eco-12` |
-| Flat timing of the hierarchy, slew at every pin | 0 ps, 320 ps | setup +12.7 ps (`rate_a`, SS), hold +9.4 ps (FF), no pin over its slew limit in any mode or corner | `scripts/flat_timing.tcl` on `top-eco-12` |
-| Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.46% | `lane-signoff-4`, `top-signoff-10` |
-| Power, typical corner, workload | plan 150 mW | 152.3 mW, the lanes counted at 9.64 mW each (estimate: the SRAMs have a typical view only) | `top-signoff-10` |
+| Lane power, typical, `rate_a` workload | none | 9.6 mW | `rebuild-4` |
+| Lane die | goal 7,800 um2 | 73.887 x 49.500 um, 3,657 um2 | `rebuild-4` |
+| Top's own cells after placement and repair | ceiling 32,000 | 22,073 standard cells, 2,898 um2 | `rebuild-4` |
+| Top die | goal 108,840 um2 | 331.776 x 165.888 um, 55,038 um2 | `rebuild-4` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | `rebuild-4` |
+| Top setup / hold slack, routed, extracted, every mode and corner | 0 ps | +12.2 ps (`rate_a`, SS) / +8.8 ps (`rate_b`, FF) | `rebuild-4` |
+| Slew at SS | 320 ps | no pin over | `rebuild-4` |
+| Clock checks (port-register spread, clock slew) | 50 ps, 60 ps at TT | pass, clock slew at most 42.5 ps | `rebuild-4` |
+| Clock-domain crossings | every crossing listed | pass | `rebuild-4` |
+| Netlist against RTL | equal | pass | `rebuild-4` |
+| Router violations, global-route overflow, DRC | 0 | 0, 0, 0 | `rebuild-4` |
+| Skew within a partition / across levels / insertion, routed | 80 / 100 / 600 ps | SS: 78.4 (`shift`) / 69.0 / 532.1 ps; FF: 67.3 (`shift`) / 57.4 / 350.2 ps | `scripts/clock_tree.tcl` on `rebuild-4` |
+| Flat timing of the hierarchy, slew at every pin | 0 ps, 320 ps | setup +12.2 ps (`rate_a`, SS), hold +8.7 ps (`rate_b`, FF), no pin over its slew limit in any mode or corner | `scripts/flat_timing.tcl` on `rebuild-4` |
+| Static IR drop | 1% lane, 2% top | lane 0.37%, top 1.46% | `lane-signoff-4`, `rebuild-4` |
+| Power, typical corner, workload | plan 150 mW | 152.3 mW, the lanes counted at 9.64 mW each (estimate: the SRAMs have a typical view only) | `rebuild-4` |
 | Clock gating in the top | enabled groups gated | 13 gates, 633 of 3,185 flops (20%); in the workload the top's own cells draw 43.1 mW, and 44.3 mW with every gate held open (estimate, 2.5% saved) | synthesis of `top-route-4`, power session on `top-signoff-3` |
-| Scan shift through every chain | every chain | 2 lane and 20 top chains (14,079 top scan flops) | `scripts/scan_shift.py` on `top-eco-12` |
-| Four-state run after reset | no unknown control output | pass: RTL, lane netlist and top netlists | `scripts/four_state.py` on `top-eco-12` |
-| SLVT share | at most 25% per level | lane 0.23%, top 0.49% | `scripts/vt_share.py` on `top-eco-12` |
-| Utilization / channels | 62% / at most 10 um | lane 63.9%, widest channel 9.97 um | `scripts/partition_geometry.py` on `top-eco-12` |
-| Rate switch, routed netlists | 64 `clk_rb` cycles, no pulse under 450 ps | 35.21 ns (SS) and 35.08 ns (FF); shortest pulse 470 ps; 27 hold and reset phase scenarios pass | `switch-5`, record *Rate switch in the routed netlists* |
+| Scan shift through every chain | every chain | 2 lane and 20 top chains (14,079 top scan flops) | `scripts/scan_shift.py` on `rebuild-4` |
+| Four-state run after reset | no unknown control output | pass: RTL, lane netlist and top netlists | `scripts/four_state.py` on `rebuild-4` |
+| SLVT share | at most 25% per level | lane 0.23%, top 0.49% | `scripts/vt_share.py` on `rebuild-4` |
+| Utilization / channels | 62% / at most 10 um | lane 63.9%, widest channel 9.97 um | `scripts/partition_geometry.py` on `rebuild-4` |
+| Rate switch, routed netlists | 64 `clk_rb` cycles, no pulse under 450 ps | 35.21 ns (SS) and 35.08 ns (FF); shortest pulse 469 ps; 27 hold and reset phase scenarios pass | `switch-6`, record *Rate switch in the routed netlists* |
 
 Figures resting on the SRAM's typical-only Liberty (its pin timing, the
 top's power and drop) are estimates.
@@ -111,16 +106,13 @@ routed database of both levels, `make handoff` with its read-back checks
 broken views failed their checks` on the release databases), the rate
 switch record of the release netlists, and the project's own checks, each
 with a failing input, all passing on the release databases. The faults of
-design review DR29 to DR32 are fixed and checked there.
+design review DR29 to DR32 are fixed and checked there. `make signoff`
+from a clean checkout of 5f82400 built the release databases and passed
+in every step (`rebuild-4`, 4 h 17 min at the committed thread
+counts).
 
 Open:
 
-- `make signoff` from a clean checkout of the release commit has not been
-  run. The release databases come from `rebuild-3` (a clean clone whose
-  build equals that of commit 4215403) and the ECO stage's third round run
-  on its route as a restart (`top-eco-12`); the release commit's route
-  stage runs that round in line. A full run takes about four hours at the
-  committed thread counts.
 - One control mutant survives at the top (lane 3's reset synchronizer held
   in its `test_mode` mux); it changes no top port in any run or probe, and
   the lane bench catches it.
