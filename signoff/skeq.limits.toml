@@ -95,7 +95,7 @@ max = 4352
 figure = "bench_max_latency_cycles"
 max = 15
 
-# Outline at RTL freeze: eight lanes at 62% utilization, 10 um channels, the spine
+# Outline as released: eight second-order lanes, 10 um channels, the spine
 [[goal]]
 figure = "die_area_um2"
-max = 108840
+max = 55040

@@ -1,7 +1,7 @@
 # skeq_lane: one skew-correcting lane, hardened and placed eight times
 kind = "block"
 kit = "asap7"
-cells = 48000                      # ceiling: twice the planned 24,000 cells of one lane
+cells = 32000                      # ceiling: twice the planned 15,900 cells of one second-order lane
 
 [limits]
 ir_drop_pct = 1.0                  # the lane's share of the 3% static drop per rail
@@ -37,7 +37,7 @@ uncertainty_ns = [0.008, 0.040]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at RTL freeze: the lane at 62% utilization
+# Outline of the second-order lane as released, at 62% utilization or above
 [[goal]]
 figure = "die_area_um2"
-max = 7800
+max = 3660

@@ -60,9 +60,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the chain output buffers are added by the flow after synthesis"
-
-# Die-area goal: the lane outline that the block specification derives at 62%
-# utilization (section 6.1)
-[[goal]]
-figure = "die_area_um2"
-max    = 7800
