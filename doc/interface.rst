@@ -318,6 +318,27 @@ cleared and no shot is pending. An abandoned block changes no delay and no
 ``ACC`` register. ``CTRL.SHOT`` written with 1 runs exactly one more block
 when ``RUN`` is 0.
 
+4.5 Limit flags
+---------------
+
+An update clamps lane p's delay when the stepped value, before the clamp,
+lies below -512 (D > 0) or above +511 (D < 0). This includes an update that
+leaves a delay already at its limit, for example D > 0 with delay[p] = -512
+and ``STEP`` of 1 or more. Such an update sets bit p of ``LIMIT`` (p = 1 to
+7) in the cycle in which the delay register takes the new value, so that
+software can see a sub-ADC whose skew lies beyond the correction range. An
+update with D = 0 or with ``STEP`` at 0 clamps nothing.
+
+Only a completed block with ``CTRL.ADAPT`` at 1 sets a bit. An update with
+``ADAPT`` at 0, an abandoned block and a write to ``DELAY`` set none. Bit 0
+reads 0, since lane 0 is never updated.
+
+A bit stays set until software writes 1 to it or ``rst_n`` is asserted.
+Writing 1 to a bit clears it, and writing 0 leaves it unchanged. When an
+update that clamps lane p and a write that clears bit p take effect in the
+same rate cycle, the bit stays set. ``presetn`` leaves every bit unchanged.
+``LIMIT`` was added in release 1.1.
+
 5 Clocks, resets and the rate switch
 ====================================
 
@@ -427,12 +448,15 @@ rate switch in progress                            waits (``pready`` low) until 
 ``presetn`` asserted during the access             the access is lost; a write may or may
                                                    not take effect
 write to ``DELAY`` while ``CTRL.ADAPT`` is 1       PSLVERR, no effect
+write to ``LIMIT`` in the cycle of a clamping      the clamped lane's bit stays set, the other
+update                                             bits written with 1 are cleared
 write to a read-only register, unmapped address    PSLVERR, no effect, read data 0
 =================================================  ========================================
 
 A write to ``DELAY[p]`` and an estimator update never meet, since the
 update changes delays only while ``ADAPT`` is 1 and the write is refused
-then. A rate-domain write takes effect in one rate cycle, and a read returns
+then. A write to ``LIMIT`` and an update can meet, and the update's flag
+wins (4.5). A rate-domain write takes effect in one rate cycle, and a read returns
 the value of one rate cycle.
 
 6.2 Register map
@@ -456,6 +480,8 @@ Offset  Name            Domain  Access  Fields (reset value)
 0x014   ``STATUS``      pclk    RO      [0] RATE_A (all nine roots run ``clk_ra``),
                                         [1] RATE_B (all nine run ``clk_rb``), [2] SWITCHING,
                                         [3] RATE_RESET (rate domain in reset), [4] HOLD
+0x018   ``LIMIT``       rate    RW1C    [0] reads 0; [7:1] lane p's delay was clamped by an
+                                        update, in bit p (0); write 1 to clear
 0x020   ``DELAY[p]``    rate    RW      [9:0] lane p delay, signed (0); p at 0x020 + 4p
 0x040   ``ACC[p]``      rate    RO      [31:0] accumulator p of the last completed block (0);
                                         p at 0x040 + 4p
