@@ -15,8 +15,9 @@ listed below. Rows DR12 to DR14 come from the same kind of review of later
 changes to the detector, the hold and the lane enables, rows DR19 to
 DR26 from reviews of the Farrow order change and of the top's clock gating,
 DR27 from the rate-switch simulation, DR28 from the four-state run, DR29
-and DR30 from the flat timing of the routed hierarchy, and DR31 and DR32
-from the routed top's wires and clock arrivals. Each row gives the
+and DR30 from the flat timing of the routed hierarchy, DR31 and DR32
+from the routed top's wires and clock arrivals, and DR33 from the top's
+mutant run. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -377,6 +378,36 @@ specification* (block).
        meet the free mean at both corners.
      - Clock-tree check (``scripts/clock_tree.tcl``) on the release
        databases.
+   * - DR33
+     - The top's mutant run keeps one control survivor: lane 3's reset
+       synchronizer with ``synced_n`` held at 1 in its ``test_mode``
+       multiplexer (``rtl/skeq_reset_sync.sv``, line 37), so that the lane
+       never clears its valid pipeline in functional mode. No top port can
+       show it. Every path from the lane's synchronized reset to a top
+       output runs through ``out_valid``, and the changed lane can only keep
+       a valid bit at 1 where a reset lane holds 0. The top ANDs the eight
+       lanes' valid bits, and the other seven lanes see the same edges and
+       valid input and do reset. The top's own synchronizer asserts with the
+       same ``rst_n`` without a clock, the lanes then take a valid of 0 with
+       every lane gate open, ``out_valid`` stays low for 12 cycles after the
+       release against a 7-stage lane pipeline, and the hold that ``rst_n``
+       sets keeps the input valid at 0 until software clears it. In test
+       mode the multiplexer passes ``rst_n`` in both, and no RTL reads
+       ``scan_en``. Outputs before the first ``rst_n`` after power-up are
+       not defined, so states reached without it are not covered.
+     - minor
+     - None. The design and the mutant rules stay as they are, and the
+       survivor stays listed. The lane bench catches the same fault at the
+       lane's ports (lane mutant 90, run ``test=reset +seed=3``).
+     - Probe ``mutant-probe-1`` (record *Top closure on the frozen RTL*,
+       section 18): a Yosys cone query with ``out_valid`` as the cut, and
+       an ABC proof (signal correspondence, then PDR) that ``out_valid``,
+       ``pready``, ``pslverr`` and ``scan_out`` of the design and the
+       variant agree in every state reached from a zero start, with all
+       four clocks and every input free in every step. The control
+       variant, ``synced_n`` held at 0, fails in 32 steps. Port traces of
+       the 12 bench runs and 35 more runs were identical for both, as were
+       300 seeds of a directed two-top testbench.
 
 2 Budgets that closed
 =====================
