@@ -47,9 +47,11 @@ early-top: top-synth
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels are built to GDS, the lane first since the top reads its views,
-# then sign-off and the project's own checks run on each. Every step runs
-# whatever an earlier one failed, so that one run lists every miss.
+# Release 1.0's lane and top are built to GDS, the lane first since the top
+# reads its views, and release 1.1's ECO then runs on the routed top. Sign-off
+# and the project's own checks run on the lane and on the ECO'd top. Every
+# step runs whatever an earlier one failed, so that one run lists every miss.
+# Release 1.0's top keeps its own sign-off (signoff-top, own-checks).
 SIGNOFF_STAGE = LANE_VIEW_STAGE=6_final
 
 .PHONY: signoff signoff-build signoff-lane signoff-top
@@ -57,6 +59,7 @@ SIGNOFF_STAGE = LANE_VIEW_STAGE=6_final
 signoff-build:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory top-final $(SIGNOFF_STAGE)
+	$(MAKE) --no-print-directory eco1-final $(SIGNOFF_STAGE)
 
 signoff-lane:
 	$(SIGNOFF) run signoff/skeq_lane.toml -j $(SIGNOFF_JOBS)
@@ -66,7 +69,7 @@ signoff-top:
 
 signoff: signoff-build
 	@status=0; \
-	for target in signoff-lane signoff-top own-checks; do \
+	for target in signoff-lane signoff-eco1 own-checks-eco1; do \
 	  $(MAKE) --no-print-directory $$target $(SIGNOFF_STAGE) || status=1; \
 	done; \
 	exit $$status
@@ -76,7 +79,8 @@ signoff: signoff-build
 # -----------------------------------------------------------------------------
 # The lane goes through placement with its checks and their failing inputs,
 # then the top is synthesized against the placed lane's views.
-ci: model-test own-check-tests bench-lane-mutants bench-top-mutants bench-lane-order3 bench-lane-order3-fails \
+ci: model-test own-check-tests bench-lane-mutants bench-top-mutants eco1-bench-mutants \
+    bench-lane-order3 bench-lane-order3-fails \
     lane-place lane-check-floorplan-fails lane-check-stage-fails early-lane \
     lane-views early-top
 
@@ -85,3 +89,4 @@ include flow/skeq.mk
 include scripts/own.mk
 include flow/handoff.mk
 include scripts/bench_order3.mk
+include eco/eco1.mk

@@ -10,7 +10,9 @@ HANDOFF_MODES    = rate_a rate_b shift
 HANDOFF_CORNERS  = ss tt ff
 
 HANDOFF_LANE_RESULTS ?= build/flow/skeq_lane/results/asap7/skeq_lane/base
-HANDOFF_TOP_RESULTS  ?= build/flow/skeq/results/asap7/skeq/base
+# Release 1.1's top is the ECO'd database. HANDOFF_TOP_RESULTS=...base
+# builds release 1.0's views.
+HANDOFF_TOP_RESULTS  ?= build/flow/skeq/results/asap7/skeq/eco1
 HANDOFF_LANE_VIEWS   ?= build/flow/skeq_lane/views
 HANDOFF_LANE         = $(HANDOFF_DIR)/skeq_lane
 HANDOFF_TOP          = $(HANDOFF_DIR)/skeq

@@ -45,8 +45,8 @@ def platform():
 # Sources
 # -----------------------------------------------------------------------------
 
-def rtl_files(level):
-    design = json.loads((ROOT / LEVELS[level]["design"]).read_text())
+def rtl_files(level, design_file=None):
+    design = json.loads((ROOT / (design_file or LEVELS[level]["design"])).read_text())
     files = []
     for pattern in design["files"]:
         found = sorted(glob.glob(str(ROOT / pattern)))
@@ -115,7 +115,7 @@ def write_probes(work, lanes):
 # Simulation
 # -----------------------------------------------------------------------------
 
-def run(level, netlists, work, timeout):
+def run(level, netlists, work, timeout, design_file=None):
     models = platform()
     work.mkdir(parents=True, exist_ok=True)
     bench = LEVELS[level]["bench"]
@@ -124,7 +124,7 @@ def run(level, netlists, work, timeout):
     for path in netlists:
         if not Path(path).is_file():
             raise CannotRun(f"{path} not found")
-    design = [str(Path(p).resolve()) for p in netlists] or rtl_files(level)
+    design = [str(Path(p).resolve()) for p in netlists] or rtl_files(level, design_file)
     if level == "skeq":
         design.append(str(sram_model(work, models)))
     cells = cell_models(design, work, models)
@@ -176,6 +176,7 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--netlist", action="append", default=[],
                         help="gate-level netlist; for skeq give the top's and the lane's")
+    parser.add_argument("--design", help="design description of the RTL, default the level's own")
     parser.add_argument("--work", type=Path, help="work folder, default build/own/four_state/LEVEL_KIND")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     args = parser.parse_args()
@@ -183,7 +184,7 @@ def main():
     kind = "netlist" if args.netlist else "rtl"
     work = (args.work or ROOT / "build" / "own" / "four_state" / f"{args.level}_{kind}").resolve()
     try:
-        output = run(args.level, args.netlist, work, args.timeout)
+        output = run(args.level, args.netlist, work, args.timeout, args.design)
         passed = judge(args.level, output, LEVELS[args.level]["phases"], kind)
     except (CannotRun, OSError, subprocess.TimeoutExpired) as error:
         print(f"FAIL four_state {args.level} ({kind}): cannot run: {error}")

@@ -1,7 +1,10 @@
 # =============================================================================
 # layout_picture.py : small PNG of a placed or routed database
 # =============================================================================
-# openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH]
+# openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [MARKED]
+#
+# MARKED is a comma-separated list of instance name prefixes, drawn last in
+# magenta and enlarged, so that a few small cells show at this scale.
 
 import struct
 import sys
@@ -13,6 +16,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+marked_prefixes = tuple(sys.argv[4].split(",")) if len(sys.argv) > 4 else ()
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -49,11 +53,11 @@ def kind_of(master):
     return "logic"
 
 
-def fill(box, colour, outline=False):
-    x0 = int((box.xMin() - die.xMin()) * scale)
-    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = int((die.yMax() - box.yMax()) * scale)
-    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+def fill(box, colour, outline=False, grow=0):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale) - grow)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale) + grow)
+    y0 = max(0, int((die.yMax() - box.yMax()) * scale) - grow)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale) + grow)
     if outline:
         picture[y0:y1, x0:x0 + 1] = colour
         picture[y0:y1, x1 - 1:x1] = colour
@@ -84,6 +88,16 @@ for terminal in block.getBTerms():
             fill(box, (200, 30, 30))
 fill(die, (0, 0, 0), outline=True)
 
+# Marked instances
+marked = 0
+if marked_prefixes:
+    for instance in block.getInsts():
+        if instance.isPlaced() and instance.getName().startswith(marked_prefixes):
+            fill(instance.getBBox(), (220, 0, 200), grow=1)
+            marked += 1
+    if marked == 0:
+        sys.exit(f"layout picture: no placed instance starts with {', '.join(marked_prefixes)}")
+
 rows = b"".join(b"\x00" + picture[row].tobytes() for row in range(height))
 
 
@@ -96,4 +110,5 @@ with open(picture_path, "wb") as output:
     output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     output.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     output.write(chunk(b"IEND", b""))
-print(f"layout picture {picture_path}: {width} x {height} px, {sum(len(value) for value in instances.values())} placed instances")
+print(f"layout picture {picture_path}: {width} x {height} px, {sum(len(value) for value in instances.values())} placed instances"
+      + (f", {marked} marked" if marked_prefixes else ""))

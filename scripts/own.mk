@@ -14,6 +14,7 @@ OWN_CORNERS   ?= SS FF
 
 OWN_LANE_RESULTS ?= build/flow/skeq_lane/results/asap7/skeq_lane/base
 OWN_TOP_RESULTS  ?= build/flow/skeq/results/asap7/skeq/base
+OWN_TOP_DESIGN   ?= design.json
 OWN_LANE_SIGNOFF ?= build/signoff/skeq_lane
 OWN_TOP_SIGNOFF  ?= build/signoff/skeq
 
@@ -67,14 +68,15 @@ own-checks:
 own-four-state-rtl:
 	@status=0; \
 	$(PYTHON) scripts/four_state.py skeq_lane || status=1; \
-	$(PYTHON) scripts/four_state.py skeq || status=1; \
+	$(PYTHON) scripts/four_state.py skeq --design $(OWN_TOP_DESIGN) \
+	  --work $(OWN_WORK)/four_state/skeq_rtl || status=1; \
 	exit $$status
 
 own-four-state-netlist:
 	@status=0; \
 	$(PYTHON) scripts/four_state.py skeq_lane --netlist $(OWN_LANE_NETLIST) || status=1; \
 	$(PYTHON) scripts/four_state.py skeq --netlist $(OWN_TOP_NETLIST) \
-	  --netlist $(OWN_LANE_NETLIST) || status=1; \
+	  --netlist $(OWN_LANE_NETLIST) --work $(OWN_WORK)/four_state/skeq_netlist || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
