@@ -16,8 +16,9 @@ changes to the detector, the hold and the lane enables, rows DR19 to
 DR26 from reviews of the Farrow order change and of the top's clock gating,
 DR27 from the rate-switch simulation, DR28 from the four-state run, DR29
 and DR30 from the flat timing of the routed hierarchy, DR31 and DR32
-from the routed top's wires and clock arrivals, and DR33 from the top's
-mutant run. Each row gives the
+from the routed top's wires and clock arrivals, DR33 from the top's
+mutant run, and DR34 to DR39 from the review of release 1.1's ``LIMIT``
+ECO. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -408,6 +409,74 @@ specification* (block).
        variant, ``synced_n`` held at 0, fails in 32 steps. Port traces of
        the 12 bench runs and 35 more runs were identical for both, as were
        300 seeds of a directed two-top testbench.
+   * - DR34
+     - The first patch module selected ``LIMIT`` for the read data whenever
+       ``request_address[4:2]`` was 3'b001, so for words 4, 5 and 7 as well
+       as 6, where the patched RTL returns ``CTRL``, ``STEP`` and
+       ``EST_STATUS``. With ``accept`` high, ``request_address`` 4 and
+       ``ADAPT`` 1, the RTL loads ``read_data[7:0]`` with 0x04 and the
+       patched netlist with ``{LIMIT, 0}``. Equivalence compares next
+       states from matching states, so ``read_data[0]`` to ``read_data[7]``
+       would fail it.
+     - major
+     - The register file selects ``LIMIT`` for word 6 alone
+       (``request_address`` 5'b00110), and the patch module takes all five
+       address bits.
+     - A SAT miter of release 1.0's netlist with the patch against the
+       patched RTL's next states showed the miss and passes with the fix;
+       sign-off ``equiv`` on the ECO'd top.
+   * - DR35
+     - The register file decoded a ``LIMIT`` write from
+       ``request_address[4:2]`` alone, so an accepted write at words 4, 5
+       or 7 cleared flags. In test mode the APB and the rate domain share
+       ``scan_clk``, and a read of 0x018, ``presetn`` and then a ``RATE``
+       write of 0xFE made the register file accept a write at word 4,
+       which cleared ``LIMIT`` from 0x7F to 0x00 (and set ``CTRL.ADAPT``
+       through the alias that release 1.0 already had). In functional mode
+       the rate domain accepts within a few rate cycles, so the case
+       cannot occur there.
+     - minor
+     - As DR34: a ``LIMIT`` write needs word 6 exactly.
+     - A directed Icarus run of the patched RTL showed the miss; the bench's
+       ``limit`` runs and the patch module's equivalence cover the decode.
+   * - DR36
+     - The released testbench expects 0x018 to be unmapped, so its ``apb``
+       run fails on the patched RTL, and no run checked ``LIMIT``.
+     - major
+     - The bench patch expects 0x018 to be write-1-to-clear and keeps
+       0x01C unmapped, and the ``limit`` runs check every flag against the
+       model.
+     - ``signoff run signoff/skeq-eco1.toml --only bench,mutants`` in CI.
+   * - DR37
+     - The first ECO put all seven ``LIMIT`` flops on one chain. The top's
+       chains held 781, 782, 782 and 782 flops, so one chain would grow to
+       788 or 789, while block 8 allows the chains of a level to differ by
+       one flop at most.
+     - minor
+     - The ECO traces the top's chains in release 1.0's netlist and gives
+       each flop to the shortest chain, ahead of a flop whose predecessor
+       sits behind the same root gate: 784, 784, 783 and 783 flops, no
+       lockup latch.
+     - Scan shift simulation on the ECO'd top (``make own-checks-eco1``).
+   * - DR38
+     - The first ECO repaired hold on placement parasitics only and went on
+       to GDS whatever the extracted slack of its new endpoints was. The
+       leaf nets that take new flops are rerouted too, which moves the
+       clock of the release registers on them.
+     - minor
+     - The stage times the new endpoints and every register on the changed
+       leaves on the extracted route, repairs a miss in a second round and
+       stops when one remains.
+     - ECO log (FLW-985) and sign-off timing of the ECO'd top.
+   * - DR39
+     - The release flow's legalization falls back to moving every cell when
+       legalization with the start cells locked fails, so a crowded spine
+       would move release cells and only sign-off's ``placement`` keep
+       would show it.
+     - minor
+     - The ECO has its own legalization step, which stops the stage
+       instead.
+     - ECO log; ``frozen`` and ``cells_moved`` in sign-off.
 
 2 Budgets that closed
 =====================

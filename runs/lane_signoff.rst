@@ -13,7 +13,8 @@ Lane sign-off run
 ``signoff run signoff/skeq_lane.toml`` in ``rate_a``, ``rate_b`` and
 ``shift`` at SS, TT and FF, with sign-off's own extraction. The run of record
 (``lane-signoff-3``) ended in SIGNOFF PASS and wrote the lane's row of
-``runs/signoff.csv``. Its check lines are in ``runs/signoff/skeq_lane.txt``
+``runs/signoff.csv``. The check lines of its rerun ``lane-signoff-4`` are in
+``runs/signoff/skeq_lane-lane-signoff-4.txt``
 and its layout picture is ``runs/skeq_lane_final.png``.
 
 2 Cause and fix

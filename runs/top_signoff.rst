@@ -17,9 +17,10 @@ at SS, TT and FF with the deck on the windows that sign-off draws.
 - ``top-signoff-1`` is the first routed top. Its RTL predates the change of
   design review DR17, and it was signed off under a scratch name with the
   constraints of its day. Its check lines are in
-  ``runs/signoff/skeq_first.txt``.
+  ``runs/signoff/skeq-top-signoff-1.txt``.
 - ``top-signoff-2`` is the top of record, built from the frozen RTL with the
-  fixes below. Its check lines are in ``runs/signoff/skeq.txt``.
+  fixes below. The check lines of its rerun ``top-signoff-3`` are in
+  ``runs/signoff/skeq-top-signoff-3.txt``.
 
 2 Cause and fix
 ===============

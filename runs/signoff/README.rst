@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. README.rst : sign-off command output, one file a run
+.. ===========================================================================
+
+=======================
+Sign-off command output
+=======================
+
+1 Files
+=======
+
+Each file in this folder is the standard output of one ``signoff run``,
+kept verbatim, and is named after the level and the run in the run table
+(``runs/README.rst``). The line that reports a log folder is the command's
+own, so its paths are those of the machine that ran it. Where the run was
+started by a script that appended the exit status (``rc=0``), that line is
+left out.
+
+The files are listed below, oldest first.
+
+===========================================  ==========  ===============  ========================================  ===================
+File                                         Level       Run              Command                                   Verdict
+===========================================  ==========  ===============  ========================================  ===================
+``skeq-top-signoff-1.txt``                   skeq        top-signoff-1    ``signoff run`` on a scratch copy of the  FAIL, 21 passed
+                                                                          configuration named ``skeq_pre``
+``skeq_lane-lane-signoff-4.txt``             skeq_lane   lane-signoff-4   ``signoff run signoff/skeq_lane.toml      PASS, 27 passed
+                                                                          --record``
+``skeq-top-signoff-3.txt``                   skeq        top-signoff-3    ``signoff run signoff/skeq.toml           FAIL, 21 passed
+                                                                          --record``
+``skeq_lane-rebuild-4-release.txt``          skeq_lane   rebuild-4        ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          --release``
+``skeq-rebuild-4-release.txt``               skeq        rebuild-4        ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          --release``
+``skeq_lane-rebuild-4-release-bd97bd1.txt``  skeq_lane   rebuild-4        ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          --release``, clean clone of bd97bd1
+``skeq-rebuild-4-release-bd97bd1.txt``       skeq        rebuild-4        ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          --release``, clean clone of bd97bd1
+===========================================  ==========  ===============  ========================================  ===================
+
+2 Notes on the runs
+===================
+
+``skeq-top-signoff-1.txt`` starts at its first check line, since the line
+that names the log folder was not kept. Its design name is the scratch
+name ``skeq_pre`` (record *Top sign-off runs*), and its figures (setup
++6.7 ps, hold -351.7 ps, cell area 2,981 um2) are those of
+``top-signoff-1`` in the run table.
+
+The two ``rebuild-4`` files without a commit in their name were run in the
+clone of commit 5f82400 that ``make signoff`` built (record *Top closure on
+the frozen RTL*, section 17). The two files that end in ``bd97bd1`` were
+run from a clean clone of the release commit bd97bd1, reading
+``rebuild-4``'s databases and lane views. Both pairs list the same checksum
+for every input in the command's ``report.json``, and they print the same
+verdicts and figures. Only the order and times of the checks differ.
+
+Release 1.0 is signed off by the two ``rebuild-4`` pairs. The older files
+record runs that failed or were superseded, and their figures stand in the
+run table.
