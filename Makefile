@@ -79,7 +79,7 @@ signoff: signoff-build
 # -----------------------------------------------------------------------------
 # The lane goes through placement with its checks and their failing inputs,
 # then the top is synthesized against the placed lane's views.
-ci: model-test own-check-tests clock-gating-fails bench-lane-mutants bench-top-mutants eco1-bench-mutants \
+ci: model-test own-check-tests clock-gating-fails bench-lane-mutants bench-top-mutants eco1-model-test eco1-bench-mutants \
     bench-lane-order3 bench-lane-order3-fails \
     lane-place lane-check-floorplan-fails lane-check-stage-fails early-lane \
     lane-views early-top

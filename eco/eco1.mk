@@ -7,7 +7,7 @@ ECO1_TREE    = build/eco1/tree
 ECO1_PATCHES = $(sort $(wildcard $(ECO1_DIR)/*.patch))
 ECO1_SOURCES = design.json $(sort $(shell find rtl tb model tests/cases -type f 2>/dev/null))
 
-.PHONY: eco1-tree eco1-bench eco1-bench-mutants
+.PHONY: eco1-tree eco1-model-test eco1-bench eco1-bench-mutants
 
 # -----------------------------------------------------------------------------
 # Patched copy of the release tree
@@ -29,6 +29,9 @@ eco1-tree:
 	  done && \
 	  echo "$$sum" > $(ECO1_TREE)/.sources.md5; \
 	fi
+
+eco1-model-test: eco1-tree
+	cd $(ECO1_TREE) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 eco1-bench: eco1-tree
 	$(SIGNOFF) run signoff/skeq-eco1.toml --only lock,design,bench

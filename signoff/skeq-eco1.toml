@@ -45,15 +45,7 @@ module = "skeq_sync"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "skeq_sync_fall"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "skeq_reset_sync"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "skeq_clock_gate"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -62,10 +54,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "skeq_clock_root"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "skeq_farrow"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
