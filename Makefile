@@ -67,10 +67,21 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/skeq.toml -j $(SIGNOFF_JOBS)
 
+# The three steps after the build run side by side, each into its own log.
+SIGNOFF_LOGS = build/signoff_logs
+
 signoff: signoff-build
-	@status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); \
 	for target in signoff-lane signoff-eco1 own-checks-eco1; do \
-	  $(MAKE) --no-print-directory $$target $(SIGNOFF_STAGE) || status=1; \
+	  ( $(MAKE) --no-print-directory $$target $(SIGNOFF_STAGE) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$target.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for target in signoff-lane signoff-eco1 own-checks-eco1; do \
+	  echo "== $$target"; \
+	  cat $(SIGNOFF_LOGS)/$$target.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$target.status)" = 0 || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
 

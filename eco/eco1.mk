@@ -76,7 +76,13 @@ $(ECO1_PATCH): $(ECO1_DIR)/patch.sv flow/eco1/patch_synth.ys.tcl flow/eco1/patch
 ECO1_RESULTS = $(TOP_WORK)/results/asap7/skeq/eco1
 ECO1_LOGS    = $(TOP_WORK)/logs/asap7/skeq/eco1
 ECO1_BASE    = $(TOP_WORK)/results/asap7/skeq/base
-ECO1_FLOW    = $(TOP_FLOW) FLOW_VARIANT=eco1
+# The ECO runs after both levels are built, with the machine to itself
+ECO1_CPUS   ?= 0-13
+ECO1_CORES  ?= 14
+ECO1_FLOW    = taskset -c $(ECO1_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               NUM_CORES=$(ECO1_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+               SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+               FLOW_VARIANT=eco1
 ECO1_CHAINS  = build/eco1/chains.tcl
 ECO1_INPUTS  = $(ECO1_BASE)/6_final.odb $(ECO1_BASE)/6_final.sdc $(ECO1_PATCH) $(ECO1_SYNTH) \
                $(ECO1_CHAINS) flow/eco1/eco.tcl flow/common/eco.tcl flow/common/eco_extract.tcl \
