@@ -13,6 +13,43 @@ set_propagated_clock [all_clocks]
 set ::eco_define_only 1
 source flow/common/eco.tcl
 set ::eco_margins [dict create slew 20 capacitance 20 setup 10 hold 12]
+
+# Detailed routing of a round. The release flow's version routes the whole
+# block again after a second pass with violations, and counts a restart on
+# a pin without access as a pass, so a patch whose first pass stopped on
+# one pin went on to route all 23,859 nets. Here every pass with violations
+# frees the wires of the nets that the violations name, and a pin without
+# access frees its own net, until the route is clean or six passes are
+# spent.
+proc eco_detailed_route { round } {
+  for { set attempt 1 } { $attempt <= 6 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log \
+        -droute_end_iter $::eco_route_iterations -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { $failed } {
+      set pins [dict create]
+      foreach { match pin } [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
+        dict set pins $pin 1
+      }
+      if { [dict size $pins] == 0 } {
+        error $message
+      }
+      foreach pin [dict keys $pins] {
+        eco_release_pin $round $pin
+      }
+      continue
+    }
+    if { [detailed_route_num_drvs] == 0 } {
+      return
+    }
+    eco_release_violations $round
+  }
+  error "ECO round $round: routing still has [detailed_route_num_drvs] violations after six passes"
+}
 source $::env(ECO_PATCH_CELLS)
 
 set block [ord::get_db_block]
