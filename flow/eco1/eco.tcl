@@ -14,41 +14,64 @@ set ::eco_define_only 1
 source flow/common/eco.tcl
 set ::eco_margins [dict create slew 20 capacitance 20 setup 10 hold 12]
 
-# Detailed routing of a round. The release flow's version routes the whole
-# block again after a second pass with violations, and counts a restart on
-# a pin without access as a pass, so a patch whose first pass stopped on
-# one pin went on to route all 23,859 nets. Here every pass with violations
-# frees the wires of the nets that the violations name, and a pin without
-# access frees its own net, until the route is clean or six passes are
-# spent.
+# Routing of a round. Only the changed nets get new global routes; every
+# signal and clock wire is then removed and the block is routed again in
+# full on the global routes. Rerouting only the changed nets left 593
+# violations between new and kept wires on this patch, the same count after
+# each of three passes that freed the nets the violations named (runs
+# eco1-3 and eco1-4, record *LIMIT ECO on the routed top*, section 3). A pin
+# without access frees its own net and the route is run again.
 proc eco_detailed_route { round } {
-  for { set attempt 1 } { $attempt <= 6 } { incr attempt } {
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco${round}.log \
-        -droute_end_iter $::eco_route_iterations -verbose 1
+        -droute_end_iter 64 -verbose 1
     } message]
     set log [utl::teeStringEnd]
-    if { $failed } {
-      set pins [dict create]
-      foreach { match pin } [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
-        dict set pins $pin 1
-      }
-      if { [dict size $pins] == 0 } {
-        error $message
-      }
-      foreach pin [dict keys $pins] {
-        eco_release_pin $round $pin
-      }
-      continue
-    }
-    if { [detailed_route_num_drvs] == 0 } {
+    if { !$failed } {
       return
     }
-    eco_release_violations $round
+    set pins [dict create]
+    foreach { match pin } [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
+      dict set pins $pin 1
+    }
+    if { [dict size $pins] == 0 } {
+      error $message
+    }
+    foreach pin [dict keys $pins] {
+      eco_release_pin $round $pin
+    }
   }
-  error "ECO round $round: routing still has [detailed_route_num_drvs] violations after six passes"
+  error "ECO round $round: routing stopped on pin access four times"
+}
+
+proc eco1_route { round placed nets } {
+  set changed [eco_changed $placed]
+  set changed_nets 0
+  foreach net [$::block getNets] {
+    if { [eco_routed_net $net] && (![dict exists $nets [$net getName]] ||
+      [dict get $nets [$net getName]] ne [eco_net_pins $net]) } {
+      incr changed_nets
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  set removed 0
+  foreach net [$::block getNets] {
+    if { [eco_routed_net $net] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 987 "ECO round $round: [dict size $changed] cells added, resized or moved,\
+    $changed_nets nets changed, all $removed wires removed and routed again."
+  eco_detailed_route $round
+  set drc_count [detailed_route_num_drvs]
+  if { $drc_count > 0 } {
+    error "ECO round $round: detailed routing ends with $drc_count violations"
+  }
 }
 source $::env(ECO_PATCH_CELLS)
 
@@ -650,7 +673,7 @@ utl::info FLW 984 "ECO endpoints after $::hold_cells delay cells: worst setup\
 # -----------------------------------------------------------------------------
 # Only the nets whose pins changed, or that touch a new cell, lose their
 # wires and are routed again.
-eco_route 1 $placed $nets
+eco1_route 1 $placed $nets
 eco_extract 6_eco1_route
 set figures [eco_figures "after the ECO route"]
 lassign [endpoint_slacks] worst_setup worst_hold misses
@@ -667,7 +690,7 @@ if { [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [lle
   repair_changed_nets [dict get $::eco_margins slew]
   repair_endpoint_hold $misses 1
   eco1_place $round_placed
-  eco_route 2 $round_placed $round_nets
+  eco1_route 2 $round_placed $round_nets
   eco_extract 6_eco1_route2
   set figures [eco_figures "after the second ECO route"]
   lassign [endpoint_slacks] worst_setup worst_hold misses
