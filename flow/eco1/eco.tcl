@@ -680,15 +680,28 @@ lassign [endpoint_slacks] worst_setup worst_hold misses
 utl::info FLW 985 "ECO endpoints, extracted: worst setup [format %.1f $worst_setup] ps,\
   worst hold [format %.1f $worst_hold] ps, [llength $misses] under the hold margin."
 
-# A second round on the extracted parasitics, should a routed changed net
-# miss slew or capacitance, or an endpoint the hold margin. A hold miss left
-# after it stops the stage.
-if { [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [llength $misses] > 0 } {
+# A second round, should a routed changed net miss slew or capacitance or
+# an endpoint miss hold. An endpoint that holds but stays under the margin
+# is reported only, since the round reroutes the whole top (30 minutes). A
+# miss left after the round stops the stage.
+set hold_misses {}
+foreach miss $misses {
+  if { [lindex $miss 1] < 0 } {
+    lappend hold_misses $miss
+  }
+}
+foreach miss $misses {
+  lassign $miss iterm hold
+  utl::warn FLW 988 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] holds by\
+    [format %.1f $hold] ps, under the [dict get $::eco_margins hold] ps margin."
+}
+if { [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [llength $hold_misses] > 0 } {
   set round_placed [eco_cells]
   set round_nets [eco_nets]
   global_route -start_incremental
+  estimate_parasitics -placement
   repair_changed_nets [dict get $::eco_margins slew]
-  repair_endpoint_hold $misses 1
+  repair_endpoint_hold $hold_misses 1
   eco1_place $round_placed
   eco1_route 2 $round_placed $round_nets
   eco_extract 6_eco1_route2
