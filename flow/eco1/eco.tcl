@@ -121,21 +121,21 @@ proc pin_net { inst pin } {
   return [$iterm getNet]
 }
 
-# An input port's signal, after its input buffer where it has one
+# An input port's signal, after its input buffer. Sign-off wants a buffer
+# between every port and its logic, and a port net can carry a hold buffer
+# beside its input buffer (paddr[2], paddr[5] and paddr[6] in rebuild-5).
 proc port_net { name } {
   set bterm [$::block findBTerm $name]
   if { $bterm == "NULL" } {
     error "ECO: no port $name"
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if { [llength $loads] == 1 } {
-    set inst [[lindex $loads 0] getInst]
-    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
       return [pin_net $inst Y]
     }
   }
-  return $net
+  error "ECO: port $name has no input buffer"
 }
 
 # Clock gate above a register's clock pin, through the clock tree's buffers
@@ -622,7 +622,20 @@ proc repair_changed_nets { slew_margin } {
       lappend held $net
     }
   }
+
+  # Start cells keep their size, since a larger cell is legalized elsewhere
+  # (a STEP flop and a delay register moved in rebuild-5)
+  set kept {}
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::start_insts [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
   repair_design -slew_margin $slew_margin -cap_margin [dict get $::eco_margins capacitance]
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
   foreach net $held {
     $net setDoNotTouch 0
   }
