@@ -121,9 +121,9 @@ proc pin_net { inst pin } {
   return [$iterm getNet]
 }
 
-# An input port's signal, after its input buffer. Sign-off wants a buffer
-# between every port and its logic, and a port net can carry a hold buffer
-# beside its input buffer (paddr[2], paddr[5] and paddr[6] in rebuild-5).
+# An input port's signal, after the buffer or delay cell that it drives.
+# Sign-off wants one between every port and its logic, and hold repair
+# gave paddr[2], paddr[5] and paddr[6] a delay cell as their only load.
 proc port_net { name } {
   set bterm [$::block findBTerm $name]
   if { $bterm == "NULL" } {
@@ -131,7 +131,7 @@ proc port_net { name } {
   }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if { [regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+    if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
       return [pin_net $inst Y]
     }
   }
@@ -622,20 +622,7 @@ proc repair_changed_nets { slew_margin } {
       lappend held $net
     }
   }
-
-  # Start cells keep their size, since a larger cell is legalized elsewhere
-  # (a STEP flop and a delay register moved in rebuild-5)
-  set kept {}
-  foreach inst [$::block getInsts] {
-    if { [dict exists $::start_insts [$inst getName]] && ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend kept $inst
-    }
-  }
   repair_design -slew_margin $slew_margin -cap_margin [dict get $::eco_margins capacitance]
-  foreach inst $kept {
-    $inst setDoNotTouch 0
-  }
   foreach net $held {
     $net setDoNotTouch 0
   }
