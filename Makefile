@@ -67,12 +67,16 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/skeq.toml -j $(SIGNOFF_JOBS)
 
-# The three steps after the build run side by side, each into its own log.
+# The lane's sign-off comes first, since the top's levels check reads it.
+# The ECO's sign-off and the own checks then run side by side, each into its
+# own log.
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_LOGS); \
-	for target in signoff-lane signoff-eco1 own-checks-eco1; do \
+	$(MAKE) --no-print-directory signoff-lane $(SIGNOFF_STAGE) > $(SIGNOFF_LOGS)/signoff-lane.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/signoff-lane.status; \
+	for target in signoff-eco1 own-checks-eco1; do \
 	  ( $(MAKE) --no-print-directory $$target $(SIGNOFF_STAGE) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$$target.status ) & \
 	done; \

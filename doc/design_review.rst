@@ -465,9 +465,10 @@ specification* (block).
        clock of the release registers on them.
      - minor
      - The stage times the new endpoints and every register on the changed
-       leaves on the extracted route, repairs a miss in a second round and
-       stops when one remains.
-     - ECO log (FLW-985) and sign-off timing of the ECO'd top.
+       leaves on the extracted route, repairs an endpoint under zero in a
+       second round and stops when one remains, and reports those under
+       the 12 ps margin (``rebuild-5``: one scan input at +11.1 ps).
+     - ECO log (FLW-985, FLW-988) and sign-off timing of the ECO'd top.
    * - DR39
      - The release flow's legalization falls back to moving every cell when
        legalization with the start cells locked fails, so a crowded spine
@@ -475,7 +476,9 @@ specification* (block).
        would show it.
      - minor
      - The ECO has its own legalization step, which stops the stage
-       instead.
+       instead. Start cells that repair resizes are still legalized
+       afresh, and in ``rebuild-5`` two of them moved (open, listed in
+       ``signoff/pending``).
      - ECO log; ``frozen`` and ``cells_moved`` in sign-off.
 
 2 Budgets that closed

@@ -18,4 +18,5 @@ documents are listed below.
    constraints
    integration
    design_review
+   release_1_1
    release

@@ -80,6 +80,12 @@ rebuild-4       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         
 rebuild-4       skeq       ECO, after  +12.2    n/r       +7.9        0         0      n/r         Top closure on the frozen RTL
 rebuild-4       skeq       sign-off    +12.2    0         +8.8 (FF)   0         0      2,898       Top closure on the frozen RTL
 switch-6        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Rate switch in the routed netlists
+eco1-1          skeq       ECO, after  +11.8    n/r       +0.9        0         0      n/r         LIMIT ECO on the routed top
+eco1-3          skeq       ECO route   n/r      n/r       n/r         0         593    n/r         LIMIT ECO on the routed top
+eco1-4          skeq       ECO route   n/r      n/r       n/r         0         593    n/r         LIMIT ECO on the routed top
+eco1-5          skeq       ECO, after  +15.7    n/r       +0.3        0         0      n/r         LIMIT ECO on the routed top
+rebuild-5       skeq       ECO, after  +6.3     n/r       +0.1        0         0      n/r         LIMIT ECO on the routed top
+rebuild-5       skeq       sign-off    +6.3     0         +7.8 (FF)   0         0      2,930       LIMIT ECO on the routed top
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -126,3 +132,12 @@ whose route stage runs the ECO stage's third round in line, followed by
 (record, section 17); its databases are those of release 1.0.
 ``switch-6`` is the switch simulation of its netlists, run by ``make
 signoff``.
+
+``eco1-1`` to ``eco1-4`` are the LIMIT ECO stage of release 1.1 run on
+``rebuild-4``'s top in a scratch folder; their ``ECO, after`` figures are
+the stage's own, on its extraction, with ``shift`` and functional paths
+timed together. ``rebuild-5`` is ``make signoff`` from a clean clone: 1.0's
+lane and top on commit bd97bd1, then, on commit 29295d9, the ECO stage
+(``eco1-5`` was its start on commit 26fa73f) and sign-off, followed by
+``signoff run signoff/skeq-eco1.toml --record`` (record *LIMIT ECO on the
+routed top*, section 6).

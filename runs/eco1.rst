@@ -13,16 +13,20 @@ Release 1.1 adds the ``LIMIT`` register (interface specification, sections
 4.5 and 6.2) to release 1.0 as a functional ECO on the routed top. The lane
 is release 1.0's. The stage is ``make eco1-final``
 (``flow/eco1/eco.tcl``), which starts from 1.0's ``6_final.odb``. The runs
-below were made on ``rebuild-4``'s databases in a scratch work folder, 4
-threads on cores 0 to 5, while the clean build of section 5 ran beside
-them.
+``eco1-1`` to ``eco1-4`` were made on ``rebuild-4``'s databases in a
+scratch work folder, 4 threads on cores 0 to 5 (``eco1-4``: 14 threads on
+cores 0 to 13), while the clean build of section 5 ran beside them.
+``eco1-5`` and the run of record are ``make eco1-final`` inside that clean
+build, 14 threads on cores 0 to 13.
 
 ==========  =====================================================  =======  ============================
 Run         Change                                                 Cells    Result
 ==========  =====================================================  =======  ============================
 eco1-1      patch placed and routed, all flops on one chain        265      103 slew misses routed
 eco1-2      changed nets repaired at placement                     298      stopped for the review
-eco1-3      review fixes (DR34 to DR39)                            RESULT   RESULT
+eco1-3      review fixes (DR34 to DR39)                            310      593 violations, stopped
+eco1-4      passes that free the violating nets                    310      593 violations, stopped
+eco1-5      whole top routed again after the edits                 310      0 violations, stopped
 ==========  =====================================================  =======  ============================
 
 2 Method
@@ -59,9 +63,11 @@ The stage then:
   parasitics;
 - puts delay cells ahead of any changed endpoint under 12 ps of hold,
   counting the registers on the changed leaves;
-- reroutes only the nets whose pins changed or that touch a new cell,
-  extracts, and runs a second round when a changed net misses slew or
-  capacitance or an endpoint misses the hold margin;
+- gives new global routes to the nets whose pins changed or that touch a
+  new cell, then removes every wire and routes the top again in full on
+  the global routes (section 4), extracts, and runs a second round when a
+  changed net misses slew or capacitance or an endpoint misses the hold
+  margin, stopping when an endpoint still misses;
 - fills, and the flow's final report and GDS merge follow.
 
 3 First runs
@@ -85,3 +91,154 @@ flow's slew margin, since placement parasitics read these nets low.
 when the review of the change (design review DR34 to DR39) found that the
 patch selected ``LIMIT`` for words 4, 5 and 7 as well, put all seven flops
 on one chain, and checked hold only on placement parasitics.
+
+4 Routing only the changed nets
+===============================
+
+``eco1-3`` took the review's fixes: the word-6 decode, the flops spread
+over the four chains (784, 784, 783 and 783 flops), hold on the extracted
+route of the new endpoints and of every register on the changed leaves,
+and legalization that stops rather than move a start cell. It added 310
+cells (262 patch cells, 7 flops, 25 repair buffers, 16 delay cells) and
+resized 5, and removed the wires of the 240 changed nets. The router's
+first pass fell from 2,574 violations to 581 in one iteration, then
+stopped on a pin of an unchanged net beside a new cell::
+
+   [WARNING FLW-0965] ECO round 1: u_estimator.u_detector.added\[2\]\[15\]$_DFFE_PP_/SI
+   had no access point, so the wire of _01008_ is removed and routing is run again.
+
+Its second pass ended at 593 violations after 16 iterations, and the
+release flow's routing step then removed all 23,859 wires to route the
+top in full, which the run was stopped before.
+
+``eco1-4`` used passes of its own that free the nets a pass's violations
+name. Each pass ended at exactly 593 violations, of the same kinds::
+
+   221 violation type: Lef58EolKeepOut
+   149 violation type: Metal Spacing
+   146 violation type: Short
+    56 violation type: Lef58SpacingEndOfLine
+    14 violation type: Lef58CutSpacingTable
+
+most of them between a new cell or a new wire and an unchanged net's
+wire, for example ``Short net:net4933 inst:u_regfile.limit\[2\]$_SDFF_PN0_``
+on M2. Freeing the named nets did not change the result, and each pass
+cost about 25 minutes, most of it in the router's first iteration over the
+whole top. The stage therefore gives the changed nets their global routes
+and then routes the whole top again on the global routes, as the release
+flow's route stage did. This departs from rerouting only the changed
+nets: every net of the top is rerouted, while placement, the clock tree's
+cells and sinks, and the start cells stay as release 1.0 left them.
+
+5 Routing the whole top
+=======================
+
+``eco1-5`` gave the 538 changed nets their global routes, removed all
+23,309 wires and routed the top again. The router went from 11,706
+violations after its first iteration to none after its seventh, in about
+28 minutes. On the extracted route the session read::
+
+   [INFO FLW-0960] ECO after the ECO route: 0 slew and 0 capacitance violations,
+   worst setup 15.7 ps, worst hold 0.3 ps.
+   [INFO FLW-0985] ECO endpoints, extracted: worst setup 41.1 ps, worst hold 11.1 ps,
+   1 under the hold margin.
+
+The session times ``shift`` and functional paths together. Its worst hold
+on release 1.0's database, read the same way, is 1.0 ps, on the path from
+``adc_data`` to ``u_datapath.input_row[399]`` under ``scan_clk``; which
+path gives the 0.3 ps here was not read. One changed endpoint held by 11.1
+ps, under the stage's 12 ps margin, and the second round that this
+started stopped on ``EST-0104`` (repair on read parasitics). The stage
+now reroutes again only for a slew or capacitance miss or an endpoint
+under zero, reports endpoints under the margin, and estimates parasitics
+before a second round's repair.
+
+6 Run of record
+===============
+
+``rebuild-5`` ran ``make signoff`` from a clean clone. On commit bd97bd1 it
+built release 1.0's lane and top in 2 h 3 min. The lane's ``6_final.odb``
+equals ``rebuild-4``'s by md5 (76b96a43...). The top's ``6_final.odb``
+differs by md5 (4377a424... against 2e08e566...), while its
+``5_2_route_drt.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.sdc``
+are equal and its ``6_final.spef`` differs only in its ``*DATE`` line. On
+commit 29295d9 the ECO stage then ran in 50 minutes, with the same figures
+as ``eco1-5`` up to the route::
+
+   [INFO FLW-0980] ECO: 262 patch cells, 7 LIMIT flops, 58 register inputs driven by the patch.
+   [INFO FLW-0984] ECO endpoints after 16 delay cells: worst setup 60.1 ps, worst hold 12.9 ps, 0 under the hold margin.
+   [INFO FLW-0987] ECO round 1: 314 cells added, resized or moved, 538 nets changed, all 23309 wires removed and routed again.
+   [INFO FLW-0960] ECO after the ECO route: 0 slew and 0 capacitance violations, worst setup 6.3 ps, worst hold 0.1 ps.
+   [WARNING FLW-0988] ECO: u_estimator.u_detector.row_buffer\[51\]\[5\]$_DFF_P_/SI holds by 11.1 ps, under the 12 ps margin.
+   [INFO FLW-0986] ECO: 310 cells added.
+
+The router needed seven iterations from 11,689 violations. ``signoff run
+signoff/skeq-eco1.toml --record`` on the ECO'd top then gave the results
+below; the three misses stand in ``signoff/pending``.
+
+::
+
+   FAIL  frozen       6 of 7 items passed, 118 s
+           fail placement: 2 changes: u_estimator.delay_register[4][1]$_DFFE_PP_ (was 127.332 61.02 R0,
+           is 127.278 61.83 MX), u_regfile.step[3]$_SDFFE_PN0P_ (was 123.174 94.5 R0, is 123.444 94.77 MX)
+   PASS  equiv        6 of 6 items passed, 122 s
+   FAIL  electrical   18 of 19 items passed, 489 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: paddr[2], paddr[5], paddr[6]
+   PASS  slack        66 of 66 items passed, 491 s
+   FAIL  gatesim      23 of 24 items passed, 1483 s
+           fail final/test=test_mode,seed=7: fails from seed1, seed2, seed3, ones: BENCH FAIL 3 errors,
+           after: ERROR 17890.000 ns: pslverr high with pready low
+   PASS  drc          3 of 3 items passed, 2560 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail skeq_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cells_moved: 2 (at most 0)
+           note: cells_resized = 4, with no bound
+           note: nets_rerouted = 15368, with no bound
+   figures: synth_cells=14327 cell_area_um2=2930.1 wire_length_um=4.6445e+05 power_mw=75.189
+   setup_slack_ns=0.00628 hold_slack_ns=0.007801 timed_endpoints=30998
+   SIGNOFF FAIL skeq-eco1 (not signed off): 25 passed; failed: gatesim, frozen, electrical, levels, goals
+
+The whole output is ``runs/signoff/skeq-eco1-rebuild-5-record.txt``. The
+``levels`` miss and the power figure come from running this configuration
+beside the lane's own sign-off: neither run had ended when this one
+started, so it found no lane run for the lane's GDS and read the lanes'
+power from Liberty only (75.2 mW, against 152.3 mW with the lanes' own
+9.64 mW each). ``make signoff`` now runs the lane's sign-off first. The
+lane's ``signoff run --release`` on the same clone passed (28 checks,
+``runs/signoff/skeq_lane-rebuild-5-release.txt``).
+
+The moved flops were upsized by the repair of the changed nets and placed
+afresh by legalization. Holding every start cell during that repair made
+it stop (``RSZ-3006``, a buffer that it could not place before the loads
+of a held cell), so that hold was taken out again, and a repair that
+keeps the start cells' sizes and places is still to be written. The
+three ports drive only a delay cell that release 1.0's hold repair gave
+them, which the stage did not take for a port buffer; it does now (commit
+981f1a4), and it has not been run again. The ``test_mode`` run of the
+final netlist fails the bench's new check that ``pslverr`` is never high
+while ``pready`` is low, from every start state, while the patched RTL's
+netlist passes the same run and ``equiv`` passes with ``scan_en`` at 0.
+Its cause was not found, and release 1.0's final netlist was not run
+under the new check.
+
+The own checks on the ECO'd top (``make own-checks-eco1``, run by ``make
+signoff``) gave:
+
+::
+
+   PASS four_state skeq (rtl): no unknown control output after power-up, presetn, rst_n resets, 16198 samples
+   PASS four_state skeq (netlist): no unknown control output after power-up, presetn, rst_n resets, 16198 samples
+   PASS vt_share skeq: SLVT 108 of 22383 standard cells (0.48%), limit 25%
+   PASS partition_geometry skeq: 14 channels, widest 9.97 um (u_lane[2] to u_lane[3]), narrowest 1.26 um
+   PASS clock_tree skeq shift SS: worst skew within a partition 73.6 ps, across partitions 62.0 ps, insertion 473.5 ps
+   PASS clock_tree skeq rate_b SS: worst skew within a partition 65.6 ps, across partitions 56.4 ps, insertion 539.8 ps
+   PASS clock_tree skeq rate_a SS: worst skew within a partition 65.6 ps, across partitions 68.7 ps, insertion 527.4 ps
+   PASS flat_timing skeq rate_a SS: setup WNS 6.3 ps TNS 0.0 ps, hold WNS 11.8 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq rate_b FF: setup WNS 432.4 ps TNS 0.0 ps, hold WNS 7.8 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS scan_shift skeq: 20 chains, 14086 scan flops, every scan_out equals its scan_in after the chain's length, 2624 cycles, 381 s
+
+The FF clock-tree figures are 65.7 ps within a partition (``shift``), 62.5
+ps across partitions and 357.9 ps of insertion. The rate-switch
+simulation (``own-switch-simulation``) had not ended when these records
+were written, so release 1.1 has no switch figure of its own.

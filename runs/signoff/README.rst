@@ -35,6 +35,10 @@ File                                         Level       Run              Comman
                                                                           --release``, clean clone of bd97bd1
 ``skeq-rebuild-4-release-bd97bd1.txt``       skeq        rebuild-4        ``signoff run signoff/skeq.toml           PASS, 30 passed
                                                                           --release``, clean clone of bd97bd1
+``skeq_lane-rebuild-5-release.txt``          skeq_lane   rebuild-5        ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          --release``
+``skeq-eco1-rebuild-5-record.txt``           skeq-eco1   rebuild-5        ``signoff run signoff/skeq-eco1.toml      FAIL, 25 passed
+                                                                          --record``
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs
@@ -54,6 +58,9 @@ run from a clean clone of the release commit bd97bd1, reading
 for every input in the command's ``report.json``, and they print the same
 verdicts and figures. Only the order and times of the checks differ.
 
-Release 1.0 is signed off by the two ``rebuild-4`` pairs. The older files
+Release 1.0 is signed off by the two ``rebuild-4`` pairs. The two
+``rebuild-5`` files were run in the clone that ``make signoff`` built for
+release 1.1 (record *LIMIT ECO on the routed top*, section 6), the ECO
+configuration's beside the lane's own sign-off. The older files
 record runs that failed or were superseded, and their figures stand in the
 run table.

@@ -1,0 +1,180 @@
+.. ===========================================================================
+.. release_1_1.rst : release notes of Nouakchott-SKEQ 1.1
+.. ===========================================================================
+
+===============================
+Nouakchott-SKEQ release 1.1
+===============================
+
+1 Release
+=========
+
+Release 1.1 adds the ``LIMIT`` register to release 1.0. When a sub-ADC's
+skew lies beyond the correction range, the update clamps that lane's delay
+at -512 or +511 and the loop stops correcting it. Bit p of ``LIMIT`` is
+set by every update that clamps lane p, and software clears it by writing
+1 (interface specification, sections 4.5 and 6.2). The change was made as
+a functional ECO on release 1.0's routed top. The lanes are those of
+release 1.0.
+
+Release 1.1 is not signed off. ``make signoff`` ran from a clean clone
+(run ``rebuild-5``). It built release 1.0's lane and top from RTL to GDS
+on commit bd97bd1, the release commit of 1.0, in 2 h 3 min; the lane's
+``6_final.odb`` equals ``rebuild-4``'s (md5), and the top's differs by
+md5 while its DEF, netlist and SDC are equal and its SPEF differs only in
+its date line. The clone then moved to commit 29295d9, after two earlier
+starts of the ECO stage there (on commit cf81ccc, stopped while routing
+only the changed nets stalled, and ``eco1-5`` on 26fa73f), and ``make
+signoff`` ran the ECO stage (52 minutes, 14 threads on cores 0 to 13),
+the lane's sign-off, the ECO configuration's sign-off and the own checks
+on the ECO'd top. ``signoff run signoff/skeq-eco1.toml --record`` on the
+same database passed every check but ``frozen`` (two start flops moved),
+``electrical`` (three ports without a buffer before the patch) and
+``gatesim`` (one ``test_mode`` run of the final netlist), which stand in
+``signoff/pending`` (section 6). ``skeq_lane`` passes ``signoff run
+--release`` (28 checks).
+
+2 Contents
+==========
+
+Release 1.1 holds release 1.0's items (release notes of 1.0, section 2)
+and the items below. The released ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` and the 1.0 flow scripts are unchanged, so that ``make``
+still builds release 1.0's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Where
+   * - RTL, model, bench and case changes, as patches that ``make
+       eco1-tree`` applies to a copy of the tree
+     - ``eco/skeq-eco1/*.patch``
+   * - The ECO's patch module and its design description
+     - ``eco/skeq-eco1/patch.sv``, ``eco/skeq-eco1/design.json``
+   * - The ECO stage on release 1.0's routed top
+     - ``flow/eco1/``, ``eco/eco1.mk``
+   * - Sign-off configuration of release 1.1
+     - ``signoff/skeq-eco1.toml``
+   * - Record of the ECO runs, layout picture with the new cells marked
+     - ``runs/eco1.rst``, ``runs/skeq_eco1.png``
+
+3 The ECO
+=========
+
+The ECO runs as ``make eco1-final`` on release 1.0's final database of the
+top (record *LIMIT ECO on the routed top*). The patched RTL is synthesized
+by the top's own synthesis script and is the reference of equivalence. Its
+full fan-in cones of the changed registers would add 1,135 cells against
+the goal of 400, so the ECO brings in only the part of each changed
+register's next state that the change touches, written as a patch module
+over signals that the routed top already carries (its register outputs,
+the 1.0 next state at each changed register's D pin, three clock-gate
+enables and some ports). Sign-off's ``equiv`` proves the result against
+the patched RTL's netlist.
+
+The change touches 58 register inputs and adds seven flops. The register
+file's ``read_data[7:0]`` and ``LANE_EN`` (whose write decode now leaves
+word 6 alone), and the APB's ``waiting``, ``ready``, ``pslverr`` and
+``prdata`` (which no longer refuse word 6) take new next states. The new
+flops are scan flops, spread over the top's four own chains so that the
+chains stay within one flop of each other, and hang on leaf nets of the
+top root's free registers, at most two a leaf. New cells are placed in
+free sites next to the cells they connect to, with every start cell
+locked. Slew and capacitance are repaired on the changed nets only, and
+delay cells keep every changed endpoint and every register on a changed
+leaf above 12 ps of hold.
+
+The changed nets get new global routes, and the top is then routed again
+in full on the global routes. Rerouting only the changed nets left 593
+violations against kept wires through three passes (runs ``eco1-3`` and
+``eco1-4``), so every net of the top is rerouted, which departs from the
+request. Placement, the clock tree's cells and sinks, and every start cell
+stay as release 1.0 left them, which sign-off's ``frozen`` check confirms.
+
+4 Release 1.0 against release 1.1
+=================================
+
+The top's figures of both releases are listed below. Release 1.0's come
+from ``rebuild-4`` (``--release``), release 1.1's from ``rebuild-5``
+(``--record`` and the own checks on the ECO'd top).
+
+================================  ================================  ==================================================
+Figure                            Release 1.0 (``rebuild-4``)       Release 1.1 (``rebuild-5``)
+================================  ================================  ==================================================
+top sign-off                      PASS, ``--release``, 30 checks    FAIL under ``--record``, 25 passed (section 6)
+cells added, resized, moved       n/a                               310, 4, 2
+nets rerouted                     n/a                               15,368 (every wire removed and routed again)
+setup slack                       +12.2 ps (``rate_a``, SS)         +6.3 ps (``rate_a``, SS)
+hold slack                        +8.8 ps (``rate_b``, FF)          +7.8 ps (``rate_b``, FF)
+flat timing, setup / hold         +12.2 / +8.7 ps                   +6.3 / +7.8 ps
+skew / across levels / insertion  78.4 / 69.0 / 532.1 ps (SS)       73.6 / 68.7 / 539.8 ps (SS)
+standard-cell area                2,898.4 um2                       2,930.1 um2
+wire length                       459,410 um                        464,450 um
+power, typical (estimate)         152.3 mW                          152.3 mW, of which 75.2 mW read by sign-off
+top scan flops                    14,079                            14,086
+SLVT share of the top             0.49%                             0.48%
+rate switch                       35.21 ns, 469 ps (``switch-6``)   not run to its end
+================================  ================================  ==================================================
+
+The ECO'd top's sign-off read its lanes by Liberty only, since no lane
+run had ended when it started, so its 75.2 mW leaves out the lanes' own
+9.64 mW each; with them the top draws about 152.3 mW, as in release 1.0.
+
+5 Verification of the change
+============================
+
+The model has the flags and 57 tests. The bench's new ``limit`` run,
+merged into the ``gaps`` run since sign-off takes 12 runs at most, checks
+both limits, lanes that already sit at a limit, a clearing write one cycle
+before, in and after the clamping update's cycle (set wins only in its own
+cycle), ``ADAPT`` at 0, ``STEP`` at 0, blocks abandoned by ``LANE_EN`` and
+by ``RUN``, ``rst_n`` in mid-block, reads of ``LIMIT`` in the first cycles
+after ``rst_n`` and after ``presetn``, and random clearing writes in
+traffic, every read against the model. The ``apb`` run now treats 0x018
+as mapped and 0x01C as unmapped.
+
+``signoff run signoff/skeq-eco1.toml --only lock,design,bench,coverage,mutants``
+passes: bench 18 of 18, coverage of lines 327 of 327 and branches 125 of
+125, and mutants of the changed modules (the others are release 1.0's and
+are kept without mutants) 29 of 30 caught and 20 of 20 in control logic,
+against bars of 26 and 14. The survivor holds ``acc_selected`` at 0 in the
+``LANE_EN`` write decode; the APB refuses writes to ``ACC`` before they
+reach the register file, so no output shows it. Every mutant drawn in the
+``LIMIT`` logic is caught. CI runs this set.
+
+The change was reviewed against the requirements, the interface and the
+request by an engineer who did not make it (design review DR34 to DR39).
+The review's SAT miter of release 1.0's netlist with the patch against the
+patched RTL found that the first patch selected ``LIMIT`` for words 4, 5
+and 7 too, which the register file's decode and the patch now exclude.
+
+6 Open items and what was not run
+=================================
+
+- Every net of the top was rerouted, not only the changed nets (section
+  3). Placement, the clock tree's cells and sinks, and the start cells are
+  release 1.0's.
+- One mutant of the changed modules survives (``acc_selected`` held at 0
+  in the ``LANE_EN`` write decode); the APB refuses writes to ``ACC``, so
+  no output shows it. Release 1.0's surviving top mutant stays listed
+  (design review DR33).
+- Figures that rest on the SRAM's typical-only view (its pin timing, the
+  top's power and drop) are estimates.
+- ``frozen`` placement and the goal ``cells_moved``: the ECO's slew repair
+  of the changed nets upsized two start flops (``u_regfile.step[3]`` and
+  ``u_estimator.delay_register[4][1]``), and legalization placed them 0.3
+  to 0.8 um away. Holding the start cells made repair stop on
+  ``RSZ-3006``; a repair that keeps their size and place is not written.
+- ``electrical`` port buffers: ``paddr[2]``, ``paddr[5]`` and ``paddr[6]``
+  drive only a delay cell that hold repair gave them, and the stage wired
+  patch cells to the port beside it. The stage now takes the delay cell's
+  output (commit 981f1a4); it has not been run again.
+- ``gatesim``: the final netlist fails the bench's new check that
+  ``pslverr`` is never high while ``pready`` is low, in the ``test_mode``
+  run from every start, while the patched RTL's netlist passes and
+  ``equiv`` passes. The cause is not found, and release 1.0's final
+  netlist has not been run under the new check.
+- ``signoff run --release`` of the ECO configuration cannot pass while
+  these items are open.
