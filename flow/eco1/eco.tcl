@@ -604,27 +604,118 @@ proc endpoint_slacks { } {
 # Slew and capacitance of the nets that touch a new cell. Every other net
 # is held, so that repair leaves release 1.0's nets alone. The patch drives
 # some selects with one gate (the APB word-6 select reaches 35 muxes).
-proc repair_changed_nets { slew_margin } {
+#
+# Start cells keep their size and place. Repair may upsize the start cell
+# that drives a changed net, and a larger cell is legalized elsewhere (a STEP
+# flop and a delay register moved 0.3 to 0.8 um in rebuild-5). Such a cell
+# gets its release 1.0 master back, and the new loads on its outputs move
+# behind a buffer of their own, so that it drives its release 1.0 loads and
+# one buffer input; its nets are then held and repair runs again on the
+# rest. Holding the start cells in repair itself stopped it on RSZ-3006,
+# since it could then not buffer a net with start cells among its loads.
+set ::eco_split_cell BUFx2_ASAP7_75t_L
+set ::split_buffers 0
+proc restore_start_sizes { } {
+  set restored {}
   set held {}
-  foreach net [$::block getNets] {
-    if { [$net isDoNotTouch] || [$net isSpecial] } {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::placed $name] } {
       continue
     }
-    set changed 0
-    foreach iterm [$net getITerms] {
-      if { ![dict exists $::start_insts [[$iterm getInst] getName]] } {
-        set changed 1
-        break
-      }
+    set master [lindex [dict get $::placed $name] 1]
+    if { [[$inst getMaster] getName] eq $master } {
+      continue
     }
-    if { !$changed } {
-      $net setDoNotTouch 1
+    utl::info FLW 989 "ECO: repair resized start cell $name to\
+      [[$inst getMaster] getName]; it keeps $master."
+    if { ![$inst swapMaster [[ord::get_db] findMaster $master]] } {
+      error "ECO: $name cannot take $master again"
+    }
+    lappend restored $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      set loads {}
+      set first_load {}
+      set x 0
+      set y 0
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if { [$load isInputSignal] && ![dict exists $::start_insts [$load_inst getName]] } {
+          lappend loads [sta::find_pin "[$load_inst getName]/[[$load getMTerm] getName]"]
+          if { $first_load eq {} } {
+            set first_load $load
+          }
+          lassign [$load_inst getLocation] lx ly
+          set x [expr { $x + $lx }]
+          set y [expr { $y + $ly }]
+        }
+      }
+      if { [llength $loads] > 0 } {
+        incr ::split_buffers
+        set buffer_name eco1_split_$::split_buffers
+        insert_buffer -buffer_cell $::eco_split_cell -load_pins $loads \
+          -buffer_name $buffer_name -net_name eco1_split_net_$::split_buffers
+        # insert_buffer makes the name unique with a number of its own, so
+        # the buffer is found as the driver of the loads' new net.
+        set buffer {}
+        set load_net [$first_load getNet]
+        if { $load_net ne "NULL" && $load_net ne $net } {
+          foreach driver [$load_net getITerms] {
+            if { [$driver isOutputSignal] } {
+              set buffer [$driver getInst]
+            }
+          }
+        }
+        if { $buffer eq {} || [[$buffer getMaster] getName] ne $::eco_split_cell } {
+          error "ECO: the buffer ahead of the new loads of [$net getName] was not made"
+        }
+        set count [llength $loads]
+        $buffer setLocation [expr { round($x / double($count)) }] [expr { round($y / double($count)) }]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 990 "ECO: $count new loads of [$net getName] behind [$buffer getName]."
+      }
       lappend held $net
     }
   }
-  repair_design -slew_margin $slew_margin -cap_margin [dict get $::eco_margins capacitance]
-  foreach net $held {
-    $net setDoNotTouch 0
+  return [list $restored $held]
+}
+
+proc repair_changed_nets { slew_margin } {
+  set kept {}
+  for { set pass 0 } { 1 } { incr pass } {
+    set held {}
+    foreach net [$::block getNets] {
+      if { [$net isDoNotTouch] || [$net isSpecial] } {
+        continue
+      }
+      set changed 0
+      foreach iterm [$net getITerms] {
+        if { ![dict exists $::start_insts [[$iterm getInst] getName]] } {
+          set changed 1
+          break
+        }
+      }
+      if { !$changed || [lsearch -exact $kept $net] >= 0 } {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -slew_margin $slew_margin -cap_margin [dict get $::eco_margins capacitance]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    lassign [restore_start_sizes] restored nets
+    if { [llength $restored] == 0 } {
+      break
+    }
+    if { $pass == 2 } {
+      error "ECO: repair still resizes start cells after three passes"
+    }
+    lappend kept {*}$nets
   }
 }
 
