@@ -15,7 +15,7 @@ is release 1.0's. The stage is ``make eco1-final``
 (``flow/eco1/eco.tcl``), which starts from 1.0's ``6_final.odb``. The runs
 ``eco1-1`` to ``eco1-4`` were made on ``rebuild-4``'s databases in a
 scratch work folder, 4 threads on cores 0 to 5 (``eco1-4``: 14 threads on
-cores 0 to 13), while the clean build of section 5 ran beside them.
+cores 0 to 13), while the clean build of section 6 ran beside them.
 ``eco1-5`` and the run of record are ``make eco1-final`` inside that clean
 build, 14 threads on cores 0 to 13.
 
@@ -153,8 +153,8 @@ now reroutes again only for a slew or capacitance miss or an endpoint
 under zero, reports endpoints under the margin, and estimates parasitics
 before a second round's repair.
 
-6 Run of record
-===============
+6 Run of rebuild-5
+=================
 
 ``rebuild-5`` ran ``make signoff`` from a clean clone. On commit bd97bd1 it
 built release 1.0's lane and top in 2 h 3 min. The lane's ``6_final.odb``
@@ -242,3 +242,69 @@ The FF clock-tree figures are 65.7 ps within a partition (``shift``), 62.5
 ps across partitions and 357.9 ps of insertion. The rate-switch
 simulation (``own-switch-simulation``) had not ended when these records
 were written, so release 1.1 has no switch figure of its own.
+
+7 Fixes after rebuild-5
+=======================
+
+Start cells kept in size and place
+----------------------------------
+
+The repair of the changed nets upsizes the start cell that drives one when
+the new loads make it miss slew, and the larger cell is then legalized
+elsewhere. Holding the start cells during that repair made it stop
+(``RSZ-3006``), since it could then not buffer a net with start cells
+among its loads. The stage now lets repair run, gives every start cell
+that it resized its release 1.0 master back, moves the new loads on that
+cell's outputs behind a ``BUFx2`` of their own placed at their mean, holds
+the cell's nets, and repairs again; a start cell still resized after three
+passes stops the stage.
+
+``eco1-6`` ran the whole stage this way on ``rebuild-5``'s top in a
+scratch work folder (commit d885236, 8 threads on cores 0 to 7, beside the
+clean build of section 8, 60 minutes). Repair resized four start cells,
+and each went back::
+
+   [INFO FLW-0989] ECO: repair resized start cell u_estimator.delay_register\[4\]\[1\]$_DFFE_PP_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0990] ECO: 4 new loads of _01094_ behind eco1_split_111199.
+   [INFO FLW-0989] ECO: repair resized start cell u_regfile.step\[1\]$_SDFFE_PN0P_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0990] ECO: 15 new loads of _01076_ behind eco1_split_211200.
+   [INFO FLW-0989] ECO: repair resized start cell u_regfile.step\[3\]$_SDFFE_PN0P_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0990] ECO: 8 new loads of _00907_ behind eco1_split_311201.
+   [INFO FLW-0989] ECO: repair resized start cell hold7447 to BUFx2_ASAP7_75t_L; it keeps HB4xp67_ASAP7_75t_L.
+   [INFO FLW-0990] ECO: 1 new loads of net7446 behind eco1_split_411202.
+
+The second repair pass found nothing to do. The stage then read::
+
+   [INFO FLW-0984] ECO endpoints after 16 delay cells: worst setup 60.1 ps, worst hold 12.9 ps, 0 under the hold margin.
+   [INFO FLW-0960] ECO after the ECO route: 0 slew and 0 capacitance violations, worst setup 6.2 ps, worst hold -0.5 ps.
+   [INFO FLW-0985] ECO endpoints, extracted: worst setup 31.7 ps, worst hold 11.5 ps, 1 under the hold margin.
+   [INFO FLW-0986] ECO: 313 cells added.
+
+A comparison of ``6_1_fill.odb`` with ``6_0_start.odb`` by instance name
+(a scratch odb script) found all 25,141 start cells, none moved, turned or
+resized. The -0.5 ps is the stage's session, which times ``shift`` and
+functional paths together: a session on the same database and extraction
+(``report_checks -path_delay min``) gives it as ``adc_data`` to
+``u_datapath.input_row[399]`` clocked by ``scan_clk`` (the path of section
+5), and 9.1 ps as the worst hold in ``clk_ra`` and ``clk_rb``. Sign-off's
+``shift`` mode holds ``scan_en`` at 1, which does not time that ``D`` pin.
+
+The pslverr check of the bench
+------------------------------
+
+The bench's check that ``pslverr`` is never high while ``pready`` is low
+(added with the ``LIMIT`` tests) failed the final netlist's ``test_mode``
+run at 17,890, 17,900 and 17,990 ns, from every start state. Probe
+``pslverr-probe-1`` ran the same test and seed on the patched RTL with a
+print at the edges of ``scan_en``: the test shifts the chains from 17,820
+to 18,130 ns, with its output checks off, and the three failures fall
+inside that shift. In a netlist the shift loads the APB's error register
+from its chain, so ``pslverr`` follows the shifted data; the RTL has no
+chain, and ``equiv`` compares with ``scan_en`` at 0, which is why both
+passed. The test pulses ``rst_n`` and ``presetn`` after every shift before
+its checks count again. The check now rests from a rise of ``scan_en`` to
+the next fall of ``presetn`` (``eco/skeq-eco1/bench.patch``). In the same
+probe the fixed bench passed ``rebuild-5``'s final netlist (``test_mode``,
+seed 7, start states ``ones`` and one random) and still failed a copy of
+the RTL whose error register is not cleared at the end of an access (the
+``apb`` run, seed 5: 45 failures of the check).
