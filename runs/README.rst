@@ -86,6 +86,7 @@ eco1-4          skeq       ECO route   n/r      n/r       n/r         0         
 eco1-5          skeq       ECO, after  +15.7    n/r       +0.3        0         0      n/r         LIMIT ECO on the routed top
 rebuild-5       skeq       ECO, after  +6.3     n/r       +0.1        0         0      n/r         LIMIT ECO on the routed top
 rebuild-5       skeq       sign-off    +6.3     0         +7.8 (FF)   0         0      2,930       LIMIT ECO on the routed top
+eco1-6          skeq       ECO, after  +6.2     n/r       -0.5        0         0      n/r         LIMIT ECO on the routed top
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -140,4 +141,8 @@ timed together. ``rebuild-5`` is ``make signoff`` from a clean clone: 1.0's
 lane and top on commit bd97bd1, then, on commit 29295d9, the ECO stage
 (``eco1-5`` was its start on commit 26fa73f) and sign-off, followed by
 ``signoff run signoff/skeq-eco1.toml --record`` (record *LIMIT ECO on the
-routed top*, section 6).
+routed top*, section 6). ``eco1-6`` is the stage that keeps the start cells' sizes, run on
+``rebuild-5``'s top in a scratch folder; its -0.5 ps of hold is the
+``scan_clk`` path from ``adc_data`` to a ``D`` pin that the session times
+with ``scan_en`` free and sign-off's ``shift`` mode does not (record, section
+7).
