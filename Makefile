@@ -4,6 +4,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# Flags of every sign-off run, such as --release
+SIGNOFF_FLAGS ?=
 PYTHON  ?= python3
 
 .PHONY: all ci model-test cases bench-lane bench-top bench-lane-mutants bench-top-mutants \
@@ -62,10 +64,10 @@ signoff-build:
 	$(MAKE) --no-print-directory eco1-final $(SIGNOFF_STAGE)
 
 signoff-lane:
-	$(SIGNOFF) run signoff/skeq_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/skeq_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/skeq.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/skeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The lane's sign-off comes first, since the top's levels check reads it.
 # The ECO's sign-off and the own checks then run side by side, each into its

@@ -132,7 +132,7 @@ ECO1_OWN = OWN_TOP_RESULTS=$(ECO1_RESULTS) OWN_TOP_DESIGN=$(ECO1_DIR)/design.jso
 .PHONY: signoff-eco1 own-checks-eco1
 
 signoff-eco1: eco1-tree
-	$(SIGNOFF) run signoff/skeq-eco1.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/skeq-eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks-eco1: eco1-tree
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN)
