@@ -17,8 +17,8 @@ DR26 from reviews of the Farrow order change and of the top's clock gating,
 DR27 from the rate-switch simulation, DR28 from the four-state run, DR29
 and DR30 from the flat timing of the routed hierarchy, DR31 and DR32
 from the routed top's wires and clock arrivals, DR33 from the top's
-mutant run, and DR34 to DR39 from the review of release 1.1's ``LIMIT``
-ECO. Each row gives the
+mutant run, DR34 to DR39 from the review of release 1.1's ``LIMIT``
+ECO, and DR40 from that ECO's sign-off. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -476,10 +476,28 @@ specification* (block).
        would show it.
      - minor
      - The ECO has its own legalization step, which stops the stage
-       instead. Start cells that repair resizes are still legalized
-       afresh, and in ``rebuild-5`` two of them moved (open, listed in
-       ``signoff/pending``).
-     - ECO log; ``frozen`` and ``cells_moved`` in sign-off.
+       instead. Start cells that repair resized were still legalized
+       afresh, and in ``rebuild-5`` two of them moved; a start cell that
+       repair resizes now gets its release 1.0 master back, and its new
+       loads go behind a buffer of their own (run ``eco1-6``: four such
+       cells, none moved or resized).
+     - ECO log (``FLW-0989``, ``FLW-0990``); ``frozen`` and
+       ``cells_moved`` in sign-off.
+
+   * - DR40
+     - The bench's check that ``pslverr`` is never high while ``pready``
+       is low, added with the ``LIMIT`` tests, also judged the scan shift
+       of the ``test_mode`` run, in which a netlist's chains load the APB's
+       error register: the ECO'd top's final netlist failed it at 17,890
+       to 17,990 ns, inside the shift from 17,820 to 18,130 ns, while the
+       RTL, which has no chain, passed.
+     - minor
+     - The check rests from a rise of ``scan_en`` to the next fall of
+       ``presetn``, which the test gives after every shift.
+     - ``gatesim`` ``final/test=test_mode,seed=7``; probe
+       ``pslverr-probe-1`` (record *LIMIT ECO on the routed top*, section
+       7), in which the fixed check still fails an RTL copy whose error
+       register is never cleared.
 
 2 Budgets that closed
 =====================
