@@ -18,19 +18,19 @@ skeq,wire_length_um,459411
 skeq-eco1,bench_latency_cycles,10
 skeq-eco1,bench_samples_per_cycle,64
 skeq-eco1,bench_update_interval_cycles,4352
-skeq-eco1,cell_area_um2,2930.1
+skeq-eco1,cell_area_um2,2930.3
 skeq-eco1,core_area_um2,51888.5
 skeq-eco1,die_area_um2,55037.7
 skeq-eco1,excepted_endpoints,2122
 skeq-eco1,exceptions,34
-skeq-eco1,hold_slack_ns,0.007801
+skeq-eco1,hold_slack_ns,0.007795
 skeq-eco1,max_delays_ns,3.5
 skeq-eco1,period_ns,1
-skeq-eco1,power_mw,75.1891
-skeq-eco1,setup_slack_ns,0.00628
+skeq-eco1,power_mw,152.333
+skeq-eco1,setup_slack_ns,0.006377
 skeq-eco1,synth_cells,14327
 skeq-eco1,timed_endpoints,30998
-skeq-eco1,wire_length_um,464448
+skeq-eco1,wire_length_um,464387
 skeq_lane,cell_area_um2,2149.12
 skeq_lane,core_area_um2,3388.39
 skeq_lane,die_area_um2,3657.41

@@ -39,6 +39,10 @@ File                                         Level       Run              Comman
                                                                           --release``
 ``skeq-eco1-rebuild-5-record.txt``           skeq-eco1   rebuild-5        ``signoff run signoff/skeq-eco1.toml      FAIL, 25 passed
                                                                           --record``
+``skeq_lane-rebuild-6-release.txt``          skeq_lane   rebuild-6        ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          --release``
+``skeq-eco1-rebuild-6-record.txt``           skeq-eco1   rebuild-6        ``signoff run signoff/skeq-eco1.toml      FAIL, 25 passed
+                                                                          --record``
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs
@@ -64,3 +68,12 @@ release 1.1 (record *LIMIT ECO on the routed top*, section 6), the ECO
 configuration's beside the lane's own sign-off. The older files
 record runs that failed or were superseded, and their figures stand in the
 run table.
+
+The ``rebuild-6`` files were run in the clone that ``make signoff-build``
+built for release 1.1 (record *LIMIT ECO on the routed top*, section 8).
+The lane's was run with ``--out build/signoff/skeq_lane-release`` once the
+lane was built, beside the top's build. The ECO configuration's
+``--record`` run started with the pending rows of ``rebuild-5`` still in
+``signoff/pending``; each of its five failures is a pending row under
+which nothing fails any more (``remove the row``), and every check under
+them passes. The rows were then removed.
