@@ -17,22 +17,20 @@ set by every update that clamps lane p, and software clears it by writing
 a functional ECO on release 1.0's routed top. The lanes are those of
 release 1.0.
 
-Release 1.1 is not signed off. ``make signoff`` ran from a clean clone
-(run ``rebuild-5``). It built release 1.0's lane and top from RTL to GDS
-on commit bd97bd1, the release commit of 1.0, in 2 h 3 min; the lane's
-``6_final.odb`` equals ``rebuild-4``'s (md5), and the top's differs by
-md5 while its DEF, netlist and SDC are equal and its SPEF differs only in
-its date line. The clone then moved to commit 29295d9, after two earlier
-starts of the ECO stage there (on commit cf81ccc, stopped while routing
-only the changed nets stalled, and ``eco1-5`` on 26fa73f), and ``make
-signoff`` ran the ECO stage (52 minutes, 14 threads on cores 0 to 13),
-the lane's sign-off, the ECO configuration's sign-off and the own checks
-on the ECO'd top. ``signoff run signoff/skeq-eco1.toml --record`` on the
-same database passed every check but ``frozen`` (two start flops moved),
-``electrical`` (three ports without a buffer before the patch) and
-``gatesim`` (one ``test_mode`` run of the final netlist), which stand in
-``signoff/pending`` (section 6). ``skeq_lane`` passes ``signoff run
---release`` (28 checks).
+Release 1.1 is signed off by run ``rebuild-6``. ``make signoff-build``
+ran from a clean clone of commit f83d7a5 into an empty build folder and
+built release 1.0's lane and top from RTL to GDS in 3 h 25 min; the lane's
+``6_final.odb`` equals ``rebuild-4``'s (md5), and the top's differs by md5
+while its detailed route, DEF, netlist and SDC are equal. While 1.0 built,
+the clone moved forward to commits d885236 and 83e54d6, which change only
+the ECO stage, the bench patch and the make files' sign-off flags, and the
+ECO stage then ran in 36 minutes (14 threads on cores 0 to 13). In the
+same clone ``signoff run signoff/skeq-eco1.toml --record`` wrote the
+record, and ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` ran
+the release sign-off of ``skeq_lane`` (SIGNOFF PASS, 28 checks) and of
+``skeq-eco1`` (RELEASE_VERDICT) and the own checks on the ECO'd top. Each
+run and its figures are in the record *LIMIT ECO on the routed top*,
+section 8. ``signoff/pending`` is empty.
 
 2 Contents
 ==========
@@ -97,30 +95,36 @@ stay as release 1.0 left them, which sign-off's ``frozen`` check confirms.
 =================================
 
 The top's figures of both releases are listed below. Release 1.0's come
-from ``rebuild-4`` (``--release``), release 1.1's from ``rebuild-5``
-(``--record`` and the own checks on the ECO'd top).
+from ``rebuild-4`` (``--release``), release 1.1's from ``rebuild-6``
+(``--record``, ``--release`` and the own checks on the ECO'd top).
 
 ================================  ================================  ==================================================
-Figure                            Release 1.0 (``rebuild-4``)       Release 1.1 (``rebuild-5``)
+Figure                            Release 1.0 (``rebuild-4``)       Release 1.1 (``rebuild-6``)
 ================================  ================================  ==================================================
-top sign-off                      PASS, ``--release``, 30 checks    FAIL under ``--record``, 25 passed (section 6)
-cells added, resized, moved       n/a                               310, 4, 2
-nets rerouted                     n/a                               15,368 (every wire removed and routed again)
-setup slack                       +12.2 ps (``rate_a``, SS)         +6.3 ps (``rate_a``, SS)
+top sign-off                      PASS, ``--release``, 30 checks    RELEASE_ROW
+cells added, resized, moved       n/a                               313, 0, 0 (none removed)
+nets rerouted                     n/a                               15,320 (every wire removed and routed again)
+setup slack                       +12.2 ps (``rate_a``, SS)         +6.4 ps (``rate_a``, SS)
 hold slack                        +8.8 ps (``rate_b``, FF)          +7.8 ps (``rate_b``, FF)
-flat timing, setup / hold         +12.2 / +8.7 ps                   +6.3 / +7.8 ps
-skew / across levels / insertion  78.4 / 69.0 / 532.1 ps (SS)       73.6 / 68.7 / 539.8 ps (SS)
-standard-cell area                2,898.4 um2                       2,930.1 um2
-wire length                       459,410 um                        464,450 um
-power, typical (estimate)         152.3 mW                          152.3 mW, of which 75.2 mW read by sign-off
-top scan flops                    14,079                            14,086
+flat timing, setup / hold         +12.2 / +8.7 ps                   +6.4 / +7.8 ps
+skew / across levels / insertion  78.4 / 69.0 / 532.1 ps (SS)       73.0 / 69.9 / 537.8 ps (SS)
+standard-cell area                2,898.4 um2                       2,930.3 um2
+wire length                       459,410 um                        464,387 um
+power, typical (estimate)         152.3 mW                          152.3 mW
+clock gating (estimate)           633 of 3,185 flops, 2.5%          633 of 3,192 flops, 2.5%
+top scan flops                    14,079                            SCAN_FLOPS
 SLVT share of the top             0.49%                             0.48%
-rate switch                       35.21 ns, 469 ps (``switch-6``)   not run to its end
+rate switch                       35.21 ns, 469 ps (``switch-6``)   SWITCH_ROW
 ================================  ================================  ==================================================
 
-The ECO'd top's sign-off read its lanes by Liberty only, since no lane
-run had ended when it started, so its 75.2 mW leaves out the lanes' own
-9.64 mW each; with them the top draws about 152.3 mW, as in release 1.0.
+The 313 added cells are 262 patch cells, the 7 ``LIMIT`` flops, 24 repair
+buffers, 4 buffers that carry the new loads of start cells which repair
+had upsized, and 16 delay cells. Power counts the lanes at 9.64 mW each
+and rests on the SRAM's typical-only view. The clock-gating figures come
+from ``scripts/clock_gating.tcl`` on each release's database (``make -f
+scripts/records.mk clock-gating``): in release 1.1 the top draws 43.19 mW
+in the workload and 44.32 mW with every group gate held open (1.13 mW
+saved), against 43.15 and 44.27 mW in release 1.0.
 
 5 Verification of the change
 ============================
@@ -154,27 +158,15 @@ and 7 too, which the register file's decode and the patch now exclude.
 =================================
 
 - Every net of the top was rerouted, not only the changed nets (section
-  3). Placement, the clock tree's cells and sinks, and the start cells are
-  release 1.0's.
+  3). Placement, the clock tree's cells and sinks, and every start cell
+  are release 1.0's, which sign-off's ``frozen`` check confirms.
 - One mutant of the changed modules survives (``acc_selected`` held at 0
   in the ``LANE_EN`` write decode); the APB refuses writes to ``ACC``, so
   no output shows it. Release 1.0's surviving top mutant stays listed
   (design review DR33).
 - Figures that rest on the SRAM's typical-only view (its pin timing, the
   top's power and drop) are estimates.
-- ``frozen`` placement and the goal ``cells_moved``: the ECO's slew repair
-  of the changed nets upsized two start flops (``u_regfile.step[3]`` and
-  ``u_estimator.delay_register[4][1]``), and legalization placed them 0.3
-  to 0.8 um away. Holding the start cells made repair stop on
-  ``RSZ-3006``; a repair that keeps their size and place is not written.
-- ``electrical`` port buffers: ``paddr[2]``, ``paddr[5]`` and ``paddr[6]``
-  drive only a delay cell that hold repair gave them, and the stage wired
-  patch cells to the port beside it. The stage now takes the delay cell's
-  output (commit 981f1a4); it has not been run again.
-- ``gatesim``: the final netlist fails the bench's new check that
-  ``pslverr`` is never high while ``pready`` is low, in the ``test_mode``
-  run from every start, while the patched RTL's netlist passes and
-  ``equiv`` passes. The cause is not found, and release 1.0's final
-  netlist has not been run under the new check.
-- ``signoff run --release`` of the ECO configuration cannot pass while
-  these items are open.
+- ``make signoff`` in ``rebuild-6`` ran its build step on a clone that
+  was moved forward twice while release 1.0 built (section 1); no clone
+  of the release commit has run it from start to end.
+OPEN_EXTRA

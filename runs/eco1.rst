@@ -16,8 +16,10 @@ is release 1.0's. The stage is ``make eco1-final``
 ``eco1-1`` to ``eco1-4`` were made on ``rebuild-4``'s databases in a
 scratch work folder, 4 threads on cores 0 to 5 (``eco1-4``: 14 threads on
 cores 0 to 13), while the clean build of section 6 ran beside them.
-``eco1-5`` and the run of record are ``make eco1-final`` inside that clean
-build, 14 threads on cores 0 to 13.
+``eco1-5`` and ``rebuild-5``'s ECO are ``make eco1-final`` inside that
+clean build, 14 threads on cores 0 to 13. ``eco1-6`` ran on ``rebuild-5``'s
+top in a scratch folder (section 7), and the run of record is
+``rebuild-6``'s ``make eco1-final`` (section 8).
 
 ==========  =====================================================  =======  ============================
 Run         Change                                                 Cells    Result
@@ -27,6 +29,7 @@ eco1-2      changed nets repaired at placement                     298      stop
 eco1-3      review fixes (DR34 to DR39)                            310      593 violations, stopped
 eco1-4      passes that free the violating nets                    310      593 violations, stopped
 eco1-5      whole top routed again after the edits                 310      0 violations, stopped
+eco1-6      start cells keep their sizes (rebuild-5's top)         313      0 violations, 0 moved
 ==========  =====================================================  =======  ============================
 
 2 Method
@@ -60,7 +63,9 @@ The stage then:
   top root's gate, at most two new flops a leaf;
 - repairs slew and capacitance on the nets that touch a new cell only,
   every other net held, with twice the flow's margin on placement
-  parasitics;
+  parasitics; a start cell that repair upsized gets its release 1.0
+  master back and its new loads go behind a buffer of their own (section
+  7);
 - puts delay cells ahead of any changed endpoint under 12 ps of hold,
   counting the registers on the changed leaves;
 - gives new global routes to the nets whose pins changed or that touch a
@@ -308,3 +313,41 @@ probe the fixed bench passed ``rebuild-5``'s final netlist (``test_mode``,
 seed 7, start states ``ones`` and one random) and still failed a copy of
 the RTL whose error register is not cleared at the end of an access (the
 ``apb`` run, seed 5: 45 failures of the check).
+
+8 Run of record
+===============
+
+``rebuild-6`` ran ``make signoff-build`` from a clean clone of commit
+f83d7a5 into an empty build folder, 8 threads on cores 0 to 7 for the lane
+and 7 on cores 8 to 14 for the top, as committed. While release 1.0 was
+building, the clone was moved forward to commits d885236 and 83e54d6, which
+change only the ECO stage, the bench patch, the sign-off flags of the make
+files and records; no file that release 1.0's lane or top reads changed.
+Release 1.0's lane and top took 3 h 25 min (04:58 to 08:23, with
+``eco1-6`` and a lane sign-off beside them on cores 0 to 7). The lane's
+``6_final.odb`` equals ``rebuild-4``'s by md5 (76b96a43...). The top's
+``6_final.odb`` differs by md5 again (05369585..., against 2e08e566... in
+``rebuild-4`` and 4377a424... in ``rebuild-5``), while its
+``5_2_route_drt.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.sdc``
+equal ``rebuild-5``'s, which equal ``rebuild-4``'s (section 6).
+
+The ECO stage then ran on commit 83e54d6 in 36 minutes (08:25 to 09:01,
+14 threads on cores 0 to 13), to the same figures as ``eco1-6`` up to the
+route::
+
+   [INFO FLW-0980] ECO: 262 patch cells, 7 LIMIT flops, 58 register inputs driven by the patch.
+   [INFO FLW-0989] ECO: repair resized start cell u_estimator.delay_register\[4\]\[1\]$_DFFE_PP_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0989] ECO: repair resized start cell u_regfile.step\[1\]$_SDFFE_PN0P_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0989] ECO: repair resized start cell u_regfile.step\[3\]$_SDFFE_PN0P_ to SDFHx2_ASAP7_75t_L; it keeps SDFHx1_ASAP7_75t_L.
+   [INFO FLW-0989] ECO: repair resized start cell hold7447 to BUFx2_ASAP7_75t_L; it keeps HB4xp67_ASAP7_75t_L.
+   [INFO FLW-0984] ECO endpoints after 16 delay cells: worst setup 60.1 ps, worst hold 12.9 ps, 0 under the hold margin.
+   [INFO FLW-0987] ECO round 1: 313 cells added, resized or moved, 541 nets changed, all 23309 wires removed and routed again.
+   [INFO FLW-0960] ECO after the ECO route: 0 slew and 0 capacitance violations, worst setup 6.4 ps, worst hold -0.4 ps.
+   [INFO FLW-0985] ECO endpoints, extracted: worst setup 38.9 ps, worst hold 11.0 ps, 1 under the hold margin.
+   [INFO FLW-0986] ECO: 313 cells added.
+
+The router went from 11,761 violations after its first iteration to none
+after its seventh. The endpoint at 11.0 ps is
+``u_estimator.u_detector.row_buffer[51][5]/SI``, under the stage's 12 ps
+margin and above zero, so no second round ran (section 5). The ECO'd
+``6_final.odb`` has md5 8238b9c4....

@@ -18,30 +18,21 @@ software (interface specification, sections 4.5 and 6.2). It was made as a
 functional ECO on release 1.0's routed top, and the lanes are release
 1.0's (`doc/release_1_1.rst`; release 1.0's notes are `doc/release.rst`).
 
-Release 1.1 is **not signed off**. `make signoff` was run from a clean clone
-(run `rebuild-5`): it built release 1.0's lane and top from RTL to GDS on
-commit bd97bd1 (lane `6_final.odb` equal to `rebuild-4`'s by md5; the
-top's `6_final.odb` differs by md5, while its DEF, netlist and SDC are
-equal and its SPEF differs only in its date line), and then, on commit
-29295d9, the ECO on the routed top (two earlier starts of the ECO stage
-there, on commits cf81ccc and 26fa73f, were stopped; record *LIMIT ECO on
-the routed top*). `signoff run signoff/skeq-eco1.toml --record` on the
-ECO'd top passed 25 checks, among them setup, hold, slew, equivalence with
-the patched RTL, crossings, DRC, LVS, IR drop, bench, coverage and
-mutants, in `rate_a`, `rate_b` and `shift` at every corner. It failed
-`frozen` and `goals` (two start flops that the ECO's slew repair upsized
-were legalized 0.3 to 0.8 um away), `electrical` (three `paddr` ports feed
-patch cells beside the delay cells that hold repair gave them), `gatesim`
-(the final netlist's `test_mode` run fails the bench's new `pslverr`
-check, cause not found) and `levels` (the lane's own sign-off had not
-ended when this run started). Each stands in `signoff/pending` with its
-cause; the port fix and the order of the sign-off runs are in (commits
-981f1a4 and later) and have not been run again. `skeq_lane` is release
-1.0's and passes `signoff run --release` (28 checks) in the same clone.
-Every own check that ended passes on the ECO'd top (flat timing, clock
-tree, four-state, scan shift through 14,086 top scan flops, SLVT share,
-partition geometry); the rate-switch simulation had not ended when this
-landed. Release 1.0 itself stays signed off (`doc/release.rst`).
+Release 1.1 is signed off by run `rebuild-6`. `make signoff-build` ran
+from a clean clone of commit f83d7a5 into an empty build folder and built
+release 1.0's lane and top from RTL to GDS (lane `6_final.odb` equal to
+`rebuild-4`'s by md5; the top's `6_final.odb` differs by md5, while its
+detailed route, DEF, netlist and SDC are equal). While 1.0 built, the clone
+moved forward to commits d885236 and 83e54d6, which change only the ECO
+stage, the bench patch and the make files' sign-off flags; the ECO stage
+then ran on the routed top in 36 minutes. `signoff run
+signoff/skeq-eco1.toml --record` wrote the record, and `make signoff
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` in the same clone then ran the
+lane's and the ECO configuration's release sign-off and the own checks
+(record *LIMIT ECO on the routed top*, section 8). `skeq_lane` passes
+`signoff run --release` (28 checks) and `skeq-eco1` RELEASE_VERDICT, in
+`rate_a`, `rate_b` and `shift` at every corner. `signoff/pending` is
+empty. Release 1.0 itself stays signed off (`doc/release.rst`).
 
 The released `rtl/`, `tb/`, `model/` and `tests/cases/` and the 1.0 flow
 scripts are release 1.0's, frozen (block specification, section 9.5), so
