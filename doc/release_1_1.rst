@@ -26,9 +26,11 @@ the clone moved forward to commits d885236 and 83e54d6, which change only
 the ECO stage, the bench patch and the make files' sign-off flags, and the
 ECO stage then ran in 36 minutes (14 threads on cores 0 to 13). In the
 same clone ``signoff run signoff/skeq-eco1.toml --record`` wrote the
-record, and ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` ran
+record; the clone then moved to commit 7a0acea, which empties
+``signoff/pending``, and ``make signoff SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` ran
 the release sign-off of ``skeq_lane`` (SIGNOFF PASS, 28 checks) and of
-``skeq-eco1`` (RELEASE_VERDICT) and the own checks on the ECO'd top. Each
+``skeq-eco1`` (SIGNOFF PASS, 31 checks) and the own checks on the ECO'd top. Each
 run and its figures are in the record *LIMIT ECO on the routed top*,
 section 8. ``signoff/pending`` is empty.
 
@@ -101,7 +103,7 @@ from ``rebuild-4`` (``--release``), release 1.1's from ``rebuild-6``
 ================================  ================================  ==================================================
 Figure                            Release 1.0 (``rebuild-4``)       Release 1.1 (``rebuild-6``)
 ================================  ================================  ==================================================
-top sign-off                      PASS, ``--release``, 30 checks    RELEASE_ROW
+top sign-off                      PASS, ``--release``, 30 checks    PASS, ``--release``, 31 checks
 cells added, resized, moved       n/a                               313, 0, 0 (none removed)
 nets rerouted                     n/a                               15,320 (every wire removed and routed again)
 setup slack                       +12.2 ps (``rate_a``, SS)         +6.4 ps (``rate_a``, SS)
@@ -112,9 +114,9 @@ standard-cell area                2,898.4 um2                       2,930.3 um2
 wire length                       459,410 um                        464,387 um
 power, typical (estimate)         152.3 mW                          152.3 mW
 clock gating (estimate)           633 of 3,185 flops, 2.5%          633 of 3,192 flops, 2.5%
-top scan flops                    14,079                            SCAN_FLOPS
+top scan flops                    14,079                            14,086, every chain shifts
 SLVT share of the top             0.49%                             0.48%
-rate switch                       35.21 ns, 469 ps (``switch-6``)   SWITCH_ROW
+rate switch                       35.21 ns, 469 ps (``switch-6``)   35.22 ns, 469 ps (``switch-7``)
 ================================  ================================  ==================================================
 
 The 313 added cells are 262 patch cells, the 7 ``LIMIT`` flops, 24 repair
@@ -168,5 +170,6 @@ and 7 too, which the register file's decode and the patch now exclude.
   top's power and drop) are estimates.
 - ``make signoff`` in ``rebuild-6`` ran its build step on a clone that
   was moved forward twice while release 1.0 built (section 1); no clone
-  of the release commit has run it from start to end.
-OPEN_EXTRA
+  of the release commit has run it from start to end. Its own-check pass
+  was still running its own rate-switch simulation when these notes were
+  written; the same simulation, run beside it (``switch-7``), passed.

@@ -87,6 +87,10 @@ eco1-5          skeq       ECO, after  +15.7    n/r       +0.3        0         
 rebuild-5       skeq       ECO, after  +6.3     n/r       +0.1        0         0      n/r         LIMIT ECO on the routed top
 rebuild-5       skeq       sign-off    +6.3     0         +7.8 (FF)   0         0      2,930       LIMIT ECO on the routed top
 eco1-6          skeq       ECO, after  +6.2     n/r       -0.5        0         0      n/r         LIMIT ECO on the routed top
+rebuild-6       skeq_lane  sign-off    +31.1    0         +9.4 (FF)   0         0      2,149       LIMIT ECO on the routed top
+rebuild-6       skeq       ECO, after  +6.4     n/r       -0.4        0         0      n/r         LIMIT ECO on the routed top
+rebuild-6       skeq       sign-off    +6.4     0         +7.8 (FF)   0         0      2,930       LIMIT ECO on the routed top
+switch-7        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         LIMIT ECO on the routed top
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -145,4 +149,8 @@ routed top*, section 6). ``eco1-6`` is the stage that keeps the start cells' siz
 ``rebuild-5``'s top in a scratch folder; its -0.5 ps of hold is the
 ``scan_clk`` path from ``adc_data`` to a ``D`` pin that the session times
 with ``scan_en`` free and sign-off's ``shift`` mode does not (record, section
-7).
+7). ``rebuild-6`` is ``make signoff-build`` from a clean clone of
+f83d7a5, moved forward before the ECO stage, then ``signoff run
+--record`` and ``make signoff SIGNOFF_FLAGS=--release`` on the ECO'd top
+(record, section 8); ``switch-7`` is the switch simulation of its
+netlists.

@@ -159,7 +159,7 @@ under zero, reports endpoints under the margin, and estimates parasitics
 before a second round's repair.
 
 6 Run of rebuild-5
-=================
+==================
 
 ``rebuild-5`` ran ``make signoff`` from a clean clone. On commit bd97bd1 it
 built release 1.0's lane and top in 2 h 3 min. The lane's ``6_final.odb``
@@ -351,3 +351,90 @@ after its seventh. The endpoint at 11.0 ps is
 ``u_estimator.u_detector.row_buffer[51][5]/SI``, under the stage's 12 ps
 margin and above zero, so no second round ran (section 5). The ECO'd
 ``6_final.odb`` has md5 8238b9c4....
+
+Sign-off and checks
+-------------------
+
+In the same clone the lane's ``signoff run signoff/skeq_lane.toml
+--release`` passed (28 checks, ``runs/signoff/skeq_lane-rebuild-6-release.txt``)
+while the top was still building. ``signoff run signoff/skeq-eco1.toml
+--record`` then ran on the ECO'd top. It started while ``signoff/pending``
+still held ``rebuild-5``'s five rows, and its only failures are those rows,
+under which nothing fails any more (``remove the row``); every check under
+them passes. Its figures went to ``runs/signoff.csv``::
+
+   FAIL  frozen       7 of 8 items passed, 75 s
+           fail pending/placement: nothing fails under the pending row skeq-eco1:frozen:placement: remove the row
+   FAIL  electrical   19 of 20 items passed, 305 s
+           fail pending/port_buffers: nothing fails under the pending row skeq-eco1:electrical:port_buffers: remove the row
+   FAIL  gatesim      24 of 25 items passed, 981 s
+           fail pending/final/test=test_mode,seed=7: nothing fails under the pending row ...: remove the row
+   FAIL  levels       1 of 2 items passed, 0 s
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail pending/cells_moved: nothing fails under the pending row skeq-eco1:goals:cells_moved: remove the row
+           note: cells_resized = 0, with no bound
+           note: nets_rerouted = 15320, with no bound
+   figures: ... cell_area_um2=2930.3 wire_length_um=4.6439e+05 power_mw=152.33 period_ns=1
+   setup_slack_ns=0.006377 hold_slack_ns=0.007795 timed_endpoints=30998 ...
+
+Its ``frozen`` figures are 313 cells added, 0 resized, 0 moved and 0
+removed. With the rows removed (the clone moved to commit 7a0acea), ``make signoff SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` ran in the same clone: its build step found
+every stage up to date, the lane's release sign-off passed again (28
+checks, record check 15 of 15), and the ECO configuration's release
+sign-off passed (``runs/signoff/skeq-eco1-rebuild-6-release.txt``)::
+
+   PASS  frozen       7 of 7 items passed, 64 s
+   PASS  electrical   19 of 19 items passed, 233 s
+   PASS  slack        66 of 66 items passed, 236 s
+   PASS  gatesim      24 of 24 items passed, 864 s
+   PASS  drc          3 of 3 items passed, 1696 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+           note: cells_resized = 0, with no bound
+           note: nets_rerouted = 15320, with no bound
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS skeq-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks of ``make signoff`` on the ECO'd top gave (parasitics from
+the flow's SPEF of each level; endpoint counts left out here)::
+
+   PASS four_state skeq (rtl): no unknown control output after power-up, presetn, rst_n resets, 16198 samples
+   PASS four_state skeq (netlist): no unknown control output after power-up, presetn, rst_n resets, 16198 samples
+   PASS vt_share skeq: SLVT 108 of 22386 standard cells (0.48%), limit 25%
+   PASS partition_geometry skeq: 14 channels, widest 9.97 um (u_lane[2] to u_lane[3]), narrowest 1.26 um (u_lane[7] to spine), limit 10 um
+   PASS clock_tree skeq rate_a SS: worst skew within a partition 65.6 ps, across partitions 69.9 ps, insertion 527.1 ps
+   PASS clock_tree skeq rate_a FF: worst skew within a partition 55.4 ps, across partitions 52.1 ps, insertion 343.6 ps
+   PASS clock_tree skeq rate_b SS: worst skew within a partition 65.6 ps, across partitions 58.2 ps, insertion 537.8 ps
+   PASS clock_tree skeq rate_b FF: worst skew within a partition 55.4 ps, across partitions 60.3 ps, insertion 355.8 ps
+   PASS clock_tree skeq shift SS: worst skew within a partition 73.0 ps, across partitions 62.9 ps, insertion 471.9 ps
+   PASS clock_tree skeq shift FF: worst skew within a partition 64.5 ps, across partitions 58.0 ps, insertion 317.7 ps
+   PASS flat_timing skeq rate_a SS: setup WNS 6.4 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq rate_a FF: setup WNS 264.8 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq rate_b SS: setup WNS 68.2 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq rate_b FF: setup WNS 432.6 ps TNS 0.0 ps, hold WNS 7.8 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq shift SS: setup WNS 344.2 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS flat_timing skeq shift FF: setup WNS 401.2 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps, 0 pins over their slew limit
+   PASS scan_shift skeq_lane: 2 chains, 1369 scan flops, every scan_out equals its scan_in after the chain's length, 2327 cycles, 20 s
+   PASS scan_shift skeq: 20 chains, 14086 scan flops, every scan_out equals its scan_in after the chain's length, 2624 cycles, 404 s
+
+The lane's own checks in the same run pass as in release 1.0. The rate
+switch was simulated on the ECO'd top's and the lane's final netlists with
+``make own-switch-simulation`` and the ECO's variables, in the same clone
+beside the sign-off runs (``switch-7``, 30 minutes)::
+
+   PASS switch_simulation SS: completion A_TO_B 35.22 ns, B_TO_A 34.45 ns (limit 85.3 ns), 27 phase scenarios, slowest 44.55 ns, shortest high 516.0 ps, shortest low 469.0 ps (limit 450 ps), 350142 SDF arcs applied
+   PASS switch_simulation FF: completion A_TO_B 35.08 ns, B_TO_A 34.33 ns (limit 85.3 ns), 27 phase scenarios, slowest 44.42 ns, shortest high 508.0 ps, shortest low 485.0 ps (limit 450 ps), 350142 SDF arcs applied
+
+``make handoff`` built release 1.1's views from the ECO'd database and read
+them back (``PASS handoff: 12 read-back checks``), and ``make
+eco1-picture`` drew ``runs/skeq_eco1.png`` (289 cells marked: patch cells,
+delay cells, the buffers ahead of new loads and the ``LIMIT`` flops; the
+24 repair buffers carry the flow's names). ``make -f scripts/records.mk
+clock-gating`` on the ECO'd database, with the record run's activity,
+gave::
+
+     flops: 3192 in skeq (latches 1), 633 behind the 13 group gates (19.8%)
+     power, all cells:          43.19 mW gated, 44.32 mW with every group gate open
+     power, top standard cells: 20.65 mW gated, 21.78 mW with every group gate open
+   RESULT clock_gating skeq: 13 group gates and 1 root gate(s), 633 of 3192 flops behind the group gates, saving 1.13 mW (2.5%) of all cells, 1.13 mW (5.2%) of the top's standard cells (estimate)

@@ -43,6 +43,9 @@ File                                         Level       Run              Comman
                                                                           --release``
 ``skeq-eco1-rebuild-6-record.txt``           skeq-eco1   rebuild-6        ``signoff run signoff/skeq-eco1.toml      FAIL, 25 passed
                                                                           --record``
+``skeq-eco1-rebuild-6-release.txt``          skeq-eco1   rebuild-6        ``signoff run signoff/skeq-eco1.toml      PASS, 31 passed
+                                                                          -j 4 --release``, run by ``make
+                                                                          signoff``
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs

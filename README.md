@@ -26,11 +26,14 @@ detailed route, DEF, netlist and SDC are equal). While 1.0 built, the clone
 moved forward to commits d885236 and 83e54d6, which change only the ECO
 stage, the bench patch and the make files' sign-off flags; the ECO stage
 then ran on the routed top in 36 minutes. `signoff run
-signoff/skeq-eco1.toml --record` wrote the record, and `make signoff
-SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` in the same clone then ran the
+signoff/skeq-eco1.toml --record` wrote the record; the clone then moved
+to commit 7a0acea, which empties `signoff/pending`, and `make signoff
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` in the same clone ran the
 lane's and the ECO configuration's release sign-off and the own checks
 (record *LIMIT ECO on the routed top*, section 8). `skeq_lane` passes
-`signoff run --release` (28 checks) and `skeq-eco1` RELEASE_VERDICT, in
+`signoff run --release` (28 checks) and `skeq-eco1` passes it (SIGNOFF
+PASS, 31 checks, among them `frozen`, `goals`, equivalence with the
+patched RTL, the gate-level bench, DRC, LVS and the record), in
 `rate_a`, `rate_b` and `shift` at every corner. `signoff/pending` is
 empty. Release 1.0 itself stays signed off (`doc/release.rst`).
 
@@ -43,27 +46,30 @@ eco1-tree` applies to a copy in `build/eco1/tree`.
 ## Release 1.1 against release 1.0
 
 The top's figures of both releases are below. Release 1.0's come from
-`rebuild-4` (`signoff run signoff/skeq.toml --release`), release 1.1's from
-`rebuild-5`'s ECO'd top (`signoff run signoff/skeq-eco1.toml --record`
-and `make own-checks-eco1`), record *LIMIT ECO on the routed top*.
+`rebuild-4` (`signoff run signoff/skeq.toml --release`), release 1.1's
+from `rebuild-6`'s ECO'd top (`signoff run signoff/skeq-eco1.toml
+--record` and `--release`, the own checks of `make signoff`, and
+`scripts/clock_gating.tcl`), record *LIMIT ECO on the routed top*, section
+8. Power and drop rest on the SRAM's typical-only view and are estimates.
 
-| Figure | Release 1.0 (`rebuild-4`) | Release 1.1 (`rebuild-5`) |
+| Figure | Release 1.0 (`rebuild-4`) | Release 1.1 (`rebuild-6`) |
 |---|---|---|
-| Sign-off of the top | SIGNOFF PASS, `--release`, 30 checks | SIGNOFF FAIL under `--record`: 25 passed; `frozen`, `electrical`, `gatesim`, `levels` and `goals` failed (`signoff/pending`) |
-| Cells added / resized / moved by the ECO | n/a | 310 added (262 patch cells, 7 flops, 25 repair buffers, 16 delay cells), 4 resized (sign-off) and 2 moved |
-| Nets rerouted | n/a | 15,368 of the top's nets differ in their wires (sign-off's `nets_rerouted`); the stage removed all 23,309 wires and routed the top again |
-| Setup slack, every mode and corner | +12.2 ps (`rate_a`, SS) | +6.3 ps (`rate_a`, SS) |
+| Sign-off of the top | SIGNOFF PASS, `--release`, 30 checks | SIGNOFF PASS, `--release`, 31 checks |
+| Cells added / resized / moved / removed by the ECO | n/a | 313 added (262 patch cells, 7 flops, 24 repair buffers, 4 buffers for the new loads of start cells, 16 delay cells), 0 resized, 0 moved, 0 removed (sign-off's `frozen` figures) |
+| Nets rerouted | n/a | 15,320 of the top's nets differ in their wires (sign-off's `nets_rerouted`); the stage removed all 23,309 wires and routed the top again |
+| Setup slack, every mode and corner | +12.2 ps (`rate_a`, SS) | +6.4 ps (`rate_a`, SS) |
 | Hold slack, every mode and corner | +8.8 ps (`rate_b`, FF) | +7.8 ps (`rate_b`, FF) |
-| Flat timing of the hierarchy | +12.2 / +8.7 ps | +6.3 / +7.8 ps, no pin over its slew limit |
-| Skew within a partition / across levels / insertion, SS | 78.4 / 69.0 / 532.1 ps | 73.6 / 68.7 / 539.8 ps |
-| Standard-cell area / wire length | 2,898.4 um2 / 459,410 um | 2,930.1 um2 / 464,450 um |
+| Flat timing of the hierarchy | +12.2 / +8.7 ps | +6.4 / +7.8 ps, no pin over its slew limit |
+| Skew within a partition / across levels / insertion | SS 78.4 / 69.0 / 532.1 ps | SS 73.0 / 69.9 / 537.8 ps; FF 64.5 / 60.3 / 355.8 ps |
+| Standard-cell area / wire length | 2,898.4 um2 / 459,410 um | 2,930.3 um2 / 464,387 um |
 | Cells after synthesis | 14,477 | 14,327 (patched RTL) |
 | Timed endpoints | 30,949 | 30,998 |
-| Power, typical corner, workload (estimate) | 152.3 mW, the lanes at 9.64 mW each | 75.2 mW without the lanes' own power, which the run did not read (no lane run had ended), so 152.3 mW with the same 9.64 mW a lane |
-| Scan | 20 top and 2 lane chains, 14,079 top scan flops | 14,086 top scan flops, every chain shifts |
+| Power, typical corner, workload (estimate) | 152.3 mW, the lanes at 9.64 mW each | 152.3 mW, the lanes at 9.64 mW each |
+| Clock gating (estimate) | 13 group gates, 633 of 3,185 flops; 43.15 mW, 44.27 mW with the gates open (2.5%) | 13 group gates, 633 of 3,192 flops; 43.19 mW, 44.32 mW with the gates open (2.5%) |
+| Scan | 20 top and 2 lane chains, 14,079 top scan flops | 20 top and 2 lane chains, 14,086 top scan flops, every chain shifts through the new flops |
 | SLVT share of the top | 0.49% | 0.48% |
 | DRC, LVS, IR drop, equivalence, crossings | pass | pass |
-| Rate switch | 35.21 ns, shortest pulse 469 ps (`switch-6`) | not run to its end |
+| Rate switch | 35.21 ns, shortest pulse 469 ps (`switch-6`) | 35.22 ns (SS) and 35.08 ns (FF), shortest pulse 469 ps, 27 phase scenarios (`switch-7`) |
 
 ## Targets and results of release 1.0
 
@@ -128,7 +134,7 @@ top's power and drop) are estimates.
   nets: routing only the changed nets held 593 violations against kept
   wires through three passes (record *LIMIT ECO on the routed top*,
   section 4). Placement, the clock tree's cells and sinks, and every start
-  cell but the two of `signoff/pending` stay as release 1.0 left them.
+  cell stay as release 1.0 left them (sign-off's `frozen` check).
 - The ECO brings in the changed part of each changed register's next
   state as a synthesized patch module over release 1.0's signals, not the
   full fan-in cones of the patched netlist, which would add 1,135 cells
@@ -151,16 +157,23 @@ with a failing input, all passing on the release databases. The faults of
 design review DR29 to DR32 are fixed and checked there. `make signoff`
 from a clean checkout of 5f82400 built the release databases and passed
 in every step (`rebuild-4`, 4 h 17 min at the committed thread
-counts).
+counts). Release 1.1: the `LIMIT` register as a functional ECO on release 1.0's
+routed top, its own sign-off configuration with the frozen start (SIGNOFF
+PASS with `--release`, `rebuild-6`), every own check on the ECO'd top
+(flat timing, clock tree, four-state, scan shift through the new flops,
+SLVT share, geometry, rate switch `switch-7`), `make handoff` of the 1.1
+views (`PASS handoff: 12 read-back checks`), and the clock-gating figures
+of both releases' databases.
 
 Open:
 
-- Release 1.1's sign-off misses in `signoff/pending`: two start flops
-  moved, three ports without a buffer before the patch, the final
-  netlist's `test_mode` run under the bench's new `pslverr` check, and the
-  `levels` check of a run made beside the lane's (README status above,
-  record *LIMIT ECO on the routed top*, section 6). The rate-switch
-  simulation of release 1.1's netlists has not run to its end.
+- Release 1.1's ECO reroutes every net of the top, not only the changed
+  nets (departures above).
+- `make signoff` in `rebuild-6` ran its build step on a clone moved
+  forward twice while release 1.0 built; no clone of the release commit
+  has run it from start to end. Its own-check pass was still running its
+  own rate-switch simulation when these records were written; the same
+  simulation run beside it (`switch-7`) passed.
 - One control mutant survives at the top of release 1.0 (lane 3's reset
   synchronizer held in its `test_mode` mux). No top port can show it
   (design review DR33, probe `mutant-probe-1`), and the lane bench catches
@@ -196,7 +209,7 @@ empty home folder in 18 minutes on eight cores (0 to 7), beside an own-check run
 | `make lane-views`, `make lane-handoff` | lane views for the top (`LANE_VIEW_STAGE=6_final` for the routed lane) |
 | `make top-place`, `make top-cts`, `make top-final` | top flow stages to GDS, 7 threads on cores 8-14; both levels' route stage ends with the ECO stage (`flow/common/eco.tcl`) |
 | `make top-eco`, `make top-eco-final` | the top's ECO stage again on its saved detailed route; its last round (clock leaves and setup) alone on the route stage's database |
-| `make signoff` | release 1.0's lane and top from a clean checkout to GDS, then release 1.1's ECO on the routed top; `signoff run` on the lane and on the ECO's configuration, and the own checks on the ECO'd top |
+| `make signoff` | release 1.0's lane and top from a clean checkout to GDS, then release 1.1's ECO on the routed top; `signoff run` on the lane and on the ECO's configuration, and the own checks on the ECO'd top; `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, whose record check reads `runs/signoff.csv` |
 | `make eco1-tree` | the patched copy of `rtl/`, `tb/`, `model/` and `tests/cases/` in `build/eco1/tree`, made again when a patch or a released file changes content |
 | `make eco1-synth`, `make eco1-patch`, `make eco1-final` | the patched RTL's synthesis (the reference of equivalence), the patch module's netlist, and the ECO on release 1.0's routed top through fill, final report and GDS (14 threads on cores 0-13) |
 | `make signoff-eco1`, `make own-checks-eco1`, `make eco1-picture` | release 1.1's sign-off, the own checks on the ECO'd top, its layout picture with the new cells marked |
