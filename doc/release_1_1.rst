@@ -82,9 +82,11 @@ flops are scan flops, spread over the top's four own chains so that the
 chains stay within one flop of each other, and hang on leaf nets of the
 top root's free registers, at most two a leaf. New cells are placed in
 free sites next to the cells they connect to, with every start cell
-locked. Slew and capacitance are repaired on the changed nets only, and
-delay cells keep every changed endpoint and every register on a changed
-leaf above 12 ps of hold.
+locked. Slew and capacitance are repaired on the changed nets only; a
+start cell that this repair upsizes gets its release 1.0 cell back, and
+its new loads go behind a buffer of their own, so that no start cell
+moves. Delay cells keep every changed endpoint and every register on a
+changed leaf above 12 ps of hold.
 
 The changed nets get new global routes, and the top is then routed again
 in full on the global routes. Rerouting only the changed nets left 593
