@@ -172,6 +172,5 @@ and 7 too, which the register file's decode and the patch now exclude.
   top's power and drop) are estimates.
 - ``make signoff`` in ``rebuild-6`` ran its build step on a clone that
   was moved forward twice while release 1.0 built (section 1); no clone
-  of the release commit has run it from start to end. Its own-check pass
-  was still running its own rate-switch simulation when these notes were
-  written; the same simulation, run beside it (``switch-7``), passed.
+  of the release commit has run it from start to end. Its release pass
+  ended with status 0, every own check passing.

@@ -421,7 +421,9 @@ the flow's SPEF of each level; endpoint counts left out here)::
 The lane's own checks in the same run pass as in release 1.0. The rate
 switch was simulated on the ECO'd top's and the lane's final netlists with
 ``make own-switch-simulation`` and the ECO's variables, in the same clone
-beside the sign-off runs (``switch-7``, 30 minutes)::
+beside the sign-off runs (``switch-7``, 30 minutes); the own checks of
+``make signoff`` then ran the same simulation and printed the same two
+lines, and ``make signoff`` ended with status 0 (09:08 to 10:07)::
 
    PASS switch_simulation SS: completion A_TO_B 35.22 ns, B_TO_A 34.45 ns (limit 85.3 ns), 27 phase scenarios, slowest 44.55 ns, shortest high 516.0 ps, shortest low 469.0 ps (limit 450 ps), 350142 SDF arcs applied
    PASS switch_simulation FF: completion A_TO_B 35.08 ns, B_TO_A 34.33 ns (limit 85.3 ns), 27 phase scenarios, slowest 44.42 ns, shortest high 508.0 ps, shortest low 485.0 ps (limit 450 ps), 350142 SDF arcs applied

@@ -171,9 +171,8 @@ Open:
   nets (departures above).
 - `make signoff` in `rebuild-6` ran its build step on a clone moved
   forward twice while release 1.0 built; no clone of the release commit
-  has run it from start to end. Its own-check pass was still running its
-  own rate-switch simulation when these records were written; the same
-  simulation run beside it (`switch-7`) passed.
+  has run it from start to end (about five hours here). Its release pass
+  ended with status 0, every own check passing.
 - One control mutant survives at the top of release 1.0 (lane 3's reset
   synchronizer held in its `test_mode` mux). No top port can show it
   (design review DR33, probe `mutant-probe-1`), and the lane bench catches
