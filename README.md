@@ -198,8 +198,8 @@ lock, design, bench, coverage and mutant checks of release 1.1's
 configuration (`skeq-eco1`) on the patched copy, the lane bench at Farrow
 order 3, the lane flow through placement with its checks and their failing
 inputs, `signoff run --early` on the placed lane and on the top's
-synthesized netlist. On commit a93ed07 it passed from a clean checkout with an
-empty home folder in 18 minutes on eight cores (0 to 7), beside an own-check run.
+synthesized netlist. On commit dc7851a it passed from a clean checkout with an
+empty home folder in 14 minutes on eight cores (0 to 7), beside a sign-off run.
 
 | Target | Does |
 |---|---|
