@@ -24,6 +24,15 @@ set ::eco_dir [file dirname [info script]]
 # A restart that needs only the procedures sets eco_define_only.
 set ::eco_run [expr { ![info exists ::eco_define_only] }]
 
+# The detailed-route session applies no dont-use list, so this stage's
+# repair could take any cell of the libraries: release 1.2's top (run
+# r12-top-f) carried ten HB1xp67 delay cells as slew repeaters from it. The
+# flow's list is applied here as in every other repair stage.
+if { ![info exists ::env(DONT_USE_CELLS)] || [string trim $::env(DONT_USE_CELLS)] eq "" } {
+  utl::error FLW 916 "ECO: no dont-use list (DONT_USE_CELLS) in the environment."
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The database as detailed routing left it, so that the stage can be
 # repeated from here without routing again.
 if { $::eco_run } {
