@@ -381,6 +381,11 @@ proc scan_order_by_leaf { chains } {
       }
       lassign $next kind element
       if { $kind eq "flop" } {
+        # A run starts where its first flop hangs now, behind the port's or
+        # the lockup latch's buffers, so that reordering keeps them.
+        if { ![llength $run] } {
+          lset inputs end [[$element findITerm SI] getNet]
+        }
         lappend run $element
         set net [[$element findITerm QN] getNet]
         continue

@@ -121,6 +121,7 @@ export SCAN_CHAINS        = 4
 # its second stage and nothing else.
 export SCAN_EXCLUDE       = u_root_top.* u_reset_* *_sync.* *u_ack_sync*
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_INPUT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Placement

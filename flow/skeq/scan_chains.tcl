@@ -55,9 +55,36 @@ proc chain_order { members scan_in } {
 # -----------------------------------------------------------------------------
 # Stitching
 # -----------------------------------------------------------------------------
+# The top's own chains start at scan inputs that the RTL leaves unread, so
+# the flow's port buffering passes them by, and the chain's first flop would
+# meet the port directly. Each gets a buffer of its own beside the port,
+# held against repair: in run r12-make-b the tree stage's repair removed the
+# wire buffer that had stood on scan_in[3], and sign-off's port check failed.
+proc chain_input { chain } {
+  set block [ord::get_db_block]
+  set name "scan_in\[$chain\]"
+  set port_net [scan_port_net $name]
+  foreach iterm [$port_net getITerms] {
+    utl::error FLW 917 "$name already drives [[$iterm getInst] getName] before its chain is stitched."
+  }
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster $::env(SCAN_INPUT_BUFFER)] "scan_in_${chain}_buffer"]
+  set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $net
+}
+
 proc chain_stitch { chain flops } {
   set block [ord::get_db_block]
-  set previous [scan_port_net "scan_in\[$chain\]"]
+  set previous [chain_input $chain]
   set previous_root ""
   set previous_flop "NULL"
   set lockups 0
