@@ -371,87 +371,6 @@ proc report_branches { root_net branches } {
   }
 }
 
-# Early branches
-# A branch can only be hung on the nets of the root's tree, whose arrivals
-# stand a buffer level apart, and a branch buffer's delay grows with the
-# branch's load. The pclk mux's scan_clk leg, on the root net itself, left
-# its 88 registers 30.7 ps before the free registers' mean in shift, and the
-# shift skew at SS read 85.5 ps (run r12-top-f). A branch whose registers
-# come earlier than the mean by more than half a delay cell gets delay
-# cells in series at its input, beside the branch cell. A late branch can't
-# be mended so and stays as the move left it.
-set ::branch_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set ::branch_delay_count 0
-set ::branch_delay_step {}
-
-proc insert_branch_delay { iterm } {
-  set block [ord::get_db_block]
-  set old_net [$iterm getNet]
-  set name "branch_delay_$::branch_delay_count"
-  set buffer [odb::dbInst_create $block $::branch_delay_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if { [$pin isInputSignal] } {
-      $pin connect $old_net
-    } elseif { [$pin isOutputSignal] } {
-      $pin connect $net
-    }
-  }
-  $iterm disconnect
-  $iterm connect $net
-  lassign [pin_location $iterm] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr ::branch_delay_count
-}
-
-proc delay_early_branches { root_net branches } {
-  update_arrivals
-  lassign [tree_below $root_net] - free_registers
-  set free_mean [mean_arrival $free_registers]
-  foreach branch $branches {
-    set branch_net [output_net [$branch getInst]]
-    if { $branch_net == "NULL" } {
-      continue
-    }
-    lassign [tree_below $branch_net] - registers
-    set registers_mean [mean_arrival $registers]
-    if { $registers_mean eq {} } {
-      continue
-    }
-    set offset [expr { $registers_mean - $free_mean }]
-    set step [expr { $::branch_delay_step eq {} ? 20.0 : $::branch_delay_step }]
-    if { $offset >= -$step / 2 } {
-      continue
-    }
-    # The first cell gives the step, the rest follow from it
-    set cells 1
-    insert_branch_delay $branch
-    update_arrivals
-    set after [mean_arrival $registers]
-    if { $::branch_delay_step eq {} } {
-      set ::branch_delay_step [expr { $after - $registers_mean }]
-      if { $::branch_delay_step <= 0 } {
-        utl::error FLW 914 "A delay cell at [$branch getName] moved its registers by\
-          [format %.1f $::branch_delay_step] ps."
-      }
-    }
-    set more [expr { int(floor(($free_mean - $after) / $::branch_delay_step + 0.5)) }]
-    for { set i 0 } { $i < $more } { incr i } {
-      insert_branch_delay $branch
-      incr cells
-    }
-    if { $more > 0 } {
-      update_arrivals
-      set after [mean_arrival $registers]
-    }
-    utl::info FLW 915 "[$branch getName]: registers [format %+.1f $offset] ps from the free\
-      registers' mean, $cells delay cells in series, now [format %+.1f [expr { $after - $free_mean }]] ps\
-      ([format %.1f $::branch_delay_step] ps a cell)."
-  }
-}
-
 # The root's tree first, then the pclk branch's own tree, whose clock gates
 # move up towards the pclk test mux
 set root_gate [$block findInst u_root_top.u_gate.u_icg]
@@ -461,7 +380,6 @@ if { $root_gate == "NULL" || $pclk_mux == "NULL" } {
 }
 foreach net [list [output_net $root_gate] [output_net $pclk_mux]] {
   set branches [balance_branches $net]
-  delay_early_branches $net $branches
   update_arrivals
   report_branches $net $branches
 }
