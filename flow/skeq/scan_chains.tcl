@@ -78,7 +78,7 @@ proc chain_input { chain } {
   set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend ::scan_input_buffers $buffer
   return $net
 }
 
@@ -139,6 +139,7 @@ proc chain_stitch { chain flops } {
   return $lockups
 }
 
+set ::scan_input_buffers {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $count / $chains }]
   set last [expr { ($chain + 1) * $count / $chains - 1 }]
@@ -146,6 +147,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set lockups [chain_stitch $chain $ordered]
   utl::info FLW 964 "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\] through\
     [llength $ordered] flops and $lockups lockup latches."
+}
+
+# The input buffers are held once their supply pins are joined: global
+# connection passes over a held cell.
+global_connect
+foreach buffer $::scan_input_buffers {
+  $buffer setDoNotTouch 1
 }
 
 # -----------------------------------------------------------------------------
