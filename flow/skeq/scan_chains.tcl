@@ -57,9 +57,11 @@ proc chain_order { members scan_in } {
 # -----------------------------------------------------------------------------
 # The top's own chains start at scan inputs that the RTL leaves unread, so
 # the flow's port buffering passes them by, and the chain's first flop would
-# meet the port directly. Each gets a buffer of its own beside the port,
-# held against repair: in run r12-make-b the tree stage's repair removed the
-# wire buffer that had stood on scan_in[3], and sign-off's port check failed.
+# meet the port directly: in run r12-make-b the reorder after the tree
+# joined scan_in[3] straight to a flop, and sign-off's port check failed.
+# Each gets a buffer of its own beside the port. It is not held: hold repair
+# pads the path behind it, and cannot insert on a port net whose only load
+# is held (RSZ-3009 in a trial of the tree stage).
 proc chain_input { chain } {
   set block [ord::get_db_block]
   set name "scan_in\[$chain\]"
@@ -78,7 +80,6 @@ proc chain_input { chain } {
   set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend ::scan_input_buffers $buffer
   return $net
 }
 
@@ -139,7 +140,6 @@ proc chain_stitch { chain flops } {
   return $lockups
 }
 
-set ::scan_input_buffers {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $count / $chains }]
   set last [expr { ($chain + 1) * $count / $chains - 1 }]
@@ -147,13 +147,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set lockups [chain_stitch $chain $ordered]
   utl::info FLW 964 "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\] through\
     [llength $ordered] flops and $lockups lockup latches."
-}
-
-# The input buffers are held once their supply pins are joined: global
-# connection passes over a held cell.
-global_connect
-foreach buffer $::scan_input_buffers {
-  $buffer setDoNotTouch 1
 }
 
 # -----------------------------------------------------------------------------
