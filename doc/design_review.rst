@@ -19,9 +19,9 @@ and DR30 from the flat timing of the routed hierarchy, DR31 and DR32
 from the routed top's wires and clock arrivals, DR33 from the top's
 mutant run, DR34 to DR39 from the review of release 1.1's ``LIMIT``
 ECO, DR40 from that ECO's sign-off, DR41 from a proof on the
-survivor of that ECO's mutant run, and DR42 to DR53 from the review of
+survivor of that ECO's mutant run, DR42 to DR53 from the review of
 release 1.2's plan (tree targets, hold and repair strategy, power measures
-and spare cells). Each row gives the
+and spare cells), and DR54 to DR56 from release 1.2's builds. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -646,6 +646,38 @@ specification* (block).
        check prints the spares' area, and the release notes name a run for
        each figure.
      - Release notes 1.2, section 4.
+   * - DR54
+     - The top's skew in ``shift`` at SS is 85.5 ps against 80 ps: the
+       ``pclk`` registers join the top's tree there, the rate switch's
+       acknowledge synchronizers on the ``pclk`` tree come at 390.3 ps and
+       the estimator's gated accumulators at 475.8 ps, and the ``pclk`` tree
+       spans 77.5 ps by itself (record *Layout runs of release 1.2*,
+       section 3.5).
+     - minor
+     - None in this release. Delay cells that brought the ``pclk`` leg to
+       the root tree's mean (commit 062e63e) gave 102.6 ps and were
+       withdrawn. Listed in ``signoff/pending``.
+     - Own clock-tree check, ``shift`` at SS (fails, listed).
+   * - DR55
+     - The ECO stage runs in the detailed-route session, which applies no
+       dont-use list, and its repair took ten HB1xp67 delay cells as slew
+       repeaters in ``r12-top-f``.
+     - minor
+     - The stage applies the flow's list first and stops without one
+       (commit fdce677).
+     - ``r12-make-b``: every delay cell of the top is a hold cell (record
+       *Layout runs of release 1.2*, section 3.6).
+   * - DR56
+     - The top's own scan inputs, unread by the RTL, had no port buffer by
+       design: hold cells and a wire buffer stood there by chance, and the
+       reorder after the tree joined ``scan_in[3]`` straight to a flop, so
+       sign-off's port check failed in ``r12-make-b``. The lanes' scan
+       inputs likewise rely on the hold cells that repair puts there.
+     - major
+     - Each top chain starts at a buffer of its own beside its port, and
+       the reorder keeps the buffers ahead of a chain's first flop
+       (commits 7ccc7b4 to 44086d0). The lane is unchanged in this release.
+     - Sign-off ``electrical`` (``port_buffers``) on ``r12-make-c``.
 
 2 Budgets that closed
 =====================

@@ -802,7 +802,13 @@ The chains follow these rules:
   the chain. Shift paths have no logic between flops, so each hop from one
   leaf to another needs hold cells for the two leaves' skew. The reorder
   takes a lane's hops between leaves from 529 to 74 and the top's from
-  2,435 to 384 (runs ``r12-lane-b`` and ``r12-top-c``).
+  2,435 to 384 (runs ``r12-lane-b`` and ``r12-top-c``). A run starts where
+  its first flop hangs, so the buffers between a port or lockup latch and
+  the run stay.
+- Each of the top's four chains starts at a buffer of its own beside its
+  ``scan_in`` port, since the RTL leaves those ports unread and the flow's
+  port buffering passes them by (design review DR56). The lanes' scan
+  inputs have no such buffer; hold repair puts its cells there.
 - Spare flops (section 6.7) are on no chain.
 - A chain stays within one root, or crosses to another through a lockup
   latch (DLLx1, transparent while its clock is low). Lane chains never leave

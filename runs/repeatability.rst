@@ -91,10 +91,26 @@ If release 1.1 is rebuilt, line 581 of its ECO script must sort by pin
 name. Its result then repeats but will not equal rebuild-6's, whose order
 came from that run's heap, and it needs a sign-off of its own.
 
-5 Not checked
+5 Release 1.2 repeated
+======================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+a5c7324, whose flow is ``r12-top-f``'s (run ``r12-make-a``, record *Layout
+runs of release 1.2*, section 4). Both levels passed ``--release`` with
+``r12-lane-b``'s and ``r12-top-f``'s figures to the last digit: top setup
++19.873 ps, hold +6.502 ps, ``power_mw`` 145.58, cell area 2,736.3 um2,
+and every own check gave the same verdict and figures. The lane's
+databases equal ``r12-lane-b``'s by md5 from synthesis to ``6_final.odb``
+and the top's from synthesis to ``4_cts.odb``. The top's ``5_1_grt.odb``
+differs from ``r12-top-f``'s by 40 bytes, with the same log and the same
+DEF, and the DEFs after detailed routing are equal too; the odb md5 is
+not used to judge, as section 4 says. ``r12-make-b``'s lane, built from a
+later commit with the same lane flow, equals ``r12-lane-b`` by md5 again.
+
+6 Not checked
 =============
 
-Release 1.2's flow has not been run twice. The upstream tool's reported
+Release 1.2's final flow (``r12-make-c``) ran once. The upstream tool's reported
 data races in pin access (OpenROAD issue 6187) and a global-route database
 that varied between identical runs (issue 10023) mean that a difference in
 geometry cannot be ruled out, though none shows in the stored runs of
