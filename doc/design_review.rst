@@ -655,8 +655,11 @@ specification* (block).
        section 3.5).
      - minor
      - None in this release. Delay cells that brought the ``pclk`` leg to
-       the root tree's mean (commit 062e63e) gave 102.6 ps and were
-       withdrawn. Listed in ``signoff/pending``.
+       the root tree's mean (commit 062e63e) were withdrawn after
+       ``r12-make-b`` read 102.6 ps; ``r12-make-c``, without them, read
+       116.0 ps, its latest sink the reset switch's synchronizer on the
+       ``pclk`` tree in both builds (396.4 ps in ``r12-make-a``), which
+       varies between builds untraced. Listed in ``signoff/pending``.
      - Own clock-tree check, ``shift`` at SS (fails, listed).
    * - DR55
      - The ECO stage runs in the detailed-route session, which applies no

@@ -129,13 +129,28 @@ and on the final database (both levels).
 4 Results
 =========
 
-Release 1.2's lane is run ``r12-lane-b`` and its top run ``r12-top-f``
-(record *Layout runs of release 1.2*). Both were built from commit 306ccd5
-in clones with build folders of their own, the top from synthesis against
-``r12-lane-b``'s views. Sign-off ran on them with ``--record`` from commit
-e3b719b, whose flow files equal 306ccd5's (runs ``r12-signoff-lane`` and
-``r12-signoff-top``). ``make signoff`` has not run end to end on either
-commit, and no ``--release`` run of the top was made.
+Release 1.2's figures are those of ``r12-lane-b`` and ``r12-top-f``
+(commit 306ccd5, signed off in a clone of e3b719b), which ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit a5c7324
+(``r12-make-a``) repeated to the last digit, sign-off and own checks
+alike (record *Layout runs of release 1.2*, section 4, and record
+*Repeatability of the flow*).
+
+Two later full builds found three faults in the flow, each fixed in the
+mainline after the build showed its cause: the ECO stage applied no
+dont-use list (design review DR55), and the top's own scan inputs had no
+port buffer by design while the reorder by clock leaf dropped any buffer
+ahead of a chain (DR56). ``r12-top-f`` passed sign-off's port check only
+because hold cells and a wire buffer stood at those ports.
+``r12-make-c`` is ``make signoff`` from a clean clone of the mainline with
+those fixes (cloned at commit 8d89b5e and moved forward to 44086d0 before
+its top began; the two differ in the top's scan script alone). Both levels
+passed ``--release`` there (28 and 30 checks): top setup +20.8 ps, hold
++8.7 ps, ``power_mw`` 145.68, cell area 2,759.2 um2 (2,692.3 um2 without
+spares), 2,195 hold cells (1,236 at the tree, 815 after global routing,
+144 in the ECO stage). Its own checks pass but the top's skew in
+``shift`` (116.0 ps at SS, section 4.3), so its ``make signoff`` ends
+failing.
 
 4.1 Hold cells
 --------------
@@ -207,11 +222,10 @@ The SRAM figures rest on its typical-only model and are estimates.
 
 The remaining figures are compared below. Release 1.1's are those of
 ``rebuild-6``, and release 1.2's those of ``r12-lane-b`` and
-``r12-top-f`` (sign-off, own checks in the clone of commit e3b719b, the
-scan shift and rate-switch checks with the scripts of commit 85e943f, which
-count spare flops apart and leave the spares' tied cells out of the SDF).
-Every own check passes but the top's skew in ``shift`` at SS. ``make
-handoff`` built and read back release 1.2's views (12 read-back checks).
+``r12-top-f``, which ``r12-make-a`` repeated (sign-off and every own
+check). Every own check passes but the top's skew in ``shift`` at SS.
+``make handoff`` built and read back ``r12-top-f``'s views (12 read-back
+checks).
 
 ====================================  =============  ==============
 Figure                                Release 1.1    Release 1.2
@@ -239,33 +253,43 @@ rate switch, shortest pulse           469 ps         470 ps
 The top's skew in ``shift`` at SS misses the specification's 80 ps within
 a partition: its registers span 390.3 to 475.8 ps, the latest in the
 estimator's gated accumulator group. In the rate modes it is 62.5 ps at
-SS and 70.5 ps at FF. The cause is not traced; the top's tree lost its
-dummy loads and its SRAMs moved a level up (the SRAM pins sit at 416 to
-430 ps, inside the registers' span). The miss stands in
-``signoff/pending``.
+SS and 70.5 ps at FF. In ``shift`` the ``pclk`` registers join the top's
+tree through the ``pclk`` test multiplexer, and they set the early end:
+the rate switch's acknowledge synchronizers come first at 390.3 ps, and
+the ``pclk`` tree spans 77.5 ps by itself (390.3 to 467.8 ps, record
+*Layout runs of release 1.2*, section 3.5). Delay cells that brought the
+``pclk`` leg to the root tree's mean were withdrawn after ``r12-make-b``
+read 102.6 ps. The mainline's clean build ``r12-make-c``, without them,
+read 116.0 ps at SS and 87.2 ps at FF: in both builds the reset switch's
+synchronizer on the ``pclk`` tree came last (486.5 ps in ``r12-make-c``,
+396.4 ps in ``r12-make-a``), and why that leaf varies between builds is
+not traced. The miss stands in ``signoff/pending`` (design review DR54).
 
 
 5 Status
 ========
 
-Both levels pass sign-off with ``--release`` on the databases of
-``r12-lane-b`` (28 checks) and ``r12-top-f`` (30 checks, with the lanes'
-run as its level), and the hold-cell and power targets are met. Release 1.2
-is not yet declared signed off, for the items below.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+a5c7324 (``r12-make-a``) passes sign-off on both levels (28 and 30
+checks) with the figures of section 4, the hold-cell and power targets are
+met, and every own check passes but one. Release 1.2 is not declared
+signed off, for the items below.
 
 - The own clock-tree check misses the top's skew in ``shift`` at SS (85.5
-  ps against 80 ps, section 4.3), listed in ``signoff/pending``.
-- ``make signoff`` has not run end to end on release 1.2's flow. The lane
-  and the top were built in clones of commits c5de743 and 306ccd5, whose
-  flow files equal the mainline's; the top started from a copy of an
-  earlier run's synthesis, which it rebuilt because the lane's views were
-  written again, and the sign-off and own checks ran in a clone of commit
-  e3b719b with the two own-check scripts of commit 85e943f.
+  ps against 80 ps, section 4.3, design review DR54), listed in
+  ``signoff/pending``. The ``pclk`` tree spans 77.5 ps by itself in
+  ``shift``. The mainline's clean build ``r12-make-c`` reads 116.0 ps,
+  its late end the reset switch's synchronizer, whose clock varies between
+  builds untraced (DR54).
+- The mainline's flow, with the fixes of design review DR55 and DR56,
+  passes sign-off on both levels from a clean clone (``r12-make-c``), with
+  2,195 hold cells against the target of 2,200 (815 after global routing
+  against ``r12-top-f``'s 613; the excess was not traced in this build);
+  its skew in ``shift`` reads 116.0 ps.
 - The mutant ``acc_selected`` of the ``LANE_EN`` write decode changes
   ``prdata`` in test mode, and no run of the locked bench shows it (design
   review DR41, ``signoff/pending``).
-- Ten of the kit's delay cells serve as slew repeaters in the top
-  (``load_slew`` and ``wire`` buffers), where the flow means them for hold
-  only; they were not traced.
+- The lanes' scan inputs are buffered only by the hold cells that repair
+  puts there (DR56).
 
 Release 1.1 remains the signed-off release until these close.

@@ -101,6 +101,14 @@ r12-top-e       skeq       ECO, rnd 1  -28.9    n/r       +1.9        0         
 r12-top-f       skeq       ECO, after  -39.2    n/r       +6.5        0         n/r    n/r         Layout runs of release 1.2
 r12-top-f       skeq       sign-off    +19.9    0         +6.5 (FF)   0         0      2,736       Layout runs of release 1.2
 switch-8        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Layout runs of release 1.2
+skew-1          skeq       clock tree  +6.4     n/r       -1.4        not run   n/a    n/r         Layout runs of release 1.2
+r12-make-a      skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Layout runs of release 1.2
+r12-make-a      skeq       sign-off    +19.9    0         +6.5 (FF)   0         0      2,736       Layout runs of release 1.2
+r12-make-b      skeq       ECO, after  -26.4    n/r       -6.5        0         n/r    n/r         Layout runs of release 1.2
+r12-make-b      skeq       sign-off    +25.9    0         +4.1 (FF)   0         0      2,745       Layout runs of release 1.2
+r12-make-c      skeq       ECO, after  -15.8    n/r       +8.7        0         n/r    n/r         Layout runs of release 1.2
+r12-make-c      skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Layout runs of release 1.2
+r12-make-c      skeq       sign-off    +20.8    0         +8.7 (FF)   0         0      2,759       Layout runs of release 1.2
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -174,4 +182,11 @@ slack items (worst setup +19.9 ps). ``r12-top-f`` was signed off
 with ``--record`` and then ``--release`` in a clone of commit e3b719b,
 after the lane's run had finished. ``switch-8`` is the rate-switch
 simulation of release 1.2's netlists (35.19 ns at SS, shortest pulse
-470 ps).
+470 ps). ``skew-1`` is the tree stage alone with delay cells at early
+clock branches (estimates after placement). The ``r12-make`` runs are
+``make signoff SIGNOFF_FLAGS=--release`` from clean clones (record,
+section 4): ``r12-make-a`` repeated ``r12-top-f`` to the last digit,
+``r12-make-b`` failed sign-off on one port (``electrical``) and the own
+skew check in ``shift``, and ``r12-make-c``, the mainline's flow, passed
+sign-off on both levels and failed the own skew check in ``shift``
+(116.0 ps at SS).

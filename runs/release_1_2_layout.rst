@@ -35,6 +35,14 @@ r12-top-e      top     SRAMs clocked one level higher, lane pins topped     4f12
                        up in further passes
 r12-top-f      top     as r12-top-e with the lane pins in one pass, from    306ccd5
                        synthesis
+skew-1         top     delay cells at early branches; the tree stage        062e63e
+                       alone on r12-top-f's placement
+r12-make-a     both    make signoff from a clean clone, flow of r12-top-f   a5c7324
+r12-make-b     both    make signoff from a clean clone, with the delay      fdce677
+                       cells and the ECO stage's dont-use list
+r12-make-c     both    make signoff from a clean clone, delay cells         44086d0
+                       withdrawn, scan input buffers (cloned at 8d89b5e,
+                       moved to 44086d0 before its top began)
 =============  ======  ===================================================  ==================
 
 2 Lane
@@ -77,6 +85,8 @@ r12-top-c   1,759     843           190+   ECO reads the extraction once
 r12-top-d   1,759     843           120+   same route, extraction read a corner at a time
 r12-top-e   1,283     672           103+   SRAMs one level higher
 r12-top-f   1,258     613           110    the release candidate, 1,981 in all
+r12-make-b  1,247     665           192    delay cells at early branches, 2,104 in all
+r12-make-c  1,236     815           144    scan input buffers, 2,195 in all
 ==========  ========  ============  =====  ============================================
 
 A ``+`` marks a first ECO round whose later rounds are not counted.
@@ -141,7 +151,139 @@ SRAMs' write data. Each SRAM is now clocked from one level higher, about a
 buffer ahead of the registers around it. The tree stage's cells fell to
 1,283 (r12-top-e) and 1,258 (r12-top-f).
 
-4 Not checked
+3.5 The top's skew in shift
+---------------------------
+
+The own clock-tree check read the top's skew in ``shift`` at SS as 85.5 ps
+on ``r12-top-f``, against 62.5 ps in the rate modes. ``shift`` counts
+3,202 sinks against 3,096: the ``pclk`` registers join the top's tree there
+through the ``pclk`` test multiplexer's ``scan_clk`` leg. A session on
+``r12-make-a``'s final netlists and extraction (equal to ``r12-top-f``'s,
+section 5) read the late arrivals at SS in ``shift`` by group:
+
+.. code-block:: text
+
+   u_switch.u_ack_sync*   36 registers   390.3 to 435.7 ps
+   u_reset_switch*         2 registers   396.4 ps
+   u_apb.*                55 registers   397.5 to 429.8 ps
+   u_regfile.*            58 registers   433.8 to 467.8 ps
+   latest                 u_estimator.acc_register[6][17]   475.8 ps
+
+The earliest sinks are the rate switch's acknowledge synchronizers on the
+``pclk`` tree, and the latest the estimator's gated accumulators on the
+root's tree. The tree stage had hung the ``scan_clk`` leg on the root net
+itself, where it can climb no further, and its registers came 30.7 ps
+before the free registers' mean:
+
+.. code-block:: text
+
+   [INFO FLW-0989] u_pclk_mux.u_combine/B1: 88 registers 126.2 ps behind it, moved from
+                   clknet_leaf_26_root_clk to root_clk through branch_buffer_5 (268.5 ps, target 290.0 ps).
+   [INFO FLW-0998] u_pclk_mux.u_combine/B1: registers at 398.4 ps, -30.7 ps from the free registers' mean.
+   [INFO FLW-0998] _22825_/CLK: registers at 462.7 ps, +33.6 ps from the free registers' mean.
+
+Commit 062e63e put BUFx2 delay cells in series at the input of each
+branch whose registers led the free registers' mean by more than half a
+cell. In ``skew-1`` (the tree stage alone on ``r12-top-f``'s placement)
+the leg moved to -8.9 ps of the mean with one cell of 25.7 ps, and nine
+branches took one cell each. The full build ``r12-make-b`` then read the
+top's skew in ``shift`` as 102.6 ps at SS and 85.4 ps at FF, its latest
+sink the ``pclk`` tree's reset-switch synchronizer at 501.6 ps (396.4 ps
+in ``r12-make-a``), and it inserted 665 hold cells after global routing
+against 613. The rate modes read 62.7 ps at SS and 72.4 ps at FF, as
+before. The change was withdrawn (commit cd75a76). The mainline's next
+clean build, ``r12-make-c``, has no delay cells and read 116.0 ps in
+``shift`` at SS (370.4 to 486.5 ps) and 87.2 ps at FF, with the same
+latest sink, the reset switch's synchronizer, at 486.5 ps. That leaf, not
+the delay cells, set the late end of both builds; it sat at 396.4 ps in
+``r12-make-a``, and why it varies between builds was not traced. The
+delay cells' effect on the early end was not measured on a full build
+without that leaf. The miss stays in ``signoff/pending``.
+
+3.6 Cells barred from repair in the ECO stage
+---------------------------------------------
+
+``r12-top-f`` carried ten HB1xp67 delay cells named ``load_slew*`` and
+``wire*``, slew repeaters that none of the flow's repair steps may take.
+They first appear in ``5_route.odb``: the ECO stage runs in the
+detailed-route session, which applies no dont-use list, and its first slew
+and setup repair ran before its first hold repair had barred the delay
+cells again. No other barred cell was found in the final database
+(1,980 HB4xp67 and 11 HB1xp67 cells, besides fillers). The stage now
+applies the flow's list first (commit fdce677), and stops if it has none.
+In ``r12-make-b`` every delay cell of the top was a hold cell (2,104
+HB4xp67).
+
+3.7 Scan inputs
+---------------
+
+``r12-make-b``'s top failed sign-off on one item, ``electrical``:
+``port_buffers: 1 ports meet logic with no buffer or pad between:
+scan_in[3]``. The RTL leaves the top's own scan inputs ``scan_in[0]`` to
+``scan_in[3]`` unread, so the flow's port buffering passes them by, and
+the chains are stitched to them directly. In ``r12-top-f`` the first
+three met a hold cell and ``scan_in[3]`` a wire buffer from repair, which
+sign-off took as port buffers. In ``r12-make-b`` the reorder by clock leaf
+after the tree joined ``scan_in[3]`` straight to
+``u_datapath.out_data[297]`` and dropped the wire buffer, since it
+reconnected each chain's first flop to the port's net. Every other item
+of that sign-off passed (setup +25.9 ps, hold +4.1 ps). Two changes
+followed (commits 7ccc7b4 to 44086d0):
+
+- each of the top's chains starts at a BUFx2 of its own beside its
+  ``scan_in`` port (``scan_in_<n>_buffer``);
+- the reorder starts each run of flops where its first flop hangs, behind
+  the port's or the lockup latch's buffers.
+
+Two trials of the placement and tree stages on ``r12-make-b``'s floorplan
+shaped the first change. Held with ``setDoNotTouch``, the buffers were
+passed over by global connection (``ODB-0383``), and the tree stage's hold
+repair stopped on ``scan_in[0]``, whose only load was held
+(``RSZ-3009 insert_buffer failed on drvr_pin 'scan_in[0]'``, the repair's
+worst hold then -98.9 ps at ``u_estimator.u_detector.row_buffer[41][7]/SI``). The buffers are therefore
+plain cells, kept by the reorder's fix.
+
+The lanes' scan inputs meet hold cells in every build so far (``hold2040``
+and ``hold2041`` in ``r12-make-b``), which sign-off takes as port buffers;
+the lane flow gives them no buffer of its own.
+
+4 make signoff from clean clones
+================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from clean clones, each in
+its own build folder, at the committed thread counts (lane 8 threads on
+cores 0 to 7, top 7 on cores 8 to 14, or 0 to 6 where two runs shared the
+machine).
+
+- ``r12-make-a`` (commit a5c7324, the flow of ``r12-top-f``): lane and
+  top passed ``--release`` (28 and 30 checks) with ``r12-top-f``'s figures
+  to the last digit (setup +19.873 ps, hold +6.502 ps, ``power_mw``
+  145.58, cell area 2,736.3 um2). The lane's databases equal
+  ``r12-lane-b``'s by md5 from synthesis to ``6_final.odb``, and the top's
+  from synthesis to ``4_cts.odb``. The top's ``5_1_grt.odb`` differs by 40
+  bytes with the same log, and its DEFs after global and detailed routing
+  equal ``r12-top-f``'s. The own checks gave ``r12-top-f``'s results,
+  the miss in ``shift`` included.
+- ``r12-make-b`` (commit fdce677): the lane equalled ``r12-lane-b`` by md5
+  again (the ECO stage's dont-use list changed nothing there); the top
+  failed sign-off on ``scan_in[3]`` (section 3.7) and the own clock-tree
+  check in ``shift`` (section 3.5).
+- ``r12-make-c``: cloned at commit 8d89b5e and moved forward to 44086d0
+  while its lane was being built, before its top began; the two commits
+  differ in ``flow/skeq/scan_chains.tcl`` alone, which the lane does not
+  read. Its lane equals ``r12-lane-b`` by md5 from its tree stage to
+  ``6_final.odb``. Both levels passed
+  ``--release`` (28 and 30 checks): top setup +20.8 ps, hold +8.7 ps,
+  ``power_mw`` 145.68, cell area 2,759.2 um2 (2,692.3 without the spares),
+  2,195 hold cells (1,236 at the tree, 815 after global routing, 144 in the
+  ECO stage). The four scan input buffers stand in the final database,
+  and no delay cell serves other than for hold. The own checks passed but
+  the skew in ``shift`` (116.0 ps at SS, 87.2 ps at FF, section 3.5); the
+  rate modes read 72.5 ps at SS and 70.9 ps at FF, flat timing +20.8 ps
+  and +8.7 ps, 20 chains shifted.
+
+
+5 Not checked
 =============
 
 Runs a, b, c, d and e were stopped (a, c and e in their ECO stage, b in

@@ -54,6 +54,18 @@ File                                         Level       Run              Comman
                                                                           -j 8 --record``
 ``skeq-r12-top-f-release.txt``               skeq        r12-top-f        ``signoff run signoff/skeq.toml           PASS, 30 passed
                                                                           -j 6 --release``
+``skeq_lane-r12-make-a-release.txt``         skeq_lane   r12-make-a       ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r12-make-a-release.txt``              skeq        r12-make-a       ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq_lane-r12-make-b-release.txt``         skeq_lane   r12-make-b       ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r12-make-b-release.txt``              skeq        r12-make-b       ``signoff run signoff/skeq.toml           FAIL, 29 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq_lane-r12-make-c-release.txt``         skeq_lane   r12-make-c       ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r12-make-c-release.txt``              skeq        r12-make-c       ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          -j 8 --release`` (``make signoff``)
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs
@@ -100,3 +112,9 @@ failed ``levels`` alone, since no lane run had yet judged the lane's GDS,
 and left the lanes out of ``power_mw`` (73.7 mW). The top's ``--release``
 run followed in the same clone, after the ``--record`` run had written the
 top's figures to ``runs/signoff.csv``.
+
+The ``r12-make`` files come from ``make signoff SIGNOFF_FLAGS=--release``
+in clean clones (record *Layout runs of release 1.2*, section 4), whose
+folders the log lines name. The command's first line, which repeats the
+command, is left out. ``r12-make-b``'s top failed ``electrical`` on
+``scan_in[3]`` (design review DR56).

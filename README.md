@@ -9,7 +9,7 @@ a background estimator measures each lane's residual skew from rows
 captured in eight `fakeram_256x64` SRAMs and steps its delay. An APB3 port
 holds the control, the delays, the `LIMIT` flags and the rate switch.
 
-![Release 1.2's routed top: lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_2.png)
+![Release 1.2's routed top (run r12-make-c): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_2.png)
 
 ## Release 1.1: targets and results
 
@@ -36,22 +36,30 @@ release 1.0*](doc/release.rst), section 3, and [*Nouakchott-SKEQ release
 | Skew within a partition / across levels / insertion | 80 / 100 / 600 ps | SS 73.0 / 69.9 / 537.8 ps, FF 64.5 / 60.3 / 355.8 ps | `scripts/clock_tree.tcl` on `rebuild-6` |
 | Static IR drop, lane / top (estimate) | 1% / 2% | 0.37% / 1.46% | `rebuild-6` |
 
-Release 1.2 is a new layout of both levels with release 1.1's function,
-built on the mainline (runs `r12-lane-b` and `r12-top-f`, commit 306ccd5's
-flow). Its targets against its figures are listed below; the details are in
-[*Nouakchott-SKEQ release 1.2*](doc/release_1_2.rst). It is not yet signed
-off: no `--release` run of its top was made, and one own check misses.
+Release 1.2 is a new layout of both levels with release 1.1's function;
+the details are in [*Nouakchott-SKEQ release 1.2*](doc/release_1_2.rst).
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit a5c7324
+(run `r12-make-a`) gave the figures below, equal to the first build
+`r12-top-f`'s to the last digit. The mainline's flow has since taken three
+fixes found in later full builds (release notes, section 4); its own
+clean build, `r12-make-c`, passes `--release` on both levels
+as well (28 and 30 checks) with 2,195 hold cells and 145.7 mW, but its
+top's skew in `shift` reads 116.0 ps at SS, so its `make signoff` ends
+with the own checks failing.
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| Sign-off, lane / top | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks, both `--release` | `r12-lane-b`, `r12-top-f` |
-| Hold cells in the top | at most 2,200 | 1,981 (release 1.1: 4,392) | `r12-top-f` |
-| Power at the workload (estimate) | at most 150 mW | 145.6 mW (152.3) | `r12-top-f` |
-| Setup / hold slack, top | 0 ps | +19.9 / +6.5 ps | `r12-top-f` |
-| Standard-cell area without spares, top / lane | 2,930.3 / 2,149.1 um2 | 2,669.4 / 2,100.1 um2 | `r12-top-f`, `r12-lane-b` |
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r12-make-a` |
+| Hold cells in the top | at most 2,200 | 1,981 (release 1.1: 4,392) | `r12-make-a` |
+| Power at the workload (estimate) | at most 150 mW | 145.6 mW (152.3) | `r12-make-a` |
+| Setup / hold slack, top | 0 ps | +19.9 / +6.5 ps | `r12-make-a` |
+| Standard-cell area without spares, top / lane | 2,930.3 / 2,149.1 um2 | 2,669.4 / 2,100.1 um2 | `r12-make-a` |
 | Spare groups, top / lane | on a grid | 27 (66.9 um2) / 8 (19.8 um2) | `check_spares.tcl` |
-| Skew within a partition, SS | 80 ps | 85.5 ps in `shift`, 62.5 ps in the rate modes (miss) | `scripts/clock_tree.tcl` |
-
+| Skew within a partition, SS | 80 ps | 85.5 ps in `shift` (miss), 62.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-a` |
+| Mainline flow: sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 / PASS, 30 | `r12-make-c` |
+| Mainline flow: hold cells / power / setup / hold | 2,200 / 150 mW / 0 / 0 ps | 2,195 / 145.7 mW / +20.8 ps / +8.7 ps | `r12-make-c` |
+| Mainline flow: top area without spares | 2,930.3 um2 | 2,692.3 um2 | `r12-make-c` |
+| Mainline flow: skew within a partition, SS | 80 ps | 116.0 ps in `shift` (miss), 72.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-c` |
 The departures from the requirements are listed below, each with the
 section of the release notes that gives its reason.
 
@@ -70,24 +78,31 @@ own checks, each seen to fail on a bad input. Release 1.0 (`rebuild-4`) and
 release 1.1 (`rebuild-6`) pass `signoff run --release` and every own check,
 including the rate switch (`switch-6`, `switch-7`), and `make handoff`
 reads back both releases' views (`PASS handoff: 12 read-back checks`).
+Release 1.2's flow as of commit a5c7324 passes `--release` on both levels
+from a clean clone and repeats its first build's figures to the last digit
+(`r12-make-a`, record *Repeatability of the flow*); `make handoff` read
+back its views on `r12-top-f`.
 
 Open:
 
-- Release 1.2 passes `--release` on both levels, but its top's skew in
-  `shift` at SS misses the specification's 80 ps (85.5 ps,
-  `signoff/pending`), and `make signoff` has not run end to end on its
-  flow.
-- `make signoff` in `rebuild-6` ran its build step on a clone moved
-  forward twice while release 1.0 built. Its release pass ended with
-  status 0, but no clone of the release commit has run it from start to end.
+- The top's skew in `shift` at SS misses the specification's 80 ps
+  (85.5 ps in `r12-make-a`): the `pclk` registers join the top's tree
+  there, and the `pclk` tree spans 77.5 ps by itself (design review DR54,
+  `signoff/pending`).
+- The mainline's clean build `r12-make-c` reads 116.0 ps in `shift` at SS,
+  its latest sink the reset-switch synchronizer on the `pclk` tree (486.5
+  ps); the same sink came last in `r12-make-b` (501.6 ps) and at 396.4 ps
+  in `r12-make-a`. Why that leaf varies between builds is not traced.
 - One control mutant survives at release 1.0's top (design review DR33),
   which the lane bench catches. A second, `acc_selected` held at 0 in the
   `LANE_EN` write decode, changes `prdata` in test mode when `presetn` cuts
   a forwarded access (DR41, `make mutant-proof` fails on it); the locked
   bench has no such run, so it stands in `signoff/pending`.
-- Release 1.1's ECO varied between clean runs because it ordered its hold
-  endpoints by pointer (record *Repeatability of the flow*); release 1.2's
-  flow has no such ordering but has not been run twice.
+- The lanes' scan inputs are buffered only by the hold cells that repair
+  puts there (DR56).
+- `make signoff` in `rebuild-6` (release 1.1) ran its build step on a clone
+  moved forward twice while release 1.0 built; no clone of release 1.1's
+  commit has run it from start to end.
 
 ## Building
 
@@ -118,7 +133,7 @@ Each release is rebuilt from its own commit as listed below. Release 1.0's
 |---|---|---|---|
 | 1.0 | bd97bd1 | `skeq_lane-rebuild-4-release-bd97bd1.txt`, `skeq-rebuild-4-release-bd97bd1.txt` | `git checkout bd97bd1 && make signoff` |
 | 1.1 | adae74b | `skeq_lane-rebuild-6-release.txt`, `skeq-eco1-rebuild-6-release.txt` | `git checkout adae74b && make signoff SIGNOFF_FLAGS=--release` |
-| 1.2 | mainline | `skeq_lane-r12-lane-b-release.txt`, `skeq-r12-top-f-release.txt` (one own check open) | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | a5c7324 (`r12-make-a`); mainline (`r12-make-c`) | `skeq_lane-r12-make-a-release.txt`, `skeq-r12-make-a-release.txt` (own skew check in `shift` open); `skeq_lane-r12-make-c-release.txt`, `skeq-r12-make-c-release.txt` (mainline) | `git checkout a5c7324 && make signoff SIGNOFF_FLAGS=--release`; on the mainline `make signoff SIGNOFF_FLAGS=--release` |
 
 ## Layout of the repository
 
