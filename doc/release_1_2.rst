@@ -148,9 +148,9 @@ its top began; the two differ in the top's scan script alone). Both levels
 passed ``--release`` there (28 and 30 checks): top setup +20.8 ps, hold
 +8.7 ps, ``power_mw`` 145.68, cell area 2,759.2 um2 (2,692.3 um2 without
 spares), 2,195 hold cells (1,236 at the tree, 815 after global routing,
-144 in the ECO stage). Its own checks pass but the top's skew in
-``shift`` (116.0 ps at SS, section 4.3), so its ``make signoff`` ends
-failing.
+144 in the ECO stage). Its own checks pass, the rate switch among them
+(35.20 ns at SS, shortest pulse 468 ps), but the top's skew in ``shift``
+(116.0 ps at SS, section 4.3), so its ``make signoff`` ends failing.
 
 4.1 Hold cells
 --------------

@@ -280,7 +280,9 @@ machine).
   and no delay cell serves other than for hold. The own checks passed but
   the skew in ``shift`` (116.0 ps at SS, 87.2 ps at FF, section 3.5); the
   rate modes read 72.5 ps at SS and 70.9 ps at FF, flat timing +20.8 ps
-  and +8.7 ps, 20 chains shifted.
+  and +8.7 ps, 20 chains shifted, and the rate switch took 35.20 ns at SS
+  with a shortest pulse of 468 ps. The run took 2 h 27 min and ended with
+  the own checks failing (``own-checks failed``).
 
 
 5 Not checked

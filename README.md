@@ -60,6 +60,7 @@ with the own checks failing.
 | Mainline flow: hold cells / power / setup / hold | 2,200 / 150 mW / 0 / 0 ps | 2,195 / 145.7 mW / +20.8 ps / +8.7 ps | `r12-make-c` |
 | Mainline flow: top area without spares | 2,930.3 um2 | 2,692.3 um2 | `r12-make-c` |
 | Mainline flow: skew within a partition, SS | 80 ps | 116.0 ps in `shift` (miss), 72.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-c` |
+
 The departures from the requirements are listed below, each with the
 section of the release notes that gives its reason.
 
