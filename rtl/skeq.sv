@@ -56,6 +56,7 @@ module skeq #(
 
   logic          rate_write;
   logic    [1:0] rate_write_data;
+  logic          rate_taken;
   logic          rate_select;
   logic          hold_field;
   logic          rate_a;
@@ -169,6 +170,7 @@ module skeq #(
     .pslverr         (pslverr),
     .rate_write      (rate_write),
     .rate_write_data (rate_write_data),
+    .rate_taken      (rate_taken),
     .rate_select     (rate_select),
     .hold            (hold_field),
     .rate_a          (rate_a),
@@ -189,6 +191,7 @@ module skeq #(
     .reset_n          (switch_reset_n),
     .rate_write       (rate_write),
     .rate_write_data  (rate_write_data),
+    .rate_taken       (rate_taken),
     .hold_acknowledge (hold_acknowledge),
     .rate_running     (rate_reset_n),
     .rate_ack         ({top_rate_ack, lane_rate_ack}),

@@ -15,6 +15,7 @@ module skeq_apb (
   output logic        pslverr,
   output logic        rate_write,
   output logic  [1:0] rate_write_data,
+  input  logic        rate_taken,
   input  logic        rate_select,
   input  logic        hold,
   input  logic        rate_a,
@@ -46,6 +47,7 @@ module skeq_apb (
   logic        complete;
   logic        forward;
   logic        refused;
+  logic        rate_change;
   logic [31:0] local_data;
 
   // Address decode: words 0 to 6 and 8 to 23
@@ -77,11 +79,11 @@ module skeq_apb (
   assign forward = forward_selected & ~(pwrite & read_only) & ~rate_reset;
   assign refused = ~(rate_selected | status_selected) | (pwrite & (read_only | switching | rate_reset));
 
-  // RATE writes act in the cycle the access is taken. An access seen while
-  // the interface is still in reset is taken again after it, so it must not
-  // act yet.
-  assign rate_write      = reset_n & start & rate_selected & pwrite & ~switching & ~rate_reset;
-  assign rate_write_data = pwdata[1:0];
+  // A RATE write waits in rate_write until the switch controller takes it.
+  // It reaches the switch controller, which presetn does not reset, only
+  // from registers.
+  assign rate_change     = rate_selected & pwrite & ~refused;
+  assign rate_write_data = request_data[1:0];
 
   // Acknowledge from the rate domain. Its reset value keeps a new request
   // back until the acknowledge of an access lost to presetn has fallen.
@@ -106,20 +108,32 @@ module skeq_apb (
   // Access state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      active  <= 1'b0;
-      waiting <= 1'b0;
-      request <= 1'b0;
-      ready   <= 1'b0;
-      error   <= 1'b0;
-      prdata  <= 32'd0;
+      active     <= 1'b0;
+      waiting    <= 1'b0;
+      rate_write <= 1'b0;
+      request    <= 1'b0;
+      ready      <= 1'b0;
+      error      <= 1'b0;
+      prdata     <= 32'd0;
     end else if (start) begin
       active <= 1'b1;
       if (forward) begin
         waiting <= 1'b1;
+      end else if (rate_change) begin
+        rate_write <= 1'b1;
       end else begin
         ready  <= 1'b1;
         error  <= refused;
         prdata <= refused ? 32'd0 : local_data;
+      end
+    end else if (rate_write) begin
+      if (rate_taken) begin
+        rate_write <= 1'b0;
+        ready      <= 1'b1;
+      end else if (rate_reset) begin
+        rate_write <= 1'b0;
+        ready      <= 1'b1;
+        error      <= 1'b1;
       end
     end else if (waiting) begin
       if (rate_reset) begin

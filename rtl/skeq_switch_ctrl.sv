@@ -7,6 +7,7 @@ module skeq_switch_ctrl (
   input  logic        reset_n,
   input  logic        rate_write,
   input  logic  [1:0] rate_write_data,
+  output logic        rate_taken,
   input  logic        hold_acknowledge,
   input  logic        rate_running,
   input  logic [17:0] rate_ack,
@@ -21,6 +22,7 @@ module skeq_switch_ctrl (
 );
 
   logic        hold_wait;
+  logic        hold_settled;
   logic        root_wait;
   logic        hold_acknowledge_synced;
   logic        running_synced;
@@ -62,13 +64,20 @@ module skeq_switch_ctrl (
   assign rate_b           = &root_b;
   assign new_side_running = rate_sel ? rate_b : rate_a;
 
+  // A RATE write waits until the last change of the hold has come back
+  // acknowledged. The hold it writes is then sent at once, so it needs no
+  // pclk edge after the write, and an acknowledge seen high in the hold wait
+  // always answers the current hold.
+  assign hold_settled = (hold_acknowledge_synced == hold);
+  assign rate_taken   = rate_write & hold_settled;
+
   // Switch sequence and RATE register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hold_wait  <= 1'b0;
-      root_wait  <= 1'b0;
-      rate_sel   <= 1'b0;
-      hold_field <= 1'b1;
+      hold_wait <= 1'b0;
+      root_wait <= 1'b0;
+      rate_sel  <= 1'b0;
+      hold      <= 1'b1;
     end else if (hold_wait) begin
       if (hold & hold_acknowledge_synced) begin
         hold_wait <= 1'b0;
@@ -79,29 +88,25 @@ module skeq_switch_ctrl (
       if (new_side_running) begin
         root_wait <= 1'b0;
       end
-    end else if (rate_write) begin
+    end else if (rate_taken) begin
       if (rate_write_data[0] != rate_sel) begin
-        hold_wait  <= 1'b1;
-        hold_field <= 1'b1;
+        hold_wait <= 1'b1;
+        hold      <= 1'b1;
       end else begin
-        hold_field <= rate_write_data[1];
+        hold      <= rate_write_data[1];
       end
     end
   end
 
-  // The hold sent to the rate domain follows the HOLD field only once its
-  // last change has come back acknowledged, so an acknowledge seen high in
-  // the hold wait always answers the current hold.
+  // The reset synchronizer's output asserts without a clock, so the APB
+  // interface, which rst_n does not reset, takes the rate reset from a
+  // register.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hold <= 1'b1;
-    end else if (hold_acknowledge_synced == hold) begin
-      hold <= hold_field;
-    end
+    rate_reset <= ~reset_n | ~running_synced;
   end
 
   assign switching   = hold_wait | root_wait;
   assign rate_select = rate_sel ^ hold_wait;
-  assign rate_reset  = ~reset_n | ~running_synced;
+  assign hold_field  = hold;
 
 endmodule
