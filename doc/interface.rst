@@ -26,9 +26,10 @@ model are read differently.
 
 Both ``skeq`` and ``skeq_lane`` have the parameter ``FARROW_ORDER``, the
 order of the interpolator in section 3.3. Order 2 is adopted and is the
-default of both modules. Order 3 is kept in the RTL as a build option, and
-the port widths and figures in this document are those of order 2 unless
-order 3 is named.
+default of both modules. Order 3 is kept in the RTL as a build option. At
+the top, order 3 also needs ``skeq_lane``'s own default set to 3, since the
+hardened lane takes no parameter override. The port widths and figures in
+this document are those of order 2 unless order 3 is named.
 
 2.1 Top ports
 -------------
@@ -314,9 +315,13 @@ first ten rows (cycles 4,352 to 4,361) carry the previous delays.
 
 A block is abandoned, and capture starts again at address 0 when the
 condition clears, if the hold is set, any ``LANE_EN`` bit is 0, or ``RUN`` is
-cleared and no shot is pending. An abandoned block changes no delay and no
-``ACC`` register. ``CTRL.SHOT`` written with 1 runs exactly one more block
-when ``RUN`` is 0.
+cleared and no shot is pending. The conditions are read up to cycle 4,351,
+so a write that takes effect in cycle 4,352 does not abandon the block that
+updates in that cycle. An abandoned block changes no delay and no ``ACC``
+register. ``CTRL.SHOT`` written with 1 runs exactly one more block when
+``RUN`` is 0. A SHOT request stays pending until a block completes, so SHOT
+written while one is pending adds no block, and a shot block that is
+abandoned runs again.
 
 4.5 Limit flags
 ---------------
@@ -431,27 +436,29 @@ Registers are 32 bits wide at word addresses. The APB3 port completes every
 access with ``pready`` and reports errors on ``pslverr`` in the last cycle.
 ``pready`` is low while the APB interface's synchronized ``presetn`` is
 still asserted, so the first access after ``presetn`` either takes effect or
-waits.
+waits. An access whose setup phase falls while ``presetn`` is asserted waits
+and takes effect after the reset.
 
 Registers marked rate live in the top's rate domain. An access to them
 crosses by a four-phase request and acknowledge handshake with address and
 data held stable, and takes a few ``pclk`` cycles. The outcome of such an
 access is listed below.
 
-=================================================  ========================================
-Condition                                          Outcome
-=================================================  ========================================
-rate domain in reset when the access starts        PSLVERR at once, no effect, read data 0
-``rst_n`` asserted during the access               PSLVERR when the reset is seen, no effect
-rate switch in progress                            waits (``pready`` low) until the new
-                                                   clock runs, then takes effect
-``presetn`` asserted during the access             the access is lost; a write may or may
-                                                   not take effect
-write to ``DELAY`` while ``CTRL.ADAPT`` is 1       PSLVERR, no effect
-write to ``LIMIT`` in the cycle of a clamping      the clamped lane's bit stays set, the other
-update                                             bits written with 1 are cleared
-write to a read-only register, unmapped address    PSLVERR, no effect, read data 0
-=================================================  ========================================
+=====================================================================  ===========================================
+Condition                                                              Outcome
+=====================================================================  ===========================================
+rate domain in reset (``STATUS.RATE_RESET`` 1) when the access starts  PSLVERR in the access phase's first
+                                                                       cycle, no effect, read data 0
+``rst_n`` asserted during the access                                   PSLVERR when the reset is seen, no effect
+rate switch in progress                                                waits (``pready`` low) until the new
+                                                                       clock runs, then takes effect
+``presetn`` asserted during the access                                 the access is lost; a write may or may
+                                                                       not take effect
+write to ``DELAY`` while ``CTRL.ADAPT`` is 1                           PSLVERR, no effect
+write to ``LIMIT`` in the cycle of a clamping update                   the clamped lane's bit stays set, the other
+                                                                       bits written with 1 are cleared
+write to a read-only register, unmapped address                        PSLVERR, no effect, read data 0
+=====================================================================  ===========================================
 
 A write to ``DELAY[p]`` and an estimator update never meet, since the
 update changes delays only while ``ADAPT`` is 1 and the write is refused
@@ -464,7 +471,8 @@ the value of one rate cycle.
 
 The register map is listed below. Reset values are given after ``rst_n``
 for rate and switch registers, and after ``presetn`` for none, since no
-register is cleared by ``presetn``.
+register is cleared by ``presetn``. Bits not listed read 0 and ignore
+writes.
 
 ======  ==============  ======  ======  ===========================================================
 Offset  Name            Domain  Access  Fields (reset value)
@@ -473,13 +481,16 @@ Offset  Name            Domain  Access  Fields (reset value)
                                         [2] ADAPT (0)
 0x004   ``STEP``        rate    RW      [3:0] update step in 1/1024 sample (1)
 0x008   ``LANE_EN``     rate    RW      [7:0] root gate enable of lane p in bit p (0xFF)
-0x00C   ``EST_STATUS``  rate    RO      [0] BUSY (a block is in progress), [31:16] UPDATES (0),
-                                        completed blocks, wraps
-0x010   ``RATE``        pclk    RW      [0] SELECT, 0 = rate A, 1 = rate B (0);
+0x00C   ``EST_STATUS``  rate    RO      [0] BUSY (``RUN`` set or a shot pending, and neither the
+                                        hold nor a ``LANE_EN`` bit of 0 stops the estimator),
+                                        [31:16] UPDATES (0), completed blocks, wraps
+0x010   ``RATE``        pclk    RW      [0] SELECT, 0 = rate A, 1 = rate B (0), reads the new
+                                        value from the end of a write that starts a switch;
                                         [1] HOLD (1)
 0x014   ``STATUS``      pclk    RO      [0] RATE_A (all nine roots run ``clk_ra``),
                                         [1] RATE_B (all nine run ``clk_rb``), [2] SWITCHING,
-                                        [3] RATE_RESET (rate domain in reset), [4] HOLD
+                                        [3] RATE_RESET (rate domain in reset), [4] HOLD (the
+                                        ``RATE.HOLD`` bit)
 0x018   ``LIMIT``       rate    RW1C    [0] reads 0; [7:1] lane p's delay was clamped by an
                                         update, in bit p (0); write 1 to clear
 0x020   ``DELAY[p]``    rate    RW      [9:0] lane p delay, signed (0); p at 0x020 + 4p
