@@ -306,6 +306,12 @@ set it by writing ``RATE`` with ``HOLD`` 1 and the current ``SELECT``, for
 example while the ADC is reconfigured. Only software clears it, and it must
 do so only once the ADC demultiplexer and the equalizer run at the rate in
 use, so that no row crosses between rate clocks with ``out_valid`` high.
+A ``RATE`` write that changes the hold takes effect at the input register
+within 4.0 ns of the ``pclk`` edge that completes it, at either rate, with
+no further ``pclk`` edge (interface specification, section 5.4). A write
+that follows another change of the hold within three ``pclk`` cycles waits
+until that change is acknowledged, so a burst of writes leaves the hold last
+written.
 
 8 Lane enables
 ==============

@@ -426,6 +426,12 @@ with 0. Software switches the ADC demultiplexer and the equalizer to the new
 rate first and then clears the hold, after a switch and after ``rst_n``
 alike, so that no row crosses between rate clocks with ``out_valid`` high.
 
+A ``RATE`` write sends its hold to the rate domain one ``pclk`` edge before
+it completes, and needs no ``pclk`` edge after that. The hold takes effect
+at the input register by the third edge of the running rate clock after the
+``pclk`` edge that completes the write, which is within 3 ns at rate A and
+4.0 ns at rate B. ``pclk`` can therefore stop right after the write.
+
 6 Registers
 ===========
 
@@ -452,8 +458,8 @@ rate domain in reset (``STATUS.RATE_RESET`` 1) when the access starts  PSLVERR i
 ``rst_n`` asserted during the access                                   PSLVERR when the reset is seen, no effect
 rate switch in progress                                                waits (``pready`` low) until the new
                                                                        clock runs, then takes effect
-``presetn`` asserted during the access                                 the access is lost; a write may or may
-                                                                       not take effect
+``presetn`` asserted during the access                                 the access is lost; a write takes effect
+                                                                       whole or not at all
 write to ``DELAY`` while ``CTRL.ADAPT`` is 1                           PSLVERR, no effect
 write to ``LIMIT`` in the cycle of a clamping update                   the clamped lane's bit stays set, the other
                                                                        bits written with 1 are cleared
@@ -500,7 +506,12 @@ Offset  Name            Domain  Access  Fields (reset value)
 
 ``RATE`` is held by the switch controller, which ``rst_n`` resets. A write to
 ``RATE`` while ``STATUS.SWITCHING`` is 1 or the rate domain is in reset
-completes with PSLVERR and no effect. Otherwise a write sets HOLD to
-``pwdata[1]`` and, if ``pwdata[0]`` differs from SELECT, starts a switch
-(which sets HOLD whatever was written). Reads of ``RATE`` and ``STATUS``
+completes with PSLVERR and no effect in the access phase's first cycle.
+Otherwise a write sets HOLD to ``pwdata[1]`` and, if ``pwdata[0]`` differs
+from SELECT, starts a switch (which sets HOLD whatever was written). The
+switch controller takes such a write once the last change of the hold has
+come back acknowledged from the rate domain, which is at the first edge of
+the access phase unless the hold changed in the three ``pclk`` cycles
+before, and the write completes one cycle later. If ``rst_n`` is asserted
+while the write waits, it completes with PSLVERR and no effect. Reads of ``RATE`` and ``STATUS``
 complete in the access phase's first cycle.
