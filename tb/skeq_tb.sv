@@ -112,6 +112,7 @@ module skeq_tb;
   bit              config_done /* verilator public_flat_rw */ = 1'b0;
   bit              ra_paused /* verilator public_flat_rw */ = 1'b0;
   bit              rb_paused /* verilator public_flat_rw */ = 1'b0;
+  bit              pclk_paused /* verilator public_flat_rw */ = 1'b0;
   bit              scan_running /* verilator public_flat_rw */ = 1'b0;
   int              errors /* verilator public_flat_rw */ = 0;
   int              error_prints /* verilator public_flat_rw */ = 0;
@@ -144,7 +145,8 @@ module skeq_tb;
   // Clocks
   // ==========================================================================
   // The rate clocks can be stopped low: clk_rb to hold a rate switch at its last step,
-  // and both to show that scan_clk alone clocks the design in test mode
+  // and both to show that scan_clk alone clocks the design in test mode. pclk can be
+  // stopped low after an access, to show that a RATE write needs no later pclk edge.
   initial begin
     clk_ra = 1'b0;
     wait (config_done);
@@ -180,6 +182,9 @@ module skeq_tb;
     wait (config_done);
     #(pclk_phase_ns);
     forever begin
+      if (pclk_paused) begin
+        wait (!pclk_paused);
+      end
       pclk = 1'b1;
       #(pclk_period_ns / 2.0);
       pclk = 1'b0;
@@ -861,6 +866,7 @@ module skeq_tb;
   longint apb_end_edge /* verilator public_flat_rw */ = 0;
   real apb_end_ns /* verilator public_flat_rw */ = 0.0;
   int  apb_accesses /* verilator public_flat_rw */ = 0;
+  bit  apb_back_to_back /* verilator public_flat_rw */ = 1'b0;
 
   // Result of an access that runs beside the main sequence
   bit          background_done /* verilator public_flat_rw */ = 1'b0;
@@ -880,8 +886,12 @@ module skeq_tb;
     error = 1'b0;
     lost = 1'b0;
     waits = 0;
-    @(posedge apb_clk);
-    #(APB_DRIVE_NS);
+    // Back to back, the setup phase follows the last access's completing edge with no
+    // idle cycle, so the call must come straight after that access
+    if (!apb_back_to_back) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+    end
     // A setup phase can be held back to a given rate edge
     while (apb_wanted_edge >= 0 && edge_count < apb_wanted_edge) begin
       @(posedge apb_clk);
@@ -1564,6 +1574,199 @@ module skeq_tb;
     end
     check_update_count("after the switches");
     $display("%0d switches, worst %0.1f ns to STATUS", switches_measured, worst_switch_ns);
+  endtask
+
+  // ==========================================================================
+  // Run: hold written back to back, then pclk stopped
+  // ==========================================================================
+  // A written hold reaches the ADC input register by the third rate edge after the
+  // pclk edge that completes its write, with no later pclk edge. A set hold blocks the
+  // row registered at that edge, which leaves OUTPUT_EDGE cycles later. A cleared hold
+  // lets rows through once the forced-low window has passed, which starts at the cycle
+  // before that edge and outlasts the pipeline refill.
+  localparam int  HOLD_EDGES    = 3;
+  localparam real HOLD_PAUSE_NS = 3000.0;
+
+  // A clear can act from its setup phase at the earliest. After another write that
+  // phase lies one pclk cycle beyond that write's end back to back, and two with an
+  // idle cycle.
+  task automatic write_hold(input bit hold, input bit follows, input bit back_to_back);
+    real setup_ns;
+
+    setup_ns = $realtime;
+    if (follows) begin
+      setup_ns = apb_end_ns + (back_to_back ? 1.0 : 2.0) * pclk_period_ns;
+    end
+    if (hold) begin
+      settle_until = NEVER;
+      est_abandon();
+    end else begin
+      hold_ends(setup_ns);
+    end
+    apb_back_to_back = follows && back_to_back;
+    reg_write(ADDR_RATE, {30'b0, hold, adc_rate});
+    apb_back_to_back = 1'b0;
+    if (hold) begin
+      hold_starts(apb_end_ns + sync_margin_ns());
+    end else begin
+      settle_until = apb_end_ns + sync_margin_ns();
+    end
+  endtask
+
+  // Writes holds[0] first, then pclk stops low right after the last completing edge
+  task automatic hold_sequence(input logic [2:0] holds, input int count, input bit back_to_back);
+    string  name;
+    string  spacing;
+    bit     last_hold;
+    real    end_ns;
+    longint end_edge;
+    longint first_edge;
+    longint bound;
+    longint last_wrong;
+    longint first_miss;
+    int     misses;
+
+    name = "";
+    spacing = back_to_back ? "back to back" : "with idle cycles";
+    for (int i = 0; i < count; i++) begin
+      name = {name, (i > 0) ? "," : "", holds[i] ? "set" : "clear"};
+      write_hold(holds[i], i > 0, back_to_back);
+    end
+    pclk_paused = 1'b1;
+    end_ns = apb_end_ns;
+    end_edge = apb_end_edge;
+    last_hold = holds[count - 1];
+
+    // Rate edges count from the first one after the completing pclk edge
+    first_edge = -1;
+    bound = -1;
+    last_wrong = end_edge;
+    first_miss = -1;
+    misses = 0;
+    while ($realtime < end_ns + HOLD_PAUSE_NS) begin
+      wait_cycles(1);
+      for (longint n = end_edge + 1; first_edge < 0 && n <= edge_count; n++) begin
+        if (ring_time[ring_index(n)] > end_ns) begin
+          first_edge = n;
+          bound = n + HOLD_EDGES - 1 + (last_hold ? OUTPUT_EDGE : BLOCKED_CYCLES - 1);
+        end
+      end
+      if (out_valid !== !last_hold) begin
+        last_wrong = edge_count;
+        if (first_edge >= 0 && edge_count >= bound) begin
+          misses = misses + 1;
+          if (first_miss < 0) begin
+            first_miss = edge_count;
+          end
+        end
+      end
+    end
+    if (first_edge < 0) begin
+      fail("no rate edge followed the last RATE write");
+    end else if (misses > 0) begin
+      fail($sformatf("hold %s %s with pclk stopped: out_valid not %0d in %0d rows from rate edge %0d, bound %0d",
+                     name, spacing, !last_hold, misses, first_miss - first_edge + 1, bound - first_edge + 1));
+    end
+    $display("hold %s %s at rate %s: out_valid %0d from rate edge %0d after the last write, bound %0d, %0d rows missed",
+             name, spacing, adc_rate ? "B" : "A", !last_hold, last_wrong - first_edge + 2, bound - first_edge + 1,
+             misses);
+
+    // Registers once pclk runs again
+    pclk_paused = 1'b0;
+    reg_check(ADDR_RATE, 32'h3, {30'b0, last_hold, adc_rate}, {"RATE after hold ", name});
+    reg_check(ADDR_STATUS, 32'h1F, (adc_rate ? STATUS_RATE_B : STATUS_RATE_A) | (last_hold ? STATUS_HOLD : 32'h0),
+              {"STATUS after hold ", name});
+    wait_cycles(50);
+  endtask
+
+  // A RATE write waits while the last change of the hold is unacknowledged, which the
+  // stopped rate clock holds back here. rst_n ends the wait with PSLVERR and no effect.
+  task automatic hold_write_waits(input bit reset);
+    ra_paused = !adc_rate;
+    rb_paused = adc_rate;
+    write_hold(1'b0, 1'b0, 1'b0);
+    settle_until = NEVER;
+    est_abandon();
+    background_done = 1'b0;
+    apb_back_to_back = 1'b1;
+    fork
+      begin
+        logic [31:0] read_data;
+        bit          error;
+        bit          lost;
+        int          waits;
+
+        apb_access(1'b1, ADDR_RATE, {30'b0, 1'b1, adc_rate}, read_data, error, lost, waits);
+        background_error = error;
+        background_lost = lost;
+        background_done = 1'b1;
+      end
+    join_none
+    repeat (20) @(posedge pclk);
+    apb_back_to_back = 1'b0;
+    if (background_done) begin
+      fail("RATE write completed before the last hold change was acknowledged");
+    end
+
+    // The rate clock restarts with rst_n, so that the root gate closes in reset. The
+    // switch controller sees the reset at the next pclk edge, before any acknowledge.
+    if (reset) begin
+      assert_rst_n();
+      ra_paused = 1'b0;
+      rb_paused = 1'b0;
+      repeat (4) @(posedge pclk);
+      if (!background_done || !background_error || background_lost) begin
+        fail($sformatf("waiting RATE write in rst_n: done %0d PSLVERR %0d lost %0d", background_done,
+                       background_error, background_lost));
+      end
+      wait (background_done);
+      #(RST_MIN_NS);
+      rst_n = 1'b1;
+      adc_rate = 1'b0;
+      first_access_after_rst_n();
+      reg_check(ADDR_RATE, 32'h3, 32'h2, "RATE after rst_n in a waiting RATE write");
+      reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, "STATUS after rst_n in a waiting RATE write");
+    end else begin
+      ra_paused = 1'b0;
+      rb_paused = 1'b0;
+      wait (background_done);
+      if (background_error || background_lost) begin
+        fail($sformatf("waiting RATE write: PSLVERR %0d lost %0d", background_error, background_lost));
+      end
+      hold_starts(apb_end_ns + sync_margin_ns());
+      reg_check(ADDR_RATE, 32'h3, {30'b0, 1'b1, adc_rate}, "RATE after a waiting RATE write");
+      reg_check(ADDR_STATUS, 32'h1F, (adc_rate ? STATUS_RATE_B : STATUS_RATE_A) | STATUS_HOLD,
+                "STATUS after a waiting RATE write");
+    end
+    wait_cycles(50);
+  endtask
+
+  // Each round starts with the hold set: clear and set, clear, set and clear, then
+  // set and clear, set, clear and set. Rate B follows rate A, each with writes back
+  // to back and with idle cycles.
+  task automatic run_hold_sequence();
+    bit back_to_back;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    program_random(32'h0, 1'b1);
+    start_random_traffic(1000);
+    wait_cycles(50);
+    for (int round = 0; round < 4; round++) begin
+      if (round == 2) begin
+        switch_rate(1'b1, 1'b0);
+      end
+      back_to_back = (round % 2) == 0;
+      hold_sequence(3'b010, 2, back_to_back);
+      hold_sequence(3'b010, 3, back_to_back);
+      hold_sequence(3'b001, 2, back_to_back);
+      hold_sequence(3'b101, 3, back_to_back);
+    end
+    hold_write_waits(1'b0);
+    hold_write_waits(1'b1);
+    program_random(32'h0, 1'b1);
+    release_hold();
+    wait_cycles(200);
+    check_update_count("after the hold sequences");
   endtask
 
   // ==========================================================================
@@ -2785,6 +2988,7 @@ module skeq_tb;
         run_equal_accumulators();
       end
       "switch": run_switch();
+      "hold_sequence": run_hold_sequence();
       "presetn": run_presetn();
       "rst_n": run_rst_n();
       "resets": run_resets();
