@@ -48,6 +48,7 @@ module skeq_apb (
   logic        forward;
   logic        refused;
   logic        rate_change;
+  logic        rate_done;
   logic [31:0] local_data;
 
   // Address decode: words 0 to 6 and 8 to 23
@@ -158,7 +159,18 @@ module skeq_apb (
     end
   end
 
+  // The APB interface sees rst_n one edge after the switch controller, so a
+  // RATE write taken at the edge where rst_n resets the switch controller is
+  // lost there. The rate reset register then reads 1 in the completing cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rate_done <= 1'b0;
+    end else begin
+      rate_done <= rate_taken;
+    end
+  end
+
   assign pready  = ready & reset_n;
-  assign pslverr = error;
+  assign pslverr = error | (rate_done & rate_reset);
 
 endmodule
