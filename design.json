@@ -70,7 +70,7 @@
       "+test=presetn +seed=2",
       "+test=rst_n +seed=3",
       "+test=resets +seed=4",
-      "+test=apb,hold_sequence +seed=5",
+      "+test=apb,hold_sequence,rate_write_reset +seed=5",
       "+test=gaps,limit +seed=8",
       "+test=clipped",
       "+test=lane_enable +seed=6",

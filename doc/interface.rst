@@ -455,7 +455,8 @@ Condition                                                              Outcome
 =====================================================================  ===========================================
 rate domain in reset (``STATUS.RATE_RESET`` 1) when the access starts  PSLVERR in the access phase's first
                                                                        cycle, no effect, read data 0
-``rst_n`` asserted during the access                                   PSLVERR when the reset is seen, no effect
+``rst_n`` asserted during the access                                   PSLVERR when the reset is seen before
+                                                                       the completing edge, no effect
 rate switch in progress                                                waits (``pready`` low) until the new
                                                                        clock runs, then takes effect
 ``presetn`` asserted during the access                                 the access is lost; a write takes effect
@@ -512,6 +513,8 @@ from SELECT, starts a switch (which sets HOLD whatever was written). The
 switch controller takes such a write once the last change of the hold has
 come back acknowledged from the rate domain, which is at the first edge of
 the access phase unless the hold changed in the three ``pclk`` cycles
-before, and the write completes one cycle later. If ``rst_n`` is asserted
-while the write waits, it completes with PSLVERR and no effect. Reads of ``RATE`` and ``STATUS``
+before, and the write completes one cycle later. If ``rst_n`` is seen by
+the edge that takes the write, the write completes with PSLVERR and no
+effect. A reset first seen at the completing edge leaves the response
+without error and clears ``RATE`` with the rest of the switch controller. Reads of ``RATE`` and ``STATUS``
 complete in the access phase's first cycle.

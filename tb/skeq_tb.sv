@@ -1770,6 +1770,134 @@ module skeq_tb;
   endtask
 
   // ==========================================================================
+  // Run: rst_n across a RATE write
+  // ==========================================================================
+  // The write is called right after pclk edge E0, so its setup phase runs from E1 to
+  // E2, the switch controller takes it at E3 with the hold settled, and it completes
+  // at E4. The pclk logic sees rst_n at the first edge after the fall, or at either
+  // edge for a fall exactly on one. Seen by E3 the write must end with PSLVERR and no
+  // effect. Seen at E4 the response is already set, so either outcome passes. Seen
+  // later the write completed OKAY, and a STATUS read right after it, sampled at E5
+  // before the reset acts, must show its effect.
+  localparam int RESET_QUARTERS = 20;
+  localparam int TAKE_EDGE      = 3;
+
+  task automatic rate_write_under_reset(input bit start_switch, input int quarters, output bit error,
+                                        output bit shown);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    bit          lost;
+    bit          status_error;
+    bit          status_lost;
+    int          waits;
+    int          status_waits;
+    int          first_seen;
+    int          last_seen;
+    string       name;
+
+    name = $sformatf("RATE write %s, rst_n %0d quarter cycles after the call",
+                     start_switch ? "starting a switch" : "clearing the hold", quarters);
+    first_seen = (quarters + 3) / 4;
+    last_seen = quarters / 4 + 1;
+
+    @(posedge pclk);
+    fork
+      begin
+        agent_access(1'b1, ADDR_RATE, {30'b0, 1'b0, start_switch}, data, error, lost, waits);
+        apb_back_to_back = 1'b1;
+        agent_access(1'b0, ADDR_STATUS, '0, status, status_error, status_lost, status_waits);
+        apb_back_to_back = 1'b0;
+      end
+      begin
+        #(quarters * pclk_period_ns / 4.0);
+        pulse_rst_n(RST_MIN_NS);
+      end
+    join
+
+    // Response against the edge that saw the reset
+    if (lost || status_lost || status_error || status_waits != 0) begin
+      fail($sformatf("%s: write lost %0d, STATUS read PSLVERR %0d lost %0d waits %0d", name, lost,
+                     status_error, status_lost, status_waits));
+    end
+    if (error && first_seen > TAKE_EDGE + 1) begin
+      fail($sformatf("%s: PSLVERR, but the reset came after the completing edge", name));
+    end
+    if (!error && last_seen <= TAKE_EDGE) begin
+      fail($sformatf("%s: OKAY, but the reset was seen by the edge that takes the write", name));
+    end
+    if (error && (waits > 1 || (last_seen <= 1 && waits != 0))) begin
+      fail($sformatf("%s: PSLVERR after %0d wait cycles", name, waits));
+    end
+    if (!error && waits != 1) begin
+      fail($sformatf("%s: OKAY after %0d wait cycles, expected 1", name, waits));
+    end
+
+    // STATUS.RATE_RESET in the read tells whether the reset had acted by then
+    shown = !status[3];
+    if (shown) begin
+      mask = start_switch ? (STATUS_SWITCHING | STATUS_HOLD) : 32'h1F;
+      if (error) begin
+        expected = STATUS_RATE_A | STATUS_HOLD;
+      end else begin
+        expected = start_switch ? (STATUS_SWITCHING | STATUS_HOLD) : STATUS_RATE_A;
+      end
+    end else begin
+      mask = STATUS_SWITCHING | STATUS_HOLD;
+      expected = STATUS_HOLD;
+    end
+    if ((status & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: PSLVERR %0d, STATUS right after reads %h, expected %h (mask %h)", name, error,
+                     status, expected, mask));
+    end
+    if (shown && last_seen <= TAKE_EDGE + 1) begin
+      fail($sformatf("%s: STATUS right after shows no reset", name));
+    end
+    if (!shown && first_seen > TAKE_EDGE + 1 && !error) begin
+      fail($sformatf("%s: STATUS right after the OKAY write shows the reset already", name));
+    end
+
+    // Reset values, then a write of the same kind
+    wait_rate_domain();
+    reg_check(ADDR_RATE, 32'h3, 32'h2, {"RATE after ", name});
+    reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A | STATUS_HOLD, {"STATUS after ", name});
+    if (start_switch) begin
+      switch_rate(1'b1, 1'b0);
+      reg_check(ADDR_RATE, 32'h1, 32'h1, {"RATE in the switch after ", name});
+      switch_rate(1'b0, 1'b0);
+    end else begin
+      write_hold(1'b0, 1'b0, 1'b0);
+      reg_check(ADDR_RATE, 32'h3, 32'h0, {"RATE written after ", name});
+      reg_check(ADDR_STATUS, 32'h1F, STATUS_RATE_A, {"STATUS written after ", name});
+      write_hold(1'b1, 1'b0, 1'b0);
+    end
+    reg_check(ADDR_RATE, 32'h3, 32'h2, {"RATE before the next write after ", name});
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic run_rate_write_reset();
+    string responses;
+    string effects;
+    bit    error;
+    bit    shown;
+
+    power_on_reset(100.0, 50.0, 0.0);
+    for (int kind = 0; kind < 2; kind++) begin
+      responses = "";
+      effects = "";
+      for (int quarters = 0; quarters < RESET_QUARTERS; quarters++) begin
+        rate_write_under_reset(kind == 1, quarters, error, shown);
+        responses = {responses, error ? "E" : "O"};
+        effects = {effects, shown ? "S" : "-"};
+      end
+      $display("rst_n 0 to %0d quarter cycles after the call of a RATE write %s: responses %s,",
+               RESET_QUARTERS - 1, (kind == 1) ? "starting a switch" : "clearing the hold", responses);
+      $display("  STATUS read ahead of the reset %s", effects);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: presetn alone at rate B, in traffic, in accesses and in a switch
   // ==========================================================================
   task automatic run_presetn();
@@ -2989,6 +3117,7 @@ module skeq_tb;
       end
       "switch": run_switch();
       "hold_sequence": run_hold_sequence();
+      "rate_write_reset": run_rate_write_reset();
       "presetn": run_presetn();
       "rst_n": run_rst_n();
       "resets": run_resets();
