@@ -21,7 +21,7 @@ ORFS_MAKE    = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_FLOW     = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: lane-views lane-handoff top-synth top-floorplan top-place top-cts top-route top-eco top-eco-final top-final \
+.PHONY: lane-views lane-handoff top-synth top-floorplan top-place top-cts top-route top-eco top-eco-final top-eco-hold top-final \
         top-check top-place-report top-clean
 
 # -----------------------------------------------------------------------------
@@ -92,6 +92,12 @@ top-eco: $(LANE_VIEW_FILES)
 top-eco-final: $(LANE_VIEW_FILES)
 	test -s $(TOP_WORK)/results/asap7/skeq/base/5_2_route.odb
 	$(TOP_FLOW) RUN_SCRIPT=flow/common/eco_final_restart.tcl RUN_LOG_NAME_STEM=5_2_route_eco_final run
+
+# The ECO stage's hold round alone, on the route stage's database, for a
+# build routed before that round joined the stage
+top-eco-hold: $(LANE_VIEW_FILES)
+	test -s $(TOP_WORK)/results/asap7/skeq/base/5_2_route.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/eco_hold_restart.tcl RUN_LOG_NAME_STEM=5_2_route_eco_hold run
 
 # The top's GDS merges the routed lane's. Cells added after the clock tree
 # join the supplies only in the final report.

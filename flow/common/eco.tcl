@@ -859,6 +859,25 @@ proc eco_final_round { round } {
   return [eco_figures "after round $round"]
 }
 
+# Round 4: hold. Round 3 repairs hold only below zero, and its setup
+# repair and leaf buffers can leave a path under the hold margin, where
+# sign-off's extraction reads a few ps less than this stage's (release
+# 1.3's top, run r13-b: +4.1 ps here, -0.6 ps at sign-off on adc_valid).
+proc eco_hold_round { round } {
+  set placed [eco_cells]
+  set nets [eco_nets]
+  global_route -start_incremental
+  eco_repair_hold
+  eco_place $placed
+  eco_route $round $placed $nets
+  eco_extract 5_2_route_eco_round$round
+  return [eco_figures "after round $round"]
+}
+
+proc eco_hold_round_needed { figures } {
+  return [expr { [dict get $figures hold] < [dict get $::eco_margins hold] }]
+}
+
 proc eco_final_round_needed { figures } {
   set misses [eco_clock_slew_misses [dict get $::eco_margins clock_slew]]
   utl::info FLW 951 "ECO: $misses register clock pins over\
@@ -917,7 +936,11 @@ if { [dict get $after slew] > 0 || [dict get $after capacitance] > 0 } {
   set after [eco_figures "after round 2"]
 }
 
-# Round 3: clock leaves and setup, where the last reroute left a miss
+# Round 3: clock leaves and setup, where the last reroute left a miss.
+# Round 4: hold, where round 3 left a path under the margin.
 if { [eco_final_round_needed $after] } {
-  eco_final_round 3
+  set after [eco_final_round 3]
+  if { [eco_hold_round_needed $after] } {
+    eco_hold_round 4
+  }
 }
