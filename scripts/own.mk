@@ -153,14 +153,16 @@ own-scan-shift:
 # -----------------------------------------------------------------------------
 # Rate switch in the timed netlists
 # -----------------------------------------------------------------------------
-# One run a corner, the corners side by side, each about 75 minutes, most of
-# it in Icarus's SDF reader.
-OWN_SWITCH_TIMEOUT ?= 10800
+# One run a corner, the corners side by side, each with its parts shared
+# out between OWN_SWITCH_PROCESSES simulations (six processes in all).
+OWN_SWITCH_TIMEOUT   ?= 10800
+OWN_SWITCH_PROCESSES ?= 3
 
 own-switch-simulation: own-spef
 	@mkdir -p $(OWN_WORK)/switch_simulation; \
 	for corner in $(OWN_CORNERS); do \
 	  $(PYTHON) scripts/switch_simulation.py --corner $$corner --timeout $(OWN_SWITCH_TIMEOUT) \
+	    --processes $(OWN_SWITCH_PROCESSES) \
 	    --top-netlist $(OWN_TOP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
 	    --top-spef $(OWN_TOP_SPEF_DIR)/$$corner.spef --lane-spef $(OWN_LANE_SPEF_DIR)/$$corner.spef \
 	    --work $(OWN_WORK)/switch_simulation/$$corner > $(OWN_WORK)/switch_simulation/$$corner.log 2>&1 & \

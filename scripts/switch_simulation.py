@@ -4,7 +4,8 @@
 # =============================================================================
 """Rate switches of skeq in the routed netlists with SDF delays of one
 corner: A to B and back under traffic, then a switch requested in each
-phase of the hold, of rst_n and of presetn.
+phase of the hold, of rst_n and of presetn, then three sweeps of a reset's
+fall across a pclk edge.
 
 OpenSTA writes the SDF from the top's and the lane's netlists and SPEF
 (switch_simulation_sdf.tcl), and Icarus runs switch_simulation_tb.sv on the
@@ -16,9 +17,31 @@ to the first edge of the new clock at the last of the nine roots, or the
 write is refused with no root moving, or rst_n returns every root to rate A.
 The run also fails on a high or low pulse under the limit at a root gate's
 output or input, on a root or control output unknown after reset, on an
-unexpected APB error, and when the SDF was not applied. --part runs the
-switch under traffic or the phase scenarios alone, and its verdict names
-the part.
+unexpected APB error, and when the SDF was not applied.
+
+The sweeps move the fall of rst_n across the pclk edge that takes a STEP
+read (sweep_take) and across the edge at which that read raises its request
+to the rate domain (sweep_request), and the fall of presetn across the edge
+that takes a RATE write that starts a switch (sweep_presetn), in 1 ps steps
+over at least 100 ps either side of a reference. The reference is the
+middle of the critical points of the pclk flops of u_apb and u_switch whose
+D pin follows the reset without a clock. At a flop's critical point the
+reset reaches its D pin at the same instant as the edge reaches its clock
+pin. The bench measures both in a calibration step and reports every offset
+as the reset's fall at its port relative to that reference. After an rst_n
+step the swept read must have ended with PSLVERR, with read data 0 if it
+ended in the access phase's first cycle, the rate domain must be out of
+reset with STATUS as rst_n leaves it, and the next rate-register access, a
+LANE_EN write, must complete without error. Each presetn step starts with
+the hold cleared. After it the switch must have finished on all nine roots
+or no root may have moved, STATUS must show no switch in progress, and the
+first access must complete.
+Every access has a bound of 20 cycles. A sweep fails on any such step,
+naming its offsets, when a step is missing, and when its outcome never
+changes, since it then has not crossed the edge.
+
+--part runs some parts alone, and its verdict names them. --processes runs
+the parts in that many simulations side by side.
 """
 
 import argparse
@@ -27,6 +50,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -44,6 +68,7 @@ PULSE_LIMIT_NS = 0.450
 ANNOTATION_TOLERANCE_NS = 0.0015
 
 CORNER_SELECT = {"SS": "max", "TT": "max", "FF": "min"}
+PARTS = ("switch", "phases", "sweep_take", "sweep_request", "sweep_presetn")
 ROOT_CELLS = {"gate": ("u_gate.u_icg", "CLK", "GCLK"),
               "side_a": ("u_sync_a.u_stage2", None, "QN"),
               "side_b": ("u_sync_b.u_stage2", None, "QN")}
@@ -52,6 +77,19 @@ ROOT_NAMES = [f"u_lane[{p}]" for p in range(8)] + ["u_root_top"]
 
 # STATUS fields
 RATE_A, RATE_B, SWITCHING, RATE_RESET, HOLD = (1 << bit for bit in range(5))
+
+# Reset sweeps: the access and edge of each, and the least offset either
+# side of the reference. PART_WEIGHTS are the parts' relative run times, by
+# which they are shared out between simulations.
+SWEEPS = {
+    "sweep_take":    "rst_n across the edge that takes a STEP read",
+    "sweep_request": "rst_n across the edge at which the STEP read raises its request",
+    "sweep_presetn": "presetn across the edge that takes a RATE write starting a switch",
+}
+SWEEP_SPAN_PS = 100
+PART_WEIGHTS = {"switch": 2, "phases": 1.5, "sweep_take": 4, "sweep_request": 4, "sweep_presetn": 1.5}
+SWEEP_FLOP = re.compile(r"^(u_apb|u_switch)\.")
+FLOP_CELL = re.compile(r"^(DFF[HL]Q|SDF[HL])\w*_ASAP7_75t_\w+$")
 
 # Scenarios in the bench's order: expected outcome, the interface
 # specification's section, the expected error of each further RATE write,
@@ -141,13 +179,39 @@ def root_instances(names, top_instances, lane_instances, copies):
     return roots, watch
 
 
-def write_probes(work, roots):
+def sweep_flops(names, top_instances):
+    """Netlist and plain names of the pclk flops of the APB interface and
+    the switch controller, whose D pins the reset sweeps watch."""
+    raw_names = {plain: raw for raw, plain in names.plain.items()}
+    flops = []
+    for plain, cell in top_instances.items():
+        raw = raw_names.get(plain, plain)
+        if SWEEP_FLOP.match(raw) and FLOP_CELL.match(cell):
+            flops.append((raw, plain))
+    return sorted(flops)
+
+
+def write_probes(work, roots, flops):
     lines = []
     for k, cells in enumerate(roots):
         lines.append(f"assign root_clock[{k}] = dut.{cells['gate']}.GCLK;")
         lines.append(f"assign root_input[{k}] = dut.{cells['gate']}.CLK;")
         lines.append(f"assign side_a[{k}] = dut.{cells['side_a']}.QN;")
         lines.append(f"assign side_b[{k}] = dut.{cells['side_b']}.QN;")
+
+    # Sweep flops, or one constant stand-in where the netlist has none
+    lines += [f"localparam int SWEEP_FLOPS = {max(len(flops), 1)};",
+              "logic [SWEEP_FLOPS-1:0] sweep_clock;",
+              "logic [SWEEP_FLOPS-1:0] sweep_data;",
+              "string sweep_name [SWEEP_FLOPS];"]
+    for i, (_, plain) in enumerate(flops):
+        lines.append(f"assign sweep_clock[{i}] = dut.{plain}.CLK;")
+        lines.append(f"assign sweep_data[{i}] = dut.{plain}.D;")
+    if not flops:
+        lines += ["assign sweep_clock = 1'b0;", "assign sweep_data = 1'b0;"]
+    lines.append("initial begin")
+    lines += [f'  sweep_name[{i}] = "{raw}";' for i, (raw, _) in enumerate(flops)]
+    lines.append("end")
     (work / "switch_simulation_probes.svh").write_text(
         "// Written by scripts/switch_simulation.py\n" + "\n".join(lines) + "\n")
 
@@ -205,7 +269,10 @@ def simulate(args, work, timeout):
     roots, watch = root_instances(names, top_instances, lane_instances, copies)
     tied = {((name,), pin) for name, pin in top_tied}
     tied |= {((copy, name), pin) for copy in copies for name, pin in lane_tied}
-    write_probes(work, roots)
+    flops = sweep_flops(names, top_instances)
+    if not flops and any(part in SWEEPS for part in args.parts):
+        raise CannotRun("no pclk flop of u_apb or u_switch in the top netlist to time the reset sweeps by")
+    write_probes(work, roots, flops)
 
     # Cell models
     kit_cells = {cell for table in (top_instances, lane_instances) for cell in table.values()
@@ -227,33 +294,64 @@ def simulate(args, work, timeout):
         sta_sdf.unlink()
     expected = {watch[key]: value for key, value in watched.items()}
 
-    # Compile and run
-    log = work / f"{args.corner}.sim.log"
+    # Compile
     binary = work / f"{args.corner}.vvp"
+    compile_log = work / f"{args.corner}.compile.log"
     compile_command = [iverilog, "-g2012", "-gspecify", "-s", "switch_simulation_tb", "-I", str(work),
                        f"-DSWITCH_SDF=\"{sdf}\"", "-o", str(binary),
                        str(SCRIPTS / "switch_simulation_tb.sv"), str(work / "cells.v"),
                        str(SCRIPTS / "switch_simulation_sram.v"), *map(str, targets)]
-    with log.open("w") as out:
+    with compile_log.open("w") as out:
         out.write(" ".join(compile_command) + "\n")
         out.flush()
         try:
             built = subprocess.run(compile_command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
-            raise CannotRun(f"iverilog ran past {timeout} s, see {log}")
-        if built.returncode != 0:
-            raise CannotRun(f"iverilog failed, see {log}")
-        out.write(f"vvp -n {binary} +part={args.part}\n")
+            raise CannotRun(f"iverilog ran past {timeout} s, see {compile_log}")
+    if built.returncode != 0:
+        raise CannotRun(f"iverilog failed, see {compile_log}")
+
+    # One simulation for each group of parts, side by side
+    groups = part_groups(args.parts, args.processes)
+    start = time.monotonic()
+    runs = []
+    for index, group in enumerate(groups):
+        log = work / (f"{args.corner}.sim.log" if index == 0 else f"{args.corner}.sim.{index}.log")
+        command = [vvp, "-n", str(binary), f"+part={','.join(group)}"]
+        out = log.open("w")
+        out.write(" ".join(command) + "\n")
         out.flush()
-        try:
-            simulated = subprocess.run([vvp, "-n", str(binary), f"+part={args.part}"], stdout=out,
-                                       stderr=subprocess.STDOUT, timeout=timeout, cwd=work)
-        except subprocess.TimeoutExpired:
-            raise CannotRun(f"simulation ran past {timeout} s, see {log}")
-    output = log.read_text()
-    if simulated.returncode != 0:
-        raise CannotRun(f"vvp exited with {simulated.returncode}, see {log}")
-    return output, counts, expected, log
+        runs.append((group, log, out, subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=work)))
+    try:
+        for _, log, _, process in runs:
+            try:
+                process.wait(timeout=max(1.0, timeout - (time.monotonic() - start)))
+            except subprocess.TimeoutExpired:
+                raise CannotRun(f"simulation ran past {timeout} s, see {log}")
+    finally:
+        for _, _, out, process in runs:
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+            out.close()
+    results = []
+    for group, log, _, process in runs:
+        if process.returncode != 0:
+            raise CannotRun(f"vvp exited with {process.returncode}, see {log}")
+        results.append((group, log.read_text(), log))
+    return results, counts, expected
+
+
+def part_groups(parts, processes):
+    """Parts shared out between at most processes simulations, heaviest
+    first onto the lightest group, each group in the bench's order."""
+    groups = [[] for _ in range(max(1, min(processes, len(parts))))]
+    loads = [0] * len(groups)
+    for part in sorted(parts, key=lambda name: -PART_WEIGHTS[name]):
+        index = loads.index(min(loads))
+        groups[index].append(part)
+        loads[index] += PART_WEIGHTS[part]
+    return [[part for part in PARTS if part in group] for group in groups]
 
 
 # -----------------------------------------------------------------------------
@@ -371,12 +469,45 @@ def fmt_ps(value):
     return "      -" if value is None else f"{value * 1000:7.1f}"
 
 
-def judge(corner, part, output, counts, expected, log):
-    misses = []
-    label = run_label(corner, part)
+ROOT_LINE = re.compile(r"^SWITCH ROOT (\d+) rises=(\d+) min_high_ns=(\S+) at (\S+) min_low_ns=(\S+) at (\S+) "
+                       r"gate_rise_ns=(\S+) unknowns=(\d+) input_min_high_ns=(\S+) input_min_low_ns=(\S+)$", re.M)
 
-    # Annotation
-    sdf_errors = re.findall(r"^SDF ERROR.*$", output, re.M)
+
+def root_figures(runs):
+    """Each root's figures over every simulation: edges and unknowns added
+    up, the shortest pulses with their times, and the gate's rise."""
+    figures = {}
+    for _, output, log in runs:
+        lines = {int(match.group(1)): match for match in ROOT_LINE.finditer(output)}
+        if sorted(lines) != list(range(9)):
+            raise CannotRun(f"the bench reported {len(lines)} of 9 roots, see {log}")
+        for k, match in lines.items():
+            new = {"rises": int(match.group(2)), "high": (float(match.group(3)), match.group(4)),
+                   "low": (float(match.group(5)), match.group(6)), "gate_rise": float(match.group(7)),
+                   "unknowns": int(match.group(8)), "input_high": float(match.group(9)),
+                   "input_low": float(match.group(10))}
+            old = figures.get(k)
+            if old is None:
+                figures[k] = new
+                continue
+            old["rises"] += new["rises"]
+            old["unknowns"] += new["unknowns"]
+            for key in ("high", "low"):
+                old[key] = min(old[key], new[key], key=lambda pair: pair[0])
+            for key in ("input_high", "input_low"):
+                old[key] = min(old[key], new[key])
+            if old["gate_rise"] <= 0:
+                old["gate_rise"] = new["gate_rise"]
+    return figures
+
+
+def judge(corner, parts, runs, counts, expected):
+    misses = []
+    label = run_label(corner, parts)
+    output = "\n".join(text for _, text, _ in runs)
+
+    # Annotation, the same in every simulation
+    sdf_errors = re.findall(r"^SDF ERROR.*$", runs[0][1], re.M)
     annotated = counts["iopaths"] - len(sdf_errors)
     print(f"  SDF: {counts['cells']} cells, {counts['iopaths']} arcs ({counts['conditional']} conditional "
           f"arcs merged), {counts['wires_folded']} of {counts['wires']} wire delays folded into arcs, "
@@ -387,37 +518,35 @@ def judge(corner, part, output, counts, expected, log):
     if annotated <= 0:
         misses.append("the SDF applied to no cell")
 
-    if not re.search(r"^SWITCH END", output, re.M):
-        raise CannotRun(f"the bench did not finish, see {log}")
+    for group, text, log in runs:
+        if not re.search(r"^SWITCH END", text, re.M):
+            raise CannotRun(f"the bench did not finish {', '.join(group)}, see {log}")
 
     # Roots
-    root_lines = {int(match.group(1)): match for match in re.finditer(
-        r"^SWITCH ROOT (\d+) rises=(\d+) min_high_ns=(\S+) at (\S+) min_low_ns=(\S+) at (\S+) "
-        r"gate_rise_ns=(\S+) unknowns=(\d+) input_min_high_ns=(\S+) input_min_low_ns=(\S+)$", output, re.M)}
-    if sorted(root_lines) != list(range(9)):
-        raise CannotRun(f"the bench reported {len(root_lines)} of 9 roots, see {log}")
+    figures = root_figures(runs)
     worst_high = worst_low = None
     for k in range(9):
-        match = root_lines[k]
-        rises, high, low = int(match.group(2)), float(match.group(3)), float(match.group(5))
-        gate_rise = float(match.group(7))
+        root = figures[k]
+        rises, (high, high_at), (low, low_at) = root["rises"], root["high"], root["low"]
+        gate_rise = root["gate_rise"]
         rise_expected = expected.get(k, (None, None))[0]
         print(f"  root {ROOT_NAMES[k]:11s} rising edges {rises:5d}  shortest high {high * 1000:7.1f} ps "
-              f"at {float(match.group(4)):9.3f} ns  shortest low {low * 1000:7.1f} ps at "
-              f"{float(match.group(6)):9.3f} ns  gate rise {gate_rise * 1000:6.1f} ps (SDF "
+              f"at {float(high_at):9.3f} ns  shortest low {low * 1000:7.1f} ps at "
+              f"{float(low_at):9.3f} ns  gate rise {gate_rise * 1000:6.1f} ps (SDF "
               f"{'none' if rise_expected is None else f'{rise_expected * 1000:.1f}'} ps)")
         if rises < 2:
             misses.append(f"root {ROOT_NAMES[k]} never ran")
             continue
         if high < PULSE_LIMIT_NS:
-            misses.append(f"root {ROOT_NAMES[k]} high pulse {high * 1000:.1f} ps at {match.group(4)} ns")
+            misses.append(f"root {ROOT_NAMES[k]} high pulse {high * 1000:.1f} ps at {high_at} ns")
         if low < PULSE_LIMIT_NS:
-            misses.append(f"root {ROOT_NAMES[k]} low pulse {low * 1000:.1f} ps at {match.group(6)} ns")
-        for level, value in (("high", match.group(9)), ("low", match.group(10))):
-            if float(value) < PULSE_LIMIT_NS:
-                misses.append(f"root {ROOT_NAMES[k]} gate input {level} pulse {float(value) * 1000:.1f} ps")
-        if int(match.group(8)):
-            misses.append(f"root {ROOT_NAMES[k]} clock unknown {match.group(8)} times after reset")
+            misses.append(f"root {ROOT_NAMES[k]} low pulse {low * 1000:.1f} ps at {low_at} ns")
+        for level in ("high", "low"):
+            value = root[f"input_{level}"]
+            if value < PULSE_LIMIT_NS:
+                misses.append(f"root {ROOT_NAMES[k]} gate input {level} pulse {value * 1000:.1f} ps")
+        if root["unknowns"]:
+            misses.append(f"root {ROOT_NAMES[k]} clock unknown {root['unknowns']} times after reset")
         if rise_expected is None:
             misses.append(f"root {ROOT_NAMES[k]} gate has no CLK to GCLK arc in the SDF")
         elif gate_rise <= 0 or abs(gate_rise - rise_expected) > ANNOTATION_TOLERANCE_NS:
@@ -434,13 +563,18 @@ def judge(corner, part, output, counts, expected, log):
         misses.append("the bench ran into its time limit")
 
     summary = []
-    if part != "phases":
+    if "switch" in parts:
         summary.append(judge_traffic(output, misses))
-    if part != "switch":
+    if "phases" in parts:
         scenario_misses, worst_completion = judge_scenarios(output)
         misses += scenario_misses
         summary.append(f"{len(SCENARIOS)} phase scenarios, slowest "
                        f"{'none' if worst_completion is None else f'{worst_completion:.2f} ns'}")
+    sweeps = [part for part in parts if part in SWEEPS]
+    if sweeps:
+        sweep_misses, sweep_summary = judge_sweeps(output, sweeps)
+        misses += sweep_misses
+        summary.append(sweep_summary)
 
     summary = ", ".join(summary + [
         f"shortest high {'none' if worst_high is None else f'{worst_high * 1000:.1f} ps'}, shortest low "
@@ -455,8 +589,10 @@ def judge(corner, part, output, counts, expected, log):
     return True
 
 
-def run_label(corner, part):
-    return f"switch_simulation {corner}" + ("" if part == "all" else f" ({part} only)")
+def run_label(corner, parts):
+    if list(parts) == list(PARTS):
+        return f"switch_simulation {corner}"
+    return f"switch_simulation {corner} ({', '.join(parts)} only)"
 
 
 def judge_traffic(output, misses):
@@ -496,6 +632,168 @@ def judge_traffic(output, misses):
             f" (limit {COMPLETION_LIMIT_NS:.1f} ns)")
 
 
+# -----------------------------------------------------------------------------
+# Reset sweeps
+# -----------------------------------------------------------------------------
+
+def fields_of(text):
+    return dict(re.findall(r"(\w+)=(\S+)", text))
+
+
+def status_value(text):
+    digits = text[2:] if text.startswith("0x") else text
+    return None if re.search(r"[xXzZ]", digits) else int(digits, 16)
+
+
+def offset_ranges(offsets):
+    """Offsets in ps as runs, such as -43 to -38 ps, 12 ps."""
+    offsets = sorted(offsets)
+    runs = []
+    for offset in offsets:
+        if runs and offset == runs[-1][1] + 1:
+            runs[-1][1] = offset
+        else:
+            runs.append([offset, offset])
+    return ", ".join(f"{first:+d} ps" if first == last else f"{first:+d} to {last:+d} ps" for first, last in runs)
+
+
+def rst_n_step(fields):
+    """Outcome and faults of one rst_n step."""
+    faults = []
+    if fields["access"] == "hang":
+        faults.append("swept STEP read hung (pready low for 20 cycles)")
+        outcome = "hung"
+    else:
+        outcome = f"PSLVERR in cycle {fields['cycles']}" if fields["error"] == "1" else "no error"
+        if fields["error"] != "1":
+            faults.append("swept STEP read completed without PSLVERR")
+        elif fields["cycles"] == "1" and int(fields["data"], 16) != 0:
+            faults.append("swept STEP read refused at once with read data other than 0")
+    status = status_value(fields["status"])
+    if fields["ready"] != "1":
+        faults.append("rate domain not out of reset 400 ns after rst_n")
+    elif status is None or status & (RATE_A | RATE_B | SWITCHING | RATE_RESET | HOLD) != RATE_A | HOLD:
+        faults.append(f"STATUS {fields['status']} after rst_n")
+    if fields["next"] == "hang":
+        faults.append("next access, a LANE_EN write, hung")
+    elif fields["next_error"] != "0":
+        faults.append("next access, a LANE_EN write, ended with PSLVERR")
+    return outcome, faults
+
+
+def presetn_step(fields):
+    """Outcome and faults of one presetn step."""
+    faults = []
+    target = RATE_B if fields["target"] == "B" else RATE_A
+    old = RATE_A if target == RATE_B else RATE_B
+    status = status_value(fields["status"])
+    moved, left, side = int(fields["moved"]), int(fields["left"]), int(fields["side"])
+    if fields["clear"] == "hang":
+        faults.append("RATE write clearing the hold before the step hung")
+    elif fields["clear_error"] != "0":
+        faults.append("RATE write clearing the hold before the step ended with PSLVERR")
+    if fields["next"] == "hang":
+        faults.append("first access after presetn, a STATUS read, hung")
+    elif fields["next_error"] != "0":
+        faults.append("a STATUS read after presetn ended with PSLVERR")
+    if status is None:
+        return "unknown", faults + [f"STATUS {fields['status']} after presetn"]
+    if status & SWITCHING:
+        return "stuck", faults + [f"STATUS.SWITCHING still 1 400 ns after presetn, {moved} of 9 roots moved"]
+    if side == (target == RATE_B) and moved == 9:
+        outcome = "switched"
+        if status & (target | old) != target:
+            faults.append(f"STATUS {fields['status']} after the switch")
+    elif side == (old == RATE_B) and left == 0:
+        outcome = "no switch"
+        if status & (target | old) != old:
+            faults.append(f"STATUS {fields['status']} with no switch")
+    else:
+        outcome = "partial"
+        faults.append(f"{moved} of 9 roots moved to the new side, {left} left their side")
+    return outcome, faults
+
+
+def judge_sweeps(output, sweeps):
+    """Checks every step of each sweep, that each ran whole, and that its
+    outcome changed somewhere across the edge."""
+    misses = []
+    summaries = []
+    steps = {}
+    for match in re.finditer(r"^SWITCH SWEEP_STEP (\S+) offset_ps=(\S+) (.*)$", output, re.M):
+        steps.setdefault(match.group(1), []).append((match.group(2), fields_of(match.group(3))))
+    references = {match.group(1): fields_of(match.group(2))
+                  for match in re.finditer(r"^SWITCH SWEEP_REFERENCE (\S+) (.*)$", output, re.M)}
+    flops = {}
+    for match in re.finditer(r"^SWITCH SWEEP_FLOP (\S+) (.*)$", output, re.M):
+        flops.setdefault(match.group(1), []).append(fields_of(match.group(2)))
+    ends = {name: int(count) for name, count in re.findall(r"^SWITCH SWEEP_END (\S+) steps=(\d+)", output, re.M)}
+    aborts = dict(re.findall(r"^SWITCH SWEEP_ABORT (\S+) (.*)$", output, re.M))
+
+    for name in sweeps:
+        found = []
+        records = steps.get(name, [])
+        reference = references.get(name)
+        if name in aborts:
+            found.append(f"stopped: {aborts[name]}")
+        if not reference:
+            misses.append(f"{name}: no reference measured, no step swept")
+            continue
+        first, last = int(reference["first_ps"]), int(reference["last_ps"])
+        expected = list(range(first, last + 1))
+        offsets = [int(label) for label, _ in records if re.fullmatch(r"-?\d+", label)]
+        print(f"  {name}: {SWEEPS[name]}, reference {float(reference['reference_ps']):.1f} ps from "
+              f"{reference['flops']} flops with critical points from {float(reference['earliest_ps']):.1f} to "
+              f"{float(reference['latest_ps']):.1f} ps, offsets {first:+d} to {last:+d} ps")
+        for flop in flops.get(name, []):
+            print(f"    flop {flop['name']:48s} reset to D {float(flop['reset_to_data_ps']):7.1f} ps  clock "
+                  f"{float(flop['clock_ps']):7.1f} ps  critical point {float(flop['critical_ps']):7.1f} ps")
+        if first > -SWEEP_SPAN_PS or last < SWEEP_SPAN_PS:
+            found.append(f"offsets {first:+d} to {last:+d} ps, less than {SWEEP_SPAN_PS} ps either side")
+        if sorted(offsets) != expected or ends.get(name) != len(expected):
+            found.append(f"{len(set(offsets) & set(expected))} of {len(expected)} steps ran")
+        if not any(label == "calibration" for label, _ in records):
+            found.append("no calibration step reported")
+
+        # Each step, faults grouped by their text
+        judge_step = presetn_step if name == "sweep_presetn" else rst_n_step
+        outcomes = {}
+        faults = {}
+        for label, fields in records:
+            try:
+                outcome, step_faults = judge_step(fields)
+            except (KeyError, ValueError):
+                found.append(f"unread step line at offset {label}")
+                continue
+            if label == "calibration":
+                found += [f"calibration step: {fault}" for fault in step_faults]
+                continue
+            if not re.fullmatch(r"-?\d+", label):
+                found.append(f"step at offset {label} reported")
+                continue
+            outcomes.setdefault(outcome, []).append(int(label))
+            for fault in step_faults:
+                faults.setdefault(fault, []).append(int(label))
+        for outcome, where in sorted(outcomes.items(), key=lambda item: min(item[1])):
+            print(f"    {outcome}: {len(where)} steps, {offset_ranges(where)}")
+        found += [f"{fault} at {offset_ranges(where)}" for fault, where in faults.items()]
+        if offsets and len(outcomes) < 2:
+            found.append(f"every step ended alike ({next(iter(outcomes))}), so the sweep did not cross the edge")
+
+        failed = {offset for where in faults.values() for offset in where}
+        summaries.append(f"{name} {len(set(offsets))} steps, {len(failed)} failed")
+        misses += [f"{name}: {text}" for text in found]
+    return misses, f"reset sweeps {'; '.join(summaries)}"
+
+
+def parts_list(text):
+    parts = list(PARTS) if text == "all" else [part for part in text.split(",") if part]
+    unknown = [part for part in parts if part not in PARTS]
+    if unknown or not parts:
+        raise argparse.ArgumentTypeError(f"parts are all or a list of {', '.join(PARTS)}")
+    return [part for part in PARTS if part in parts]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top-netlist", required=True, help="final netlist of skeq")
@@ -507,18 +805,19 @@ def main():
     parser.add_argument("--work", type=Path, help="work folder, default build/own/switch_simulation/CORNER")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each tool")
     parser.add_argument("--keep-sdf", action="store_true", help="keep OpenSTA's SDF beside the rewritten one")
-    parser.add_argument("--part", choices=("all", "switch", "phases"), default="all",
-                        help="the switch under traffic, the phase scenarios, or both (default)")
+    parser.add_argument("--part", dest="parts", type=parts_list, default=list(PARTS),
+                        help=f"all (default) or a comma-separated list of {', '.join(PARTS)}")
+    parser.add_argument("--processes", type=int, default=1, help="simulations side by side, default 1")
     args = parser.parse_args()
 
-    label = run_label(args.corner, args.part)
+    label = run_label(args.corner, args.parts)
     work = (args.work or ROOT / "build" / "own" / "switch_simulation" / args.corner).resolve()
     try:
         if not args.sdf and not (args.top_spef and args.lane_spef):
             raise CannotRun("give --top-spef and --lane-spef, or --sdf")
         work.mkdir(parents=True, exist_ok=True)
-        output, counts, expected, log = simulate(args, work, args.timeout)
-        passed = judge(args.corner, args.part, output, counts, expected, log)
+        runs, counts, expected = simulate(args, work, args.timeout)
+        passed = judge(args.corner, args.parts, runs, counts, expected)
     except (CannotRun, OSError) as error:
         print(f"FAIL {label}: cannot run: {error}")
         passed = False

@@ -5,16 +5,20 @@
 """Writes tests/cases/own_switch_simulation: a small skeq of ASAP7 cells
 with the real top ports, the nine clock roots under their netlist names, a
 RATE write that is refused while a switch is in progress or the rate domain
-is in reset, a STATUS word, a pready held low through presetn, and the lane
-to put under it. skeq_lane.v has the root of the RTL. In skeq_lane_overlap.v
+is in reset, a STATUS word, accesses to rate-domain addresses answered
+through the top's root, a pready held low through presetn, and the lane to
+put under it. skeq_lane.v has the root of the RTL. In skeq_lane_overlap.v
 side B starts on the raw select while side A still runs, so both clocks
 pass the OR gate together and make short pulses. In skeq_lane_slow.v side B
-starts 72 clk_rb edges after the select, later than the limit. In
+starts 80 clk_rb edges after the select, later than the limit. In
 skeq_lane_reset.v rst_n opens side A at once, so a reset during rate B lets
 both clocks through. skeq_unrefused.v accepts a RATE write in rate reset,
-and in skeq_presetn.v presetn clears the select instead of rst_n. Each
-netlist comes with a SPEF that puts a small capacitance on every net.
---check compares instead of writing."""
+and in skeq_presetn.v presetn clears the select instead of rst_n. In
+skeq_split.v flops of one pclk edge take rst_n and a presetn-cut RATE write
+through paths of unequal delay, so a reset near that edge can hang an
+access or leave a switch pending for ever. Each netlist comes with a SPEF
+that puts a small capacitance on every net. --check compares instead of
+writing."""
 
 import argparse
 import sys
@@ -62,7 +66,7 @@ def clock_root(prefix, select, enable, fault=None):
     """The root of the RTL: glitch-free rate mux, test mux and root gate.
     fault "overlap" lets side B start at once on the raw select while side A
     stops only after six of its edges, so both clocks pass together for a
-    while. fault "slow" puts 70 more stages ahead of side B's synchronizer.
+    while. fault "slow" puts 78 more stages ahead of side B's synchronizer.
     fault "reset" opens side A's clock gate while rst_n is asserted."""
     def name(suffix):
         return f"{prefix}.{suffix}"
@@ -81,7 +85,7 @@ def clock_root(prefix, select, enable, fault=None):
         cells += delay_stages(name("u_hold_a"), "clk_ra", net("request_a"), net("request_a_late"), 4)
         request_a = net("request_a_late")
     if fault == "slow":
-        cells += delay_stages(name("u_hold_b"), "clk_rb", net("request_b"), net("request_b_late"), 70)
+        cells += delay_stages(name("u_hold_b"), "clk_rb", net("request_b"), net("request_b_late"), 78)
         request_b = net("request_b_late")
     cells += [
         ("DFFLQNx1_ASAP7_75t_L", name("u_sync_a.u_stage1"),
@@ -137,19 +141,33 @@ def register(name, clock, data, out):
             ("INVx1_ASAP7_75t_L", f"{name}_out", {"A": f"{out}_n", "Y": out})]
 
 
+def buffer_chain(prefix, source, count):
+    """count buffers in series, about 15 ps each with these loads at SS."""
+    nets = [source] + [f"{prefix}_stage{index}" for index in range(1, count + 1)]
+    return [("BUFx2_ASAP7_75t_L", f"{prefix}_{index}", {"A": nets[index], "Y": nets[index + 1]})
+            for index in range(count)], nets[-1]
+
+
 def top(fault=None):
     """The switch controller without its hold handshake: a RATE register in
-    pclk, cleared by rst_n, that a write changes at once. fault "unrefused"
-    takes a write while the rate domain is in reset, and fault "presetn"
-    clears the select with presetn instead of rst_n. STATUS reads at every
-    address, and out_valid is adc_valid registered on the top's root."""
+    pclk, cleared by rst_n, that a write changes at the edge that takes it.
+    Rate-domain addresses (paddr[4] low) are forwarded by waiting, ready and
+    error flops and answered through a request synchronized into the top's
+    root, and the rate reset reaches those flops from a pclk register. fault
+    "unrefused" takes a write while the rate domain is in reset, fault
+    "presetn" clears the select with presetn instead of rst_n, and fault
+    "split" takes the rate reset into the waiting flop directly and into
+    ready and error through four buffers, and starts a switch-pending flop,
+    which only the end of that switch or rst_n clears, through four buffers
+    more than the select. STATUS reads at 0x010 to 0x01C, and out_valid is
+    adc_valid registered on the top's root."""
     cells = [("TIEHIx1_ASAP7_75t_L", "u_tie_high", {"H": "tie_high"})]
     cells += clock_root("u_root_top", "rate_sel", "tie_high")
 
-    # pready follows presetn through two pclk stages and falls with it
+    # Interface reset, asserted with presetn and released two pclk edges later
     cells += register("u_apb_sync1", "pclk", "presetn", "apb_stage1")
     cells += register("u_apb_sync2", "pclk", "apb_stage1", "apb_stage2")
-    cells += [("AND2x2_ASAP7_75t_L", "u_ready", {"A": "presetn", "B": "apb_stage2", "Y": "pready"})]
+    cells += [("AND2x2_ASAP7_75t_L", "u_apb_reset", {"A": "presetn", "B": "apb_stage2", "Y": "apb_ok"})]
 
     # Rate domain out of reset four pclk edges after rst_n rises
     previous = "rst_n"
@@ -158,7 +176,7 @@ def top(fault=None):
         previous = f"rate_stage{stage}"
     cells += [
         ("AND2x2_ASAP7_75t_L", "u_rate_running", {"A": "rst_n", "B": "rate_stage4", "Y": "rate_running"}),
-        ("INVx1_ASAP7_75t_L", "u_rate_reset", {"A": "rate_running", "Y": "prdata[3]"}),
+        ("INVx1_ASAP7_75t_L", "u_rate_reset", {"A": "rate_running", "Y": "status_rate_reset"}),
     ]
 
     # Every root on side A, every root on side B, each into pclk
@@ -174,33 +192,64 @@ def top(fault=None):
         cells += register(f"u_sync_{side}1", "pclk", f"all_{side}", f"all_{side}_stage1")
         cells += register(f"u_sync_{side}2", "pclk", f"all_{side}_stage1", f"all_{side}_synced")
     cells += [
-        ("BUFx2_ASAP7_75t_L", "u_status_rate_a", {"A": "all_a_synced", "Y": "prdata[0]"}),
-        ("BUFx2_ASAP7_75t_L", "u_status_rate_b", {"A": "all_b_synced", "Y": "prdata[1]"}),
+        ("BUFx2_ASAP7_75t_L", "u_status_rate_a", {"A": "all_a_synced", "Y": "status_rate_a"}),
+        ("BUFx2_ASAP7_75t_L", "u_status_rate_b", {"A": "all_b_synced", "Y": "status_rate_b"}),
         ("AO22x1_ASAP7_75t_L", "u_switching", {"A1": "rate_sel", "A2": "all_b_synced_n", "B1": "rate_sel_n",
-                                               "B2": "all_a_synced_n", "Y": "prdata[2]"}),
+                                               "B2": "all_a_synced_n", "Y": "roots_switching"}),
     ]
 
-    # RATE write, refused while switching or in rate reset
-    refusal = {"A": "prdata[2]", "B": "prdata[3]", "Y": "refused"}
-    if fault == "unrefused":
-        refusal = {"A": "prdata[2]", "B": "prdata[2]", "Y": "refused"}
+    # Access taken when psel is seen with none open, in the setup phase or,
+    # after presetn, in the access phase, where a STATUS read also completes
     cells += [
-        ("AND4x1_ASAP7_75t_L", "u_decode_access", {"A": "psel", "B": "penable", "C": "pwrite", "D": "paddr[4]",
-                                                   "Y": "access"}),
+        ("AND3x1_ASAP7_75t_L", "u_start", {"A": "psel", "B": "active_n", "C": "ack_synced_n", "Y": "start"}),
+        ("OR2x2_ASAP7_75t_L", "u_ready_local", {"A": "paddr[4]", "B": "ready", "Y": "ready_any"}),
+        ("AND3x1_ASAP7_75t_L", "u_complete", {"A": "psel", "B": "penable", "C": "ready_any", "Y": "complete"}),
+        ("INVx1_ASAP7_75t_L", "u_complete_invert", {"A": "complete", "Y": "complete_n"}),
+        ("OR2x2_ASAP7_75t_L", "u_active_open", {"A": "start", "B": "active", "Y": "active_open"}),
+        ("AND3x1_ASAP7_75t_L", "u_active_next", {"A": "active_open", "B": "complete_n", "C": "apb_ok",
+                                                 "Y": "active_d"}),
+    ]
+    cells += register("u_apb.active", "pclk", "active_d", "active")
+
+    # RATE write, refused while switching or in rate reset
+    refusal = {"A": "status_switching", "B": "status_rate_reset", "Y": "refused"}
+    if fault == "unrefused":
+        refusal = {"A": "status_switching", "B": "rate_running", "Y": "refused"}
+    cells += [
+        ("AND3x1_ASAP7_75t_L", "u_decode_access", {"A": "start", "B": "pwrite", "C": "paddr[4]", "Y": "access"}),
         ("NOR2x1_ASAP7_75t_L", "u_decode_offset", {"A": "paddr[2]", "B": "paddr[5]", "Y": "offset_rate"}),
-        ("AND3x1_ASAP7_75t_L", "u_decode_rate", {"A": "access", "B": "offset_rate", "C": "pready",
+        ("AND3x1_ASAP7_75t_L", "u_decode_rate", {"A": "access", "B": "offset_rate", "C": "apb_ok",
                                                  "Y": "write_rate"}),
-        ("OR2x2_ASAP7_75t_L", "u_refused", refusal),
-        ("AND2x2_ASAP7_75t_L", "u_error", {"A": "write_rate", "B": "refused", "Y": "pslverr"}),
+        ("AND2x2_ASAP7_75t_L" if fault == "unrefused" else "OR2x2_ASAP7_75t_L", "u_refused", refusal),
         ("INVx1_ASAP7_75t_L", "u_refused_invert", {"A": "refused", "Y": "refused_n"}),
         ("AND2x2_ASAP7_75t_L", "u_accept", {"A": "write_rate", "B": "refused_n", "Y": "accept"}),
         ("INVx1_ASAP7_75t_L", "u_accept_invert", {"A": "accept", "Y": "accept_n"}),
         ("INVx1_ASAP7_75t_L", "u_reset_invert", {"A": "rst_n", "Y": "reset"}),
+        ("AND2x2_ASAP7_75t_L", "u_refuse_now", {"A": "write_rate", "B": "refused", "Y": "refuse_now"}),
+        ("AND2x2_ASAP7_75t_L", "u_refuse_keep", {"A": "rate_error", "B": "complete_n", "Y": "refuse_keep"}),
+        ("OR2x2_ASAP7_75t_L", "u_refuse_next", {"A": "refuse_now", "B": "refuse_keep", "Y": "refuse_next"}),
+        ("AND2x2_ASAP7_75t_L", "u_refuse_reset", {"A": "refuse_next", "B": "apb_ok", "Y": "refuse_d"}),
     ]
+    cells += register("u_apb.rate_error", "pclk", "refuse_d", "rate_error")
+
+    # The switch controller takes an accepted write from a register at the
+    # edge that completes it, or with fault "split" straight from the decode
+    # at the edge that takes it.
+    if fault == "split":
+        taken, taken_n, select_written, hold_written = "accept", "accept_n", "pwdata[0]", "pwdata[1]"
+    else:
+        taken, taken_n, select_written, hold_written = "rate_write", "rate_write_n", "write_select", "write_hold"
+        cells += [("INVx1_ASAP7_75t_L", "u_start_invert", {"A": "start", "Y": "start_n"})]
+        for bit, name in enumerate(("select", "hold")):
+            cells += [("AO22x1_ASAP7_75t_L", f"u_write_{name}_next",
+                       {"A1": "start", "A2": f"pwdata[{bit}]", "B1": "start_n", "B2": f"write_{name}",
+                        "Y": f"write_{name}_d"})]
+            cells += register(f"u_apb.write_{name}", "pclk", f"write_{name}_d", f"write_{name}")
+        cells += register("u_apb.rate_write", "pclk", "accept", "rate_write")
 
     # Select, cleared by rst_n
     cells += [
-        ("AO22x1_ASAP7_75t_L", "u_select_next", {"A1": "accept", "A2": "pwdata[0]", "B1": "accept_n",
+        ("AO22x1_ASAP7_75t_L", "u_select_next", {"A1": taken, "A2": select_written, "B1": taken_n,
                                                  "B2": "rate_sel", "Y": "select_next"}),
         ("AND2x2_ASAP7_75t_L", "u_select_reset",
          {"A": "select_next", "B": "presetn" if fault == "presetn" else "rst_n", "Y": "select_d"}),
@@ -210,14 +259,92 @@ def top(fault=None):
 
     # HOLD, set by rst_n and by every switch
     cells += [
-        ("XOR2x1_ASAP7_75t_L", "u_hold_differs", {"A": "pwdata[0]", "B": "rate_sel", "Y": "differs"}),
-        ("OR2x2_ASAP7_75t_L", "u_hold_written", {"A": "differs", "B": "pwdata[1]", "Y": "hold_written"}),
-        ("AO22x1_ASAP7_75t_L", "u_hold_next", {"A1": "accept", "A2": "hold_written", "B1": "accept_n",
-                                               "B2": "prdata[4]", "Y": "hold_next"}),
+        ("XOR2x1_ASAP7_75t_L", "u_hold_differs", {"A": select_written, "B": "rate_sel", "Y": "differs"}),
+        ("OR2x2_ASAP7_75t_L", "u_hold_written", {"A": "differs", "B": hold_written, "Y": "hold_written"}),
+        ("AO22x1_ASAP7_75t_L", "u_hold_next", {"A1": taken, "A2": "hold_written", "B1": taken_n,
+                                               "B2": "status_hold", "Y": "hold_next"}),
         ("OR2x2_ASAP7_75t_L", "u_hold_reset", {"A": "hold_next", "B": "reset", "Y": "hold_d"}),
-        ("DFFHQNx1_ASAP7_75t_L", "u_hold", {"CLK": "pclk", "D": "hold_d", "QN": "hold_n"}),
-        ("INVx1_ASAP7_75t_L", "u_hold_out", {"A": "hold_n", "Y": "prdata[4]"}),
     ]
+    cells += register("u_switch.hold", "pclk", "hold_d", "status_hold")
+
+    # Switch in progress
+    if fault == "split":
+        slow_cells, accept_slow = buffer_chain("u_accept_delay", "accept", 4)
+        cells += slow_cells
+        cells += [
+            ("INVx1_ASAP7_75t_L", "u_accept_slow_invert", {"A": accept_slow, "Y": "accept_slow_n"}),
+            ("AO22x1_ASAP7_75t_L", "u_target_next", {"A1": accept_slow, "A2": "pwdata[0]", "B1": "accept_slow_n",
+                                                     "B2": "target", "Y": "target_next"}),
+            ("AND2x2_ASAP7_75t_L", "u_target_reset", {"A": "target_next", "B": "rst_n", "Y": "target_d"}),
+            ("XOR2x1_ASAP7_75t_L", "u_target_differs", {"A": "rate_sel", "B": "target", "Y": "target_differs"}),
+            ("AO22x1_ASAP7_75t_L", "u_target_done", {"A1": "target", "A2": "all_b_synced", "B1": "target_n",
+                                                     "B2": "all_a_synced", "Y": "target_running"}),
+            ("INVx1_ASAP7_75t_L", "u_target_same", {"A": "target_differs", "Y": "target_same"}),
+            ("NAND2xp5_ASAP7_75t_L", "u_pending_settled", {"A": "target_same", "B": "target_running",
+                                                           "Y": "unsettled"}),
+            ("AND2x2_ASAP7_75t_L", "u_pending_start", {"A": accept_slow, "B": "differs", "Y": "pending_start"}),
+            ("AND2x2_ASAP7_75t_L", "u_pending_keep", {"A": "pending", "B": "unsettled", "Y": "pending_keep"}),
+            ("OR2x2_ASAP7_75t_L", "u_pending_next", {"A": "pending_start", "B": "pending_keep", "Y": "pending_next"}),
+            ("AND2x2_ASAP7_75t_L", "u_pending_reset", {"A": "pending_next", "B": "rst_n", "Y": "pending_d"}),
+            ("OR2x2_ASAP7_75t_L", "u_switching_status", {"A": "roots_switching", "B": "pending",
+                                                         "Y": "status_switching"}),
+        ]
+        cells += register("u_switch.target", "pclk", "target_d", "target")
+        cells += register("u_switch.pending", "pclk", "pending_d", "pending")
+    else:
+        cells += [("BUFx2_ASAP7_75t_L", "u_switching_status", {"A": "roots_switching", "Y": "status_switching"})]
+
+    # Forwarded access, answered once its request has crossed into the
+    # top's root and back
+    if fault == "split":
+        slow_cells, rate_reset_slow = buffer_chain("u_rate_reset_delay", "status_rate_reset", 4)
+        cells += slow_cells
+        reset_waiting, reset_ready = "status_rate_reset", rate_reset_slow
+    else:
+        cells += register("u_switch.rate_reset", "pclk", "status_rate_reset", "rate_reset_q")
+        reset_waiting = reset_ready = "rate_reset_q"
+    cells += [
+        ("INVx1_ASAP7_75t_L", "u_forward", {"A": "paddr[4]", "Y": "forward_selected"}),
+        ("AND2x2_ASAP7_75t_L", "u_forward_start", {"A": "start", "B": "forward_selected", "Y": "forward_start"}),
+        ("INVx1_ASAP7_75t_L", "u_waiting_reset_invert", {"A": reset_waiting, "Y": "waiting_running"}),
+        ("AND2x2_ASAP7_75t_L", "u_waiting_take", {"A": "forward_start", "B": "waiting_running",
+                                                  "Y": "waiting_take"}),
+        ("AND3x1_ASAP7_75t_L", "u_waiting_keep", {"A": "waiting", "B": "waiting_running", "C": "ack_synced_n",
+                                                  "Y": "waiting_keep"}),
+        ("OR2x2_ASAP7_75t_L", "u_waiting_next", {"A": "waiting_take", "B": "waiting_keep", "Y": "waiting_next"}),
+        ("AND2x2_ASAP7_75t_L", "u_waiting_reset", {"A": "waiting_next", "B": "apb_ok", "Y": "waiting_d"}),
+        ("AND2x2_ASAP7_75t_L", "u_ready_take", {"A": "forward_start", "B": reset_ready, "Y": "ready_take"}),
+        ("OR2x2_ASAP7_75t_L", "u_ready_end", {"A": reset_ready, "B": "ack_synced", "Y": "ready_end"}),
+        ("AND2x2_ASAP7_75t_L", "u_ready_finish", {"A": "waiting", "B": "ready_end", "Y": "ready_finish"}),
+        ("AND2x2_ASAP7_75t_L", "u_ready_keep", {"A": "ready", "B": "complete_n", "Y": "ready_keep"}),
+        ("OR3x1_ASAP7_75t_L", "u_ready_next", {"A": "ready_take", "B": "ready_finish", "C": "ready_keep",
+                                               "Y": "ready_next"}),
+        ("AND2x2_ASAP7_75t_L", "u_ready_reset", {"A": "ready_next", "B": "apb_ok", "Y": "ready_d"}),
+        ("OR2x2_ASAP7_75t_L", "u_error_busy", {"A": "forward_start", "B": "waiting", "Y": "busy"}),
+        ("AND2x2_ASAP7_75t_L", "u_error_fault", {"A": "busy", "B": reset_ready, "Y": "error_fault"}),
+        ("AND2x2_ASAP7_75t_L", "u_error_keep", {"A": "error", "B": "complete_n", "Y": "error_keep"}),
+        ("OR2x2_ASAP7_75t_L", "u_error_next", {"A": "error_fault", "B": "error_keep", "Y": "error_next"}),
+        ("AND2x2_ASAP7_75t_L", "u_error_reset", {"A": "error_next", "B": "apb_ok", "Y": "error_d"}),
+        ("DFFHQNx1_ASAP7_75t_L", "u_rate_request1", {"CLK": "u_root_top_root_clk", "D": "waiting",
+                                                     "QN": "request_stage1_n"}),
+        ("DFFHQNx1_ASAP7_75t_L", "u_rate_request2", {"CLK": "u_root_top_root_clk", "D": "request_stage1_n",
+                                                     "QN": "rate_acknowledge"}),
+    ]
+    cells += register("u_apb.waiting", "pclk", "waiting_d", "waiting")
+    cells += register("u_apb.ready", "pclk", "ready_d", "ready")
+    cells += register("u_apb.error", "pclk", "error_d", "error")
+    cells += register("u_apb.ack_sync1", "pclk", "rate_acknowledge", "ack_stage1")
+    cells += register("u_apb.ack_sync2", "pclk", "ack_stage1", "ack_synced")
+
+    # Port side: STATUS at 0x010 to 0x01C, 0 at forwarded addresses
+    cells += [
+        ("AND2x2_ASAP7_75t_L", "u_ready", {"A": "apb_ok", "B": "ready_any", "Y": "pready"}),
+        ("AND2x2_ASAP7_75t_L", "u_error_forward", {"A": "forward_selected", "B": "error", "Y": "forward_error"}),
+        ("OR2x2_ASAP7_75t_L", "u_error", {"A": "rate_error", "B": "forward_error", "Y": "pslverr"}),
+    ]
+    status = ["status_rate_a", "status_rate_b", "status_switching", "status_rate_reset", "status_hold"]
+    cells += [("AND2x2_ASAP7_75t_L", f"u_read_{bit}", {"A": net, "B": "paddr[4]", "Y": f"prdata[{bit}]"})
+              for bit, net in enumerate(status)]
 
     # Output valid
     cells += [
@@ -319,14 +446,15 @@ def cases():
     files = {}
     tops = {"skeq": (None, "Small skeq: RATE, STATUS and the nine clock roots."),
             "skeq_unrefused": ("unrefused", "Small skeq that takes a RATE write in rate reset."),
-            "skeq_presetn": ("presetn", "Small skeq whose select is cleared by presetn, not rst_n.")}
+            "skeq_presetn": ("presetn", "Small skeq whose select is cleared by presetn, not rst_n."),
+            "skeq_split": ("split", "Small skeq whose flops of one edge take a reset through unequal paths.")}
     for stem, (fault, purpose) in tops.items():
         cells = top(fault)
         files[f"{stem}.v"] = netlist("skeq", TOP_PORTS, cells, purpose)
         files[f"{stem}.spef"] = spef("skeq", TOP_PORTS, cells)
     lanes = {"skeq_lane": (None, "Small skeq_lane with the root of the RTL."),
              "skeq_lane_overlap": ("overlap", "Small skeq_lane whose side B starts before side A stops."),
-             "skeq_lane_slow": ("slow", "Small skeq_lane whose side B starts 72 clk_rb edges late."),
+             "skeq_lane_slow": ("slow", "Small skeq_lane whose side B starts 80 clk_rb edges late."),
              "skeq_lane_reset": ("reset", "Small skeq_lane whose side A opens while rst_n is asserted.")}
     for stem, (fault, purpose) in lanes.items():
         cells = lane(fault)

@@ -126,9 +126,11 @@ module switch_simulation_tb;
   // The ADC runs on the rate that the block runs, and moves to the new rate
   // before software clears the hold. In the phase scenarios its data stands
   // still: nothing in this simulation makes a delay depend on data, and the
-  // data path's activity takes most of the run time.
-  logic adc_on_b  = 1'b0;
-  bit   adc_quiet = 1'b0;
+  // data path's activity takes most of the run time. The reset sweeps stop
+  // it altogether.
+  logic adc_on_b    = 1'b0;
+  bit   adc_quiet   = 1'b0;
+  bit   adc_stopped = 1'b0;
 
   function automatic logic [511:0] random_row();
     logic [511:0] row;
@@ -143,7 +145,7 @@ module switch_simulation_tb;
       if (!adc_quiet) begin
         adc_data <= #0.05 random_row();
       end
-      adc_valid <= #0.05 1'b1;
+      adc_valid <= #0.05 !adc_stopped;
     end
   end
 
@@ -152,7 +154,7 @@ module switch_simulation_tb;
       if (!adc_quiet) begin
         adc_data <= #0.05 random_row();
       end
-      adc_valid <= #0.05 1'b1;
+      adc_valid <= #0.05 !adc_stopped;
     end
   end
 
@@ -190,6 +192,7 @@ module switch_simulation_tb;
   real new_edge_ns [ROOTS];
   bit  new_edge    [ROOTS];
   bit  moved       [ROOTS];
+  bit  left        [ROOTS];
   real gate_rise_ns[ROOTS];
 
   // Shortest pulses of the scenario in progress, at the root gate's output
@@ -280,10 +283,13 @@ module switch_simulation_tb;
     end
 
     // A root has moved once its new side alone is enabled, whether or not
-    // its gate lets an edge through.
+    // its gate lets an edge through. It has left once either side changes.
     always @(side_a[k] or side_b[k]) begin
       if (measuring && side_b[k] === to_b && side_a[k] === !to_b) begin
         moved[k] = 1'b1;
+      end
+      if (measuring) begin
+        left[k] = 1'b1;
       end
     end
   end
@@ -396,6 +402,7 @@ module switch_simulation_tb;
     for (int k = 0; k < ROOTS; k++) begin
       new_edge[k] = 1'b0;
       moved[k]    = 1'b0;
+      left[k]     = 1'b0;
     end
     to_b      = target_b;
     measuring = 1'b1;
@@ -829,17 +836,426 @@ module switch_simulation_tb;
   endtask
 
   // ==========================================================================
+  // Reset sweeps across the pclk edges of an access
+  // ==========================================================================
+
+  // A reset whose synchronizer asserts without a clock can reach the pclk
+  // flops of one edge at different times, so that some of them see it and
+  // others do not. Each sweep moves the fall of one reset across such an
+  // edge in 1 ps steps. Offset 0 is the middle of the critical points of the
+  // pclk flops of the APB interface and the switch controller whose D pin
+  // follows the reset without a clock. A flop's critical point is the fall,
+  // relative to the edge at the pclk port, at which the reset reaches its D
+  // pin at the same instant as the edge reaches its clock pin. A calibration
+  // step, in which the reset falls mid-cycle, measures both delays.
+  localparam int  SWEEP_SPAN_PS   = 100;
+  localparam int  SWEEP_MARGIN_PS = 20;
+  localparam real CALIBRATION_NS  = -2.5;
+  localparam real RESPONSE_NS     = 1.0;
+  localparam real SWEEP_LIMIT_NS  = 400000.0;
+
+  // An access that has not completed after this many access-phase edges is
+  // reported as hung, and the master leaves the bus.
+  localparam int  ACCESS_CYCLES   = 20;
+
+  bit  calibrating   = 1'b0;
+  real sweep_edge_ns = 1.0e9;
+  real sweep_fall_ns = 1.0e9;
+  real data_change_ns [SWEEP_FLOPS];
+  real clock_edge_ns  [SWEEP_FLOPS];
+
+  for (genvar i = 0; i < SWEEP_FLOPS; i++) begin : sweep_flop
+    always @(sweep_data[i]) begin
+      if (calibrating && data_change_ns[i] < 0.0 && $realtime >= sweep_fall_ns
+          && $realtime < sweep_fall_ns + RESPONSE_NS) begin
+        data_change_ns[i] = $realtime;
+      end
+    end
+
+    always @(posedge sweep_clock[i]) begin
+      if (calibrating && clock_edge_ns[i] < 0.0 && $realtime >= sweep_edge_ns) begin
+        clock_edge_ns[i] = $realtime;
+      end
+    end
+  end
+
+  // A transfer from a falling edge that gives up after ACCESS_CYCLES edges
+  // of its access phase. It ends on the falling edge after the last one,
+  // with the bus idle.
+  task automatic bounded_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data, output bit error, output int cycles,
+                                  output bit hung);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    cycles  = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (pready !== 1'b1 && cycles < ACCESS_CYCLES);
+    hung      = pready !== 1'b1;
+    read_data = prdata;
+    error     = pslverr !== 1'b0;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
+  function automatic string ended(input bit hung);
+    if (hung) begin
+      return "hang";
+    end
+    return "complete";
+  endfunction
+
+  // A hung interface is cleared by presetn at its minimum length, with the
+  // master off the bus.
+  task automatic apb_recover();
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    presetn = 1'b0;
+    #(PRESET_NS);
+    presetn = 1'b1;
+  endtask
+
+  // STATUS until the rate domain is out of reset, each read bounded
+  task automatic sweep_await_rate(output logic [31:0] status, output bit ready, output bit hung);
+    bit  error;
+    int  cycles;
+    real start_ns;
+    start_ns = $realtime;
+    status   = 32'h8;
+    hung     = 1'b0;
+    while (!hung && status[RATE_RESET] !== 1'b0 && $realtime < start_ns + READY_NS) begin
+      @(negedge pclk);
+      bounded_transfer(1'b0, STATUS, 32'h0, status, error, cycles, hung);
+    end
+    ready = !hung && status[RATE_RESET] === 1'b0;
+  endtask
+
+  // rst_n at its minimum length, the rate domain back, LANE_EN written 0
+  task automatic rate_recover(output bit done);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    bit          ready;
+    bit          hung;
+    bit          error;
+    int          cycles;
+    @(negedge pclk);
+    rst_n = 1'b0;
+    #(RST_NS);
+    rst_n = 1'b1;
+    sweep_await_rate(status, ready, hung);
+    if (hung) begin
+      apb_recover();
+      sweep_await_rate(status, ready, hung);
+    end
+    @(negedge pclk);
+    bounded_transfer(1'b1, LANE_EN, 32'h0, ignored, error, cycles, hung);
+    done     = ready && !hung && !error;
+    on_b     = 1'b0;
+    adc_on_b = 1'b0;
+  endtask
+
+  // One step of an rst_n sweep: a STEP read set up on a falling edge, rst_n
+  // falling fall_ns after the take edge (edge 0) or the request edge
+  // (edge 1) reaches the pclk port, then the rate domain back out of reset
+  // and the next rate-register access, the LANE_EN write that stops the
+  // lanes again.
+  task automatic rst_n_step(input string sweep, input int edge_index, input real fall_ns, input string label,
+                            output bit abort);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] ignored;
+    bit          error;
+    bit          hung;
+    bit          ready;
+    bit          status_hung;
+    bit          next_error;
+    bit          next_hung;
+    bit          recovered;
+    bit          again_error;
+    bit          again_hung;
+    int          cycles;
+    int          next_cycles;
+    int          again_cycles;
+
+    @(negedge pclk);
+    sweep_edge_ns = $realtime + PCLK_HALF_NS * (1 + 2 * edge_index);
+    fork
+      begin
+        #(sweep_edge_ns + fall_ns - $realtime);
+        rst_n         = 1'b0;
+        sweep_fall_ns = $realtime;
+        #(RST_NS);
+        rst_n = 1'b1;
+      end
+      bounded_transfer(1'b0, STEP, 32'h0, data, error, cycles, hung);
+    join
+
+    on_b      = 1'b0;
+    adc_on_b  = 1'b0;
+    recovered = 1'b0;
+    if (hung) begin
+      apb_recover();
+      recovered = 1'b1;
+    end
+    sweep_await_rate(status, ready, status_hung);
+    if (status_hung) begin
+      apb_recover();
+      recovered = 1'b1;
+    end
+
+    @(negedge pclk);
+    bounded_transfer(1'b1, LANE_EN, 32'h0, ignored, next_error, next_cycles, next_hung);
+    abort = 1'b0;
+    if (next_hung || next_error) begin
+      if (next_hung) begin
+        apb_recover();
+        recovered = 1'b1;
+      end
+      rate_recover(abort);
+      abort     = !abort;
+      recovered = 1'b1;
+    end
+
+    $display("SWITCH SWEEP_STEP %s offset_ps=%s access=%s error=%0d data=0x%08h cycles=%0d ready=%0d status=0x%02h next=%s next_error=%0d next_cycles=%0d recovered=%0d",
+             sweep, label, ended(hung), error, data, cycles, ready, status[7:0], ended(next_hung), next_error,
+             next_cycles, recovered);
+  endtask
+
+  // One step of the presetn sweep. Software first clears the hold, as it
+  // does before traffic resumes, so that the switch sets it again, and
+  // waits three cycles for the switch controller to see it acknowledged.
+  // A RATE write that starts a switch is then set up on a falling edge, and
+  // presetn falls fall_ns after the take edge reaches the pclk port. The
+  // master is reset with the interface and leaves the bus at the next
+  // falling edge, so the write is lost. STATUS is then read until no switch
+  // is in progress.
+  task automatic presetn_step(input real fall_ns, input string label, output bit abort);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    bit          target;
+    bit          error;
+    bit          hung;
+    bit          clear_error;
+    bit          clear_hung;
+    bit          done;
+    int          cycles;
+    int          first_cycles;
+    int          moved_roots;
+    int          left_roots;
+    int          side;
+    real         start_ns;
+
+    @(negedge pclk);
+    bounded_transfer(1'b1, RATE, {30'h0, 1'b0, on_b}, ignored, clear_error, cycles, clear_hung);
+    if (clear_hung) begin
+      apb_recover();
+    end
+    repeat (3) begin
+      @(negedge pclk);
+    end
+
+    target = !on_b;
+    arm(target);
+    sweep_edge_ns = $realtime + PCLK_HALF_NS;
+    fork
+      begin
+        #(sweep_edge_ns + fall_ns - $realtime);
+        presetn       = 1'b0;
+        sweep_fall_ns = $realtime;
+        #(PRESET_NS);
+        presetn = 1'b1;
+      end
+      begin
+        psel    = 1'b1;
+        penable = 1'b0;
+        pwrite  = 1'b1;
+        paddr   = RATE;
+        pwdata  = {30'h0, 1'b0, target};
+        @(negedge pclk);
+        psel    = 1'b0;
+        pwrite  = 1'b0;
+      end
+    join
+
+    start_ns     = $realtime;
+    status       = 32'h4;
+    hung         = 1'b0;
+    error        = 1'b0;
+    first_cycles = -1;
+    while (!hung && status[SWITCHING] !== 1'b0 && $realtime < start_ns + READY_NS) begin
+      @(negedge pclk);
+      bounded_transfer(1'b0, STATUS, 32'h0, status, error, cycles, hung);
+      if (first_cycles < 0) begin
+        first_cycles = cycles;
+      end
+    end
+    measuring = 1'b0;
+
+    moved_roots = 0;
+    left_roots  = 0;
+    for (int k = 0; k < ROOTS; k++) begin
+      moved_roots += moved[k];
+      left_roots  += left[k];
+    end
+    side = roots_side();
+    $display("SWITCH SWEEP_STEP sweep_presetn offset_ps=%s clear=%s clear_error=%0d target=%s moved=%0d left=%0d side=%0d status=0x%02h next=%s next_error=%0d next_cycles=%0d",
+             label, ended(clear_hung), clear_error, target ? "B" : "A", moved_roots, left_roots, side, status[7:0],
+             ended(hung), error, first_cycles);
+
+    // A step that leaves a hung interface, a switch in progress or mixed
+    // roots is cleared by presetn and rst_n before the next one.
+    abort = 1'b0;
+    if (hung) begin
+      apb_recover();
+    end
+    if (hung || status[SWITCHING] !== 1'b0 || side < 0) begin
+      rate_recover(done);
+      abort = !done;
+    end else begin
+      on_b = side;
+    end
+  endtask
+
+  task automatic sweep_step(input string sweep, input real fall_ns, input string label, output bit abort);
+    if (sweep == "sweep_presetn") begin
+      presetn_step(fall_ns, label, abort);
+    end else begin
+      rst_n_step(sweep, sweep == "sweep_request", fall_ns, label, abort);
+    end
+  endtask
+
+  // Offset 0 from the calibration step, and the offsets to sweep: 1 ps
+  // steps over at least SWEEP_SPAN_PS either side, more if the critical
+  // points spread wider.
+  task automatic sweep_reference(input string sweep, output real reference_ns, output int span_ps,
+                                 output int flops);
+    real critical;
+    real earliest;
+    real latest;
+    flops = 0;
+    for (int i = 0; i < SWEEP_FLOPS; i++) begin
+      if (data_change_ns[i] >= 0.0 && clock_edge_ns[i] >= 0.0) begin
+        critical = (clock_edge_ns[i] - sweep_edge_ns) - (data_change_ns[i] - sweep_fall_ns);
+        $display("SWITCH SWEEP_FLOP %s name=%s reset_to_data_ps=%0.1f clock_ps=%0.1f critical_ps=%0.1f",
+                 sweep, sweep_name[i], 1000.0 * (data_change_ns[i] - sweep_fall_ns),
+                 1000.0 * (clock_edge_ns[i] - sweep_edge_ns), 1000.0 * critical);
+        if (flops == 0 || critical < earliest) begin
+          earliest = critical;
+        end
+        if (flops == 0 || critical > latest) begin
+          latest = critical;
+        end
+        flops++;
+      end
+    end
+    reference_ns = 0.0;
+    span_ps      = SWEEP_SPAN_PS;
+    if (flops > 0) begin
+      reference_ns = 0.001 * $floor(500.0 * (earliest + latest) + 0.5);
+      if (1000.0 * (latest - reference_ns) + SWEEP_MARGIN_PS > SWEEP_SPAN_PS) begin
+        span_ps = $rtoi($ceil(1000.0 * (latest - reference_ns))) + SWEEP_MARGIN_PS;
+      end
+      $display("SWITCH SWEEP_REFERENCE %s reference_ps=%0.1f flops=%0d earliest_ps=%0.1f latest_ps=%0.1f first_ps=%0d last_ps=%0d",
+               sweep, 1000.0 * reference_ns, flops, 1000.0 * earliest, 1000.0 * latest, -span_ps, span_ps);
+    end
+  endtask
+
+  task automatic reset_sweep(input string sweep);
+    real reference_ns;
+    int  span_ps;
+    int  flops;
+    int  steps;
+    bit  abort;
+
+    for (int i = 0; i < SWEEP_FLOPS; i++) begin
+      data_change_ns[i] = -1.0;
+      clock_edge_ns[i]  = -1.0;
+    end
+    sweep_edge_ns = 1.0e9;
+    sweep_fall_ns = 1.0e9;
+    calibrating   = 1'b1;
+    sweep_step(sweep, CALIBRATION_NS, "calibration", abort);
+    calibrating = 1'b0;
+    sweep_reference(sweep, reference_ns, span_ps, flops);
+    if (flops == 0) begin
+      $display("SWITCH SWEEP_ABORT %s no pclk flop's D pin followed the reset", sweep);
+      return;
+    end
+    if (abort) begin
+      $display("SWITCH SWEEP_ABORT %s the interface did not recover after the calibration step", sweep);
+      return;
+    end
+
+    steps = 0;
+    for (int offset = -span_ps; offset <= span_ps; offset++) begin
+      sweep_step(sweep, reference_ns + 0.001 * offset, $sformatf("%0d", offset), abort);
+      steps++;
+      if (abort) begin
+        $display("SWITCH SWEEP_ABORT %s the interface did not recover after offset %0d ps", sweep, offset);
+        return;
+      end
+    end
+    $display("SWITCH SWEEP_END %s steps=%0d at %0.3f ns", sweep, steps, $realtime);
+    $fflush();
+  endtask
+
+  // The lanes' root gates stop and the ADC is idle, since no sweep needs
+  // them. rst_n sets LANE_EN back to 0xFF, so every rst_n step writes it
+  // again.
+  task automatic sweep_setup();
+    real done_ns;
+    adc_quiet   = 1'b1;
+    adc_stopped = 1'b1;
+    if (roots_side() >= 0) begin
+      on_b = roots_side();
+    end
+    apb_write(LANE_EN, 32'h0, done_ns);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
-  // +part=switch runs only the switch under traffic, +part=phases only the
-  // phase scenarios, so that the two can run as separate simulations.
+  // +part= takes a comma-separated list of parts (switch, phases,
+  // sweep_take, sweep_request, sweep_presetn), so that they can run as
+  // separate simulations, or all.
+  string parts = "all";
+
+  function automatic bit wanted(input string name);
+    int first;
+    if (parts == "all") begin
+      return 1'b1;
+    end
+    first = 0;
+    for (int i = 0; i <= parts.len(); i++) begin
+      if (i == parts.len() || parts[i] == ",") begin
+        if (parts.substr(first, i - 1) == name) begin
+          return 1'b1;
+        end
+        first = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int sweeps_wanted();
+    return wanted("sweep_take") + wanted("sweep_request") + wanted("sweep_presetn");
+  endfunction
+
   initial begin
     logic [31:0] status;
-    string       part;
 
-    if (!$value$plusargs("part=%s", part)) begin
-      part = "all";
+    if (!$value$plusargs("part=%s", parts)) begin
+      parts = "all";
     end
 
     // Resets from power-up, longer than their minimum lengths
@@ -858,15 +1274,27 @@ module switch_simulation_tb;
     end
     $display("SWITCH READY at %0.3f ns", $realtime);
 
-    if (part != "phases") begin
+    if (wanted("switch")) begin
       switch_under_traffic();
     end
-    if (part != "switch") begin
+    if (wanted("phases")) begin
       adc_quiet = 1'b1;
       resume(60.0);
       hold_phases();
       rst_n_phases();
       presetn_phases();
+    end
+    if (sweeps_wanted() > 0) begin
+      sweep_setup();
+      if (wanted("sweep_take")) begin
+        reset_sweep("sweep_take");
+      end
+      if (wanted("sweep_request")) begin
+        reset_sweep("sweep_request");
+      end
+      if (wanted("sweep_presetn")) begin
+        reset_sweep("sweep_presetn");
+      end
     end
 
     report();
@@ -907,7 +1335,11 @@ module switch_simulation_tb;
 
   // Watchdog
   initial begin
-    #(LIMIT_NS);
+    string given;
+    if ($value$plusargs("part=%s", given)) begin
+      parts = given;
+    end
+    #(LIMIT_NS + SWEEP_LIMIT_NS * sweeps_wanted());
     $display("SWITCH TIMEOUT simulation at %0.3f ns", $realtime);
     report();
     $finish;
