@@ -21,7 +21,8 @@ mutant run, DR34 to DR39 from the review of release 1.1's ``LIMIT``
 ECO, DR40 from that ECO's sign-off, DR41 from a proof on the
 survivor of that ECO's mutant run, DR42 to DR53 from the review of
 release 1.2's plan (tree targets, hold and repair strategy, power measures
-and spare cells), and DR54 to DR56 from release 1.2's builds. Each row gives the
+and spare cells), DR54 to DR56 from release 1.2's builds, and DR57 to DR60 from a review of
+the top's ``pclk`` logic for release 1.3. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -681,6 +682,54 @@ specification* (block).
        the reorder keeps the buffers ahead of a chain's first flop
        (commits 7ccc7b4 to 44086d0). The lane is unchanged in this release.
      - Sign-off ``electrical`` (``port_buffers``) on ``r12-make-c``.
+   * - DR57
+     - A ``RATE`` write that changed HOLD within about three ``pclk``
+       cycles of the previous change was lost once ``pclk`` stopped after
+       it: the hold sent to the rate domain followed the written field only
+       when the last change had come back acknowledged, which took later
+       ``pclk`` edges.
+     - major
+     - The write waits (``pready`` low) until the last hold change is
+       acknowledged, the switch controller then sets the hold, and the
+       write completes one edge later. The bound from the completing edge
+       is given in interface section 5.4 (commit 244585e).
+     - Top bench, ``hold_sequence`` and ``hold_write_waits`` in the ``apb``
+       run (fail on the RTL of 350e429).
+   * - DR58
+     - ``rst_n`` alone could hang the APB port: the rate reset was a gate
+       of the switch reset synchronizer's output, which asserts without a
+       clock, and the APB interface's flops, cleared only by ``presetn``,
+       took it through different logic, so a fall at the edge that takes a
+       forwarded access or raises its request could leave the access open
+       for good or the request high.
+     - major
+     - The rate reset is a ``pclk`` register (commit 244585e).
+     - Reset sweeps of the rate-switch simulation on the routed netlists
+       (fail on the netlists of 350e429).
+   * - DR59
+     - ``presetn`` alone could freeze a rate switch: the ``RATE`` write
+       reached the switch controller's flops, cleared only by ``rst_n``,
+       through a gate of the synchronized ``presetn``, so a fall at the
+       edge that takes a switch write could set the hold wait with the hold
+       clear.
+     - major
+     - The switch controller takes the write from a register of the APB
+       interface (commit 244585e). A write taken at the edge where
+       ``rst_n`` resets the switch controller completes with PSLVERR
+       (commit c2a1986).
+     - Reset sweeps of the rate-switch simulation; top bench,
+       ``rate_write_reset`` in the ``apb`` run.
+   * - DR60
+     - The reset switch's synchronizer on the ``pclk`` tree comes late in
+       some builds: the ECO stage gives registers over the clock slew limit
+       a leaf buffer at their centroid, and a later round can split that
+       buffer's net again, so the synchronizer ends behind two leaf buffers
+       placed between pins about 50 um apart (traced on ``r13-base``, a
+       rebuild of ``r12-make-c``'s flow, which read 116.0 ps).
+     - minor
+     - None in release 1.3, whose change is limited to the function fixes
+       above. Listed with DR54 in ``signoff/pending``.
+     - Own clock-tree check, ``shift`` at SS (fails, listed).
 
 2 Budgets that closed
 =====================

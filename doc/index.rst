@@ -18,6 +18,7 @@ documents are listed below.
    constraints
    integration
    design_review
+   release_1_3
    release_1_2
    release_1_1
    release

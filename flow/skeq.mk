@@ -129,6 +129,6 @@ layout-pictures:
 	test -s $(TOP_WORK)/results/asap7/skeq/base/6_final.odb
 	test -s $(LANE_VIEW_WORK)/results/asap7/skeq_lane/base/6_final.odb
 	openroad -no_splash -exit -python scripts/layout_picture.py \
-	  $(TOP_WORK)/results/asap7/skeq/base/6_final.odb runs/skeq_1_2.png 900 spare_
+	  $(TOP_WORK)/results/asap7/skeq/base/6_final.odb runs/skeq_1_3.png 900 spare_
 	openroad -no_splash -exit -python scripts/layout_picture.py \
 	  $(LANE_VIEW_WORK)/results/asap7/skeq_lane/base/6_final.odb runs/skeq_lane_1_2.png 600 spare_

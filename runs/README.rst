@@ -109,6 +109,14 @@ r12-make-b      skeq       sign-off    +25.9    0         +4.1 (FF)   0         
 r12-make-c      skeq       ECO, after  -15.8    n/r       +8.7        0         n/r    n/r         Layout runs of release 1.2
 r12-make-c      skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Layout runs of release 1.2
 r12-make-c      skeq       sign-off    +20.8    0         +8.7 (FF)   0         0      2,759       Layout runs of release 1.2
+r13-base        skeq       ECO, after  -15.8    n/r       +8.7        0         n/r    n/r         Function fixes of release 1.3
+switch-9        both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Function fixes of release 1.3
+r13-b           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Function fixes of release 1.3
+r13-b           skeq       ECO, rnd 3  +21.3    n/r       +4.1        0         n/r    n/r         Function fixes of release 1.3
+r13-b           skeq       sign-off    +38.9    0         -0.6 (FF)   0         0      2,703       Function fixes of release 1.3
+r13-b           skeq       ECO, rnd 4  +9.7     n/r       +12.0       0         n/r    n/r         Function fixes of release 1.3
+r13-b           skeq       sign-off    +40.0    0         +12.0 (FF)  0         0      2,707       Function fixes of release 1.3
+switch-10       both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Function fixes of release 1.3
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -190,3 +198,13 @@ section 4): ``r12-make-a`` repeated ``r12-top-f`` to the last digit,
 skew check in ``shift``, and ``r12-make-c``, the mainline's flow, passed
 sign-off on both levels and failed the own skew check in ``shift``
 (116.0 ps at SS).
+
+``r13-base`` rebuilt release 1.2's mainline (commit 350e429) for the reset
+sweeps, and ``switch-9`` is the rate-switch simulation with those sweeps
+on its netlists, where the ``rst_n`` sweeps fail. ``r13-b`` is release
+1.3's build (commit c2a1986). Its first sign-off run failed on one hold
+endpoint at FF, the ECO stage's hold round then ran alone on its routed
+top (``make top-eco-hold``, commit ed07376), and the second run is the
+``--release`` run after ``--record``. ``switch-10`` is the rate-switch
+simulation of ``r13-b``'s netlists (record *Function fixes of release
+1.3*).

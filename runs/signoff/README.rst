@@ -66,6 +66,16 @@ File                                         Level       Run              Comman
                                                                           -j 8 --release`` (``make signoff``)
 ``skeq-r12-make-c-release.txt``              skeq        r12-make-c       ``signoff run signoff/skeq.toml           PASS, 30 passed
                                                                           -j 8 --release`` (``make signoff``)
+``skeq_lane-r13-b-release.txt``              skeq_lane   r13-b            ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 2 --release`` (``make signoff-lane``)
+``skeq-r13-b-release-rnd3.txt``              skeq        r13-b            ``signoff run signoff/skeq.toml           FAIL, 28 passed
+                                                                          -j 8 --release``, before the hold round
+``skeq-r13-b-record.txt``                    skeq        r13-b            ``signoff run signoff/skeq.toml -j 6      PARTIAL, 8 passed
+                                                                          --only bench,size,placement,routing,
+                                                                          power,slack,exceptions,constrained
+                                                                          --record --out ...``
+``skeq-r13-b-release.txt``                   skeq        r13-b            ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          -j 8 --release`` (``make signoff-top``)
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs

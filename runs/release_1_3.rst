@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. release_1_3.rst : function fixes of release 1.3
+.. ===========================================================================
+
+==================================
+Function fixes of release 1.3
+==================================
+
+1 Runs
+======
+
+Each run built both levels from synthesis to GDS with ``make
+signoff-build`` in a clean clone of the commit named below, the lane on 8
+threads (cores 0 to 7) and the top on 7 threads, in a build folder of its
+own.
+
+==========  ======  =====================================================  ========
+Run         Level   Purpose                                                Commit
+==========  ======  =====================================================  ========
+r13-base    both    the released RTL and flow rebuilt, for the reset       350e429
+                    sweeps on its routed netlists
+r13-a       both    first mend (stopped in the top's detailed route once   244585e
+                    the PSLVERR of a write lost to ``rst_n`` was mended)
+r13-b       both    release 1.3's RTL; the ECO stage's hold round then     c2a1986,
+                    ran alone on its routed top (``make top-eco-hold``)    ed07376
+==========  ======  =====================================================  ========
+
+``r13-base`` repeats release 1.2's mainline build ``r12-make-c``: its top
+took the same hold cells by stage (1,236 at the tree, 815 after global
+routing, 125 and 19 in the ECO stage).
+
+2 Faults
+========
+
+2.1 Hold written while the last change was in flight
+-----------------------------------------------------
+
+The switch controller sent the written HOLD to the rate domain only once
+the last change had come back acknowledged, about three ``pclk`` cycles,
+while the ``RATE`` write completed in its first access cycle. A second
+change within that time waited for later ``pclk`` edges. The top bench's
+``hold_sequence`` writes HOLD in sequences of two and three, back to back
+and with an idle cycle, at both rates, and stops ``pclk`` after the last
+completing edge. On the RTL of 350e429 all eight back-to-back sequences
+fail, for example::
+
+    hold set,clear back to back at rate A: out_valid 1 from rate edge 3001 after the last write, bound 14, 2987 rows missed
+    hold set,clear,set back to back at rate B: out_valid 0 from rate edge 2251 after the last write, bound 12, 2239 rows missed
+    BENCH FAIL 21019 errors
+
+A ``RATE`` write now waits in a register of the APB interface until the
+switch controller sees the last change acknowledged. The controller then
+sets the hold, and the write completes one edge later (commit 244585e).
+
+2.2 Reset assertion taken as data across reset domains
+------------------------------------------------------
+
+The rate reset (``~reset_n | ~running_synced`` in ``skeq_switch_ctrl``)
+asserted without a clock with ``rst_n`` and fed the APB interface's
+flops, which only ``presetn`` clears, through different logic. The
+``RATE`` write reached the switch controller's flops, which only ``rst_n``
+clears, through a gate of the synchronized ``presetn``. A reset falling
+near the capturing edge could split those flops. The rate reset is now a
+``pclk`` register, and the switch controller takes the write from the APB
+interface's register (commit 244585e).
+
+The first mend left one outcome against the specification: a write that
+the switch controller was about to take when ``rst_n`` reset it was lost
+but completed without error, since the APB interface sees the reset one
+edge later. A register now marks the completing cycle of a taken write,
+and PSLVERR is raised in it when the rate reset reads 1 (commit c2a1986).
+The bench's ``rate_write_reset`` asserts ``rst_n`` at 20 quarter-cycle
+points across a write. On the RTL of b96eaa0 eight points fail::
+
+    RATE write clearing the hold, rst_n 8 quarter cycles after the call: OKAY, but the reset was seen by the edge that takes the write
+
+The rate-switch simulation now sweeps a reset's fall in 1 ps steps over
+at least 100 ps either side of the point where the reset reaches the D
+pins of the ``u_apb`` and ``u_switch`` flops with the ``pclk`` edge:
+``rst_n`` across the edge that takes a ``STEP`` read (``sweep_take``) and
+across the edge that raises its request (``sweep_request``), and
+``presetn`` across the edge that takes a ``RATE`` write starting a switch
+(``sweep_presetn``). On the netlists of ``r13-base`` at FF (``switch-9``)
+all three fail::
+
+    FAIL switch_simulation FF: ... reset sweeps sweep_take 201 steps, 77 failed; sweep_request 201 steps, 54 failed; sweep_presetn 201 steps, 1 failed, ...
+      miss: sweep_take: swept STEP read hung (pready low for 20 cycles) at -49 to +2 ps
+      miss: sweep_request: swept STEP read hung (pready low for 20 cycles) at -54 to -1 ps
+      miss: sweep_presetn: STATUS.SWITCHING still 1 400 ns after presetn, 0 of 9 roots moved at -21 ps
+
+On ``r13-b``'s netlists (``switch-10``, both corners side by side, three
+simulations a corner, 31 minutes) every step passes::
+
+    PASS switch_simulation SS: completion A_TO_B 25.20 ns, B_TO_A 25.45 ns (limit 85.3 ns), 27 phase scenarios, slowest 25.45 ns, reset sweeps sweep_take 201 steps, 0 failed; sweep_request 201 steps, 0 failed; sweep_presetn 201 steps, 0 failed, shortest high 519.0 ps, shortest low 468.0 ps (limit 450 ps ...
+    PASS switch_simulation FF: completion A_TO_B 25.07 ns, B_TO_A 23.33 ns (limit 85.3 ns), 27 phase scenarios, slowest 25.07 ns, reset sweeps sweep_take 201 steps, 0 failed; sweep_request 201 steps, 0 failed; sweep_presetn 201 steps, 0 failed, shortest high 510.0 ps, shortest low 484.0 ps (limit 450 ps ...
+
+The switch times count from the edge that completes the ``RATE`` write,
+one ``pclk`` cycle after the switch controller takes it, so they read 10
+ns less than release 1.2's 35.19 ns for the same sequence. The sweeps of
+``switch-9`` at SS were still running when this record was written.
+
+3 Layout of the top
+===================
+
+The top of ``r13-b`` took the ECO stage's usual rounds. Round 3 split one
+clock leaf and repaired setup, and repaired hold only below zero::
+
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 22.9 ps, worst hold 11.2 ps.
+    [INFO FLW-0960] ECO after round 3: 0 slew and 0 capacitance violations, worst setup 21.3 ps, worst hold 4.1 ps.
+
+Sign-off then failed on slack by one endpoint, in both rate modes at FF::
+
+    fail hold/rate_a/FF: -0.000622 ns (at least 0), adc_valid to u_datapath.input_valid$_SDFF_PN0_/D; 1 of 8559 endpoints miss
+
+The input delay of ``adc_valid`` follows the clock arrival at the top's
+registers, and the capturing flop sits on a leaf 67 ps later than the
+reference register, so the path has little hold margin by design, and
+sign-off's extraction read 4.7 ps less than the stage's. The ECO stage now
+ends with a hold round whenever round 3 leaves a path under its hold
+margin of 12 ps (commit ed07376). ``make top-eco-hold`` ran that round
+alone on the routed top (20 hold cells, 32 cells placed or moved, no
+clock net touched), and fill and the final stage followed::
+
+    [INFO FLW-0960] ECO before the hold round: 0 slew and 0 capacitance violations, worst setup 14.3 ps, worst hold 4.1 ps.
+    [INFO FLW-0960] ECO after round 4: 0 slew and 0 capacitance violations, worst setup 9.7 ps, worst hold 12.0 ps.
+
+The top's sign-off figures before and after the hold round are compared
+below with release 1.2's mainline build.
+
+===============================  ============  ==============  ==============
+Figure                           r12-make-c    r13-b, rnd 3    r13-b, rnd 4
+===============================  ============  ==============  ==============
+setup slack (rate_a, SS)         +20.8 ps      +38.9 ps        +40.0 ps
+hold slack (FF)                  +8.7 ps       -0.6 ps         +12.0 ps
+hold cells                       2,195         1,592           1,612
+``power_mw`` (estimate)          145.68        145.52          145.53
+cell area                        2,759.2 um2   2,703.3 um2     2,706.6 um2
+timed / excepted endpoints       n/r           31,012 / 2,122  31,012 / 2,122
+===============================  ============  ==============  ==============
+
+The figures were written to the record by a run of its own (``signoff
+run signoff/skeq.toml --only bench,size,placement,routing,power,slack,
+exceptions,constrained --record``) before the ``--release`` run.
+
+4 Clock tree
+============
+
+The own clock-tree check on ``r13-b`` reads the top's skew at SS at 80.0
+ps in both rate modes and 80.8 ps in ``shift`` (385.3 to 466.2 ps,
+latest ``scan_lockup_0_0``), against 80 ps. At FF it is 57.9 ps in every
+mode. Skew across partitions is at most 79.7 ps and insertion at most
+500.8 ps, against 100 and 600 ps.
+
+The reset switch's synchronizer, whose clock came late in ``r12-make-b``
+and ``r12-make-c``, was traced on ``r13-base``. Its clock passes two ECO
+leaf buffers in a row: round 1 gave the registers of one ``pclk`` leaf
+over the clock slew limit a buffer at their centroid, and round 3 split
+that buffer's net again::
+
+    eco_clock_leaf_28575 in=clknet_3_4__leaf_pclk_root loads=eco_clock_leaf_18780 u_switch.u_ack_sync[14..12] ...
+    eco_clock_leaf_18780 in=eco_clock_leaf_net_28574 loads=u_switch.u_hold_sync.stage1 u_switch.rate_sel u_reset_switch.u_stage2 u_reset_switch.u_stage1
+
+The second buffer stands at x = 99 um and the synchronizer at x = 148.5
+um. Whether a leaf is split depends on its routed slew, so the chain comes
+and goes between builds. ``r13-b`` has no such chain on the reset switch.
+Release 1.3 changes no clock or ECO setting for it (design review DR60).
+
+5 Not run or open
+=================
+
+- The top's skew in ``shift`` at SS reads 80.8 ps against 80 ps (section
+  4, ``signoff/pending``). The rate modes read 80.0 ps at SS.
+- ``r13-b`` ran the ECO stage's hold round as a stage of its own on the
+  routed top. The mainline's ECO stage runs it in line, and no clean clone
+  has run ``make signoff`` through it.
+- ``make handoff`` and the hold-cell classes and power groups of the
+  release 1.2 notes were not run on ``r13-b``.
+- The lane was rebuilt from release 1.2's RTL and flow, and its sign-off
+  figures equal ``r12-make-c``'s. Its databases were not compared by md5.

@@ -9,7 +9,34 @@ a background estimator measures each lane's residual skew from rows
 captured in eight `fakeram_256x64` SRAMs and steps its delay. An APB3 port
 holds the control, the delays, the `LIMIT` flags and the rate switch.
 
-![Release 1.2's routed top (run r12-make-c): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_2.png)
+![Release 1.3's routed top (run r13-b): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_3.png)
+
+## Release 1.3: function fixes
+
+Release 1.3 mends three faults of the top's `pclk` logic (release notes
+[*Nouakchott-SKEQ release 1.3*](doc/release_1_3.rst), design review DR57
+to DR59). A `RATE` write now waits until the last hold change is
+acknowledged, and its hold takes effect with no further `pclk` edge. The
+rate reset reaches the APB interface, and a `RATE` write the switch
+controller, only from `pclk` registers, so neither reset alone can hang
+the port or freeze a switch. The lane is release 1.2's. The top was laid
+out again in run `r13-b`: `make signoff-build` in a clean clone of commit
+c2a1986, then the ECO stage's hold round alone on its routed top (`make
+top-eco-hold`, commit ed07376), fill and the final stage. The figures
+below are that run's. Power and IR drop rest on the SRAM's typical-only
+view and are estimates.
+
+| Target | Limit | Release 1.3 | Run |
+|---|---|---|---|
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r13-b` |
+| Setup / hold slack, top | 0 ps | +40.0 ps / +12.0 ps (FF) | `r13-b` |
+| Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-b` |
+| Hold cells in the top | at most 2,200 | 1,612 (tree 1,309, global route 180, ECO 103 and 20) | `r13-b` |
+| Power at the workload (estimate) | at most 150 mW | 145.5 mW | `r13-b` |
+| Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,706.6 / 2,119.9 um2 | `r13-b` |
+| Skew within a partition, SS | 80 ps | 80.8 ps in `shift` (miss), 80.0 ps in the rate modes | `scripts/clock_tree.tcl` on `r13-b` |
+| Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.20 ns / 25.07 ns from the completing edge, shortest pulse 468 ps | `switch-10` |
+| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail 132 steps at FF) | `switch-10` |
 
 ## Release 1.1: targets and results
 
@@ -40,9 +67,9 @@ Release 1.2 is a new layout of both levels with release 1.1's function;
 the details are in [*Nouakchott-SKEQ release 1.2*](doc/release_1_2.rst).
 `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit a5c7324
 (run `r12-make-a`) gave the figures below, equal to the first build
-`r12-top-f`'s to the last digit. The mainline's flow has since taken three
-fixes found in later full builds (release notes, section 4); its own
-clean build, `r12-make-c`, passes `--release` on both levels
+`r12-top-f`'s to the last digit. Release 1.2's flow then took three
+fixes found in later full builds (release notes, section 4). Its clean
+build at commit 44086d0, `r12-make-c`, passes `--release` on both levels
 as well (28 and 30 checks) with 2,195 hold cells and 145.7 mW, but its
 top's skew in `shift` reads 116.0 ps at SS, so its `make signoff` ends
 with the own checks failing.
@@ -56,10 +83,10 @@ with the own checks failing.
 | Standard-cell area without spares, top / lane | 2,930.3 / 2,149.1 um2 | 2,669.4 / 2,100.1 um2 | `r12-make-a` |
 | Spare groups, top / lane | on a grid | 27 (66.9 um2) / 8 (19.8 um2) | `check_spares.tcl` |
 | Skew within a partition, SS | 80 ps | 85.5 ps in `shift` (miss), 62.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-a` |
-| Mainline flow: sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 / PASS, 30 | `r12-make-c` |
-| Mainline flow: hold cells / power / setup / hold | 2,200 / 150 mW / 0 / 0 ps | 2,195 / 145.7 mW / +20.8 ps / +8.7 ps | `r12-make-c` |
-| Mainline flow: top area without spares | 2,930.3 um2 | 2,692.3 um2 | `r12-make-c` |
-| Mainline flow: skew within a partition, SS | 80 ps | 116.0 ps in `shift` (miss), 72.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-c` |
+| Flow of 44086d0: sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 / PASS, 30 | `r12-make-c` |
+| Flow of 44086d0: hold cells / power / setup / hold | 2,200 / 150 mW / 0 / 0 ps | 2,195 / 145.7 mW / +20.8 ps / +8.7 ps | `r12-make-c` |
+| Flow of 44086d0: top area without spares | 2,930.3 um2 | 2,692.3 um2 | `r12-make-c` |
+| Flow of 44086d0: skew within a partition, SS | 80 ps | 116.0 ps in `shift` (miss), 72.5 ps in the rate modes | `scripts/clock_tree.tcl` on `r12-make-c` |
 
 The departures from the requirements are listed below, each with the
 section of the release notes that gives its reason.
@@ -86,19 +113,23 @@ back its views on `r12-top-f`.
 
 Open:
 
-- The top's skew in `shift` at SS misses the specification's 80 ps
-  (85.5 ps in `r12-make-a`): the `pclk` registers join the top's tree
-  there, and the `pclk` tree spans 77.5 ps by itself (design review DR54,
-  `signoff/pending`).
-- The mainline's clean build `r12-make-c` reads 116.0 ps in `shift` at SS,
-  its latest sink the reset-switch synchronizer on the `pclk` tree (486.5
-  ps); the same sink came last in `r12-make-b` (501.6 ps) and at 396.4 ps
-  in `r12-make-a`. Why that leaf varies between builds is not traced.
+- The top's skew in `shift` at SS misses the specification's 80 ps:
+  80.8 ps on release 1.3's top (`r13-b`), 85.5 ps in `r12-make-a`. The
+  `pclk` registers join the top's tree there, and the `pclk` tree spans
+  77.5 ps by itself (design review DR54). In some builds the ECO stage's
+  clock-leaf splits also put the reset switch's synchronizer behind two
+  leaf buffers (DR60, traced on `r13-base`, whose flow read 116.0 ps in
+  `r12-make-c`). Release 1.3 is limited to the function fixes and is not
+  tuned for it (`signoff/pending`).
+- Release 1.3's build ran its ECO stage's hold round as a separate stage
+  on the routed top (`make top-eco-hold`). `make signoff` on the mainline
+  runs that round inside the ECO stage, and no clean clone of the mainline
+  has run it from start to end.
 - One control mutant survives at release 1.0's top (design review DR33),
   which the lane bench catches. A second, `acc_selected` held at 0 in the
   `LANE_EN` write decode, changes `prdata` in test mode when `presetn` cuts
-  a forwarded access (DR41, `make mutant-proof` fails on it); the locked
-  bench has no such run, so it stands in `signoff/pending`.
+  a forwarded access (DR41, `make mutant-proof` fails on it); the bench
+  has no such run, so it stands in `signoff/pending`.
 - The lanes' scan inputs are buffered only by the hold cells that repair
   puts there (DR56).
 - `make signoff` in `rebuild-6` (release 1.1) ran its build step on a clone
@@ -120,7 +151,7 @@ listed below.
 |---|---|
 | `make ci` | model tests, own-check tests and their failing cases, lock, design, bench, coverage and mutants of both levels, the order-3 lane bench, the lane through placement with its checks, `signoff run --early` on both levels |
 | `make lane-final`, `make top-final` | one level to GDS, each stage with its own target (lane 8 threads on cores 0-7, top 7 on cores 8-14). The route stage ends with the repair stage of `flow/common/eco.tcl` |
-| `make top-eco`, `make top-eco-final` | that repair stage of the top again on its saved route |
+| `make top-eco`, `make top-eco-final`, `make top-eco-hold` | that repair stage of the top again on its saved route, its last round alone, or its hold round alone |
 | `make signoff` | lane and top from the mainline RTL to GDS, then `signoff run` on `skeq_lane` and `skeq` and the own checks (`SIGNOFF_FLAGS=--release` makes both sign-off runs release runs) |
 | `make handoff`, `make handoff-check-fails` | hand-off views in `build/handoff`, each read back, and the read-back checks on broken views |
 | `make -f scripts/records.mk clock-gating`, `hold-buffers` | clock-gating and hold-buffer figures of a top database |
@@ -134,7 +165,8 @@ Each release is rebuilt from its own commit as listed below. Release 1.0's
 |---|---|---|---|
 | 1.0 | bd97bd1 | `skeq_lane-rebuild-4-release-bd97bd1.txt`, `skeq-rebuild-4-release-bd97bd1.txt` | `git checkout bd97bd1 && make signoff` |
 | 1.1 | adae74b | `skeq_lane-rebuild-6-release.txt`, `skeq-eco1-rebuild-6-release.txt` | `git checkout adae74b && make signoff SIGNOFF_FLAGS=--release` |
-| 1.2 | a5c7324 (`r12-make-a`); mainline (`r12-make-c`) | `skeq_lane-r12-make-a-release.txt`, `skeq-r12-make-a-release.txt` (own skew check in `shift` open); `skeq_lane-r12-make-c-release.txt`, `skeq-r12-make-c-release.txt` (mainline) | `git checkout a5c7324 && make signoff SIGNOFF_FLAGS=--release`; on the mainline `make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | a5c7324 (`r12-make-a`), 44086d0 (`r12-make-c`) | `skeq_lane-r12-make-a-release.txt`, `skeq-r12-make-a-release.txt` (own skew check in `shift` open); `skeq_lane-r12-make-c-release.txt`, `skeq-r12-make-c-release.txt` | `git checkout a5c7324 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | c2a1986, then ed07376 for the hold round (`r13-b`) | `skeq_lane-r13-b-release.txt`, `skeq-r13-b-release.txt` (own skew check in `shift` open) | `git checkout c2a1986 && make signoff-build`, then back on this README's commit `make top-eco-hold top-final LANE_VIEW_STAGE=6_final` and `make signoff-lane signoff-top own-checks SIGNOFF_FLAGS=--release LANE_VIEW_STAGE=6_final` |
 
 ## Layout of the repository
 
