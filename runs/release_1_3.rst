@@ -96,8 +96,28 @@ simulations a corner, 31 minutes) every step passes::
 
 The switch times count from the edge that completes the ``RATE`` write,
 one ``pclk`` cycle after the switch controller takes it, so they read 10
-ns less than release 1.2's 35.19 ns for the same sequence. The sweeps of
-``switch-9`` at SS were still running when this record was written.
+ns less than release 1.2's 35.19 ns for the same sequence.
+
+At SS the sweeps of ``switch-9`` fail as well. Where the flops' critical
+points spread wider than 100 ps either side, a sweep widens to cover them
+and 20 ps more, so ``sweep_take`` ran 309 steps and ``sweep_request`` 327
+there. The failing offsets at both corners are listed below.
+
+=====================================================  ==================  ==============
+Outcome on the netlists of ``r13-base``                SS                  FF
+=====================================================  ==================  ==============
+``sweep_take``: STEP read hangs                        -95 to +28 ps       -49 to +2 ps
+``sweep_take``: refused at once with stale read data   -134 to -96 ps      -74 to -50 ps
+``sweep_request``: STEP read hangs                     -103 to +25 ps      -54 to -1 ps
+``sweep_presetn``: SWITCHING stuck, no root moved      -55 to -50 ps       -21 ps
+=====================================================  ==================  ==============
+
+The presetn fault shows only with the hold cleared before the switch
+write, which every presetn step does. Icarus checks no setup or hold
+time, so a critical point is the exact race in the simulation and not a
+setup and hold window. ``switch-9`` took 71 minutes for both corners on
+5 cores, most of it in the failing steps, which run two to three times as
+long as passing ones.
 
 3 Layout of the top
 ===================

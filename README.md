@@ -36,7 +36,7 @@ view and are estimates.
 | Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,706.6 / 2,119.9 um2 | `r13-b` |
 | Skew within a partition, SS | 80 ps | 80.8 ps in `shift` (miss), 80.0 ps in the rate modes | `scripts/clock_tree.tcl` on `r13-b` |
 | Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.20 ns / 25.07 ns from the completing edge, shortest pulse 468 ps | `switch-10` |
-| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail 132 steps at FF) | `switch-10` |
+| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-10` |
 
 ## Release 1.1: targets and results
 
