@@ -345,10 +345,10 @@ proc eco_speed_late_branches { late_ps } {
 
 # Late clock arrival of clock at a pin, in ps from its source edge, per
 # corner, as a dict corner -> arrival
-proc eco_corner_arrivals { pin clock } {
+proc eco_corner_arrivals { pin clock { transition rise } } {
   set arrivals [dict create]
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator $transition max]
   while { [$paths has_next] } {
     set path [$paths next]
     set tag [$path tag]
@@ -587,8 +587,15 @@ proc eco_balance_gated_branches { root_gate clock early_ps } {
 
 # A register whose clock pin misses the slew limit sits far out on its
 # leaf net (the pclk leaves reach the synchronizers beside each root). The
-# registers of such a net that miss are given a leaf buffer of their own,
-# placed at their centroid. Clock gates keep their branch nets.
+# registers of such a net that miss are moved to a leaf buffer of their own,
+# placed at their centroid. Where the net's driver is a clock buffer, the
+# new buffer is a copy of it on the same input net, so the moved registers
+# keep the tree's depth: a buffer put in series after the driver added a
+# stage to them, and on release 1.3's top (run r13-b) left two such
+# registers 22 ps after the latest of the rest of the root tree at SS in the
+# rate modes, and five pclk synchronizers 13 ps after the rest of the pclk
+# tree in shift. Clock gates keep their branch nets, and a net driven by
+# anything other than a buffer gets its buffer in series, as before.
 proc eco_split_clock_leaves { limit_ps } {
   set nets [dict create]
   foreach register [all_registers -edge_triggered] {
@@ -607,7 +614,9 @@ proc eco_split_clock_leaves { limit_ps } {
     dict lappend nets [get_full_name $net] $pin
   }
 
+  set block [ord::get_db_block]
   set inserted 0
+  set copies 0
   dict for { name pins } $nets {
     set x 0.0
     set y 0.0
@@ -617,13 +626,140 @@ proc eco_split_clock_leaves { limit_ps } {
       set y [expr { $y + $pin_y }]
     }
     set count [llength $pins]
-    set x [ord::dbu_to_microns [expr { round($x / $count) }]]
-    set y [ord::dbu_to_microns [expr { round($y / $count) }]]
+    set x [expr { round($x / $count) }]
+    set y [expr { round($y / $count) }]
     incr inserted
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_leaf_$inserted -net_name eco_clock_leaf_net_$inserted
+    set driver [eco_clock_buffer_input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+    if { $driver eq {} } {
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_leaf_$inserted -net_name eco_clock_leaf_net_$inserted
+      continue
+    }
+    lassign $driver master input
+    set buffer [odb::dbInst_create $block $master eco_clock_leaf_$inserted]
+    set net [odb::dbNet_create $block eco_clock_leaf_net_$inserted]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $input
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $net
+      }
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr copies
   }
-  utl::info FLW 970 "ECO: $inserted clock leaf buffers for registers over $limit_ps ps of clock slew."
+  utl::info FLW 970 "ECO: $inserted clock leaf buffers for registers over $limit_ps ps of clock\
+    slew, $copies of them copies of the net's driver."
+}
+
+# Master and input net of a clock net's driver where that driver is a
+# single-input buffer; empty otherwise.
+proc eco_clock_buffer_input { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return {}
+  }
+  set master [[$driver getInst] getMaster]
+  if { ![regexp {^BUF} [$master getName]] } {
+    return {}
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if { [llength $inputs] != 1 } {
+    return {}
+  }
+  return [list $master [lindex $inputs 0]]
+}
+
+# A scan chain's lockup latch is open while its clock is low, so it acts at
+# the clock's fall, and on the top's pclk leg that edge comes 30 ps after
+# the rise: the AO22 clock muxes and the clock gates fall slower than they
+# rise (release 1.3's top, run r13-b, shift at SS: scan_lockup_0_0 at
+# 466.2 ps against 435.6 ps for the rise, the latest sink of the top's tree
+# by 0.9 ps). Where a lockup latch's fall comes after the latest rise at
+# the edge-triggered registers of the same clock, at either corner, the
+# buffers and clock gates between the latch and the nearest other cell take
+# their SLVT flavor, nearest the latch first, until it no longer does. Only
+# cells whose registers are few (a branch of its own) are swapped, and held
+# cells never. The flavors share one layout, so no wire changes.
+proc eco_speed_lockup_branches { clock pattern } {
+  sta::worst_slack_cmd max
+  set latest [dict create]
+  foreach register [all_registers -edge_triggered] {
+    if { ![regexp {^(SDF|DFF)} [get_property $register ref_name]] ||
+      [regexp {(^|/)spare_} [get_full_name $register]] } {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if { $pin eq {} } {
+      continue
+    }
+    dict for { corner value } [eco_corner_arrivals $pin $clock] {
+      if { ![dict exists $latest $corner] || $value > [dict get $latest $corner] } {
+        dict set latest $corner $value
+      }
+    }
+  }
+
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    set net [[$inst findITerm CLK] getNet]
+    while { $net != "NULL" } {
+      sta::worst_slack_cmd max
+      set late 0
+      dict for { corner value } [eco_corner_arrivals $pin $clock fall] {
+        if { [dict exists $latest $corner] && $value > [dict get $latest $corner] } {
+          set late 1
+        }
+      }
+      if { !$late } {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if { ![regexp {^(BUF|ICG)} $master] || [$cell isDoNotTouch] ||
+        [llength [eco_clock_registers $net]] > 64 } {
+        break
+      }
+      if { [regexp {_[LR]$} $master] } {
+        $cell swapMaster [[ord::get_db] findMaster [regsub {_[LR]$} $master _SL]]
+        incr swapped
+      }
+      set net NULL
+      foreach iterm [$cell getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    set figures {}
+    dict for { corner value } [eco_corner_arrivals $pin $clock fall] {
+      lappend figures "$corner [format %.1f $value] (latest register [format %.1f [dict get $latest $corner]])"
+    }
+    utl::info FLW 973 "ECO: lockup latch [$inst getName] opens at [join $figures {, }]."
+  }
+  utl::info FLW 974 "ECO: $swapped clock cells ahead of lockup latches take the SLVT flavor."
 }
 
 # Only new and resized cells move: every cell that repair left alone is
@@ -897,6 +1033,9 @@ keep_cells 1
 # cells that repair adds start from their own pins' loads, so a repeater's
 # own wire is not seen until the block is routed and extracted again.
 eco_speed_late_branches [dict get $::eco_margins clock_late]
+if { [info exists ::eco_lockup_clock] } {
+  eco_speed_lockup_branches $::eco_lockup_clock $::eco_lockup_pattern
+}
 set placed [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental

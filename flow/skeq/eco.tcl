@@ -25,6 +25,11 @@ set ::eco_gated_clock clk_ra
 set ::eco_gated_early_ps 15
 set ::eco_branch_delay_cell BUFx4_ASAP7_75t_L
 
+# The scan chains' lockup latches open at scan_clk's fall, which on the
+# pclk leg comes about 30 ps after the rise (common ECO file).
+set ::eco_lockup_clock scan_clk
+set ::eco_lockup_pattern scan_lockup_*
+
 # Supply straps
 # The grid stops a few M7 straps just inside an M8 strap at the east edge,
 # one of them 112 nm in, where the V7 cut lacks its 11 nm end enclosure
