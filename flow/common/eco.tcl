@@ -587,15 +587,14 @@ proc eco_balance_gated_branches { root_gate clock early_ps } {
 
 # A register whose clock pin misses the slew limit sits far out on its
 # leaf net (the pclk leaves reach the synchronizers beside each root). The
-# registers of such a net that miss are moved to a leaf buffer of their own,
-# placed at their centroid. Where the net's driver is a clock buffer, the
-# new buffer is a copy of it on the same input net, so the moved registers
-# keep the tree's depth: a buffer put in series after the driver added a
-# stage to them, and on release 1.3's top (run r13-b) left two such
-# registers 22 ps after the latest of the rest of the root tree at SS in the
-# rate modes, and five pclk synchronizers 13 ps after the rest of the pclk
-# tree in shift. Clock gates keep their branch nets, and a net driven by
-# anything other than a buffer gets its buffer in series, as before.
+# registers of such a net that miss are given a leaf buffer of their own,
+# placed at their centroid. Clock gates keep their branch nets. The buffer
+# is a stage in series, so it takes the SLVT flavor: on release 1.3's top
+# (run r13-b) the LVT buffer left two registers 22 ps after the latest of
+# the rest of the root tree at SS in the rate modes. A copy of the net's
+# driver on the driver's own input net, tried in its place on r13-b's
+# detailed route, hung the long wire on the tree's upper nets and left 31
+# slew misses and -228.6 ps of setup after round 1.
 proc eco_split_clock_leaves { limit_ps } {
   set nets [dict create]
   foreach register [all_registers -edge_triggered] {
@@ -614,9 +613,7 @@ proc eco_split_clock_leaves { limit_ps } {
     dict lappend nets [get_full_name $net] $pin
   }
 
-  set block [ord::get_db_block]
   set inserted 0
-  set copies 0
   dict for { name pins } $nets {
     set x 0.0
     set y 0.0
@@ -626,61 +623,13 @@ proc eco_split_clock_leaves { limit_ps } {
       set y [expr { $y + $pin_y }]
     }
     set count [llength $pins]
-    set x [expr { round($x / $count) }]
-    set y [expr { round($y / $count) }]
+    set x [ord::dbu_to_microns [expr { round($x / $count) }]]
+    set y [ord::dbu_to_microns [expr { round($y / $count) }]]
     incr inserted
-    set driver [eco_clock_buffer_input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
-    if { $driver eq {} } {
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_clock_leaf_$inserted -net_name eco_clock_leaf_net_$inserted
-      continue
-    }
-    lassign $driver master input
-    set buffer [odb::dbInst_create $block $master eco_clock_leaf_$inserted]
-    set net [odb::dbNet_create $block eco_clock_leaf_net_$inserted]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm connect $input
-      } elseif { [$iterm isOutputSignal] } {
-        $iterm connect $net
-      }
-    }
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr copies
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_leaf_$inserted -net_name eco_clock_leaf_net_$inserted
   }
-  utl::info FLW 970 "ECO: $inserted clock leaf buffers for registers over $limit_ps ps of clock\
-    slew, $copies of them copies of the net's driver."
-}
-
-# Master and input net of a clock net's driver where that driver is a
-# single-input buffer; empty otherwise.
-proc eco_clock_buffer_input { net } {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    return {}
-  }
-  set master [[$driver getInst] getMaster]
-  if { ![regexp {^BUF} [$master getName]] } {
-    return {}
-  }
-  set inputs {}
-  foreach iterm [[$driver getInst] getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  if { [llength $inputs] != 1 } {
-    return {}
-  }
-  return [list $master [lindex $inputs 0]]
+  utl::info FLW 970 "ECO: $inserted clock leaf buffers for registers over $limit_ps ps of clock slew."
 }
 
 # A scan chain's lockup latch is open while its clock is low, so it acts at
