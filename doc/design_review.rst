@@ -21,8 +21,9 @@ mutant run, DR34 to DR39 from the review of release 1.1's ``LIMIT``
 ECO, DR40 from that ECO's sign-off, DR41 from a proof on the
 survivor of that ECO's mutant run, DR42 to DR53 from the review of
 release 1.2's plan (tree targets, hold and repair strategy, power measures
-and spare cells), DR54 to DR56 from release 1.2's builds, and DR57 to DR60 from a review of
-the top's ``pclk`` logic for release 1.3. Each row gives the
+and spare cells), DR54 to DR56 from release 1.2's builds, DR57 to DR60 from a review of
+the top's ``pclk`` logic for release 1.3, and DR61 from the trace of
+release 1.3's skew in ``shift``. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -730,6 +731,27 @@ specification* (block).
      - None in release 1.3, whose change is limited to the function fixes
        above. Listed with DR54 in ``signoff/pending``.
      - Own clock-tree check, ``shift`` at SS (fails, listed).
+   * - DR61
+     - Release 1.3's top (``r13-b``) reads 80.8 ps of skew in ``shift`` at
+       SS and 80.0 ps in the rate modes. The latest sink in ``shift`` is
+       the lockup latch ``scan_lockup_0_0`` at 466.2 ps: it opens at
+       ``scan_clk``'s fall, which comes 30.6 ps after the rise at its pin
+       (435.6 ps), since the AO22 clock muxes and the clock gates of the
+       ``pclk`` leg fall slower than they rise. Next come two registers
+       behind an ECO leaf buffer in series (465.3 ps; 500.8 ps in the rate
+       modes, 22 ps after the latest of the rest of the root tree).
+     - minor
+     - ECO stage (commits 94b7777, a7e156e): the clock leaf buffers that
+       the stage puts in series take the SLVT flavor, and where a lockup
+       latch's fall comes after the latest rise at the registers of its
+       clock, the buffers and clock gate of its own branch take the SLVT
+       flavor (four cells on ``r13-b``'s route, the latch then at 446.5 ps
+       against 446.4 ps in the stage's reading). A copy of the leaf's
+       driver in place of the series buffer was tried and dropped (31 slew
+       misses and -228.6 ps of setup after round 1). Not yet laid out
+       through sign-off (run ``r13-c`` unfinished).
+     - Own clock-tree check, ``shift`` and rate modes at SS, on the next
+       build (not run).
 
 2 Budgets that closed
 =====================

@@ -94,6 +94,9 @@ Both levels pass ``signoff run --release`` (lane 28 checks, top
 - The own clock-tree check misses the top's skew in ``shift`` at SS by 0.8
   ps (80.8 ps against 80 ps, design review DR54 and DR60), listed in
   ``signoff/pending``. The rate modes read 80.0 ps at SS, at the limit.
+  The ECO stage of commit a7e156e takes the SLVT flavor for its clock leaf
+  buffers and for the lockup latch's branch (DR61); no build with it has
+  finished.
 - The build ran the ECO stage's hold round as a separate stage on its
   routed top. No clean clone of the mainline, whose ECO stage now runs
   that round in line, has run ``make signoff`` from start to end.

@@ -117,6 +117,10 @@ r13-b           skeq       sign-off    +38.9    0         -0.6 (FF)   0         
 r13-b           skeq       ECO, rnd 4  +9.7     n/r       +12.0       0         n/r    n/r         Function fixes of release 1.3
 r13-b           skeq       sign-off    +40.0    0         +12.0 (FF)  0         0      2,707       Function fixes of release 1.3
 switch-10       both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Function fixes of release 1.3
+r13-c-copy      skeq       ECO, rnd 1  -228.6   n/r       -89.8       0         n/r    n/r         Function fixes of release 1.3
+r13-c-slvt      skeq       ECO, rnd 1  +23.3    n/r       +8.9        0         n/r    n/r         Function fixes of release 1.3
+r13-c           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Function fixes of release 1.3
+r13-c           skeq       ECO, rnd 3  +21.1    n/r       +11.2       0         n/r    n/r         Function fixes of release 1.3
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -207,4 +211,7 @@ endpoint at FF, the ECO stage's hold round then ran alone on its routed
 top (``make top-eco-hold``, commit ed07376), and the second run is the
 ``--release`` run after ``--record``. ``switch-10`` is the rate-switch
 simulation of ``r13-b``'s netlists (record *Function fixes of release
-1.3*).
+1.3*). ``r13-c-copy`` and ``r13-c-slvt`` ran the ECO stage's skew
+changes alone on ``r13-b``'s detailed route, and ``r13-c`` is the clean
+build of the mainline with them, whose top was not finished (same
+record, section 5).

@@ -23,6 +23,13 @@ r13-a       both    first mend (stopped in the top's detailed route once   24458
                     the PSLVERR of a write lost to ``rst_n`` was mended)
 r13-b       both    release 1.3's RTL; the ECO stage's hold round then     c2a1986,
                     ran alone on its routed top (``make top-eco-hold``)    ed07376
+r13-c-copy  top     ECO stage alone on ``r13-b``'s detailed route, leaf    94b7777
+                    buffers as copies of their driver (stopped in round 2)
+r13-c-slvt  top     ECO stage alone on ``r13-b``'s detailed route, SLVT    a7e156e
+                    leaf buffers and lockup branch (stopped in round 2)
+r13-c       both    ``make signoff`` in a clean clone; the top's ECO       a7e156e
+                    stage was stopped in round 4 and restarted on its
+                    saved detailed route (``make top-eco``), unfinished
 ==========  ======  =====================================================  ========
 
 ``r13-base`` repeats release 1.2's mainline build ``r12-make-c``: its top
@@ -185,14 +192,69 @@ um. Whether a leaf is split depends on its routed slew, so the chain comes
 and goes between builds. ``r13-b`` has no such chain on the reset switch.
 Release 1.3 changes no clock or ECO setting for it (design review DR60).
 
-5 Not run or open
+5 Skew in the ECO stage
+=======================
+
+The own check's sinks on ``r13-b`` were listed by arrival (``shift`` and
+``rate_a`` at SS, the check's own arrivals). The top's tree in ``shift``
+spans 385.3 to 443.4 ps but for ten sinks: five ``pclk`` synchronizers
+(456.3 to 457.3 ps) behind one ECO leaf buffer, two registers behind
+another (465.3 ps), and the lockup latch ``scan_lockup_0_0`` (466.2 ps).
+In the rate modes the same two registers read 500.8 ps against 478.9 ps
+for the latest of the rest. The latch opens at the fall of ``scan_clk``,
+and its path shows where the fall loses time against the rise::
+
+    u_root_top.u_test_mux.u_combine (AO22x2, SLVT)  rise 32.0 ps, fall 39.9 ps
+    u_pclk_mux.u_combine (AO22x2, SLVT)             rise 28.4 ps, fall 40.4 ps
+    scan_lockup_0_0/CLK                             rise 435.6 ps, fall 466.2 ps
+
+The ECO leaf buffer before the two late registers sits 22 ps of wire
+after its driver and adds 28 ps of its own (``clkbuf_leaf_19_root_clk``
+at 415.2 ps, ``eco_clock_leaf_27866`` in at 437.0 ps, out at 465.2 ps).
+
+The ECO stage changed in two steps (design review DR61). Copies of the
+leaf's driver on the driver's input net (``r13-c-copy``) moved the long
+wire onto the tree's upper nets::
+
+    [INFO FLW-0970] ECO: 6 clock leaf buffers for registers over 50 ps of clock slew, 6 of them copies of the net's driver.
+    [INFO FLW-0960] ECO after round 1: 31 slew and 1 capacitance violations, worst setup -228.6 ps, worst hold -89.8 ps.
+
+The stage now keeps the leaf buffer in series in the SLVT flavor, and
+gives the lockup latch's own branch the SLVT flavor where its fall comes
+after the latest rise at the registers of its clock (``r13-c-slvt``, the
+same route)::
+
+    [INFO FLW-0973] ECO: lockup latch scan_lockup_0_0 opens at slow 446.5 (latest register 446.4), fast 293.8 (latest register 299.7).
+    [INFO FLW-0974] ECO: 4 clock cells ahead of lockup latches take the SLVT flavor.
+    [INFO FLW-0960] ECO after round 1: 1 slew and 0 capacitance violations, worst setup 23.3 ps, worst hold 8.9 ps.
+
+Round 2 of ``r13-c-slvt`` ended with 158 routing violations after two
+passes and began a full reroute; the run was stopped there, since
+``r13-c`` builds the same flow from a clean clone. In ``r13-c`` the lane
+came out equal to ``r13-b``'s (``6_final.odb`` and ``6_final.v`` by md5)
+and passed ``signoff run --release`` again (28 checks, setup +25.2 ps,
+hold +7.7 ps). Its top's ECO stage read::
+
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 21.1 ps, worst hold 11.2 ps.
+    [INFO FLW-0970] ECO: 1 clock leaf buffers for registers over 50 ps of clock slew.
+    [INFO FLW-0960] ECO after round 3: 0 slew and 0 capacitance violations, worst setup 21.1 ps, worst hold 11.2 ps.
+    [INFO FLW-0962] ECO round 4: 3 cells added, resized or moved, 0 wires removed (0 of clock nets).
+
+Its ``make signoff`` was stopped during round 4's routing, with a
+process group that also held ``r13-c-slvt``. The ECO stage was started
+again on ``r13-c``'s saved detailed route (``make top-eco``) and had not
+ended when this record was written, so no skew, sign-off or own-check
+figure of the changed stage exists yet.
+
+6 Not run or open
 =================
 
 - The top's skew in ``shift`` at SS reads 80.8 ps against 80 ps (section
-  4, ``signoff/pending``). The rate modes read 80.0 ps at SS.
+  4, ``signoff/pending``). The rate modes read 80.0 ps at SS. The ECO
+  stage's change for it (section 5) has no finished build.
 - ``r13-b`` ran the ECO stage's hold round as a stage of its own on the
   routed top. The mainline's ECO stage runs it in line, and no clean clone
-  has run ``make signoff`` through it.
+  has run ``make signoff`` through it (``r13-c`` was stopped in round 4).
 - ``make handoff`` and the hold-cell classes and power groups of the
   release 1.2 notes were not run on ``r13-b``.
 - The lane was rebuilt from release 1.2's RTL and flow, and its sign-off

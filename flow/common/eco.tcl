@@ -7,8 +7,10 @@
 # times it. Only what misses is repaired. In the clock tree, the buffers of
 # branches that routing made late take the SLVT flavor, clock gates whose
 # registers routing left early get delay after the gate (where the block's
-# file names a root gate), and registers whose
-# clock pin misses the slew limit get a leaf buffer of their own. Then slew
+# file names a root gate), registers whose clock pin misses the slew
+# limit get a leaf buffer of their own, and a lockup latch that opens after
+# the latest register of its clock gets SLVT cells on its own branch (where
+# the block's file names the clock). Then slew
 # and capacitance, setup and hold are repaired. Cells that repair leaves
 # alone are locked while the new and resized ones are legalized, and only
 # the nets whose pins changed, or whose cells were added, resized or moved,

@@ -119,12 +119,19 @@ Open:
   77.5 ps by itself (design review DR54). In some builds the ECO stage's
   clock-leaf splits also put the reset switch's synchronizer behind two
   leaf buffers (DR60, traced on `r13-base`, whose flow read 116.0 ps in
-  `r12-make-c`). Release 1.3 is limited to the function fixes and is not
-  tuned for it (`signoff/pending`).
+  `r12-make-c`). On `r13-b` the latest sinks are the lockup latch
+  `scan_lockup_0_0`, which opens at the clock's fall, 30 ps after the rise
+  on the `pclk` leg, and registers behind ECO leaf buffers (DR61). The ECO
+  stage on the mainline (commit a7e156e) gives those leaf buffers and the
+  latch's own branch the SLVT flavor; no build with it has finished yet
+  (run `r13-c`, record *Function fixes of release 1.3*, section 5), so the
+  miss stands (`signoff/pending`).
 - Release 1.3's build ran its ECO stage's hold round as a separate stage
   on the routed top (`make top-eco-hold`). `make signoff` on the mainline
   runs that round inside the ECO stage, and no clean clone of the mainline
-  has run it from start to end.
+  has run it from start to end (`r13-c`, a clean clone of a7e156e, was
+  stopped in round 4 and its ECO stage started again; its lane equals
+  `r13-b`'s by md5 and passes `--release` again).
 - One control mutant survives at release 1.0's top (design review DR33),
   which the lane bench catches. A second, `acc_selected` held at 0 in the
   `LANE_EN` write decode, changes `prdata` in test mode when `presetn` cuts
