@@ -661,8 +661,12 @@ specification* (block).
        ``r12-make-b`` read 102.6 ps; ``r12-make-c``, without them, read
        116.0 ps, its latest sink the reset switch's synchronizer on the
        ``pclk`` tree in both builds (396.4 ps in ``r12-make-a``), which
-       varies between builds untraced. Listed in ``signoff/pending``.
-     - Own clock-tree check, ``shift`` at SS (fails, listed).
+       varies between builds untraced. No change aims at the ``pclk``
+       tree's own spread; release 1.3's build ``r13-d``, with the ECO stage
+       of DR61, reads 71.4 ps in ``shift`` at SS, its latest sink a
+       datapath register.
+     - Own clock-tree check, ``shift`` at SS (passes on ``r13-d``; fails
+       on ``r12-make-a``, ``r12-make-c`` and ``r13-b``).
    * - DR55
      - The ECO stage runs in the detailed-route session, which applies no
        dont-use list, and its repair took ten HB1xp67 delay cells as slew
@@ -729,8 +733,11 @@ specification* (block).
        rebuild of ``r12-make-c``'s flow, which read 116.0 ps).
      - minor
      - None in release 1.3, whose change is limited to the function fixes
-       above. Listed with DR54 in ``signoff/pending``.
-     - Own clock-tree check, ``shift`` at SS (fails, listed).
+       above. Whether a leaf is split still depends on its routed slew; on
+       ``r13-d`` the latest sink in ``shift`` is a datapath register at
+       461.1 ps, so no such chain sets the skew there (not traced apart).
+     - Own clock-tree check, ``shift`` at SS (passes on ``r13-d``, fails
+       on ``r12-make-c``).
    * - DR61
      - Release 1.3's top (``r13-b``) reads 80.8 ps of skew in ``shift`` at
        SS and 80.0 ps in the rate modes. The latest sink in ``shift`` is
@@ -748,10 +755,12 @@ specification* (block).
        flavor (four cells on ``r13-b``'s route, the latch then at 446.5 ps
        against 446.4 ps in the stage's reading). A copy of the leaf's
        driver in place of the series buffer was tried and dropped (31 slew
-       misses and -228.6 ps of setup after round 1). Not yet laid out
-       through sign-off (run ``r13-c`` unfinished).
-     - Own clock-tree check, ``shift`` and rate modes at SS, on the next
-       build (not run).
+       misses and -228.6 ps of setup after round 1). Laid out in
+       ``r13-d`` (``make signoff`` from a clean clone of 5ad91f0): 71.4 ps
+       at SS in every mode, the latest sink in ``shift`` a datapath
+       register at 461.1 ps.
+     - Own clock-tree check, ``shift`` and rate modes at SS (passes on
+       ``r13-d``).
 
 2 Budgets that closed
 =====================

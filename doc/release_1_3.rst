@@ -39,66 +39,78 @@ with no further ``pclk`` edge (interface specification, sections 5.4 and
 2 Layout
 ========
 
-The top was laid out from synthesis to GDS with the mended RTL in run
-``r13-b`` (commit c2a1986, 7 threads), against a lane built from the same
-commit. The ECO stage ended with one hold miss at sign-off (-0.6 ps at FF,
-``adc_valid`` to ``u_datapath.input_valid``) where its own reading was
-+4.1 ps. The stage now repairs hold once more after its last round when
-that round leaves a path under its hold margin (commit ed07376), and
-``make top-eco-hold`` ran that round alone on ``r13-b``'s routed database
-(20 hold cells) before fill and the final stage (record *Function fixes
-of release 1.3*).
+Release 1.3 is built by ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 5ad91f0 (run ``r13-d``): both levels from RTL to
+GDS, sign-off of both and the project's own checks, in one command. The
+lane comes out equal to release 1.2's rebuild by md5. Two changes of the
+top's ECO stage came in after the first layout of the mended top:
+
+- A hold round follows the round of clock leaves and setup whenever that
+  round leaves a path under the stage's hold margin (commit ed07376). The
+  first layout, run ``r13-b``, ended with one hold miss at sign-off (-0.6
+  ps at FF, ``adc_valid`` to ``u_datapath.input_valid``) where the stage
+  read +4.1 ps, and ``make top-eco-hold`` ran that round alone on its
+  routed top.
+- Clock leaf buffers that the stage puts in series, and the clock branch
+  of a lockup latch whose fall comes after the latest rise at its clock's
+  registers, take the SLVT flavor (commits 94b7777 and a7e156e, design
+  review DR61). ``r13-b`` read 80.8 ps of skew in ``shift`` at SS, its
+  latest sinks that latch and registers behind a series leaf buffer;
+  ``r13-d`` reads 71.4 ps.
+
+The runs are given in the record *Function fixes of release 1.3*.
 
 3 Results
 =========
 
-The figures of release 1.3's build are compared below with release 1.2's
-(``r12-make-a``). The lane is release 1.2's, rebuilt from the same RTL and
-flow with the same sign-off figures. Power and IR drop rest on the SRAM's
+The figures of release 1.3's build ``r13-d`` are compared below with
+release 1.2's (``r12-make-a``) and with release 1.3's first layout
+``r13-b``. The lane is release 1.2's, rebuilt from the same RTL and flow
+with the same sign-off figures. Power and IR drop rest on the SRAM's
 typical-only view and are estimates.
 
-====================================  =============  ==============
-Figure                                Release 1.2    Release 1.3
-====================================  =============  ==============
-top setup slack (rate_a, SS)          +19.9 ps       +40.0 ps
-top hold slack (FF)                   +6.5 ps        +12.0 ps
-lane setup / hold slack               +25.2 / +7.7   +25.2 / +7.7
-hold cells in the top                 1,981          1,612
-``power_mw`` at the workload          145.58         145.53
-top standard-cell area, with spares   2,736.3 um2    2,706.6 um2
-skew within a partition, SS, shift    85.5 ps        80.8 ps
-skew within a partition, SS, rates    62.5 ps        80.0 ps
-skew across partitions, SS            63.3 ps        79.7 ps
-insertion, SS                         497.3 ps       500.8 ps
-rate switch, A to B at SS             35.19 ns       25.20 ns
-rate switch, shortest pulse           470 ps         468 ps
-====================================  =============  ==============
+====================================  =============  ==============  ==============
+Figure                                Release 1.2    r13-b           Release 1.3
+====================================  =============  ==============  ==============
+top setup slack (rate_a, SS)          +19.9 ps       +40.0 ps        +37.6 ps
+top hold slack (FF)                   +6.5 ps        +12.0 ps        +4.9 ps
+lane setup / hold slack               +25.2 / +7.7   +25.2 / +7.7    +25.2 / +7.7
+hold cells in the top                 1,981          1,612           1,596
+``power_mw`` at the workload          145.58         145.53          145.52
+top standard-cell area, with spares   2,736.3 um2    2,706.6 um2     2,703.7 um2
+skew within a partition, SS, shift    85.5 ps        80.8 ps         71.4 ps
+skew within a partition, SS, rates    62.5 ps        80.0 ps         71.4 ps
+skew across partitions, SS            63.3 ps        79.7 ps         76.5 ps
+insertion, SS                         497.3 ps       500.8 ps        500.8 ps
+rate switch, A to B at SS             35.19 ns       25.20 ns        25.20 ns
+rate switch, shortest pulse           470 ps         468 ps          469 ps
+====================================  =============  ==============  ==============
 
 The switch time counts from the edge that completes the ``RATE`` write,
 which now comes one ``pclk`` cycle after the switch controller takes it,
 so the same switch reads 10 ns shorter.
 
-Every own check passes but the top's skew in ``shift`` at SS (section 4):
-four-state runs of RTL and netlists, SLVT share (0.39% of the top's
-cells), partition geometry, flat timing of the hierarchy in every mode and
-corner (worst hold +8.4 ps at FF), scan shift (20 top chains, 2 lane
-chains) and the rate-switch simulation with its reset sweeps (run
-``switch-10``). ``make handoff`` was not run on this build.
+Every own check passes on ``r13-d``: four-state runs of RTL and
+netlists, SLVT share (0.44% of the top's cells), partition geometry, the
+clock tree in every mode and corner, flat timing of the hierarchy in
+every mode and corner (worst hold +4.9 ps at FF), scan shift (20 top
+chains, 2 lane chains) and the rate-switch simulation with its reset
+sweeps (run ``switch-11``). ``make handoff`` reads back its views.
 
 4 Status
 ========
 
-Both levels pass ``signoff run --release`` (lane 28 checks, top
-30 checks). Release 1.3 is not declared signed off, for the items below.
+Release 1.3 (``r13-d``) passes ``signoff run --release`` on both levels
+(lane 28 checks, top 30 checks) and every own check. The items below stay
+listed.
 
-- The own clock-tree check misses the top's skew in ``shift`` at SS by 0.8
-  ps (80.8 ps against 80 ps, design review DR54 and DR60), listed in
-  ``signoff/pending``. The rate modes read 80.0 ps at SS, at the limit.
-  The ECO stage of commit a7e156e takes the SLVT flavor for its clock leaf
-  buffers and for the lockup latch's branch (DR61); no build with it has
-  finished.
-- The build ran the ECO stage's hold round as a separate stage on its
-  routed top. No clean clone of the mainline, whose ECO stage now runs
-  that round in line, has run ``make signoff`` from start to end.
 - The mutant ``acc_selected`` of the ``LANE_EN`` write decode (design
-  review DR41) and the lanes' scan inputs (DR56) stand as in release 1.2.
+  review DR41, ``signoff/pending``) and the lanes' scan inputs (DR56)
+  stand as in release 1.2.
+- The top's skew depends on the build (DR54, DR60): ``r13-d`` reads 71.4
+  ps, ``r13-b`` read 80.8 ps with the ECO stage before DR61's change. The
+  top's hold slack at sign-off is +4.9 ps on ``adc_valid``, where the ECO
+  stage read at least +12.0 ps, its worst hold.
+- ``make top-eco`` on a saved detailed route did not repeat the routing
+  of the session that built the route (record, section 5); ``make
+  signoff`` does not use it.

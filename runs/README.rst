@@ -121,6 +121,11 @@ r13-c-copy      skeq       ECO, rnd 1  -228.6   n/r       -89.8       0         
 r13-c-slvt      skeq       ECO, rnd 1  +23.3    n/r       +8.9        0         n/r    n/r         Function fixes of release 1.3
 r13-c           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Function fixes of release 1.3
 r13-c           skeq       ECO, rnd 3  +21.1    n/r       +11.2       0         n/r    n/r         Function fixes of release 1.3
+r13-c           skeq       ECO, rnd 1  n/r      n/r       n/r         0         158    n/r         Function fixes of release 1.3
+r13-d           skeq       ECO, rnd 4  +21.1    n/r       +12.0       0         n/r    n/r         Function fixes of release 1.3
+r13-d           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Function fixes of release 1.3
+r13-d           skeq       sign-off    +37.6    0         +4.9 (FF)   0         0      2,704       Function fixes of release 1.3
+switch-11       both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Function fixes of release 1.3
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -213,5 +218,10 @@ top (``make top-eco-hold``, commit ed07376), and the second run is the
 simulation of ``r13-b``'s netlists (record *Function fixes of release
 1.3*). ``r13-c-copy`` and ``r13-c-slvt`` ran the ECO stage's skew
 changes alone on ``r13-b``'s detailed route, and ``r13-c`` is the clean
-build of the mainline with them, whose top was not finished (same
-record, section 5).
+build of the mainline with them, whose top was not finished: its second
+row is the ECO stage started again on its saved detailed route (``make
+top-eco``), which held 158 routing violations after a full reroute and
+was stopped (same record, section 5). ``r13-d`` is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 5ad91f0, the same
+flow as a7e156e, from start to end, and ``switch-11`` is the rate-switch
+simulation that it ran on its netlists.

@@ -12,7 +12,9 @@ Function fixes of release 1.3
 Each run built both levels from synthesis to GDS with ``make
 signoff-build`` in a clean clone of the commit named below, the lane on 8
 threads (cores 0 to 7) and the top on 7 threads, in a build folder of its
-own.
+own. ``r13-d`` ran the top's 7 threads on cores 0 to 6 (``TOP_CPUS=0-6``),
+since another run held cores 8 to 14 when it started; the thread count
+is the flow's.
 
 ==========  ======  =====================================================  ========
 Run         Level   Purpose                                                Commit
@@ -28,8 +30,11 @@ r13-c-copy  top     ECO stage alone on ``r13-b``'s detailed route, leaf    94b77
 r13-c-slvt  top     ECO stage alone on ``r13-b``'s detailed route, SLVT    a7e156e
                     leaf buffers and lockup branch (stopped in round 2)
 r13-c       both    ``make signoff`` in a clean clone; the top's ECO       a7e156e
-                    stage was stopped in round 4 and restarted on its
-                    saved detailed route (``make top-eco``), unfinished
+                    stage was stopped in round 4 and restarted twice on
+                    its saved detailed route (``make top-eco``), stopped
+                    both times in round 1's routing
+r13-d       both    ``make signoff SIGNOFF_FLAGS=--release`` in a clean    5ad91f0
+                    clone, from start to end (release 1.3's build)
 ==========  ======  =====================================================  ========
 
 ``r13-base`` repeats release 1.2's mainline build ``r12-make-c``: its top
@@ -154,20 +159,27 @@ clock net touched), and fill and the final stage followed::
 The top's sign-off figures before and after the hold round are compared
 below with release 1.2's mainline build.
 
-===============================  ============  ==============  ==============
-Figure                           r12-make-c    r13-b, rnd 3    r13-b, rnd 4
-===============================  ============  ==============  ==============
-setup slack (rate_a, SS)         +20.8 ps      +38.9 ps        +40.0 ps
-hold slack (FF)                  +8.7 ps       -0.6 ps         +12.0 ps
-hold cells                       2,195         1,592           1,612
-``power_mw`` (estimate)          145.68        145.52          145.53
-cell area                        2,759.2 um2   2,703.3 um2     2,706.6 um2
-timed / excepted endpoints       n/r           31,012 / 2,122  31,012 / 2,122
-===============================  ============  ==============  ==============
+===============================  ============  ==============  ==============  ==============
+Figure                           r12-make-c    r13-b, rnd 3    r13-b, rnd 4    r13-d
+===============================  ============  ==============  ==============  ==============
+setup slack (rate_a, SS)         +20.8 ps      +38.9 ps        +40.0 ps        +37.6 ps
+hold slack (FF)                  +8.7 ps       -0.6 ps         +12.0 ps        +4.9 ps
+hold cells                       2,195         1,592           1,612           1,596
+``power_mw`` (estimate)          145.68        145.52          145.53          145.52
+cell area                        2,759.2 um2   2,703.3 um2     2,706.6 um2     2,703.7 um2
+timed / excepted endpoints       n/r           31,012 / 2,122  31,012 / 2,122  31,012 / 2,122
+===============================  ============  ==============  ==============  ==============
 
-The figures were written to the record by a run of its own (``signoff
-run signoff/skeq.toml --only bench,size,placement,routing,power,slack,
-exceptions,constrained --record``) before the ``--release`` run.
+``r13-b``'s figures were written to the record by a run of its own
+(``signoff run signoff/skeq.toml --only bench,size,placement,routing,power,
+slack,exceptions,constrained --record``) before the ``--release`` run.
+``r13-d``'s ``--release`` run judged its own figures against
+``r13-b``'s record and passed (``record``, 18 of 18 items within the
+check's tolerance); the same ``--record`` run then wrote ``r13-d``'s
+figures. ``r13-d``'s worst hold is the path that
+failed in ``r13-b``'s first run, ``adc_valid`` to
+``u_datapath.input_valid`` in ``rate_a`` at FF, where the ECO stage read
+at least +12.0 ps, its worst hold.
 
 4 Clock tree
 ============
@@ -177,6 +189,9 @@ ps in both rate modes and 80.8 ps in ``shift`` (385.3 to 466.2 ps,
 latest ``scan_lockup_0_0``), against 80 ps. At FF it is 57.9 ps in every
 mode. Skew across partitions is at most 79.7 ps and insertion at most
 500.8 ps, against 100 and 600 ps.
+
+On ``r13-d``, built with the ECO stage of section 5, the check reads 71.4
+ps at SS in every mode and passes (section 5).
 
 The reset switch's synchronizer, whose clock came late in ``r12-make-b``
 and ``r12-make-c``, was traced on ``r13-base``. Its clock passes two ECO
@@ -242,20 +257,80 @@ hold +7.7 ps). Its top's ECO stage read::
 
 Its ``make signoff`` was stopped during round 4's routing, with a
 process group that also held ``r13-c-slvt``. The ECO stage was started
-again on ``r13-c``'s saved detailed route (``make top-eco``) and had not
-ended when this record was written, so no skew, sign-off or own-check
-figure of the changed stage exists yet.
+again on ``r13-c``'s saved detailed route (``make top-eco``), twice. Both
+restarts took the same round 1 as the first session (167 cells, 166
+wires removed), but its routing did not converge as it had in the
+session that routed the block: one pin had no access point, and after
+two passes and a full reroute 158 violations stayed, 100 of them metal
+spacing and 20 shorts, most against the ``VDD`` and ``VSS`` rails.
+The first restart was ended by the end of a working session and the
+second was stopped in round 1. The cause was not traced; ``make
+top-eco`` is therefore not a proven way to repeat the stage on a saved
+route (section 6).
+
+``r13-d`` is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of commit 5ad91f0, whose flow is a7e156e's, from start to end in 3 hours
+36 minutes. Its lane equals ``r13-b``'s and ``r13-c``'s by md5
+(``6_final.odb``, ``6_final.v``), and its top's clock tree database
+equals ``r13-c``'s. The top's ECO stage repeated ``r13-c``'s first
+session line for line through round 3 and then ended::
+
+    [INFO FLW-0973] ECO: lockup latch scan_lockup_0_0 opens at slow 446.5 (latest register 446.4), fast 293.8 (latest register 299.7).
+    [INFO FLW-0974] ECO: 4 clock cells ahead of lockup latches take the SLVT flavor.
+    [INFO FLW-0970] ECO: 6 clock leaf buffers for registers over 50 ps of clock slew.
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 21.1 ps, worst hold 11.2 ps.
+    [INFO FLW-0960] ECO after round 3: 0 slew and 0 capacitance violations, worst setup 21.1 ps, worst hold 11.2 ps.
+    [INFO FLW-0960] ECO after round 4: 0 slew and 0 capacitance violations, worst setup 21.1 ps, worst hold 12.0 ps.
+
+Both levels passed ``signoff run --release`` (lane 28 checks, top 30),
+and every own check passed. The own clock-tree check reads::
+
+    PASS clock_tree skeq shift SS: worst skew within a partition 71.4 ps, across partitions 64.4 ps, insertion 461.1 ps, ...
+      pass: top skew 71.4 ps over 3203 sinks (389.7 to 461.1 ps, latest u_datapath.feed_data[1346]$_DFF_P_/CLK), limit 80 ps
+    PASS clock_tree skeq rate_a SS: worst skew within a partition 71.4 ps, across partitions 76.5 ps, insertion 500.8 ps, ...
+      pass: top skew 71.4 ps over 3096 sinks (424.3 to 495.7 ps, latest u_datapath.feed_data[1346]$_DFF_P_/CLK), limit 80 ps
+
+In ``shift`` the lockup latch and the registers behind ECO leaf buffers
+are no longer the latest sinks: the latest is a datapath register at
+461.1 ps, 5.1 ps before ``r13-b``'s latch. At FF the top's skew is 51.1
+ps in the rate modes and 54.7 ps in ``shift``. Skew across partitions is
+at most 76.5 ps and insertion at most 500.8 ps (``rate_a``, SS).
+
+The rate-switch simulation on ``r13-d``'s netlists (``switch-11``, run
+by ``make signoff``'s own checks) passes every reset sweep::
+
+    PASS switch_simulation SS: completion A_TO_B 25.20 ns, B_TO_A 25.46 ns (limit 85.3 ns), 27 phase scenarios, slowest 25.46 ns, reset sweeps sweep_take 201 steps, 0 failed; sweep_request 201 steps, 0 failed; sweep_presetn 201 steps, 0 failed, shortest high 520.0 ps, shortest low 469.0 ps (limit 450 ps ...
+    PASS switch_simulation FF: completion A_TO_B 25.07 ns, B_TO_A 23.33 ns (limit 85.3 ns), 27 phase scenarios, slowest 25.07 ns, reset sweeps sweep_take 201 steps, 0 failed; sweep_request 201 steps, 0 failed; sweep_presetn 201 steps, 0 failed, shortest high 511.0 ps, shortest low 485.0 ps (limit 450 ps ...
+
+The other own checks on ``r13-d``: four-state runs of RTL and netlists
+of both levels, SLVT share (87 of 19,658 top cells, 0.44%), partition
+geometry, flat timing of the hierarchy in every mode and corner (worst
+setup +25.2 ps in ``rate_a`` at SS, worst hold +4.9 ps in ``rate_a`` at
+FF) and scan shift (20 top chains with 14,088 scan flops, 2 lane
+chains). ``make handoff`` read back ``r13-d``'s views (``PASS handoff: 12
+read-back checks``).
+
+The records' figures of ``r13-d`` (``make -f scripts/records.mk
+hold-buffers power-groups``): 1,596 hold cells in the top, 1,309 from the
+tree stage, 180 after global routing and 107 from the ECO stage, none on
+an untimed path. The top's 145.52 mW (estimate) splits into clock tree
+3.41, registers 5.83, logic 9.39, hold cells 0.47, the SRAMs' Liberty
+power 22.53 and the 4.0 mW a SRAM that sign-off adds (32.0), and the
+lanes 71.88 mW (8.985 mW each). Since sign-off adds the locked 4.0 mW a
+SRAM on top of its Liberty power, each SRAM counts twice, about 22.5 mW
+in all.
 
 6 Not run or open
 =================
 
-- The top's skew in ``shift`` at SS reads 80.8 ps against 80 ps (section
-  4, ``signoff/pending``). The rate modes read 80.0 ps at SS. The ECO
-  stage's change for it (section 5) has no finished build.
-- ``r13-b`` ran the ECO stage's hold round as a stage of its own on the
-  routed top. The mainline's ECO stage runs it in line, and no clean clone
-  has run ``make signoff`` through it (``r13-c`` was stopped in round 4).
-- ``make handoff`` and the hold-cell classes and power groups of the
-  release 1.2 notes were not run on ``r13-b``.
+- ``make top-eco`` on ``r13-c``'s saved detailed route did not repeat
+  the session that routed the block: its round 1 held 158 routing
+  violations after a full reroute (section 5). The cause was not traced.
+  ``r13-d`` does not depend on it.
+- ``r13-d``'s hold slack at sign-off is +4.9 ps, where the ECO
+  stage read at least +12.0 ps, its worst hold (section 3).
+- ``make handoff``, the hold-cell classes and the power groups of the
+  release 1.2 notes were not run on ``r13-b``; they were run on ``r13-d``
+  (section 5).
 - The lane was rebuilt from release 1.2's RTL and flow, and its sign-off
   figures equal ``r12-make-c``'s. Its databases were not compared by md5.

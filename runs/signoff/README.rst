@@ -76,6 +76,16 @@ File                                         Level       Run              Comman
                                                                           --record --out ...``
 ``skeq-r13-b-release.txt``                   skeq        r13-b            ``signoff run signoff/skeq.toml           PASS, 30 passed
                                                                           -j 8 --release`` (``make signoff-top``)
+``skeq_lane-r13-c-release.txt``              skeq_lane   r13-c            ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          --release``
+``skeq_lane-r13-d-release.txt``              skeq_lane   r13-d            ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r13-d-release.txt``                   skeq        r13-d            ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r13-d-record.txt``                    skeq        r13-d            ``signoff run signoff/skeq.toml -j 4      PARTIAL, 8 passed
+                                                                          --only bench,size,placement,routing,
+                                                                          power,slack,exceptions,constrained
+                                                                          --record --out ...``
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs
@@ -128,3 +138,9 @@ in clean clones (record *Layout runs of release 1.2*, section 4), whose
 folders the log lines name. The command's first line, which repeats the
 command, is left out. ``r12-make-b``'s top failed ``electrical`` on
 ``scan_in[3]`` (design review DR56).
+
+The ``r13-d`` files come from ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone of commit 5ad91f0, without the command's first line. Its
+top's ``--release`` run judged the figures against ``r13-b``'s record and
+passed; the ``--record`` run that wrote ``r13-d``'s figures to
+``runs/signoff.csv`` followed in the same clone.

@@ -9,7 +9,7 @@ a background estimator measures each lane's residual skew from rows
 captured in eight `fakeram_256x64` SRAMs and steps its delay. An APB3 port
 holds the control, the delays, the `LIMIT` flags and the rate switch.
 
-![Release 1.3's routed top (run r13-b): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_3.png)
+![Release 1.3's routed top (run r13-d): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_3.png)
 
 ## Release 1.3: function fixes
 
@@ -19,24 +19,32 @@ to DR59). A `RATE` write now waits until the last hold change is
 acknowledged, and its hold takes effect with no further `pclk` edge. The
 rate reset reaches the APB interface, and a `RATE` write the switch
 controller, only from `pclk` registers, so neither reset alone can hang
-the port or freeze a switch. The lane is release 1.2's. The top was laid
-out again in run `r13-b`: `make signoff-build` in a clean clone of commit
-c2a1986, then the ECO stage's hold round alone on its routed top (`make
-top-eco-hold`, commit ed07376), fill and the final stage. The figures
-below are that run's. Power and IR drop rest on the SRAM's typical-only
-view and are estimates.
+the port or freeze a switch. The lane is release 1.2's. Release 1.3 is
+built by `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit 5ad91f0, from RTL to GDS, sign-off and the own checks (run
+`r13-d`, 3 h 36 min). Its ECO stage gives the clock leaf buffers it puts
+in series and the lockup latch's clock branch the SLVT flavor (design
+review DR61), which brought the top's skew within its partition to 71.4
+ps. The figures below are that run's. Power and IR drop rest on the
+SRAM's typical-only view and are estimates.
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r13-b` |
-| Setup / hold slack, top | 0 ps | +40.0 ps / +12.0 ps (FF) | `r13-b` |
-| Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-b` |
-| Hold cells in the top | at most 2,200 | 1,612 (tree 1,309, global route 180, ECO 103 and 20) | `r13-b` |
-| Power at the workload (estimate) | at most 150 mW | 145.5 mW | `r13-b` |
-| Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,706.6 / 2,119.9 um2 | `r13-b` |
-| Skew within a partition, SS | 80 ps | 80.8 ps in `shift` (miss), 80.0 ps in the rate modes | `scripts/clock_tree.tcl` on `r13-b` |
-| Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.20 ns / 25.07 ns from the completing edge, shortest pulse 468 ps | `switch-10` |
-| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-10` |
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r13-d` |
+| Setup / hold slack, top | 0 ps | +37.6 ps (`rate_a`, SS) / +4.9 ps (`rate_a`, FF) | `r13-d` |
+| Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-d` |
+| Hold cells in the top | at most 2,200 | 1,596 (tree 1,309, global route 180, ECO 107) | `make -f scripts/records.mk hold-buffers` on `r13-d` |
+| Power at the workload (estimate) | at most 150 mW | 145.5 mW | `r13-d` |
+| Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,703.7 / 2,119.9 um2 | `r13-d` |
+| Skew within a partition / across partitions / insertion, SS | 80 / 100 / 600 ps | 71.4 ps in every mode / 76.5 ps / 500.8 ps | `scripts/clock_tree.tcl` on `r13-d` |
+| Flat timing of the hierarchy, every mode and corner | 0 ps | setup +25.2 ps, hold +4.9 ps | `scripts/flat_timing.tcl` on `r13-d` |
+| Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.46 ns / 25.07 ns from the completing edge, shortest pulse 469 ps | `switch-11` |
+| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-11` |
+
+The first layout of release 1.3, run `r13-b` (commit c2a1986 with the
+ECO stage's hold round run alone on its routed top, `make top-eco-hold`
+at commit ed07376), passed `--release` on both levels as well but missed
+the skew in `shift` at SS (80.8 ps).
 
 ## Release 1.1: targets and results
 
@@ -109,29 +117,25 @@ reads back both releases' views (`PASS handoff: 12 read-back checks`).
 Release 1.2's flow as of commit a5c7324 passes `--release` on both levels
 from a clean clone and repeats its first build's figures to the last digit
 (`r12-make-a`, record *Repeatability of the flow*); `make handoff` read
-back its views on `r12-top-f`.
+back its views on `r12-top-f`. Release 1.3 (`r13-d`) passes `--release`
+on both levels and every own check, the skew in `shift` included, from
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone run from start to
+end, and `make handoff` reads back its views.
 
 Open:
 
-- The top's skew in `shift` at SS misses the specification's 80 ps:
-  80.8 ps on release 1.3's top (`r13-b`), 85.5 ps in `r12-make-a`. The
-  `pclk` registers join the top's tree there, and the `pclk` tree spans
-  77.5 ps by itself (design review DR54). In some builds the ECO stage's
-  clock-leaf splits also put the reset switch's synchronizer behind two
-  leaf buffers (DR60, traced on `r13-base`, whose flow read 116.0 ps in
-  `r12-make-c`). On `r13-b` the latest sinks are the lockup latch
-  `scan_lockup_0_0`, which opens at the clock's fall, 30 ps after the rise
-  on the `pclk` leg, and registers behind ECO leaf buffers (DR61). The ECO
-  stage on the mainline (commit a7e156e) gives those leaf buffers and the
-  latch's own branch the SLVT flavor; no build with it has finished yet
-  (run `r13-c`, record *Function fixes of release 1.3*, section 5), so the
-  miss stands (`signoff/pending`).
-- Release 1.3's build ran its ECO stage's hold round as a separate stage
-  on the routed top (`make top-eco-hold`). `make signoff` on the mainline
-  runs that round inside the ECO stage, and no clean clone of the mainline
-  has run it from start to end (`r13-c`, a clean clone of a7e156e, was
-  stopped in round 4 and its ECO stage started again; its lane equals
-  `r13-b`'s by md5 and passes `--release` again).
+- The top's skew within its partition depends on the build: 71.4 ps in
+  `r13-d`, but 80.8 ps in `shift` at SS on `r13-b` and 116.0 ps on
+  `r12-make-c`, against 80 ps (design review DR54, DR60, DR61). No change
+  aims at the `pclk` tree's own spread in `shift` (77.5 ps in
+  `r12-make-a`). `r13-d`'s hold slack at sign-off is +4.9 ps on
+  `adc_valid`, where the ECO stage read at least +12.0 ps, its worst
+  hold.
+- `make top-eco`, the ECO stage again on a saved detailed route, did not
+  repeat the routing session on `r13-c`: round 1 held 158 routing
+  violations after a full reroute, most of them spacing to the supply
+  rails. The cause was not traced (record *Function fixes of release 1.3*,
+  section 5). `make signoff` does not use it.
 - One control mutant survives at release 1.0's top (design review DR33),
   which the lane bench catches. A second, `acc_selected` held at 0 in the
   `LANE_EN` write decode, changes `prdata` in test mode when `presetn` cuts
@@ -173,7 +177,8 @@ Each release is rebuilt from its own commit as listed below. Release 1.0's
 | 1.0 | bd97bd1 | `skeq_lane-rebuild-4-release-bd97bd1.txt`, `skeq-rebuild-4-release-bd97bd1.txt` | `git checkout bd97bd1 && make signoff` |
 | 1.1 | adae74b | `skeq_lane-rebuild-6-release.txt`, `skeq-eco1-rebuild-6-release.txt` | `git checkout adae74b && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | a5c7324 (`r12-make-a`), 44086d0 (`r12-make-c`) | `skeq_lane-r12-make-a-release.txt`, `skeq-r12-make-a-release.txt` (own skew check in `shift` open); `skeq_lane-r12-make-c-release.txt`, `skeq-r12-make-c-release.txt` | `git checkout a5c7324 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.3 | c2a1986, then ed07376 for the hold round (`r13-b`) | `skeq_lane-r13-b-release.txt`, `skeq-r13-b-release.txt` (own skew check in `shift` open) | `git checkout c2a1986 && make signoff-build`, then back on this README's commit `make top-eco-hold top-final LANE_VIEW_STAGE=6_final` and `make signoff-lane signoff-top own-checks SIGNOFF_FLAGS=--release LANE_VIEW_STAGE=6_final` |
+| 1.3 | 5ad91f0 (`r13-d`) | `skeq_lane-r13-d-release.txt`, `skeq-r13-d-release.txt` | `git checkout 5ad91f0 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3, first layout | c2a1986, then ed07376 for the hold round (`r13-b`) | `skeq_lane-r13-b-release.txt`, `skeq-r13-b-release.txt` (own skew check in `shift` open) | `git checkout c2a1986 && make signoff-build`, then on commit ed07376 `make top-eco-hold top-final LANE_VIEW_STAGE=6_final` and `make signoff-lane signoff-top own-checks SIGNOFF_FLAGS=--release LANE_VIEW_STAGE=6_final` |
 
 ## Layout of the repository
 
