@@ -154,8 +154,8 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the machine's `signoff` command, which is the project's
 sign-off and which the project needs. Only SIGNOFF PASS counts as signed
 off. Continuous integration runs `bash .ci/run`, which checks the tools and
-calls `make ci`. On commit d9dcd02 it passed from a clean checkout with
-an empty home folder in 9 minutes on cores 0 to 7. The main targets are
+calls `make ci`. On commit cef01c4 it passed from a clean checkout with
+an empty home folder in 17 minutes on cores 0 to 7. The main targets are
 listed below.
 
 | Target | Does |
