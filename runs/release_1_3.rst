@@ -16,26 +16,26 @@ own. ``r13-d`` ran the top's 7 threads on cores 0 to 6 (``TOP_CPUS=0-6``),
 since another run held cores 8 to 14 when it started; the thread count
 is the flow's.
 
-==========  ======  =====================================================  ========
-Run         Level   Purpose                                                Commit
-==========  ======  =====================================================  ========
-r13-base    both    the released RTL and flow rebuilt, for the reset       350e429
+==========  ======  =======================================================  ========
+Run         Level   Purpose                                                  Commit
+==========  ======  =======================================================  ========
+r13-base    both    the released RTL and flow rebuilt, for the reset         350e429
                     sweeps on its routed netlists
-r13-a       both    first mend (stopped in the top's detailed route once   244585e
+r13-a       both    first mend (stopped in the top's detailed route once     244585e
                     the PSLVERR of a write lost to ``rst_n`` was mended)
-r13-b       both    release 1.3's RTL; the ECO stage's hold round then     c2a1986,
-                    ran alone on its routed top (``make top-eco-hold``)    ed07376
-r13-c-copy  top     ECO stage alone on ``r13-b``'s detailed route, leaf    94b7777
+r13-b       both    release 1.3's RTL; the ECO stage's hold round then       c2a1986,
+                    ran alone on its routed top (``make top-eco-hold``)      ed07376
+r13-c-copy  top     ECO stage alone on ``r13-b``'s detailed route, leaf      94b7777
                     buffers as copies of their driver (stopped in round 2)
-r13-c-slvt  top     ECO stage alone on ``r13-b``'s detailed route, SLVT    a7e156e
+r13-c-slvt  top     ECO stage alone on ``r13-b``'s detailed route, SLVT      a7e156e
                     leaf buffers and lockup branch (stopped in round 2)
-r13-c       both    ``make signoff`` in a clean clone; the top's ECO       a7e156e
+r13-c       both    ``make signoff`` in a clean clone; the top's ECO         a7e156e
                     stage was stopped in round 4 and restarted twice on
                     its saved detailed route (``make top-eco``), stopped
                     both times in round 1's routing
-r13-d       both    ``make signoff SIGNOFF_FLAGS=--release`` in a clean    5ad91f0
+r13-d       both    ``make signoff SIGNOFF_FLAGS=--release`` in a clean      5ad91f0
                     clone, from start to end (release 1.3's build)
-==========  ======  =====================================================  ========
+==========  ======  =======================================================  ========
 
 ``r13-base`` repeats release 1.2's mainline build ``r12-make-c``: its top
 took the same hold cells by stage (1,236 at the tree, 815 after global

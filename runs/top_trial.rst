@@ -26,17 +26,17 @@ pin edges facing each other across a 12 um channel.
 
 The top's own paths are listed below, by interface.
 
-=====================================  ==========
-Path                                   Slack
-=====================================  ==========
-ADC pins to input register             +303.3 ps
-Feed registers to lane pins            +433.1 ps
-Lane pins to output register           +404.3 ps
-Output register to pins                +143.2 ps
-Top logic to SRAM pins                 +365.6 ps
-SRAM pins to top logic                 +417.9 ps
-Worst, estimator control to row buffer +43.8 ps
-=====================================  ==========
+======================================  ==========
+Path                                    Slack
+======================================  ==========
+ADC pins to input register              +303.3 ps
+Feed registers to lane pins             +433.1 ps
+Lane pins to output register            +404.3 ps
+Output register to pins                 +143.2 ps
+Top logic to SRAM pins                  +365.6 ps
+SRAM pins to top logic                  +417.9 ps
+Worst, estimator control to row buffer  +43.8 ps
+======================================  ==========
 
 The top's own logic has 14,714 cells after synthesis and 17,463 after
 placement, of which 3,486 are buffers. Global route estimates no overflow on
