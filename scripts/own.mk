@@ -47,7 +47,7 @@ OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 
 .PHONY: own-checks own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
         own-clock-tree-lane own-clock-tree own-flat-timing own-scan-shift own-switch-simulation \
-        own-cases own-check-tests
+        own-via-enclosure own-cases own-check-tests
 
 # -----------------------------------------------------------------------------
 # Sign-off set
@@ -56,7 +56,7 @@ OWN_STA      = timeout $(OWN_TIMEOUT) sta -no_splash
 # miss.
 own-checks:
 	@status=0; \
-	for target in own-four-state-rtl own-four-state-netlist own-vt-share own-geometry \
+	for target in own-four-state-rtl own-four-state-netlist own-vt-share own-geometry own-via-enclosure \
 	              own-clock-tree own-flat-timing own-scan-shift own-switch-simulation; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -92,6 +92,30 @@ own-geometry:
 	  log=$(OWN_WORK)/geometry/$${level%%:*}.log; \
 	  $(OWN_OPENROAD) -python scripts/partition_geometry.py $${level#*:} > $$log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL partition_geometry: no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Via enclosure over each whole GDS
+# -----------------------------------------------------------------------------
+# Sign-off's DRC reads windows of the top only, and its deck passes a cut left
+# bare at a metal's short end; scripts/via_enclosure.py measures every cut.
+# The lane's layers end at M6, so it has no V6 to V9.
+OWN_LANE_GDS ?= $(OWN_LANE_RESULTS)/6_final.gds
+OWN_TOP_GDS  ?= $(OWN_TOP_RESULTS)/6_final.gds
+OWN_LANE_VIA_RULES = V2.M2.EN.1 V3.M3.EN.1 V4.M4.EN.1 V5.M5.EN.1
+
+own-via-enclosure:
+	@mkdir -p $(OWN_WORK)/via_enclosure; \
+	status=0; \
+	for level in lane top; do \
+	  log=$(OWN_WORK)/via_enclosure/$$level.log; \
+	  if [ $$level = lane ]; then \
+	    $(PYTHON) scripts/via_enclosure.py $(OWN_LANE_GDS) $(addprefix --rule ,$(OWN_LANE_VIA_RULES)) > $$log 2>&1 || status=1; \
+	  else \
+	    $(PYTHON) scripts/via_enclosure.py $(OWN_TOP_GDS) > $$log 2>&1 || status=1; \
+	  fi; \
+	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL via_enclosure: no verdict, see $$log"; status=1; }; \
 	done; \
 	exit $$status
 

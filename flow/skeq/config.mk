@@ -106,6 +106,7 @@ export PRE_FLOORPLAN_TCL = flow/skeq/scan.tcl
 export FOOTPRINT_TCL     = flow/skeq/floorplan.tcl
 export POST_TAPCELL_TCL  = flow/skeq/root.tcl
 export PDN_TCL           = flow/skeq/pdn.tcl
+export POST_PDN_TCL      = flow/skeq/pdn_post.tcl
 
 # Top cells keep 1 um from every macro outline.
 export MACRO_ROWS_HALO_X = 1
