@@ -100,7 +100,7 @@ own-geometry:
 # -----------------------------------------------------------------------------
 # Sign-off's DRC reads windows of the top only, and its deck passes a cut left
 # bare at a metal's short end; scripts/via_enclosure.py measures every cut.
-# The lane's layers end at M6, so it has no V6 to V9.
+# The lane's layers end at M6, so it has no V6 to V8.
 OWN_LANE_GDS ?= $(OWN_LANE_RESULTS)/6_final.gds
 OWN_TOP_GDS  ?= $(OWN_TOP_RESULTS)/6_final.gds
 OWN_LANE_VIA_RULES = V2.M2.EN.1 V3.M3.EN.1 V4.M4.EN.1 V5.M5.EN.1

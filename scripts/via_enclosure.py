@@ -2,7 +2,7 @@
 # =============================================================================
 # via_enclosure.py : enclosure of every via cut by the metal below it
 # =============================================================================
-"""Enclosure of each cut of V2 to V9 by the metal below it, over a whole GDS.
+"""Enclosure of each cut of V2 to V8 by the metal below it, over a whole GDS.
 
 The kit's rules Vn.Mn.EN.1 ask that the metal below a cut extend beyond it
 by the rule's figure on at least two opposite sides: left and right, or
@@ -26,7 +26,8 @@ import argparse
 import sys
 
 # Rule, cut layer, metal layer (GDS layer numbers of the kit's layer map) and
-# the enclosure in nm, as the kit's DRC deck states each rule.
+# the enclosure in nm, as the kit's DRC deck states each rule. V9 joins M9 to
+# the pad layer, which neither level draws.
 RULES = (
     ("V2.M2.EN.1", 25, 20, 5),
     ("V3.M3.EN.1", 35, 30, 5),
@@ -35,7 +36,6 @@ RULES = (
     ("V6.M6.EN.1", 65, 60, 11),
     ("V7.M7.EN.1", 75, 70, 11),
     ("V8.M8.EN.1", 85, 80, 20),
-    ("V9.M9.EN.1", 95, 90, 20),
 )
 
 PLACES_SHOWN = 10

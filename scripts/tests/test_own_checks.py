@@ -89,6 +89,83 @@ def test_four_state_fails_without_its_netlist(tmp_path):
 
 
 # -----------------------------------------------------------------------------
+# Via enclosure
+# -----------------------------------------------------------------------------
+
+def via_layout(tmp_path, metal, cuts, cut_layer=75, metal_layer=70):
+    """A GDS of one cell with metal and cut rectangles given in nm."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    cell = layout.create_cell("top")
+    for layer, boxes in ((metal_layer, metal), (cut_layer, cuts)):
+        index = layout.layer(layer, 0)
+        for x1, y1, x2, y2 in boxes:
+            cell.shapes(index).insert(db.Box(x1 * 4, y1 * 4, x2 * 4, y2 * 4))
+    path = tmp_path / "layout.gds"
+    layout.write(str(path))
+    return path
+
+
+def via_enclosure(path, *rules):
+    return python("via_enclosure.py", path, *[f"--rule={rule}" for rule in rules])
+
+
+def test_via_enclosure_passes_inside_a_strap(tmp_path):
+    path = via_layout(tmp_path, [(0, 0, 544, 2000)], [(11, 11, 43, 43), (500, 1900, 532, 1932)])
+    passed(via_enclosure(path, "V7.M7.EN.1"))
+
+
+def test_via_enclosure_fails_at_a_narrow_strap_end(tmp_path):
+    # A 32 nm strap ended 9 nm below its end cut, the cut as wide as the strap
+    path = via_layout(tmp_path, [(0, 0, 32, 2000)], [(0, 9, 32, 41), (0, 87, 32, 119)])
+    failed(via_enclosure(path, "V7.M7.EN.1"), "1 of 2 cuts")
+
+
+def test_via_enclosure_names_the_place(tmp_path):
+    path = via_layout(tmp_path, [(0, 0, 32, 2000)], [(0, 9, 32, 41)])
+    code, verdicts, output = via_enclosure(path, "V7.M7.EN.1")
+    assert "at (0.016, 0.025) um" in output, output
+
+
+def test_via_enclosure_passes_with_one_pair_of_sides(tmp_path):
+    # 11 nm left and right, none below: one pair of opposite sides is enough
+    path = via_layout(tmp_path, [(0, 100, 54, 2000)], [(11, 100, 43, 132)])
+    passed(via_enclosure(path, "V7.M7.EN.1"))
+
+
+def test_via_enclosure_merges_abutting_metal(tmp_path):
+    path = via_layout(tmp_path, [(0, 0, 27, 100), (27, 0, 60, 100)], [(14, 30, 46, 62)])
+    passed(via_enclosure(path, "V7.M7.EN.1"))
+
+
+def test_via_enclosure_fails_on_a_partly_enclosed_side(tmp_path):
+    # 5 nm on the left and 20 nm on the right, the cut flush above and below
+    path = via_layout(tmp_path, [(0, 0, 57, 32)], [(5, 0, 37, 32)])
+    failed(via_enclosure(path, "V7.M7.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_on_a_cut_outside_its_metal(tmp_path):
+    path = via_layout(tmp_path, [(0, 0, 544, 2000)], [(600, 100, 632, 132)])
+    failed(via_enclosure(path, "V7.M7.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_on_a_wider_rule(tmp_path):
+    # 11 nm all round passes V7 by M7 and fails V8 by M8, which asks 20 nm
+    path = via_layout(tmp_path, [(0, 0, 54, 54)], [(11, 11, 43, 43)], cut_layer=85, metal_layer=80)
+    failed(via_enclosure(path, "V8.M8.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_without_its_cut_layer(tmp_path):
+    path = via_layout(tmp_path, [(0, 0, 544, 2000)], [(11, 11, 43, 43)])
+    failed(via_enclosure(path, "V6.M6.EN.1"), "cannot measure")
+
+
+def test_via_enclosure_fails_without_its_gds(tmp_path):
+    failed(via_enclosure(tmp_path / "missing.gds"), "cannot measure")
+
+
+# -----------------------------------------------------------------------------
 # Partition geometry
 # -----------------------------------------------------------------------------
 
