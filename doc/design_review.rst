@@ -22,8 +22,9 @@ ECO, DR40 from that ECO's sign-off, DR41 from a proof on the
 survivor of that ECO's mutant run, DR42 to DR53 from the review of
 release 1.2's plan (tree targets, hold and repair strategy, power measures
 and spare cells), DR54 to DR56 from release 1.2's builds, DR57 to DR60 from a review of
-the top's ``pclk`` logic for release 1.3, and DR61 from the trace of
-release 1.3's skew in ``shift``. Each row gives the
+the top's ``pclk`` logic for release 1.3, DR61 from the trace of
+release 1.3's skew in ``shift``, and DR62 from a layout rule that
+sign-off's DRC windows left unread. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -761,6 +762,30 @@ specification* (block).
        register at 461.1 ps.
      - Own clock-tree check, ``shift`` and rate modes at SS (passes on
        ``r13-d``).
+   * - DR62
+     - The top's GDS breaks V7.M7.EN.1 (11 nm of M7 on two opposite sides
+       of a V7 cut) in the 0.273 um strip between the east lanes and the
+       core's east edge. The spine's M6 stubs there reach no M7 strap, and
+       pdngen joins them to M8 by twelve channel-repair straps on M7, 32 nm
+       wide, each ended flush with its via arrays; the M8_M7 via rule
+       encloses a cut by M7 with 0 nm, so the end cuts have 0 nm beside
+       them and 5 to 9 nm beyond. On the grid streamed from the top's
+       floorplan, six cuts fail (run ``pdn-east-1``): at x = 328.656 um,
+       y = 21.025, 109.025 and 133.025 um, and at x = 328.592 um, y =
+       17.965, 57.095 and 130.281 um. Sign-off's DRC reads a sample of
+       the top's 10 um windows, and its deck gives no marker for a cut
+       short on two connected sides (run ``deck-corner-1``).
+     - major
+     - ``flow/skeq/pdn_post.tcl`` (POST_PDN_TCL) removes every M7 supply
+       wire narrower than the grid's 0.544 um straps and the V6 and V7
+       arrays on them (12 straps, 72 arrays). The stubs join the grid
+       through the strip's two M5 straps, which run the core's full
+       height and meet the spine's M6 straps. No cut of the streamed grid
+       fails then (run ``pdn-east-2``).
+     - Own check ``make own-via-enclosure`` (``scripts/via_enclosure.py``):
+       every cut of V2 to V8 in the top's GDS and of V2 to V5 in the
+       lane's, in ``make signoff``; its tests fail it on a strap end, a
+       corner and a cut outside its metal.
 
 2 Budgets that closed
 =====================

@@ -821,8 +821,9 @@ The hand-off is complete when both levels pass sign-off in every mode and
 the latency and switch figures hold. ``make signoff`` builds both levels to
 GDS, the lane first, and runs ``signoff`` on the lane, ``signoff`` on the
 top and the project's own checks (four-state simulation, SLVT share,
-partition geometry, clock tree, flat timing, scan shift and the rate-switch
-simulation of the routed netlists). Each step runs whatever an earlier one
+partition geometry, via enclosure over each whole GDS, clock tree, flat
+timing, scan shift and the rate-switch simulation of the routed
+netlists). Each step runs whatever an earlier one
 gave, so one run lists every miss, and the target fails if any step failed.
 
 The verdicts on the hand-off databases are listed below.

@@ -712,6 +712,13 @@ against the top's 2%. M8 and M9 were then widened to 2.0 um, the widest the
 technology allows on those layers, and M7, which allows no strap wider than
 0.544 um, was given twice as many straps.
 
+The east lanes end 0.273 um short of the core's east edge. In that strip
+two of the spine's M5 straps run the core's full height, and the spine's
+short M6 stubs there join only them. No M7 is laid in the strip: pdngen
+would join the stubs to M8 by channel-repair straps on M7 of the least
+width (32 nm), whose end cuts break the kit's V7 enclosure rule, so the
+flow removes those straps and their cuts (design review DR62).
+
 7.3 Bump sites
 --------------
 

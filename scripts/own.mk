@@ -98,8 +98,9 @@ own-geometry:
 # -----------------------------------------------------------------------------
 # Via enclosure over each whole GDS
 # -----------------------------------------------------------------------------
-# Sign-off's DRC reads windows of the top only, and its deck passes a cut left
-# bare at a metal's short end; scripts/via_enclosure.py measures every cut.
+# Sign-off's DRC reads windows of the top only, and its deck passes a cut short
+# of its enclosure on two connected sides; scripts/via_enclosure.py measures
+# every cut.
 # The lane's layers end at M6, so it has no V6 to V8.
 OWN_LANE_GDS ?= $(OWN_LANE_RESULTS)/6_final.gds
 OWN_TOP_GDS  ?= $(OWN_TOP_RESULTS)/6_final.gds

@@ -7,12 +7,12 @@
 The kit's rules Vn.Mn.EN.1 ask that the metal below a cut extend beyond it
 by the rule's figure on at least two opposite sides: left and right, or
 bottom and top. Sign-off's DRC reads the flow's KLayout deck on windows of a
-large die only, and that deck measures an enclosure by projection between
-edges, which passes a cut that the metal's short end edge leaves bare. This
-check reads every cut of the layout, flattened, and measures each side as a
-strip of the rule's width along the cut's full edge: a side is enclosed when
-the merged metal covers that strip. A cut fails when neither pair of
-opposite sides is enclosed, a cut outside its metal included.
+large die only, and that deck passes a cut whose enclosure is short on two
+connected sides, as at a metal's corner. This check reads every cut of the
+layout, flattened, and measures each side as a strip of the rule's width
+along the cut's full edge: a side is enclosed when the merged metal covers
+that strip. A cut fails when neither pair of opposite sides is enclosed, a
+cut outside its metal included.
 
 Runs under any Python with the klayout module ($PYTHON_EXE):
 

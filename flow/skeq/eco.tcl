@@ -31,10 +31,11 @@ set ::eco_lockup_clock scan_clk
 set ::eco_lockup_pattern scan_lockup_*
 
 # Supply straps
-# The grid stops a few M7 straps just inside an M8 strap at the east edge,
-# one of them 112 nm in, where the V7 cut lacks its 11 nm end enclosure
-# (V7.M7.EN.1). Each such end is carried across the M8 strap before the
-# block is routed again, so that the router sees the longer strap.
+# An M7 strap that ends inside an M8 strap leaves its last V7 cut short of
+# the 11 nm end enclosure (V7.M7.EN.1). The grid's M7 straps run the die's
+# full height and pdn_post.tcl removes pdngen's shorter repair straps, so
+# no such end is expected; any that is found is carried across the M8
+# strap before the block is routed again, and the count is logged.
 set block [ord::get_db_block]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
