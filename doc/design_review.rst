@@ -772,7 +772,11 @@ specification* (block).
        them and 5 to 9 nm beyond. On the grid streamed from the top's
        floorplan, six cuts fail (run ``pdn-east-1``): at x = 328.656 um,
        y = 21.025, 109.025 and 133.025 um, and at x = 328.592 um, y =
-       17.965, 57.095 and 130.281 um. Sign-off's DRC reads a sample of
+       17.965, 57.095 and 130.281 um. The ECO stage carries an M7 strap
+       end that stops inside an M8 strap across it, which mends the last
+       three in a full build but not the first three, whose strap ends
+       are flush with an M8 strap's edge; those were found on a build of
+       d89e04a, whose flow is ``r13-d``'s. Sign-off's DRC reads a sample of
        the top's 10 um windows, and its deck gives no marker for a cut
        short on two connected sides (run ``deck-corner-1``).
      - major
@@ -781,7 +785,10 @@ specification* (block).
        arrays on them (12 straps, 72 arrays). The stubs join the grid
        through the strip's two M5 straps, which run the core's full
        height and meet the spine's M6 straps. No cut of the streamed grid
-       fails then (run ``pdn-east-2``).
+       fails then (run ``pdn-east-2``), nor any of 2.1 million cuts of
+       V2 to V8 on the detailed route of a build with the fix, streamed
+       with the cells' LEF geometry (``route-east-1``). No build with the
+       fix has reached sign-off yet (``r13-e`` unfinished).
      - Own check ``make own-via-enclosure`` (``scripts/via_enclosure.py``):
        every cut of V2 to V8 in the top's GDS and of V2 to V5 in the
        lane's, in ``make signoff``; its tests fail it on a strap end, a

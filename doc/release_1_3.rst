@@ -101,8 +101,16 @@ sweeps (run ``switch-11``). ``make handoff`` reads back its views.
 ========
 
 Release 1.3 (``r13-d``) passes ``signoff run --release`` on both levels
-(lane 28 checks, top 30 checks) and every own check. The items below stay
-listed.
+(lane 28 checks, top 30 checks) and every own check of its commit. The
+items below stay listed.
+
+- ``r13-d``'s top GDS breaks V7.M7.EN.1 at three V7 cuts on pdngen's
+  channel-repair straps east of the east lanes (design review DR62), in
+  windows that sign-off's DRC did not read. The flow removes those straps
+  from commit 0d33c6a on, and the own check ``make own-via-enclosure``
+  measures every via cut. No layout with that change has been signed off:
+  the build ``r13-e`` was stopped in the top's ECO stage (record *V7
+  enclosure at the top's east edge*).
 
 - The mutant ``acc_selected`` of the ``LANE_EN`` write decode (design
   review DR41, ``signoff/pending``) and the lanes' scan inputs (DR56)

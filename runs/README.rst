@@ -126,6 +126,11 @@ r13-d           skeq       ECO, rnd 4  +21.1    n/r       +12.0       0         
 r13-d           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       Function fixes of release 1.3
 r13-d           skeq       sign-off    +37.6    0         +4.9 (FF)   0         0      2,704       Function fixes of release 1.3
 switch-11       both       netlist     n/a      n/a       n/a         n/a       n/a    n/a         Function fixes of release 1.3
+pdn-east-1      skeq       grid        n/a      n/a       n/a         n/a       6      n/a         V7 enclosure at the top's east edge
+pdn-east-2      skeq       grid        n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
+deck-corner-1   none       deck        n/a      n/a       n/a         n/a       n/a    n/a         V7 enclosure at the top's east edge
+route-east-1    skeq       route       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
+r13-e           skeq       ECO, rnd 1  +14.4    n/r       +10.7       0         n/r    n/r         V7 enclosure at the top's east edge
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -225,3 +230,14 @@ was stopped (same record, section 5). ``r13-d`` is ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone of commit 5ad91f0, the same
 flow as a7e156e, from start to end, and ``switch-11`` is the rate-switch
 simulation that it ran on its netlists.
+
+``pdn-east-1`` and ``pdn-east-2`` are the top's grid alone, streamed from
+its floorplan before and after the removal of pdngen's M7 repair straps;
+their DRC column counts V7 cuts that ``scripts/via_enclosure.py`` finds
+short of the enclosure rule. ``deck-corner-1`` is the flow's deck on seven
+hand-drawn V7 cuts. ``route-east-1`` is the same measure on ``r13-e``'s
+detailed route before its ECO stage, streamed with the cells' LEF
+geometry. ``r13-e`` is ``make signoff SIGNOFF_FLAGS=--release``
+from commit 0d33c6a, moved to 518c187 during the top's clock tree; its
+top was stopped in the ECO stage's round 3 when the
+working session ended (record *V7 enclosure at the top's east edge*).

@@ -16,8 +16,11 @@ pdn-east-1      top     the grid alone, built on the top's floorplan by         
                         ``flow/skeq/pdn.tcl`` and pdngen, streamed and measured
 pdn-east-2      top     the same with ``flow/skeq/pdn_post.tcl`` after pdngen       0d33c6a
 deck-corner-1   none    the flow's KLayout deck on seven V7 cuts drawn by hand      518c187
-r13-e           both    ``make signoff SIGNOFF_FLAGS=--release`` in a clean         518c187
-                        clone, from start to end
+route-east-1    top     ``r13-e``'s detailed route before its ECO stage,            518c187
+                        streamed and measured
+r13-e           both    ``make signoff SIGNOFF_FLAGS=--release`` in a clone         0d33c6a,
+                        moved forward during the build (section 5); stopped         518c187
+                        in the top's ECO stage
 ==============  ======  ==========================================================  ========
 
 ``pdn-east-1`` and ``pdn-east-2`` read the database before the grid
@@ -53,7 +56,13 @@ flush with an M8 strap's edge; the ``VDD`` cuts at x = 328.592 um stand 5
 nm from their strap's end. V4, V5, V6 and V8 passed in the same run.
 The ECO stage's step that carries an M7 strap end across the M8 strap
 that it stops in covers an end inside an M8 strap only, not one flush
-with its edge.
+with its edge. The ``VDD`` straps end inside M8 straps (at y = 17.944,
+57.112 and 130.264 um), so in a full build that step gives their end cuts
+M7 beyond them; the ``VSS`` straps start flush with an M8 strap's lower
+edge (y = 21.0, 109.0 and 133.0 um), and those three cuts stay bare. They
+are the three places found on a build of commit d89e04a, whose flow is
+``r13-d``'s. ``r13-d``'s GDS itself was not kept on this machine and was
+not measured.
 
 3 Fix
 =====
@@ -100,3 +109,49 @@ cuts of ``pdn-east-1`` (a clip of x = 326 to 331.776 um) marked all six.
 ``signoff/pending`` holds the row ``via-enclosure``, and ``make
 own-via-enclosure`` measures every cut of both GDS files in ``make
 signoff``.
+
+5 Build with the fix
+====================
+
+``r13-e`` is ``make signoff SIGNOFF_FLAGS=--release``, the lane on 8
+threads (cores 0 to 7) and the top on 7 (``TOP_CPUS=0-6``), in a clone
+of commit d89e04a. The lane was routed and its views written there
+first; the clone was then moved forward to 0d33c6a, where ``make
+signoff`` started with the lane up to date, and to 518c187 during the
+top's clock tree stage. 0d33c6a changes the top's grid and adds the own
+check; 518c187 changes only the own check and its tests. The grid step
+and the ECO stage logged::
+
+    [INFO FLW-0946] Removed 12 channel-repair straps on M7 and 72 via arrays on them.
+    [INFO FLW-0971] VDD: 0 M7 strap ends carried across their M8 strap.
+    [INFO FLW-0971] VSS: 0 M7 strap ends carried across their M8 strap.
+
+The top did not repeat ``r13-d``'s session: its ECO stage read::
+
+    [INFO FLW-0960] ECO before: 2 slew and 0 capacitance violations, worst setup -13.8 ps, worst hold 4.0 ps.
+    [INFO FLW-0962] ECO round 1: 145 cells added, resized or moved, 145 wires removed (4 of clock nets).
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 14.4 ps, worst hold 10.7 ps.
+    [INFO FLW-0962] ECO round 3: 1 cells added, resized or moved, 1 wires removed (1 of clock nets).
+
+where ``r13-d`` took 167 cells in round 1 and read +21.1 ps and +11.2
+ps after it. Each routing pass of a round took about 25 minutes, and the
+run was stopped in round 3's routing when the working session ended, so
+the top has no final database, GDS or sign-off with the fix yet.
+
+``route-east-1`` measured ``r13-e``'s detailed route before the ECO stage
+(``5_2_route_drt.odb``): its DEF, streamed by KLayout with the technology
+LEF, the cells' and the SRAM's LEF geometry (pins mapped to their metal)
+and the routed lane's GDS merged into its cell, gave::
+
+    pass V2.M2.EN.1: 959538 cuts, each enclosed by at least 5 nm on two opposite sides
+    pass V3.M3.EN.1: 237326 cuts, each enclosed by at least 5 nm on two opposite sides
+    pass V4.M4.EN.1: 118263 cuts, each enclosed by at least 11 nm on two opposite sides
+    pass V5.M5.EN.1: 22569 cuts, each enclosed by at least 11 nm on two opposite sides
+    pass V6.M6.EN.1: 57382 cuts, each enclosed by at least 11 nm on two opposite sides
+    pass V7.M7.EN.1: 227136 cuts, each enclosed by at least 11 nm on two opposite sides
+    pass V8.M8.EN.1: 477360 cuts, each enclosed by at least 20 nm on two opposite sides
+    PASS via_enclosure: 2099574 cuts in skeq, each enclosed on two opposite sides
+
+in 7 minutes. This is not the sign-off GDS: the cells are their LEF
+geometry, not their layout, and the ECO stage's changes and fill are not
+in it.

@@ -30,7 +30,7 @@ SRAM's typical-only view and are estimates.
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r13-d` |
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks; the top's GDS breaks V7.M7.EN.1 at three cuts that sign-off's DRC windows did not cover (DR62) | `r13-d` |
 | Setup / hold slack, top | 0 ps | +37.6 ps (`rate_a`, SS) / +4.9 ps (`rate_a`, FF) | `r13-d` |
 | Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-d` |
 | Hold cells in the top | at most 2,200 | 1,596 (tree 1,309, global route 180, ECO 107) | `make -f scripts/records.mk hold-buffers` on `r13-d` |
@@ -40,6 +40,26 @@ SRAM's typical-only view and are estimates.
 | Flat timing of the hierarchy, every mode and corner | 0 ps | setup +25.2 ps, hold +4.9 ps | `scripts/flat_timing.tcl` on `r13-d` |
 | Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.46 ns / 25.07 ns from the completing edge, shortest pulse 469 ps | `switch-11` |
 | Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-11` |
+
+The top GDS of release 1.3's flow breaks the kit's rule V7.M7.EN.1 at
+three V7 cuts (found on a build of commit d89e04a, whose flow is
+`r13-d`'s; `r13-d`'s own GDS was not kept and was not measured), at
+x = 328.656 um and y = 21.025, 109.025 and 133.025 um, in the strip
+between the east lanes and the core's east edge, on channel-repair straps
+that pdngen laid on M7 (design review DR62, record *V7 enclosure at the
+top's east edge*). The grid alone has six such cuts; the ECO stage
+carries the strap ends of the other three across their M8 straps. Sign-off's DRC reads a sample of
+the top's windows and did not report them. From commit 0d33c6a the flow
+removes those straps after pdngen, and the own check `make
+own-via-enclosure` measures every via cut of both GDS files; on the grid
+streamed from the top's floorplan it finds the six cuts before the change
+and none after it (runs `pdn-east-1`, `pdn-east-2`), and none of 2.1
+million cuts of V2 to V8 on the new build's detailed route before its ECO
+stage, streamed with the cells' LEF geometry (`route-east-1`). No layout with the
+change has been signed off yet: the build `r13-e` (`make signoff
+SIGNOFF_FLAGS=--release` from commit 0d33c6a) was stopped
+in the top's ECO stage when the working session ended, so the figures
+above are still `r13-d`'s.
 
 The first layout of release 1.3, run `r13-b` (commit c2a1986 with the
 ECO stage's hold round run alone on its routed top, `make top-eco-hold`
@@ -118,12 +138,24 @@ Release 1.2's flow as of commit a5c7324 passes `--release` on both levels
 from a clean clone and repeats its first build's figures to the last digit
 (`r12-make-a`, record *Repeatability of the flow*); `make handoff` read
 back its views on `r12-top-f`. Release 1.3 (`r13-d`) passes `--release`
-on both levels and every own check, the skew in `shift` included, from
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone run from start to
-end, and `make handoff` reads back its views.
+on both levels and every own check of its commit, the skew in `shift`
+included, from `make signoff SIGNOFF_FLAGS=--release` in a clean clone run
+from start to end, and `make handoff` reads back its views; its top's GDS
+breaks one via rule that sign-off did not read (below).
 
 Open:
 
+- `r13-d`, release 1.3's signed-off layout, breaks V7.M7.EN.1 at three
+  cuts of its top (DR62). The flow's fix has not yet reached a signed-off
+  layout (`r13-e` unfinished), and the own check `make own-via-enclosure`
+  has run on the lane's GDS and on streams of the top's grid and of
+  `r13-e`'s detailed route, not on a final top GDS.
+- Sign-off's DRC reads a sample of a large die's windows, and the kit
+  deck's via enclosure rules give no marker for a cut short on two
+  connected sides (run `deck-corner-1`). `signoff/pending` lists this as
+  the `tool:` row `via-enclosure`, and `make own-via-enclosure`
+  (`scripts/via_enclosure.py`, part of the own checks of `make signoff`)
+  stands in.
 - The top's skew within its partition depends on the build: 71.4 ps in
   `r13-d`, but 80.8 ps in `shift` at SS on `r13-b` and 116.0 ps on
   `r12-make-c`, against 80 ps (design review DR54, DR60, DR61). No change
@@ -154,8 +186,10 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the machine's `signoff` command, which is the project's
 sign-off and which the project needs. Only SIGNOFF PASS counts as signed
 off. Continuous integration runs `bash .ci/run`, which checks the tools and
-calls `make ci`. On commit cef01c4 it passed from a clean checkout with
-an empty home folder in 17 minutes on cores 0 to 7. The main targets are
+calls `make ci`. On commit fedc3c7 it passed from a clean checkout with
+an empty home folder in 38 minutes on cores 7 to 14, beside a layout run
+on cores 0 to 6. Where `signoff` cannot serve, a `tool:` row in
+`signoff/pending` says why and names the own check that stands in. The main targets are
 listed below.
 
 | Target | Does |
