@@ -104,7 +104,7 @@ own-geometry:
 # The lane's layers end at M6, so it has no V6 to V8.
 OWN_LANE_GDS ?= $(OWN_LANE_RESULTS)/6_final.gds
 OWN_TOP_GDS  ?= $(OWN_TOP_RESULTS)/6_final.gds
-OWN_LANE_VIA_RULES = V2.M2.EN.1 V3.M3.EN.1 V4.M4.EN.1 V5.M5.EN.1
+OWN_LANE_VIA_RULES = V1.M1.EN.1 V2.M2.EN.1 V3.M3.EN.1 V3.M4.EN.2 V4.M4.EN.1 V5.M5.EN.1
 
 own-via-enclosure:
 	@mkdir -p $(OWN_WORK)/via_enclosure; \

@@ -2,40 +2,51 @@
 # =============================================================================
 # via_enclosure.py : enclosure of every via cut by the metal below it
 # =============================================================================
-"""Enclosure of each cut of V2 to V8 by the metal below it, over a whole GDS.
+"""Enclosure of each via cut by the metals it joins, over a whole GDS.
 
-The kit's rules Vn.Mn.EN.1 ask that the metal below a cut extend beyond it
-by the rule's figure on at least two opposite sides: left and right, or
-bottom and top. Sign-off's DRC reads the flow's KLayout deck on windows of a
-large die only, and that deck passes a cut whose enclosure is short on two
-connected sides, as at a metal's corner. This check reads every cut of the
-layout, flattened, and measures each side as a strip of the rule's width
-along the cut's full edge: a side is enclosed when the merged metal covers
-that strip. A cut fails when neither pair of opposite sides is enclosed, a
-cut outside its metal included.
+The kit's via enclosure rules ask that a metal extend beyond a cut by the
+rule's figure on at least two opposite sides: left and right, or bottom and
+top. Sign-off's DRC reads the flow's KLayout deck on windows of a large die
+only, and that deck passes a cut whose enclosure is short on two connected
+sides, as at a metal's corner. This check reads every cut of the layout,
+flattened, and measures each side as a strip of the rule's width along the
+cut's full edge: a side is enclosed when the merged metal covers that strip.
+A cut fails when neither pair of opposite sides is enclosed, a cut outside
+its metal included.
+
+V1.M1.EN.1 states two figures, 5 nm and 2 nm. The check reads them as the
+deck does: M1 encloses the cut by 2 nm on two opposite sides, measured as
+above, and M1 ends at least 5 nm beyond the cut on one side. The 5 nm end is
+taken as in the deck: the M1 within 5 nm of the cut, less the cut, opened by
+5 nm less two database units, keeps a piece that touches the cut.
 
 Runs under any Python with the klayout module ($PYTHON_EXE):
 
     $PYTHON_EXE scripts/via_enclosure.py build/.../6_final.gds [--rule V7.M7.EN.1]
 
-The last line is PASS or FAIL. A missing or unreadable GDS, or a rule whose
+The last line is PASS or FAIL; its count takes a cut once for each rule
+that measures it (V3 and V8 twice, by the metals below and above). A missing or unreadable GDS, or a rule whose
 cut layer holds no shape, fails.
 """
 
 import argparse
 import sys
 
-# Rule, cut layer, metal layer (GDS layer numbers of the kit's layer map) and
-# the enclosure in nm, as the kit's DRC deck states each rule. V9 joins M9 to
-# the pad layer, which neither level draws.
+# Rule, cut layer, metal layer (GDS layer numbers of the kit's layer map), the
+# enclosure in nm on two opposite sides, and the end beyond one side in nm
+# (None: no such figure), as the kit's DRC deck states each rule. V9 joins M9
+# to the pad layer, which neither level draws.
 RULES = (
-    ("V2.M2.EN.1", 25, 20, 5),
-    ("V3.M3.EN.1", 35, 30, 5),
-    ("V4.M4.EN.1", 45, 40, 11),
-    ("V5.M5.EN.1", 55, 50, 11),
-    ("V6.M6.EN.1", 65, 60, 11),
-    ("V7.M7.EN.1", 75, 70, 11),
-    ("V8.M8.EN.1", 85, 80, 20),
+    ("V1.M1.EN.1", 21, 19, 2, 5),
+    ("V2.M2.EN.1", 25, 20, 5, None),
+    ("V3.M3.EN.1", 35, 30, 5, None),
+    ("V3.M4.EN.2", 35, 40, 11, None),
+    ("V4.M4.EN.1", 45, 40, 11, None),
+    ("V5.M5.EN.1", 55, 50, 11, None),
+    ("V6.M6.EN.1", 65, 60, 11, None),
+    ("V7.M7.EN.1", 75, 70, 11, None),
+    ("V8.M8.EN.1", 85, 80, 20, None),
+    ("V8.M9.EN.2", 85, 90, 20, None),
 )
 
 PLACES_SHOWN = 10
@@ -45,35 +56,54 @@ class CannotRun(Exception):
     pass
 
 
-def side_strips(cuts, width, horizontal):
-    """Strips of the given width beyond two opposite edges of each cut."""
+def side_strip(cuts, width, side):
+    """Strips of the given width beyond one edge of each cut."""
     import klayout.db as db
-    first = db.Region()
-    second = db.Region()
+    strips = db.Region()
     for polygon in cuts.each():
         box = polygon.bbox()
-        if horizontal:
-            first.insert(db.Box(box.left - width, box.bottom, box.left, box.top))
-            second.insert(db.Box(box.right, box.bottom, box.right + width, box.top))
+        if side == "left":
+            strips.insert(db.Box(box.left - width, box.bottom, box.left, box.top))
+        elif side == "right":
+            strips.insert(db.Box(box.right, box.bottom, box.right + width, box.top))
+        elif side == "bottom":
+            strips.insert(db.Box(box.left, box.bottom - width, box.right, box.bottom))
         else:
-            first.insert(db.Box(box.left, box.bottom - width, box.right, box.bottom))
-            second.insert(db.Box(box.left, box.top, box.right, box.top + width))
-    return first, second
-
-
-def bare(cuts, metal, width, horizontal):
-    """Cuts of which at least one of two opposite sides is not enclosed."""
-    first, second = side_strips(cuts, width, horizontal)
-    # A strip is enclosed when no part of it lies outside the merged metal.
-    # The strips of a bare side, grown by one database unit, overlap their cut;
-    # cuts stand further apart than that from each other's strips.
-    strips = first + second
+            strips.insert(db.Box(box.left, box.top, box.right, box.top + width))
     strips.merged_semantics = False
+    return strips
+
+
+def bare(cuts, metal, width, side):
+    """Cuts whose given side is not enclosed by the given width of metal."""
+    strips = side_strip(cuts, width, side)
+    # A strip is enclosed when no part of it lies outside the merged metal.
+    # A bare strip, grown by one database unit, overlaps its cut; cuts stand
+    # further apart than that from each other's strips.
     bare_strips = strips.interacting(strips - metal)
-    return cuts.interacting(bare_strips.sized(1))
+    found = cuts.interacting(bare_strips.sized(1))
+    found.merged_semantics = False
+    return found
 
 
-def measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm):
+def open_pair(cuts, metal, width, first, second):
+    """Cuts of which either side of a pair is not enclosed."""
+    short = bare(cuts, metal, width, first) + bare(cuts, metal, width, second)
+    short.merged_semantics = False
+    return cuts.interacting(short)
+
+
+def without_end(cuts, metal, length):
+    """Cuts beyond none of whose sides the metal runs on by the given length."""
+    ring = (metal & cuts.sized(length)) - cuts
+    half = length // 2 - 1
+    ends = ring.sized(-half).sized(half)
+    found = cuts.not_interacting(ends.sized(1))
+    found.merged_semantics = False
+    return found
+
+
+def measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm):
     import klayout.db as db
     dbu = layout.dbu
     width = round(enclosure_nm * 1e-3 / dbu)
@@ -95,7 +125,10 @@ def measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm):
         box = odd[0].bbox()
         raise CannotRun(f"{rule}: {len(odd)} cuts are not rectangles, the first at "
                         f"({box.center().x * dbu:.3f}, {box.center().y * dbu:.3f}) um")
-    failing = bare(cuts, metal, width, True) & bare(cuts, metal, width, False)
+    failing = (open_pair(cuts, metal, width, "left", "right")
+               & open_pair(cuts, metal, width, "bottom", "top"))
+    if end_nm is not None:
+        failing = cuts.interacting(failing + without_end(cuts, metal, round(end_nm * 1e-3 / dbu)))
     failing.merged_semantics = False
     places = sorted((polygon.bbox().center().x * dbu, polygon.bbox().center().y * dbu)
                     for polygon in failing.each())
@@ -130,20 +163,22 @@ def main():
             cell = tops[0]
         misses = 0
         total = 0
-        for rule, cut_layer, metal_layer, enclosure_nm in RULES:
+        for rule, cut_layer, metal_layer, enclosure_nm, end_nm in RULES:
             if args.rule and rule not in args.rule:
                 continue
-            count, places = measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm)
+            count, places = measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm)
+            figure = f"{enclosure_nm} nm on two opposite sides"
+            if end_nm is not None:
+                figure += f" and {end_nm} nm beyond one side"
             total += count
             if places:
                 misses += len(places)
                 shown = "; ".join(f"({x:.3f}, {y:.3f})" for x, y in places[:PLACES_SHOWN])
                 more = f" and {len(places) - PLACES_SHOWN} more" if len(places) > PLACES_SHOWN else ""
-                print(f"  miss {rule}: {len(places)} of {count} cuts enclosed by less than "
-                      f"{enclosure_nm} nm on both pairs of opposite sides, at {shown}{more} um")
+                print(f"  miss {rule}: {len(places)} of {count} cuts not enclosed by "
+                      f"{figure}, at {shown}{more} um")
             else:
-                print(f"  pass {rule}: {count} cuts, each enclosed by at least {enclosure_nm} nm "
-                      f"on two opposite sides")
+                print(f"  pass {rule}: {count} cuts, each enclosed by {figure}")
     except CannotRun as error:
         print(f"FAIL via_enclosure: cannot measure: {error}")
         sys.stdout.flush()
@@ -152,7 +187,7 @@ def main():
         print(f"FAIL via_enclosure: {misses} of {total} cuts in {cell.name} miss their enclosure")
         sys.stdout.flush()
         sys.exit(1)
-    print(f"PASS via_enclosure: {total} cuts in {cell.name}, each enclosed on two opposite sides")
+    print(f"PASS via_enclosure: {total} cuts in {cell.name}, each enclosed as its rules ask")
 
 
 if __name__ == "__main__":

@@ -92,13 +92,14 @@ def test_four_state_fails_without_its_netlist(tmp_path):
 # Via enclosure
 # -----------------------------------------------------------------------------
 
-def via_layout(tmp_path, metal, cuts, cut_layer=75, metal_layer=70):
-    """A GDS of one cell with metal and cut rectangles given in nm."""
+def via_layout(tmp_path, metal, cuts, cut_layer=75, metal_layer=70, other=()):
+    """A GDS of one cell with metal and cut rectangles given in nm; other
+    holds (layer, rectangles) pairs of further layers."""
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.00025
     cell = layout.create_cell("top")
-    for layer, boxes in ((metal_layer, metal), (cut_layer, cuts)):
+    for layer, boxes in ((metal_layer, metal), (cut_layer, cuts)) + tuple(other):
         index = layout.layer(layer, 0)
         for x1, y1, x2, y2 in boxes:
             cell.shapes(index).insert(db.Box(x1 * 4, y1 * 4, x2 * 4, y2 * 4))
@@ -154,6 +155,72 @@ def test_via_enclosure_fails_on_a_wider_rule(tmp_path):
     # 11 nm all round passes V7 by M7 and fails V8 by M8, which asks 20 nm
     path = via_layout(tmp_path, [(0, 0, 54, 54)], [(11, 11, 43, 43)], cut_layer=85, metal_layer=80)
     failed(via_enclosure(path, "V8.M8.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_at_a_corner_of_the_upper_metal(tmp_path):
+    # V8 in M8 with 40 nm all round; M9 ends 5 nm left of and 5 nm below it
+    path = via_layout(tmp_path, [(95, 95, 400, 400)], [(100, 100, 140, 140)],
+                      cut_layer=85, metal_layer=90, other=[(80, [(60, 60, 180, 180)])])
+    failed(via_enclosure(path, "V8.M9.EN.2"), "1 of 1 cuts")
+    passed(via_enclosure(path, "V8.M8.EN.1"))
+
+
+def test_via_enclosure_fails_with_the_upper_metal_flush_on_two_sides(tmp_path):
+    # M9 20 nm left of the V8 cut, flush right and below, wide above
+    path = via_layout(tmp_path, [(80, 100, 140, 400)], [(100, 100, 140, 140)],
+                      cut_layer=85, metal_layer=90, other=[(80, [(60, 60, 180, 180)])])
+    failed(via_enclosure(path, "V8.M9.EN.2"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_at_a_corner_of_m4_over_v3(tmp_path):
+    # V3 in M3 with 11 nm all round; M4 ends 5 nm left of and 5 nm below it
+    path = via_layout(tmp_path, [(95, 95, 400, 400)], [(100, 100, 118, 118)],
+                      cut_layer=35, metal_layer=40, other=[(30, [(89, 89, 129, 129)])])
+    failed(via_enclosure(path, "V3.M4.EN.2"), "1 of 1 cuts")
+    passed(via_enclosure(path, "V3.M3.EN.1"))
+
+
+def test_via_enclosure_passes_the_routing_via_of_m4_over_v3(tmp_path):
+    # The router's V3 landing: an M4 pad 11 nm beyond the cut left and right
+    path = via_layout(tmp_path, [(89, 100, 129, 124)], [(100, 100, 118, 124)],
+                      cut_layer=35, metal_layer=40)
+    passed(via_enclosure(path, "V3.M4.EN.2"))
+
+
+def test_via_enclosure_fails_at_a_corner_of_m1(tmp_path):
+    # V1 in M2 with 10 nm all round; M1 ends 1 nm left of and 1 nm below it
+    path = via_layout(tmp_path, [(99, 99, 400, 400)], [(100, 100, 118, 118)],
+                      cut_layer=21, metal_layer=19, other=[(20, [(90, 90, 128, 128)])])
+    failed(via_enclosure(path, "V1.M1.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_passes_v1_on_an_m1_line(tmp_path):
+    # An 18 nm M1 line under an 18 nm cut: flush left and right, long above and below
+    path = via_layout(tmp_path, [(100, 0, 118, 400)], [(100, 100, 118, 118)],
+                      cut_layer=21, metal_layer=19)
+    passed(via_enclosure(path, "V1.M1.EN.1"))
+
+
+def test_via_enclosure_passes_v1_with_its_5_nm_end_on_another_side(tmp_path):
+    # The router's M1 pad (2 nm below and above) on a pin offset 7 nm to the
+    # right, which runs on 7 nm right of the cut and far below it
+    path = via_layout(tmp_path, [(100, 98, 118, 122), (107, 0, 125, 123)], [(100, 100, 118, 118)],
+                      cut_layer=21, metal_layer=19)
+    passed(via_enclosure(path, "V1.M1.EN.1"))
+
+
+def test_via_enclosure_fails_v1_without_a_5_nm_end(tmp_path):
+    # M1 2 nm beyond the cut on every side and no further
+    path = via_layout(tmp_path, [(98, 98, 120, 120)], [(100, 100, 118, 118)],
+                      cut_layer=21, metal_layer=19)
+    failed(via_enclosure(path, "V1.M1.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_fails_v1_short_of_2_nm(tmp_path):
+    # M1 runs on far above the cut and ends 1 nm below it, flush left and right
+    path = via_layout(tmp_path, [(100, 99, 118, 400)], [(100, 100, 118, 118)],
+                      cut_layer=21, metal_layer=19)
+    failed(via_enclosure(path, "V1.M1.EN.1"), "1 of 1 cuts")
 
 
 def test_via_enclosure_fails_without_its_cut_layer(tmp_path):
