@@ -23,8 +23,9 @@ survivor of that ECO's mutant run, DR42 to DR53 from the review of
 release 1.2's plan (tree targets, hold and repair strategy, power measures
 and spare cells), DR54 to DR56 from release 1.2's builds, DR57 to DR60 from a review of
 the top's ``pclk`` logic for release 1.3, DR61 from the trace of
-release 1.3's skew in ``shift``, and DR62 from a layout rule that
-sign-off's DRC windows left unread. Each row gives the
+release 1.3's skew in ``shift``, DR62 from a layout rule that
+sign-off's DRC windows left unread, and DR63 from the own check that
+stands in for the deck's via enclosure rules. Each row gives the
 failing case, its severity, the fix that the design now takes, and the test
 or run that covers it. Sections cited are those of the *Nouakchott-SKEQ
 interface specification* (interface) and the *Nouakchott-SKEQ block
@@ -789,10 +790,26 @@ specification* (block).
        V2 to V8 on the detailed route of a build with the fix, streamed
        with the cells' LEF geometry (``route-east-1``). No build with the
        fix has reached sign-off yet (``r13-e`` unfinished).
-     - Own check ``make own-via-enclosure`` (``scripts/via_enclosure.py``):
-       every cut of V2 to V8 in the top's GDS and of V2 to V5 in the
-       lane's, in ``make signoff``; its tests fail it on a strap end, a
-       corner and a cut outside its metal.
+     - Own check ``make own-via-enclosure`` (DR63).
+   * - DR63
+     - The own check that stands in for the deck's via enclosure rules
+       measured seven of the kit's ten (V2.M2.EN.1 to V8.M8.EN.1, each
+       cut by the metal below it). V1.M1.EN.1, V3.M4.EN.2 and V8.M9.EN.2
+       are written in the deck with the same construction and give no
+       marker for a cut at a corner of its metal (run
+       ``deck-corner-2``), so such a cut of V1 in M1, V3 in M4 or V8 in
+       M9 was found by neither.
+     - major
+     - ``scripts/via_enclosure.py`` measures all ten rules over each
+       whole GDS, V1.M1.EN.1 with both of its figures as the deck reads
+       them: 2 nm of M1 on two opposite sides, and M1 running on 5 nm
+       beyond one side (the deck's end construction). The lane is
+       measured by the six rules of V1 to V5, the top by all ten.
+     - Own check ``make own-via-enclosure``, in ``make signoff``. Its 20
+       tests fail it on a strap end, a corner of M1, M4, M7 and M9, a
+       cut flush on two connected sides, a partly enclosed side, a cut
+       outside its metal, V1 without a 5 nm end and V1 short of 2 nm,
+       and on a missing cut layer or GDS.
 
 2 Budgets that closed
 =====================

@@ -100,10 +100,13 @@ own-geometry:
 # -----------------------------------------------------------------------------
 # Sign-off's DRC reads windows of the top only, and its deck passes a cut short
 # of its enclosure on two connected sides; scripts/via_enclosure.py measures
-# every cut.
-# The lane's layers end at M6, so it has no V6 to V8.
+# every cut by the ten rules that its table holds. The lane's layers end at
+# M6, so it has no V6 to V8; the top is measured by all ten. OWN_VIA_JOBS
+# processes measure the cell in vertical stripes; the verdict and places do
+# not depend on their number (a test compares one job with two).
 OWN_LANE_GDS ?= $(OWN_LANE_RESULTS)/6_final.gds
 OWN_TOP_GDS  ?= $(OWN_TOP_RESULTS)/6_final.gds
+OWN_VIA_JOBS ?= 6
 OWN_LANE_VIA_RULES = V1.M1.EN.1 V2.M2.EN.1 V3.M3.EN.1 V3.M4.EN.2 V4.M4.EN.1 V5.M5.EN.1
 
 own-via-enclosure:
@@ -112,9 +115,9 @@ own-via-enclosure:
 	for level in lane top; do \
 	  log=$(OWN_WORK)/via_enclosure/$$level.log; \
 	  if [ $$level = lane ]; then \
-	    $(PYTHON) scripts/via_enclosure.py $(OWN_LANE_GDS) $(addprefix --rule ,$(OWN_LANE_VIA_RULES)) > $$log 2>&1 || status=1; \
+	    $(PYTHON) scripts/via_enclosure.py $(OWN_LANE_GDS) --jobs $(OWN_VIA_JOBS) $(addprefix --rule ,$(OWN_LANE_VIA_RULES)) > $$log 2>&1 || status=1; \
 	  else \
-	    $(PYTHON) scripts/via_enclosure.py $(OWN_TOP_GDS) > $$log 2>&1 || status=1; \
+	    $(PYTHON) scripts/via_enclosure.py $(OWN_TOP_GDS) --jobs $(OWN_VIA_JOBS) > $$log 2>&1 || status=1; \
 	  fi; \
 	  grep -E "^(PASS|FAIL|  miss)" $$log || { echo "FAIL via_enclosure: no verdict, see $$log"; status=1; }; \
 	done; \

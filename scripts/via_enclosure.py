@@ -22,7 +22,7 @@ taken as in the deck: the M1 within 5 nm of the cut, less the cut, opened by
 
 Runs under any Python with the klayout module ($PYTHON_EXE):
 
-    $PYTHON_EXE scripts/via_enclosure.py build/.../6_final.gds [--rule V7.M7.EN.1]
+    $PYTHON_EXE scripts/via_enclosure.py build/.../6_final.gds [--rule V7.M7.EN.1] [--jobs 6]
 
 The last line is PASS or FAIL; its count takes a cut once for each rule
 that measures it (V3 and V8 twice, by the metals below and above). A missing or unreadable GDS, or a rule whose
@@ -103,36 +103,96 @@ def without_end(cuts, metal, length):
     return found
 
 
-def measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm):
+# A stripe reads the shapes within this margin beyond its edges, far more
+# than a cut and its widest enclosure.
+MARGIN_UM = 1.0
+
+# The layout and cell that forked workers measure
+SHARED = {}
+
+
+def measure_window(layout, cell, cut_index, metal_index, width, end, window):
+    """Cuts centred in a window (a box, or None for the whole cell): their
+    count, the centres of the failing ones and of any that is not a
+    rectangle, in database units."""
+    import klayout.db as db
+    if window is None:
+        cuts = db.Region(cell.begin_shapes_rec(cut_index))
+    else:
+        margin = round(MARGIN_UM / layout.dbu)
+        reach = window.enlarged(margin, margin)
+        cuts = db.Region(cell.begin_shapes_rec_touching(cut_index, reach))
+    # Each cut stays a shape of its own; coincident cuts count once.
+    cuts.merged_semantics = False
+    polygons = cuts.merged().each()
+    if window is not None:
+        # A cut belongs to the window that holds its centre; the window is
+        # open on its east and north edges, closed on its west and south.
+        polygons = [polygon for polygon in polygons
+                    if window.left <= polygon.bbox().center().x < window.right
+                    and window.bottom <= polygon.bbox().center().y < window.top]
+    cuts = db.Region(list(polygons))
+    cuts.merged_semantics = False
+    odd = sorted((polygon.bbox().center().x, polygon.bbox().center().y)
+                 for polygon in cuts.each() if not polygon.is_box())
+    if cuts.is_empty() or odd:
+        return cuts.count(), [], odd
+    if metal_index is None:
+        metal = db.Region()
+    elif window is None:
+        metal = db.Region(cell.begin_shapes_rec(metal_index))
+    else:
+        metal = db.Region(cell.begin_shapes_rec_touching(metal_index, reach))
+    metal.merge()
+    failing = (open_pair(cuts, metal, width, "left", "right")
+               & open_pair(cuts, metal, width, "bottom", "top"))
+    if end is not None:
+        failing = cuts.interacting(failing + without_end(cuts, metal, end))
+    failing.merged_semantics = False
+    places = [(polygon.bbox().center().x, polygon.bbox().center().y)
+              for polygon in failing.each()]
+    return cuts.count(), places, odd
+
+
+def measure_stripe(task):
+    return measure_window(SHARED["layout"], SHARED["cell"], *task)
+
+
+def measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm, jobs=1):
+    """Count the rule's cuts and list the failing ones' centres in um. With
+    more than one job, the cell is cut into four vertical stripes a job, each
+    measured in a process of its own."""
     import klayout.db as db
     dbu = layout.dbu
     width = round(enclosure_nm * 1e-3 / dbu)
+    end = None if end_nm is None else round(end_nm * 1e-3 / dbu)
     cut_index = layout.find_layer(cut_layer, 0)
     metal_index = layout.find_layer(metal_layer, 0)
     if cut_index is None:
         raise CannotRun(f"{rule}: the layout has no layer {cut_layer}/0, so no cut can be measured")
-    cuts = db.Region(cell.begin_shapes_rec(cut_index))
-    # Each cut stays a shape of its own; coincident cuts count once.
-    cuts.merged_semantics = False
-    cuts = db.Region([polygon for polygon in cuts.merged().each()])
-    cuts.merged_semantics = False
-    if cuts.is_empty():
+    if jobs <= 1:
+        results = [measure_window(layout, cell, cut_index, metal_index, width, end, None)]
+    else:
+        import multiprocessing
+        box = cell.bbox()
+        stripes = 4 * jobs
+        edges = [box.left + (box.width() * k) // stripes for k in range(stripes)] + [box.right + 1]
+        tasks = [(cut_index, metal_index, width, end,
+                  db.Box(edges[k], box.bottom, edges[k + 1], box.top + 1))
+                 for k in range(stripes)]
+        SHARED["layout"] = layout
+        SHARED["cell"] = cell
+        with multiprocessing.get_context("fork").Pool(jobs) as pool:
+            results = pool.map(measure_stripe, tasks, chunksize=1)
+    count = sum(result[0] for result in results)
+    places = sorted((x * dbu, y * dbu) for result in results for x, y in result[1])
+    odd = sorted((x * dbu, y * dbu) for result in results for x, y in result[2])
+    if count == 0:
         raise CannotRun(f"{rule}: layer {cut_layer}/0 holds no cut")
-    metal = db.Region() if metal_index is None else db.Region(cell.begin_shapes_rec(metal_index))
-    metal.merge()
-    odd = [polygon for polygon in cuts.each() if not polygon.is_box()]
     if odd:
-        box = odd[0].bbox()
         raise CannotRun(f"{rule}: {len(odd)} cuts are not rectangles, the first at "
-                        f"({box.center().x * dbu:.3f}, {box.center().y * dbu:.3f}) um")
-    failing = (open_pair(cuts, metal, width, "left", "right")
-               & open_pair(cuts, metal, width, "bottom", "top"))
-    if end_nm is not None:
-        failing = cuts.interacting(failing + without_end(cuts, metal, round(end_nm * 1e-3 / dbu)))
-    failing.merged_semantics = False
-    places = sorted((polygon.bbox().center().x * dbu, polygon.bbox().center().y * dbu)
-                    for polygon in failing.each())
-    return cuts.count(), places
+                        f"({odd[0][0]:.3f}, {odd[0][1]:.3f}) um")
+    return count, places
 
 
 def main():
@@ -141,6 +201,8 @@ def main():
     parser.add_argument("--top", help="top cell (default: the layout's only top cell)")
     parser.add_argument("--rule", action="append", choices=[rule[0] for rule in RULES],
                         help="measure only this rule (repeatable; default: every rule)")
+    parser.add_argument("--jobs", type=int, default=1,
+                        help="processes, each measuring vertical stripes of the cell (default 1)")
     args = parser.parse_args()
     try:
         try:
@@ -166,7 +228,8 @@ def main():
         for rule, cut_layer, metal_layer, enclosure_nm, end_nm in RULES:
             if args.rule and rule not in args.rule:
                 continue
-            count, places = measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm)
+            count, places = measure(layout, cell, rule, cut_layer, metal_layer, enclosure_nm, end_nm,
+                                    args.jobs)
             figure = f"{enclosure_nm} nm on two opposite sides"
             if end_nm is not None:
                 figure += f" and {end_nm} nm beyond one side"

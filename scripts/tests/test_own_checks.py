@@ -157,6 +157,12 @@ def test_via_enclosure_fails_on_a_wider_rule(tmp_path):
     failed(via_enclosure(path, "V8.M8.EN.1"), "1 of 1 cuts")
 
 
+def test_via_enclosure_fails_at_a_corner_of_m7(tmp_path):
+    # M7 ends 5 nm left of and 5 nm below the V7 cut, wide right and above
+    path = via_layout(tmp_path, [(95, 95, 400, 400)], [(100, 100, 132, 132)])
+    failed(via_enclosure(path, "V7.M7.EN.1"), "1 of 1 cuts")
+
+
 def test_via_enclosure_fails_at_a_corner_of_the_upper_metal(tmp_path):
     # V8 in M8 with 40 nm all round; M9 ends 5 nm left of and 5 nm below it
     path = via_layout(tmp_path, [(95, 95, 400, 400)], [(100, 100, 140, 140)],
@@ -221,6 +227,23 @@ def test_via_enclosure_fails_v1_short_of_2_nm(tmp_path):
     path = via_layout(tmp_path, [(100, 99, 118, 400)], [(100, 100, 118, 118)],
                       cut_layer=21, metal_layer=19)
     failed(via_enclosure(path, "V1.M1.EN.1"), "1 of 1 cuts")
+
+
+def test_via_enclosure_in_stripes_equals_the_whole(tmp_path):
+    # An 8 um wide cell, which two jobs cut into eight stripes 1 um wide: a
+    # cut whose right enclosure is a shape of the next stripe alone, a
+    # failing corner cut just past a stripe's edge, and a cut centred on an
+    # edge, which is measured once.
+    metal = [(0, 0, 10, 10), (7990, 0, 8000, 10),
+             (1963, 90, 2006, 142), (2006, 90, 2100, 142),
+             (2985, 95, 3400, 400),
+             (3900, 0, 4100, 300)]
+    cuts = [(1974, 100, 2006, 132), (2990, 100, 3022, 132), (3984, 100, 4016, 132)]
+    path = via_layout(tmp_path, metal, cuts)
+    whole = via_enclosure(path, "V7.M7.EN.1")
+    failed(whole, "1 of 3 cuts")
+    striped = python("via_enclosure.py", path, "--rule=V7.M7.EN.1", "--jobs=2")
+    assert striped[2] == whole[2], (striped, whole)
 
 
 def test_via_enclosure_fails_without_its_cut_layer(tmp_path):
