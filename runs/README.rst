@@ -131,6 +131,12 @@ pdn-east-2      skeq       grid        n/a      n/a       n/a         n/a       
 deck-corner-1   none       deck        n/a      n/a       n/a         n/a       n/a    n/a         V7 enclosure at the top's east edge
 route-east-1    skeq       route       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
 r13-e           skeq       ECO, rnd 1  +14.4    n/r       +10.7       0         n/r    n/r         V7 enclosure at the top's east edge
+deck-corner-2   none       deck        n/a      n/a       n/a         n/a       n/a    n/a         V7 enclosure at the top's east edge
+cells-via-1     none       cells       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
+lane-via-1      skeq_lane  final       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
+route-east-2    skeq       route       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
+v1-reading-1    skeq_lane  final       n/a      n/a       n/a         n/a       5,049  n/a         V7 enclosure at the top's east edge
+r13-f           skeq       ECO, rnd 1  +14.4    n/r       +10.7       0         n/r    n/r         V7 enclosure at the top's east edge
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -241,3 +247,13 @@ geometry. ``r13-e`` is ``make signoff SIGNOFF_FLAGS=--release``
 from commit 0d33c6a, moved to 518c187 during the top's clock tree; its
 top was stopped in the ECO stage's round 3 when the
 working session ended (record *V7 enclosure at the top's east edge*).
+``deck-corner-2`` is the flow's deck on six hand-drawn cuts of V1, V3, V7
+and V8 at corners of their metal. ``cells-via-1``, ``lane-via-1`` and
+``route-east-2`` are ``scripts/via_enclosure.py`` with its ten rules on
+the kit's cell layouts, on ``r13-e``'s lane GDS and on ``r13-e``'s detailed
+route streamed with the cells' GDS; their DRC column counts cuts short of
+a rule. ``v1-reading-1`` counts the lane's V1 cuts that a stricter reading
+of V1.M1.EN.1 than the deck's would fail (same record, section 6).
+``r13-f`` is ``make signoff SIGNOFF_FLAGS=--release`` with the ten rules,
+from commit 89dcee0, moved to 1c344b9 during the top's detailed route
+(same record, section 7).

@@ -21,6 +21,16 @@ route-east-1    top     ``r13-e``'s detailed route before its ECO stage,        
 r13-e           both    ``make signoff SIGNOFF_FLAGS=--release`` in a clone         0d33c6a,
                         moved forward during the build (section 5); stopped         518c187
                         in the top's ECO stage
+deck-corner-2   none    the flow's KLayout deck on six cuts drawn by hand: V1,      3fbeff0
+                        V3, V7 and V8 at corners of their metal
+cells-via-1     none    every cut in the kit's cell layouts (L and SL libraries)    3fbeff0
+lane-via-1      lane    ``r13-e``'s lane GDS by V1.M1.EN.1 and V3.M4.EN.2           3fbeff0
+route-east-2    top     ``r13-e``'s detailed route before its ECO stage,            3fbeff0,
+                        streamed with the cells' GDS and the lane's, by the ten     1c344b9
+                        rules
+v1-reading-1    lane    ``r13-e``'s lane GDS by a stricter reading of V1.M1.EN.1    3fbeff0
+r13-f           both    ``make signoff SIGNOFF_FLAGS=--release`` with the ten       89dcee0,
+                        rules (section 7)                                           1c344b9
 ==============  ======  ==========================================================  ========
 
 ``pdn-east-1`` and ``pdn-east-2`` read the database before the grid
@@ -155,3 +165,102 @@ and the routed lane's GDS merged into its cell, gave::
 in 7 minutes. This is not the sign-off GDS: the cells are their LEF
 geometry, not their layout, and the ECO stage's changes and fill are not
 in it.
+
+6 Rules of V1, of V3 by M4 and of V8 by M9
+==========================================
+
+The deck states ten via enclosure rules "on at least two opposite sides"
+for the layers that the two levels draw: V1.M1.EN.1, V2.M2.EN.1 to
+V8.M8.EN.1, V3.M4.EN.2 and V8.M9.EN.2 (V9 joins M9 to the pad layer,
+which neither level draws). ``deck-corner-2`` ran the deck with KLayout on
+six hand-drawn cuts (database unit 0.25 nm):
+
+==============================================================  ==============  =========
+Cut (enclosures in nm)                                          Deck            Own check
+==============================================================  ==============  =========
+V8, 40 nm, M8 40 beyond; M9 corner: 5 left, 5 below             no EN marker    miss
+V8, 40 nm, M8 40 beyond; M9 20 left, flush right and below      no EN marker    miss
+V3, 18 nm, M3 11 beyond; M4 corner: 5 left, 5 below             no EN marker    miss
+V1, 18 nm, M2 10 beyond; M1 corner: 1 left, 1 below             no EN marker    miss
+V7, 32 nm, M8 pad; M7 corner: 5 left, 5 below                   no EN marker    miss
+V7, 32 nm strap end: 0 left and right, 9 below                  V7.M7.EN.1      miss
+==============================================================  ==============  =========
+
+The deck's only other markers were V1.M2.AUX.2, V3.M4.AUX.2 and
+V7.M8.AUX.2, on the drawing's upper pads, which are not enclosure rules.
+
+``scripts/via_enclosure.py`` measures the ten rules from commit 3fbeff0.
+V1.M1.EN.1 states two figures, 5 nm and 2 nm. The deck checks 2 nm on two
+opposite sides, and 5 nm on two opposite sides unless M1 runs on 5 nm
+beyond one side of the cut: the M1 within 5 nm of the cut, less the cut,
+opened by 5 nm less two database units, keeps a piece that touches it. The
+check measures the first by whole-edge strips, as for the other rules,
+and takes the second in the deck's own construction, which has no
+two-sides blind spot.
+
+``cells-via-1`` measured every cell of the kit's L and SL cell layouts
+(the two flavors that the levels place) by the ten rules: each library
+holds 389 V1 cuts and none of V2 to V8, and none misses. No cut of a kit
+cell's own geometry fails.
+
+``lane-via-1`` (``r13-e``'s lane ``6_final.gds``) reads::
+
+    pass V1.M1.EN.1: 426694 cuts, each enclosed by 2 nm on two opposite sides and 5 nm beyond one side
+    pass V3.M4.EN.2: 19703 cuts, each enclosed by 11 nm on two opposite sides
+
+``route-east-2`` streamed ``r13-e``'s detailed route before the ECO stage
+(``5_2_route_drt.odb``) with the flow's own stream script
+(``def2stream.py``), the cells' GDS and the routed lane's GDS, as the
+flow's final stream does; the SRAM has no layout and stays an empty cell.
+With 4 jobs (commit 1c344b9), in 12 minutes::
+
+    pass V1.M1.EN.1: 4780218 cuts, each enclosed by 2 nm on two opposite sides and 5 nm beyond one side
+    pass V2.M2.EN.1: 959538 cuts, each enclosed by 5 nm on two opposite sides
+    pass V3.M3.EN.1: 237326 cuts, each enclosed by 5 nm on two opposite sides
+    pass V3.M4.EN.2: 237326 cuts, each enclosed by 11 nm on two opposite sides
+    pass V4.M4.EN.1: 118263 cuts, each enclosed by 11 nm on two opposite sides
+    pass V5.M5.EN.1: 22569 cuts, each enclosed by 11 nm on two opposite sides
+    pass V6.M6.EN.1: 57382 cuts, each enclosed by 11 nm on two opposite sides
+    pass V7.M7.EN.1: 227136 cuts, each enclosed by 11 nm on two opposite sides
+    pass V8.M8.EN.1: 477360 cuts, each enclosed by 20 nm on two opposite sides
+    pass V8.M9.EN.2: 477360 cuts, each enclosed by 20 nm on two opposite sides
+    PASS via_enclosure: 7594478 cuts in skeq, each enclosed as its rules ask
+
+The same stream measured by V1.M1.EN.1 in one process at commit 3fbeff0
+gave the same 4,780,218 cuts, all passing, in 32 minutes. The router's
+VIA34 carries M4 11 nm beyond V3 on the left and right, and the grid's M9
+straps enclose each V8 array, so no change of the flow was needed for
+these rules.
+
+``v1-reading-1`` read V1.M1.EN.1 more strictly, as one pair of opposite
+sides with 5 nm on one side and 2 nm on the other. On ``r13-e``'s lane
+GDS 5,049 of the 426,694 V1 cuts miss that reading. In the two cases read,
+each is a routing via (VIA12, whose M1 pad is the cut with 2 nm above and
+below) on a cell's M1 pin that lies 7 nm to one side of it, so that M1
+runs on 5 nm or more beside the cut but short of 5 nm above and below
+it. The deck passes them, and the own check follows the deck's reading;
+the stricter reading is not measured in ``make signoff``.
+
+7 Build with the ten rules
+==========================
+
+``r13-f`` is ``make signoff SIGNOFF_FLAGS=--release``, the top on 7
+threads (``TOP_CPUS=0-6``), in a clone of commit 89dcee0, moved to
+1c344b9 during the top's detailed route; 1c344b9 changes only the own
+check, its tests and records. The lane's build folder was copied from
+``r13-e``'s, whose lane flow has the same content (no lane input changed
+after d89e04a), and stamped newer than the clone's files, so that the
+flow's stages, which compare dates, found it up to date; the lane's GDS
+was streamed again from its final DEF. The top was built from synthesis
+on. Its grid step and ECO stage logged::
+
+    [INFO FLW-0946] Removed 12 channel-repair straps on M7 and 72 via arrays on them.
+    [INFO FLW-0960] ECO before: 2 slew and 0 capacitance violations, worst setup -13.8 ps, worst hold 4.0 ps.
+    [INFO FLW-0962] ECO round 1: 145 cells added, resized or moved, 145 wires removed (4 of clock nets).
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 14.4 ps, worst hold 10.7 ps.
+    [INFO FLW-0962] ECO round 3: 1 cells added, resized or moved, 1 wires removed (1 of clock nets).
+
+the same figures as ``r13-e``'s up to its stop. The detailed route
+before the ECO stage ended with 0 violations.
+The run was in the ECO stage's round 3 when this record was written; it
+has no final database, GDS or sign-off run yet.

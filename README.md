@@ -41,25 +41,28 @@ SRAM's typical-only view and are estimates.
 | Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.46 ns / 25.07 ns from the completing edge, shortest pulse 469 ps | `switch-11` |
 | Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-11` |
 
-The top GDS of release 1.3's flow breaks the kit's rule V7.M7.EN.1 at
-three V7 cuts (found on a build of commit d89e04a, whose flow is
-`r13-d`'s; `r13-d`'s own GDS was not kept and was not measured), at
-x = 328.656 um and y = 21.025, 109.025 and 133.025 um, in the strip
-between the east lanes and the core's east edge, on channel-repair straps
-that pdngen laid on M7 (design review DR62, record *V7 enclosure at the
-top's east edge*). The grid alone has six such cuts; the ECO stage
-carries the strap ends of the other three across their M8 straps. Sign-off's DRC reads a sample of
-the top's windows and did not report them. From commit 0d33c6a the flow
-removes those straps after pdngen, and the own check `make
-own-via-enclosure` measures every via cut of both GDS files; on the grid
-streamed from the top's floorplan it finds the six cuts before the change
-and none after it (runs `pdn-east-1`, `pdn-east-2`), and none of 2.1
-million cuts of V2 to V8 on the new build's detailed route before its ECO
-stage, streamed with the cells' LEF geometry (`route-east-1`). No layout with the
-change has been signed off yet: the build `r13-e` (`make signoff
-SIGNOFF_FLAGS=--release` from commit 0d33c6a) was stopped
-in the top's ECO stage when the working session ended, so the figures
-above are still `r13-d`'s.
+The top GDS of `r13-d` breaks the kit's rule V7.M7.EN.1 at three V7 cuts,
+at x = 328.656 um and y = 21.025, 109.025 and 133.025 um, on channel-repair
+straps that pdngen laid on M7 between the east lanes and the core's east
+edge (design review DR62). Sign-off's DRC reads a sample of the top's
+windows, and the kit's deck gives no marker for a via cut short on two
+connected sides; `make own-via-enclosure` stands in (`tool:` row
+`via-enclosure` in `signoff/pending`, design review DR63). It measures
+every cut of both GDS files by the ten via enclosure rules of the layers
+that the levels draw: V1.M1.EN.1, V2.M2.EN.1 to V8.M8.EN.1, V3.M4.EN.2 and
+V8.M9.EN.2. The flow removes the repair straps after pdngen
+(`flow/skeq/pdn_post.tcl`). The ECO stage's former step that carried M7
+strap ends across their M8 straps has no strap end left to carry; it is
+kept outside the build as `flow/unused/m7_strap_ends.tcl`, and runs as
+part of `flow/skeq/eco.tcl` at commit b613ecd.
+No layout with the fix has been signed off yet. The build `r13-f` (`make
+signoff SIGNOFF_FLAGS=--release`, record *V7 enclosure at the top's east
+edge*, section 7) was in the top's ECO stage when these records were
+written, so the figures above are still `r13-d`'s. On `r13-e`'s lane GDS
+and on `r13-e`'s detailed route streamed with the cells' GDS, the own
+check finds no cut short of any of the ten rules (`lane-via-1`,
+`route-east-2`: 7,594,478 cuts of the top), nor does any cut of the kit's
+own cell layouts miss (`cells-via-1`).
 
 The first layout of release 1.3, run `r13-b` (commit c2a1986 with the
 ECO stage's hold round run alone on its routed top, `make top-eco-hold`
@@ -147,15 +150,19 @@ Open:
 
 - `r13-d`, release 1.3's signed-off layout, breaks V7.M7.EN.1 at three
   cuts of its top (DR62). The flow's fix has not yet reached a signed-off
-  layout (`r13-e` unfinished), and the own check `make own-via-enclosure`
-  has run on the lane's GDS and on streams of the top's grid and of
-  `r13-e`'s detailed route, not on a final top GDS.
+  layout (`r13-f` unfinished), and the own check with its ten rules has
+  run on `r13-e`'s lane GDS and on a stream of `r13-e`'s detailed route,
+  not on a final top GDS.
 - Sign-off's DRC reads a sample of a large die's windows, and the kit
   deck's via enclosure rules give no marker for a cut short on two
-  connected sides (run `deck-corner-1`). `signoff/pending` lists this as
-  the `tool:` row `via-enclosure`, and `make own-via-enclosure`
-  (`scripts/via_enclosure.py`, part of the own checks of `make signoff`)
-  stands in.
+  connected sides (runs `deck-corner-1`, `deck-corner-2`); this stays the
+  `tool:` row `via-enclosure`, with the own check above standing in.
+- V1.M1.EN.1 states two figures, 5 nm and 2 nm. The own check reads them
+  as the deck does (2 nm on two opposite sides, and M1 running on 5 nm
+  beyond one side). Read more strictly, as 5 nm and 2 nm on the same pair
+  of opposite sides, 5,049 of the 426,694 V1 cuts of `r13-e`'s lane GDS
+  would miss, routing vias on cell pins that lie beside them
+  (`v1-reading-1`); that reading is not measured.
 - The top's skew within its partition depends on the build: 71.4 ps in
   `r13-d`, but 80.8 ps in `shift` at SS on `r13-b` and 116.0 ps on
   `r12-make-c`, against 80 ps (design review DR54, DR60, DR61). No change
@@ -186,8 +193,8 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the machine's `signoff` command, which is the project's
 sign-off and which the project needs. Only SIGNOFF PASS counts as signed
 off. Continuous integration runs `bash .ci/run`, which checks the tools and
-calls `make ci`. On commit fedc3c7 it passed from a clean checkout with
-an empty home folder in 38 minutes on cores 7 to 14, beside a layout run
+calls `make ci`. On commit 1c344b9 it passed from a clean checkout with
+an empty home folder in 38 minutes on cores 7 to 13, beside a layout run
 on cores 0 to 6. Where `signoff` cannot serve, a `tool:` row in
 `signoff/pending` says why and names the own check that stands in. The main targets are
 listed below.
