@@ -789,7 +789,7 @@ specification* (block).
        fails then (run ``pdn-east-2``), nor any of 2.1 million cuts of
        V2 to V8 on the detailed route of a build with the fix, streamed
        with the cells' LEF geometry (``route-east-1``). No build with the
-       fix has reached sign-off yet (``r13-e`` unfinished).
+       fix has been finished.
      - Own check ``make own-via-enclosure`` (DR63).
    * - DR63
      - The own check that stands in for the deck's via enclosure rules
@@ -805,7 +805,7 @@ specification* (block).
        them: 2 nm of M1 on two opposite sides, and M1 running on 5 nm
        beyond one side (the deck's end construction). The lane is
        measured by the six rules of V1 to V5, the top by all ten.
-     - Own check ``make own-via-enclosure``, in ``make signoff``. Its 20
+     - Own check ``make own-via-enclosure``, in ``make signoff``. Its 21
        tests fail it on a strap end, a corner of M1, M4, M7 and M9, a
        cut flush on two connected sides, a partly enclosed side, a cut
        outside its metal, V1 without a 5 nm end and V1 short of 2 nm,

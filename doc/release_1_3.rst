@@ -109,9 +109,8 @@ items below stay listed.
   windows that sign-off's DRC did not read. The flow removes those straps
   from commit 0d33c6a on, and the own check ``make own-via-enclosure``
   measures every via cut by the ten via enclosure rules of the drawn
-  layers (DR63). No layout with that change has been signed off:
-  the build ``r13-f`` was in the top's ECO stage when these notes were
-  written (record *V7 enclosure at the top's east edge*).
+  layers (DR63). No layout with that change has been finished, and
+  ``r13-d``'s top GDS has not been measured by that check.
 
 - The mutant ``acc_selected`` of the ``LANE_EN`` write decode (design
   review DR41, ``signoff/pending``) and the lanes' scan inputs (DR56)

@@ -137,6 +137,7 @@ lane-via-1      skeq_lane  final       n/a      n/a       n/a         n/a       
 route-east-2    skeq       route       n/a      n/a       n/a         n/a       0      n/a         V7 enclosure at the top's east edge
 v1-reading-1    skeq_lane  final       n/a      n/a       n/a         n/a       5,049  n/a         V7 enclosure at the top's east edge
 r13-f           skeq       ECO, rnd 1  +14.4    n/r       +10.7       0         n/r    n/r         V7 enclosure at the top's east edge
+deck-corner-3   none       deck        n/a      n/a       n/a         n/a       n/a    n/a         V7 enclosure at the top's east edge
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -255,5 +256,8 @@ route streamed with the cells' GDS; their DRC column counts cuts short of
 a rule. ``v1-reading-1`` counts the lane's V1 cuts that a stricter reading
 of V1.M1.EN.1 than the deck's would fail (same record, section 6).
 ``r13-f`` is ``make signoff SIGNOFF_FLAGS=--release`` with the ten rules,
-from commit 89dcee0, moved to 1c344b9 during the top's detailed route
-(same record, section 7).
+from commit 89dcee0, moved to 1c344b9 during the top's detailed route,
+with the lane's build folder copied from ``r13-e``; it was stopped in the
+routing of the ECO stage's round 3 (same record, section 7).
+``deck-corner-3`` is the flow's deck again, with sign-off version 1.6d
+installed, on five hand-drawn cuts (same record, section 6).

@@ -31,6 +31,8 @@ route-east-2    top     ``r13-e``'s detailed route before its ECO stage,        
 v1-reading-1    lane    ``r13-e``'s lane GDS by a stricter reading of V1.M1.EN.1    3fbeff0
 r13-f           both    ``make signoff SIGNOFF_FLAGS=--release`` with the ten       89dcee0,
                         rules (section 7)                                           1c344b9
+deck-corner-3   none    the flow's KLayout deck again, with sign-off 1.6d           9415185
+                        installed, on five cuts drawn by hand
 ==============  ======  ==========================================================  ========
 
 ``pdn-east-1`` and ``pdn-east-2`` read the database before the grid
@@ -189,6 +191,24 @@ V7, 32 nm strap end: 0 left and right, 9 below                  V7.M7.EN.1      
 The deck's only other markers were V1.M2.AUX.2, V3.M4.AUX.2 and
 V7.M8.AUX.2, on the drawing's upper pads, which are not enclosure rules.
 
+``deck-corner-3`` tried the ``tool:`` row again with sign-off version
+1.6d installed. Its help on the kit's decks still states that a die of
+over 36 windows of 10 um is checked on 36 of them or a fifth, and runs
+the flow's deck, whose file (``asap7.lydrc``, MD5 8e5b82a1...) builds
+each enclosure rule as before. The deck, run with KLayout on five
+hand-drawn cuts (V1 at a corner of M1, 1 nm left and below; V3, V7 and V8
+at a corner of M4, M7 and M9, 5 nm left and below; V7 at a 32 nm strap
+end, 9 nm below), gave one enclosure marker, V7.M7.EN.1 on the strap end,
+and V1.M2.AUX.2, V3.M4.AUX.2 and V7.M8.AUX.2 markers; the own check gave::
+
+    miss V1.M1.EN.1: 1 of 1 cuts not enclosed by 2 nm on two opposite sides and 5 nm beyond one side, at (0.109, 0.109) um
+    miss V3.M4.EN.2: 1 of 1 cuts not enclosed by 11 nm on two opposite sides, at (2.109, 0.109) um
+    miss V7.M7.EN.1: 2 of 2 cuts not enclosed by 11 nm on two opposite sides, at (4.116, 0.116); (8.116, 0.116) um
+    miss V8.M9.EN.2: 1 of 1 cuts not enclosed by 20 nm on two opposite sides, at (6.120, 0.120) um
+
+so the row stays. The drawing script was a scratch file and is not
+committed.
+
 ``scripts/via_enclosure.py`` measures the ten rules from commit 3fbeff0.
 V1.M1.EN.1 states two figures, 5 nm and 2 nm. The deck checks 2 nm on two
 opposite sides, and 5 nm on two opposite sides unless M1 runs on 5 nm
@@ -261,6 +281,7 @@ on. Its grid step and ECO stage logged::
     [INFO FLW-0962] ECO round 3: 1 cells added, resized or moved, 1 wires removed (1 of clock nets).
 
 the same figures as ``r13-e``'s up to its stop. The detailed route
-before the ECO stage ended with 0 violations.
-The run was in the ECO stage's round 3 when this record was written; it
-has no final database, GDS or sign-off run yet.
+before the ECO stage ended with 0 violations. The run was stopped in the
+routing of the ECO stage's round 3 when the working session ended, and
+the machine was replaced before the next; it has no final database, GDS,
+sign-off or own-check result.

@@ -30,7 +30,7 @@ SRAM's typical-only view and are estimates.
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks; the top's GDS breaks V7.M7.EN.1 at three cuts that sign-off's DRC windows did not cover (DR62) | `r13-d` |
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks (the top's GDS breaks V7.M7.EN.1, below) | `r13-d` |
 | Setup / hold slack, top | 0 ps | +37.6 ps (`rate_a`, SS) / +4.9 ps (`rate_a`, FF) | `r13-d` |
 | Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-d` |
 | Hold cells in the top | at most 2,200 | 1,596 (tree 1,309, global route 180, ECO 107) | `make -f scripts/records.mk hold-buffers` on `r13-d` |
@@ -41,28 +41,18 @@ SRAM's typical-only view and are estimates.
 | Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.46 ns / 25.07 ns from the completing edge, shortest pulse 469 ps | `switch-11` |
 | Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-11` |
 
-The top GDS of `r13-d` breaks the kit's rule V7.M7.EN.1 at three V7 cuts,
-at x = 328.656 um and y = 21.025, 109.025 and 133.025 um, on channel-repair
+`r13-d`, commit 5ad91f0, is the last finished layout, and its top GDS is
+not clean: it breaks the kit's rule V7.M7.EN.1 at three V7 cuts, at x =
+328.656 um and y = 21.025, 109.025 and 133.025 um, on channel-repair
 straps that pdngen laid on M7 between the east lanes and the core's east
-edge (design review DR62). Sign-off's DRC reads a sample of the top's
-windows, and the kit's deck gives no marker for a via cut short on two
-connected sides; `make own-via-enclosure` stands in (`tool:` row
-`via-enclosure` in `signoff/pending`, design review DR63). It measures
-every cut of both GDS files by the ten via enclosure rules of the layers
-that the levels draw: V1.M1.EN.1, V2.M2.EN.1 to V8.M8.EN.1, V3.M4.EN.2 and
-V8.M9.EN.2. The flow removes the repair straps after pdngen
-(`flow/skeq/pdn_post.tcl`). The ECO stage's former step that carried M7
-strap ends across their M8 straps has no strap end left to carry; it is
-kept outside the build as `flow/unused/m7_strap_ends.tcl`, and runs as
-part of `flow/skeq/eco.tcl` at commit b613ecd.
-No layout with the fix has been signed off yet. The build `r13-f` (`make
-signoff SIGNOFF_FLAGS=--release`, record *V7 enclosure at the top's east
-edge*, section 7) was in the top's ECO stage when these records were
-written, so the figures above are still `r13-d`'s. On `r13-e`'s lane GDS
-and on `r13-e`'s detailed route streamed with the cells' GDS, the own
-check finds no cut short of any of the ten rules (`lane-via-1`,
-`route-east-2`: 7,594,478 cuts of the top), nor does any cut of the kit's
-own cell layouts miss (`cells-via-1`).
+edge (design review DR62). Sign-off's DRC did not read them. `r13-d`'s GDS
+was not kept, and the own via check has never measured it: its V1 cuts,
+its V3 cuts by M4 and its V8 cuts by M9 are unmeasured by V1.M1.EN.1,
+V3.M4.EN.2 and V8.M9.EN.2. The present flow removes those straps after
+pdngen (`flow/skeq/pdn_post.tcl`), and no layout built with it has been
+finished. The ECO stage's M7 strap-end step, which the present grid does
+not need, is kept outside the build as `flow/unused/m7_strap_ends.tcl`; it
+runs as part of `flow/skeq/eco.tcl` at commit b613ecd.
 
 The first layout of release 1.3, run `r13-b` (commit c2a1986 with the
 ECO stage's hold round run alone on its routed top, `make top-eco-hold`
@@ -148,15 +138,15 @@ breaks one via rule that sign-off did not read (below).
 
 Open:
 
-- `r13-d`, release 1.3's signed-off layout, breaks V7.M7.EN.1 at three
-  cuts of its top (DR62). The flow's fix has not yet reached a signed-off
-  layout (`r13-f` unfinished), and the own check with its ten rules has
-  run on `r13-e`'s lane GDS and on a stream of `r13-e`'s detailed route,
-  not on a final top GDS.
+- The three V7 cuts of `r13-d`'s top named above, and the own via check
+  on a finished top GDS.
 - Sign-off's DRC reads a sample of a large die's windows, and the kit
   deck's via enclosure rules give no marker for a cut short on two
-  connected sides (runs `deck-corner-1`, `deck-corner-2`); this stays the
-  `tool:` row `via-enclosure`, with the own check above standing in.
+  connected sides. This is the `tool:` row `via-enclosure` in
+  `signoff/pending`; `make own-via-enclosure` (`scripts/via_enclosure.py`,
+  design review DR63) stands in, and measures every cut of both GDS files
+  by the ten via enclosure rules of the layers that the levels draw:
+  V1.M1.EN.1, V2.M2.EN.1 to V8.M8.EN.1, V3.M4.EN.2 and V8.M9.EN.2.
 - V1.M1.EN.1 states two figures, 5 nm and 2 nm. The own check reads them
   as the deck does (2 nm on two opposite sides, and M1 running on 5 nm
   beyond one side). Read more strictly, as 5 nm and 2 nm on the same pair
