@@ -788,8 +788,10 @@ specification* (block).
        height and meet the spine's M6 straps. No cut of the streamed grid
        fails then (run ``pdn-east-2``), nor any of 2.1 million cuts of
        V2 to V8 on the detailed route of a build with the fix, streamed
-       with the cells' LEF geometry (``route-east-1``). No build with the
-       fix has been finished.
+       with the cells' LEF geometry (``route-east-1``). The build with
+       the fix, ``r13-g`` (commit 9415185), passes ``--release`` on both
+       levels, and no cut of its top's or lane's final GDS misses any of
+       the ten via enclosure rules (DR63).
      - Own check ``make own-via-enclosure`` (DR63).
    * - DR63
      - The own check that stands in for the deck's via enclosure rules

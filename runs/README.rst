@@ -138,6 +138,9 @@ route-east-2    skeq       route       n/a      n/a       n/a         n/a       
 v1-reading-1    skeq_lane  final       n/a      n/a       n/a         n/a       5,049  n/a         V7 enclosure at the top's east edge
 r13-f           skeq       ECO, rnd 1  +14.4    n/r       +10.7       0         n/r    n/r         V7 enclosure at the top's east edge
 deck-corner-3   none       deck        n/a      n/a       n/a         n/a       n/a    n/a         V7 enclosure at the top's east edge
+r13-g           skeq       ECO, rnd 4  +14.4    n/r       +12.0       0         n/r    n/r         V7 enclosure at the top's east edge
+r13-g           skeq_lane  sign-off    +25.2    0         +7.7 (FF)   0         0      2,120       V7 enclosure at the top's east edge
+r13-g           skeq       sign-off    +46.9    0         +3.3 (FF)   0         0      2,701       V7 enclosure at the top's east edge
 ==============  =========  ==========  =======  ========  ==========  ========  =====  ==========  ========================
 
 n/r marks a figure that the run did not report. The flow's WNS of
@@ -260,4 +263,8 @@ from commit 89dcee0, moved to 1c344b9 during the top's detailed route,
 with the lane's build folder copied from ``r13-e``; it was stopped in the
 routing of the ECO stage's round 3 (same record, section 7).
 ``deck-corner-3`` is the flow's deck again, with sign-off version 1.6d
-installed, on five hand-drawn cuts (same record, section 6).
+installed, on five hand-drawn cuts (same record, section 6). ``r13-g``
+is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+9415185, both levels built in the run on 14 threads each; its sign-off
+rows' DRC column counts judged markers, and the own via check found no
+cut short of any of the ten rules on either GDS (same record, section 8).

@@ -2,19 +2,19 @@ name,figure,value
 skeq,bench_latency_cycles,10
 skeq,bench_samples_per_cycle,64
 skeq,bench_update_interval_cycles,4352
-skeq,cell_area_um2,2703.72
+skeq,cell_area_um2,2701.09
 skeq,core_area_um2,51888.5
 skeq,die_area_um2,55037.7
 skeq,excepted_endpoints,2122
 skeq,exceptions,34
-skeq,hold_slack_ns,0.004889
+skeq,hold_slack_ns,0.003269
 skeq,max_delays_ns,3.5
 skeq,period_ns,1
-skeq,power_mw,145.52
-skeq,setup_slack_ns,0.037619
+skeq,power_mw,145.51
+skeq,setup_slack_ns,0.046939
 skeq,synth_cells,14435
 skeq,timed_endpoints,31012
-skeq,wire_length_um,443751
+skeq,wire_length_um,443785
 skeq-eco1,bench_latency_cycles,10
 skeq-eco1,bench_samples_per_cycle,64
 skeq-eco1,bench_update_interval_cycles,4352

@@ -33,6 +33,8 @@ r13-f           both    ``make signoff SIGNOFF_FLAGS=--release`` with the ten   
                         rules (section 7)                                           1c344b9
 deck-corner-3   none    the flow's KLayout deck again, with sign-off 1.6d           9415185
                         installed, on five cuts drawn by hand
+r13-g           both    ``make signoff SIGNOFF_FLAGS=--release`` in a clean         9415185
+                        clone, both levels built in the run (section 8)
 ==============  ======  ==========================================================  ========
 
 ``pdn-east-1`` and ``pdn-east-2`` read the database before the grid
@@ -285,3 +287,109 @@ before the ECO stage ended with 0 violations. The run was stopped in the
 routing of the ECO stage's round 3 when the working session ended, and
 the machine was replaced before the next; it has no final database, GDS,
 sign-off or own-check result.
+
+8 Layout with the fix
+=====================
+
+``r13-g`` is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+commit 9415185, both levels built in the run from their RTL, with 14
+threads on cores 0 to 14 for each (``FLOW_CORES=14 FLOW_CPUS=0-14
+TOP_CORES=14 TOP_CPUS=0-14``), then ``make handoff`` in the same clone.
+It started at 19:33 UTC. The lane reached its final database at 20:00
+and its views at 20:05; the top's detailed route ended at 21:21 and its
+GDS was written at 23:09, after four ECO rounds, three of them routed.
+The lane's sign-off ran from 23:12 to 23:20, and the top's sign-off and
+the own checks from 23:20 side by side. Its grid step and ECO stage
+logged::
+
+    [INFO FLW-0946] Removed 12 channel-repair straps on M7 and 72 via arrays on them.
+    [INFO FLW-0960] ECO before: 2 slew and 0 capacitance violations, worst setup -13.8 ps, worst hold 4.0 ps.
+    [INFO FLW-0962] ECO round 1: 145 cells added, resized or moved, 145 wires removed (4 of clock nets).
+    [INFO FLW-0960] ECO after round 1: 0 slew and 0 capacitance violations, worst setup 14.4 ps, worst hold 10.7 ps.
+    [INFO FLW-0962] ECO round 3: 1 cells added, resized or moved, 1 wires removed (1 of clock nets).
+    [INFO FLW-0960] ECO after round 3: 0 slew and 0 capacitance violations, worst setup 14.4 ps, worst hold 10.7 ps.
+    [INFO FLW-0962] ECO round 4: 2 cells added, resized or moved, 0 wires removed (0 of clock nets).
+    [INFO FLW-0960] ECO after round 4: 0 slew and 0 capacitance violations, worst setup 14.4 ps, worst hold 12.0 ps.
+
+the same figures as ``r13-e``'s and ``r13-f``'s up to their stops,
+which ran the top on 7 threads. The lane's sign-off figures equal
+``r13-d``'s to the last digit.
+
+8.1 Via enclosure before and after
+----------------------------------
+
+``make own-via-enclosure`` measured both final GDS files in ``make
+signoff`` (6 jobs): the lane by the six rules of V1 to V5, the top by all
+ten. Beside it stands the same check on the grid of ``pdn-east-1``,
+which stands for the top before the fix, since ``r13-d``'s GDS was not
+kept (section 2).
+
+==============  =============  =================================  ========================
+Rule            ``pdn-east-1``  ``r13-g`` top ``6_final.gds``      ``r13-g`` lane
+                (grid alone)
+==============  =============  =================================  ========================
+V1.M1.EN.1      not measured   pass, 4,780,491 cuts               pass, 426,694 cuts
+V2.M2.EN.1      not recorded   pass, 960,591                      pass, 96,749
+V3.M3.EN.1      not recorded   pass, 237,662                      pass, 19,703
+V3.M4.EN.2      not measured   pass, 237,662                      pass, 19,703
+V4.M4.EN.1      pass           pass, 118,567                      pass, 5,818
+V5.M5.EN.1      pass           pass, 22,778                       pass, 558
+V6.M6.EN.1      pass           pass, 57,454                       not drawn
+V7.M7.EN.1      **6 miss**     pass, 227,136                      not drawn
+                of 227,704
+V8.M8.EN.1      pass           pass, 477,360                      not drawn
+V8.M9.EN.2      not measured   pass, 477,360                      not drawn
+==============  =============  =================================  ========================
+
+The top reads::
+
+    PASS via_enclosure: 7597061 cuts in skeq, each enclosed as its rules ask
+
+and the lane::
+
+    PASS via_enclosure: 569225 cuts in skeq_lane, each enclosed as its rules ask
+
+No cut misses any of the ten rules, so no further change of the flow was
+needed in this run. ``pdn-east-1`` measured V2.M2.EN.1 to V8.M8.EN.1
+only, the rules that the check held then; its record keeps the figures
+of V7 alone and the verdicts of V4, V5, V6 and V8 (section 2).
+
+8.2 Sign-off and own checks
+---------------------------
+
+Both levels pass ``--release`` (``runs/signoff/skeq_lane-r13-g-release.txt``,
+``runs/signoff/skeq-r13-g-release.txt``)::
+
+    SIGNOFF PASS skeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS skeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``record`` check judged its figures against ``r13-d``'s and
+passed; a ``--record`` run on the same databases then wrote ``r13-g``'s
+figures to ``runs/signoff.csv``. The top reads setup +46.9 ps (``rate_a``,
+SS), hold +3.3 ps (``rate_a``, FF, ``adc_valid`` to
+``u_datapath.input_valid``), ``power_mw`` 145.51 (an estimate, on the
+SRAM's typical-only view) and 2,701.1 um2 of standard cells with spares.
+Its ``drc`` ran the deck on 116 of the die's 578 windows of 10 um. The
+lane's figures equal ``r13-d``'s to the last digit.
+
+The own checks of ``make signoff``, in the order they ran: four-state runs
+of RTL and netlists of both levels, SLVT share (86 of 19,636 top cells,
+0.44%), partition geometry, via enclosure (section 8.1), the clock tree
+in every mode and corner (skew within a partition 76.8 ps at SS in every
+mode, across partitions at most 79.4 ps, insertion at most 500.2 ps;
+55.3 ps within a partition at FF), flat timing of the hierarchy in every
+mode and corner (worst setup +25.2 ps in ``rate_a`` at SS, worst hold
++3.2 ps in ``rate_a`` at FF) and scan shift (20 top chains with 14,088
+scan flops, 2 lane chains with 1,369) all pass. The rate-switch
+simulation of both corners started at 00:06 and was still running when this record was written, so ``make signoff`` had not ended and its own checks have no verdict of the rate switch on ``r13-g``'s netlists.
+
+``make handoff`` in the same clone, started once the top's final
+database was written, read back both levels' views::
+
+    PASS handoff: 12 read-back checks
+
+``make -f scripts/records.mk hold-buffers`` counts 1,575 hold cells in the
+top: 1,309 from the tree stage, 179 after global routing and 87 from the
+ECO stage, none on an untimed path. The layout picture
+``runs/skeq_1_3.png`` is ``scripts/layout_picture.py`` on ``r13-g``'s
+``6_final.odb``.

@@ -86,6 +86,14 @@ File                                         Level       Run              Comman
                                                                           --only bench,size,placement,routing,
                                                                           power,slack,exceptions,constrained
                                                                           --record --out ...``
+``skeq_lane-r13-g-release.txt``              skeq_lane   r13-g            ``signoff run signoff/skeq_lane.toml      PASS, 28 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r13-g-release.txt``                   skeq        r13-g            ``signoff run signoff/skeq.toml           PASS, 30 passed
+                                                                          -j 8 --release`` (``make signoff``)
+``skeq-r13-g-record.txt``                    skeq        r13-g            ``signoff run signoff/skeq.toml           PARTIAL, 8 passed
+                                                                          --only bench,size,placement,routing,
+                                                                          power,slack,exceptions,constrained
+                                                                          --record --out ...``
 ===========================================  ==========  ===============  ========================================  ===================
 
 2 Notes on the runs
@@ -143,4 +151,10 @@ The ``r13-d`` files come from ``make signoff SIGNOFF_FLAGS=--release`` in
 a clean clone of commit 5ad91f0, without the command's first line. Its
 top's ``--release`` run judged the figures against ``r13-b``'s record and
 passed; the ``--record`` run that wrote ``r13-d``'s figures to
+``runs/signoff.csv`` followed in the same clone.
+
+The ``r13-g`` files come from ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone of commit 9415185, without the command's first line. Its
+top's ``--release`` run judged the figures against ``r13-d``'s record and
+passed; the ``--record`` run that wrote ``r13-g``'s figures to
 ``runs/signoff.csv`` followed in the same clone.

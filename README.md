@@ -9,7 +9,7 @@ a background estimator measures each lane's residual skew from rows
 captured in eight `fakeram_256x64` SRAMs and steps its delay. An APB3 port
 holds the control, the delays, the `LIMIT` flags and the rate switch.
 
-![Release 1.3's routed top (run r13-d): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_3.png)
+![Release 1.3's routed top (run r13-g): lanes 0-3 above the spine, 7-4 mirrored below, SRAM pairs by column, the 27 spare groups in magenta](runs/skeq_1_3.png)
 
 ## Release 1.3: function fixes
 
@@ -19,45 +19,41 @@ to DR59). A `RATE` write now waits until the last hold change is
 acknowledged, and its hold takes effect with no further `pclk` edge. The
 rate reset reaches the APB interface, and a `RATE` write the switch
 controller, only from `pclk` registers, so neither reset alone can hang
-the port or freeze a switch. The lane is release 1.2's. Release 1.3 is
-built by `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-commit 5ad91f0, from RTL to GDS, sign-off and the own checks (run
-`r13-d`, 3 h 36 min). Its ECO stage gives the clock leaf buffers it puts
-in series and the lockup latch's clock branch the SLVT flavor (design
-review DR61), which brought the top's skew within its partition to 71.4
-ps. The figures below are that run's. Power and IR drop rest on the
-SRAM's typical-only view and are estimates.
+the port or freeze a switch. The lane's RTL is release 1.2's. Release
+1.3 is built by `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 9415185, both levels from RTL to GDS, sign-off and the
+own checks, with 14 threads a level on cores 0 to 14 (run `r13-g`). Its
+ECO stage gives the clock leaf buffers it puts in series and the lockup
+latch's clock branch the SLVT flavor (design review DR61), and its grid
+step removes pdngen's M7 channel-repair straps east of the east lanes,
+whose end cuts broke V7.M7.EN.1 (DR62, `flow/skeq/pdn_post.tcl`). The
+figures below are that run's. Power and IR drop rest on the SRAM's
+typical-only view and are estimates.
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks (the top's GDS breaks V7.M7.EN.1, below) | `r13-d` |
-| Setup / hold slack, top | 0 ps | +37.6 ps (`rate_a`, SS) / +4.9 ps (`rate_a`, FF) | `r13-d` |
-| Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-d` |
-| Hold cells in the top | at most 2,200 | 1,596 (tree 1,309, global route 180, ECO 107) | `make -f scripts/records.mk hold-buffers` on `r13-d` |
-| Power at the workload (estimate) | at most 150 mW | 145.5 mW | `r13-d` |
-| Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,703.7 / 2,119.9 um2 | `r13-d` |
-| Skew within a partition / across partitions / insertion, SS | 80 / 100 / 600 ps | 71.4 ps in every mode / 76.5 ps / 500.8 ps | `scripts/clock_tree.tcl` on `r13-d` |
-| Flat timing of the hierarchy, every mode and corner | 0 ps | setup +25.2 ps, hold +4.9 ps | `scripts/flat_timing.tcl` on `r13-d` |
-| Rate switch at SS / FF, shortest pulse | 85.3 ns, 450 ps | 25.46 ns / 25.07 ns from the completing edge, shortest pulse 469 ps | `switch-11` |
-| Reset sweeps (`rst_n`, `presetn`) | every step completes | 603 steps a corner, none failed, at SS and FF (the netlists of 350e429 fail at SS and FF) | `switch-11` |
+| Sign-off, lane / top, `--release` | SIGNOFF PASS | PASS, 28 checks / PASS, 30 checks | `r13-g` |
+| Via enclosure, ten rules, every cut of both GDS files | no cut short | PASS: top 7,597,061 cuts, lane 569,225 cuts | `make own-via-enclosure` on `r13-g` |
+| Setup / hold slack, top | 0 ps | +46.9 ps (`rate_a`, SS) / +3.3 ps (`rate_a`, FF, `adc_valid`) | `r13-g` |
+| Setup / hold slack, lane | 0 ps | +25.2 ps / +7.7 ps (FF) | `r13-g` |
+| Hold cells in the top | at most 2,200 | 1,575 (tree 1,309, global route 179, ECO 87) | `make -f scripts/records.mk hold-buffers` on `r13-g` |
+| Power at the workload (estimate) | at most 150 mW | 145.5 mW | `r13-g` |
+| Standard-cell area, top / lane, with spares | 2,930.3 / 2,149.1 um2 | 2,701.1 / 2,119.9 um2 | `r13-g` |
+| Skew within a partition / across partitions / insertion, SS | 80 / 100 / 600 ps | 76.8 ps in every mode / 79.4 ps / 500.2 ps | `scripts/clock_tree.tcl` on `r13-g` |
+| Flat timing of the hierarchy, every mode and corner | 0 ps | setup +25.2 ps, hold +3.2 ps | `scripts/flat_timing.tcl` on `r13-g` |
+| Rate switch and reset sweeps (`rst_n`, `presetn`) at SS and FF | 85.3 ns, 450 ps; every step completes | not finished: `make signoff`'s rate-switch simulation on `r13-g`'s netlists was still running when this table was written | `r13-g` |
 
-`r13-d`, commit 5ad91f0, is the last finished layout, and its top GDS is
-not clean: it breaks the kit's rule V7.M7.EN.1 at three V7 cuts, at x =
-328.656 um and y = 21.025, 109.025 and 133.025 um, on channel-repair
-straps that pdngen laid on M7 between the east lanes and the core's east
-edge (design review DR62). Sign-off's DRC did not read them. `r13-d`'s GDS
-was not kept, and the own via check has never measured it: its V1 cuts,
-its V3 cuts by M4 and its V8 cuts by M9 are unmeasured by V1.M1.EN.1,
-V3.M4.EN.2 and V8.M9.EN.2. The present flow removes those straps after
-pdngen (`flow/skeq/pdn_post.tcl`), and no layout built with it has been
-finished. The ECO stage's M7 strap-end step, which the present grid does
-not need, is kept outside the build as `flow/unused/m7_strap_ends.tcl`; it
-runs as part of `flow/skeq/eco.tcl` at commit b613ecd.
-
-The first layout of release 1.3, run `r13-b` (commit c2a1986 with the
-ECO stage's hold round run alone on its routed top, `make top-eco-hold`
-at commit ed07376), passed `--release` on both levels as well but missed
-the skew in `shift` at SS (80.8 ps).
+Sign-off's DRC reads a sample of the top's windows (116 of 578 in
+`r13-g`), and the kit deck's via enclosure rules give no marker for a
+cut short on two connected sides; `make own-via-enclosure` stands in
+(`tool:` row `via-enclosure` in `signoff/pending`, design review DR63).
+It measures every cut of both GDS files by the ten via enclosure rules of
+the layers that the levels draw: V1.M1.EN.1, V2.M2.EN.1 to V8.M8.EN.1,
+V3.M4.EN.2 and V8.M9.EN.2. The ECO stage's M7 strap-end step, which the
+present grid does not need, is kept outside the build as
+`flow/unused/m7_strap_ends.tcl`; it runs as part of `flow/skeq/eco.tcl`
+at commit b613ecd. Release 1.3's earlier layout `r13-d` (commit 5ad91f0)
+broke V7.M7.EN.1 at three cuts of its top and is replaced by `r13-g`.
 
 ## Release 1.1: targets and results
 
@@ -130,34 +126,28 @@ reads back both releases' views (`PASS handoff: 12 read-back checks`).
 Release 1.2's flow as of commit a5c7324 passes `--release` on both levels
 from a clean clone and repeats its first build's figures to the last digit
 (`r12-make-a`, record *Repeatability of the flow*); `make handoff` read
-back its views on `r12-top-f`. Release 1.3 (`r13-d`) passes `--release`
-on both levels and every own check of its commit, the skew in `shift`
-included, from `make signoff SIGNOFF_FLAGS=--release` in a clean clone run
-from start to end, and `make handoff` reads back its views; its top's GDS
-breaks one via rule that sign-off did not read (below).
+back its views on `r12-top-f`. Release 1.3 (`r13-g`, commit 9415185)
+passes `--release` on both levels, built from a clean clone by `make
+signoff SIGNOFF_FLAGS=--release`, and its own checks pass, the ten via
+enclosure rules on both final GDS files and the skew in `shift` included,
+but for the rate-switch simulation, which had not finished when this was
+written; `make handoff` reads back its views.
 
 Open:
 
-- The three V7 cuts of `r13-d`'s top named above, and the own via check
-  on a finished top GDS.
-- Sign-off's DRC reads a sample of a large die's windows, and the kit
-  deck's via enclosure rules give no marker for a cut short on two
-  connected sides. This is the `tool:` row `via-enclosure` in
-  `signoff/pending`; `make own-via-enclosure` (`scripts/via_enclosure.py`,
-  design review DR63) stands in, and measures every cut of both GDS files
-  by the ten via enclosure rules of the layers that the levels draw:
-  V1.M1.EN.1, V2.M2.EN.1 to V8.M8.EN.1, V3.M4.EN.2 and V8.M9.EN.2.
+- The `tool:` row `via-enclosure` (above): sign-off's DRC does not judge
+  the via enclosure rules on every cut, and the own check stands in.
 - V1.M1.EN.1 states two figures, 5 nm and 2 nm. The own check reads them
   as the deck does (2 nm on two opposite sides, and M1 running on 5 nm
   beyond one side). Read more strictly, as 5 nm and 2 nm on the same pair
   of opposite sides, 5,049 of the 426,694 V1 cuts of `r13-e`'s lane GDS
   would miss, routing vias on cell pins that lie beside them
   (`v1-reading-1`); that reading is not measured.
-- The top's skew within its partition depends on the build: 71.4 ps in
-  `r13-d`, but 80.8 ps in `shift` at SS on `r13-b` and 116.0 ps on
-  `r12-make-c`, against 80 ps (design review DR54, DR60, DR61). No change
-  aims at the `pclk` tree's own spread in `shift` (77.5 ps in
-  `r12-make-a`). `r13-d`'s hold slack at sign-off is +4.9 ps on
+- The top's skew within its partition depends on the build: 76.8 ps in
+  `r13-g` and 71.4 ps in `r13-d`, but 80.8 ps in `shift` at SS on `r13-b`
+  and 116.0 ps on `r12-make-c`, against 80 ps (design review DR54, DR60,
+  DR61). No change aims at the `pclk` tree's own spread in `shift` (77.5
+  ps in `r12-make-a`). `r13-g`'s hold slack at sign-off is +3.3 ps on
   `adc_valid`, where the ECO stage read at least +12.0 ps, its worst
   hold.
 - `make top-eco`, the ECO stage again on a saved detailed route, did not
@@ -208,7 +198,8 @@ Each release is rebuilt from its own commit as listed below. Release 1.0's
 | 1.0 | bd97bd1 | `skeq_lane-rebuild-4-release-bd97bd1.txt`, `skeq-rebuild-4-release-bd97bd1.txt` | `git checkout bd97bd1 && make signoff` |
 | 1.1 | adae74b | `skeq_lane-rebuild-6-release.txt`, `skeq-eco1-rebuild-6-release.txt` | `git checkout adae74b && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | a5c7324 (`r12-make-a`), 44086d0 (`r12-make-c`) | `skeq_lane-r12-make-a-release.txt`, `skeq-r12-make-a-release.txt` (own skew check in `shift` open); `skeq_lane-r12-make-c-release.txt`, `skeq-r12-make-c-release.txt` | `git checkout a5c7324 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.3 | 5ad91f0 (`r13-d`) | `skeq_lane-r13-d-release.txt`, `skeq-r13-d-release.txt` | `git checkout 5ad91f0 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | 9415185 (`r13-g`) | `skeq_lane-r13-g-release.txt`, `skeq-r13-g-release.txt` | `git checkout 9415185 && make signoff SIGNOFF_FLAGS=--release FLOW_CORES=14 FLOW_CPUS=0-14 TOP_CORES=14 TOP_CPUS=0-14` |
+| 1.3, replaced (top GDS breaks V7.M7.EN.1 at three cuts) | 5ad91f0 (`r13-d`) | `skeq_lane-r13-d-release.txt`, `skeq-r13-d-release.txt` | `git checkout 5ad91f0 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.3, first layout | c2a1986, then ed07376 for the hold round (`r13-b`) | `skeq_lane-r13-b-release.txt`, `skeq-r13-b-release.txt` (own skew check in `shift` open) | `git checkout c2a1986 && make signoff-build`, then on commit ed07376 `make top-eco-hold top-final LANE_VIEW_STAGE=6_final` and `make signoff-lane signoff-top own-checks SIGNOFF_FLAGS=--release LANE_VIEW_STAGE=6_final` |
 
 ## Layout of the repository
