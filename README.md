@@ -173,9 +173,9 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the machine's `signoff` command, which is the project's
 sign-off and which the project needs. Only SIGNOFF PASS counts as signed
 off. Continuous integration runs `bash .ci/run`, which checks the tools and
-calls `make ci`. On commit 1c344b9 it passed from a clean checkout with
-an empty home folder in 38 minutes on cores 7 to 13, beside a layout run
-on cores 0 to 6. Where `signoff` cannot serve, a `tool:` row in
+calls `make ci`. On commit c73dd14 it passed from a clean checkout with
+an empty home folder in 31 minutes on cores 9 to 14, beside the own checks
+of `r13-g`. Where `signoff` cannot serve, a `tool:` row in
 `signoff/pending` says why and names the own check that stands in. The main targets are
 listed below.
 
